@@ -83,6 +83,9 @@ Boundary
      - out
      - on the last beat: a HEC failure, a length beyond the allocation or a
        coding error ended it
+   * - ``frag_empty``
+     - out
+     - on the last beat: the beat closes the fragment and carries no byte
    * - ``frag_head``
      - out
      - the beat comes from the burst's first codeword

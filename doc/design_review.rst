@@ -1,0 +1,185 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan, and a second set of cases was raised later from
+the same documents. Every case was worked by reading and arithmetic. The
+table keeps the result: the failing case, its severity, the fix in the
+specification, and the test or run that covers it. Runs are the testbench
+runs listed in *Dacnis-UDF verification plan*.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 30
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - ``gnt_ready`` decoded from ``gnt_data``'s port field leaves -30 ps at
+       50% in and 50% out, and a grant sent during reset was lost.
+     - high
+     - Two-entry skid register at the north pins. ``gnt_ready`` comes from a
+       flop, low in reset and while the register is full. Every top output
+       is driven from a flop.
+     - Placed timing of the grant port; run ``resets`` (grants during and
+       right after core reset).
+   * - 2
+     - A train of shortest XGS-PON bursts (a codeword end every 34 cycles)
+       against a 66-cycle solve made later first codewords wait 28 to 32
+       cycles, then overflow.
+     - high
+     - 33 multipliers in two stages on two codewords: a 64-cycle solve, a
+       start every 32 cycles, fixed start alignment. The spacing rule and
+       the out-of-range behaviour are specified.
+     - Run ``shortest`` (both modes, alternating standards, fixed latency on
+       every first codeword); run ``gaps``.
+   * - 3
+     - Four fixed 32-entry buffer slots let the next codeword overwrite the
+       one being solved.
+     - high
+     - The buffer is a ring of 8-byte entries sized per codeword, and a
+       codeword in flight is never overwritten.
+     - Runs ``shortest`` and ``workload``; the decoder's assertion that no
+       entry of a codeword in flight is written.
+   * - 4
+     - Readout bursts built a backlog in a port's reassembly memory, so the
+       next burst's first beat left 126 to 129 cycles after its codeword.
+     - high
+     - Head ring for each burst's first codeword and tail ring for the rest.
+       The egress serves a port's head ring first and keeps order within one
+       source.
+     - Run ``workload`` with latency measured on every burst's first
+       codeword.
+   * - 5
+     - With contexts only in SRAM, half the sources read a random open-frame
+       state at power-up, and a lost continuation was joined to a new frame.
+     - high
+     - 512 open-frame flags in flops cleared by reset. A lost-burst event
+       closes the source's open frame with EOP and ``eg_err`` and counts it.
+     - Four-state reset simulation; run ``loss`` (missing delimiter and
+       uncorrectable codeword).
+   * - 6
+     - A toggle handshake on the register port repeated, lost or invented an
+       access when one domain was reset alone.
+     - high
+     - Four-phase level handshake idle at each side's reset value. Each side
+       waits to see the other idle after its own reset. During core reset a
+       request completes with ``cfg_ack`` and ``cfg_err``.
+     - Run ``resets`` (each reset alone in mid-access, in each cycle of the
+       crossing, at minimum length, access in the first cycle after).
+   * - 7
+     - 10G-EPON codewords reached the syndromes in 66-bit line format, so
+       error-free codewords gave non-zero syndromes.
+     - high
+     - A compactor ahead of the syndromes drops the sync bits and accounts
+       for the 29 pad bits, inside the 4-cycle input segment.
+     - Runs ``errors`` and ``workload`` (error-free and corrected 10G-EPON
+       codewords, full and shortened); model tests.
+   * - 8
+     - The parser could not tell whether a PLOAMu or a DBRu follows the XGTC
+       header.
+     - high
+     - The allocation record carries the PLOAMu and DBRu flags, which travel
+       with the burst. The latency is counted for the longest layout.
+     - Run ``layouts`` (with and without PLOAMu and DBRu, several
+       allocations per burst).
+   * - 9
+     - One context per (port, ONU) merged the SDUs of an ONU's two
+       allocations.
+     - high
+     - Contexts and ``eg_source`` are keyed by allocation index, 512 in all.
+     - Run ``layouts`` (one ONU, two allocations, each with a fragment that
+       continues in the next burst).
+   * - 10
+     - The frame-synchronous preload needs the superframe count, which the
+       grant bus did not carry.
+     - medium
+     - Frame-count records carry the count, and the preload is formed from
+       it per burst.
+     - Run ``frames``; model tests.
+   * - 11
+     - The readout row of the latency table was too short for the longest
+       header layout.
+     - medium
+     - Rows recounted for the longest layout; the top's cycles are listed
+       register by register.
+     - Runs ``layouts`` and ``shortest`` (latency on the longest and shortest
+       layouts in both modes).
+   * - 12
+     - An IR-drop split of 1.0% and 2.0% did not match the top's likely drop.
+     - medium
+     - Split 0.5% partition and 2.5% top, bumps modelled as source points
+       along the M9 straps.
+     - Sign-off ``ir`` at each level and the sum of the two drops.
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 30
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 13
+     - A legal burst whose last codeword is shortened (8 data bytes) ends 20
+       cycles after the full codeword before it, and the 32-cycle start rule
+       passed it on uncorrected.
+     - high
+     - The decoder holds a codeword that ends early until the solver's next
+       start and corrects it. The spacing rule applies between bursts and
+       allows for that wait.
+     - Run ``shortest`` (short last codeword in a burst); the decoder's unit
+       bench.
+   * - 14
+     - A frame of 8 bytes in an uncorrectable first codeword left the
+       partition at cycle 84 with EOP, before the verdict at cycle 87, so it
+       was delivered without ``eg_err``.
+     - high
+     - Beats carry their codeword's descriptor sequence number, and the
+       verdict reaches the egress with the descriptor. An EOP beat waits
+       until its codeword's verdict is known and takes ``eg_err`` from it.
+     - Run ``loss`` (uncorrectable first codeword with a short frame); the
+       top's unit bench.
+   * - 15
+     - After a lost burst, the last fragment of a frame whose start was lost
+       was delivered as a complete good frame.
+     - high
+     - A continuity-unknown flag per source, set by any loss that can hide a
+       frame's end. The next frame of that source to end gets ``eg_err``.
+     - Run ``loss`` (three bursts, the middle one lost; a HEC failure hiding
+       a final fragment).
+   * - 16
+     - Descriptors did not name their port, and the fields did not fit in 64
+       bits with a codeword index wide enough for a 125 us burst (627
+       codewords).
+     - medium
+     - ``bd_data`` is 72 bits, with the port and a 10-bit codeword index.
+     - Every run checks the port field; the parser's unit bench runs a burst
+       of more than 512 codewords.
+   * - 17
+     - A counter update's write-back could undo a register write made between
+       its read and its write, and a 32-bit register write could erase a
+       counter update.
+     - high
+     - Each read-modify-write of a profile word is atomic: no other write to
+       that word comes between its read and its write-back.
+     - Run ``regs`` (register write to an ONU's profile while its burst
+       ends); the profile unit bench.
+   * - 18
+     - A queued burst of frame N was preloaded with frame N+1's superframe
+       count, and a 48-bit record could not carry the 51-bit count.
+     - high
+     - The count is sent in two records. Each queued allocation is tagged
+       with its frame, and each partition keeps the counts of four frames.
+     - Run ``frames`` (a burst queued before the next frame's record, counts
+       with their upper bits set).

@@ -1,0 +1,319 @@
+Dacnis-UDF specification
+========================
+
+Dacnis-UDF is the upstream burst deframer of an XGS-PON and 10G-EPON OLT line
+card, built in ASAP7. One block serves four PON ports. Each port has a
+hardened partition, ``udf_port``, that finds the bursts on its PHY stream,
+descrambles them, corrects their Reed-Solomon codewords and parses their
+headers. The shared top, ``udf_top``, takes the grant bus from the DBA
+engine, joins XGEM fragments that span bursts, and merges the four ports onto
+one egress bus and one burst-descriptor bus. A line card holds four such
+blocks for its 16 ports.
+
+The pins, formats and registers are specified in *Dacnis-UDF interface*. This
+document covers how the block works, its timing and its layout.
+
+Levels, clocks and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - name
+     - notes
+   * - partition, four copies
+     - ``udf_port`` (``u_port0`` to ``u_port3``)
+     - one clock, ``clk_core``; hardened once and placed four times, all R0
+   * - top
+     - ``udf_top``
+     - holds the partitions as hard macros
+   * - core clock
+     - ``clk_core``
+     - 1.0416 ns (960 MHz) in stepping A, 1.000 ns in stepping B
+   * - register-port clock
+     - ``clk_cfg``
+     - 5.0 ns, asynchronous to ``clk_core``, top only
+   * - modes
+     - ``func``, ``shift``
+     - shift: both clocks at 10 ns, ``scan_en`` = 1, ``scan_mode`` = 1
+
+Setup is timed at the slow corner (SS, 0.63 V, 100 C) with 5% OCV derates on
+cells and nets, hold at the slow and fast corners. Uncertainty is 30 ps for
+setup and 8 ps for hold on every clock in every mode.
+
+Both resets are asynchronous at the pins and synchronized in their own domain
+by two flip-flops, and every register behind them is reset synchronously, so
+every functional flip-flop can be a scan flip-flop. In shift mode
+``scan_mode`` holds the synchronized resets inactive. Every clock gate is an
+integrated clock gate whose test enable is ``scan_en``. Scan chains never mix
+clock domains, and no chain ends on a synchronizer's first stage.
+
+Data path
+---------
+
+The partition takes one 16-bit word per cycle and never back-pressures the
+PHY. Its line rate is 16 Gb/s against the 10.3 Gb/s of either standard, so a
+port keeps up with any legal burst pattern. The units are listed in data-flow
+order.
+
+``udf_delin`` queues the port's allocation records and, before each burst's
+search window opens, reads the ONU's delimiter threshold from the profile
+memory and computes the burst's codeword count, the last codeword's length and
+the scrambler preload. A shift window holds the last 81 received bits, and
+each of the 16 bit offsets is compared with the delimiter. The 16 hits are
+registered, and the burst-start decision takes one cycle: the earliest offset
+is picked, and the offset, the mode and the codeword-counter reload value are
+loaded together. The aligner then shifts the stream by the chosen offset.
+
+``udf_descr`` removes the XGS-PON frame-synchronous scrambling ahead of the
+decoder. ``udf_compact`` turns 10G-EPON blocks into the 65-bit form that the
+code protects and inserts the pad bits. Both modes then reach ``udf_rsdec`` as
+a stream of up to two symbols a cycle.
+
+``udf_rsdec`` computes 32 syndromes with Horner accumulators while the
+message bytes are packed into the codeword buffer. The key-equation solver is
+Berlekamp-Massey on 33 general GF(2^8) multipliers, 16 in a discrepancy stage
+and 17 in an update stage. The two stages work on two codewords at once, so a
+solve takes 64 cycles and a new codeword can start every 32. The Chien search
+tests 16 positions a cycle, starting at the first symbol sent, and readout
+follows it one buffer entry (8 symbols) a cycle with the error values applied.
+
+``udf_parse`` reads the corrected message bytes. In XGS-PON mode it parses the
+XGTC burst header, the PLOAMu and DBRu where the allocation's flags say, and
+the XGEM headers, whose HEC is checked and corrected. In 10G-EPON mode it
+regears the 65-bit blocks, removes the self-synchronous scrambling (the second
+tap of the descrambler) and decodes the frames. It sends fragments, lost-burst
+events and one descriptor per codeword to the top.
+
+``udf_prof`` holds the per-ONU profile and error counters in the partition's
+single-port memory and the port registers.
+
+At the top, ``udf_gnt`` routes allocation records to the ports' queues and
+frame counts to every port. Each ``udf_stitch`` joins a port's fragments with
+their source's saved residue and packs full beats into the port's reassembly
+memory, in a head ring for the burst's first codeword and a tail ring for the
+rest. ``udf_ctx`` keeps the residues and the open-frame flags of the 512
+sources. ``udf_egress`` serves the ports in round-robin order and, within a
+port, the head ring first. ``udf_bdesc`` merges the descriptor queues.
+``udf_cfg_if`` and ``udf_regs`` carry the register port across to the core
+clock, and ``udf_time`` keeps the 32-bit arrival-time count.
+
+Each unit is specified in its own section:
+
+.. toctree::
+   :maxdepth: 1
+
+   partition
+   units/frontend
+   units/rsdec
+   units/parse
+   units/top
+
+Solver size
+-----------
+
+The solver's multiplier count sets the start interval, and so the shortest
+burst spacing that keeps the latency fixed. Every Berlekamp-Massey iteration
+needs 16 products for the discrepancy and 17 for the update, 33 in all, and
+t = 16 takes 32 iterations.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``SOLVER_MULTS``
+     - cycles per iteration
+     - solve
+     - start interval
+   * - 9 to 10
+     - 4
+     - 130 cycles
+     - 130 cycles
+   * - 11 to 16
+     - 3
+     - 98 cycles
+     - 98 cycles
+   * - 17 to 32
+     - 2
+     - 66 cycles
+     - 66 cycles
+   * - 33
+     - 2, two codewords interleaved
+     - 64 cycles
+     - 32 cycles
+
+The shortest legal XGS-PON burst (4 guard, 4 preamble and 4 delimiter words
+and one codeword of 12 data and 32 parity bytes) ends a codeword every 34
+cycles, so only 33 multipliers keep every first codeword's latency fixed.
+The RTL keeps the parameter and builds only 33.
+
+Latency
+-------
+
+The bound runs from the cycle in which the word holding the last bit of a
+burst's first codeword is at a west pin to the first egress beat that carries
+bytes of that codeword, and to that codeword's descriptor, at the east pins.
+It is at most 96 cycles in both modes. The partition's part is a fixed count
+for every codeword length and error count. The top adds a fixed count, plus
+one cycle for each other port's beat or descriptor ahead in the round-robin,
+at most three.
+
+.. list-table::
+   :header-rows: 1
+
+   * - segment
+     - cycles
+     - running total
+   * - west pins to decoder input, aligned and descrambled or compacted
+     - 4
+     - 4
+   * - syndromes final
+     - 2
+     - 6
+   * - key-equation solver, with its start alignment
+     - 65
+     - 71
+   * - Chien search of the first 16 positions, error values, first readout
+       beat
+     - 3
+     - 74
+   * - readout of the longest XGS-PON header layout (8 beats) and the parser
+     - 10
+     - 84
+   * - partition output, stitcher, head ring, egress, round-robin (up to 3)
+     - 10
+     - 94
+   * - descriptor: verdict at 87, partition output, queue, merge, round-robin
+     - 8
+     - 95
+
+The longest header layout is the 4-byte burst header, the 48-byte PLOAMu, a
+4-byte DBRu and the 8-byte XGEM header. Every other layout, and every
+10G-EPON burst, delivers its first payload earlier. No stage may be added
+to this path, and each unit's section lists its cycles register by register.
+
+A codeword that is not the first of its burst may wait for the solver (see
+the decoder's section), so only first codewords have a fixed latency. The
+descriptor's arrival time gives ranging the exact reference in either case.
+
+Burst spacing
+-------------
+
+Within a burst, codewords follow each other as the line delivers them, and a
+shortened last codeword may end fewer than 32 cycles after the one before it.
+The decoder then holds it until the solver's next start, and it is corrected
+normally. Between bursts, the first codeword of a burst must end late enough
+that it finds the solver free on arrival. The exact rule, and the behaviour
+when a burst breaks it, are given in the decoder's section. A codeword that
+breaks the rule is passed on uncorrected, marked uncorrectable and counted in
+``late_cw``, and no codeword in flight is harmed.
+
+Back-to-back bursts may alternate standards with only a few guard cycles.
+The last codeword of one burst is then solved and corrected while the next
+burst's first codeword fills the buffer. Mode and length travel with each
+codeword, so the two never mix.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum length
+     - what it clears
+   * - ``rst_core_n``
+     - 8 ``clk_core`` cycles
+     - every partition, the grant skid register, stitchers, open-frame and
+       continuity flags, egress and descriptor queues, core counters, the
+       core side of the register port
+   * - ``rst_cfg_n``
+     - 8 ``clk_cfg`` cycles
+     - the ``clk_cfg`` side of the register port
+
+Eight cycles cover the two-stage synchronizer and leave the synchronized
+reset asserted for six cycles of its clock, which is longer than any pipeline
+in the block needs to return to idle, since every control register is reset
+directly. The profile memory and the context residues are not cleared; the
+open-frame flags decide whether a residue is read at all. The register-port
+handshake and its behaviour across each reset are given in *Dacnis-UDF
+interface*, section Clocks and resets.
+
+Size
+----
+
+The trial estimate was 24,000 cells per partition and 14,000 at the top,
+110,000 in all. The first synthesis corrects these figures, neither padded
+nor cut, in the section below. Planned sizes of the specification are 48,000
+cells for a partition and 28,000 for the top.
+
+.. include:: size.rst
+
+Floorplan
+---------
+
+The die is 1.3 times as wide as tall. The four partitions are stacked on the
+west edge with plain channels of at most 12 um between them, so that each
+partition's PHY pins sit on the die's west edge and its data flows west to
+east. The top region on the east side holds the six top memories in three
+columns against the east edge, with their pins facing the logic. The
+stitchers sit beside the partitions' east edges, the egress and descriptor
+logic next to the memories, and the egress pins on M6 reach the east edge over
+the memories. Grant and register ports enter on the north edge above the top
+region.
+
+Inside a partition the delineator fills the west third, the codeword buffer
+sits on the south edge at the middle, and the profile memory on the north
+edge at the east end. Every partition pin but the PHY ones is on its east
+edge. The outline gives 52% utilization at the floorplan stage.
+
+Partitions route on M1 to M6, and their power grid ends with straps on M5 and
+M6, pinned on M6. The top routes signals up to M7, whose straps also land the
+M8 and M9 mesh on the partitions' M6 pins. The static IR-drop limit of 3% is
+shared out as 0.5% inside a partition and 2.5% from the bumps to the
+partition pins and top cells. SLVT cells stay at or under 35% of each level's
+cells.
+
+The sizes and margins are derived in *Dacnis-UDF physical design*.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - size (um)
+     - use
+     - count
+     - wrapper
+     - analysis power
+   * - ``fakeregfile_128x64``
+     - 8.36 x 33.6
+     - codeword buffer, each partition
+     - 4
+     - ``udf_sram_cwbuf``
+     - 2.0 mW
+   * - ``fakeram7_128x64``
+     - 16.72 x 21.6
+     - ONU profiles and counters, each partition
+     - 4
+     - ``udf_sram_prof``
+     - 1.0 mW
+   * - ``fakeram_256x128``
+     - 16.72 x 84.0
+     - reassembly store, one per port, top
+     - 4
+     - ``udf_sram_store``
+     - 2.5 mW
+   * - ``fakeram_256x64``
+     - 16.72 x 42.0
+     - source contexts, top
+     - 2
+     - ``udf_sram_ctx``
+     - 1.5 mW
+
+Both clocks of the two-port memory are ``clk_core``. Each memory has a model
+of its own in the project with the kit's pin names. The kit gives these
+memories a typical timing view only, so every figure that rests on it is an
+estimate, and timing derates them by 10%.

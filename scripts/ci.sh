@@ -1,0 +1,45 @@
+#!/bin/bash
+# Landing checks, run by .ci/run and by hand with `make ci`.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+failures=()
+
+step() {
+    local name=$1
+    shift
+    echo "=== $name: $*"
+    local start=$SECONDS
+    if "$@"; then
+        passed=$((passed + 1))
+        echo "=== $name: passed in $((SECONDS - start)) s"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "=== $name: FAILED in $((SECONDS - start)) s"
+    fi
+}
+
+# Model
+step model python3 -m pytest -q tests/model
+
+# Function at both levels
+step signoff-port signoff run signoff/udf_port.toml --only lock,design,bench --out build/signoff/ci-port
+step signoff-top signoff run signoff/udf_top.toml --only lock,design,bench --out build/signoff/ci-top
+
+# Flow through placement of the partition, then equivalence
+step flow make ci-flow
+step floorplan make check-floorplan
+step equivalence make equiv
+
+# Constraints of every level before routing
+step early-port make early-port
+step early-top make early-top
+
+for name in "${failures[@]}"; do
+    echo "failed: $name"
+done
+echo "ci: $passed passed, $failed failed"
+test "$failed" -eq 0
