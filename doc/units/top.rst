@@ -1,0 +1,475 @@
+Top units
+=========
+
+The top joins the four port partitions to the pins. Fragment beats from each
+partition are stitched into whole frames, held in that port's reassembly
+memory and merged onto the egress bus. Descriptors are queued per port and
+merged onto the descriptor bus, and each one also feeds the verdict history
+that decides ``eg_err`` for uncorrectable codewords. Grants reach the ports
+through a skid register, and the register port crosses from ``clk_cfg`` to
+the core clock.
+
+Cycle numbers in this section count from the cycle in which a fragment beat
+(cycle P) or a descriptor (cycle D) is on the partition's output flops.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - instances
+     - job
+   * - ``udf_time``
+     - 1
+     - 32-bit arrival-time count, 0 after reset, one step per cycle
+   * - ``udf_gnt``
+     - 1
+     - grant skid register, routing of allocation and frame-count records
+   * - ``udf_cfg_if``
+     - 1
+     - ``clk_cfg`` side of the register port
+   * - ``udf_regs``
+     - 1
+     - core side of the register port, top registers and counters
+   * - ``udf_stitch``
+     - 4
+     - joins fragments, packs beats, writes the head and tail rings of one port
+   * - ``udf_ctx``
+     - 1
+     - residues in two 256x64 macros, open-frame and continuity flags in flops
+   * - ``udf_egress``
+     - 1
+     - verdict history, round-robin over the ports, egress output buffer
+   * - ``udf_bdesc``
+     - 1
+     - descriptor queues and merge
+   * - ``udf_sram_store``, ``udf_sram_ctx``
+     - 4, 2
+     - wrappers of ``fakeram_256x128`` and ``fakeram_256x64``
+   * - ``udf_icg``, ``udf_sync``, ``udf_rst_sync``
+     - as needed
+     - clock gate, two-flop synchronizer, reset synchronizer
+
+``udf_rst_sync`` passes the reset pin through ``udf_sync``, so both
+assertion and release take two cycles of the clock, and it holds its output
+high while ``scan_mode`` is 1. The top has one for each clock. ``udf_icg``
+wraps the kit cell ``ICGx1_ASAP7_75t_R`` with its test enable on ``scan_en``.
+The top's own scan chains (16 to 19) are stitched after synthesis, and the RTL
+ties ``scan_out[19:16]`` low.
+
+Fragment path
+-------------
+
+Each stitcher works on one port's fragment stream, in which fragments never
+interleave. A beat passes four stages.
+
+In S1 the beat is registered next to the partition and its source's flags
+are looked up. A first beat (``frag_sof``) whose source has its open-frame
+flag set continues a frame from an earlier burst, so we read that source's
+context word. The context macro of a port pair serves one access per cycle.
+A read that loses to the other port is retried in S2 with priority, and the
+word reaches the merge in S4 either way. S2 and S3 only carry the beat while
+the read is under way.
+
+In S4 the beat is merged with the residue, which is the context word for a
+continuing first beat, nothing for a new frame, and the stitcher's own
+residue register otherwise. The merge joins the residue (0 to 7 bytes) and
+the beat (0 to 8 bytes) into up to 15 bytes, sends a full 8-byte beat when
+there is one and keeps the rest. At the end of a frame the rest goes out as
+the EOP beat, so a frame end can give two beats in one cycle, and the second
+waits in a one-entry spill register. At the end of a fragment that does not
+end its frame (``frag_lf`` low) the residue and the pending-SOP bit are
+written back to the context macro.
+
+A beat with ``frag_head`` goes to the head ring, any other beat to the tail
+ring. A ring is a region of the store macro followed by a four-entry flop
+FIFO, and the egress reads only the FIFO. A beat written while its ring's
+macro region is empty, with no read of it under way, goes straight into the
+FIFO. Otherwise it is written into the macro, and the macro is read into the
+FIFO in cycles without a write, head ring first.
+
+The egress looks at the head entry of each port's head ring, or of its tail
+ring when the head ring is empty. An EOP beat is offered only once its
+codeword's descriptor has arrived. In E1 a round-robin picks one port and
+pops its entry, and in E2 the 32:1 mux takes the entry, adds the verdict to
+``eg_err`` and writes the beat into a three-entry output buffer whose head
+drives the pins. The pick runs on credits for that buffer, so ``eg_ready``
+reaches only the buffer and the credit count.
+
+.. list-table:: Fragment beat, register by register
+   :header-rows: 1
+
+   * - cycle
+     - registers holding the beat
+     - work in the cycle
+   * - P
+     - partition ``frag_*`` flops
+     - wire to the stitcher
+   * - P + 1
+     - ``u_stitch<p>.s1_*``
+     - flag lookup, first context read
+   * - P + 2
+     - ``s2_*``
+     - second context read if the first lost, macro output
+   * - P + 3
+     - ``s3_*``, ``s3_context``
+     - macro output of the second read
+   * - P + 4
+     - ``s4_*``, ``s4_context``
+     - merge, ring write (into the FIFO when the ring is empty)
+   * - P + 5
+     - ring FIFO entry ``fifo``
+     - round-robin pick (E1), pop
+   * - P + 6
+     - ``u_egress.sel_*``
+     - 32:1 entry mux and verdict (E2)
+   * - P + 7
+     - ``eg_*`` (``out_beat``)
+     - on the pins
+
+The beat is on ``eg_valid`` in cycle P + 7 when ``eg_ready`` is high and the
+ring was empty, plus one cycle for each other port's beat picked ahead of it
+(at most 3). An EOP beat can also wait for its verdict. The long wires from
+the west side to the east side run between P and P + 1 and between the S4
+logic and the FIFO, both from flop to flop.
+
+Descriptor path
+---------------
+
+.. list-table:: Descriptor, register by register
+   :header-rows: 1
+
+   * - cycle
+     - registers holding the descriptor
+     - work in the cycle
+   * - D
+     - partition ``desc_*`` flops
+     - wire to the queues
+   * - D + 1
+     - ``u_bdesc.in_*``
+     - queue write, or a drop when the queue is full
+   * - D + 2
+     - queue entry, ``verdict_valid``
+     - round-robin pick, pop
+   * - D + 3
+     - ``sel_*``, verdict history
+     - 4:1 mux, port number added as bits 71:70
+   * - D + 4
+     - ``bd_*``
+     - on the pins
+
+The descriptor is on ``bd_valid`` in cycle D + 4 with ``bd_ready`` high, plus
+one cycle for each other port's descriptor ahead of it (at most 3). Each port
+has an 8-entry queue. The three-entry output buffer sits behind the merge, so
+with ``bd_ready`` held low a port can hold up to 11 descriptors before one is
+dropped. Every descriptor that leaves a partition, dropped or not, enters its
+port's verdict history in cycle D + 3.
+
+Reassembly rings
+----------------
+
+Each port's 256x128 store holds both rings, one beat per entry.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ring
+     - macro entries
+     - flop FIFO
+     - refused for data at
+   * - head
+     - 0 to 63
+     - 4
+     - 57 entries in use
+   * - tail
+     - 64 to 255
+     - 4
+     - 185 entries in use
+
+The head ring holds only the first codeword of each burst, at most 27 beats.
+The egress drains one beat per cycle for all four ports, so a port whose
+first codeword arrives while the three others also stream keeps about three
+quarters of it queued, some 20 beats. 64 entries hold two such codewords with
+room for the refusal margin. The tail ring takes the rest of each burst. A
+port's readout delivers a full codeword (27 beats) in a burst of one beat per
+cycle every 124 cycles at most, about 0.22 beats per cycle, and four ports
+stay under the egress's one beat per cycle. The backlog therefore comes from
+bursts that line up and from ``eg_ready`` held low, and 192 entries hold about
+seven full codewords of it.
+
+We store one beat per entry. The macro is single-port, so a cycle holds either
+a write or a read, and a beat costs two accesses. On average a port uses well
+under half of the cycles (0.22 writes and 0.22 reads), and during a readout
+burst the writes take every cycle while the egress drains the flop FIFO, and
+the reads catch up in the rest of the codeword time. Two beats per entry would
+halve the accesses, but the tags of two beats do not fit beside 128 bits of
+data.
+
+.. list-table:: Ring entry
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 63:0
+     - data, byte 0 in bits 63:56
+   * - 66:64
+     - byte count, 0 meaning 8
+   * - 67, 68, 69
+     - SOP, EOP, error
+   * - 76:70
+     - source (allocation index)
+   * - 84:77
+     - codeword sequence number, extended to 8 bits
+   * - 85
+     - the EOP waits for the verdict of that codeword
+   * - 86, 95:87
+     - barrier valid, barrier (tail write count)
+   * - 127:96
+     - 0
+
+Within one source the beats leave in order. The egress serves a port's tail
+ring only while its head ring is empty or its head entry waits at a barrier.
+A head beat of a source that may still have beats in the tail ring carries
+the tail ring's write count at the time it was written, and it leaves only
+after the tail ring has been read that far. The stitcher marks a source in a
+32-bit table by the low five bits of its number when it writes a tail beat,
+and clears the table whenever the tail ring is empty. A false mark only costs
+a barrier.
+
+A fragment whose beat finds its ring with fewer free entries than the margin
+(12, for the beats in S2 to S4 and the spill) is dropped from that beat to its
+end, and ``ring_drops<p>`` counts it. If the frame has already delivered
+bytes, the stitcher then writes a close beat, which uses the margin. If the
+fragment does not end its SDU, the rest of the SDU arrives in a later burst as
+a new frame, and the continuity-unknown flag gives its EOP ``eg_err``.
+
+Frame rules
+-----------
+
+The open-frame flag of a source is set by the first fragment of a frame and
+cleared when the frame ends. A first beat on a source whose flag is clear
+starts a frame, and its first delivered beat has SOP. A first beat on a
+source whose flag is set continues the open frame. The SOP can also come
+later, since a frame whose first fragments give fewer than 8 bytes has
+delivered nothing yet, and this is kept as a pending-SOP bit in the context
+word.
+
+``eg_err`` is set on the EOP beat when any of these holds:
+
+- ``frag_err`` on the last beat
+- the source's continuity-unknown flag was set (the flag then clears)
+- any codeword of the frame was uncorrectable
+- the frame was closed by a loss or by a full ring
+
+A loss (``lost_valid``) sets the source's continuity-unknown flag. If the
+source has an open frame that has delivered bytes, the frame is closed by an
+EOP beat of one zero byte (``eg_bytes`` = 1) with ``eg_err``, the residue is
+discarded and ``lost_closes<p>`` counts it. An open frame that has delivered
+nothing is dropped, and it is still counted. Lost events wait in an 8-entry
+queue and are taken only when no beat is in S1 to S4, so that the write-back
+of the fragment before them has reached the context unit.
+
+A beat with ``frag_empty`` carries no byte. When it ends a frame with a
+residue, the residue is the EOP beat. When the frame's bytes filled whole
+beats and the empty beat is right behind the last of them, the merge makes
+that beat the EOP (``eg_bytes`` has no code for zero bytes). When the empty
+beat comes later, the last full beat has already left, and the frame is
+closed with one zero byte and ``eg_err``. A frame with no byte at all is not
+delivered.
+
+Verdicts
+~~~~~~~~
+
+Each port's descriptors carry its running sequence number modulo 8, and
+``frag_cw`` names the sequence number of a beat's codeword. The egress counts
+the port's descriptors in 8 bits and keeps one uncorrectable bit for each of
+the last 32. The stitcher extends ``frag_cw`` to 8 bits as the number within
+-4 and +3 of that count, so the ring entry names its codeword without wrap.
+A verdict that has fallen out of the last 32 reads as uncorrectable.
+
+The verdict for a frame's codewords other than the last is taken in the
+stitcher. When the beats of a fragment move on to a new codeword, the verdict
+of the one before has arrived, since the partition gives each codeword's
+verdict 13 cycles after its first readout beat and the next codeword starts
+after a full codeword of readout or a burst gap. A fragment that ends with its
+SDU still open leaves its last codeword in a 4-entry pending list, one for
+each allocation of a burst, and the verdict marks the frame when it arrives.
+The EOP beat itself waits in the ring until its own codeword's verdict has
+arrived, and the egress adds that verdict.
+
+Register port
+-------------
+
+``udf_cfg_if`` answers the pins with the four-phase handshake and carries
+each access across as a level request (``xreq``) with the address, data and
+direction held in ``clk_cfg`` flops. ``udf_regs`` sees ``xreq`` through
+``udf_sync``, serves a top address at once or sends a partition address to
+the port as a one-cycle ``reg_req``, and raises the level acknowledge
+``xack`` with the read data and error held in core flops. The ``clk_cfg`` side
+samples ``xack`` and the core's up flag (``core_up``) through ``udf_sync``.
+Both held buses are only read while the synchronized level that qualifies
+them is high.
+
+``core_up`` is low in core reset and stays low after it until the core side
+has seen ``xreq`` low. The ``clk_cfg`` side waits for ``xack`` low after its
+own reset. A request that finds ``core_up`` low, or whose core goes down while
+the request is crossing, waits up to 7 ``clk_cfg`` cycles for it to come up
+and is sent again, and otherwise completes with ``cfg_err`` and a zero
+``cfg_rdata``. A request held through a whole core reset is therefore refused
+with no effect, and one that starts in the first ``clk_cfg`` cycle after a core
+reset is served.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum length
+     - behaviour
+   * - ``rst_core_n``
+     - 8 ``clk_core`` cycles
+     - clears the core side, stitchers, flags, rings, queues and counters, and
+       requests complete with ``cfg_err`` until the core is up
+   * - ``rst_cfg_n``
+     - 8 ``clk_cfg`` cycles
+     - clears the ``clk_cfg`` side, and an access already started on the core
+       side completes there with its result discarded
+
+The register-port reset must outlast a core-side access in flight, which
+takes the synchronizer and the partition's register latency. Eight
+``clk_cfg`` cycles (40 ns) cover partition accesses of up to 30 core cycles.
+
+Top registers
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - source
+   * - 0x0000
+     - ``id``
+     - constant 0x55DF0001
+   * - 0x0001
+     - ``scratch``
+     - 32-bit register, 0 after core reset
+   * - 0x0010 + p
+     - ``ring_drops<p>``
+     - one count per fragment dropped on a full ring
+   * - 0x0014 + p
+     - ``lost_closes<p>``
+     - one count per loss that finds an open frame
+   * - 0x0018
+     - ``bd_drops``
+     - descriptors dropped, up to four in a cycle
+
+Grants
+------
+
+``udf_gnt`` takes a record when ``gnt_valid`` and ``gnt_ready`` are both high.
+``gnt_ready`` is a flop that is low in reset, in the first cycle after it, and
+while both skid entries are full. An allocation record at the head waits for
+its port's ``alloc_space`` and is sent as a one-cycle ``alloc_valid`` with
+``alloc_data``. Because ``alloc_space`` is registered in the port and may not
+yet count the last record, a port is sent at most one record in three cycles.
+A low frame-count record is stored, and the high record sends the 51-bit count
+to all four ports with ``frame_valid``. Kind 3 is dropped. A core reset clears
+what the skid register holds.
+
+Rules the top relies on
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - rule
+     - reason
+   * - an allocation appears once in a burst, and its next fragment comes at
+       least 6 cycles after the fragment that left its residue
+     - the context read must see the write-back
+   * - a lost event comes between fragments, and between bursts for a lost
+       burst
+     - it waits for an empty pipeline
+   * - a fragment is preceded by a cycle without a beat (a header or start
+       block)
+     - the spill register holds one extra beat
+   * - the verdict of codeword c reaches the top before the beats of c + 1
+     - the stitcher reads it on a change of codeword
+   * - a partition answers a register access within 30 cycles
+     - register-port reset length
+
+Verification
+------------
+
+The unit benches are in ``tb/unit``. Each prints ``BENCH PASS`` or ``BENCH
+FAIL`` as its last line and runs in Verilator (``--binary --timing``) and in
+the simulator. ``+wrong_expect`` changes one expected value in each bench, and
+all three then end with ``BENCH FAIL``. The top's bench replaces ``udf_port``
+with ``tb/unit/udf_port_model.sv``, which takes its port number from
+``phy_data[1:0]`` and its outputs from the bench, and the clock gates run on
+the model in ``tb/macros``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bench
+     - checks
+   * - ``udf_cfg_tb``
+     - top and partition reads and writes, unmapped addresses, accesses in core
+       reset (refused, no partition write), an access in the first cycle after
+       each reset, a core reset of minimum length at 40 offsets into an
+       access, a register-port reset of minimum length at 24 offsets with the
+       next access checked for a stale result, both resets together
+   * - ``udf_gnt_tb``
+     - records offered during and right after reset, ``gnt_ready`` low in
+       and right after reset, 400 random records with frame counts, a full
+       port queue holding the bus, reset in mid-traffic
+   * - ``udf_top_units_tb``
+     - ``udf_top`` with stand-in partitions: the P + 7 and D + 4 latencies,
+       first beats of four ports in one cycle leaving in P + 7 to P + 10, EOP
+       held for its verdict, uncorrectable codewords, loss closes and
+       continuity, head beats passing tail beats, the barrier for a source in
+       both rings, empty last beats, 40 rounds of random bursts on four ports
+       with cut SDUs, losses and back-pressure against a reference model,
+       descriptor drops, a full ring with ``eg_ready`` low, a core reset in
+       mid-traffic with no offer while it lasts
+
+``udf_top_units_tb`` passed with 20 seeds in Verilator and with several in
+the simulator. Removing the barrier makes it fail.
+
+Size
+----
+
+A synthesis of ``udf_top`` at the slow corner (RVT cells) with the partitions
+as black boxes gives 41,174 cells, 12,372 of them registers and 68 clock
+gates. The layout estimate misses the clock by 7 ps on the path from the
+``gnt_ready`` flop to its pin, which has half the period as output delay. The
+count is well above the 28,000 cells planned for the top. The units
+synthesized alone give the split below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - cells
+     - registers
+   * - ``udf_stitch`` (each of 4)
+     - 6,580
+     - 1,802
+   * - ``udf_ctx``
+     - 5,567
+     - 1,320
+   * - ``udf_bdesc``
+     - 5,236
+     - 2,812
+   * - ``udf_egress``
+     - 4,322
+     - 410
+
+The ring FIFO slots, the descriptor queue entries and the pending
+write-backs each sit behind a ``udf_icg``, since they are wide banks written
+in few cycles, and this saves their hold muxes. Most of what remains is the
+per-source flag tables (1,024 frame flags and 640 stitcher flags with their
+lookups), the 32:1 entry mux of the egress and the queue read muxes.

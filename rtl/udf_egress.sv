@@ -1,0 +1,202 @@
+// The egress offers each port's head-ring entry, or its tail-ring entry when
+// the head ring is empty or waits at a barrier, and holds an EOP beat until
+// its codeword's verdict has arrived. A round-robin picks one port (E1) and
+// the entry mux follows in the next cycle (E2), adding the verdict to eg_err,
+// into a three-entry output buffer that the pick fills on credits.
+module udf_egress (
+  input  logic          clk,
+  input  logic          rst_n,
+
+  input  logic [3:0]    verdict_valid,
+  input  logic [3:0]    verdict_uncorr,
+  output logic [31:0]   verdict_count,
+  output logic [127:0]  verdict_table,
+
+  input  logic [3071:0] ring_slots,
+  input  logic [15:0]   ring_read_ptr,
+  input  logic [7:0]    ring_ready,
+  input  logic [3:0]    head_busy,
+  input  logic [35:0]   tail_pop_count,
+  output logic [7:0]    ring_pop,
+
+  output logic          eg_valid,
+  input  logic          eg_ready,
+  output logic [63:0]   eg_data,
+  output logic [2:0]    eg_bytes,
+  output logic          eg_sop,
+  output logic          eg_eop,
+  output logic [1:0]    eg_port,
+  output logic [6:0]    eg_source,
+  output logic          eg_err
+);
+
+  localparam int E_BYTES   = 64;
+  localparam int E_SOP     = 67;
+  localparam int E_EOP     = 68;
+  localparam int E_ERR     = 69;
+  localparam int E_SOURCE  = 70;
+  localparam int E_CW      = 77;
+  localparam int E_HAS_CW  = 85;
+  localparam int E_BAR_VAL = 86;
+  localparam int E_BAR     = 87;
+  localparam int ENTRY     = 96;
+
+  function automatic logic verdict_arrived(input logic [7:0] seq, input logic [7:0] count);
+    logic [7:0] age;
+    age = count - 8'd1 - seq;
+    return !age[7];
+  endfunction
+
+  // The table keeps the last 32 verdicts, and an older one reads as
+  // uncorrectable
+  function automatic logic verdict_bad(input logic [7:0] seq, input logic [7:0] count, input logic [31:0] history);
+    logic [7:0] age;
+    age = count - 8'd1 - seq;
+    return (age[7:5] != 3'b000) || history[seq[4:0]];
+  endfunction
+
+  function automatic logic entry_ready(input logic [ENTRY-1:0] e, input logic [7:0] count);
+    return !e[E_EOP] || !e[E_HAS_CW] || verdict_arrived(e[E_CW +: 8], count);
+  endfunction
+
+  // Verdict history, one bit per descriptor sequence number modulo 32
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      verdict_count <= '0;
+      verdict_table <= '0;
+    end else begin
+      for (int p = 0; p < 4; p++) begin
+        if (verdict_valid[p]) begin
+          verdict_count[8*p +: 8] <= verdict_count[8*p +: 8] + 8'd1;
+          verdict_table[32*p + int'(verdict_count[8*p +: 5])] <= verdict_uncorr[p];
+        end
+      end
+    end
+  end
+
+  // Offers
+  logic [ENTRY-1:0] head_entry [0:3];
+  logic [ENTRY-1:0] tail_entry [0:3];
+  logic [3:0]       offer;
+  logic [3:0]       offer_ring;
+  logic [3:0]       head_blocked;
+  logic [8:0]       barrier_age [0:3];
+
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      head_entry[p]   = ring_slots[ENTRY*(8*p + int'(ring_read_ptr[4*p +: 2])) +: ENTRY];
+      tail_entry[p]   = ring_slots[ENTRY*(8*p + 4 + int'(ring_read_ptr[4*p+2 +: 2])) +: ENTRY];
+      barrier_age[p]  = tail_pop_count[9*p +: 9] - head_entry[p][E_BAR +: 9];
+      head_blocked[p] = head_entry[p][E_BAR_VAL] && barrier_age[p][8];
+      offer[p]        = 1'b0;
+      offer_ring[p]   = 1'b0;
+      if (ring_ready[2*p] && !head_blocked[p]) begin
+        offer[p] = entry_ready(head_entry[p], verdict_count[8*p +: 8]);
+      end else if (!head_busy[p] || (ring_ready[2*p] && head_blocked[p])) begin
+        offer[p]      = ring_ready[2*p+1] && entry_ready(tail_entry[p], verdict_count[8*p +: 8]);
+        offer_ring[p] = 1'b1;
+      end
+    end
+  end
+
+  // E1: round-robin pick on credits
+  logic [1:0] last_port;
+  logic       pick_valid;
+  logic [1:0] pick_port;
+  logic [1:0] credits;
+
+  always_comb begin
+    pick_valid = 1'b0;
+    pick_port  = last_port;
+    for (int step = 4; step >= 1; step--) begin
+      if (offer[2'(last_port + 2'(step))] && credits != 2'd0) begin
+        pick_valid = 1'b1;
+        pick_port  = 2'(last_port + 2'(step));
+      end
+    end
+    ring_pop = '0;
+    if (pick_valid) begin
+      ring_pop[2*pick_port + {1'b0, offer_ring[pick_port]}] = 1'b1;
+    end
+  end
+
+  logic       sel_valid;
+  logic [1:0] sel_port;
+  logic       sel_ring;
+  logic [1:0] sel_slot;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      last_port <= 2'd3;
+      sel_valid <= 1'b0;
+    end else begin
+      sel_valid <= pick_valid;
+      if (pick_valid) begin
+        last_port <= pick_port;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    sel_port <= pick_port;
+    sel_ring <= offer_ring[pick_port];
+    sel_slot <= ring_read_ptr[4*pick_port + 2*offer_ring[pick_port] +: 2];
+  end
+
+  // E2: entry mux and final error
+  logic [ENTRY-1:0] sel_entry;
+  logic             sel_err;
+  logic [78:0]      beat;
+
+  assign sel_entry = ring_slots[ENTRY*(8*int'(sel_port) + 4*int'(sel_ring) + int'(sel_slot)) +: ENTRY];
+  assign sel_err   = sel_entry[E_ERR]
+                  || (sel_entry[E_EOP] && sel_entry[E_HAS_CW]
+                      && verdict_bad(sel_entry[E_CW +: 8], verdict_count[8*sel_port +: 8], verdict_table[32*sel_port +: 32]));
+  assign beat      = {sel_entry[63:0], sel_entry[E_BYTES +: 3], sel_entry[E_SOP], sel_entry[E_EOP],
+                      sel_port, sel_entry[E_SOURCE +: 7], sel_err};
+
+  // Output buffer: eg_* flops plus two skid entries
+  logic [78:0] out_beat;
+  logic [78:0] skid [0:1];
+  logic [1:0]  skid_count;
+  logic        out_pop;
+
+  assign out_pop = eg_valid && eg_ready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      credits    <= 2'd3;
+      eg_valid   <= 1'b0;
+      skid_count <= '0;
+    end else begin
+      credits <= credits - 2'(pick_valid) + 2'(out_pop);
+      if (!eg_valid || eg_ready) begin
+        if (skid_count != 2'd0) begin
+          eg_valid   <= 1'b1;
+          skid_count <= skid_count - 2'd1 + 2'(sel_valid);
+        end else begin
+          eg_valid <= sel_valid;
+        end
+      end else if (sel_valid) begin
+        skid_count <= skid_count + 2'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!eg_valid || eg_ready) begin
+      if (skid_count != 2'd0) begin
+        out_beat <= skid[0];
+        skid[0]  <= (skid_count == 2'd2) ? skid[1] : beat;
+        skid[1]  <= beat;
+      end else begin
+        out_beat <= beat;
+      end
+    end else if (sel_valid) begin
+      skid[skid_count[0]] <= beat;
+    end
+  end
+
+  assign {eg_data, eg_bytes, eg_sop, eg_eop, eg_port, eg_source, eg_err} = out_beat;
+
+endmodule

@@ -1,0 +1,788 @@
+// A fragment beat is registered and its source's flags looked up (S1), waits
+// two stages for a context read when its frame continues from an earlier
+// burst (S2, S3), and is merged with the saved residue into full 8-byte beats
+// (S4). Beats go to the head ring (frag_head) or the tail ring, each a region
+// of the store macro followed by a four-entry flop FIFO that the egress reads.
+module udf_stitch (
+  input  logic           clk,
+  input  logic           rst_n,
+  input  logic           scan_en,
+
+  input  logic           frag_valid,
+  input  logic [63:0]    frag_data,
+  input  logic [2:0]     frag_bytes,
+  input  logic           frag_sof,
+  input  logic           frag_eof,
+  input  logic           frag_lf,
+  input  logic           frag_err,
+  input  logic           frag_empty,
+  input  logic           frag_head,
+  input  logic [6:0]     frag_alloc,
+  input  logic [2:0]     frag_cw,
+  input  logic           lost_valid,
+  input  logic [6:0]     lost_alloc,
+
+  input  logic [7:0]     verdict_count,
+  input  logic [31:0]    verdict_table,
+
+  output logic [6:0]     flag_source,
+  input  logic           flag_open,
+  input  logic           flag_cu,
+  output logic           open_set,
+  output logic           open_clear,
+  output logic           cu_set,
+  output logic           cu_clear,
+
+  output logic           read_request,
+  output logic [6:0]     read_source,
+  output logic           read_retry,
+  output logic [6:0]     retry_source,
+  input  logic           read_grant,
+  input  logic           retry_grant,
+  input  logic [63:0]    read_data,
+  output logic           wb_valid,
+  output logic [6:0]     wb_source,
+  output logic [63:0]    wb_data,
+
+  output logic [767:0]   ring_slots,
+  output logic [3:0]     ring_read_ptr,
+  output logic [1:0]     ring_ready,
+  output logic           head_busy,
+  output logic [8:0]     tail_pop_count,
+  input  logic [1:0]     ring_pop,
+
+  output logic           ring_drop,
+  output logic           lost_close
+);
+
+  // Ring entry fields
+  localparam int E_BYTES   = 64;
+  localparam int E_SOP     = 67;
+  localparam int E_EOP     = 68;
+  localparam int E_ERR     = 69;
+  localparam int E_SOURCE  = 70;
+  localparam int E_CW      = 77;
+  localparam int E_HAS_CW  = 85;
+  localparam int E_BAR_VAL = 86;
+  localparam int E_BAR     = 87;
+  localparam int ENTRY     = 96;
+
+  // Ring sizes in the macro, head at 0 and tail above it
+  localparam int HEAD_SIZE = 64;
+  localparam int TAIL_SIZE = 192;
+  localparam int MARGIN    = 12;
+
+  function automatic logic verdict_arrived(input logic [7:0] seq, input logic [7:0] count);
+    logic [7:0] age;
+    age = count - 8'd1 - seq;
+    return !age[7];
+  endfunction
+
+  // The table keeps the last 32 verdicts, and an older one reads as
+  // uncorrectable
+  function automatic logic verdict_bad(input logic [7:0] seq, input logic [7:0] count, input logic [31:0] history);
+    logic [7:0] age;
+    age = count - 8'd1 - seq;
+    return (age[7:5] != 3'b000) || history[seq[4:0]];
+  endfunction
+
+  // Input stage (S1)
+
+  logic        s1_valid;
+  logic [63:0] s1_data;
+  logic [2:0]  s1_bytes;
+  logic        s1_sof;
+  logic        s1_eof;
+  logic        s1_lf;
+  logic        s1_err;
+  logic        s1_empty;
+  logic        s1_head;
+  logic [6:0]  s1_alloc;
+  logic [2:0]  s1_cw;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      s1_valid <= 1'b0;
+    end else begin
+      s1_valid <= frag_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    s1_data  <= frag_data;
+    s1_bytes <= frag_bytes;
+    s1_sof   <= frag_sof;
+    s1_eof   <= frag_eof;
+    s1_lf    <= frag_lf;
+    s1_err   <= frag_err;
+    s1_empty <= frag_empty;
+    s1_head  <= frag_head;
+    s1_alloc <= frag_alloc;
+    s1_cw    <= frag_cw;
+  end
+
+  // Lost events wait here until the pipeline is empty, so that a residue
+  // write-back ahead of them has reached the context unit.
+  logic [6:0] lost_queue [0:7];
+  logic [3:0] lost_write_ptr;
+  logic [3:0] lost_read_ptr;
+  logic       lost_go;
+  logic       pipe_busy;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lost_write_ptr <= '0;
+      lost_read_ptr  <= '0;
+    end else begin
+      if (lost_valid && (lost_write_ptr - lost_read_ptr) != 4'd8) begin
+        lost_write_ptr <= lost_write_ptr + 4'd1;
+      end
+      if (lost_go) begin
+        lost_read_ptr <= lost_read_ptr + 4'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (lost_valid) begin
+      lost_queue[lost_write_ptr[2:0]] <= lost_alloc;
+    end
+  end
+
+  assign lost_go = !s1_valid && !pipe_busy && (lost_write_ptr != lost_read_ptr);
+
+  // Per-source state kept here: frame_bad holds the uncorrectable mark of
+  // an open frame. in_tail marks sources with beats in the tail ring, by the
+  // low five bits of the source, so a false mark only costs a barrier.
+  logic [127:0] frame_bad;
+  logic [31:0]  in_tail;
+
+  logic [1:0]  data_room;
+  logic        dropping;
+  logic        frag_passed;
+  logic        frag_continuing;
+  logic        frag_bad;
+  logic [7:0]  frag_cw_prev;
+
+  logic [6:0]  source;
+  logic        ring_sel;
+  logic        first;
+  logic        continuing;
+  logic        drop_beat;
+  logic [7:0]  cw_ext;
+  logic [2:0]  cw_diff;
+  logic        bad_base;
+  logic        bad_now;
+  logic        frame_ends;
+
+  assign source      = s1_valid ? s1_alloc : lost_queue[lost_read_ptr[2:0]];
+  assign flag_source = source;
+  assign ring_sel    = !s1_head;
+  assign first       = s1_sof;
+  assign continuing  = first && flag_open;
+  assign drop_beat   = first ? !data_room[ring_sel] : (dropping || !data_room[ring_sel]);
+  assign frame_ends  = s1_eof && s1_lf;
+
+  // The beat's codeword in the extended descriptor count, within -4..+3
+  assign cw_diff = s1_cw - verdict_count[2:0];
+  assign cw_ext  = cw_diff[2] ? (verdict_count + {5'b11111, cw_diff}) : (verdict_count + {5'b00000, cw_diff});
+
+  // The codeword before a change of codeword has its verdict by now
+  assign bad_base = first ? (continuing && frame_bad[source]) : frag_bad;
+  assign bad_now  = bad_base || (!first && cw_ext != frag_cw_prev && verdict_bad(frag_cw_prev, verdict_count, verdict_table));
+
+  // Tokens into S2
+  logic        t_valid;
+  logic        t_close;
+  logic        t_close_local;
+  logic        t_ctx;
+  logic        t_err;
+
+  always_comb begin
+    open_set      = 1'b0;
+    open_clear    = 1'b0;
+    cu_set        = 1'b0;
+    cu_clear      = 1'b0;
+    t_valid       = 1'b0;
+    t_close       = 1'b0;
+    t_close_local = 1'b0;
+    t_ctx         = 1'b0;
+    t_err         = 1'b0;
+    if (s1_valid && !drop_beat) begin
+      t_valid = 1'b1;
+      t_ctx   = continuing;
+      t_err   = frame_ends && (s1_err || flag_cu || bad_now);
+      if (first && !flag_open && !frame_ends) begin
+        open_set = 1'b1;
+      end
+      if (frame_ends) begin
+        open_clear = 1'b1;
+        cu_clear   = 1'b1;
+      end
+    end else if (s1_valid && s1_eof) begin
+      open_clear = 1'b1;
+      cu_clear   = s1_lf;
+      cu_set     = !s1_lf;
+      if (frag_passed && !first) begin
+        t_valid       = 1'b1;
+        t_close       = 1'b1;
+        t_close_local = 1'b1;
+      end else if (first ? flag_open : frag_continuing) begin
+        t_valid = 1'b1;
+        t_close = 1'b1;
+        t_ctx   = 1'b1;
+      end
+    end else if (lost_go) begin
+      cu_set = 1'b1;
+      if (flag_open) begin
+        open_clear = 1'b1;
+        t_valid    = 1'b1;
+        t_close    = 1'b1;
+        t_ctx      = 1'b1;
+      end
+    end
+  end
+
+  assign read_request = t_valid && t_ctx;
+  assign read_source  = source;
+
+  // Pending verdicts of fragments that end an allocation's region with
+  // the frame still open, one for each allocation of a burst
+  logic [3:0] pend_valid;
+  logic [6:0] pend_source [0:3];
+  logic [7:0] pend_cw [0:3];
+  logic       pend_push;
+
+  assign pend_push = s1_valid && !drop_beat && s1_eof && !s1_lf;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pend_valid <= '0;
+      frame_bad  <= '0;
+      ring_drop  <= 1'b0;
+      lost_close <= 1'b0;
+      dropping   <= 1'b0;
+    end else begin
+      ring_drop  <= s1_valid && drop_beat && s1_eof;
+      lost_close <= lost_go && flag_open;
+
+      for (int i = 0; i < 4; i++) begin
+        if (pend_valid[i] && verdict_arrived(pend_cw[i], verdict_count)) begin
+          pend_valid[i] <= 1'b0;
+          if (verdict_bad(pend_cw[i], verdict_count, verdict_table)) begin
+            frame_bad[pend_source[i]] <= 1'b1;
+          end
+        end
+      end
+
+      if (s1_valid) begin
+        dropping <= drop_beat && !s1_eof;
+        if (s1_eof) begin
+          frame_bad[source] <= pend_push && bad_now;
+        end
+      end else if (lost_go) begin
+        frame_bad[source] <= 1'b0;
+      end
+
+      if (pend_push) begin
+        for (int i = 3; i >= 0; i--) begin
+          if (!pend_valid[i]) begin
+            pend_valid[i] <= 1'b1;
+            break;
+          end
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pend_push) begin
+      for (int i = 3; i >= 0; i--) begin
+        if (!pend_valid[i]) begin
+          pend_source[i] <= source;
+          pend_cw[i]     <= cw_ext;
+          break;
+        end
+      end
+    end
+  end
+
+  // Fragment state
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      frag_passed     <= 1'b0;
+      frag_continuing <= 1'b0;
+      frag_bad        <= 1'b0;
+    end else if (s1_valid) begin
+      frag_passed     <= !s1_eof && !drop_beat && (first || frag_passed);
+      frag_continuing <= first ? flag_open : frag_continuing;
+      frag_bad        <= bad_now;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (s1_valid) begin
+      frag_cw_prev <= cw_ext;
+    end
+  end
+
+  // Context wait stages (S2, S3)
+
+  logic        s2_valid;
+  logic        s2_close;
+  logic        s2_close_local;
+  logic        s2_ctx;
+  logic        s2_granted;
+  logic        s2_err;
+  logic [63:0] s2_data;
+  logic [3:0]  s2_count;
+  logic        s2_first;
+  logic        s2_eof;
+  logic        s2_empty;
+  logic        s2_ends;
+  logic        s2_ring;
+  logic [6:0]  s2_source;
+  logic [7:0]  s2_cw;
+
+  logic        s3_valid;
+  logic        s3_close;
+  logic        s3_close_local;
+  logic        s3_ctx;
+  logic        s3_retried;
+  logic        s3_err;
+  logic [63:0] s3_data;
+  logic [3:0]  s3_count;
+  logic        s3_first;
+  logic        s3_eof;
+  logic        s3_empty;
+  logic        s3_ends;
+  logic        s3_ring;
+  logic [6:0]  s3_source;
+  logic [7:0]  s3_cw;
+  logic [63:0] s3_context;
+
+  logic        s4_valid;
+  logic        s4_close;
+  logic        s4_close_local;
+  logic        s4_ctx;
+  logic        s4_err;
+  logic [63:0] s4_data;
+  logic [3:0]  s4_count;
+  logic        s4_first;
+  logic        s4_eof;
+  logic        s4_ends;
+  logic        s4_ring;
+  logic [6:0]  s4_source;
+  logic [7:0]  s4_cw;
+  logic [63:0] s4_context;
+
+  logic [63:0] byte_mask;
+
+  always_comb begin
+    for (int i = 0; i < 8; i++) begin
+      byte_mask[63-8*i -: 8] = (!(s1_eof && s1_empty) && (s1_bytes == 3'd0 || 3'(i) < s1_bytes)) ? 8'hFF : 8'h00;
+    end
+  end
+
+  // Second try for a context read that lost to the other port of the pair
+  assign read_retry   = s2_valid && s2_ctx && !s2_granted;
+  assign retry_source = s2_source;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      s2_valid <= 1'b0;
+      s3_valid <= 1'b0;
+      s4_valid <= 1'b0;
+    end else begin
+      s2_valid <= t_valid;
+      s3_valid <= s2_valid;
+      s4_valid <= s3_valid;
+    end
+  end
+
+  assign pipe_busy = s2_valid || s3_valid || s4_valid;
+
+  always_ff @(posedge clk) begin
+    s2_close       <= t_close;
+    s2_close_local <= t_close_local;
+    s2_ctx         <= t_ctx;
+    s2_granted     <= read_grant && read_request;
+    s2_err         <= t_err;
+    s2_data        <= s1_data & byte_mask;
+    s2_count       <= (s1_eof && s1_empty) ? 4'd0 : (s1_bytes == 3'd0) ? 4'd8 : {1'b0, s1_bytes};
+    s2_first       <= first;
+    s2_eof         <= s1_eof;
+    s2_empty       <= s1_eof && s1_empty;
+    s2_ends        <= frame_ends;
+    s2_ring        <= (t_close && lost_go) ? 1'b1 : ring_sel;
+    s2_source      <= source;
+    s2_cw          <= cw_ext;
+
+    s3_close       <= s2_close;
+    s3_close_local <= s2_close_local;
+    s3_ctx         <= s2_ctx;
+    s3_retried     <= read_retry && retry_grant;
+    s3_err         <= s2_err;
+    s3_data        <= s2_data;
+    s3_count       <= s2_count;
+    s3_first       <= s2_first;
+    s3_eof         <= s2_eof;
+    s3_empty       <= s2_empty;
+    s3_ends        <= s2_ends;
+    s3_ring        <= s2_ring;
+    s3_source      <= s2_source;
+    s3_cw          <= s2_cw;
+    if (s2_granted) begin
+      s3_context <= read_data;
+    end
+
+    s4_close       <= s3_close;
+    s4_close_local <= s3_close_local;
+    s4_ctx         <= s3_ctx;
+    s4_err         <= s3_err;
+    s4_data        <= s3_data;
+    s4_count       <= s3_count;
+    s4_first       <= s3_first;
+    s4_eof         <= s3_eof;
+    s4_ends        <= s3_ends;
+    s4_ring        <= s3_ring;
+    s4_source      <= s3_source;
+    s4_cw          <= s3_cw;
+    s4_context     <= s3_retried ? read_data : s3_context;
+  end
+
+  // Merge stage (S4)
+
+  // Residue of the fragment in progress, left-aligned
+  logic [63:0]  residue;
+  logic [2:0]   residue_count;
+  logic         sop_pending;
+
+  logic [63:0]  use_residue;
+  logic [2:0]   use_count;
+  logic         use_sop;
+  logic [3:0]   total;
+  logic [127:0] combined;
+  logic [127:0] shifted;
+
+  logic              out0_valid;
+  logic [ENTRY-1:0]  out0;
+  logic              out1_valid;
+  logic [ENTRY-1:0]  out1;
+  logic [63:0]       next_residue;
+  logic [2:0]        next_count;
+  logic              next_sop;
+  logic              absorb;
+  logic              absorbed;
+
+  // An empty last beat right behind a beat that completes the frame's bytes
+  // turns that beat into the EOP, since eg_bytes has no code for zero bytes.
+  assign absorb = s4_valid && !s4_close && !s4_ends && total == 4'd8
+               && s3_valid && !s3_close && s3_empty && s3_ends && !s3_first;
+
+  assign use_residue = !s4_first ? residue : (s4_ctx ? {s4_context[55:0], 8'h00} : 64'd0);
+  assign use_count   = !s4_first ? residue_count : (s4_ctx ? s4_context[58:56] : 3'd0);
+  assign use_sop     = !s4_first ? sop_pending : (s4_ctx ? s4_context[59] : 1'b1);
+
+  assign total    = {1'b0, use_count} + s4_count;
+  assign shifted  = {s4_data, 64'd0} >> {use_count, 3'b000};
+  assign combined = {use_residue, 64'd0} | shifted;
+
+  function automatic logic [ENTRY-1:0] make_entry(
+    input logic [63:0] data,
+    input logic [2:0]  bytes,
+    input logic        sop,
+    input logic        eop,
+    input logic        err,
+    input logic [6:0]  src,
+    input logic [7:0]  cw,
+    input logic        has_cw
+  );
+    logic [ENTRY-1:0] e;
+    e               = '0;
+    e[63:0]         = data;
+    e[E_BYTES +: 3] = bytes;
+    e[E_SOP]        = sop;
+    e[E_EOP]        = eop;
+    e[E_ERR]        = err;
+    e[E_SOURCE +: 7] = src;
+    e[E_CW +: 8]    = cw;
+    e[E_HAS_CW]     = has_cw;
+    return e;
+  endfunction
+
+  always_comb begin
+    out0_valid   = 1'b0;
+    out1_valid   = 1'b0;
+    out0         = '0;
+    out1         = '0;
+    next_residue = residue;
+    next_count   = residue_count;
+    next_sop     = sop_pending;
+    if (s4_valid && s4_close) begin
+      // Close beat for a frame that has delivered bytes, one zero byte
+      if (s4_close_local ? !sop_pending : !s4_context[59]) begin
+        out0_valid = 1'b1;
+        out0       = make_entry(64'd0, 3'd1, 1'b0, 1'b1, 1'b1, s4_source, s4_cw, 1'b0);
+      end
+      next_sop = 1'b1;
+    end else if (s4_valid && s4_ends && absorbed) begin
+      next_count = 3'd0;
+      next_sop   = 1'b1;
+    end else if (s4_valid && s4_ends && total == 4'd0) begin
+      // A later empty last beat can only close the frame with a zero byte
+      if (!use_sop) begin
+        out0_valid = 1'b1;
+        out0       = make_entry(64'd0, 3'd1, 1'b0, 1'b1, 1'b1, s4_source, s4_cw, 1'b1);
+      end
+      next_count = 3'd0;
+      next_sop   = 1'b1;
+    end else if (s4_valid && s4_ends) begin
+      out0_valid = 1'b1;
+      if (total > 4'd8) begin
+        out0       = make_entry(combined[127:64], 3'd0, use_sop, 1'b0, 1'b0, s4_source, s4_cw, 1'b1);
+        out1_valid = 1'b1;
+        out1       = make_entry(combined[63:0], total[2:0], 1'b0, 1'b1, s4_err, s4_source, s4_cw, 1'b1);
+      end else begin
+        out0 = make_entry(combined[127:64], total[2:0], use_sop, 1'b1, s4_err, s4_source, s4_cw, 1'b1);
+      end
+      next_count = 3'd0;
+      next_sop   = 1'b1;
+    end else if (absorb) begin
+      out0_valid = 1'b1;
+      out0       = make_entry(combined[127:64], 3'd0, use_sop, 1'b1, s3_err, s4_source, s3_cw, 1'b1);
+      next_count = 3'd0;
+      next_sop   = 1'b1;
+    end else if (s4_valid && total >= 4'd8) begin
+      out0_valid   = 1'b1;
+      out0         = make_entry(combined[127:64], 3'd0, use_sop, 1'b0, 1'b0, s4_source, s4_cw, 1'b1);
+      next_residue = combined[63:0];
+      next_count   = total[2:0];
+      next_sop     = 1'b0;
+    end else if (s4_valid) begin
+      next_residue = combined[127:64];
+      next_count   = total[2:0];
+      next_sop     = use_sop;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      residue_count <= '0;
+      sop_pending   <= 1'b1;
+      absorbed      <= 1'b0;
+    end else begin
+      absorbed      <= absorb;
+      residue_count <= next_count;
+      sop_pending   <= next_sop;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    residue <= next_residue;
+  end
+
+  // Residue write-back when an allocation's region ends inside a frame
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      wb_valid <= 1'b0;
+    end else begin
+      wb_valid <= s4_valid && !s4_close && s4_eof && !s4_ends;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    wb_source <= s4_source;
+    wb_data   <= {4'd0, next_sop, next_count, next_residue[63:8]};
+  end
+
+  // Spill register
+
+  // A frame end can give two beats in one cycle, and the second waits here
+  // for the next cycle. The next fragment needs a header or start cycle
+  // first, so the spill is free again before it can give two beats.
+  logic            spill_valid;
+  logic [ENTRY:0]  spill;
+  logic            write_valid;
+  logic [ENTRY:0]  write_item;
+
+  assign write_valid = spill_valid || out0_valid;
+  assign write_item  = spill_valid ? spill : {s4_ring, out0};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      spill_valid <= 1'b0;
+    end else begin
+      spill_valid <= spill_valid ? out0_valid : out1_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    spill <= spill_valid ? {s4_ring, out0} : {s4_ring, out1};
+  end
+
+  // Head and tail rings
+
+  logic [ENTRY-1:0] fifo [0:1][0:3];
+  logic [2:0]       fifo_write [0:1];
+  logic [2:0]       fifo_read [0:1];
+  logic [2:0]       fifo_free [0:1];
+  logic [7:0]       mem_count [0:1];
+  logic [7:0]       mem_write_addr [0:1];
+  logic [7:0]       mem_read_addr [0:1];
+  logic [1:0]       inflight;
+  logic [2:0]       fifo_used [0:1];
+  logic [8:0]       occupancy [0:1];
+  logic [1:0]       bypass_ok;
+  logic [1:0]       mem_full;
+  logic [1:0]       fill_ok;
+  logic [8:0]       tail_write_count;
+
+  logic             write_ring;
+  logic [ENTRY-1:0] write_entry;
+  logic             write_bypass;
+  logic             write_mem;
+  logic             read_mem;
+  logic             read_ring;
+
+  logic             store_ce;
+  logic             store_we;
+  logic [7:0]       store_addr;
+  logic [127:0]     store_wd;
+  logic [127:0]     store_rd;
+
+  always_comb begin
+    for (int r = 0; r < 2; r++) begin
+      fifo_used[r] = fifo_write[r] - fifo_free[r];
+      occupancy[r] = {1'b0, mem_count[r]} + 9'(inflight[r]) + 9'(fifo_used[r]);
+      bypass_ok[r] = (mem_count[r] == 8'd0) && !inflight[r] && (fifo_used[r] != 3'd4);
+      mem_full[r]  = (mem_count[r] == 8'((r == 1) ? TAIL_SIZE : HEAD_SIZE));
+      fill_ok[r]   = (mem_count[r] != 8'd0) && ((fifo_used[r] + 3'(inflight[r])) < 3'd4);
+    end
+    data_room[0] = occupancy[0] + 9'(MARGIN) <= 9'(HEAD_SIZE + 4);
+    data_room[1] = occupancy[1] + 9'(MARGIN) <= 9'(TAIL_SIZE + 4);
+  end
+
+  // The head beat of a source with older tail beats carries a barrier, the
+  // tail write count, and leaves only after the tail has been read past it.
+  always_comb begin
+    write_ring  = write_item[ENTRY];
+    write_entry = write_item[ENTRY-1:0];
+    if (!write_ring) begin
+      write_entry[E_BAR_VAL]  = in_tail[write_item[E_SOURCE +: 5]];
+      write_entry[E_BAR +: 9] = tail_write_count;
+    end
+    write_bypass = write_valid && bypass_ok[write_ring];
+    write_mem    = write_valid && !bypass_ok[write_ring] && !mem_full[write_ring];
+    read_mem     = !write_mem && (fill_ok[0] || fill_ok[1]);
+    read_ring    = !fill_ok[0];
+  end
+
+  always_comb begin
+    store_ce   = write_mem || read_mem;
+    store_we   = write_mem;
+    store_addr = write_mem ? mem_write_addr[write_ring] : mem_read_addr[read_ring];
+    store_wd   = {32'd0, write_entry};
+  end
+
+  udf_sram_store u_store (
+    .clk     (clk),
+    .ce_in   (store_ce),
+    .we_in   (store_we),
+    .addr_in (store_addr),
+    .wd_in   (store_wd),
+    .rd_out  (store_rd)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int r = 0; r < 2; r++) begin
+        fifo_write[r] <= '0;
+        fifo_read[r]  <= '0;
+        fifo_free[r]  <= '0;
+        mem_count[r]  <= '0;
+      end
+      mem_write_addr[0] <= 8'd0;
+      mem_read_addr[0]  <= 8'd0;
+      mem_write_addr[1] <= 8'(HEAD_SIZE);
+      mem_read_addr[1]  <= 8'(HEAD_SIZE);
+      inflight          <= '0;
+      tail_write_count  <= '0;
+      tail_pop_count    <= '0;
+      in_tail           <= '0;
+    end else begin
+      inflight <= '0;
+      for (int r = 0; r < 2; r++) begin
+        if ((write_bypass && write_ring == 1'(r)) || inflight[r]) begin
+          fifo_write[r] <= fifo_write[r] + 3'd1;
+        end
+        if (ring_pop[r]) begin
+          fifo_read[r] <= fifo_read[r] + 3'd1;
+        end
+        fifo_free[r] <= fifo_read[r];
+        mem_count[r] <= mem_count[r] + 8'(write_mem && write_ring == 1'(r)) - 8'(read_mem && read_ring == 1'(r));
+      end
+
+      if (write_mem) begin
+        if (write_ring) begin
+          mem_write_addr[1] <= (mem_write_addr[1] == 8'd255) ? 8'(HEAD_SIZE) : mem_write_addr[1] + 8'd1;
+        end else begin
+          mem_write_addr[0] <= (mem_write_addr[0] == 8'(HEAD_SIZE - 1)) ? 8'd0 : mem_write_addr[0] + 8'd1;
+        end
+      end
+
+      if (read_mem) begin
+        inflight[read_ring] <= 1'b1;
+        if (read_ring) begin
+          mem_read_addr[1] <= (mem_read_addr[1] == 8'd255) ? 8'(HEAD_SIZE) : mem_read_addr[1] + 8'd1;
+        end else begin
+          mem_read_addr[0] <= (mem_read_addr[0] == 8'(HEAD_SIZE - 1)) ? 8'd0 : mem_read_addr[0] + 8'd1;
+        end
+      end
+
+      if (ring_pop[1]) begin
+        tail_pop_count <= tail_pop_count + 9'd1;
+      end
+
+      // Tail ring bookkeeping for the barrier. A close beat that finds its
+      // ring full is lost, and it must not count as written.
+      if ((write_bypass || write_mem) && write_ring) begin
+        tail_write_count <= tail_write_count + 9'd1;
+        in_tail[write_item[E_SOURCE +: 5]] <= 1'b1;
+      end else if (tail_write_count == tail_pop_count) begin
+        in_tail <= '0;
+      end
+    end
+  end
+
+  // FIFO slots, each behind its own clock gate
+  for (genvar r = 0; r < 2; r++) begin : g_ring
+    for (genvar i = 0; i < 4; i++) begin : g_slot
+      logic slot_clk;
+
+      udf_icg u_icg (
+        .clk         (clk),
+        .enable      (((write_bypass && write_ring == 1'(r)) || inflight[r]) && fifo_write[r][1:0] == 2'(i)),
+        .test_enable (scan_en),
+        .gated_clk   (slot_clk)
+      );
+
+      always_ff @(posedge slot_clk) begin
+        fifo[r][i] <= inflight[r] ? store_rd[ENTRY-1:0] : write_entry;
+      end
+    end
+  end
+
+  // Egress view
+  always_comb begin
+    for (int r = 0; r < 2; r++) begin
+      for (int i = 0; i < 4; i++) begin
+        ring_slots[ENTRY*(4*r+i) +: ENTRY] = fifo[r][i];
+      end
+      ring_read_ptr[2*r +: 2] = fifo_read[r][1:0];
+      ring_ready[r]           = (fifo_write[r] != fifo_read[r]);
+    end
+    head_busy = (mem_count[0] != 8'd0) || inflight[0] || (fifo_write[0] != fifo_read[0]);
+  end
+
+endmodule

@@ -1,0 +1,904 @@
+// Unit bench of the top's data path: stitchers, contexts, egress and
+// descriptor merge, run inside udf_top with stand-in partitions
+`timescale 1ps/1ps
+module udf_top_units_tb;
+
+  logic clk_core = 1'b0;
+  logic clk_cfg = 1'b0;
+  logic rst_core_n = 1'b0;
+  logic rst_cfg_n = 1'b0;
+
+  always #521 clk_core = !clk_core;
+  always #2500 clk_cfg = !clk_cfg;
+
+  // Partition outputs, driven by the bench
+  logic        m_frag_valid [0:3];
+  logic [63:0] m_frag_data [0:3];
+  logic [2:0]  m_frag_bytes [0:3];
+  logic        m_frag_sof [0:3];
+  logic        m_frag_eof [0:3];
+  logic        m_frag_lf [0:3];
+  logic        m_frag_err [0:3];
+  logic        m_frag_empty [0:3];
+  logic        m_frag_head [0:3];
+  logic [6:0]  m_frag_alloc [0:3];
+  logic [2:0]  m_frag_cw [0:3];
+  logic        m_lost_valid [0:3];
+  logic [6:0]  m_lost_alloc [0:3];
+  logic        m_desc_valid [0:3];
+  logic [69:0] m_desc_data [0:3];
+
+  logic        gnt_ready;
+  logic        cfg_req = 1'b0;
+  logic        cfg_write = 1'b0;
+  logic [15:0] cfg_addr = '0;
+  logic [31:0] cfg_wdata = '0;
+  logic        cfg_ack;
+  logic [31:0] cfg_rdata;
+  logic        cfg_err;
+  logic        eg_valid;
+  logic        eg_ready = 1'b1;
+  logic [63:0] eg_data;
+  logic [2:0]  eg_bytes;
+  logic        eg_sop;
+  logic        eg_eop;
+  logic [1:0]  eg_port;
+  logic [6:0]  eg_source;
+  logic        eg_err;
+  logic        bd_valid;
+  logic        bd_ready = 1'b1;
+  logic [71:0] bd_data;
+  logic [19:0] scan_out;
+
+  udf_top dut (
+    .clk_core   (clk_core),
+    .rst_core_n (rst_core_n),
+    .clk_cfg    (clk_cfg),
+    .rst_cfg_n  (rst_cfg_n),
+    .scan_en    (1'b0),
+    .scan_mode  (1'b0),
+    .scan_in    (20'd0),
+    .scan_out   (scan_out),
+    .phy0_data  (16'd0),
+    .phy0_valid (1'b0),
+    .phy1_data  (16'd1),
+    .phy1_valid (1'b0),
+    .phy2_data  (16'd2),
+    .phy2_valid (1'b0),
+    .phy3_data  (16'd3),
+    .phy3_valid (1'b0),
+    .gnt_valid  (1'b0),
+    .gnt_data   (48'd0),
+    .gnt_ready  (gnt_ready),
+    .cfg_req    (cfg_req),
+    .cfg_write  (cfg_write),
+    .cfg_addr   (cfg_addr),
+    .cfg_wdata  (cfg_wdata),
+    .cfg_ack    (cfg_ack),
+    .cfg_rdata  (cfg_rdata),
+    .cfg_err    (cfg_err),
+    .eg_valid   (eg_valid),
+    .eg_ready   (eg_ready),
+    .eg_data    (eg_data),
+    .eg_bytes   (eg_bytes),
+    .eg_sop     (eg_sop),
+    .eg_eop     (eg_eop),
+    .eg_port    (eg_port),
+    .eg_source  (eg_source),
+    .eg_err     (eg_err),
+    .bd_valid   (bd_valid),
+    .bd_ready   (bd_ready),
+    .bd_data    (bd_data)
+  );
+
+  int errors = 0;
+  int cycle = 0;
+  int frames_checked = 0;
+  int descs_checked = 0;
+  logic wrong_expect = 1'b0;
+  logic debug = 1'b0;
+  int   debug_source = 0;
+  int   debug_port = 1;
+
+  task automatic fail(input string what);
+    errors++;
+    if (errors < 20) begin
+      $display("MISMATCH %s at cycle %0d", what, cycle);
+    end
+  endtask
+
+  always @(posedge clk_core) begin
+    cycle <= cycle + 1;
+  end
+
+  // Stimulus
+
+  class Event;
+    bit        frag;
+    bit [63:0] data;
+    bit [2:0]  bytes;
+    bit        sof;
+    bit        eof;
+    bit        lf;
+    bit        err;
+    bit        empty;
+    bit        head;
+    bit [6:0]  alloc;
+    bit [2:0]  cw;
+    bit        lost;
+    bit [6:0]  lost_alloc;
+    bit        desc;
+    bit [69:0] desc_data;
+  endclass
+
+  class Frame;
+    byte unsigned bytes [$];
+    bit           err;
+  endclass
+
+  Event events [0:3][$];
+
+  // Driver: one event per port and cycle, as partition flops would give
+  always @(posedge clk_core) begin
+    for (int p = 0; p < 4; p++) begin
+      Event e;
+      if (events[p].size() != 0) begin
+        e = events[p].pop_front();
+      end else begin
+        e = new();
+      end
+      if (debug && p == debug_port && (e.frag && e.alloc == 7'(debug_source) || e.lost || e.desc)) begin
+        $display("DBG in  cyc %0d frag %0d sof %0d eof %0d lf %0d bytes %0d head %0d cw %0d lost %0d/%0d desc %0d", cycle + 1, e.frag, e.sof, e.eof, e.lf, e.bytes, e.head, e.cw, e.lost, e.lost_alloc, e.desc);
+      end
+      m_frag_valid[p] <= e.frag;
+      m_frag_data[p]  <= e.data;
+      m_frag_bytes[p] <= e.bytes;
+      m_frag_sof[p]   <= e.sof;
+      m_frag_eof[p]   <= e.eof;
+      m_frag_lf[p]    <= e.lf;
+      m_frag_err[p]   <= e.err;
+      m_frag_empty[p] <= e.empty;
+      m_frag_head[p]  <= e.head;
+      m_frag_alloc[p] <= e.alloc;
+      m_frag_cw[p]    <= e.cw;
+      m_lost_valid[p] <= e.lost;
+      m_lost_alloc[p] <= e.lost_alloc;
+      m_desc_valid[p] <= e.desc;
+      m_desc_data[p]  <= e.desc_data;
+    end
+  end
+
+  // Reference model of the frame rules
+  bit   open_frame [0:3][0:127];
+  bit   cont_unknown [0:3][0:127];
+  bit   frame_bad [0:3][0:127];
+  Frame building [0:3][0:127];
+  Frame expect_frames [0:3][0:127][$];
+  logic [69:0] expect_descs [0:3][$];
+  int   seq [0:3];
+  bit   cw_uncorr;
+  bit   descs_dropped;
+
+  task automatic idle(input int p, input int n);
+    for (int i = 0; i < n; i++) begin
+      Event e;
+      e = new();
+      events[p].push_back(e);
+    end
+  endtask
+
+  task automatic send_desc(input int p, input bit uncorr, input bit lost);
+    Event e;
+    e = new();
+    e.desc      = 1'b1;
+    e.desc_data = {1'b0, 7'(p * 3), 7'd5, 10'(seq[p]), 5'd0, uncorr, 1'b0, 1'b0, lost, 4'd0, 32'(seq[p] * 77)};
+    if (!descs_dropped) begin
+      expect_descs[p].push_back(e.desc_data);
+    end
+    events[p].push_back(e);
+    seq[p]++;
+  endtask
+
+  task automatic send_lost(input int p, input int source);
+    Event e;
+    e = new();
+    e.lost       = 1'b1;
+    e.lost_alloc = 7'(source);
+    events[p].push_back(e);
+    cont_unknown[p][source] = 1'b1;
+    if (open_frame[p][source]) begin
+      Frame f;
+      int   n;
+      f = building[p][source];
+      n = f.bytes.size();
+      if (n >= 8) begin
+        while (f.bytes.size() > 8 * (n / 8)) begin
+          void'(f.bytes.pop_back());
+        end
+        f.bytes.push_back(8'h00);
+        f.err = 1'b1;
+        expect_frames[p][source].push_back(f);
+      end
+      open_frame[p][source] = 1'b0;
+    end
+  endtask
+
+  // A fragment of length bytes for source, cut into beats that never cross a
+  // codeword end. cw_left counts the current codeword's remaining bytes.
+  int cw_left [0:3];
+  int cw_index [0:3];
+  int beats_sent [0:3];
+
+  task automatic end_codeword(input int p);
+    send_desc(p, cw_uncorr, 1'b0);
+    idle(p, 3 + int'($urandom_range(2)));
+    cw_index[p]++;
+    cw_left[p] = 24 + 8 * int'($urandom_range(24));
+    cw_uncorr  = ($urandom_range(7) == 0);
+  endtask
+
+  task automatic send_fragment(input int p, input int source, input int length, input bit lf, input bit err);
+    send_fragment_ending(p, source, length, lf, err, -1);
+  endtask
+
+  // empty_gap >= 0 ends the fragment with an empty last beat that many
+  // cycles after its last byte
+  task automatic send_fragment_ending(input int p, input int source, input int length, input bit lf,
+                                      input bit err, input int empty_gap);
+    int left;
+    bit first;
+    bit empty_end;
+    empty_end = (empty_gap >= 0);
+    left  = length;
+    first = 1'b1;
+    idle(p, 1);
+    if (!open_frame[p][source]) begin
+      building[p][source] = new();
+      frame_bad[p][source] = 1'b0;
+      open_frame[p][source] = 1'b1;
+    end
+    while (left > 0) begin
+      Event e;
+      int   n;
+      if (cw_left[p] == 0) begin
+        end_codeword(p);
+      end
+      n = (left < 8) ? left : 8;
+      n = (cw_left[p] < n) ? cw_left[p] : n;
+      e = new();
+      e.frag  = 1'b1;
+      e.bytes = 3'(n);
+      for (int i = 0; i < 8; i++) begin
+        byte unsigned b;
+        b = (i < n) ? 8'($urandom) : 8'h00;
+        e.data[63-8*i -: 8] = b;
+        if (i < n) begin
+          building[p][source].bytes.push_back(b);
+        end
+      end
+      e.sof   = first;
+      e.eof   = (left == n) && !empty_end;
+      e.lf    = (left == n) && lf && !empty_end;
+      e.err   = (left == n) && err && !empty_end;
+      e.head  = (cw_index[p] == 0);
+      e.alloc = 7'(source);
+      e.cw    = 3'(seq[p]);
+      if (cw_uncorr) begin
+        frame_bad[p][source] = 1'b1;
+      end
+      events[p].push_back(e);
+      beats_sent[p]++;
+      left      -= n;
+      cw_left[p] -= n;
+      first      = 1'b0;
+    end
+    if (empty_end) begin
+      Event e;
+      int   n;
+      idle(p, empty_gap);
+      e = new();
+      e.frag  = 1'b1;
+      e.empty = 1'b1;
+      e.sof   = first;
+      e.eof   = 1'b1;
+      e.lf    = lf;
+      e.err   = err;
+      e.head  = (cw_index[p] == 0);
+      e.alloc = 7'(source);
+      e.cw    = 3'(seq[p]);
+      events[p].push_back(e);
+      // A frame whose bytes fill whole beats and whose empty last beat
+      // comes later is closed with one zero byte and eg_err
+      n = building[p][source].bytes.size();
+      if (lf && n != 0 && n % 8 == 0 && (empty_gap > 0 || length == 0)) begin
+        building[p][source].bytes.push_back(8'h00);
+        err = 1'b1;
+      end
+      if (lf && n == 0) begin
+        open_frame[p][source]   = 1'b0;
+        cont_unknown[p][source] = 1'b0;
+        lf = 1'b0;
+      end
+    end
+    if (lf) begin
+      building[p][source].err = err || cont_unknown[p][source] || frame_bad[p][source];
+      expect_frames[p][source].push_back(building[p][source]);
+      open_frame[p][source]   = 1'b0;
+      cont_unknown[p][source] = 1'b0;
+    end
+  endtask
+
+  // A burst: one to three allocations, each with whole frames and maybe a
+  // cut last frame that continues in that allocation's next burst
+  task automatic send_burst(input int p, input int sources);
+    int count;
+    int first_source;
+    beats_sent[p] = 0;
+    cw_index[p] = 0;
+    cw_left[p]  = 24 + 8 * int'($urandom_range(24));
+    cw_uncorr   = ($urandom_range(7) == 0);
+    // An allocation appears once in a burst
+    count = 1 + int'($urandom_range(2));
+    first_source = int'($urandom_range(sources - 1));
+    for (int a = 0; a < count; a++) begin
+      int source;
+      int frames;
+      source = 4 * p + (first_source + a) % sources;
+      frames = 1 + int'($urandom_range(2));
+      for (int f = 0; f < frames; f++) begin
+        bit cut;
+        cut = (f == frames - 1) && ($urandom_range(2) == 0);
+        send_fragment_ending(p, source, 1 + int'($urandom_range(90)), !cut, $urandom_range(15) == 0,
+                             ($urandom_range(5) == 0) ? int'($urandom_range(1)) : -1);
+      end
+    end
+    send_desc(p, cw_uncorr, 1'b0);
+    // Keep each port near its line rate, about one beat in five cycles
+    idle(p, 6 + 4 * beats_sent[p]);
+  endtask
+
+  // Checkers
+
+  bit   in_frame [0:3][0:127];
+  Frame received [0:3][0:127];
+  bit   loose = 1'b0;
+  int   beats_out = 0;
+  int   port_order [$];
+  int   source_order [$];
+
+  always @(posedge clk_core) begin
+    if (rst_core_n && eg_valid && eg_ready) begin
+      int p;
+      int s;
+      int n;
+      p = int'(eg_port);
+      s = int'(eg_source);
+      n = (eg_bytes == 3'd0) ? 8 : int'(eg_bytes);
+      beats_out++;
+      if (debug && p == debug_port && s == debug_source) begin
+        $display("DBG out cyc %0d sop %0d eop %0d bytes %0d err %0d", cycle, eg_sop, eg_eop, eg_bytes, eg_err);
+      end
+      port_order.push_back(p);
+      source_order.push_back(s);
+      if (eg_sop) begin
+        if (in_frame[p][s]) begin
+          fail($sformatf("SOP inside a frame, port %0d source %0d", p, s));
+        end
+        in_frame[p][s] = 1'b1;
+        received[p][s] = new();
+      end else if (!in_frame[p][s]) begin
+        fail($sformatf("beat outside a frame, port %0d source %0d", p, s));
+        in_frame[p][s] = 1'b1;
+        received[p][s] = new();
+      end
+      if (!eg_eop && eg_bytes != 3'd0) begin
+        fail("short beat that is not EOP");
+      end
+      if (!eg_eop && eg_err) begin
+        fail("eg_err on a beat that is not EOP");
+      end
+      for (int i = 0; i < n; i++) begin
+        received[p][s].bytes.push_back(eg_data[63-8*i -: 8]);
+      end
+      if (eg_eop) begin
+        in_frame[p][s] = 1'b0;
+        received[p][s].err = eg_err;
+        if (!loose) begin
+          if (expect_frames[p][s].size() == 0) begin
+            fail($sformatf("unexpected frame, port %0d source %0d", p, s));
+          end else begin
+            Frame want;
+            want = expect_frames[p][s].pop_front();
+            frames_checked++;
+            if (want.err != received[p][s].err) begin
+              fail($sformatf("eg_err %0d, want %0d, port %0d source %0d", received[p][s].err, want.err, p, s));
+            end
+            if (want.bytes != received[p][s].bytes) begin
+              fail($sformatf("frame bytes, port %0d source %0d, %0d bytes want %0d",
+                             p, s, received[p][s].bytes.size(), want.bytes.size()));
+            end
+          end
+        end
+      end
+    end
+    if (rst_core_n && bd_valid && bd_ready) begin
+      int p;
+      p = int'(bd_data[71:70]);
+      if (expect_descs[p].size() == 0) begin
+        fail("unexpected descriptor");
+      end else begin
+        logic [69:0] want;
+        want = expect_descs[p].pop_front();
+        if (wrong_expect) begin
+          want[31:0] = want[31:0] + 32'd1;
+        end
+        descs_checked++;
+        if (bd_data[69:0] !== want) begin
+          fail($sformatf("descriptor of port %0d: %h want %h", p, bd_data[69:0], want));
+        end
+      end
+    end
+  end
+
+  // Nothing is offered once the synchronized core reset has taken effect
+  int reset_cycles = 0;
+
+  always @(posedge clk_core) begin
+    reset_cycles <= rst_core_n ? 0 : reset_cycles + 1;
+    if (reset_cycles >= 3 && (eg_valid || bd_valid || gnt_ready)) begin
+      fail("output offered in core reset");
+    end
+  end
+
+  // Held beats must not change
+  logic        eg_held;
+  logic [79:0] eg_last;
+
+  always @(posedge clk_core) begin
+    if (rst_core_n && eg_held && {eg_data, eg_bytes, eg_sop, eg_eop, eg_port, eg_source, eg_err} !== eg_last) begin
+      fail("egress beat changed while held");
+    end
+    eg_held <= eg_valid && !eg_ready;
+    eg_last <= {eg_data, eg_bytes, eg_sop, eg_eop, eg_port, eg_source, eg_err};
+  end
+
+  // Cycles of the first partition beat, egress beat, EOP, descriptor and
+  // descriptor output of one watched source
+  int watch_port = -1;
+  int watch_source = -1;
+  int frag_seen = -1;
+  int eg_seen = -1;
+  int eop_seen = -1;
+  int desc_seen = -1;
+  int bd_seen = -1;
+
+  task automatic clear_watch();
+    frag_seen = -1;
+    eg_seen   = -1;
+    eop_seen  = -1;
+    desc_seen = -1;
+    bd_seen   = -1;
+  endtask
+
+  always @(posedge clk_core) begin
+    if (watch_port >= 0) begin
+      if (m_frag_valid[watch_port] && int'(m_frag_alloc[watch_port]) == watch_source && frag_seen < 0) begin
+        frag_seen = cycle;
+      end
+      if (eg_valid && int'(eg_source) == watch_source && eg_seen < 0) begin
+        eg_seen = cycle;
+      end
+      if (eg_valid && eg_eop && int'(eg_source) == watch_source && eop_seen < 0) begin
+        eop_seen = cycle;
+      end
+      if (m_desc_valid[watch_port] && desc_seen < 0) begin
+        desc_seen = cycle;
+      end
+      if (bd_valid && bd_seen < 0) begin
+        bd_seen = cycle;
+      end
+    end
+  end
+
+  // First beats of sources 70 to 73, one on each port
+  int race_in = -1;
+  int race_out [$];
+
+  always @(posedge clk_core) begin
+    if (m_frag_valid[0] && m_frag_alloc[0] == 7'd70 && m_frag_sof[0] && race_in < 0) begin
+      race_in = cycle;
+    end
+    if (eg_valid && eg_ready && eg_sop && eg_source >= 7'd70 && eg_source <= 7'd73) begin
+      race_out.push_back(cycle);
+    end
+  end
+
+  // Bench tasks
+
+  task automatic wait_idle(input int limit);
+    int quiet;
+    int cycles;
+    quiet  = 0;
+    cycles = 0;
+    while (quiet < 60 && cycles < limit) begin
+      @(posedge clk_core);
+      cycles++;
+      if (events[0].size() == 0 && events[1].size() == 0 && events[2].size() == 0
+          && events[3].size() == 0 && !eg_valid && !bd_valid) begin
+        quiet++;
+      end else begin
+        quiet = 0;
+      end
+    end
+    if (cycles >= limit) begin
+      fail("traffic did not drain");
+    end
+  endtask
+
+  task automatic check_drained(input string what);
+    for (int p = 0; p < 4; p++) begin
+      if (expect_descs[p].size() != 0) begin
+        fail($sformatf("%s: %0d descriptors of port %0d missing", what, expect_descs[p].size(), p));
+      end
+      for (int s = 0; s < 128; s++) begin
+        if (expect_frames[p][s].size() != 0) begin
+          fail($sformatf("%s: %0d frames of port %0d source %0d missing", what, expect_frames[p][s].size(), p, s));
+        end
+      end
+    end
+  endtask
+
+  task automatic cfg_read(input logic [15:0] addr, output logic [31:0] value);
+    cfg_req  <= 1'b1;
+    cfg_addr <= addr;
+    do begin
+      @(posedge clk_cfg);
+    end while (!cfg_ack);
+    value = cfg_rdata;
+    cfg_req <= 1'b0;
+    do begin
+      @(posedge clk_cfg);
+    end while (cfg_ack);
+  endtask
+
+  // Tests
+
+  logic [31:0] value;
+
+  initial begin
+    if ($test$plusargs("wrong_expect")) begin
+      wrong_expect = 1'b1;
+    end
+    if ($test$plusargs("debug")) begin
+      debug = 1'b1;
+      void'($value$plusargs("debug=%d", debug_source));
+      void'($value$plusargs("debug_port=%d", debug_port));
+    end
+    for (int p = 0; p < 4; p++) begin
+      seq[p] = 0;
+      for (int s = 0; s < 128; s++) begin
+        open_frame[p][s]   = 1'b0;
+        cont_unknown[p][s] = 1'b0;
+        in_frame[p][s]     = 1'b0;
+      end
+    end
+    cw_uncorr     = 1'b0;
+    descs_dropped = 1'b0;
+    repeat (12) @(posedge clk_core);
+    rst_core_n <= 1'b1;
+    rst_cfg_n  <= 1'b1;
+    repeat (20) @(posedge clk_core);
+
+    // Latency: a beat that leaves the partition in cycle P is on eg_valid in
+    // P + 7, and a descriptor sent in D is on bd_valid in D + 4. The EOP
+    // beat of this frame waits for its descriptor.
+    cw_index[1] = 0;
+    cw_left[1]  = 200;
+    watch_port  = 1;
+    watch_source = 9;
+    send_fragment(1, 9, 16, 1'b1, 1'b0);
+    idle(1, 10);
+    send_desc(1, 1'b0, 1'b0);
+    wait_idle(2000);
+    check_drained("latency");
+    if (eg_seen - frag_seen != 7) begin
+      fail($sformatf("fragment latency %0d cycles, want 7", eg_seen - frag_seen));
+    end
+    if (bd_seen - desc_seen != 4) begin
+      fail($sformatf("descriptor latency %0d cycles, want 4", bd_seen - desc_seen));
+    end
+    if (eop_seen <= desc_seen) begin
+      fail("EOP left before its descriptor");
+    end
+
+    // Four ports at once: the first beats leave in P + 7 to P + 10
+    for (int p = 0; p < 4; p++) begin
+      cw_index[p] = 0;
+      cw_left[p]  = 200;
+      send_fragment(p, 70 + p, 16, 1'b1, 1'b0);
+      send_desc(p, 1'b0, 1'b0);
+    end
+    wait_idle(2000);
+    check_drained("four-port latency");
+    begin
+      int order [$];
+      order = race_out;
+      order.sort();
+      for (int i = 0; i < 4; i++) begin
+        if (order[i] - race_in != 7 + i) begin
+          fail($sformatf("four-port latency %0d, want %0d", order[i] - race_in, 7 + i));
+        end
+      end
+    end
+
+    // Verdict hold: an EOP waits for its codeword's descriptor, and an
+    // uncorrectable codeword marks the frame
+    clear_watch();
+    watch_port   = 2;
+    watch_source = 20;
+    cw_index[2] = 0;
+    cw_left[2]  = 200;
+    cw_uncorr   = 1'b1;
+    send_fragment(2, 20, 20, 1'b1, 1'b0);
+    idle(2, 30);
+    send_desc(2, 1'b1, 1'b0);
+    cw_uncorr = 1'b0;
+    wait_idle(2000);
+    check_drained("verdict hold");
+    if (eop_seen <= desc_seen + 3) begin
+      fail("EOP left before its verdict");
+    end
+
+    // Loss: an open frame is closed with eg_err, the next frame of that
+    // source to end is marked, and the one after is clean
+    cw_index[0] = 0;
+    cw_left[0]  = 200;
+    send_fragment(0, 3, 29, 1'b0, 1'b0);
+    send_desc(0, 1'b0, 1'b0);
+    idle(0, 10);
+    send_lost(0, 3);
+    send_desc(0, 1'b0, 1'b1);
+    idle(0, 10);
+    cw_index[0] = 0;
+    cw_left[0]  = 200;
+    send_fragment(0, 3, 12, 1'b0, 1'b0);
+    send_desc(0, 1'b0, 1'b0);
+    idle(0, 10);
+    cw_index[0] = 0;
+    cw_left[0]  = 200;
+    send_fragment(0, 3, 30, 1'b1, 1'b0);
+    send_fragment(0, 3, 30, 1'b1, 1'b0);
+    send_desc(0, 1'b0, 1'b0);
+    wait_idle(2000);
+    check_drained("loss");
+
+    // Head before tail: tail beats of source 40 wait with eg_ready low, then
+    // head beats of source 41 pass them
+    eg_ready <= 1'b0;
+    cw_index[0] = 1;
+    cw_left[0]  = 400;
+    send_fragment(0, 40, 160, 1'b1, 1'b0);
+    send_desc(0, 1'b0, 1'b0);
+    idle(0, 6);
+    cw_index[0] = 0;
+    cw_left[0]  = 400;
+    send_fragment(0, 41, 40, 1'b1, 1'b0);
+    send_desc(0, 1'b0, 1'b0);
+    idle(0, 4);
+    while (events[0].size() != 0) begin
+      @(posedge clk_core);
+    end
+    repeat (20) @(posedge clk_core);
+    port_order.delete();
+    source_order.delete();
+    eg_ready <= 1'b1;
+    wait_idle(2000);
+    check_drained("head before tail");
+    begin
+      int last_head;
+      int first_tail_after;
+      last_head = -1;
+      for (int i = 0; i < source_order.size(); i++) begin
+        if (source_order[i] == 41) begin
+          last_head = i;
+        end
+      end
+      first_tail_after = -1;
+      for (int i = 3; i < source_order.size(); i++) begin
+        if (source_order[i] == 40 && first_tail_after < 0) begin
+          first_tail_after = i;
+        end
+      end
+      if (last_head < 0 || first_tail_after < last_head) begin
+        fail("head ring beats did not pass the tail ring");
+      end
+    end
+
+    // Barrier: source 42 has tail beats waiting when its next burst's head
+    // codeword continues the frame, so the head beats must wait for them,
+    // while source 43 in the same head codeword passes the tail
+    eg_ready <= 1'b0;
+    cw_index[0] = 1;
+    cw_left[0]  = 400;
+    send_fragment(0, 44, 64, 1'b1, 1'b0);
+    send_fragment(0, 42, 45, 1'b0, 1'b0);
+    send_desc(0, 1'b0, 1'b0);
+    idle(0, 12);
+    cw_index[0] = 0;
+    cw_left[0]  = 400;
+    send_fragment(0, 43, 30, 1'b1, 1'b0);
+    send_fragment(0, 42, 40, 1'b1, 1'b0);
+    send_desc(0, 1'b0, 1'b0);
+    while (events[0].size() != 0) begin
+      @(posedge clk_core);
+    end
+    repeat (20) @(posedge clk_core);
+    source_order.delete();
+    eg_ready <= 1'b1;
+    wait_idle(2000);
+    check_drained("barrier");
+    begin
+      int first_43;
+      int last_44;
+      first_43 = -1;
+      last_44  = -1;
+      for (int i = 0; i < source_order.size(); i++) begin
+        if (source_order[i] == 43 && first_43 < 0) begin
+          first_43 = i;
+        end
+        if (source_order[i] == 44) begin
+          last_44 = i;
+        end
+      end
+      if (first_43 < 0 || first_43 > last_44) begin
+        fail("head beats of source 43 did not pass the tail ring");
+      end
+    end
+
+    // Empty last beats: right behind a full beat, behind a residue, after a
+    // gap, and alone
+    cw_index[3] = 0;
+    cw_left[3]  = 400;
+    send_fragment_ending(3, 50, 24, 1'b1, 1'b0, 0);
+    send_fragment_ending(3, 51, 21, 1'b1, 1'b0, 0);
+    send_fragment_ending(3, 52, 16, 1'b1, 1'b0, 3);
+    send_fragment_ending(3, 53, 0, 1'b1, 1'b1, 0);
+    send_fragment_ending(3, 54, 13, 1'b0, 1'b0, 0);
+    idle(3, 12);
+    send_fragment_ending(3, 54, 11, 1'b1, 1'b0, 0);
+    send_desc(3, 1'b0, 1'b0);
+    wait_idle(2000);
+    check_drained("empty last beats");
+
+    // Random traffic on all four ports, with losses and back-pressure
+    fork
+      begin
+        for (int i = 0; i < 3000; i++) begin
+          @(posedge clk_core);
+          eg_ready <= ($urandom_range(9) < 9);
+          bd_ready <= ($urandom_range(9) < 9);
+        end
+        eg_ready <= 1'b1;
+        bd_ready <= 1'b1;
+      end
+    join_none
+    for (int round = 0; round < 40; round++) begin
+      for (int p = 0; p < 4; p++) begin
+        send_burst(p, 4);
+        if ($urandom_range(5) == 0) begin
+          send_lost(p, 4 * p + int'($urandom_range(3)));
+          send_desc(p, 1'b0, 1'b1);
+          idle(p, 4);
+        end
+      end
+      while (events[0].size() > 200 || events[1].size() > 200) begin
+        @(posedge clk_core);
+      end
+    end
+    wait_idle(20000);
+    check_drained("random traffic");
+
+    // Descriptor queue full: with bd_ready low the queue holds 8 and the
+    // output buffer 3, and the next 3 of 14 are dropped
+    bd_ready <= 1'b0;
+    for (int i = 0; i < 11; i++) begin
+      send_desc(2, 1'b0, 1'b0);
+    end
+    descs_dropped = 1'b1;
+    for (int i = 0; i < 3; i++) begin
+      send_desc(2, 1'b0, 1'b0);
+    end
+    descs_dropped = 1'b0;
+    repeat (40) @(posedge clk_core);
+    bd_ready <= 1'b1;
+    wait_idle(2000);
+    check_drained("descriptor drops");
+    cfg_read(16'h0018, value);
+    if (value != 32'd3) begin
+      fail($sformatf("bd_drops %0d, want 3", value));
+    end
+
+    // Ring full: port 3 streams with eg_ready low until frames are dropped.
+    // Dropped frames end with eg_err, so byte checks are off here.
+    loose    = 1'b1;
+    eg_ready <= 1'b0;
+    cw_index[3] = 1;
+    cw_left[3]  = 100000;
+    for (int i = 0; i < 30; i++) begin
+      send_fragment(3, 60 + (i % 3), 64, 1'b1, 1'b0);
+    end
+    send_desc(3, 1'b0, 1'b0);
+    while (events[3].size() != 0) begin
+      @(posedge clk_core);
+    end
+    repeat (50) @(posedge clk_core);
+    eg_ready <= 1'b1;
+    wait_idle(5000);
+    for (int s = 60; s < 63; s++) begin
+      expect_frames[3][s].delete();
+      if (in_frame[3][s]) begin
+        fail("frame left open after ring drops");
+      end
+    end
+    cfg_read(16'h0013, value);
+    if (value == 32'd0) begin
+      fail("ring_drops3 did not count");
+    end
+    loose = 1'b0;
+
+    // Traffic after the ring has drained is whole again
+    for (int p = 0; p < 4; p++) begin
+      send_burst(p, 4);
+    end
+    wait_idle(5000);
+    check_drained("after ring full");
+
+    cfg_read(16'h0014, value);
+    if (value == 32'd0) begin
+      fail("lost_closes0 did not count");
+    end
+
+    // Core reset in mid-traffic: no beat or descriptor is offered while the
+    // core is in reset, and traffic after it is whole
+    for (int p = 0; p < 4; p++) begin
+      send_burst(p, 4);
+    end
+    repeat (60) @(posedge clk_core);
+    rst_core_n <= 1'b0;
+    repeat (8) @(posedge clk_core);
+    for (int p = 0; p < 4; p++) begin
+      events[p].delete();
+      expect_descs[p].delete();
+      seq[p] = 0;
+      for (int s = 0; s < 128; s++) begin
+        expect_frames[p][s].delete();
+        open_frame[p][s]   = 1'b0;
+        cont_unknown[p][s] = 1'b0;
+        in_frame[p][s]     = 1'b0;
+      end
+    end
+    rst_core_n <= 1'b1;
+    repeat (10) @(posedge clk_core);
+    for (int p = 0; p < 4; p++) begin
+      send_burst(p, 4);
+    end
+    wait_idle(5000);
+    check_drained("after core reset");
+
+    $display("frames %0d descriptors %0d beats %0d errors %0d", frames_checked, descs_checked, beats_out, errors);
+    if (errors == 0 && frames_checked > 100) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL");
+    end
+    $finish;
+  end
+
+  initial begin
+    #(400_000_000);
+    $display("watchdog");
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+endmodule
