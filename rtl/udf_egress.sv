@@ -183,13 +183,18 @@ module udf_egress (
     end
   end
 
+  // The flags are reset and the beat is loaded only when one is selected, so
+  // that eg_sop, eg_eop and eg_err are never unknown while the bus is idle.
   always_ff @(posedge clk) begin
-    if (!eg_valid || eg_ready) begin
+    if (!rst_n) begin
+      out_beat[14:13] <= 2'b00;
+      out_beat[0]     <= 1'b0;
+    end else if (!eg_valid || eg_ready) begin
       if (skid_count != 2'd0) begin
         out_beat <= skid[0];
         skid[0]  <= (skid_count == 2'd2) ? skid[1] : beat;
         skid[1]  <= beat;
-      end else begin
+      end else if (sel_valid) begin
         out_beat <= beat;
       end
     end else if (sel_valid) begin
