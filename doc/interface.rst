@@ -334,10 +334,12 @@ The delimiter is the 66-bit burst delimiter block. The data is a sequence of
 The blocks are grouped into codewords of 27 data blocks, the last one holding
 the remaining m blocks (1 to 27). A codeword of m data blocks carries
 k = ceil((65m + 29)/8) message bytes (223 for a full one) and 32 parity bytes.
-The message is the 65 bits that remain of each data block when its first sync
-bit is dropped, in order, followed by 8k - 65m zero bits that are not sent.
-The parity is sent as four 66-bit blocks whose 2-bit headers are sent as 00
-and dropped.
+The message is 8k - 65m zero pad bits that are not sent, followed by the 65
+bits that remain of each data block when its first sync bit is dropped, in
+order. The parity is sent as four 66-bit blocks whose 2-bit headers are sent
+as 00 and dropped. Leading zero symbols change no parity byte, so the decoder
+takes the codeword as a shortened one of ceil(65m/8) message bytes (220 for a
+full one), whose first byte begins with (-65m mod 8) zero pad bits.
 
 Data block payloads are scrambled before the parity is computed by the
 self-synchronous scrambler x^58 + x^39 + 1: the sent bit is

@@ -131,9 +131,13 @@ Symbol stream, ``udf_compact`` to ``udf_rsdec``:
        index[9:0], spare[3:0]}, where k is the message length in bytes
 
 The codeword is its k message bytes then 32 parity bytes. In 10G-EPON mode
-the compactor inserts the zero pad bits at the end of the message. The
-codeword's last symbol is on ``sym_valid`` in cycle 4 at the latest after the
-word that held its last bit was at the west pins.
+k is ceil(65m/8) for m data blocks, and the message begins with the
+(-65m mod 8) zero pad bits. The codeword's last symbol is on ``sym_valid`` 4
+cycles after the word that held its last bit was at the west pins. The one
+exception is a 10G-EPON codeword of one to three blocks, which can end 5
+cycles after, because two symbols a cycle cannot keep up with the bits of its
+first word. Such a burst is too short to carry a frame (the shortest frame
+takes 10 blocks), and its descriptor still meets the latency bound.
 
 Readout stream, ``udf_rsdec`` to ``udf_parse``:
 

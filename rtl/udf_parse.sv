@@ -147,6 +147,8 @@ module udf_parse (
   // Stage 1: header syndromes and regear byte shift
   logic [63:0] prev_beat;
   logic [4:0]  block_index;
+  logic [5:0]  block_shift;
+  logic [2:0]  first_pad;
   logic [127:0] beat_pair;
   logic [71:0] pair_shifted;
 
@@ -168,23 +170,30 @@ module udf_parse (
     end
   end
 
+  // A 10G-EPON codeword of m blocks has k = 8m + ceil(m/8) message bytes, so m = (k - 1) >> 3, and its
+  // message begins with (-m) mod 8 pad bits.
+  assign first_pad = 3'd0 - 3'((rd_info[21:16] - 6'd1) >> 3);
+
   always_ff @(posedge clk) begin
     if (rd_valid && rd_first) begin
       block_index <= 5'd0;
+      block_shift <= 6'(first_pad);
     end else if (rd_valid) begin
       block_index <= block_index + 5'd1;
+      block_shift <= block_shift + 6'd1;
     end
   end
 
-  // Block b of a codeword starts at bit b of beat b and ends in beat b+1
+  // Block b of a codeword starts at bit pad + b of beat b and ends in beat b+1
   assign beat_pair = {prev_beat, rd_data};
 
   always_comb begin
-    case (block_index[4:3])
-      2'd0:    pair_shifted = beat_pair[127:56];
-      2'd1:    pair_shifted = beat_pair[119:48];
-      2'd2:    pair_shifted = beat_pair[111:40];
-      default: pair_shifted = beat_pair[103:32];
+    case (block_shift[5:3])
+      3'd0:    pair_shifted = beat_pair[127:56];
+      3'd1:    pair_shifted = beat_pair[119:48];
+      3'd2:    pair_shifted = beat_pair[111:40];
+      3'd3:    pair_shifted = beat_pair[103:32];
+      default: pair_shifted = beat_pair[95:24];
     endcase
   end
 
@@ -206,7 +215,7 @@ module udf_parse (
     s1_data        <= rd_data;
     s1_block_first <= beat_head && !rd_first && block_index == 5'd0;
     s1_block_last  <= rd_last && beat_burst_last;
-    s1_bit_shift   <= block_index[2:0];
+    s1_bit_shift   <= block_shift[2:0];
     s1_pair        <= pair_shifted;
   end
 

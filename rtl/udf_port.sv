@@ -77,16 +77,15 @@ module udf_port (
   // Aligned stream
   logic        al_valid;
   logic [31:0] al_data;
-  logic [3:0]  al_lead;
+  logic [3:0]  al_extra;
+  logic [15:0] al_extra_mask;
   logic        al_mode;
-  logic        al_first;
-  logic        al_event;
-  logic [3:0]  al_event_pos;
-  logic        al_event_two;
-  logic        al_event_pad;
+  logic [15:0] al_keep_early;
+  logic [15:0] al_keep_late;
+  logic [3:0]  al_late_offset;
+  logic [4:0]  al_added;
   logic        al_cw_start;
   logic [7:0]  al_k;
-  logic [2:0]  al_zeros;
   logic        al_burst_first;
   logic        al_burst_last;
   logic [9:0]  al_index;
@@ -159,16 +158,15 @@ module udf_port (
     .cnt_lost       (cnt_lost),
     .al_valid       (al_valid),
     .al_data        (al_data),
-    .al_lead        (al_lead),
+    .al_extra       (al_extra),
+    .al_extra_mask  (al_extra_mask),
     .al_mode        (al_mode),
-    .al_first       (al_first),
-    .al_event       (al_event),
-    .al_event_pos   (al_event_pos),
-    .al_event_two   (al_event_two),
-    .al_event_pad   (al_event_pad),
+    .al_keep_early  (al_keep_early),
+    .al_keep_late   (al_keep_late),
+    .al_late_offset (al_late_offset),
+    .al_added       (al_added),
     .al_cw_start    (al_cw_start),
     .al_k           (al_k),
-    .al_zeros       (al_zeros),
     .al_burst_first (al_burst_first),
     .al_burst_last  (al_burst_last),
     .al_index       (al_index),
@@ -203,25 +201,25 @@ module udf_port (
     .in_valid  (al_valid),
     .in_mode   (al_mode),
     .in_data   (al_data),
-    .in_lead   (al_lead),
+    .in_extra  (al_extra),
     .out_data  (descrambled)
   );
 
   udf_compact u_compact (
     .clk            (clk_core),
     .rst_n          (rst_core_n),
+    .in_clear       (seed_load),
     .in_valid       (al_valid),
     .in_data        (descrambled),
-    .in_lead        (al_lead),
+    .in_extra       (al_extra),
+    .in_extra_mask  (al_extra_mask),
     .in_mode        (al_mode),
-    .in_first       (al_first),
-    .in_event       (al_event),
-    .in_event_pos   (al_event_pos),
-    .in_event_two   (al_event_two),
-    .in_event_pad   (al_event_pad),
+    .in_keep_early  (al_keep_early),
+    .in_keep_late   (al_keep_late),
+    .in_late_offset (al_late_offset),
+    .in_added       (al_added),
     .in_cw_start    (al_cw_start),
     .in_k           (al_k),
-    .in_zeros       (al_zeros),
     .in_burst_first (al_burst_first),
     .in_burst_last  (al_burst_last),
     .in_index       (al_index),

@@ -141,11 +141,14 @@ The extended code has distance 6, so every pattern of three errors is flagged.
 10G-EPON blocks
 ---------------
 
-A codeword of m data blocks arrives as m + 1 readout beats, because its
-message is 65m bits plus 29 to 36 pad bits. Block b starts at bit b of beat b
-and ends in beat b + 1, so each beat after the first yields one block, shifted
-by b bits (0 to 26). The shift is split into a byte step (0 to 3 bytes) in
+A codeword of m data blocks arrives as m + 1 readout beats. Its message is
+k = ceil(65m/8) bytes, which begin with p = (-m) mod 8 zero pad bits followed
+by the 65m bits of the blocks. Block b starts at bit p + b of beat b and ends
+in beat b + 1, so each beat after the first yields one block, shifted by
+p + b bits (0 to 33). The shift is split into a byte step (0 to 4 bytes) in
 cycle 1 and a bit step (0 to 7 bits) in cycle 2. The pad bits are never read.
+Since k = 8m + ceil(m/8), the parser takes m as (k - 1) >> 3 from ``rd_info``
+with the first beat and loads p into the shift counter.
 
 The first bit of a block is its remaining sync bit (1 for data, 0 for
 control). The 64-bit payload of every block, data and control alike, is
@@ -365,14 +368,14 @@ the kit's typical view. Both netlists were proved equivalent to the RTL.
      - worst path
    * - ``udf_parse``
      - 1.0416 ns
-     - 5943
-     - 951
-     - layout walk, region counter to itself
+     - 6399
+     - 957
+     - header correction, cube sum to failure flag
    * - ``udf_parse``
      - 0.85 ns
-     - 6211
-     - 951
-     - layout walk, beat mode to payload counter
+     - 6422
+     - 957
+     - header correction, cube sum to failure flag
    * - ``udf_prof``
      - 1.0416 ns
      - 1906

@@ -292,8 +292,8 @@ class Case:
         for first in range(0, len(blocks), 27):
             group = list(range(first, min(first + 27, len(blocks))))
             bits = "".join(("1" if blocks[b][0] else "0") + format(sent[b], "064b") for b in group)
-            k = (65 * len(group) + 29 + 7) // 8
-            bits = bits.ljust(8 * k, "0")
+            k = (65 * len(group) + 7) // 8
+            bits = bits.rjust(8 * k, "0")
             messages.append(int(bits, 2).to_bytes(k, "big"))
         starts, seqs = self.send_burst(entry, messages)
 

@@ -1,0 +1,362 @@
+// Unit bench of the partition front end, played from generated vectors
+`timescale 1ns/1ps
+
+module udf_delin_tb;
+
+  localparam int MAX_CYCLES  = 8192;
+  localparam int MAX_RECORDS = 512;
+  localparam int MAX_SYMBOLS = 16384;
+  localparam int MAX_BURSTS  = 64;
+  localparam int LATENCY     = 4;
+
+  real   period_ns = 1.0416;
+  string test = "offsets";
+  string folder = "tests/cases/unit_frontend";
+
+  logic clk = 1'b0;
+  logic rst_n = 1'b0;
+
+  always #(period_ns / 2.0) clk = !clk;
+
+  // Vectors
+  logic [17:0]  stimulus  [MAX_CYCLES];
+  logic [52:0]  records   [MAX_RECORDS];
+  logic [65:0]  config_words [131];
+  logic [59:0]  symbols   [MAX_SYMBOLS];
+  logic [127:0] bursts    [MAX_BURSTS];
+  logic [31:0]  summary   [6];
+
+  int total_cycles;
+  int record_count;
+  int symbol_count;
+  int burst_count;
+  int found_count;
+  int lost_count;
+
+  // DUT signals
+  logic [15:0] phy_data = '0;
+  logic        phy_valid = 1'b0;
+  logic [31:0] time_now = '0;
+  logic        alloc_valid = 1'b0;
+  logic [43:0] alloc_data = '0;
+  logic        alloc_space;
+  logic        frame_valid = 1'b0;
+  logic [50:0] frame_count = '0;
+  logic        enable = 1'b0;
+  logic        thr_req;
+  logic [6:0]  thr_onu;
+  logic        thr_ack = 1'b0;
+  logic [3:0]  thr_value = '0;
+  logic        cnt_burst;
+  logic        cnt_lost;
+
+  logic        al_valid;
+  logic [31:0] al_data;
+  logic [3:0]  al_extra;
+  logic [15:0] al_extra_mask;
+  logic        al_mode;
+  logic [15:0] al_keep_early;
+  logic [15:0] al_keep_late;
+  logic [3:0]  al_late_offset;
+  logic [4:0]  al_added;
+  logic        al_cw_start;
+  logic [7:0]  al_k;
+  logic        al_burst_first;
+  logic        al_burst_last;
+  logic [9:0]  al_index;
+  logic        seed_load;
+  logic [57:0] seed;
+  logic [31:0] descrambled;
+
+  logic        sym_valid;
+  logic [15:0] sym_data;
+  logic        sym_two;
+  logic        sym_first;
+  logic        sym_last;
+  logic [24:0] sym_info;
+
+  logic         burst_pop = 1'b0;
+  logic         burst_valid;
+  logic [127:0] burst_head;
+
+  udf_delin dut (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .phy_data       (phy_data),
+    .phy_valid      (phy_valid),
+    .time_now       (time_now),
+    .alloc_valid    (alloc_valid),
+    .alloc_data     (alloc_data),
+    .alloc_space    (alloc_space),
+    .frame_valid    (frame_valid),
+    .frame_count    (frame_count),
+    .delim_xgs      (config_words[0][63:0]),
+    .delim_epon     (config_words[1]),
+    .window         (config_words[2][15:0]),
+    .enable         (enable),
+    .thr_req        (thr_req),
+    .thr_onu        (thr_onu),
+    .thr_ack        (thr_ack),
+    .thr_value      (thr_value),
+    .cnt_burst      (cnt_burst),
+    .cnt_lost       (cnt_lost),
+    .al_valid       (al_valid),
+    .al_data        (al_data),
+    .al_extra        (al_extra),
+    .al_extra_mask   (al_extra_mask),
+    .al_mode        (al_mode),
+    .al_keep_early  (al_keep_early),
+    .al_keep_late   (al_keep_late),
+    .al_late_offset (al_late_offset),
+    .al_added       (al_added),
+    .al_cw_start    (al_cw_start),
+    .al_k           (al_k),
+    .al_burst_first (al_burst_first),
+    .al_burst_last  (al_burst_last),
+    .al_index       (al_index),
+    .seed_load      (seed_load),
+    .seed           (seed),
+    .burst_pop      (burst_pop),
+    .burst_valid    (burst_valid),
+    .burst_lost     (burst_head[127]),
+    .burst_mode     (burst_head[126]),
+    .burst_onu      (burst_head[125:119]),
+    .burst_ploam    (burst_head[118]),
+    .burst_time     (burst_head[117:86]),
+    .burst_allocs   (burst_head[85:84]),
+    .burst_alloc0   (burst_head[83:77]),
+    .burst_size0    (burst_head[76:64]),
+    .burst_dbru0    (burst_head[63]),
+    .burst_alloc1   (burst_head[62:56]),
+    .burst_size1    (burst_head[55:43]),
+    .burst_dbru1    (burst_head[42]),
+    .burst_alloc2   (burst_head[41:35]),
+    .burst_size2    (burst_head[34:22]),
+    .burst_dbru2    (burst_head[21]),
+    .burst_alloc3   (burst_head[20:14]),
+    .burst_size3    (burst_head[13:1]),
+    .burst_dbru3    (burst_head[0])
+  );
+
+  udf_descr u_descr (
+    .clk       (clk),
+    .seed_load (seed_load),
+    .seed      (seed),
+    .in_valid  (al_valid),
+    .in_mode   (al_mode),
+    .in_data   (al_data),
+    .in_extra   (al_extra),
+    .out_data  (descrambled)
+  );
+
+  udf_compact u_compact (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .in_valid       (al_valid),
+    .in_data        (descrambled),
+    .in_extra        (al_extra),
+    .in_extra_mask   (al_extra_mask),
+    .in_mode        (al_mode),
+    .in_clear       (seed_load),
+    .in_keep_early  (al_keep_early),
+    .in_keep_late   (al_keep_late),
+    .in_late_offset (al_late_offset),
+    .in_added       (al_added),
+    .in_cw_start    (al_cw_start),
+    .in_k           (al_k),
+    .in_burst_first (al_burst_first),
+    .in_burst_last  (al_burst_last),
+    .in_index       (al_index),
+    .sym_valid      (sym_valid),
+    .sym_data       (sym_data),
+    .sym_two        (sym_two),
+    .sym_first      (sym_first),
+    .sym_last       (sym_last),
+    .sym_info       (sym_info)
+  );
+
+  // Checking state
+  int cycle = -1;
+  int errors = 0;
+  int next_record = 0;
+  int next_symbol = 0;
+  int next_burst = 0;
+  int burst_pulses = 0;
+  int lost_pulses = 0;
+  int threshold_wait = 0;
+  int pop_wait = 0;
+  int worst_xgs = 0;
+  int worst_epon = 0;
+  int late_epon = 0;
+
+  task automatic fail(input string message);
+    errors++;
+    if (errors <= 10) begin
+      $display("cycle %0d: %s", cycle, message);
+    end
+  endtask
+
+  task automatic check_symbol(input logic [7:0] value, inout logic saw_first, inout logic saw_last,
+                              inout logic [24:0] info);
+    logic [59:0] expected;
+    int latency;
+    if (next_symbol >= symbol_count) begin
+      fail("symbol beyond the expected stream");
+      return;
+    end
+    expected = symbols[next_symbol];
+    if (value !== expected[7:0]) begin
+      fail($sformatf("symbol %0d is %02x, expected %02x", next_symbol, value, expected[7:0]));
+    end
+    if (expected[34]) begin
+      saw_first = 1'b1;
+      info = {expected[32:8]};
+    end
+    if (expected[33]) begin
+      saw_last = 1'b1;
+      latency = cycle - int'(expected[55:36]);
+      if (latency != int'(expected[59:56])) begin
+        fail($sformatf("codeword ends %0d cycles after its last word, expected %0d", latency, expected[59:56]));
+      end
+      if (expected[35]) begin
+        if (latency > worst_epon) worst_epon = latency;
+        if (latency != LATENCY) late_epon++;
+      end else begin
+        if (latency > worst_xgs) worst_xgs = latency;
+        if (latency != LATENCY) fail($sformatf("XGS-PON codeword ends %0d cycles after its last word", latency));
+      end
+    end
+    next_symbol++;
+  endtask
+
+  always @(posedge clk) begin
+    logic saw_first;
+    logic saw_last;
+    logic [24:0] info;
+
+    if (rst_n) begin
+      // symbol stream
+      if (sym_valid) begin
+        saw_first = 1'b0;
+        saw_last = 1'b0;
+        info = '0;
+        check_symbol(sym_data[15:8], saw_first, saw_last, info);
+        if (sym_two) begin
+          check_symbol(sym_data[7:0], saw_first, saw_last, info);
+        end
+        if (sym_first !== saw_first) fail($sformatf("sym_first is %b, expected %b", sym_first, saw_first));
+        if (sym_last !== saw_last) fail($sformatf("sym_last is %b, expected %b", sym_last, saw_last));
+        if (saw_first && (sym_info !== info)) fail($sformatf("sym_info is %h, expected %h", sym_info, info));
+      end
+
+      // burst queue
+      if (burst_pop) begin
+        if (next_burst >= burst_count) begin
+          fail("burst queue entry beyond the expected list");
+        end else if (burst_head !== bursts[next_burst]) begin
+          fail($sformatf("burst %0d is %h, expected %h", next_burst, burst_head, bursts[next_burst]));
+        end
+        next_burst++;
+      end
+      burst_pulses += int'(cnt_burst);
+      lost_pulses += int'(cnt_lost);
+
+      cycle++;
+
+      // PHY words
+      if (cycle < total_cycles) begin
+        phy_valid <= stimulus[cycle][16];
+        phy_data <= stimulus[cycle][15:0];
+        enable <= stimulus[cycle][17];
+      end else begin
+        phy_valid <= 1'b0;
+      end
+      time_now <= 32'(cycle);
+
+      // grant records
+      alloc_valid <= 1'b0;
+      frame_valid <= 1'b0;
+      if ((next_record < record_count) && alloc_space) begin
+        if (records[next_record][51]) begin
+          frame_valid <= 1'b1;
+          frame_count <= records[next_record][50:0];
+        end else begin
+          alloc_valid <= 1'b1;
+          alloc_data <= records[next_record][43:0];
+        end
+        next_record++;
+      end
+
+      // threshold reads answered two cycles after the request
+      thr_ack <= 1'b0;
+      if (thr_req && !thr_ack) begin
+        threshold_wait++;
+        if (threshold_wait == 2) begin
+          thr_ack <= 1'b1;
+          thr_value <= config_words[3 + int'(thr_onu)][3:0];
+          threshold_wait = 0;
+        end
+      end
+
+      // the parser takes queue entries after a short wait
+      burst_pop <= 1'b0;
+      if (burst_valid && !burst_pop) begin
+        pop_wait++;
+        if (pop_wait == 3) begin
+          burst_pop <= 1'b1;
+          pop_wait = 0;
+        end
+      end
+
+      if (cycle == total_cycles) begin
+        if (next_symbol != symbol_count) fail($sformatf("%0d of %0d symbols seen", next_symbol, symbol_count));
+        if (next_burst != burst_count) fail($sformatf("%0d of %0d queue entries seen", next_burst, burst_count));
+        if (burst_pulses != found_count) fail($sformatf("%0d cnt_burst pulses, expected %0d", burst_pulses, found_count));
+        if (lost_pulses != lost_count) fail($sformatf("%0d cnt_lost pulses, expected %0d", lost_pulses, lost_count));
+        $display("test %s: %0d symbols, %0d bursts, latest codeword end XGS-PON %0d, 10G-EPON %0d cycles (%0d 10G-EPON codewords late)",
+                 test, next_symbol, next_burst, worst_xgs, worst_epon, late_epon);
+        if (errors == 0) begin
+          $display("BENCH PASS");
+        end else begin
+          $display("%0d errors", errors);
+          $display("BENCH FAIL");
+        end
+        $finish;
+      end
+    end
+  end
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    void'($value$plusargs("test=%s", test));
+    void'($value$plusargs("dir=%s", folder));
+    $readmemh({folder, "/", test, "_stim.hex"}, stimulus);
+    $readmemh({folder, "/", test, "_rec.hex"}, records);
+    $readmemh({folder, "/", test, "_cfg.hex"}, config_words);
+    $readmemh({folder, "/", test, "_sym.hex"}, symbols);
+    $readmemh({folder, "/", test, "_bq.hex"}, bursts);
+    $readmemh({folder, "/", test, "_sum.hex"}, summary);
+    if ($isunknown(summary[0]) || (summary[0] == 32'd0)) begin
+      $display("no vectors for test %s", test);
+      $display("BENCH FAIL");
+      $finish;
+    end
+    total_cycles = int'(summary[0]);
+    record_count = int'(summary[1]);
+    symbol_count = int'(summary[2]);
+    burst_count = int'(summary[3]);
+    found_count = int'(summary[4]);
+    lost_count = int'(summary[5]);
+    repeat (8) @(posedge clk);
+    @(negedge clk);
+    rst_n = 1'b1;
+  end
+
+  initial begin
+    #(period_ns * (MAX_CYCLES + 200));
+    $display("watchdog expired");
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+endmodule
