@@ -85,8 +85,7 @@
   "flow": {
     "config": "Makefile",
     "sdc": [
-      "flow/constraints/udf_port.func.sdc",
-      "flow/constraints/udf_port.shift.sdc"
+      "flow/constraints/udf_port.func.sdc"
     ]
   },
   "goal": {

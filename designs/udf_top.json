@@ -99,8 +99,7 @@
   "flow": {
     "config": "Makefile",
     "sdc": [
-      "flow/constraints/udf_top.func.sdc",
-      "flow/constraints/udf_top.shift.sdc"
+      "flow/constraints/udf_top.func.sdc"
     ]
   },
   "goal": {

@@ -29,14 +29,12 @@ step model python3 -m pytest -q tests/model
 step signoff-port signoff run signoff/udf_port.toml --only lock,design,bench --out build/signoff/ci-port
 step signoff-top signoff run signoff/udf_top.toml --only lock,design,bench --out build/signoff/ci-top
 
-# Flow through placement of the partition, then equivalence
+# Flow through placement of the partition, equivalence, floorplan targets
+# and the early sign-off run of every level
 step flow make ci-flow
-step floorplan make check-floorplan
-step equivalence make equiv
 
-# Constraints of every level before routing
-step early-port make early-port
-step early-top make early-top
+# Four-state reset check
+step reset make reset-check
 
 for name in "${failures[@]}"; do
     echo "failed: $name"

@@ -14,6 +14,30 @@ sdc = ["flow/constraints/udf_port.func.sdc"]
 name = "shift"
 sdc = ["flow/constraints/udf_port.shift.sdc"]
 
+# Port budgets of the partition, derived in the physical design document
+[[timing.port]]
+name = "phy_*"
+modes = ["func"]
+input_pct = [0, 40]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_pct = [0, 30]
+output_pct = [0, 30]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
 # Memories
 [[macro]]
 name = "fakeregfile_128x64"

@@ -14,6 +14,27 @@ sdc = ["flow/constraints/udf_top.func.sdc"]
 name = "shift"
 sdc = ["flow/constraints/udf_top.shift.sdc"]
 
+# Test and clock pins in functional mode
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "clk_*"
+modes = ["func"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "rst_*"
+modes = ["func"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
 # Memories
 [[macro]]
 name = "fakeregfile_128x64"

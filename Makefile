@@ -1,0 +1,123 @@
+# Dacnis-UDF build: synthesis, floorplan and placement of both levels
+
+include tools/tools.mk
+include tools/reset_check.mk
+
+BUILD := build
+SIGNOFF := signoff
+# RTL of each level, as the design files list it
+design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
+PORT_RTL ?= $(call design_files,designs/udf_port.json)
+TOP_RTL ?= $(call design_files,designs/udf_top.json)
+STAMP := flow/scripts/stamp.sh
+FLOW_HOME ?= /opt/orfs/flow
+KIT := $(FLOW_HOME)/platforms/asap7
+PORT := $(BUILD)/udf_port
+TOP := $(BUILD)/udf_top
+
+PORT_MACRO_LIBS := $(KIT)/lib/NLDM/fakeregfile_128x64.lib $(KIT)/lib/NLDM/fakeram7_128x64.lib
+TOP_MACRO_LIBS := $(KIT)/lib/NLDM/fakeram_256x128.lib $(KIT)/lib/NLDM/fakeram_256x64.lib
+
+FLOW_COMMON := flow/settings/kit.tcl flow/scripts/load_views.tcl
+FLOORPLAN_SCRIPTS := flow/scripts/floorplan.tcl flow/scripts/pins.tcl flow/scripts/scan_swap.tcl
+PLACE_SCRIPTS := flow/scripts/place.tcl flow/scripts/scan_stitch.tcl flow/scripts/check_design.tcl
+
+.PHONY: all synth floorplan place early equiv check-floorplan ci-flow ci pictures clean FORCE
+.DELETE_ON_ERROR:
+
+all: place
+
+synth: $(PORT)/synth/synth.v $(TOP)/synth/synth.v
+floorplan: $(PORT)/floorplan/floorplan.odb $(TOP)/floorplan/floorplan.odb
+place: $(PORT)/place/place.odb $(TOP)/place/place.odb
+
+# Stage stamps hold a hash of each stage's inputs, so a stage reruns only
+# when their content changes.
+$(BUILD)/%.hash: FORCE
+	@$(STAMP) $@ $(STAMP_INPUTS)
+
+# Partition
+$(PORT)/synth.hash: STAMP_INPUTS = $(PORT_RTL) flow/constraints/udf_port.func.sdc $(TOOL_FILES)
+$(PORT)/synth/synth.v: $(PORT)/synth.hash
+	$(call synthesize,udf_port,flow/constraints/udf_port.func.sdc,$(PORT)/synth,$(PORT_MACRO_LIBS),,$(PORT_RTL))
+
+$(PORT)/floorplan.hash: $(PORT)/synth/synth.v
+$(PORT)/floorplan.hash: STAMP_INPUTS = $(PORT)/synth/synth.v flow/constraints/udf_port.func.sdc $(FLOW_COMMON) \
+  $(FLOORPLAN_SCRIPTS) flow/settings/udf_port.tcl flow/scripts/udf_port.outline.tcl flow/scripts/udf_port.macros.tcl \
+  flow/scripts/udf_port.pdn.tcl
+$(PORT)/floorplan/floorplan.odb: $(PORT)/floorplan.hash
+	$(call layout,flow/scripts/floorplan.tcl,udf_port,$(PORT)/floorplan,NETLIST=$(PORT)/synth/synth.v SDC=flow/constraints/udf_port.func.sdc)
+
+$(PORT)/place.hash: $(PORT)/floorplan/floorplan.odb
+$(PORT)/place.hash: STAMP_INPUTS = $(PORT)/floorplan/floorplan.odb flow/constraints/udf_port.func.sdc $(FLOW_COMMON) \
+  $(PLACE_SCRIPTS) flow/settings/udf_port.tcl
+$(PORT)/place/place.odb: $(PORT)/place.hash
+	$(call layout,flow/scripts/place.tcl,udf_port,$(PORT)/place,FLOORPLAN_ODB=$(PORT)/floorplan/floorplan.odb SDC=flow/constraints/udf_port.func.sdc)
+	cat $(PORT)/place/reports/summary.rpt
+
+# Partition views for the top
+$(PORT)/abstract.hash: $(PORT)/place/place.odb
+$(PORT)/abstract.hash: STAMP_INPUTS = $(PORT)/place/place.odb flow/constraints/udf_port.func.sdc flow/scripts/abstract.tcl \
+  flow/settings/kit.tcl flow/settings/udf_port.tcl
+$(PORT)/abstract/udf_port.lef: $(PORT)/abstract.hash
+	$(call layout,flow/scripts/abstract.tcl,udf_port,$(PORT)/abstract,CORNER=slow PLACED_ODB=$(PORT)/place/place.odb SDC=flow/constraints/udf_port.func.sdc,slow.log)
+	$(call layout,flow/scripts/abstract.tcl,udf_port,$(PORT)/abstract,CORNER=fast PLACED_ODB=$(PORT)/place/place.odb SDC=flow/constraints/udf_port.func.sdc,fast.log)
+	$(call layout,flow/scripts/abstract.tcl,udf_port,$(PORT)/abstract,CORNER=typical PLACED_ODB=$(PORT)/place/place.odb SDC=flow/constraints/udf_port.func.sdc,typical.log)
+
+# Top
+TOP_VARIABLES := PARTITION_VIEWS=$(PORT)/abstract
+$(TOP)/synth.hash: $(PORT)/abstract/udf_port.lef
+$(TOP)/synth.hash: STAMP_INPUTS = $(TOP_RTL) flow/constraints/udf_top.func.sdc $(TOOL_FILES) $(PORT)/abstract/udf_port_slow.lib
+$(TOP)/synth/synth.v: $(TOP)/synth.hash
+	$(call synthesize,udf_top,flow/constraints/udf_top.func.sdc,$(TOP)/synth,$(TOP_MACRO_LIBS) $(PORT)/abstract/udf_port_slow.lib,udf_port,$(TOP_RTL))
+
+$(TOP)/floorplan.hash: $(TOP)/synth/synth.v
+$(TOP)/floorplan.hash: STAMP_INPUTS = $(TOP)/synth/synth.v flow/constraints/udf_top.func.sdc $(FLOW_COMMON) \
+  $(FLOORPLAN_SCRIPTS) flow/settings/udf_top.tcl flow/scripts/udf_top.outline.tcl flow/scripts/udf_top.macros.tcl \
+  flow/scripts/udf_top.pdn.tcl $(PORT)/abstract/udf_port.lef
+$(TOP)/floorplan/floorplan.odb: $(TOP)/floorplan.hash
+	$(call layout,flow/scripts/floorplan.tcl,udf_top,$(TOP)/floorplan,$(TOP_VARIABLES) NETLIST=$(TOP)/synth/synth.v SDC=flow/constraints/udf_top.func.sdc)
+
+$(TOP)/place.hash: $(TOP)/floorplan/floorplan.odb
+$(TOP)/place.hash: STAMP_INPUTS = $(TOP)/floorplan/floorplan.odb flow/constraints/udf_top.func.sdc $(FLOW_COMMON) \
+  $(PLACE_SCRIPTS) flow/settings/udf_top.tcl
+$(TOP)/place/place.odb: $(TOP)/place.hash
+	$(call layout,flow/scripts/place.tcl,udf_top,$(TOP)/place,$(TOP_VARIABLES) FLOORPLAN_ODB=$(TOP)/floorplan/floorplan.odb SDC=flow/constraints/udf_top.func.sdc)
+	cat $(TOP)/place/reports/summary.rpt
+
+# Equivalence of the placed partition against its RTL
+$(PORT)/equiv.hash: $(PORT)/place/place.odb
+$(PORT)/equiv.hash: STAMP_INPUTS = $(PORT)/place/place.odb $(PORT_RTL) $(TOOL_FILES)
+$(PORT)/equiv/pass: $(PORT)/equiv.hash
+	$(call equivalence,udf_port,$(PORT)/equiv,$(PORT)/place/place_equiv.v,$(PORT)/synth/stages,$(PORT_RTL),$(PORT_MACRO_LIBS))
+	touch $@
+equiv: $(PORT)/equiv/pass
+
+# Floorplan and scan targets
+check-floorplan: $(PORT)/place/place.odb
+	python3 flow/scripts/check_floorplan.py --level udf_port --floorplan $(PORT)/floorplan/floorplan.def --placed $(PORT)/place/place.def
+	$(if $(wildcard $(TOP)/place/place.def),python3 flow/scripts/check_floorplan.py --level udf_top \
+	  --floorplan $(TOP)/floorplan/floorplan.def --placed $(TOP)/place/place.def)
+
+# Constraints and taps before routing, each level and mode
+early: $(PORT)/place/place.odb $(TOP)/synth/synth.v
+	$(SIGNOFF) run signoff/udf_port.toml --early $(PORT)/place/place.def --out $(BUILD)/signoff/udf_port.early
+	$(SIGNOFF) run signoff/udf_top.toml --early $(if $(wildcard $(TOP)/place/place.def),$(TOP)/place/place.def,$(TOP)/synth/synth.v) \
+	  --out $(BUILD)/signoff/udf_top.early
+
+# Layout pictures from the placed DEFs
+pictures: $(PORT)/place/place.odb $(TOP)/place/place.odb
+	for level in udf_port udf_top; do \
+	  QT_QPA_PLATFORM=offscreen LEVEL=$$level DEF=$(BUILD)/$$level/place/place.def PARTITION_VIEWS=$(PORT)/abstract \
+	  RESOLUTION=0.1 IMAGE=$(BUILD)/$$level/place/$$level.png openroad -no_init -exit flow/scripts/picture.tcl \
+	  > $(BUILD)/$$level/place/picture.log 2>&1 || exit 1; \
+	done
+
+ci-flow: $(PORT)/place/place.odb check-floorplan equiv early
+
+clean:
+	rm -rf $(PORT) $(TOP) $(BUILD)/signoff/udf_port.early $(BUILD)/signoff/udf_top.early
+
+# Landing checks
+ci:
+	scripts/ci.sh

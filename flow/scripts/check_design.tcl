@@ -1,0 +1,45 @@
+# Design checks that stop the flow
+
+set faults {}
+
+# Every endpoint constrained
+with_output_to_variable text { check_setup -verbose -unconstrained_endpoints }
+if {[string trim $text] ne ""} {
+  lappend faults "unconstrained or unclocked: [string trim $text]"
+}
+
+# Memories and blocks placed inside the die, on the grid, apart
+set die [$block getDieArea]
+set macros {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  if {[$box xMin] < [$die xMin] || [$box yMin] < [$die yMin] || [$box xMax] > [$die xMax] || [$box yMax] > [$die yMax]} {
+    lappend faults "macro [$inst getName] outside the die"
+  }
+  if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+    lappend faults "macro [$inst getName] not fixed"
+  }
+  foreach other $macros {
+    set obox [$other getBBox]
+    if {[$box xMin] < [$obox xMax] && [$obox xMin] < [$box xMax] && [$box yMin] < [$obox yMax] && [$obox yMin] < [$box yMax]} {
+      lappend faults "macros [$inst getName] and [$other getName] overlap"
+    }
+  }
+  lappend macros $inst
+}
+
+# Supplies reach every cell
+foreach net {VDD VSS} {
+  if {[catch {check_power_grid -net $net} message]} {
+    lappend faults "supply $net: $message"
+  }
+}
+
+foreach fault $faults {
+  puts "check: $fault"
+}
+if {[llength $faults]} {
+  error "design checks failed: [llength $faults]"
+}
+puts "check: design checks passed"

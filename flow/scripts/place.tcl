@@ -1,0 +1,50 @@
+# Global placement, scan stitching, repair and legal placement of one level
+
+source flow/scripts/load_views.tcl
+read_db $::env(FLOORPLAN_ODB)
+read_sdc $::env(SDC)
+source $platform/setRC.tcl
+set_dont_use $dont_use
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
+set block [ord::get_db_block]
+
+# First placement, for the chain order
+global_placement -timing_driven -density $place_density
+source flow/scripts/scan_stitch.tcl
+
+# Placement with the chains
+global_placement -timing_driven -density $place_density -incremental
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin 0
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# Reports at both corners, ideal clocks
+estimate_parasitics -placement
+set reports $stage_dir/reports
+file mkdir $reports
+report_checks -path_delay max -corner slow -group_path_count 30 -format full_clock_expanded > $reports/setup_slow.rpt
+report_checks -path_delay min -corner fast -group_path_count 10 > $reports/hold_fast.rpt
+report_checks -path_delay max -corner slow -group_path_count 500 -format end > $reports/setup_ends.rpt
+report_worst_slack -max -digits 1 > $reports/summary.rpt
+report_wns -digits 1 >> $reports/summary.rpt
+report_tns -digits 1 >> $reports/summary.rpt
+report_worst_slack -min -digits 1 >> $reports/summary.rpt
+report_design_area >> $reports/summary.rpt
+report_cell_usage > $reports/cells.rpt
+source flow/scripts/check_design.tcl
+
+# Results
+write_db $stage_dir/place.odb
+write_def $stage_dir/place.def
+write_verilog $stage_dir/place.v
+
+# Netlist for the equivalence check, without the scan outputs
+foreach bterm [$block getBTerms] {
+  if {[string match {scan_out*} [$bterm getName]]} {
+    odb::dbBTerm_destroy $bterm
+  }
+}
+write_verilog $stage_dir/place_equiv.v

@@ -1,0 +1,41 @@
+# udf_port settings by stage
+
+set top_module udf_port
+
+# Memories
+set macro_lefs [list $platform/lef/fakeregfile_128x64.lef $platform/lef/fakeram7_128x64.lef]
+set macro_libs {}
+foreach name {slow fast typical} {
+  dict set macro_libs $name [list $lib_dir/fakeregfile_128x64.lib $lib_dir/fakeram7_128x64.lib]
+}
+
+# Floorplan
+# The height is fixed by the stack of four partitions at the top; the width
+# follows from the cell area at the target utilization.
+set target_utilization 0.52
+set core_rows 160
+set core_margin 0.540
+set macro_halo 2.16
+
+# Power grid
+set grid_top_layer M6
+set grid_pin_layer M6
+
+# Pins
+set pin_layer_horizontal M6
+set pin_layer_vertical M5
+set west_pins {phy_data phy_valid}
+set north_pins {}
+set south_pins {}
+
+# Routing layers
+set min_routing_layer M2
+set max_routing_layer M6
+
+# Placement
+set place_density 0.62
+
+# Chains for each clock port, and the first stage of a synchronizer
+set scan_domains {clk_core 4}
+set sync_first_stage {u_sync.*meta}
+set scan_first_chain 0

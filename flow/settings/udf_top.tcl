@@ -1,0 +1,43 @@
+# udf_top settings by stage
+
+set top_module udf_top
+set partition_views $::env(PARTITION_VIEWS)
+
+# Memories and partitions
+set macro_lefs [list $platform/lef/fakeram_256x128.lef $platform/lef/fakeram_256x64.lef $partition_views/udf_port.lef]
+set macro_libs {}
+foreach name {slow fast typical} {
+  dict set macro_libs $name [list $lib_dir/fakeram_256x128.lib $lib_dir/fakeram_256x64.lib \
+    $partition_views/udf_port_$name.lib]
+}
+
+# Floorplan
+set aspect_ratio 1.3
+set target_utilization 0.55
+set channel 5.0
+set core_margin 1.08
+set macro_halo 2.16
+set macro_gap 2.16
+
+# Power grid
+set grid_pin_layer M9
+
+# Pins
+set pin_layer_horizontal M6
+set pin_layer_vertical M7
+set west_pins {phy*_data phy*_valid}
+set north_pins {gnt_* cfg_*}
+set south_pins {clk_core clk_cfg rst_core_n rst_cfg_n scan_en scan_mode scan_in scan_out}
+
+# Routing layers
+set min_routing_layer M2
+set max_routing_layer M7
+
+# Placement
+set place_density 0.65
+
+# Chains for each clock port, and the first stage of a synchronizer; the
+# top's chains follow the sixteen of the partitions
+set scan_domains {clk_core 3 clk_cfg 1}
+set scan_first_chain 16
+set sync_first_stage {u_sync.*meta}
