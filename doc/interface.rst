@@ -341,11 +341,12 @@ as 00 and dropped. Leading zero symbols change no parity byte, so the decoder
 takes the codeword as a shortened one of ceil(65m/8) message bytes (220 for a
 full one), whose first byte begins with (-65m mod 8) zero pad bits.
 
-Data block payloads are scrambled before the parity is computed by the
+Block payloads are scrambled before the parity is computed by the
 self-synchronous scrambler x^58 + x^39 + 1: the sent bit is
-s[n] = d[n] ^ s[n-39] ^ s[n-58], over the 64-bit payloads of the burst's data
-blocks in order, with s of negative index 0 at the start of each burst. Sync
-headers are never scrambled.
+s[n] = d[n] ^ s[n-39] ^ s[n-58], over the 64-bit payloads of every block of
+the burst that is not a parity block, in order, with s of negative index 0 at
+the start of each burst. Control blocks (idle, start, terminate) are scrambled
+as data blocks are. Sync headers and parity blocks are never scrambled.
 
 A data block has sync header 01 and eight data bytes. A control block has 10
 and its first payload byte is its type: 0x1E idle, 0x78 start (the next seven
@@ -587,6 +588,9 @@ Grant skid register. A record offered while ``gnt_ready`` is low is not
 taken and must be held.
 
 Register access in and after reset. An access while the core is in reset
-completes with ``cfg_err``. An access that starts in the first ``clk_cfg``
-cycle after either reset is served normally once the other side has been seen
-idle.
+completes with ``cfg_err``. An access that is in flight when a core reset
+begins completes either with its normal result or with ``cfg_err`` high and
+``cfg_rdata`` zero, and a write that completes with ``cfg_err`` in this case
+may or may not have been applied. An access that starts in the first
+``clk_cfg`` cycle after either reset is served normally once the other side
+has been seen idle.

@@ -83,11 +83,12 @@ module udf_regs (
   // Access sequencer
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      // We leave xrdata and xerr alone in reset, because an xack that rose
+      // just before it may still be crossing and the clk_cfg side reads them
+      // when it arrives.
       state   <= WAIT_IDLE;
       core_up <= 1'b0;
       xack    <= 1'b0;
-      xerr    <= 1'b0;
-      xrdata  <= '0;
       reg_req <= '0;
       scratch <= '0;
     end else begin

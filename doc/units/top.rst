@@ -310,7 +310,9 @@ the port as a one-cycle ``reg_req``, and raises the level acknowledge
 ``xack`` with the read data and error held in core flops. The ``clk_cfg`` side
 samples ``xack`` and the core's up flag (``core_up``) through ``udf_sync``.
 Both held buses are only read while the synchronized level that qualifies
-them is high.
+them is high. A core reset clears ``xack`` but leaves ``xrdata`` and ``xerr``
+as they are, because an ``xack`` that rose just before the reset may still be
+in the ``clk_cfg`` synchronizer and will be taken with them.
 
 ``core_up`` is low in core reset and stays low after it until the core side
 has seen ``xreq`` low. The ``clk_cfg`` side waits for ``xack`` low after its
@@ -419,9 +421,10 @@ the model in ``tb/macros``.
    * - ``udf_cfg_tb``
      - top and partition reads and writes, unmapped addresses, accesses in core
        reset (refused, no partition write), an access in the first cycle after
-       each reset, a core reset of minimum length at 40 offsets into an
-       access, a register-port reset of minimum length at 24 offsets with the
-       next access checked for a stale result, both resets together
+       each reset, a core reset of minimum length at 40 offsets into a
+       partition write and into a read of ``id``, a register-port reset of
+       minimum length at 24 offsets with the next access checked for a stale
+       result, both resets together
    * - ``udf_gnt_tb``
      - records offered during and right after reset, ``gnt_ready`` low in
        and right after reset, 400 random records with frame counts, a full

@@ -263,6 +263,25 @@ module udf_cfg_tb;
       join
       expect_access(1'b1, 16'h0001, value, 32'd0, 1'b0, "scratch after core reset");
       expect_access(1'b0, 16'h0001, 32'd0, value, 1'b0, "scratch read after core reset");
+
+      // Same reset into a read of id, which returns the id or is refused
+      fork
+        begin
+          access(1'b0, 16'h0000, 32'd0, rdata, err, done);
+          checks++;
+          if (!done) begin
+            fail($sformatf("core reset at %0d: read hung", offset));
+          end else if (!(err && rdata == 32'd0) && !(!err && rdata == id_expect)) begin
+            fail($sformatf("core reset at %0d: id read %h err %b", offset, rdata, err));
+          end
+        end
+        begin
+          repeat (offset) @(posedge clk_core);
+          rst_core_pin_n <= 1'b0;
+          repeat (8) @(posedge clk_core);
+          rst_core_pin_n <= 1'b1;
+        end
+      join
     end
 
     // Register-port reset alone in mid-access, minimum length
