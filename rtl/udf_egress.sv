@@ -187,7 +187,7 @@ module udf_egress (
   // that eg_sop, eg_eop and eg_err are never unknown while the bus is idle.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      out_beat[14:13] <= 2'b00;
+      out_beat[11:10] <= 2'b00;
       out_beat[0]     <= 1'b0;
     end else if (!eg_valid || eg_ready) begin
       if (skid_count != 2'd0) begin
