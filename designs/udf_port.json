@@ -70,6 +70,7 @@
       "+test=loss",
       "+test=frames",
       "+test=backpressure",
+      "+test=gaps +seed=1",
       "+test=gaps +case=layouts +seed=3",
       "+test=resets +seed=1",
       "+test=regs +seed=2"
