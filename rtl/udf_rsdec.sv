@@ -1,5 +1,5 @@
 // Reed-Solomon decoder, t = 16, for RS(255,223) and RS(248,216) and their shortened forms.
-// Symbols arrive two per cycle into the syndrome array while the message bytes go to a
+// Symbols arrive up to two per cycle into the syndrome array while the message bytes go to a
 // ring of 8-byte entries in the codeword buffer. The solver runs two codewords at once,
 // and the search, error values and readout follow it at a fixed distance, so a codeword
 // that does not wait for the solver leaves 70 cycles after its last symbol.
@@ -115,28 +115,54 @@ module udf_rsdec #(
   assign low_kept = in_two && ((beat_byte + 8'd1) < beat_k) && !beat_dropped;
   assign lane = beat_byte[2:0];
 
+  // A one-symbol beat (common in 10G-EPON, and after idle words) leaves the codeword on odd bytes, so a pair
+  // can start in lane 7. Its second byte spills into the next entry and is written one cycle later, together
+  // with the bytes of the following beat, which always fall in that same entry.
+  logic        spill;
+  logic        spill_q;
+  logic [7:0]  spill_byte;
+
+  assign spill = in_valid && low_kept && (lane == 3'd7);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      spill_q <= 1'b0;
+    end else begin
+      spill_q <= spill;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    spill_byte <= in_data[7:0];
+  end
+
   logic        wen_q;
   logic [6:0]  waddr_q;
   logic [63:0] wdata_q;
   logic [63:0] wmask_q;
+  logic [15:0] lane_pair;
+  logic [63:0] beat_mask;
+
+  assign lane_pair = lane[0] ? {in_data[7:0], in_data[15:8]} : in_data;
+  assign beat_mask = {{8{high_kept && in_valid}}, {8{low_kept && in_valid}}, 48'h0} >> (8 * lane);
 
   always_ff @(posedge clk) begin
     waddr_q <= beat_base + 7'(beat_byte[7:3]);
-    wdata_q <= {4{in_data}};
-    wmask_q <= ({{8{high_kept}}, {8{low_kept}}, 48'h0}) >> (8 * lane);
+    wdata_q <= {spill_q ? spill_byte : lane_pair[15:8], lane_pair[7:0], {3{lane_pair}}};
+    wmask_q <= {beat_mask[63:56] | {8{spill_q}}, beat_mask[55:0]};
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       wen_q <= 1'b0;
     end else begin
-      wen_q <= in_valid && high_kept;
+      wen_q <= (in_valid && high_kept) || spill_q;
     end
   end
 
   always_ff @(posedge clk) begin
     if (in_valid) begin
-      current_byte <= beat_byte + 8'd2;
+      current_byte <= beat_byte + (in_two ? 8'd2 : 8'd1);
     end
     if (allocate) begin
       current_id <= record_tail;

@@ -218,6 +218,11 @@ The buffer is a ring of 128 entries of 8 bytes. A codeword is given
 ceil(k/8) consecutive entries when its first symbol arrives, and each message
 byte is written with the macro's bit mask into its lane (byte t in entry
 t / 8, lane t mod 8, lane 0 in bits 63:56). Parity bytes are not kept.
+A beat can carry a single symbol anywhere in a codeword (the compactor sends
+one whenever only one byte is whole, which is common in 10G-EPON), so a pair
+of bytes can start in lane 7. Its second byte is then held in a spill
+register and written into lane 0 of the next entry one cycle later, in the
+same write as the next beat's bytes, which always fall in that entry.
 Entries are freed one by one as readout reads them. The write register and
 the read register sit next to the macro, so neither port has logic between a
 flop and a pin, and the read data is registered before the correction.
@@ -334,6 +339,10 @@ of an uncorrectable codeword's first 14 beats come from the model's
    * - random bursts of one to three codewords with up to 17 errors, each
        burst as close as the spacing rule allows
      - 32
+   * - 10G-EPON lengths (k = 9, 57, 163, 220) with one-symbol beats inside
+       the codeword, among them one at the first symbol, and three bursts
+       of three codewords with 12 one-symbol beats each
+     - 15
 
 .. list-table:: Results
    :header-rows: 1
@@ -341,7 +350,7 @@ of an uncorrectable codeword's first 14 beats come from the model's
    * - run
      - result
    * - testbench, Verilator and the simulator
-     - BENCH PASS, 141 codewords, 2706 beats, 108 latency checks, 3 late
+     - BENCH PASS, 156 codewords, 3067 beats, 117 latency checks, 3 late
    * - same, random start state
      - BENCH PASS
    * - same, one expected byte changed

@@ -26,7 +26,7 @@ class Schedule:
         self.cycles.extend([0] * count)
 
     def codeword(self, k, errors=0, mode=0, burst_first=1, burst_last=1, positions=None,
-                 late=False, check_latency=None):
+                 late=False, check_latency=None, singles=()):
         message = bytes(self.random.randrange(256) for _ in range(k))
         word = bytearray(message + rs.encode(message))
         if positions is None:
@@ -37,13 +37,16 @@ class Schedule:
         info = (mode << 24) | (k << 16) | (burst_first << 15) | (burst_last << 14) | ((self.index & 0x3FF) << 4)
         self.index += 1
 
-        # Input beats, two symbols each, the last one alone when n is odd
+        # Input beats, two symbols each, except the symbols in singles and a last one left alone
         n = len(received)
-        for start in range(0, n, 2):
-            two = start + 1 < n
+        start = 0
+        while start < n:
+            two = start + 1 < n and start not in singles
             data = (received[start] << 8) | (received[start + 1] if two else 0)
+            step = 2 if two else 1
             self.cycles.append((1 << 44) | (int(two) << 43) | (int(start == 0) << 42)
-                               | (int(start + 2 >= n) << 41) | (data << 25) | (info if start == 0 else 0))
+                               | (int(start + step >= n) << 41) | (data << 25) | (info if start == 0 else 0))
+            start += step
 
         # Expected readout and verdict
         if late:
@@ -165,6 +168,20 @@ def build(seed):
         last_cycles = (sizes[-1] + 33) // 2
         last_waited = count > 1 and last_cycles < 31
     plan.idle(gap)
+
+    # 10G-EPON lengths with one-symbol beats inside the codeword, as the compactor sends them, so that
+    # byte pairs start on odd bytes and cross from lane 7 into the next entry
+    for k, errors, singles in ((220, 0, (0,)), (220, 16, (5, 40, 41, 100)), (57, 3, (1, 30)),
+                               (9, 2, (7,)), (220, 17, (2,)), (163, 8, (130, 200))):
+        plan.codeword(k, errors, 1, singles=singles)
+        plan.idle(gap)
+    for number in range(3):
+        sizes = (220, 220, plan.random.randint(1, 220))
+        for index, k in enumerate(sizes):
+            singles = sorted(plan.random.sample(range(k + 32), 12))
+            plan.codeword(k, plan.random.randint(0, 16), 1, burst_first=int(index == 0),
+                          burst_last=int(index == 2), singles=singles)
+        plan.idle(gap)
     return plan
 
 
