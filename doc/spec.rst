@@ -178,11 +178,11 @@ at most three.
      - 3
      - 74
    * - readout of the longest XGS-PON header layout (8 beats) and the parser
-     - 10
-     - 84
+     - 11
+     - 85
    * - partition output, stitcher, head ring, egress, round-robin (up to 3)
      - 10
-     - 94
+     - 95
    * - descriptor: verdict at 87, partition output, queue, merge, round-robin
      - 8
      - 95
@@ -193,7 +193,11 @@ The longest header layout is the 4-byte burst header, the 48-byte PLOAMu, a
 to this path, and each unit's section lists its cycles register by register.
 
 A codeword that is not the first of its burst may wait for the solver (see
-the decoder's section), so only first codewords have a fixed latency. The
+the decoder's section), so only first codewords have a fixed latency. A
+10G-EPON burst of one to three blocks can reach the decoder one cycle later
+than the table says, because two symbols a cycle cannot keep up with the
+bits of its first word. Such a burst carries no frame, and its descriptor
+still leaves by cycle 96. The
 descriptor's arrival time gives ranging the exact reference in either case.
 
 Burst spacing
