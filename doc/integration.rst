@@ -4,7 +4,8 @@ Integration notes
 A line card places four ``udf_top`` blocks, one for each group of four PON
 ports. The block is delivered as a hard macro with its GDS, LEF, Liberty
 views for each corner, the routed netlist, its SPEF and the SDC of each mode.
-Views are written by ``make handoff`` from the routed databases.
+The views are written from the routed databases, and the README says which
+of them exist at each commit.
 
 Placement and pins
 ------------------
