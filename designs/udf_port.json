@@ -53,6 +53,8 @@
       "rtl/udf_sram_ctx.sv",
       "rtl/udf_sync.sv",
       "rtl/udf_rst_sync.sv",
+      "tb/macros/fakeram_256x128.sv",
+      "tb/macros/fakeram_256x64.sv",
       "tb/udf_tb_case.sv",
       "tb/udf_tb.sv"
     ],
