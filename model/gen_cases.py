@@ -475,7 +475,7 @@ def onu_allocs(onu):
     return [base + index for index in range(4)]
 
 
-def steady_traffic(case, port, until, load_gap=0, codewords=(2, 5), closing=True):
+def steady_traffic(case, port, until, load_gap=0, codewords=(2, 5), closing=True, spaced=False):
     """Bursts that alternate standards and ONUs, back to back unless load_gap is set."""
     rng = case.rng
     turn = port
@@ -498,11 +498,13 @@ def steady_traffic(case, port, until, load_gap=0, codewords=(2, 5), closing=True
             burst = case.epon_burst(port, onu, list(zip(allocs, sizes)), preamble_bits=64 + rng.randint(0, 15))
         case.add(burst, gap)
     if closing:
-        close_sources(case, port, load_gap)
+        close_sources(case, port, load_gap, spaced)
 
 
-def close_sources(case, port, gap=0):
-    """One burst per ONU whose SDUs are still open, sized to end them."""
+def close_sources(case, port, gap=0, spaced=False):
+    """One burst per ONU whose SDUs are still open, sized to end them. With spaced set, each
+    waits at least as long as the burst before it lasted, which keeps the port at or below half
+    load."""
     for onu in XGS_ONUS:
         regions = []
         for alloc in onu_allocs(onu):
@@ -515,7 +517,10 @@ def close_sources(case, port, gap=0):
             alloc, size, dbru = regions[-1]
             regions[-1] = (alloc, size + 2, dbru)
         burst = case.xgs_burst(port, onu, regions, split=False, preamble_bits=64 + case.rng.randint(0, 15))
-        case.add(burst, gap)
+        wait = gap
+        if spaced:
+            wait = max(gap, case.port_free[port] - case.port_last_start[port])
+        case.add(burst, wait)
 
 
 def setup_onus(case, thresholds=None):
@@ -930,7 +935,7 @@ def case_backpressure():
     case.new_frame(0x3_3333_5555_7777, 0)
     for port in range(4):
         case.port_free[port] = 90 * port
-        steady_traffic(case, port, 11000, load_gap=320)
+        steady_traffic(case, port, 11000, load_gap=320, spaced=True)
     case.clean = True
     return case
 

@@ -152,13 +152,17 @@ module udf_stitch (
   assign lost_go = !s1_valid && !pipe_busy && (lost_write_ptr != lost_read_ptr);
 
   // Per-source state kept here: frame_bad holds the uncorrectable mark of
-  // an open frame. in_tail marks sources with beats in the tail ring, by the
-  // low five bits of the source, so a false mark only costs a barrier.
+  // an open frame, and discard marks an open frame that lost beats on a full
+  // ring, whose later fragments are dropped up to the end of its SDU. in_tail
+  // marks sources with beats in the tail ring, by the low five bits of the
+  // source, so a false mark only costs a barrier.
   logic [127:0] frame_bad;
+  logic [127:0] discard;
   logic [31:0]  in_tail;
 
   logic [1:0]  data_room;
   logic        dropping;
+  logic        frag_silent;
   logic        frag_passed;
   logic        frag_continuing;
   logic        frag_bad;
@@ -168,6 +172,7 @@ module udf_stitch (
   logic        ring_sel;
   logic        first;
   logic        continuing;
+  logic        silent;
   logic        drop_beat;
   logic [7:0]  cw_ext;
   logic [2:0]  cw_diff;
@@ -180,7 +185,8 @@ module udf_stitch (
   assign ring_sel    = !s1_head;
   assign first       = s1_sof;
   assign continuing  = first && flag_open;
-  assign drop_beat   = first ? !data_room[ring_sel] : (dropping || !data_room[ring_sel]);
+  assign silent      = first ? discard[source] : frag_silent;
+  assign drop_beat   = silent || (first ? !data_room[ring_sel] : (dropping || !data_room[ring_sel]));
   assign frame_ends  = s1_eof && s1_lf;
 
   // The beat's codeword in the extended descriptor count, within -4..+3
@@ -219,10 +225,15 @@ module udf_stitch (
         open_clear = 1'b1;
         cu_clear   = 1'b1;
       end
-    end else if (s1_valid && s1_eof) begin
-      open_clear = 1'b1;
+    end else if (s1_valid && s1_eof && silent) begin
+      open_clear = s1_lf;
       cu_clear   = s1_lf;
-      cu_set     = !s1_lf;
+    end else if (s1_valid && s1_eof) begin
+      // The frame stays open until its SDU ends, so that the later fragments
+      // find it marked and are dropped as well.
+      open_set   = !s1_lf;
+      open_clear = s1_lf;
+      cu_clear   = s1_lf;
       if (frag_passed && !first) begin
         t_valid       = 1'b1;
         t_close       = 1'b1;
@@ -233,12 +244,12 @@ module udf_stitch (
         t_ctx   = 1'b1;
       end
     end else if (lost_go) begin
-      cu_set = 1'b1;
-      if (flag_open) begin
-        open_clear = 1'b1;
-        t_valid    = 1'b1;
-        t_close    = 1'b1;
-        t_ctx      = 1'b1;
+      cu_set     = 1'b1;
+      open_clear = flag_open;
+      if (flag_open && !discard[source]) begin
+        t_valid = 1'b1;
+        t_close = 1'b1;
+        t_ctx   = 1'b1;
       end
     end
   end
@@ -257,14 +268,16 @@ module udf_stitch (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      pend_valid <= '0;
-      frame_bad  <= '0;
-      ring_drop  <= 1'b0;
-      lost_close <= 1'b0;
-      dropping   <= 1'b0;
+      pend_valid  <= '0;
+      frame_bad   <= '0;
+      discard     <= '0;
+      ring_drop   <= 1'b0;
+      lost_close  <= 1'b0;
+      dropping    <= 1'b0;
+      frag_silent <= 1'b0;
     end else begin
-      ring_drop  <= s1_valid && drop_beat && s1_eof;
-      lost_close <= lost_go && flag_open;
+      ring_drop  <= s1_valid && drop_beat && s1_eof && !silent;
+      lost_close <= lost_go && flag_open && !discard[source];
 
       for (int i = 0; i < 4; i++) begin
         if (pend_valid[i] && verdict_arrived(pend_cw[i], verdict_count)) begin
@@ -276,12 +289,15 @@ module udf_stitch (
       end
 
       if (s1_valid) begin
-        dropping <= drop_beat && !s1_eof;
+        dropping    <= drop_beat && !s1_eof;
+        frag_silent <= silent && !s1_eof;
         if (s1_eof) begin
           frame_bad[source] <= pend_push && bad_now;
+          discard[source]   <= drop_beat && !s1_lf;
         end
       end else if (lost_go) begin
         frame_bad[source] <= 1'b0;
+        discard[source]   <= 1'b0;
       end
 
       if (pend_push) begin
@@ -314,7 +330,7 @@ module udf_stitch (
       frag_continuing <= 1'b0;
       frag_bad        <= 1'b0;
     end else if (s1_valid) begin
-      frag_passed     <= !s1_eof && !drop_beat && (first || frag_passed);
+      frag_passed     <= !s1_eof && (first ? !drop_beat : frag_passed);
       frag_continuing <= first ? flag_open : frag_continuing;
       frag_bad        <= bad_now;
     end

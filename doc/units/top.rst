@@ -199,6 +199,13 @@ stay under the egress's one beat per cycle. The backlog therefore comes from
 bursts that line up and from ``eg_ready`` held low, and 192 entries hold about
 seven full codewords of it.
 
+The rings absorb such bursts but not a sustained overload. The egress takes
+one beat in each cycle with ``eg_ready`` high, and whatever the ports offer
+beyond that stays in the rings. With ``eg_ready`` high in 60% of cycles and
+all four ports streaming (0.87 beats per cycle), the round-robin serves each
+port 0.15 beats per cycle, so each tail ring gains about 0.07 beats per cycle
+and reaches its refusal point after some 2,600 cycles.
+
 We store one beat per entry. The macro is single-port, so a cycle holds either
 a write or a read, and a beat costs two accesses. On average a port uses well
 under half of the cycles (0.22 writes and 0.22 reads), and during a readout
@@ -240,10 +247,19 @@ a barrier.
 
 A fragment whose beat finds its ring with fewer free entries than the margin
 (12, for the beats in S2 to S4 and the spill) is dropped from that beat to its
-end, and ``ring_drops<p>`` counts it. If the frame has already delivered
-bytes, the stitcher then writes a close beat, which uses the margin. If the
-fragment does not end its SDU, the rest of the SDU arrives in a later burst as
-a new frame, and the continuity-unknown flag gives its EOP ``eg_err``.
+end, and ``ring_drops<p>`` counts its frame. If the frame has already
+delivered bytes, the stitcher then writes a close beat of one zero byte with
+``eg_err``, which uses the margin. A frame that has delivered nothing gives
+no egress frame.
+
+If the fragment does not end its SDU, the frame stays open and its source is
+marked in a 128-bit discard table. Every later fragment of that SDU is then
+dropped whole, even when the ring has room again, and is not counted. The
+fragment that ends the SDU clears the mark and the open-frame flag, so the
+source's next frame is delivered as usual and gets no ``eg_err`` from the
+drop. A loss on a marked source clears the mark and sets the
+continuity-unknown flag like any loss, but it writes no close beat and is not
+counted in ``lost_closes<p>``, because the frame has already been closed.
 
 Frame rules
 -----------
@@ -359,7 +375,7 @@ Top registers
      - 32-bit register, 0 after core reset
    * - 0x0010 + p
      - ``ring_drops<p>``
-     - one count per fragment dropped on a full ring
+     - one count per frame dropped on a full ring
    * - 0x0014 + p
      - ``lost_closes<p>``
      - one count per loss that finds an open frame
@@ -436,21 +452,25 @@ the model in ``tb/macros``.
        continuity, head beats passing tail beats, the barrier for a source in
        both rings, empty last beats, 40 rounds of random bursts on four ports
        with cut SDUs, losses and back-pressure against a reference model,
-       descriptor drops, a full ring with ``eg_ready`` low, a core reset in
+       descriptor drops, a full ring with ``eg_ready`` low (a cut frame ends
+       in whole beats and a zero byte with ``eg_err``, later fragments of its
+       SDU do not appear, the source's next frame is clean, and
+       ``ring_drops3`` counts each dropped frame once), a core reset in
        mid-traffic with no offer while it lasts
 
 ``udf_top_units_tb`` passed with 20 seeds in Verilator and with several in
-the simulator. Removing the barrier makes it fail.
+the simulator. Removing the barrier makes it fail, and so does a stitcher that
+delivers the rest of a cut SDU as a new frame.
 
 Size
 ----
 
-A synthesis of ``udf_top`` at the slow corner (RVT cells) with the partitions
-as black boxes gives 41,174 cells, 12,372 of them registers and 68 clock
-gates. The layout estimate misses the clock by 7 ps on the path from the
-``gnt_ready`` flop to its pin, which has half the period as output delay. The
-count is well above the 28,000 cells planned for the top. The units
-synthesized alone give the split below.
+A synthesis of ``udf_top`` at the slow corner with the partitions as black
+boxes gives 41,244 cells, 13,184 of them registers and 261 clock gates. The
+layout estimate meets the clock with 1 ps to spare, on the path from S4 of a
+stitcher to the clock gate of a ring FIFO slot. The count is well above the
+28,000 cells planned for the top. The units synthesized alone give the split
+below.
 
 .. list-table::
    :header-rows: 1
@@ -459,8 +479,8 @@ synthesized alone give the split below.
      - cells
      - registers
    * - ``udf_stitch`` (each of 4)
-     - 6,580
-     - 1,802
+     - 6,909
+     - 1,931
    * - ``udf_ctx``
      - 5,567
      - 1,320
@@ -474,5 +494,5 @@ synthesized alone give the split below.
 The ring FIFO slots, the descriptor queue entries and the pending
 write-backs each sit behind a ``udf_icg``, since they are wide banks written
 in few cycles, and this saves their hold muxes. Most of what remains is the
-per-source flag tables (1,024 frame flags and 640 stitcher flags with their
+per-source flag tables (1,024 frame flags and 1,152 stitcher flags with their
 lookups), the 32:1 entry mux of the egress and the queue read muxes.

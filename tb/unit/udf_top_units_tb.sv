@@ -361,7 +361,8 @@ module udf_top_units_tb;
 
   bit   in_frame [0:3][0:127];
   Frame received [0:3][0:127];
-  bit   loose = 1'b0;
+  bit   collect = 1'b0;
+  Frame got_frames [0:3][0:127][$];
   int   beats_out = 0;
   int   port_order [$];
   int   source_order [$];
@@ -403,7 +404,9 @@ module udf_top_units_tb;
       if (eg_eop) begin
         in_frame[p][s] = 1'b0;
         received[p][s].err = eg_err;
-        if (!loose) begin
+        if (collect && p == 3) begin
+          got_frames[p][s].push_back(received[p][s]);
+        end else begin
           if (expect_frames[p][s].size() == 0) begin
             fail($sformatf("unexpected frame, port %0d source %0d", p, s));
           end else begin
@@ -561,9 +564,53 @@ module udf_top_units_tb;
     end while (cfg_ack);
   endtask
 
+  // Frames of a source after ring drops: each expected frame comes out
+  // whole, or cut to whole beats plus a zero byte with eg_err, or not at all.
+  // cut counts the expected frames that did not come out whole, and partial
+  // those of them that came out cut.
+  task automatic match_dropped(input int p, input int s, output int cut, output int partial);
+    cut     = 0;
+    partial = 0;
+    while (expect_frames[p][s].size() != 0) begin
+      Frame want;
+      Frame got;
+      int   n;
+      bit   whole;
+      bit   prefix;
+      want = expect_frames[p][s].pop_front();
+      if (got_frames[p][s].size() == 0) begin
+        cut++;
+        continue;
+      end
+      got   = got_frames[p][s][0];
+      n     = got.bytes.size();
+      whole = (got.bytes == want.bytes) && (got.err == want.err);
+      prefix = got.err && n % 8 == 1 && n < want.bytes.size() && got.bytes[n - 1] == 8'h00;
+      for (int i = 0; prefix && i < n - 1; i++) begin
+        if (got.bytes[i] != want.bytes[i]) begin
+          prefix = 1'b0;
+        end
+      end
+      if (!whole) begin
+        cut++;
+        partial += int'(prefix);
+      end
+      if (whole || prefix) begin
+        void'(got_frames[p][s].pop_front());
+        frames_checked++;
+      end
+    end
+    if (got_frames[p][s].size() != 0) begin
+      fail($sformatf("%0d frames of port %0d source %0d match no frame sent", got_frames[p][s].size(), p, s));
+      got_frames[p][s].delete();
+    end
+  endtask
+
   // Tests
 
   logic [31:0] value;
+  logic [31:0] drops_before;
+  logic [31:0] closes_before;
 
   initial begin
     if ($test$plusargs("wrong_expect")) begin
@@ -818,15 +865,26 @@ module udf_top_units_tb;
       fail($sformatf("bd_drops %0d, want 3", value));
     end
 
-    // Ring full: port 3 streams with eg_ready low until frames are dropped.
-    // Dropped frames end with eg_err, so byte checks are off here.
-    loose    = 1'b1;
+    // Ring full: with eg_ready low, sources 60 and 61 fill port 3's tail ring
+    // to 173 beats with whole frames. The refusal cuts source 62 inside the
+    // first fragment of its SDU, and sources 63 to 65 start SDUs on the full
+    // ring. The rest of those SDUs comes after the ring has drained and must
+    // not appear, the next frames of 62 to 64 are whole and clean, and a loss
+    // ends the SDU of 65 without a close beat.
+    cfg_read(16'h0013, drops_before);
+    cfg_read(16'h0017, closes_before);
+    collect   = 1'b1;
+    cw_uncorr = 1'b0;
     eg_ready <= 1'b0;
     cw_index[3] = 1;
     cw_left[3]  = 100000;
-    for (int i = 0; i < 30; i++) begin
-      send_fragment(3, 60 + (i % 3), 64, 1'b1, 1'b0);
+    for (int i = 0; i < 22; i++) begin
+      send_fragment(3, 60 + (i % 2), 64, 1'b1, 1'b0);
     end
+    send_fragment(3, 62, 200, 1'b0, 1'b0);
+    send_fragment(3, 63, 40, 1'b0, 1'b0);
+    send_fragment(3, 64, 8, 1'b0, 1'b0);
+    send_fragment(3, 65, 16, 1'b0, 1'b0);
     send_desc(3, 1'b0, 1'b0);
     while (events[3].size() != 0) begin
       @(posedge clk_core);
@@ -834,17 +892,55 @@ module udf_top_units_tb;
     repeat (50) @(posedge clk_core);
     eg_ready <= 1'b1;
     wait_idle(5000);
-    for (int s = 60; s < 63; s++) begin
-      expect_frames[3][s].delete();
-      if (in_frame[3][s]) begin
-        fail("frame left open after ring drops");
+
+    cw_left[3] = 100000;
+    send_fragment(3, 62, 40, 1'b0, 1'b0);
+    idle(3, 8);
+    send_fragment(3, 62, 30, 1'b1, 1'b0);
+    send_fragment(3, 63, 24, 1'b1, 1'b0);
+    send_fragment(3, 64, 50, 1'b0, 1'b0);
+    idle(3, 8);
+    send_fragment_ending(3, 64, 0, 1'b1, 1'b0, 0);
+    idle(3, 8);
+    send_lost(3, 65);
+    idle(3, 8);
+    for (int s = 60; s < 66; s++) begin
+      send_fragment(3, s, 48, 1'b1, 1'b0);
+    end
+    send_desc(3, 1'b0, 1'b0);
+    wait_idle(5000);
+    collect = 1'b0;
+
+    begin
+      int cut;
+      cut = 0;
+      for (int s = 60; s < 66; s++) begin
+        int n;
+        int partial;
+        match_dropped(3, s, n, partial);
+        if (s < 62 && n != 0) begin
+          fail($sformatf("%0d frames of source %0d cut on a ring with room", n, s));
+        end
+        if (s >= 62 && n != 1) begin
+          fail($sformatf("%0d frames of source %0d cut, want 1", n, s));
+        end
+        if (partial != int'(s == 62)) begin
+          fail($sformatf("%0d frames of source %0d closed after part of their bytes", partial, s));
+        end
+        cut += n;
+        if (in_frame[3][s]) begin
+          fail("frame left open after ring drops");
+        end
+      end
+      cfg_read(16'h0013, value);
+      if (value - drops_before != 32'(cut)) begin
+        fail($sformatf("ring_drops3 counted %0d, want %0d", value - drops_before, cut));
+      end
+      cfg_read(16'h0017, value);
+      if (value != closes_before) begin
+        fail("lost_closes3 counted a loss on a frame already cut");
       end
     end
-    cfg_read(16'h0013, value);
-    if (value == 32'd0) begin
-      fail("ring_drops3 did not count");
-    end
-    loose = 1'b0;
 
     // Traffic after the ring has drained is whole again
     for (int p = 0; p < 4; p++) begin
