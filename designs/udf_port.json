@@ -72,6 +72,7 @@
       "+test=loss",
       "+test=frames",
       "+test=backpressure",
+      "+test=ringfull",
       "+test=gaps +seed=1",
       "+test=gaps +case=layouts +seed=3",
       "+test=resets +seed=1",

@@ -25,6 +25,8 @@ GRANT_MARGIN = 24
 GRANT_QUEUE = 6
 FIRST_GUARD_WORDS = 40
 WATCHDOG_MARGIN = 3000
+HOLD_LEAD = 200
+HOLD_TRAIL = 600
 
 
 class SduSource:
@@ -138,6 +140,7 @@ class Case:
         self.notes = []
         self.clean = False
         self.frame_check = False
+        self.egress_hold = None
 
     # Traffic
 
@@ -389,6 +392,8 @@ class Case:
         lines.append(f"cfg cycles {last + WATCHDOG_MARGIN}")
         lines.append(f"cfg egress_ready {self.egress_ready}")
         lines.append(f"cfg bd_ready {self.bd_ready}")
+        if self.egress_hold:
+            lines.append(f"cfg egress_hold {self.egress_hold[0]} {self.egress_hold[1]}")
         lines.extend(f"reg {address:04x} {data:08x}" for address, data in self.registers())
         lines.extend(f"gnt {cycle} {record:012x}" for cycle, _, _, record, _ in self.grant_events())
         for burst in sorted(self.bursts, key=lambda item: (item.cycle, item.port)):
@@ -397,26 +402,39 @@ class Case:
                          f"{line.codeword_end_word} {burst.number}")
             lines.extend(f"{word:04x}" for word in line.words)
         for frame in receiver.frames:
-            lines.append(f"frame {frame.port} {frame.source} {int(frame.err)} {len(frame.data)}")
+            flag = " cut" if self.may_be_cut(frame) else ""
+            lines.append(f"frame {frame.port} {frame.source} {int(frame.err)} {len(frame.data)}{flag}")
             padded = frame.data + bytes(-len(frame.data) % 8)
             lines.extend(padded[index:index + 8].hex() for index in range(0, len(padded), 8))
         for item in receiver.descriptors:
             lines.append(f"desc {item.port} {item.value:018x} {item.burst}")
         for burst in self.bursts:
             result = receiver.results[burst.number]
-            if result.found and result.first_ok:
+            if result.found and result.first_ok and not self.egress_hold:
                 lines.append(f"first {burst.port} {burst.number} {result.first_source}")
-        for address, value, name in counter_lines(receiver):
-            lines.append(f"# counter {address:04x} {value:08x} {name}")
+        for address, value, mask, name in counter_lines(receiver):
+            if self.egress_hold and name.startswith("ring_drops"):
+                continue
+            lines.append(f"count {address:04x} {value:08x} {mask:08x} {name}")
         lines.append("end")
         (directory / f"{self.name}.txt").write_text("\n".join(lines) + "\n")
 
+    def may_be_cut(self, frame):
+        """A frame whose beats reach the rings while eg_ready is held low, or before they drain."""
+        if not self.egress_hold:
+            return False
+        start, end = self.egress_hold
+        return frame.end + HOLD_LEAD >= start and frame.start <= end + HOLD_TRAIL
+
     def summary(self):
         receiver = self.receiver
-        firsts = sum(1 for burst in self.bursts if receiver.results[burst.number].first_ok)
+        firsts = 0 if self.egress_hold else sum(1 for burst in self.bursts
+                                                 if receiver.results[burst.number].first_ok)
         bad = sum(1 for frame in receiver.frames if frame.err)
+        cut = sum(1 for frame in receiver.frames if self.may_be_cut(frame))
+        marked = f", {cut} may be cut" if self.egress_hold else ""
         return (f"{self.name}: {len(self.bursts)} bursts, {len(self.lost)} lost, "
-                f"{len(receiver.frames)} frames ({bad} bad), {len(receiver.descriptors)} descriptors, "
+                f"{len(receiver.frames)} frames ({bad} bad{marked}), {len(receiver.descriptors)} descriptors, "
                 f"{firsts} latency checks, {max(self.port_free)} cycles")
 
 
@@ -940,11 +958,32 @@ def case_backpressure():
     return case
 
 
+def case_ringfull():
+    case = Case("ringfull", 808, "ports 0 and 1 stream long bursts while eg_ready is held low, "
+                "ports 2 and 3 pause around the hold")
+    setup_onus(case)
+    case.new_frame(0x4_0C0C_2468_ACE0, 0)
+    hold_start, hold_end = 1500, 3300
+    case.egress_hold = (hold_start, hold_end)
+    for port in (0, 1):
+        steady_traffic(case, port, hold_end + 1200, codewords=(6, 9))
+    # Ports 2 and 3 stay idle from before the hold until the rings have drained,
+    # so that the backlog of ports 0 and 1 clears well within HOLD_TRAIL.
+    for port in (2, 3):
+        case.port_free[port] = 60 * port
+        steady_traffic(case, port, hold_start - 700, closing=False)
+        case.port_free[port] = max(case.port_free[port], hold_end + 1200)
+        steady_traffic(case, port, hold_end + 2400)
+    case.clean = True
+    return case
+
+
 MORE_CASES = {
     "layouts": case_layouts,
     "loss": case_loss,
     "frames": case_frames,
     "backpressure": case_backpressure,
+    "ringfull": case_ringfull,
 }
 
 

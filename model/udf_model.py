@@ -457,6 +457,8 @@ class EgressFrame:
     source: int
     err: bool
     data: bytes
+    start: int = -1
+    end: int = -1
 
 
 @dataclass
@@ -484,6 +486,7 @@ class Context:
     err: bool = False
     unknown: bool = False
     activity: int = -1
+    start: int = -1
 
 
 def first_hit(stream, first_end, last_end, pattern, width, threshold):
@@ -574,12 +577,13 @@ class Receiver:
     def context(self, port, source):
         return self.contexts.setdefault((port, source), Context())
 
-    def fragment(self, port, source, data, last, err, cycle):
+    def fragment(self, port, source, data, last, err, cycle, start=None):
         context = self.context(port, source)
         if not context.open:
             context.open = True
             context.data = bytearray()
             context.err = False
+            context.start = cycle if start is None else start
         context.data += data
         context.err |= err
         context.activity = max(context.activity, cycle)
@@ -588,7 +592,7 @@ class Receiver:
 
     def close(self, port, source, context, loss=False):
         bad = context.err or context.unknown or loss
-        self.frames.append(EgressFrame(port, source, bad, bytes(context.data)))
+        self.frames.append(EgressFrame(port, source, bad, bytes(context.data), context.start, context.activity))
         context.open = False
         context.data = bytearray()
         context.err = False
@@ -764,7 +768,8 @@ class Receiver:
                     self.mark_first(port, source, position, sources, last and not beyond, result)
                 if beyond and not taken and not self.context(port, source).open:
                     self.undefined.append(f"port {port} source {source}: empty frame beyond the allocation")
-                self.fragment(port, source, payload, last or beyond, err, cycle)
+                start = end_cycles[sources[0]] if sources else header_cycle
+                self.fragment(port, source, payload, last or beyond, err, cycle, start)
                 if beyond:
                     self.loss(port, source, cycle)
                     break
@@ -884,21 +889,22 @@ class Receiver:
 
 
 def counter_lines(receiver):
-    """Expected counter values as (address, value, name)."""
+    """Expected counter values as (address, value, mask, name)."""
     lines = []
     for port in range(4):
         base = 0x1000 + 0x200 * port
-        lines.append((base + 0x106, receiver.counters["bursts"][port], f"bursts port {port}"))
-        lines.append((base + 0x107, receiver.counters["lost"][port], f"lost port {port}"))
-        lines.append((base + 0x108, receiver.counters["hec_fail"][port], f"hec_fail port {port}"))
-        lines.append((base + 0x109, receiver.counters["late_cw"][port], f"late_cw port {port}"))
-        lines.append((0x10 + port, receiver.counters["ring_drops"][port], f"ring_drops{port}"))
-        lines.append((0x14 + port, receiver.counters["lost_closes"][port], f"lost_closes{port}"))
-    lines.append((0x18, receiver.counters["bd_drops"], "bd_drops"))
+        lines.append((base + 0x106, receiver.counters["bursts"][port], 0xFFFFFFFF, f"bursts port {port}"))
+        lines.append((base + 0x107, receiver.counters["lost"][port], 0xFFFFFFFF, f"lost port {port}"))
+        lines.append((base + 0x108, receiver.counters["hec_fail"][port], 0xFFFFFFFF, f"hec_fail port {port}"))
+        lines.append((base + 0x109, receiver.counters["late_cw"][port], 0xFFFFFFFF, f"late_cw port {port}"))
+        lines.append((0x10 + port, receiver.counters["ring_drops"][port], 0xFFFFFFFF, f"ring_drops{port}"))
+        lines.append((0x14 + port, receiver.counters["lost_closes"][port], 0xFFFFFFFF, f"lost_closes{port}"))
+    lines.append((0x18, receiver.counters["bd_drops"], 0xFFFFFFFF, "bd_drops"))
+    # The threshold and spare bits of the high half are left out.
     for (port, onu), profile in sorted(receiver.profiles.items()):
         low = ((profile["uncorrectable"] & 0xFF) << 24) | profile["corrected"]
         high_counts = (profile["lost"] << 8) | (profile["uncorrectable"] >> 8)
-        lines.append((0x1000 + 0x200 * port + 2 * onu, low, f"profile{onu}.lo port {port}"))
-        lines.append((0x1000 + 0x200 * port + 2 * onu + 1, high_counts,
-                      f"profile{onu}.hi port {port}, bits 23:0"))
+        lines.append((0x1000 + 0x200 * port + 2 * onu, low, 0xFFFFFFFF, f"profile{onu}.lo port {port}"))
+        lines.append((0x1000 + 0x200 * port + 2 * onu + 1, high_counts, 0x00FFFFFF,
+                      f"profile{onu}.hi port {port}"))
     return lines

@@ -152,6 +152,12 @@ module udf_tb;
   int      watch_desc = -1;
   bit      watch_seen = 0;
 
+  // Frames that a full ring may cut
+  bit      cut_case = 0;
+  int      marked_frames[4] = '{default: 0};
+  int      cut_frames[4] = '{default: 0};
+  int      dropped_frames[4] = '{default: 0};
+
   // Traffic players
   bit      stretch = 0;
   int      stretch_total = 0;
@@ -292,6 +298,8 @@ module udf_tb;
     end
 
     eg_ready = egress_pct >= 100 || $urandom_range(99) < egress_pct;
+    if (traffic_on && traffic_cycle >= tc.hold_start && traffic_cycle < tc.hold_end)
+      eg_ready = 0;
 
     if (judge && eg_valid === 1'b1 && eg_ready && rst_core_n && score_on)
       take_beat();
@@ -335,6 +343,7 @@ module udf_tb;
     int frame;
     bit [7:0] got;
     bit [7:0] want;
+    bit cut;
 
     key = {eg_port, eg_source};
     count = eg_bytes == 3'd0 ? 8 : int'(eg_bytes);
@@ -358,7 +367,7 @@ module udf_tb;
         fail($sformatf("port %0d source %0d: unexpected frame", eg_port, eg_source), "frames");
       end
       else
-        open_index[key] = exp_frame_q[key][0];
+        open_index[key] = start_frame(key, count);
     end
     else if (!open_frame[key]) begin
       fail($sformatf("port %0d source %0d: beat outside a frame", eg_port, eg_source), "frames");
@@ -368,7 +377,11 @@ module udf_tb;
     // A loss closes a frame with an EOP beat that has no new bytes, but
     // eg_bytes cannot say zero, so such a beat may carry filler.
     frame = open_index[key];
-    if (frame >= 0 && !open_bad[key]) begin
+    cut = frame >= 0 && cut_close(key, frame, count);
+    if (cut && eg_data[63:56] !== 8'h00)
+      frame_mismatch(key, $sformatf("close beat after %0d bytes carries %02h, not 00", open_pos[key],
+                                    eg_data[63:56]));
+    if (frame >= 0 && !open_bad[key] && !cut) begin
       for (int i = 0; i < count; i++) begin
         got = eg_data[63 - 8 * i -: 8];
         if (open_pos[key] + i >= tc.frame_len[frame]) begin
@@ -393,18 +406,74 @@ module udf_tb;
       frames_seen++;
       if (eg_err)
         bad_frames_seen++;
-      if (frame >= 0) begin
+      if (frame >= 0 && cut) begin
+        cut_frames[key / 128]++;
+        $display("port %0d source %0d: frame of %0d bytes cut after %0d, traffic cycle %0d",
+                 key / 128, key % 128, tc.frame_len[frame], open_pos[key] - 1, traffic_cycle);
+      end
+      if (frame >= 0 && !cut) begin
         if (!open_bad[key] && open_pos[key] < tc.frame_len[frame])
           frame_mismatch(key, $sformatf("%0d bytes, expected %0d", open_pos[key],
                                         tc.frame_len[frame]));
         if (eg_err !== tc.frame_err[frame][0])
           frame_mismatch(key, $sformatf("eg_err %0d, expected %0d", eg_err, tc.frame_err[frame]));
+      end
+      if (frame >= 0) begin
         void'(exp_frame_q[key].pop_front());
-        pending_frames--;
+        if (!tc.frame_cut[frame])
+          pending_frames--;
       end
       open_frame[key] = 0;
     end
   endtask
+
+  // A frame that may be cut can be missing altogether, so a first beat is
+  // matched against the marked frames ahead of the next unmarked one, and
+  // those it passes over count as dropped by the ring.
+  function automatic int start_frame(int key, int count);
+    int  frame;
+    int  chosen;
+    bit  same;
+
+    chosen = 0;
+    for (int i = 0; i < exp_frame_q[key].size(); i++) begin
+      frame = exp_frame_q[key][i];
+      same = count <= tc.frame_len[frame] || (eg_eop && tc.frame_err[frame]);
+      for (int b = 0; b < count && b < tc.frame_len[frame]; b++)
+        if (eg_data[63 - 8 * b -: 8] !== tc.frame_byte(frame, b))
+          same = 0;
+      if (same) begin
+        chosen = i;
+        break;
+      end
+      if (!tc.frame_cut[frame])
+        break;
+    end
+
+    repeat (chosen) begin
+      dropped_frames[key / 128]++;
+      $display("port %0d source %0d: frame of %0d bytes missing, traffic cycle %0d", key / 128,
+               key % 128, tc.frame_len[exp_frame_q[key][0]], traffic_cycle);
+      void'(exp_frame_q[key].pop_front());
+    end
+    return exp_frame_q[key][0];
+  endfunction
+
+  // The close beat of a frame cut by a full ring: one zero byte with eg_err
+  // after whole beats of the frame. A marked frame whose true last beat looks
+  // the same is taken as whole.
+  function automatic bit cut_close(int key, int frame, int count);
+    int pos;
+    pos = open_pos[key];
+    if (!tc.frame_cut[frame] || !eg_eop || !eg_err || eg_sop || count != 1)
+      return 0;
+    if (pos % 8 != 0 || pos > tc.frame_len[frame])
+      return 0;
+    if (pos + 1 == tc.frame_len[frame] && tc.frame_err[frame] &&
+        eg_data[63:56] === tc.frame_byte(frame, pos))
+      return 0;
+    return 1;
+  endfunction
 
   task automatic frame_mismatch(int key, string what);
     int frame;
@@ -771,7 +840,21 @@ module udf_tb;
       exp_frame_q[tc.frame_port[i] * 128 + tc.frame_source[i]].push_back(i);
     foreach (tc.desc_port[i])
       exp_desc_q[tc.desc_port[i]].push_back(i);
-    pending_frames = tc.frame_port.size();
+    pending_frames = 0;
+    cut_case = 0;
+    foreach (tc.frame_port[i])
+      if (tc.frame_cut[i])
+        cut_case = 1;
+      else
+        pending_frames++;
+    for (int p = 0; p < 4; p++) begin
+      marked_frames[p] = 0;
+      cut_frames[p] = 0;
+      dropped_frames[p] = 0;
+    end
+    foreach (tc.frame_port[i])
+      if (tc.frame_cut[i])
+        marked_frames[tc.frame_port[i]]++;
     pending_descs = tc.desc_port.size();
     foreach (tc.first_port[i]) begin
       key = tc.first_port[i] * 128 + tc.first_source[i];
@@ -787,7 +870,7 @@ module udf_tb;
 
     egress_pct = tc.egress_ready_pct;
     bd_pct = tc.bd_ready_pct;
-    latency_on = egress_pct >= 100 && bd_pct >= 100 && !stretch;
+    latency_on = egress_pct >= 100 && bd_pct >= 100 && !stretch && tc.hold_start < 0;
     time_known = 0;
     frames_seen = 0;
     descs_seen = 0;
@@ -864,6 +947,10 @@ module udf_tb;
     missing_descs = 0;
     shown = 0;
     for (int k = 0; k < 512; k++) begin
+      while (exp_frame_q[k].size() != 0 && tc.frame_cut[exp_frame_q[k][$]]) begin
+        dropped_frames[k / 128]++;
+        void'(exp_frame_q[k].pop_back());
+      end
       missing_frames += exp_frame_q[k].size();
       if (exp_frame_q[k].size() != 0 && shown < 5) begin
         shown++;
@@ -946,6 +1033,36 @@ module udf_tb;
     if (spread_on && latency_max >= 0 && latency_max - latency_min > LATENCY_SPREAD)
       fail($sformatf("descriptor latency varies from %0d to %0d cycles across bursts",
                      latency_min, latency_max), "latency");
+    check_counters();
+    if (cut_case)
+      check_ring_drops();
+  endtask
+
+  task automatic check_counters();
+    bit [31:0] data;
+
+    foreach (tc.count_addr[i]) begin
+      reg_read(tc.count_addr[i], data);
+      if ((data & tc.count_mask[i]) !== (tc.count_value[i] & tc.count_mask[i]))
+        fail($sformatf("%s (%04h) reads %08h, expected %08h (mask %08h)", tc.count_name[i],
+                       tc.count_addr[i], data, tc.count_value[i], tc.count_mask[i]), "counters");
+    end
+    $display("counters: %0d read", tc.count_addr.size());
+  endtask
+
+  // Every marked frame that did not come out whole was cut or dropped by a
+  // full ring, so ring_drops must count exactly those.
+  task automatic check_ring_drops();
+    bit [31:0] data;
+
+    for (int p = 0; p < 4; p++) begin
+      reg_read(16'h0010 + p, data);
+      $display("port %0d: %0d frames may be cut, %0d cut, %0d missing, ring_drops %0d", p,
+               marked_frames[p], cut_frames[p], dropped_frames[p], data);
+      if (data !== cut_frames[p] + dropped_frames[p])
+        fail($sformatf("ring_drops%0d reads %0d, but %0d marked frames were cut and %0d missing",
+                       p, data, cut_frames[p], dropped_frames[p]), "counters");
+    end
   endtask
 
   task automatic workload_figure();

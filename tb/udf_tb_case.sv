@@ -9,6 +9,8 @@ package udf_tb_case_pkg;
     int    max_cycles;
     int    egress_ready_pct;
     int    bd_ready_pct;
+    int    hold_start;
+    int    hold_end;
 
     // Register writes
     bit [15:0] reg_addr[$];
@@ -35,6 +37,7 @@ package udf_tb_case_pkg;
     int        frame_err[$];
     int        frame_len[$];
     int        frame_base[$];
+    bit        frame_cut[$];
     bit [63:0] frame_lines[$];
 
     // Expected descriptors
@@ -47,10 +50,18 @@ package udf_tb_case_pkg;
     int        first_burst[$];
     int        first_source[$];
 
+    // Counters read at the end of the run
+    bit [15:0] count_addr[$];
+    bit [31:0] count_value[$];
+    bit [31:0] count_mask[$];
+    string     count_name[$];
+
     function new();
       max_cycles = 0;
       egress_ready_pct = 100;
       bd_ready_pct = 100;
+      hold_start = -1;
+      hold_end = -1;
     endfunction
 
     function bit [7:0] frame_byte(int frame, int offset);
@@ -63,12 +74,30 @@ package udf_tb_case_pkg;
       return words[burst_base[burst] + offset];
     endfunction
 
+    // Text after the first fields of a line, without its line end
+    function string text_after(string line, int fields);
+      int spaces;
+      int last;
+      last = line.len() - 1;
+      while (last >= 0 && (line[last] == "\n" || line[last] == "\r"))
+        last--;
+      spaces = 0;
+      for (int i = 0; i <= last; i++)
+        if (line[i] == " ") begin
+          spaces++;
+          if (spaces == fields)
+            return line.substr(i + 1, last);
+        end
+      return "";
+    endfunction
+
     // Returns an empty string, or the reason the file could not be read
     function string read(string file_path);
       int        fd;
       string     line;
       string     keyword;
       string     key;
+      string     flag;
       int        fields;
       int        a;
       int        b;
@@ -97,15 +126,22 @@ package udf_tb_case_pkg;
           continue;
 
         if (keyword == "cfg") begin
-          fields = $sscanf(line, "%s %s %d", keyword, key, a);
-          if (fields != 3)
-            return $sformatf("%s:%0d: bad cfg line", file_path, line_number);
-          if (key == "cycles")
-            max_cycles = a;
-          else if (key == "egress_ready")
-            egress_ready_pct = a;
-          else if (key == "bd_ready")
-            bd_ready_pct = a;
+          fields = $sscanf(line, "%s %s", keyword, key);
+          if (key == "egress_hold") begin
+            if ($sscanf(line, "%s %s %d %d", keyword, key, hold_start, hold_end) != 4)
+              return $sformatf("%s:%0d: bad cfg line", file_path, line_number);
+          end
+          else begin
+            fields = $sscanf(line, "%s %s %d", keyword, key, a);
+            if (fields != 3)
+              return $sformatf("%s:%0d: bad cfg line", file_path, line_number);
+            if (key == "cycles")
+              max_cycles = a;
+            else if (key == "egress_ready")
+              egress_ready_pct = a;
+            else if (key == "bd_ready")
+              bd_ready_pct = a;
+          end
         end
 
         else if (keyword == "reg") begin
@@ -148,8 +184,10 @@ package udf_tb_case_pkg;
 
         else if (keyword == "frame") begin
           fields = $sscanf(line, "%s %d %d %d %d", keyword, a, b, c, d);
-          if (fields != 5)
+          flag = text_after(line, 5);
+          if (fields != 5 || (flag != "" && flag != "cut"))
             return $sformatf("%s:%0d: bad frame line", file_path, line_number);
+          frame_cut.push_back(flag == "cut");
           frame_port.push_back(a);
           frame_source.push_back(b);
           frame_err.push_back(c);
@@ -181,6 +219,16 @@ package udf_tb_case_pkg;
           first_port.push_back(a);
           first_burst.push_back(b);
           first_source.push_back(c);
+        end
+
+        else if (keyword == "count") begin
+          fields = $sscanf(line, "%s %h %h %h", keyword, a, b, c);
+          if (fields != 4)
+            return $sformatf("%s:%0d: bad count line", file_path, line_number);
+          count_addr.push_back(a[15:0]);
+          count_value.push_back(b);
+          count_mask.push_back(c);
+          count_name.push_back(text_after(line, 4));
         end
 
         else if (keyword == "end")

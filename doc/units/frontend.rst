@@ -346,8 +346,17 @@ played with and without idle words against the same expected symbols.
    * - ``+test=priority``
      - XGS-PON with a 1010 delimiter at threshold 0, whose pattern runs on
        into the data, so a second hit two bits later falls in the same word
+   * - ``+test=long``
+     - one XGS-PON burst of four allocations of 8191 words (607 codewords,
+       index 0 to 606) at one word a cycle, then a short 10G-EPON burst
 
-All six runs pass in both simulators with these codeword ends.
+The bench also counts codewords itself from ``burst_first`` and compares the
+count with the index in ``sym_info``, so an index that wraps fails even if
+the vectors were wrong in the same way.
+A copy of ``udf_delin`` whose codeword count wraps at 512 passed the six
+other runs and failed ``long`` from codeword index 513 on.
+
+All seven runs pass in both simulators with these codeword ends.
 
 .. list-table::
    :header-rows: 1
@@ -386,4 +395,9 @@ All six runs pass in both simulators with these codeword ends.
      - 1428
      - 4
      - none
+     - 0
+   * - ``long``
+     - 150788
+     - 4
+     - 4
      - 0

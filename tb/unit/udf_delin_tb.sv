@@ -3,9 +3,9 @@
 
 module udf_delin_tb;
 
-  localparam int MAX_CYCLES  = 8192;
+  localparam int MAX_CYCLES  = 81920;
   localparam int MAX_RECORDS = 512;
-  localparam int MAX_SYMBOLS = 16384;
+  localparam int MAX_SYMBOLS = 163840;
   localparam int MAX_BURSTS  = 64;
   localparam int LATENCY     = 4;
 
@@ -188,6 +188,8 @@ module udf_delin_tb;
   int worst_xgs = 0;
   int worst_epon = 0;
   int late_epon = 0;
+  int codeword_count = 0;
+  int highest_index = 0;
 
   task automatic fail(input string message);
     errors++;
@@ -247,6 +249,14 @@ module udf_delin_tb;
         if (sym_first !== saw_first) fail($sformatf("sym_first is %b, expected %b", sym_first, saw_first));
         if (sym_last !== saw_last) fail($sformatf("sym_last is %b, expected %b", sym_last, saw_last));
         if (saw_first && (sym_info !== info)) fail($sformatf("sym_info is %h, expected %h", sym_info, info));
+
+        // codeword index, counted here as well as in the vectors
+        if (saw_first) begin
+          codeword_count = sym_info[15] ? 0 : codeword_count + 1;
+          if (int'(sym_info[13:4]) != codeword_count)
+            fail($sformatf("codeword index %0d, counted %0d since burst_first", sym_info[13:4], codeword_count));
+          if (codeword_count > highest_index) highest_index = codeword_count;
+        end
       end
 
       // burst queue
@@ -313,8 +323,8 @@ module udf_delin_tb;
         if (next_burst != burst_count) fail($sformatf("%0d of %0d queue entries seen", next_burst, burst_count));
         if (burst_pulses != found_count) fail($sformatf("%0d cnt_burst pulses, expected %0d", burst_pulses, found_count));
         if (lost_pulses != lost_count) fail($sformatf("%0d cnt_lost pulses, expected %0d", lost_pulses, lost_count));
-        $display("test %s: %0d symbols, %0d bursts, latest codeword end XGS-PON %0d, 10G-EPON %0d cycles (%0d 10G-EPON codewords late)",
-                 test, next_symbol, next_burst, worst_xgs, worst_epon, late_epon);
+        $display("test %s: %0d symbols, %0d bursts, latest codeword end XGS-PON %0d, 10G-EPON %0d cycles (%0d 10G-EPON codewords late), highest codeword index %0d",
+                 test, next_symbol, next_burst, worst_xgs, worst_epon, late_epon, highest_index);
         if (errors == 0) begin
           $display("BENCH PASS");
         end else begin

@@ -240,7 +240,7 @@ def build(name, seed, idle_rate, plan, rng_seed_base, delim_xgs=DELIM_XGS):
             errors = 66
         allocs = []
         for _ in range(extra.get("allocs", rng.randint(1, 4))):
-            size = rng.randint(1, extra.get("max_size", 14))
+            size = extra["size"] if "size" in extra else rng.randint(1, extra.get("max_size", 14))
             if mode == EPON:
                 size = 2 * size
             allocs.append((rng.randrange(128), size, rng.randrange(2)))
@@ -412,6 +412,14 @@ def priority_plan():
             for number in range(10)]
 
 
+def long_plan():
+    # Four allocations of the largest size give 607 codewords, so the index passes 512.
+    return [
+        (XGS, 5, False, 6, {"allocs": 4, "size": 8191, "errors": "zero"}),
+        (EPON, 9, False, 4, {"max_size": 14}),
+    ]
+
+
 parser = argparse.ArgumentParser(description=__doc__)
 parser.add_argument("--out", default=os.path.join(os.path.dirname(__file__), "..", "cases", "unit_frontend"))
 args = parser.parse_args()
@@ -422,3 +430,4 @@ build("b2b", 3, 0.0, b2b_plan(), 13)
 build("b2bidle", 4, 0.1, b2b_plan(), 13)
 build("lost", 5, 0.05, lost_plan(), 17)
 build("priority", 6, 0.0, priority_plan(), 19, DELIM_PERIODIC)
+build("long", 7, 0.0, long_plan(), 23)
