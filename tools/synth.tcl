@@ -13,8 +13,9 @@ foreach lib $::env(SYNTH_MACRO_LIBS) {
 }
 
 # DFFHQx4 has no scan twin, the latches, negative-edge and asynchronous flops
-# are outside the design rules, and the smallest cells crowd the pins.
-set_dont_use {DFFHQx4_* DFFL* DFFASR* DHL* DLL* SDF* ICG* *x1p*_ASAP7* *xp*_ASAP7*}
+# are outside the design rules, and the smallest cells crowd the pins. The
+# clock gates stay free for the gating below.
+set_dont_use {DFFHQx4_* DFFL* DFFASR* DHL* DLL* SDF* *x1p*_ASAP7* *xp*_ASAP7*}
 
 # Sources
 set boxes {}
@@ -29,10 +30,15 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
+# Clock gates from register enables, at least four bits a gate. The gate's
+# SE pin is tied low here and moved to scan_en with the scan flops.
+set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits 4
+
 # Constraints of the functional mode
 read_sdc -read_dir $::env(SIGNOFF_SDC_DIR) $::env(SYNTH_SDC)
 
 synthesize -effort high -stages $::env(SYNTH_STAGES)
+write_hints $::env(SYNTH_STAGES)
 
 # Results
 write_netlist $out

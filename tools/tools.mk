@@ -43,3 +43,11 @@ define equivalence
 	cd $$(realpath $(2)) && $(EQUIV) --config job.yaml > equiv.log 2>&1; status=$$?; tail -5 equiv.log; exit $$status
 endef
 comma := ,
+
+# $(call netlist_simulation,folder,file list,bench top)
+# The cell models run without their timing checks, since the netlist has no
+# delays to check them against.
+define netlist_simulation
+	cd $(1) && $(SIM) sim -f $(2) --top $(3) --seed 1 -nospecify --timescale 1ps/1ps > sim.log 2>&1 \
+	  || { tail -20 sim.log; exit 1; }
+endef
