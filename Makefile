@@ -22,7 +22,7 @@ FLOW_COMMON := flow/settings/kit.tcl flow/scripts/load_views.tcl
 FLOORPLAN_SCRIPTS := flow/scripts/floorplan.tcl flow/scripts/pins.tcl flow/scripts/scan_swap.tcl
 PLACE_SCRIPTS := flow/scripts/place.tcl flow/scripts/scan_stitch.tcl flow/scripts/check_design.tcl
 
-.PHONY: all synth floorplan place early equiv check-floorplan ci-flow ci pictures clean FORCE
+.PHONY: all synth floorplan place route gds early equiv scan-flush check-floorplan ci-flow ci pictures clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -41,12 +41,24 @@ $(PORT)/synth.hash: STAMP_INPUTS = $(PORT_RTL) flow/constraints/udf_port.func.sd
 $(PORT)/synth/synth.v: $(PORT)/synth.hash
 	$(call synthesize,udf_port,flow/constraints/udf_port.func.sdc,$(PORT)/synth,$(PORT_MACRO_LIBS),,$(PORT_RTL))
 
-$(PORT)/floorplan.hash: $(PORT)/synth/synth.v
-$(PORT)/floorplan.hash: STAMP_INPUTS = $(PORT)/synth/synth.v flow/constraints/udf_port.func.sdc $(FLOW_COMMON) \
-  $(FLOORPLAN_SCRIPTS) flow/settings/udf_port.tcl flow/scripts/udf_port.outline.tcl flow/scripts/udf_port.macros.tcl \
-  flow/scripts/udf_port.pdn.tcl
+# Outline of the die and the partitions, from the synthesized areas of both
+# levels. The top is synthesized once more for this with the partitions as
+# empty boxes, since its own synthesis needs the placed partition's views.
+$(TOP)/size.hash: STAMP_INPUTS = $(TOP_RTL) flow/constraints/udf_top.func.sdc $(TOOL_FILES)
+$(TOP)/size/synth.v: $(TOP)/size.hash
+	$(call synthesize,udf_top,flow/constraints/udf_top.func.sdc,$(TOP)/size,$(TOP_MACRO_LIBS),udf_port,$(TOP_RTL))
+
+OUTLINE_INPUTS := flow/scripts/outline.py flow/scripts/check_floorplan.py flow/settings/kit.tcl flow/settings/udf_port.tcl flow/settings/udf_top.tcl
+$(BUILD)/outline.tcl: $(PORT)/synth/synth.v $(TOP)/size/synth.v $(OUTLINE_INPUTS)
+	python3 flow/scripts/outline.py --partition $(PORT)/synth/synth.v --top $(TOP)/size/synth.v > $@
+	cat $@
+
+$(PORT)/floorplan.hash: $(PORT)/synth/synth.v $(BUILD)/outline.tcl
+$(PORT)/floorplan.hash: STAMP_INPUTS = $(PORT)/synth/synth.v $(BUILD)/outline.tcl flow/constraints/udf_port.func.sdc \
+  $(FLOW_COMMON) $(FLOORPLAN_SCRIPTS) flow/settings/udf_port.tcl flow/scripts/udf_port.outline.tcl \
+  flow/scripts/udf_port.macros.tcl flow/scripts/udf_port.pdn.tcl
 $(PORT)/floorplan/floorplan.odb: $(PORT)/floorplan.hash
-	$(call layout,flow/scripts/floorplan.tcl,udf_port,$(PORT)/floorplan,NETLIST=$(PORT)/synth/synth.v SDC=flow/constraints/udf_port.func.sdc)
+	$(call layout,flow/scripts/floorplan.tcl,udf_port,$(PORT)/floorplan,OUTLINE=$(BUILD)/outline.tcl NETLIST=$(PORT)/synth/synth.v SDC=flow/constraints/udf_port.func.sdc)
 
 $(PORT)/place.hash: $(PORT)/floorplan/floorplan.odb
 $(PORT)/place.hash: STAMP_INPUTS = $(PORT)/floorplan/floorplan.odb flow/constraints/udf_port.func.sdc $(FLOW_COMMON) \
@@ -54,6 +66,41 @@ $(PORT)/place.hash: STAMP_INPUTS = $(PORT)/floorplan/floorplan.odb flow/constrai
 $(PORT)/place/place.odb: $(PORT)/place.hash
 	$(call layout,flow/scripts/place.tcl,udf_port,$(PORT)/place,FLOORPLAN_ODB=$(PORT)/floorplan/floorplan.odb SDC=flow/constraints/udf_port.func.sdc)
 	cat $(PORT)/place/reports/summary.rpt
+
+# Partition clock tree, repair on the tree, routing and fill, layout
+$(PORT)/cts.hash: $(PORT)/place/place.odb
+$(PORT)/cts.hash: STAMP_INPUTS = $(PORT)/place/place.odb flow/constraints/udf_port.func.sdc $(FLOW_COMMON) \
+  flow/scripts/cts.tcl flow/settings/udf_port.tcl
+$(PORT)/cts/cts.odb: $(PORT)/cts.hash
+	$(call layout,flow/scripts/cts.tcl,udf_port,$(PORT)/cts,PLACED_ODB=$(PORT)/place/place.odb SDC=flow/constraints/udf_port.func.sdc)
+
+$(PORT)/repair.hash: $(PORT)/cts/cts.odb
+$(PORT)/repair.hash: STAMP_INPUTS = $(PORT)/cts/cts.odb flow/constraints/udf_port.func.sdc $(FLOW_COMMON) \
+  flow/scripts/repair.tcl flow/scripts/check_design.tcl flow/settings/udf_port.tcl
+$(PORT)/repair/repair.odb: $(PORT)/repair.hash
+	$(call layout,flow/scripts/repair.tcl,udf_port,$(PORT)/repair,CTS_ODB=$(PORT)/cts/cts.odb SDC=flow/constraints/udf_port.func.sdc)
+	cat $(PORT)/repair/reports/summary.rpt
+
+$(PORT)/route.hash: $(PORT)/repair/repair.odb
+$(PORT)/route.hash: STAMP_INPUTS = $(PORT)/repair/repair.odb flow/constraints/udf_port.func.sdc $(FLOW_COMMON) \
+  flow/scripts/route.tcl flow/scripts/check_design.tcl flow/settings/udf_port.tcl
+$(PORT)/route/route.odb: $(PORT)/route.hash
+	$(call layout,flow/scripts/route.tcl,udf_port,$(PORT)/route,REPAIRED_ODB=$(PORT)/repair/repair.odb SDC=flow/constraints/udf_port.func.sdc)
+	cat $(PORT)/route/reports/summary.rpt
+
+# The kit's memories have no drawn layout, so they stay as their abstracts.
+PORT_LEFS := $(KIT)/lef/asap7_tech_1x_201209.lef $(KIT)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+  $(KIT)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(KIT)/lef/fakeregfile_128x64.lef $(KIT)/lef/fakeram7_128x64.lef
+CELL_GDS := $(KIT)/gds/asap7sc7p5t_28_R_220121a.gds $(KIT)/gds/asap7sc7p5t_28_L_220121a.gds
+$(PORT)/gds/udf_port.gds: $(PORT)/route/route.odb flow/scripts/merge_gds.py
+	mkdir -p $(PORT)/gds
+	klayout -zz -r flow/scripts/merge_gds.py -rd tech=$(KIT)/KLayout/asap7.lyt -rd lefs="$(PORT_LEFS)" \
+	  -rd gds="$(CELL_GDS)" -rd allow_empty='fake.*' -rd routed=$(PORT)/route/route.def -rd level=udf_port \
+	  -rd out=$@ > $(PORT)/gds/log 2>&1 || { tail -20 $(PORT)/gds/log; exit 1; }
+	tail -2 $(PORT)/gds/log
+
+route: $(PORT)/route/route.odb
+gds: $(PORT)/gds/udf_port.gds
 
 # Partition views for the top
 $(PORT)/abstract.hash: $(PORT)/place/place.odb
@@ -93,6 +140,28 @@ $(PORT)/equiv/pass: $(PORT)/equiv.hash
 	touch $@
 equiv: $(PORT)/equiv/pass
 
+# Shift through every chain of the placed partition, scan_en held at 1. The
+# kit's cell models come as RVT only, so the LVT names are copies of them,
+# and the primitives that every model file defines go in once.
+CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+$(PORT)/flush/pass: $(PORT)/place/place.odb flow/scripts/scan_flush.py
+	rm -rf $(PORT)/flush && mkdir -p $(PORT)/flush/cells
+	sed -n '/^primitive/,/^endprimitive/p' $(CELL_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v > $(PORT)/flush/cells/primitives.v
+	for file in $(CELL_MODELS)/asap7sc7p5t_*_RVT_*.v; do \
+	  name=$$(basename $$file .v); \
+	  sed '/^primitive/,/^endprimitive/d' $$file > $(PORT)/flush/cells/$$name.v; \
+	  sed -e 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' -e '/^primitive/,/^endprimitive/d' $$file > $(PORT)/flush/cells/$${name}_L.v; \
+	done
+	echo 'module TAPCELL_ASAP7_75t_R; endmodule' > $(PORT)/flush/cells/tap.v
+	python3 flow/scripts/scan_flush.py --netlist $(PORT)/place/place.v --top udf_port --chains 4 \
+	  --out $(PORT)/flush/scan_flush_tb.sv
+	ls $(abspath $(PORT)/flush/cells)/*.v $(abspath tb/macros/fakeregfile_128x64.sv tb/macros/fakeram7_128x64.sv \
+	  $(PORT)/place/place.v $(PORT)/flush/scan_flush_tb.sv) > $(PORT)/flush/files.f
+	$(call netlist_simulation,$(PORT)/flush,files.f,scan_flush_tb)
+	grep '^chain' $(PORT)/flush/sim.log
+	touch $@
+scan-flush: $(PORT)/flush/pass
+
 # Floorplan and scan targets
 check-floorplan: $(PORT)/place/place.odb
 	python3 flow/scripts/check_floorplan.py --level udf_port --floorplan $(PORT)/floorplan/floorplan.def --placed $(PORT)/place/place.def
@@ -109,14 +178,14 @@ early: $(PORT)/place/place.odb $(TOP)/synth/synth.v
 pictures: $(PORT)/place/place.odb $(TOP)/place/place.odb
 	for level in udf_port udf_top; do \
 	  QT_QPA_PLATFORM=offscreen LEVEL=$$level DEF=$(BUILD)/$$level/place/place.def PARTITION_VIEWS=$(PORT)/abstract \
-	  RESOLUTION=0.1 IMAGE=$(BUILD)/$$level/place/$$level.png openroad -no_init -exit flow/scripts/picture.tcl \
+	  WIDTH=600 IMAGE=$(BUILD)/$$level/place/$$level.png openroad -no_init -exit flow/scripts/picture.tcl \
 	  > $(BUILD)/$$level/place/picture.log 2>&1 || exit 1; \
 	done
 
-ci-flow: $(PORT)/place/place.odb check-floorplan equiv early
+ci-flow: $(PORT)/place/place.odb check-floorplan equiv scan-flush early
 
 clean:
-	rm -rf $(PORT) $(TOP) $(BUILD)/signoff/udf_port.early $(BUILD)/signoff/udf_top.early
+	rm -rf $(PORT) $(TOP) $(BUILD)/outline.tcl $(BUILD)/signoff/udf_port.early $(BUILD)/signoff/udf_top.early
 
 # Landing checks
 ci:

@@ -1,5 +1,5 @@
-Implementation flow
-===================
+Dacnis-UDF physical design
+==========================
 
 Dacnis-UDF is built in two levels. The port partition ``udf_port`` is
 synthesized, placed and routed once as a hard block, and ``udf_top`` places
@@ -20,22 +20,37 @@ Stages
 
    * - stage
      - what it does
-     - results (under ``build/LEVEL/``)
+     - results (under ``build/``)
    * - synthesis
-     - functional SDC, RVT and LVT cells, memories as black boxes
-     - ``synth/synth.v``, ``synth/reports/``
+     - functional SDC, RVT and LVT cells, clock gates, memories as black boxes
+     - ``LEVEL/synth/synth.v``, ``LEVEL/synth/reports/``
+   * - outline
+     - die and partition outlines from the synthesized areas of both levels
+     - ``outline.tcl``, ``udf_top/size/synth.v``
    * - floorplan
      - outline, memories and partitions, taps, power grid, pins, scan flops
-     - ``floorplan/floorplan.odb``, ``.def``, ``.v``
+     - ``LEVEL/floorplan/floorplan.odb``, ``.def``, ``.v``
    * - placement
      - global placement, scan stitching, repair, legal placement, checks
-     - ``place/place.odb``, ``.def``, ``.v``, ``place/reports/``
+     - ``LEVEL/place/place.odb``, ``.def``, ``.v``, ``LEVEL/place/reports/``
    * - views (partition)
      - abstract LEF and one Liberty view a corner, for the top
-     - ``abstract/udf_port.lef``, ``udf_port_slow.lib``, ``udf_port_fast.lib``
+     - ``udf_port/abstract/udf_port.lef``, ``udf_port_slow.lib``, ``udf_port_fast.lib``
    * - equivalence (partition)
      - placed netlist against the RTL, ``scan_en`` held at 0
-     - ``equiv/pass``
+     - ``udf_port/equiv/pass``
+   * - clock tree (partition)
+     - ``clk_core`` tree, memories hung on its leaves
+     - ``udf_port/cts/cts.odb``, ``.def``
+   * - repair (partition)
+     - setup at the slow corner and hold at both, on the built tree
+     - ``udf_port/repair/repair.odb``, ``.def``, ``reports/``
+   * - routing (partition)
+     - global route, repair, detailed route, fill
+     - ``udf_port/route/route.odb``, ``.def``, ``.spef``, ``reports/``
+   * - layout (partition)
+     - the routed DEF with the kit's cell layouts
+     - ``udf_port/gds/udf_port.gds``
 
 A stage reruns only when the content of one of its inputs changes. Each
 stage has a stamp file (``build/LEVEL/STAGE.hash``) that holds a hash of
@@ -49,21 +64,26 @@ or rebuilding an identical netlist does not ripple down the flow.
      - runs
    * - ``make synth``, ``floorplan``, ``place``
      - the stage at both levels
+   * - ``make route``, ``gds``
+     - the partition through routing, or to its GDS
    * - ``make equiv``
      - equivalence of the placed partition
    * - ``make check-floorplan``
      - floorplan and scan targets on both levels
+   * - ``make scan-flush``
+     - a random stream shifted through every chain of the placed partition
    * - ``make early``
      - the early sign-off run on each level, into ``build/signoff/LEVEL.early``
    * - ``make ci-flow``
-     - the partition through placement, then the two checks above and ``early``
+     - the partition through placement, then the three checks above and ``early``
    * - ``make pictures``
      - a picture of each placed level, from its DEF
 
-The placement stage stops the flow on an unconstrained endpoint, a memory or
-partition outside the die, unfixed or overlapping another, and a supply net
-that does not reach every cell. A constraint that matches nothing is caught
-by ``early``.
+The placement and later stages stop the flow on an unconstrained endpoint, a
+memory or partition outside the die, unfixed or overlapping another, a clock
+gate whose test enable does not come from ``scan_en``, and a supply net that
+does not reach every cell. A constraint that matches nothing is caught by
+``early``.
 
 Constraints
 -----------
@@ -163,28 +183,79 @@ The exceptions are few, and each has its reason beside it in the SDC:
 Floorplan
 ---------
 
-Partition
-~~~~~~~~~
+Outline
+~~~~~~~
 
-The partition's height is fixed by the stack at the top. With a die about
-192 um tall, four partitions and three 5 um channels leave 44.25 um for
-each. We take 160 rows of 0.27 um (43.2 um) with a 0.54 um margin on every
-side, a die 44.28 um tall. The width follows from the area at the target
-utilization of 52%:
+The die is 1.3 times as wide as it is tall. The four partitions are stacked
+on its west edge, R0, so that their PHY pins are the die's PHY pins, with
+5 um channels between them. The top region east of the stack holds the six
+top memories in three columns against the east edge and the top's own logic.
+The partition's height therefore sets the die's height, and the partition's
+width and the top region together set its width.
+
+``flow/scripts/outline.py`` solves this from the synthesized netlists before
+the partition's floorplan. The top's own synthesis needs the views of the
+placed partition, so the top is synthesized a second time for its area alone,
+with the partitions as empty boxes. Cell areas come from the kit's LEF, and
+every flop counts as the scan flop that replaces it. For a partition core of
+:math:`n` rows of 0.27 um, with its cells, memories and taps
+(:math:`A_p`) at the target utilization of 52%,
 
 .. math::
 
-   W = \frac{A_{cells} + A_{macros} + A_{taps}}{0.52 \times 43.2} + 2 \times 0.54
+   h_p = 0.27\,n + 2 \times 0.54, \qquad
+   w_p = \frac{A_p}{0.52 \times 0.27\,n} + 2 \times 0.54
 
-where the cell area counts each flop as its scan flop (``SDFHx*`` is about
-a third larger than ``DFFHQNx*``) and the taps are estimated as two end caps
-and one tap every 25 um in each row. The die width is rounded up to 0.216 um.
-At the planned 24,000 cells this gives about 166 um. The first complete
-partition (55,019 cells) needs 416.4 um.
+The taps are two end caps and one tap every 25 um in each row. The stack
+pitch is :math:`h_p` plus the channel, rounded to whole rows, and the die
+height is :math:`H = 3 \times \text{pitch} + h_p`. The top region needs
 
-.. figure:: ../runs/port_first_placement.png
+.. math::
 
-   Placed partition, from the run ``port_first_placement``.
+   A_t = \frac{A_{cells}}{0.65} + \sum_m (w_m + 2 \times 2.16)(h_m + 2 \times 2.16)
+
+that is the top's cells at the placement density of 0.65 and each memory
+with its halo, plus the taps of its rows. Over the core height
+:math:`H - 2 \times 1.08` this gives a region width :math:`w_t`. The script
+takes the smallest :math:`n` for which
+
+.. math::
+
+   W = 1.3\,H \ge w_p + 5 + w_t + 1.08
+
+and the top's floorplan then sets :math:`W = 1.3\,H` from the partition's
+abstract. With the current netlists:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - partition cells with scan, memories
+     - 8,051 um2, 642 um2
+   * - top cells with scan
+     - 7,667 um2
+   * - top memories with halos
+     - 9,382 um2
+   * - top region needed (:math:`A_t`)
+     - 21,353 um2, 79.0 um wide
+   * - partition rows, outline
+     - 234, 268.49 x 64.26 um
+   * - stack pitch, channels
+     - 69.39 um, 5.13 um
+   * - die
+     - 354.24 x 272.43 um, aspect 1.300
+   * - top region
+     - 79.7 um wide
+
+Rows come in whole numbers, so the region gets 0.7 um more than it needs.
+
+Partition
+~~~~~~~~~
+
+.. figure:: ../runs/port_gated_placement.png
+
+   Placed partition, from the run ``port_gated_placement``.
 
 The delineator takes the west third, beside the PHY pins. The codeword
 buffer (``fakeregfile_128x64``, 8.36 x 33.6 um) sits on the south edge at
@@ -195,37 +266,36 @@ R0, so their pins (M4, west edge) face the logic. Rows are cut 2.16 um (8
 rows) around each memory, which leaves room for the hold buffers that their
 inputs need.
 
+Each memory is placed with its pins on the M4 tracks and then moved by less
+than half an M5 track, so that no M5 track runs through its column of pins.
+Where one did, the router dropped vias onto neighbouring pins, which then
+shorted on M5, and 363 violations were left at the codeword buffer.
+
 The PHY pins are on the west edge and all other pins on the east edge, on
-M6. The east edge carries about 400 pins on 44 um, so pins take every M6
+M6. The east edge carries 381 pins on 64 um, so pins may take every M6
 track (0.064 um pitch). Signals route on M2 to M6.
 
 Top
 ~~~
 
-The four partitions are stacked on the west edge, ``u_port0`` at the north,
-at a pitch of 49.41 um (183 rows), which leaves channels of 5.13 um. The
-stack is 3 x 49.41 + 44.28 = 192.51 um tall, which sets the die height.
-The die width is 1.3 times that, 250.34 um, unless the top's own cells need
-a wider top region at 55% utilization, in which case the script widens the
-die and prints both figures. With 166 um partitions the top region is
-about 79 um wide. The first placement, with 416.4 um partitions and a
-137.6 um top region, needed a die of 559.0 x 192.5 um.
+.. figure:: ../runs/top_gated_placement.png
 
-.. figure:: ../runs/top_first_placement.png
+   Placed top, from the run ``top_gated_placement``.
 
-   Placed top, from the run ``top_first_placement``.
+The partitions stand against the die's west edge, ``u_port0`` at the north,
+one stack pitch apart. The six top memories stand in three columns against
+the east edge, all R0 with their pins on the west edge facing the logic: two
+columns of two ``fakeram_256x128`` (16.72 x 84.0 um, 170.2 um a column with
+a 2.16 um gap) and one of the two ``fakeram_256x64`` (16.72 x 42.0 um).
+Columns are 6.48 um apart (two 2.16 um halos and a gap), so the memories
+take 63.1 um of the region's width, and the logic beside them a strip of
+about 16 um. Below the memory columns the region is open.
 
-The six top memories stand in three columns against the east edge, all R0
-with their pins on the west edge facing the logic: two columns of two
-``fakeram_256x128`` (16.72 x 84.0 um, 170.2 um a column with a 2.16 um gap)
-and one of the two ``fakeram_256x64`` (16.72 x 42.0 um). Columns are 6.48 um
-apart (two 2.16 um halos and a gap), so the memories take 63.1 um of the
-top region's width. Each top PHY pin is drawn directly over the
-partition pin that it feeds, since the pin placer keeps pins off a block's
-edge. Grant and register ports are on the north edge and
-clock, reset and test pins on the south edge, on M7. Egress and descriptor
-pins are on the east edge on M6, over the memories. Signals route on M2 to
-M7.
+Each top PHY pin is drawn directly over the partition pin that it feeds,
+since the pin placer keeps pins off a block's edge. Grant and register ports
+are on the north edge and clock, reset and test pins on the south edge, on
+M7. Egress and descriptor pins are on the east edge on M6, over the
+memories. Signals route on M2 to M7.
 
 Power grid
 ----------
@@ -273,8 +343,38 @@ Clocking
 
 Clocks are ideal through placement, and port delays follow the mean
 register arrival once the trees are built. Each level has one ``clk_core``
-tree, and the top a second for ``clk_cfg``. Clock gates are the RTL's own
-``ICGx1`` cells behind ``udf_icg``, whose test enable is ``scan_en``.
+tree, and the top a second for ``clk_cfg``.
+
+Every clock gate is a kit ``ICG`` cell whose test enable is ``scan_en``, so
+that each gated flop is clocked in shift. Synthesis turns register enables
+that hold four bits or more into ``ICGx1`` gates, and the top keeps the
+gates that its RTL places through ``udf_icg``. Synthesis ties the test
+enable of the gates that it adds low, and the scan swap after the floorplan
+moves each one onto ``scan_en``. The equivalence check reads a gate as the
+enable of its flops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - gates
+     - gated flops
+     - flops
+   * - ``udf_port``
+     - 771
+     - 4,353
+     - 8,596
+   * - ``udf_top``
+     - 363 (68 from ``udf_icg``)
+     - 6,954
+     - 13,184
+
+The tree is built with the clock wires estimated on M5, from
+``BUFx12f`` at the root and ``BUFx4`` to ``BUFx12f`` below. The tree builder
+would put the memories on a tree of their own and clock them well ahead of
+the flops, which costs hold buffers on every memory input. So their clock
+pins come off the clock for the build, and each then joins the leaf net of
+the nearest ungated flop.
 
 Scan
 ----
@@ -282,10 +382,16 @@ Scan
 Every flop is mapped to ``DFFHQNx*`` and swapped for the ``SDFHx*`` of the
 same drive and threshold after the floorplan, with ``SE`` on ``scan_en``.
 ``SDFH`` has only ``QN``, so a chain inverts at every stage. Chains are
-stitched after a first global placement. The flops of each clock are sorted
-into columns of equal count from west to east, one chain a column, and
-within a column the chain snakes east and west through bands four rows
-high, so that it stays local. A chain that would end on the first
+stitched after a first global placement, each within one clock.
+
+Every chain starts and ends beside the edge that holds the scan pins (east
+on the partition, south on the top). The flops of a clock are split into
+groups of equal count side by side along that edge, one chain a group.
+Within a group the chain runs away from the edge and back through lanes four
+rows (1.08 um) wide, an even number of them. This keeps the last flop next
+to ``scan_out``. Chains ordered in columns from west to east had left the
+partition's ``scan_out[0]`` 454 ps behind the clock, which the top's 40%
+budget could not carry across the die. A chain that would end on the first
 stage of a synchronizer is turned to start there instead.
 
 .. list-table::
@@ -306,6 +412,36 @@ stage of a synchronizer is turned to start there instead.
 
 Chains 0 to 15 of the top run through the partitions, four each.
 
+``make scan-flush`` runs the placed partition netlist on the kit's cell
+models with ``scan_en`` at 1 and shifts a random stream into every chain.
+It fails unless each ``scan_out`` gives the stream back, delayed by one
+clock a flop and inverted once a flop, so a gated flop that misses a clock
+edge in shift breaks it. With the test enables of the clock gates tied low
+it fails on all four chains.
+
+Partition back end
+------------------
+
+The partition goes on from placement to a routed layout in four stages,
+each of which saves its database and DEF. The top is not routed yet, so its
+views of the partition still come from the placed partition.
+
+The clock tree is built as described under Clocking. Repair then reads the
+constraints again with the tree in place, so that the port delays count
+from the mean register arrival, and repairs setup at the slow corner and
+hold at both corners. Hold is repaired to 10 ps rather than 0, because a
+partition's hold can read a few ps worse in flat timing at the top than
+alone.
+
+Routing runs on M2 to M6, clocks on M4 and above, with a tenth of every
+layer's tracks held back in global routing for the detailed router. After
+global routing the design is repaired once more on the routed wire lengths
+and routed again. Fill takes the decap cells first and then the fillers, in
+both thresholds. The layout (``udf_port.gds``) is the routed DEF streamed
+out by KLayout with the kit's cell layouts merged in. The kit's memories
+have no drawn layout, so they stay as their LEF abstracts, and the merge
+fails on any other cell without a layout.
+
 Checks
 ------
 
@@ -321,6 +457,12 @@ the level's settings to the targets below. It fails on any miss.
    * - utilization at the floorplan
      - 50% to 54%
      - not judged
+   * - die aspect ratio
+     - not judged
+     - 1.28 to 1.32
+   * - channels between partitions
+     -
+     - above 0, at most 12 um
    * - macro orientation
      - R0
      - R0

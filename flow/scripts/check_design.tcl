@@ -29,6 +29,30 @@ foreach inst [$block getInsts] {
   lappend macros $inst
 }
 
+# Every clock gate opens in shift, so its test enable comes from scan_en
+# through buffers alone
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set net [[$inst findITerm SE] getNet]
+  set source ""
+  while {$net ne "NULL" && $source eq ""} {
+    foreach bterm [$net getBTerms] {
+      set source [$bterm getName]
+    }
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$source ne "" || $driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} break
+    set net [[$driver findITerm A] getNet]
+  }
+  if {$source ne "scan_en"} {
+    lappend faults "clock gate [$inst getName] has its SE off scan_en"
+  }
+}
+
 # Supplies reach every cell
 foreach net {VDD VSS} {
   if {[catch {check_power_grid -net $net} message]} {

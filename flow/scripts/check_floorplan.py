@@ -22,6 +22,8 @@ TARGETS = {
     },
     "udf_top": {
         "utilization": None,
+        "aspect": (1.28, 1.32),
+        "channel": 12.0,
         "sides": {
             "west": ["phy*_data", "phy*_valid"],
             "north": ["gnt_*", "cfg_*"],
@@ -159,7 +161,8 @@ def main():
     settings = read_settings(args.level)
     floorplan = read_def(args.floorplan)
     placed = read_def(args.placed)
-    sizes = lef_sizes(sorted(KIT.glob("*.lef")) + sorted(Path("build").glob("*/abstract/*.lef")))
+    partitions = lef_sizes(sorted(Path("build").glob("*/abstract/*.lef")))
+    sizes = lef_sizes(sorted(KIT.glob("*.lef"))) | partitions
     faults = []
 
     # Utilization of the floorplan: cells, taps and macros over the rows and macros
@@ -174,6 +177,27 @@ def main():
         print(f"utilization {utilization:.3f} (target {low:.2f} to {high:.2f}), core {core:.1f} um2")
         if not low <= utilization <= high:
             faults.append(f"utilization {utilization:.3f} outside {low:.2f} to {high:.2f}")
+
+    # Die aspect and the channels between the stacked partitions
+    die = floorplan["die"]
+    if "aspect" in targets:
+        aspect = (die[2] - die[0]) / (die[3] - die[1])
+        low, high = targets["aspect"]
+        print(f"die {die[2] - die[0]:.3f} x {die[3] - die[1]:.3f} um, aspect {aspect:.3f} (target {low:.2f} to {high:.2f})")
+        if not low <= aspect <= high:
+            faults.append(f"aspect {aspect:.3f} outside {low:.2f} to {high:.2f}")
+    if "channel" in targets:
+        blocks = sorted((y, y + sizes[master][1], x, x + sizes[master][0], name)
+                        for name, (master, x, y, orient, status) in floorplan["components"].items()
+                        if master in partitions)
+        widths = []
+        for lower, upper in zip(blocks, blocks[1:]):
+            if lower[2] < upper[3] and upper[2] < lower[3]:
+                widths.append((upper[0] - lower[1], lower[4], upper[4]))
+        print("channels " + ", ".join(f"{width:.2f}" for width, _, _ in widths) + f" um (at most {targets['channel']})")
+        for width, lower, upper in widths:
+            if not 0 < width <= targets["channel"]:
+                faults.append(f"channel between {lower} and {upper} is {width:.2f} um, not above 0 and at most {targets['channel']}")
 
     # Macros: R0, and no standard cell inside the halo
     halo = float(settings.get("macro_halo", 0))

@@ -47,6 +47,37 @@ source $platform/openRoad/make_tracks.tcl
 # Macros
 source flow/scripts/$level.macros.tcl
 
+# The memories' pins are short M4 stubs on their west edge, one above the
+# other. Where an M5 track runs through that column, the router drops vias
+# onto neighbouring pins, which then short on M5. So each memory moves by
+# under half a track until its pins lie between two M5 tracks.
+set columns [[$block findTrackGrid [[ord::get_db_tech] findLayer M5]] getGridX]
+set origin [lindex $columns 0]
+set pitch [expr {[lindex $columns 1] - $origin}]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock]} continue
+  set pin ""
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] in {POWER GROUND}} continue
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {$pin eq "" && [[$box getTechLayer] getName] eq "M4"} {
+          set pin $box
+        }
+      }
+    }
+  }
+  if {$pin eq ""} continue
+  lassign [$inst getLocation] x y
+  set left [expr {$x + [$pin xMin]}]
+  set target [expr {($pitch - ([$pin xMax] - [$pin xMin])) / 2}]
+  set shift [expr {($target - ($left - $origin) % $pitch + $pitch / 2) % $pitch - $pitch / 2}]
+  $inst setPlacementStatus PLACED
+  $inst setLocation [expr {$x + $shift}] $y
+  $inst setPlacementStatus FIRM
+}
+
 # Taps; rows are cut around each macro, which keeps the halo free of cells.
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
   -halo_width_x $macro_halo -halo_width_y $macro_halo

@@ -8,4 +8,4 @@ foreach lef [concat $cell_lefs $macro_lefs] {
 }
 read_def $::env(DEF)
 
-save_image -resolution $::env(RESOLUTION) $::env(IMAGE)
+save_image -width $::env(WIDTH) $::env(IMAGE)

@@ -9,11 +9,11 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer
 set block [ord::get_db_block]
 
 # First placement, for the chain order
-global_placement -timing_driven -density $place_density
+global_placement -timing_driven -routability_driven -density $place_density
 source flow/scripts/scan_stitch.tcl
 
 # Placement with the chains
-global_placement -timing_driven -density $place_density -incremental
+global_placement -timing_driven -routability_driven -density $place_density -incremental
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin 0

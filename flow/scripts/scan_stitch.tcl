@@ -37,25 +37,42 @@ foreach inst [$block getInsts] {
   dict lappend domains [clock_source [$inst findITerm CLK]] $inst
 }
 
+# Distance along the scan pins' edge and away from it, in database units
+set die [$block getDieArea]
+proc edge_position {flop} {
+  global scan_edge die
+  lassign [$flop getLocation] x y
+  switch $scan_edge {
+    east { return [list $y [expr {[$die xMax] - $x}]] }
+    west { return [list $y [expr {$x - [$die xMin]}]] }
+    north { return [list $x [expr {[$die yMax] - $y}]] }
+    south { return [list $x [expr {$y - [$die yMin]}]] }
+  }
+}
+
 set chain $scan_first_chain
+set lane_width [expr {round(4 * $row_height * [[ord::get_db_tech] getDbUnitsPerMicron])}]
 foreach {clock count} $scan_domains {
   set flops [dict get $domains $clock]
 
-  # Columns of equal count from west to east. Within a column the chain
-  # snakes through bands four rows high, east and west in turn.
-  set flops [lsort -command {apply {{a b} {
-    expr {[lindex [$a getLocation] 0] - [lindex [$b getLocation] 0]}
-  }}} $flops]
-  set size [expr {int(ceil(double([llength $flops]) / $count))}]
-  set band_height [expr {round(4 * $row_height * [[ord::get_db_tech] getDbUnitsPerMicron])}]
-  for {set column 0} {$column < $count} {incr column} {
-    set keyed {}
-    foreach flop [lrange $flops [expr {$column * $size}] [expr {($column + 1) * $size - 1}]] {
-      lassign [$flop getLocation] x y
-      set band [expr {$y / $band_height}]
-      lappend keyed [list $band [expr {$band % 2 ? -$x : $x}] $flop]
+  # Groups of equal count side by side along the edge, one chain a group.
+  # Each chain runs away from the edge and back through an even number of
+  # lanes, so that it starts and ends beside the scan pins.
+  set keyed [lmap flop $flops {list {*}[edge_position $flop] $flop}]
+  set keyed [lsort -integer -index 0 $keyed]
+  set size [expr {int(ceil(double([llength $keyed]) / $count))}]
+  for {set group 0} {$group < $count} {incr group} {
+    set members [lrange $keyed [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+    set low [lindex $members 0 0]
+    set span [expr {max(1, [lindex $members end 0] - $low + 1)}]
+    set lanes [expr {2 * max(1, round(double($span) / $lane_width / 2))}]
+    set laned {}
+    foreach item $members {
+      lassign $item along away flop
+      set lane [expr {min($lanes - 1, ($along - $low) * $lanes / $span)}]
+      lappend laned [list $lane [expr {$lane % 2 ? -$away : $away}] $flop]
     }
-    set order [lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $item 2}]
+    set order [lmap item [lsort -integer -index 0 [lsort -integer -index 1 $laned]] {lindex $item 2}]
 
     # A chain must not end on the first stage of a synchronizer, which
     # would time its shift path into the crossing.

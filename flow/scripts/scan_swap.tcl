@@ -28,5 +28,43 @@ foreach inst [$block getInsts] {
   [$scan_flop findITerm SE] connect $scan_enable
   incr swapped
 }
-global_connect
 puts "scan: $swapped flops swapped to SDFH"
+
+# Clock gate test enables: synthesis ties the SE pin of the gates that it
+# infers low, so each moves to scan_en, and a tie cell left without loads goes.
+set gates 0
+set moved 0
+set gated 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  incr gates
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+      incr gated
+    }
+  }
+  set enable [$inst findITerm SE]
+  set old [$enable getNet]
+  if {$old eq $scan_enable} continue
+  $enable disconnect
+  $enable connect $scan_enable
+  incr moved
+  if {$old eq "NULL" || [llength [$old getBTerms]]} continue
+  set loads 0
+  set driver NULL
+  foreach iterm [$old getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } else {
+      incr loads
+    }
+  }
+  if {$loads == 0} {
+    if {$driver ne "NULL"} {
+      odb::dbInst_destroy $driver
+    }
+    odb::dbNet_destroy $old
+  }
+}
+puts "scan: $gates clock gates over $gated flops, $moved gates moved onto scan_en"
+global_connect

@@ -1,4 +1,6 @@
-# Partition memories, both R0 with their pins on the west edge facing the logic
+# Partition memories, both R0 with their pins on the west edge facing the
+# logic. place_macro puts the pins on the routing tracks, which the router
+# needs to reach them.
 
 set core [$block getCoreArea]
 
@@ -13,9 +15,7 @@ foreach inst [$block getInsts] {
   if {$master eq "fakeregfile_128x64"} {
     set width [[$inst getMaster] getWidth]
     set x [snap [expr {([$core xMin] + [$core xMax] - $width) / 2}] [expr {round($site_width * $dbu)}]]
-    $inst setOrient R0
-    $inst setLocation $x [$core yMin]
-    $inst setPlacementStatus FIRM
+    place_macro -macro_name [$inst getName] -location [list [expr {double($x) / $dbu}] [expr {double([$core yMin]) / $dbu}]] -orientation R0
   }
 }
 
@@ -28,8 +28,6 @@ foreach inst [$block getInsts] {
     set row [expr {round($row_height * $dbu)}]
     set y [expr {[$core yMax] - int(ceil(double($height) / $row)) * $row}]
     set x [snap [expr {[$core xMax] - $width}] [expr {round($site_width * $dbu)}]]
-    $inst setOrient R0
-    $inst setLocation $x $y
-    $inst setPlacementStatus FIRM
+    place_macro -macro_name [$inst getName] -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -orientation R0
   }
 }

@@ -1,5 +1,6 @@
-# Partition outline: fixed height, width from the target utilization
+# Partition outline: rows from the die's outline, width from the target utilization
 
+source $::env(OUTLINE)
 set core_height [expr {$core_rows * $row_height}]
 
 # Taps add two end caps and one cell every tap_distance to each row.

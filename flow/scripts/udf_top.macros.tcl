@@ -16,7 +16,8 @@ for {set port 0} {$port < 4} {incr port} {
 
 # Memories in three columns against the east edge, all R0 with their pins
 # on the west edge facing the logic: the four reassembly macros in two
-# columns of two, the two context macros in the third
+# columns of two, the two context macros in the third. place_macro puts the
+# pins on the routing tracks.
 set stores {}
 set contexts {}
 foreach inst [$block getInsts] {
@@ -37,9 +38,7 @@ foreach column [list [lrange $stores 0 1] [lrange $stores 2 3] $contexts] {
   foreach inst $column {
     set height [[$inst getMaster] getHeight]
     set y [expr {($y - $height) / $row * $row}]
-    $inst setOrient R0
-    $inst setLocation $x $y
-    $inst setPlacementStatus FIRM
+    place_macro -macro_name [$inst getName] -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -orientation R0
     set y [expr {$y - $gap}]
   }
   set x [expr {$x - 2 * $halo - $gap}]

@@ -34,3 +34,17 @@ set site_width 0.054
 set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 25
 set dont_use {DFFHQx4_* DFFL* DFFASR* DHL* DLL* *x1p*_ASAP7* *xp*_ASAP7*}
+
+# Clock tree
+set clock_layer M5
+set clock_root_buffer BUFx12f_ASAP7_75t_R
+set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+
+# Filler cells of each threshold, since a gap between two LVT cells takes an
+# LVT filler
+set fill_cells {}
+foreach tag {R L} {
+  foreach name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${name}_ASAP7_75t_$tag
+  }
+}

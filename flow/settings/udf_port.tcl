@@ -10,10 +10,7 @@ foreach name {slow fast typical} {
 }
 
 # Floorplan
-# The height is fixed by the stack of four partitions at the top; the width
-# follows from the cell area at the target utilization.
 set target_utilization 0.52
-set core_rows 160
 set core_margin 0.540
 set macro_halo 2.16
 
@@ -37,5 +34,16 @@ set place_density 0.62
 
 # Chains for each clock port, and the first stage of a synchronizer
 set scan_domains {clk_core 4}
+set scan_edge east
 set sync_first_stage {u_sync.*meta}
 set scan_first_chain 0
+
+# Clock tree and repair. Hold inside a partition can read a few ps worse in
+# flat timing at the top, so the partition keeps 10 ps in hand.
+set hold_margin 10
+
+# Routing. With a quarter of each layer held back, global routing left some
+# hundred gcell edges over; a tenth leaves none, and detailed routing
+# still closes.
+set min_clock_layer M4
+set routing_adjustment 0.10

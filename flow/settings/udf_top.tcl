@@ -13,7 +13,6 @@ foreach name {slow fast typical} {
 
 # Floorplan
 set aspect_ratio 1.3
-set target_utilization 0.55
 set channel 5.0
 set core_margin 1.08
 set macro_halo 2.16
@@ -39,5 +38,6 @@ set place_density 0.65
 # Chains for each clock port, and the first stage of a synchronizer; the
 # top's chains follow the sixteen of the partitions
 set scan_domains {clk_core 3 clk_cfg 1}
+set scan_edge south
 set scan_first_chain 16
 set sync_first_stage {u_sync.*meta}

@@ -1,0 +1,47 @@
+The counts below are cells of the synthesized netlists, memories and the
+partition boxes of the top included, before scan, taps and repair.
+
+.. list-table:: Cells by level
+   :header-rows: 1
+
+   * - level
+     - trial estimate
+     - planned size
+     - first synthesis
+     - with clock gating
+   * - ``udf_port``
+     - 24,000
+     - 48,000
+     - 55,019
+     - 48,354
+   * - ``udf_top``
+     - 14,000
+     - 28,000
+     - 39,600
+     - 40,867
+   * - design (four partitions and the top)
+     - 110,000
+     - 220,000
+     - 259,676
+     - 234,283
+
+At first synthesis a partition came out 15% over its planned size and the
+top 41% over. Clock gates in place of the enable multiplexers take the
+partition to within 1% of its planned size. The top has gained stitcher
+registers since, and with its gates it stands 46% over. Its excess is in
+its flops (13,184), most of them in the four stitchers and the descriptor
+unit.
+
+.. list-table:: Outlines
+   :header-rows: 1
+
+   * - outline
+     - size (um)
+   * - die
+     - 354.24 x 272.43 (aspect 1.30)
+   * - partition
+     - 268.49 x 64.26 (234 rows)
+   * - channels between partitions
+     - 5.13
+   * - top region, east of the partitions
+     - 79.7 x 272.43

@@ -1,0 +1,84 @@
+Runs
+====
+
+Each run that decided something has a record here, with the report lines
+behind its figures. Setup is at the slow corner, hold at the fast corner,
+before the clock tree unless the run built one. Area is the cell area
+without fillers, and cells count taps but not fillers. The tool messages
+behind each record are in ``tools/logs``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area (um2)
+     - cells
+   * - ``port_units_first_synthesis``
+     - units of ``udf_port``
+     - synthesis
+     - +5 (estimate)
+     -
+     -
+     -
+     -
+     -
+     - 53,250
+   * - ``port_first_placement``
+     - ``udf_port``
+     - placement
+     - +51.1
+     - 0
+     - -6.3
+     -
+     -
+     - 9,592
+     - 59,575
+   * - ``top_first_placement``
+     - ``udf_top``
+     - placement
+     - -4.5
+     - -7.3
+     - -8.0
+     -
+     -
+     - 88,614
+     - not counted
+   * - ``port_gated_placement``
+     - ``udf_port``
+     - placement
+     - +50.0
+     - 0
+     - -6.3
+     -
+     -
+     - 8,994
+     - 52,831
+   * - ``top_gated_placement``
+     - ``udf_top``
+     - placement
+     - +2.1
+     - 0
+     - -6.4
+     -
+     -
+     - 84,235
+     - 49,840
+   * - ``port_first_route``
+     - ``udf_port``
+     - detailed route, fill, GDS
+     - +24.1
+     - 0
+     - +10.1
+     - 0
+     - 0
+     - 9,308
+     - 55,828
+
+The top's area includes its memories and the four partitions.
