@@ -148,8 +148,8 @@ Second review
      - Beats carry their codeword's descriptor sequence number, and the
        verdict reaches the egress with the descriptor. An EOP beat waits
        until its codeword's verdict is known and takes ``eg_err`` from it.
-     - Run ``loss`` (uncorrectable first codeword with a short frame); the
-       top's unit bench.
+     - Run ``loss`` (uncorrectable first codeword); the top's unit bench
+       (EOP held for its verdict).
    * - 15
      - After a lost burst, the last fragment of a frame whose start was lost
        was delivered as a complete good frame.
@@ -164,8 +164,8 @@ Second review
        codewords).
      - medium
      - ``bd_data`` is 72 bits, with the port and a 10-bit codeword index.
-     - Every run checks the port field; the parser's unit bench runs a burst
-       of more than 512 codewords.
+     - Every run checks the port field; the front end's unit bench runs a
+       burst of 607 codewords (run ``long``).
    * - 17
      - A counter update's write-back could undo a register write made between
        its read and its write, and a 32-bit register write could erase a
