@@ -131,12 +131,16 @@ module udf_rs_forney (
     suppress_d <= suppress_c;
   end
 
-  // Root flags from the search, 16 per block
+  // Root flags from the search, 16 per block. We give each slice its own
+  // decoded enable, because a part-select write at a variable offset becomes
+  // a shift by a negative amount in a netlist, which its simulation misread.
   logic [255:0] root_flags;
 
   always_ff @(posedge clk) begin
-    if (hits_valid) begin
-      root_flags[16 * hits_block +: 16] <= hits;
+    for (int block = 0; block < 16; block++) begin
+      if (hits_valid && (hits_block == 4'(block))) begin
+        root_flags[16 * block +: 16] <= hits;
+      end
     end
   end
 
