@@ -4,7 +4,8 @@ design = "designs/udf_port.json"
 
 [files]
 synth = "build/udf_port/synth/synth.v"
-def = "build/udf_port/place/place.def"
+def = "build/udf_port/route/route.def"
+gds = "build/udf_port/gds/udf_port.gds"
 
 [[mode]]
 name = "func"
@@ -46,6 +47,12 @@ model = ["tb/macros/fakeregfile_128x64.sv"]
 [[macro]]
 name = "fakeram7_128x64"
 model = ["tb/macros/fakeram7_128x64.sv"]
+
+# Netlist structure
+[[allow]]
+what = "unread_input"
+names = ["alloc_data[42]"]
+reason = "the grant's first flag is redundant to the delineator, which opens a burst with the record after a last one"
 
 # Scan
 [[inserted]]
