@@ -3,6 +3,7 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
+cores=${CI_CORES:-8}
 passed=0
 failed=0
 failures=()
@@ -26,8 +27,8 @@ step() {
 step model python3 -m pytest -q tests/model
 
 # Function at both levels
-step signoff-port signoff run signoff/udf_port.toml --only lock,design,bench --out build/signoff/ci-port
-step signoff-top signoff run signoff/udf_top.toml --only lock,design,bench --out build/signoff/ci-top
+step signoff-port signoff run signoff/udf_port.toml --only lock,design,bench,mutants -j "$cores" --out build/signoff/ci-port
+step signoff-top signoff run signoff/udf_top.toml --only lock,design,bench,mutants -j "$cores" --out build/signoff/ci-top
 
 # Flow through placement of the partition, equivalence, floorplan targets
 # and the early sign-off run of every level
