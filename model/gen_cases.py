@@ -27,6 +27,7 @@ FIRST_GUARD_WORDS = 40
 WATCHDOG_MARGIN = 3000
 HOLD_LEAD = 200
 HOLD_TRAIL = 600
+WRITE_MARGIN = 120
 
 
 class SduSource:
@@ -141,6 +142,8 @@ class Case:
         self.clean = False
         self.frame_check = False
         self.egress_hold = None
+        self.later_writes = []
+        self.dropped = set()
 
     # Traffic
 
@@ -174,6 +177,17 @@ class Case:
         if lost:
             self.lost.add(burst.number)
         return burst
+
+    def disable_during(self, burst):
+        """Disable the burst's port while the burst is on the line. The write must land
+        between its delimiter and its end, and it takes well under the margin to cross
+        into the core clock."""
+        line = build_line(burst, 0)
+        cycle = burst.cycle + line.delimiter_word + WRITE_MARGIN
+        if cycle + WRITE_MARGIN > burst.cycle + len(line.words):
+            raise SystemExit(f"{self.name}: burst {burst.number} too short to disable its port during it")
+        address = 0x1000 + 0x200 * burst.port + 0x105
+        self.later_writes.append((cycle, address, self.window[burst.port]))
 
     def port_bursts(self, port):
         return [burst for burst in self.bursts if burst.port == port]
@@ -222,6 +236,8 @@ class Case:
         self.stream_offset = {}
         for address, data in self.registers():
             self.receiver.write_register(address, data)
+        for cycle, address, data in self.later_writes:
+            self.receiver.write_register_later(cycle, address, data)
         for port in range(4):
             words, cycles, grants = [], [], []
             for burst in self.port_bursts(port):
@@ -312,7 +328,7 @@ class Case:
         for port in range(4):
             bursts = self.port_bursts(port)
             for index, burst in enumerate(bursts):
-                if burst.number not in self.lost or index + 1 == len(bursts):
+                if burst.number not in self.lost or index + 1 == len(bursts) or burst.number in self.dropped:
                     continue
                 close = self.receiver.results[burst.number].window_close
                 following = bursts[index + 1]
@@ -395,6 +411,7 @@ class Case:
         if self.egress_hold:
             lines.append(f"cfg egress_hold {self.egress_hold[0]} {self.egress_hold[1]}")
         lines.extend(f"reg {address:04x} {data:08x}" for address, data in self.registers())
+        lines.extend(f"reg {address:04x} {data:08x} {cycle}" for cycle, address, data in self.later_writes)
         lines.extend(f"gnt {cycle} {record:012x}" for cycle, _, _, record, _ in self.grant_events())
         for burst in sorted(self.bursts, key=lambda item: (item.cycle, item.port)):
             line = self.lines[burst.number]
@@ -842,6 +859,17 @@ def case_loss():
     case.add(case.xgs_burst(0, 2, [(4, 90, False), (5, 60, True)]), lost_gap(case, 0))
     close_sources(case, 0, 30)
 
+    # Port 0: disabled during a long burst, so the six bursts behind it are lost at once
+    # while the parser still works on the long one, and the burst queue fills up
+    held = case.add(case.xgs_burst(0, 3, [(10, 160, False)], split=False), 30)
+    case.disable_during(held)
+    for index in range(6):
+        onu = XGS_ONUS[index % 4]
+        alloc = onu_allocs(onu)[2 + index // 4]
+        burst = case.add(case.xgs_burst(0, onu, [(alloc, 3, False, tiny_frame(rng, alloc))]),
+                         offer=held.cycle, lost=True)
+        case.dropped.add(burst.number)
+
     # Port 1: uncorrectable first codewords
     source = case.source(1, 4)
     source.next_sdus = [150, 900, 400, 700]
@@ -879,7 +907,30 @@ def case_loss():
         lost.delimiter_flips = tuple(rng.sample(range(66), 20))
         case.add(lost, 10, lost=True)
         case.add(case.epon_burst(3, onu, list(zip(allocs, epon_sizes(rng, 2, 2)))), lost_gap(case, 3))
+
+    # Port 3: one delimiter error above the threshold, on the second bit sent
+    # The 76 preamble bits make the delimiter end at bit offset 2 of its word.
+    onu = EPON_ONUS[2]
+    allocs = onu_allocs(onu)[:2]
+    case.add(case.epon_burst(3, onu, list(zip(allocs, epon_sizes(rng, 2, 2)))), 30)
+    lost = case.epon_burst(3, onu, list(zip(allocs, epon_sizes(rng, 2, 2))), preamble_bits=76)
+    lost.delimiter_flips = (1,) + tuple(rng.sample(range(2, 66), case.thresholds[(3, onu)]))
+    case.add(lost, 10, lost=True)
+    case.add(case.epon_burst(3, onu, list(zip(allocs, epon_sizes(rng, 2, 2)))), lost_gap(case, 3))
+
+    # Port 2: four header errors with no root, on headers that fill their beat
+    for flips in HEC_NO_ROOT:
+        burst = case.xgs_burst(2, 4, [(13, 40, True), (14, 30, False)], split=False)
+        burst.allocations[0].content[0].hec_flips = sum(1 << bit for bit in flips)
+        case.add(burst, 40)
+    case.add(case.xgs_burst(2, 4, [(13, 40, True), (14, 30, False)], split=False), 40)
     return case
+
+
+# Four bit errors with even parity for which s1 X^2 + s1^2 X + s3 + s1^3 has no root
+# among the 63 locators. At the locator of bit 36 the sum is 16, a single bit from
+# zero, so the header must fail and a slip in that locator's term would accept it.
+HEC_NO_ROOT = ((14, 20, 25, 33), (14, 16, 17, 20))
 
 
 def hide_header(case, burst, alloc_index):

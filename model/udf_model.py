@@ -536,6 +536,7 @@ class Receiver:
         self.profiles = {}
         self.undefined = []
         self.empty_terminates = []
+        self.later_writes = []
 
     # Registers
 
@@ -568,6 +569,17 @@ class Receiver:
         elif local == 0x105:
             settings.window = data & 0xFFFF
             settings.enable = bool((data >> 16) & 1)
+
+    def write_register_later(self, cycle, address, data):
+        """A port register write that lands in the given cycle. It is applied when a later
+        window opens, so the case must keep window openings well clear of that cycle."""
+        self.later_writes.append((cycle, address, data))
+
+    def apply_later_writes(self, port, cycle):
+        for write in sorted(self.later_writes):
+            if write[0] <= cycle and (write[1] - 0x1000) >> 9 == port:
+                self.later_writes.remove(write)
+                self.write_register(write[1], write[2])
 
     def profile(self, port, onu):
         return self.profiles.setdefault((port, onu), {"corrected": 0, "uncorrectable": 0, "lost": 0})
@@ -635,6 +647,7 @@ class Receiver:
         ready_cycle = 0
         for number, records, frame, offered in grants:
             ready_cycle = max(ready_cycle, offered + self.GRANT_DELAY)
+            self.apply_later_writes(port, ready_cycle)
             head = decode_allocation(records[0])
             mode = head["mode"]
             onu = head["onu"]
@@ -643,7 +656,8 @@ class Receiver:
                 pattern, width = settings.xgs_delimiter, 64
             else:
                 pattern, width = settings.epon_delimiter, 66
-            close_cycle = ready_cycle + settings.window
+            # A disabled port pushes the burst as lost when the window would open
+            close_cycle = ready_cycle + settings.window if settings.enable else ready_cycle
             last_word = len(words) - 1
             while last_word >= 0 and cycles[last_word] >= close_cycle:
                 last_word -= 1

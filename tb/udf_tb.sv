@@ -898,6 +898,15 @@ module udf_tb;
     end
   endtask
 
+  // Timed writes of the case, each started once traffic reaches its cycle
+  task automatic play_later_registers();
+    foreach (tc.later_addr[i]) begin
+      while (traffic_cycle < tc.later_cycle[i])
+        @(core_tick);
+      reg_write(tc.later_addr[i], tc.later_data[i]);
+    end
+  endtask
+
   task automatic start_traffic();
     @(core_tick);
     traffic_cycle = 0;
@@ -1027,6 +1036,9 @@ module udf_tb;
     write_case_registers(1);
     arm_case();
     start_traffic();
+    fork
+      play_later_registers();
+    join_none
     run_traffic();
     if (stretch)
       $display("gaps: %0d idle cycles inserted", stretch_total);

@@ -16,6 +16,11 @@ package udf_tb_case_pkg;
     bit [15:0] reg_addr[$];
     bit [31:0] reg_data[$];
 
+    // Register writes started at a traffic cycle
+    bit [15:0] later_addr[$];
+    bit [31:0] later_data[$];
+    int        later_cycle[$];
+
     // Grant records
     int        gnt_cycle[$];
     bit [47:0] gnt_data[$];
@@ -148,8 +153,18 @@ package udf_tb_case_pkg;
           fields = $sscanf(line, "%s %h %h", keyword, a, b);
           if (fields != 3)
             return $sformatf("%s:%0d: bad reg line", file_path, line_number);
-          reg_addr.push_back(a[15:0]);
-          reg_data.push_back(b);
+          flag = text_after(line, 3);
+          if (flag == "") begin
+            reg_addr.push_back(a[15:0]);
+            reg_data.push_back(b);
+          end
+          else begin
+            if ($sscanf(flag, "%d", c) != 1)
+              return $sformatf("%s:%0d: bad reg cycle", file_path, line_number);
+            later_addr.push_back(a[15:0]);
+            later_data.push_back(b);
+            later_cycle.push_back(c);
+          end
         end
 
         else if (keyword == "gnt") begin

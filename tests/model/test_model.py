@@ -104,6 +104,13 @@ def test_hec_triple_errors_flagged():
         assert model.hec_check(word ^ flips)[1] is None
 
 
+def test_hec_four_errors_without_root_flagged():
+    rng = random.Random(5)
+    word = model.hec_encode(rng.getrandbits(64))
+    for flips in ((14, 20, 25, 33), (14, 16, 17, 20)):
+        assert model.hec_check(word ^ sum(1 << bit for bit in flips))[1] is None
+
+
 def test_hec_generator_divides_codeword():
     word = model.hec_encode(0x1234_5678_9ABC_0000)
     assert word >> 13 == 0x1234_5678_9ABC_0000 >> 13
@@ -201,6 +208,24 @@ def test_delimiter_threshold():
     bursts[0].delimiter_flips = (0, 9, 33)
     assert receive(bursts, [0], {(0, 3): 3}).counters["bursts"][0] == 1
     assert receive(bursts, [0], {(0, 3): 2}).counters["lost"][0] == 1
+
+
+def test_later_disable_loses_next_burst_at_once():
+    rng = random.Random(7)
+    bursts, _ = xgs_bursts(rng)
+    receiver = settings_receiver({(0, 3): 4})
+    receiver.write_register_later(50, 0x1105, 0x200)
+    words, cycles, grants = [], [], []
+    for burst in bursts:
+        line = model.build_line(burst, 0)
+        cycles.extend(range(len(words), len(words) + len(line.words)))
+        words.extend(line.words)
+        grants.append((burst.number, model.burst_records(burst), burst.frame, 0))
+    receiver.run_port(0, words, cycles, grants, [0])
+    first_end = model.build_line(bursts[0], 0).codeword_end_words[-1]
+    assert receiver.counters["bursts"][0] == 1
+    assert receiver.counters["lost"][0] == 1
+    assert receiver.results[bursts[1].number].window_close == first_end + 1
 
 
 def test_epon_round_trip_across_codewords():
