@@ -134,3 +134,23 @@ for a netlist it cannot judge.
    * - a missing or empty file, a module without ``endmodule``, or a
        statement that is neither a declaration nor an instance (``always``)
      - the file and line named, exit 2
+
+IR drop of both levels
+----------------------
+
+The specification shares the 3% static drop out as 0.5% inside a partition
+and 2.5% from the bumps to the partition pins and top cells, and the two
+drops add. The sign-off command judges each level against its own share.
+``scripts/check_ir_sum.py`` reads the ``ir_drop_pct`` figure of both levels'
+reports and fails when their sum is over 3%, or when either report is
+missing or has no drop figure. The inputs in ``tests/cases/ir_sum`` make it
+pass, fail on the sum, and fail on a missing figure.
+
+Latency
+-------
+
+The latency bound is checked by the testbench itself: every run with
+``first`` records measures each burst's first codeword from its last word at
+the west pins to its first egress beat and to its descriptor, and fails
+above 96 cycles. A case with a ``first`` record that expects a beat before
+it can arrive fails the same way.
