@@ -152,5 +152,4 @@ Latency
 The latency bound is checked by the testbench itself: every run with
 ``first`` records measures each burst's first codeword from its last word at
 the west pins to its first egress beat and to its descriptor, and fails
-above 96 cycles. A case with a ``first`` record that expects a beat before
-it can arrive fails the same way.
+above 96 cycles.
