@@ -59,6 +59,12 @@ module udf_egress (
     return !e[E_EOP] || !e[E_HAS_CW] || verdict_arrived(e[E_CW +: 8], count);
   endfunction
 
+  function automatic logic entry_blocked(input logic [ENTRY-1:0] e, input logic [8:0] pops);
+    logic [8:0] age;
+    age = pops - e[E_BAR +: 9];
+    return e[E_BAR_VAL] && age[8];
+  endfunction
+
   // Verdict history, one bit per descriptor sequence number modulo 32
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -74,26 +80,35 @@ module udf_egress (
     end
   end
 
-  // Offers
-  logic [ENTRY-1:0] head_entry [0:3];
-  logic [ENTRY-1:0] tail_entry [0:3];
-  logic [3:0]       offer;
-  logic [3:0]       offer_ring;
-  logic [3:0]       head_blocked;
-  logic [8:0]       barrier_age [0:3];
+  // Offers. Every slot's flags are worked out first and the read pointers
+  // select among them last, because a pointer that first picked the entry
+  // put the slot mux ahead of the barrier and verdict compares, which ran
+  // into the pick and the other stitchers' pointers in one cycle.
+  logic [3:0] head_blocked_at [0:3];
+  logic [3:0] head_ready_at [0:3];
+  logic [3:0] tail_ready_at [0:3];
+  logic [3:0] head_blocked;
+  logic [3:0] head_ready;
+  logic [3:0] tail_ready;
+  logic [3:0] offer;
+  logic [3:0] offer_ring;
 
   always_comb begin
     for (int p = 0; p < 4; p++) begin
-      head_entry[p]   = ring_slots[ENTRY*(8*p + int'(ring_read_ptr[4*p +: 2])) +: ENTRY];
-      tail_entry[p]   = ring_slots[ENTRY*(8*p + 4 + int'(ring_read_ptr[4*p+2 +: 2])) +: ENTRY];
-      barrier_age[p]  = tail_pop_count[9*p +: 9] - head_entry[p][E_BAR +: 9];
-      head_blocked[p] = head_entry[p][E_BAR_VAL] && barrier_age[p][8];
+      for (int i = 0; i < 4; i++) begin
+        head_blocked_at[p][i] = entry_blocked(ring_slots[ENTRY*(8*p + i) +: ENTRY], tail_pop_count[9*p +: 9]);
+        head_ready_at[p][i]   = entry_ready(ring_slots[ENTRY*(8*p + i) +: ENTRY], verdict_count[8*p +: 8]);
+        tail_ready_at[p][i]   = entry_ready(ring_slots[ENTRY*(8*p + 4 + i) +: ENTRY], verdict_count[8*p +: 8]);
+      end
+      head_blocked[p] = head_blocked_at[p][ring_read_ptr[4*p +: 2]];
+      head_ready[p]   = head_ready_at[p][ring_read_ptr[4*p +: 2]];
+      tail_ready[p]   = tail_ready_at[p][ring_read_ptr[4*p+2 +: 2]];
       offer[p]        = 1'b0;
       offer_ring[p]   = 1'b0;
       if (ring_ready[2*p] && !head_blocked[p]) begin
-        offer[p] = entry_ready(head_entry[p], verdict_count[8*p +: 8]);
+        offer[p] = head_ready[p];
       end else if (!head_busy[p] || (ring_ready[2*p] && head_blocked[p])) begin
-        offer[p]      = ring_ready[2*p+1] && entry_ready(tail_entry[p], verdict_count[8*p +: 8]);
+        offer[p]      = ring_ready[2*p+1] && tail_ready[p];
         offer_ring[p] = 1'b1;
       end
     end
