@@ -22,7 +22,7 @@ FLOW_COMMON := flow/settings/kit.tcl flow/scripts/load_views.tcl
 FLOORPLAN_SCRIPTS := flow/scripts/floorplan.tcl flow/scripts/pins.tcl flow/scripts/scan_swap.tcl
 PLACE_SCRIPTS := flow/scripts/place.tcl flow/scripts/scan_stitch.tcl flow/scripts/check_design.tcl
 
-.PHONY: all synth floorplan place route gds early equiv scan-flush check-floorplan ci-flow ci pictures clean FORCE
+.PHONY: all synth floorplan place route gds top-route top-gds flat-timing early equiv scan-flush check-floorplan ci-flow ci pictures clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -102,14 +102,15 @@ $(PORT)/gds/udf_port.gds: $(PORT)/route/route.odb flow/scripts/merge_gds.py
 route: $(PORT)/route/route.odb
 gds: $(PORT)/gds/udf_port.gds
 
-# Partition views for the top
-$(PORT)/abstract.hash: $(PORT)/place/place.odb
-$(PORT)/abstract.hash: STAMP_INPUTS = $(PORT)/place/place.odb flow/constraints/udf_port.func.sdc flow/scripts/abstract.tcl \
-  flow/settings/kit.tcl flow/settings/udf_port.tcl
+# Partition views for the top, from the routed partition
+PORT_VIEW_VARIABLES := ROUTED_ODB=$(PORT)/route/route.odb SPEF=$(PORT)/route/route.spef SDC=flow/constraints/udf_port.func.sdc
+$(PORT)/abstract.hash: $(PORT)/route/route.odb
+$(PORT)/abstract.hash: STAMP_INPUTS = $(PORT)/route/route.odb $(PORT)/route/route.spef flow/constraints/udf_port.func.sdc \
+  flow/scripts/abstract.tcl flow/settings/kit.tcl flow/settings/udf_port.tcl
 $(PORT)/abstract/udf_port.lef: $(PORT)/abstract.hash
-	$(call layout,flow/scripts/abstract.tcl,udf_port,$(PORT)/abstract,CORNER=slow PLACED_ODB=$(PORT)/place/place.odb SDC=flow/constraints/udf_port.func.sdc,slow.log)
-	$(call layout,flow/scripts/abstract.tcl,udf_port,$(PORT)/abstract,CORNER=fast PLACED_ODB=$(PORT)/place/place.odb SDC=flow/constraints/udf_port.func.sdc,fast.log)
-	$(call layout,flow/scripts/abstract.tcl,udf_port,$(PORT)/abstract,CORNER=typical PLACED_ODB=$(PORT)/place/place.odb SDC=flow/constraints/udf_port.func.sdc,typical.log)
+	$(call layout,flow/scripts/abstract.tcl,udf_port,$(PORT)/abstract,CORNER=slow $(PORT_VIEW_VARIABLES),slow.log)
+	$(call layout,flow/scripts/abstract.tcl,udf_port,$(PORT)/abstract,CORNER=fast $(PORT_VIEW_VARIABLES),fast.log)
+	$(call layout,flow/scripts/abstract.tcl,udf_port,$(PORT)/abstract,CORNER=typical $(PORT_VIEW_VARIABLES),typical.log)
 
 # Top
 TOP_VARIABLES := PARTITION_VIEWS=$(PORT)/abstract
@@ -131,6 +132,73 @@ $(TOP)/place.hash: STAMP_INPUTS = $(TOP)/floorplan/floorplan.odb flow/constraint
 $(TOP)/place/place.odb: $(TOP)/place.hash
 	$(call layout,flow/scripts/place.tcl,udf_top,$(TOP)/place,$(TOP_VARIABLES) FLOORPLAN_ODB=$(TOP)/floorplan/floorplan.odb SDC=flow/constraints/udf_top.func.sdc)
 	cat $(TOP)/place/reports/summary.rpt
+
+# Top clock trees, repair, routing and fill, layout. The views carry the
+# partition's clock latency, so they are inputs of the tree.
+PORT_VIEWS := $(PORT)/abstract/udf_port.lef $(PORT)/abstract/udf_port_slow.lib $(PORT)/abstract/udf_port_fast.lib
+TOP_SDC := flow/constraints/udf_top.func.sdc
+$(TOP)/cts.hash: $(TOP)/place/place.odb
+$(TOP)/cts.hash: STAMP_INPUTS = $(TOP)/place/place.odb $(TOP_SDC) $(FLOW_COMMON) flow/scripts/cts.tcl flow/settings/udf_top.tcl \
+  $(PORT_VIEWS)
+$(TOP)/cts/cts.odb: $(TOP)/cts.hash
+	$(call layout,flow/scripts/cts.tcl,udf_top,$(TOP)/cts,$(TOP_VARIABLES) PLACED_ODB=$(TOP)/place/place.odb SDC=$(TOP_SDC))
+
+$(TOP)/repair.hash: $(TOP)/cts/cts.odb
+$(TOP)/repair.hash: STAMP_INPUTS = $(TOP)/cts/cts.odb $(TOP_SDC) $(FLOW_COMMON) flow/scripts/repair.tcl \
+  flow/scripts/check_design.tcl flow/settings/udf_top.tcl
+$(TOP)/repair/repair.odb: $(TOP)/repair.hash
+	$(call layout,flow/scripts/repair.tcl,udf_top,$(TOP)/repair,$(TOP_VARIABLES) CTS_ODB=$(TOP)/cts/cts.odb SDC=$(TOP_SDC))
+	cat $(TOP)/repair/reports/summary.rpt
+
+$(TOP)/global_route.hash: $(TOP)/repair/repair.odb
+$(TOP)/global_route.hash: STAMP_INPUTS = $(TOP)/repair/repair.odb $(TOP_SDC) $(FLOW_COMMON) flow/scripts/global_route.tcl \
+  flow/scripts/check_design.tcl flow/settings/udf_top.tcl
+$(TOP)/global_route/global_route.odb: $(TOP)/global_route.hash
+	$(call layout,flow/scripts/global_route.tcl,udf_top,$(TOP)/global_route,$(TOP_VARIABLES) REPAIRED_ODB=$(TOP)/repair/repair.odb \
+	  SDC=$(TOP_SDC))
+	grep -h '^Total' $(TOP)/global_route/log | tail -1
+	cat $(TOP)/global_route/reports/summary.rpt
+
+$(TOP)/route.hash: $(TOP)/global_route/global_route.odb
+$(TOP)/route.hash: STAMP_INPUTS = $(TOP)/global_route/global_route.odb $(TOP_SDC) $(FLOW_COMMON) \
+  flow/scripts/detailed_route.tcl flow/scripts/check_design.tcl flow/settings/udf_top.tcl
+$(TOP)/route/route.odb: $(TOP)/route.hash
+	$(call layout,flow/scripts/detailed_route.tcl,udf_top,$(TOP)/route,$(TOP_VARIABLES) \
+	  GLOBAL_ROUTE_ODB=$(TOP)/global_route/global_route.odb SDC=$(TOP_SDC))
+	cat $(TOP)/route/reports/summary.rpt
+
+# The top's layout takes the partition's GDS for its four copies. Its
+# memories have no drawn layout either and stay as their abstracts.
+TOP_LEFS := $(KIT)/lef/asap7_tech_1x_201209.lef $(KIT)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+  $(KIT)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(KIT)/lef/fakeram_256x128.lef $(KIT)/lef/fakeram_256x64.lef \
+  $(PORT)/abstract/udf_port.lef
+$(TOP)/gds/udf_top.gds: $(TOP)/route/route.odb $(PORT)/gds/udf_port.gds flow/scripts/merge_gds.py
+	mkdir -p $(TOP)/gds
+	klayout -zz -r flow/scripts/merge_gds.py -rd tech=$(KIT)/KLayout/asap7.lyt -rd lefs="$(TOP_LEFS)" \
+	  -rd gds="$(CELL_GDS) $(PORT)/gds/udf_port.gds" -rd allow_empty='fake.*' -rd routed=$(TOP)/route/route.def \
+	  -rd level=udf_top -rd out=$@ > $(TOP)/gds/log 2>&1 || { tail -20 $(TOP)/gds/log; exit 1; }
+	tail -2 $(TOP)/gds/log
+
+top-route: $(TOP)/route/route.odb
+top-gds: $(TOP)/gds/udf_top.gds
+
+# Flat timing of both routed levels, each mode in a session of its own with
+# half the threads. The sign-off run times the top through the partition's
+# views, so this is where paths that cross into a partition are judged on
+# both netlists.
+STA ?= sta
+FLAT := $(BUILD)/flat_timing
+FLAT_INPUTS ?= TOP_NETLIST=$(TOP)/route/route.v TOP_SPEF=$(TOP)/route/route.spef \
+  PARTITION_NETLIST=$(PORT)/route/route.v PARTITION_SPEF=$(PORT)/route/route.spef
+flat-timing:
+	rm -rf $(FLAT) && mkdir -p $(FLAT)
+	jobs=""; for mode in func shift; do \
+	  env MODE=$$mode STAGE_DIR=$(FLAT) $(FLAT_INPUTS) $(STA) -no_init -no_splash -threads $$(( ($(THREADS) + 1) / 2 )) -exit \
+	    flow/scripts/flat_timing.tcl > $(FLAT)/$$mode.log 2>&1 & jobs="$$jobs $$!"; \
+	done; \
+	failed=0; for job in $$jobs; do wait $$job || failed=1; done; \
+	if [ $$failed = 1 ]; then tail -n 5 $(FLAT)/func.log $(FLAT)/shift.log; exit 1; fi
+	python3 flow/scripts/check_flat_timing.py $(FLAT) > $(FLAT)/summary.txt; status=$$?; cat $(FLAT)/summary.txt; exit $$status
 
 # Equivalence of the placed partition against its RTL
 $(PORT)/equiv.hash: $(PORT)/place/place.odb
@@ -185,7 +253,7 @@ pictures: $(PORT)/place/place.odb $(TOP)/place/place.odb
 ci-flow: $(PORT)/place/place.odb check-floorplan equiv scan-flush early
 
 clean:
-	rm -rf $(PORT) $(TOP) $(BUILD)/outline.tcl $(BUILD)/signoff/udf_port.early $(BUILD)/signoff/udf_top.early
+	rm -rf $(PORT) $(TOP) $(FLAT) $(BUILD)/outline.tcl $(BUILD)/signoff/udf_port.early $(BUILD)/signoff/udf_top.early
 
 # Landing checks
 ci:

@@ -34,7 +34,7 @@ Stages
      - global placement, scan stitching, repair, legal placement, checks
      - ``LEVEL/place/place.odb``, ``.def``, ``.v``, ``LEVEL/place/reports/``
    * - views (partition)
-     - abstract LEF and one Liberty view a corner, for the top
+     - abstract LEF and one Liberty view a corner of the routed partition, for the top
      - ``udf_port/abstract/udf_port.lef``, ``udf_port_slow.lib``, ``udf_port_fast.lib``
    * - equivalence (partition)
      - placed netlist against the RTL, ``scan_en`` held at 0
@@ -51,6 +51,21 @@ Stages
    * - layout (partition)
      - the routed DEF with the kit's cell layouts
      - ``udf_port/gds/udf_port.gds``
+   * - clock tree (top)
+     - ``clk_core`` and ``clk_cfg`` trees, balanced to the partitions' latency
+     - ``udf_top/cts/cts.odb``, ``.def``
+   * - repair (top)
+     - setup at the slow corner and hold at both, on the built trees
+     - ``udf_top/repair/repair.odb``, ``.def``, ``reports/``
+   * - global route (top)
+     - global route, repair on its wires, antenna check
+     - ``udf_top/global_route/global_route.odb``, ``.def``, ``.guide``, ``reports/``
+   * - routing (top)
+     - detailed route, fill, extraction
+     - ``udf_top/route/route.odb``, ``.def``, ``.v``, ``.spef``, ``reports/``
+   * - layout (top)
+     - the routed DEF with the cell layouts and the partition's GDS
+     - ``udf_top/gds/udf_top.gds``
 
 A stage reruns only when the content of one of its inputs changes. Each
 stage has a stamp file (``build/LEVEL/STAGE.hash``) that holds a hash of
@@ -66,6 +81,10 @@ or rebuilding an identical netlist does not ripple down the flow.
      - the stage at both levels
    * - ``make route``, ``gds``
      - the partition through routing, or to its GDS
+   * - ``make top-route``, ``top-gds``
+     - the top through routing, or to its GDS
+   * - ``make flat-timing``
+     - both routed levels timed flat, into ``build/flat_timing``
    * - ``make equiv``
      - equivalence of the placed partition
    * - ``make check-floorplan``
@@ -291,11 +310,31 @@ Columns are 6.48 um apart (two 2.16 um halos and a gap), so the memories
 take 63.1 um of the region's width, and the logic beside them a strip of
 about 16 um. Below the memory columns the region is open.
 
+The stack pitch is no multiple of the M6 track pitch (0.064 um), and the
+router reaches no block pin that lies off its track. Each partition is
+therefore moved down by less than one track from its place in the stack, so
+that its M6 pins lie on the top's tracks. The placed stack pitch is then
+69.376 um and the channels are 5.12 um wide.
+
 Each top PHY pin is drawn directly over the partition pin that it feeds,
 since the pin placer keeps pins off a block's edge. Grant and register ports
 are on the north edge and clock, reset and test pins on the south edge, on
 M7. Egress and descriptor pins are on the east edge on M6, over the
 memories. Signals route on M2 to M7.
+
+Every top port but the PHY pins gets a buffer during placement, as the
+sign-off checks ask. The PHY pins are left out, since they lie over the
+partitions' pins and feed them directly. Each partition buffers all 17 of
+its PHY inputs itself, but the top's sign-off run sees only the views and
+reports the top's PHY pins as unbuffered. A buffer in the top would have
+to stand east of the partitions, 270 um away, and a trial placement with
+such buffers missed setup on the PHY paths by 813 ps. ``scan_en`` and
+``scan_mode`` are
+constants in both modes, which keeps the port buffering and the repair off
+their nets, yet their slew is judged all the same. An inverter left to
+drive ``scan_mode`` across 230 um of the die had a slew of 0.77 ns. The
+placement stage therefore lifts their case analysis while it buffers the
+ports and repairs the nets.
 
 Power grid
 ----------
@@ -337,6 +376,16 @@ Power grid
 The memories' M4 supply pins join the M5 straps that cross them. The vias
 from M6 to M7 and from M8 to M9 take a wider cut pitch than the default,
 because the default arrays break the kit's cut spacing.
+
+The top is fed through bumps on 16 um pads. The M9 straps come in pairs, a
+VSS strap and a VDD strap 3.2 um apart every 21.6 um, and the bumps stand in
+eight columns over every other pair, 43.2 um apart. Along a column the rows
+are 40 um apart and alternate between VDD and VSS, and neighbouring columns
+start on different nets. Each net thus has 28 bumps, and the nearest bump of
+the same net is 59 um away. For the drop analysis a bump is four feed points
+4 um apart on its own net's strap under the pad, which
+``flow/scripts/bump_sources.py`` writes from the top's DEF into the
+sign-off configuration.
 
 Clocking
 --------
@@ -423,8 +472,8 @@ Partition back end
 ------------------
 
 The partition goes on from placement to a routed layout in four stages,
-each of which saves its database and DEF. The top is not routed yet, so its
-views of the partition still come from the placed partition.
+each of which saves its database and DEF. The top's views of the partition
+are then written from the routed database and its extracted wires.
 
 The clock tree is built as described under Clocking. Repair then reads the
 constraints again with the tree in place, so that the port delays count
@@ -441,6 +490,85 @@ both thresholds. The layout (``udf_port.gds``) is the routed DEF streamed
 out by KLayout with the kit's cell layouts merged in. The kit's memories
 have no drawn layout, so they stay as their LEF abstracts, and the merge
 fails on any other cell without a layout.
+
+Top back end
+------------
+
+The top takes the same stages from placement on, with global and detailed
+routing split so that a route is judged before the detailed router runs. Its
+views of the partition come from the routed partition, read with its
+extracted wires and built tree. They place the partition's registers 205 to
+312 ps behind its clock pin at the slow corner and 115 to 168 ps at the fast
+corner, and the top's tree balances its own registers against that.
+
+.. list-table:: Partition views
+   :header-rows: 1
+
+   * - view
+     - from
+     - register clock latency behind the pin (slow, fast)
+   * - placed partition, before
+     - ideal clock, placement estimate
+     - 0, 0
+   * - routed partition
+     - built tree, extracted wires
+     - 205 to 312 ps, 115 to 168 ps
+
+The views are written one corner a session, from the partition's SDC
+without its ``set_driving_cell`` line, since the model would otherwise
+count that cell's delay into every arc.
+
+Clock trees
+~~~~~~~~~~~
+
+Both clocks get a tree in one run of the tree builder. It counts each
+partition's insertion delay from the view, so it reaches the partitions'
+clock pins first and the top's own registers about 300 ps later. The six
+top memories are hung on the register tree as in the partition. The
+``clk_cfg`` tree serves 96 registers.
+
+Hold is repaired to 10 ps at both corners, as in the partition. The top's
+paths into and out of a partition are timed through the views, and flat
+timing reads hold inside a block 4 to 6 ps worse than the block alone, so
+the top keeps the same margin.
+
+Routing
+~~~~~~~
+
+Signals route on M2 to M7 with a tenth of every layer held back, clocks on
+M4 and above. After the first global route, hold buffers that lie on paths
+now missing setup are taken out. Repair on the placement estimate put them
+in, and with the clock wires on their real layers some memory inputs then
+missed setup by up to 17 ps with 80 ps of hold slack to spare. Setup and
+hold are then repaired on the global routes and the changed nets are
+routed again. The antenna check follows, and a violation would be repaired
+with bridges, since the kit has no diode cell. The kit's technology LEF has
+no antenna rules, so the check finds none.
+
+The detailed route is followed by fill and extraction. The written SPEF is
+read back for both corners before the reports, because the fast corner's
+hold read 40 ps worse straight after the extraction than from the same
+file in a new session.
+
+The layout (``udf_top.gds``) merges the routed DEF with the kit's cell
+layouts and the partition's GDS, which the four instances take unchanged.
+The top's memories stay as their abstracts, as the partition's do.
+
+Flat timing
+-----------
+
+The sign-off run times the top through the partition's views, so the paths
+inside the partitions and across their edges are judged together only by
+``make flat-timing``. It reads both routed netlists in OpenSTA, without the
+partition's views, then the top's SPEF and the partition's SPEF once for
+each copy (``read_spef -path u_port<p>``). The top's SDC of each mode is
+read with the built trees, and the partition's memories get the doubled
+derate of its own SDC. Each mode runs in a session of its own, and setup
+and hold are reported at both corners.
+
+The target fails on negative setup or hold slack, on a missing input, and
+on a report without a slack line. It leaves the reports and
+``summary.txt`` in ``build/flat_timing``.
 
 Checks
 ------

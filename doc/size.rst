@@ -42,6 +42,6 @@ unit.
    * - partition
      - 268.49 x 64.26 (234 rows)
    * - channels between partitions
-     - 5.13
+     - 5.12 (5.13 before the partitions move onto the M6 tracks)
    * - top region, east of the partitions
      - 79.7 x 272.43

@@ -80,5 +80,26 @@ behind each record are in ``tools/logs``.
      - 0
      - 9,308
      - 55,828
+   * - ``top_routed_views_placement``
+     - ``udf_top``
+     - placement
+     - +77.4
+     - 0
+     - -9.1
+     -
+     -
+     - 84,275
+     - 50,252
+   * - ``top_first_route``
+     - ``udf_top``
+     - detailed route, fill, GDS
+     - +8.3
+     - 0
+     - +9.1
+     - 0
+     - 0
+     - 85,241
+     - 59,859
 
-The top's area includes its memories and the four partitions.
+The top's area includes its memories and the four partitions. Flat timing
+of both routed levels together is in the record ``top_first_route``.

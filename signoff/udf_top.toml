@@ -4,7 +4,8 @@ design = "designs/udf_top.json"
 
 [files]
 synth = "build/udf_top/synth/synth.v"
-def = "build/udf_top/place/place.def"
+def = "build/udf_top/route/route.def"
+gds = "build/udf_top/gds/udf_top.gds"
 
 [[mode]]
 name = "func"
@@ -13,6 +14,71 @@ sdc = ["flow/constraints/udf_top.func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["flow/constraints/udf_top.shift.sdc"]
+
+# Supply bumps for the drop analysis: 16 um pads in eight columns over
+# every other pair of M9 straps and seven rows 40 um apart, alternating
+# between VDD and VSS, each feeding its own strap at four points
+[power]
+sources.VDD = [
+  ["M9", 29.88, 10.00], ["M9", 29.88, 14.00], ["M9", 29.88, 18.00], ["M9", 29.88, 22.00],
+  ["M9", 29.88, 90.00], ["M9", 29.88, 94.00], ["M9", 29.88, 98.00], ["M9", 29.88, 102.00],
+  ["M9", 29.88, 170.00], ["M9", 29.88, 174.00], ["M9", 29.88, 178.00], ["M9", 29.88, 182.00],
+  ["M9", 29.88, 250.00], ["M9", 29.88, 254.00], ["M9", 29.88, 258.00], ["M9", 29.88, 262.00],
+  ["M9", 73.08, 50.00], ["M9", 73.08, 54.00], ["M9", 73.08, 58.00], ["M9", 73.08, 62.00],
+  ["M9", 73.08, 130.00], ["M9", 73.08, 134.00], ["M9", 73.08, 138.00], ["M9", 73.08, 142.00],
+  ["M9", 73.08, 210.00], ["M9", 73.08, 214.00], ["M9", 73.08, 218.00], ["M9", 73.08, 222.00],
+  ["M9", 116.28, 10.00], ["M9", 116.28, 14.00], ["M9", 116.28, 18.00], ["M9", 116.28, 22.00],
+  ["M9", 116.28, 90.00], ["M9", 116.28, 94.00], ["M9", 116.28, 98.00], ["M9", 116.28, 102.00],
+  ["M9", 116.28, 170.00], ["M9", 116.28, 174.00], ["M9", 116.28, 178.00], ["M9", 116.28, 182.00],
+  ["M9", 116.28, 250.00], ["M9", 116.28, 254.00], ["M9", 116.28, 258.00], ["M9", 116.28, 262.00],
+  ["M9", 159.48, 50.00], ["M9", 159.48, 54.00], ["M9", 159.48, 58.00], ["M9", 159.48, 62.00],
+  ["M9", 159.48, 130.00], ["M9", 159.48, 134.00], ["M9", 159.48, 138.00], ["M9", 159.48, 142.00],
+  ["M9", 159.48, 210.00], ["M9", 159.48, 214.00], ["M9", 159.48, 218.00], ["M9", 159.48, 222.00],
+  ["M9", 202.68, 10.00], ["M9", 202.68, 14.00], ["M9", 202.68, 18.00], ["M9", 202.68, 22.00],
+  ["M9", 202.68, 90.00], ["M9", 202.68, 94.00], ["M9", 202.68, 98.00], ["M9", 202.68, 102.00],
+  ["M9", 202.68, 170.00], ["M9", 202.68, 174.00], ["M9", 202.68, 178.00], ["M9", 202.68, 182.00],
+  ["M9", 202.68, 250.00], ["M9", 202.68, 254.00], ["M9", 202.68, 258.00], ["M9", 202.68, 262.00],
+  ["M9", 245.88, 50.00], ["M9", 245.88, 54.00], ["M9", 245.88, 58.00], ["M9", 245.88, 62.00],
+  ["M9", 245.88, 130.00], ["M9", 245.88, 134.00], ["M9", 245.88, 138.00], ["M9", 245.88, 142.00],
+  ["M9", 245.88, 210.00], ["M9", 245.88, 214.00], ["M9", 245.88, 218.00], ["M9", 245.88, 222.00],
+  ["M9", 289.08, 10.00], ["M9", 289.08, 14.00], ["M9", 289.08, 18.00], ["M9", 289.08, 22.00],
+  ["M9", 289.08, 90.00], ["M9", 289.08, 94.00], ["M9", 289.08, 98.00], ["M9", 289.08, 102.00],
+  ["M9", 289.08, 170.00], ["M9", 289.08, 174.00], ["M9", 289.08, 178.00], ["M9", 289.08, 182.00],
+  ["M9", 289.08, 250.00], ["M9", 289.08, 254.00], ["M9", 289.08, 258.00], ["M9", 289.08, 262.00],
+  ["M9", 332.28, 50.00], ["M9", 332.28, 54.00], ["M9", 332.28, 58.00], ["M9", 332.28, 62.00],
+  ["M9", 332.28, 130.00], ["M9", 332.28, 134.00], ["M9", 332.28, 138.00], ["M9", 332.28, 142.00],
+  ["M9", 332.28, 210.00], ["M9", 332.28, 214.00], ["M9", 332.28, 218.00], ["M9", 332.28, 222.00],
+]
+sources.VSS = [
+  ["M9", 26.68, 50.00], ["M9", 26.68, 54.00], ["M9", 26.68, 58.00], ["M9", 26.68, 62.00],
+  ["M9", 26.68, 130.00], ["M9", 26.68, 134.00], ["M9", 26.68, 138.00], ["M9", 26.68, 142.00],
+  ["M9", 26.68, 210.00], ["M9", 26.68, 214.00], ["M9", 26.68, 218.00], ["M9", 26.68, 222.00],
+  ["M9", 69.88, 10.00], ["M9", 69.88, 14.00], ["M9", 69.88, 18.00], ["M9", 69.88, 22.00],
+  ["M9", 69.88, 90.00], ["M9", 69.88, 94.00], ["M9", 69.88, 98.00], ["M9", 69.88, 102.00],
+  ["M9", 69.88, 170.00], ["M9", 69.88, 174.00], ["M9", 69.88, 178.00], ["M9", 69.88, 182.00],
+  ["M9", 69.88, 250.00], ["M9", 69.88, 254.00], ["M9", 69.88, 258.00], ["M9", 69.88, 262.00],
+  ["M9", 113.08, 50.00], ["M9", 113.08, 54.00], ["M9", 113.08, 58.00], ["M9", 113.08, 62.00],
+  ["M9", 113.08, 130.00], ["M9", 113.08, 134.00], ["M9", 113.08, 138.00], ["M9", 113.08, 142.00],
+  ["M9", 113.08, 210.00], ["M9", 113.08, 214.00], ["M9", 113.08, 218.00], ["M9", 113.08, 222.00],
+  ["M9", 156.28, 10.00], ["M9", 156.28, 14.00], ["M9", 156.28, 18.00], ["M9", 156.28, 22.00],
+  ["M9", 156.28, 90.00], ["M9", 156.28, 94.00], ["M9", 156.28, 98.00], ["M9", 156.28, 102.00],
+  ["M9", 156.28, 170.00], ["M9", 156.28, 174.00], ["M9", 156.28, 178.00], ["M9", 156.28, 182.00],
+  ["M9", 156.28, 250.00], ["M9", 156.28, 254.00], ["M9", 156.28, 258.00], ["M9", 156.28, 262.00],
+  ["M9", 199.48, 50.00], ["M9", 199.48, 54.00], ["M9", 199.48, 58.00], ["M9", 199.48, 62.00],
+  ["M9", 199.48, 130.00], ["M9", 199.48, 134.00], ["M9", 199.48, 138.00], ["M9", 199.48, 142.00],
+  ["M9", 199.48, 210.00], ["M9", 199.48, 214.00], ["M9", 199.48, 218.00], ["M9", 199.48, 222.00],
+  ["M9", 242.68, 10.00], ["M9", 242.68, 14.00], ["M9", 242.68, 18.00], ["M9", 242.68, 22.00],
+  ["M9", 242.68, 90.00], ["M9", 242.68, 94.00], ["M9", 242.68, 98.00], ["M9", 242.68, 102.00],
+  ["M9", 242.68, 170.00], ["M9", 242.68, 174.00], ["M9", 242.68, 178.00], ["M9", 242.68, 182.00],
+  ["M9", 242.68, 250.00], ["M9", 242.68, 254.00], ["M9", 242.68, 258.00], ["M9", 242.68, 262.00],
+  ["M9", 285.88, 50.00], ["M9", 285.88, 54.00], ["M9", 285.88, 58.00], ["M9", 285.88, 62.00],
+  ["M9", 285.88, 130.00], ["M9", 285.88, 134.00], ["M9", 285.88, 138.00], ["M9", 285.88, 142.00],
+  ["M9", 285.88, 210.00], ["M9", 285.88, 214.00], ["M9", 285.88, 218.00], ["M9", 285.88, 222.00],
+  ["M9", 329.08, 10.00], ["M9", 329.08, 14.00], ["M9", 329.08, 18.00], ["M9", 329.08, 22.00],
+  ["M9", 329.08, 90.00], ["M9", 329.08, 94.00], ["M9", 329.08, 98.00], ["M9", 329.08, 102.00],
+  ["M9", 329.08, 170.00], ["M9", 329.08, 174.00], ["M9", 329.08, 178.00], ["M9", 329.08, 182.00],
+  ["M9", 329.08, 250.00], ["M9", 329.08, 254.00], ["M9", 329.08, 258.00], ["M9", 329.08, 262.00],
+]
 
 # Test and clock pins in functional mode
 [[timing.port]]

@@ -50,3 +50,7 @@ set_max_delay $period -ignore_clock_latency -from [get_clocks clk_cfg] -to [get_
 set_false_path -hold -from [get_clocks clk_cfg] -to [get_clocks clk_core]
 set_max_delay $period -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_cfg]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_cfg]
+
+# Both resets assert asynchronously in shift as well, so their pins keep no
+# hold check here either.
+set_false_path -hold -from [get_ports {rst_core_n rst_cfg_n}]

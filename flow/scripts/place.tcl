@@ -15,7 +15,23 @@ source flow/scripts/scan_stitch.tcl
 # Placement with the chains
 global_placement -timing_driven -routability_driven -density $place_density -incremental
 estimate_parasitics -placement
+
+# Port buffers, where the level asks for them. The test pins are constants
+# by case analysis, which would keep both the buffer and the repair off
+# their nets although their slew is still judged, so the functional
+# constants are lifted for these two steps. Their nets carry no estimate
+# until it is made again, and repair then saw none of their slew.
+if {[info exists port_buffers]} {
+  set_dont_touch [get_nets -of_objects [get_ports $unbuffered_ports]]
+  unset_case_analysis [get_ports $constant_ports]
+  buffer_ports -inputs -outputs
+  estimate_parasitics -placement
+}
 repair_design
+if {[info exists port_buffers]} {
+  set_case_analysis 0 [get_ports $constant_ports]
+  unset_dont_touch [get_nets -of_objects [get_ports $unbuffered_ports]]
+}
 repair_timing -setup -setup_margin 0
 detailed_placement
 optimize_mirroring

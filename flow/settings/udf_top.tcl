@@ -32,8 +32,12 @@ set south_pins {clk_core clk_cfg rst_core_n rst_cfg_n scan_en scan_mode scan_in 
 set min_routing_layer M2
 set max_routing_layer M7
 
-# Placement
+# Placement. Every port gets a buffer but the PHY pins, which lie over the
+# partitions' own pins and feed them directly.
 set place_density 0.65
+set port_buffers 1
+set unbuffered_ports {phy*}
+set constant_ports {scan_en scan_mode}
 
 # Chains for each clock port, and the first stage of a synchronizer; the
 # top's chains follow the sixteen of the partitions
@@ -41,3 +45,12 @@ set scan_domains {clk_core 3 clk_cfg 1}
 set scan_edge south
 set scan_first_chain 16
 set sync_first_stage {u_sync.*meta}
+
+# Clock tree and repair. The top's paths into a partition are timed through
+# its views, and flat timing reads hold inside a block 4 to 6 ps worse than
+# alone, so the top keeps the partition's 10 ps of hold in hand.
+set hold_margin 10
+
+# Routing
+set min_clock_layer M4
+set routing_adjustment 0.10

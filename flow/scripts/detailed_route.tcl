@@ -1,0 +1,46 @@
+# Detailed route of one level on its global routes, then fill and extraction
+
+source flow/scripts/load_views.tcl
+read_db $::env(GLOBAL_ROUTE_ODB)
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+source $platform/setRC.tcl
+set_dont_use $dont_use
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+set block [ord::get_db_block]
+set reports $stage_dir/reports
+file mkdir $reports
+
+# Detailed route
+detailed_route -output_drc $reports/drc.rpt -bottom_routing_layer $min_routing_layer \
+  -top_routing_layer $max_routing_layer -verbose 1
+set antennas [check_antennas -report_file $reports/antenna.rpt]
+puts "detailed route: $antennas antenna violations"
+
+# Fill
+filler_placement $fill_cells
+check_placement -verbose
+
+# Results, written ahead of extraction
+write_db $stage_dir/route.odb
+write_def $stage_dir/route.def
+write_verilog $stage_dir/route.v
+
+# Reports on extracted wires. The written file is read back for every
+# corner, because straight after the extraction the fast corner's hold read
+# 40 ps worse than from the same file in a new session.
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $stage_dir/route.spef
+read_spef $stage_dir/route.spef
+report_checks -path_delay max -corner slow -group_path_count 20 -format full_clock_expanded > $reports/setup_slow.rpt
+report_checks -path_delay min -corner fast -group_path_count 20 -format full_clock_expanded > $reports/hold_fast.rpt
+report_clock_skew -setup -corner slow > $reports/skew.rpt
+report_clock_skew -hold -corner fast >> $reports/skew.rpt
+report_worst_slack -max -digits 1 > $reports/summary.rpt
+report_wns -digits 1 >> $reports/summary.rpt
+report_tns -digits 1 >> $reports/summary.rpt
+report_worst_slack -min -digits 1 >> $reports/summary.rpt
+report_design_area >> $reports/summary.rpt
+report_cell_usage > $reports/cells.rpt
+source flow/scripts/check_design.tcl
