@@ -22,7 +22,7 @@ FLOW_COMMON := flow/settings/kit.tcl flow/scripts/load_views.tcl
 FLOORPLAN_SCRIPTS := flow/scripts/floorplan.tcl flow/scripts/pins.tcl flow/scripts/scan_swap.tcl
 PLACE_SCRIPTS := flow/scripts/place.tcl flow/scripts/scan_stitch.tcl flow/scripts/check_design.tcl
 
-.PHONY: all synth floorplan place route gds top-route top-gds flat-timing early equiv scan-flush check-floorplan ci-flow ci pictures clean FORCE
+.PHONY: all synth floorplan place route gds top-route top-gds flat-timing early equiv scan-flush check-floorplan ci-flow ci signoff pictures clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -258,3 +258,7 @@ clean:
 # Landing checks
 ci:
 	scripts/ci.sh
+
+# Whole sign-off of both levels and the project's own checks
+signoff: gds top-gds
+	scripts/signoff.sh

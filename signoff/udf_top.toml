@@ -1,6 +1,7 @@
 # Deframer top: what the implementation adds to the specification's limits
 include = "signoff/udf_top.limits.toml"
 design = "designs/udf_top.json"
+patience = 3
 
 [files]
 synth = "build/udf_top/synth/synth.v"

@@ -1,0 +1,41 @@
+#!/bin/bash
+# Whole sign-off of both levels, then the project's own checks. Run by
+# `make signoff` once both levels have their GDS.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+cores=${SIGNOFF_CORES:-6}
+passed=0
+failed=0
+failures=()
+
+step() {
+    local name=$1
+    shift
+    echo "=== $name: $*"
+    if "$@"; then
+        passed=$((passed + 1))
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+    fi
+}
+
+# The sign-off command, partition first
+step signoff-port signoff run signoff/udf_port.toml -j "$cores"
+step signoff-top signoff run signoff/udf_top.toml -j "$cores"
+
+# Own checks
+step flat-timing make flat-timing
+step reset make reset-check
+step scan-flush make scan-flush
+step floorplan make check-floorplan
+step vt-port python3 scripts/check_vt_share.py build/udf_port/route/route.v
+step vt-top python3 scripts/check_vt_share.py build/udf_top/route/route.v --macro udf_port
+step ir-sum python3 scripts/check_ir_sum.py build/signoff/udf_port/report.json build/signoff/udf_top/report.json
+
+for name in "${failures[@]}"; do
+    echo "failed: $name"
+done
+echo "signoff: $passed passed, $failed failed"
+test "$failed" -eq 0
