@@ -80,6 +80,16 @@ behind each record are in ``tools/logs``.
      - 0
      - 9,308
      - 55,828
+   * - ``port_first_signoff``
+     - ``udf_port``
+     - whole sign-off run of ``port_first_route``
+     - +49.4
+     - 0
+     - +9.3
+     - 0
+     - 0
+     - 8,611
+     - 53,946
    * - ``top_routed_views_placement``
      - ``udf_top``
      - placement
