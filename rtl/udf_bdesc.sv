@@ -22,7 +22,7 @@ module udf_bdesc (
 
   logic [3:0]  in_valid;
   logic [69:0] in_data [0:3];
-  logic [69:0] queue [0:3][0:7];
+  logic [3:0][7:0][69:0] queue;
   logic [3:0]  write_ptr [0:3];
   logic [3:0]  read_ptr [0:3];
   logic [3:0]  free_ptr [0:3];

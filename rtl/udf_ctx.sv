@@ -63,8 +63,8 @@ module udf_ctx (
 
   // Pending write-backs
   logic [3:0]  pend_valid;
-  logic [6:0]  pend_source [0:3];
-  logic [63:0] pend_data [0:3];
+  logic [3:0][6:0]  pend_source;
+  logic [3:0][63:0] pend_data;
   logic [3:0]  pend_done;
 
   always_ff @(posedge clk) begin

@@ -639,7 +639,7 @@ module udf_stitch (
 
   // Head and tail rings
 
-  logic [ENTRY-1:0] fifo [0:1][0:3];
+  logic [1:0][3:0][ENTRY-1:0] fifo;
   logic [2:0]       fifo_write [0:1];
   logic [2:0]       fifo_read [0:1];
   logic [2:0]       fifo_free [0:1];
