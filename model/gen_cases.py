@@ -33,9 +33,10 @@ WRITE_MARGIN = 120
 class SduSource:
     """SDUs of one XGS-PON allocation, cut into XGEM frames as regions come."""
 
-    def __init__(self, rng, alloc, sizes=(64, 1500)):
+    def __init__(self, rng, alloc, port_id, sizes=(64, 1500)):
         self.rng = rng
         self.alloc = alloc
+        self.port_id = port_id
         self.sizes = sizes
         self.left = b""
         self.next_sdus = []
@@ -73,11 +74,11 @@ class SduSource:
                 cut = space - 16
             else:
                 break
-            frames.append(XgemFrame(self.left[:cut], cut == len(self.left), 0x100 + self.alloc))
+            frames.append(XgemFrame(self.left[:cut], cut == len(self.left), self.port_id))
             self.left = self.left[cut:]
             space -= 8 + pad4(cut)
         while space >= 8 and space % 8 == 0:
-            frames.append(XgemFrame(b"", False, 0x100 + self.alloc))
+            frames.append(XgemFrame(b"", False, self.port_id))
             space -= 8
         if space:
             raise ValueError(f"allocation {self.alloc}: {space} bytes left over")
@@ -144,13 +145,14 @@ class Case:
         self.egress_hold = None
         self.later_writes = []
         self.dropped = set()
+        self.port_id_base = [0x100] * 4
 
     # Traffic
 
     def source(self, port, alloc, sizes=(64, 1500)):
         key = (port, alloc)
         if key not in self.sources:
-            self.sources[key] = SduSource(self.rng, alloc, sizes)
+            self.sources[key] = SduSource(self.rng, alloc, self.port_id_base[port] + alloc, sizes)
         return self.sources[key]
 
     def new_frame(self, count, cycle):
@@ -608,6 +610,8 @@ def case_errors():
     thresholds = {1: 0, 2: 3, 3: 6, 4: 8, 9: 1, 10: 4, 11: 7, 12: 8}
     setup_onus(case, thresholds)
     case.new_frame(0x4_0000_0ABC_DEF1, 0)
+    # Port-ID bit 13 set on port 0, so that header bit 45 enters the HEC syndromes
+    case.port_id_base[0] = 0x2100
     for port in range(4):
         for round_index in range(3):
             for onu in XGS_ONUS:
@@ -924,7 +928,34 @@ def case_loss():
         burst.allocations[0].content[0].hec_flips = sum(1 << bit for bit in flips)
         case.add(burst, 40)
     case.add(case.xgs_burst(2, 4, [(13, 40, True), (14, 30, False)], split=False), 40)
+
+    # Port 1: a stale verdict entry of allocation 3, then its frame continues again
+    stale_verdict_entry(case, 1)
     return case
+
+
+def stale_verdict_entry(case, port):
+    """Four fragments end their regions open within one codeword, so that all four
+    pending verdict entries of the port's stitch are in use. The fourth source opens a
+    frame again more than 32 codewords later and continues it into the next burst."""
+    onu = XGS_ONUS[0]
+    allocs = onu_allocs(onu)
+    for alloc in allocs:
+        case.source(port, alloc).next_sdus = [100]
+    case.add(case.xgs_burst(port, onu, [(alloc, 3, False) for alloc in allocs]), 40)
+    regions = [(alloc, case.source(port, alloc).closing_size(False), False) for alloc in allocs]
+    case.add(case.xgs_burst(port, onu, regions, split=False), 40)
+
+    # Bursts without frames, one codeword each
+    filler = XGS_ONUS[1]
+    for _ in range(34):
+        case.add(case.xgs_burst(port, filler, [(onu_allocs(filler)[0], 1, True)], preamble_bits=64), 10)
+
+    last = allocs[3]
+    case.source(port, last).next_sdus = [100]
+    case.add(case.xgs_burst(port, onu, [(last, 3, False)]), 40)
+    closing = case.source(port, last).closing_size(False)
+    case.add(case.xgs_burst(port, onu, [(last, closing, False)], split=False), 40)
 
 
 # Four bit errors with even parity for which s1 X^2 + s1^2 X + s3 + s1^3 has no root
@@ -1010,21 +1041,21 @@ def case_backpressure():
 
 
 def case_ringfull():
-    case = Case("ringfull", 808, "ports 0 and 1 stream long bursts while eg_ready is held low, "
-                "ports 2 and 3 pause around the hold")
+    case = Case("ringfull", 808, "every port streams long bursts into a stretch of eg_ready low, "
+                "then pauses until the rings have drained")
     setup_onus(case)
     case.new_frame(0x4_0C0C_2468_ACE0, 0)
     hold_start, hold_end = 1500, 3300
     case.egress_hold = (hold_start, hold_end)
-    for port in (0, 1):
-        steady_traffic(case, port, hold_end + 1200, codewords=(6, 9))
-    # Ports 2 and 3 stay idle from before the hold until the rings have drained,
-    # so that the backlog of ports 0 and 1 clears well within HOLD_TRAIL.
-    for port in (2, 3):
+    # Every port streams into the hold and then stays idle until all four rings
+    # have drained, because the egress shares its beats among the ports that
+    # have a backlog and no tail ring would fall below its refusal point within
+    # HOLD_TRAIL while the others still offer.
+    for port in range(4):
         case.port_free[port] = 60 * port
-        steady_traffic(case, port, hold_start - 700, closing=False)
-        case.port_free[port] = max(case.port_free[port], hold_end + 1200)
-        steady_traffic(case, port, hold_end + 2400)
+        steady_traffic(case, port, hold_end - 600, codewords=(6, 9), closing=False)
+        case.port_free[port] = max(case.port_free[port], hold_end + 1500)
+        steady_traffic(case, port, hold_end + 2700)
     case.clean = True
     return case
 
