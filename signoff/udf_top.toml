@@ -137,3 +137,19 @@ reason = "scan flip-flops are swapped in after the floorplan and chains are stit
 scheme = "synchroniser"
 from = ["rst_core_n", "rst_cfg_n"]
 reason = "asynchronous reset pins, each synchronized in its own domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_if.xreq", "u_regs.xack", "u_regs.core_up"]
+reason = "the register port's four-phase request and acknowledge, and the core-up level, each cross through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_if.xaddr", "u_cfg_if.xwrite", "u_cfg_if.xwdata"]
+reason = "held stable from before the request rises until the acknowledge is seen; the core side takes them only after its synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.xrdata", "u_regs.xerr"]
+reason = "held stable from before the acknowledge rises until the request falls; the register side takes them only after its synchronized acknowledge"
+

@@ -53,11 +53,24 @@ set_input_delay {*}$core_outside -min 0 $east_inputs
 set_output_delay {*}$core_outside -max [expr {0.45 * $core_period}] $east_outputs
 set_output_delay {*}$core_outside -min 0 $east_outputs
 
-# Scan pins, south edge, not used in this mode
-set_input_delay {*}$core_outside -max [expr {0.40 * $core_period}] [get_ports {scan_in[*]}]
-set_input_delay {*}$core_outside -min 0 [get_ports {scan_in[*]}]
-set_output_delay {*}$core_outside -max [expr {0.40 * $core_period}] [get_ports {scan_out[*]}]
-set_output_delay {*}$core_outside -min 0 [get_ports {scan_out[*]}]
+# Scan pins, south edge, not used in this mode; chain 19 holds the clk_cfg
+# flops, so its pins are timed on that clock
+set core_scan_in {}
+set core_scan_out {}
+for {set chain 0} {$chain < 19} {incr chain} {
+  lappend core_scan_in "scan_in\[$chain\]"
+  lappend core_scan_out "scan_out\[$chain\]"
+}
+set core_scan_in [get_ports $core_scan_in]
+set core_scan_out [get_ports $core_scan_out]
+set_input_delay {*}$core_outside -max [expr {0.40 * $core_period}] $core_scan_in
+set_input_delay {*}$core_outside -min 0 $core_scan_in
+set_output_delay {*}$core_outside -max [expr {0.40 * $core_period}] $core_scan_out
+set_output_delay {*}$core_outside -min 0 $core_scan_out
+set_input_delay {*}$cfg_outside -max [expr {0.40 * $cfg_period}] [get_ports {scan_in[19]}]
+set_input_delay {*}$cfg_outside -min 0 [get_ports {scan_in[19]}]
+set_output_delay {*}$cfg_outside -max [expr {0.40 * $cfg_period}] [get_ports {scan_out[19]}]
+set_output_delay {*}$cfg_outside -min 0 [get_ports {scan_out[19]}]
 
 # Register port, north edge
 set cfg_inputs [get_ports {cfg_req cfg_write cfg_addr[*] cfg_wdata[*]}]

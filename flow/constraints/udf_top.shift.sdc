@@ -29,11 +29,18 @@ set_load 5 [all_outputs]
 source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival clk_core]
 set cfg_outside [at_mean_arrival clk_cfg]
-set core_inputs [get_ports {rst_core_n rst_cfg_n scan_en scan_mode scan_in[*] phy*_data[*] phy*_valid
-  gnt_valid gnt_data[*] eg_ready bd_ready}]
-set core_outputs [get_ports {scan_out[*] gnt_ready eg_* bd_*} -filter "direction == output"]
-set cfg_inputs [get_ports {cfg_req cfg_write cfg_addr[*] cfg_wdata[*]}]
-set cfg_outputs [get_ports {cfg_ack cfg_rdata[*] cfg_err}]
+# Chain 19 holds the clk_cfg flops, so its pins go with the register port
+set core_scan_in {}
+set core_scan_out {}
+for {set chain 0} {$chain < 19} {incr chain} {
+  lappend core_scan_in "scan_in\[$chain\]"
+  lappend core_scan_out "scan_out\[$chain\]"
+}
+set core_inputs [get_ports [concat {scan_en scan_mode phy*_data[*] phy*_valid
+  gnt_valid gnt_data[*] eg_ready bd_ready} $core_scan_in]]
+set core_outputs [get_ports [concat {gnt_ready eg_* bd_*} $core_scan_out] -filter "direction == output"]
+set cfg_inputs [get_ports {cfg_req cfg_write cfg_addr[*] cfg_wdata[*] scan_in[19]}]
+set cfg_outputs [get_ports {cfg_ack cfg_rdata[*] cfg_err scan_out[19]}]
 set_input_delay {*}$core_outside -max [expr {0.40 * $period}] $core_inputs
 set_input_delay {*}$core_outside -min 0 $core_inputs
 set_output_delay {*}$core_outside -max [expr {0.40 * $period}] $core_outputs
@@ -51,6 +58,10 @@ set_false_path -hold -from [get_clocks clk_cfg] -to [get_clocks clk_core]
 set_max_delay $period -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_cfg]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_cfg]
 
-# Both resets assert asynchronously in shift as well, so their pins keep no
-# hold check here either.
+# Both resets assert asynchronously in shift as well, so we bound each pin to
+# its first synchronizer stage at one period and drop its hold check, as in
+# functional mode.
+set_input_delay {*}$core_outside 0 [get_ports rst_core_n]
+set_input_delay {*}$cfg_outside 0 [get_ports rst_cfg_n]
+set_max_delay $period -ignore_clock_latency -from [get_ports {rst_core_n rst_cfg_n}]
 set_false_path -hold -from [get_ports {rst_core_n rst_cfg_n}]
