@@ -207,12 +207,4 @@ module udf_compact (
     sym_info <= {now_info, 4'b0000};
   end
 
-  // Accumulator and queue bounds
-  always_ff @(posedge clk) begin
-    if (rst_n && in_valid) begin
-      assert (new_fill <= 7'(ACC)) else $error("udf_compact: accumulator overflow");
-      assert (!(incoming && queue_count[1])) else $error("udf_compact: codeword queue overflow");
-    end
-  end
-
 endmodule

@@ -198,6 +198,17 @@ module udf_delin_tb;
     end
   endtask
 
+  // Compactor bounds, checked here because the design's own registers are
+  // random before the first reset in gate-level runs
+  always @(posedge clk) begin
+    if (rst_n && u_compact.in_valid) begin
+      if (u_compact.new_fill > 7'(u_compact.ACC))
+        fail("compactor accumulator overflow");
+      if (u_compact.incoming && u_compact.queue_count[1])
+        fail("compactor codeword queue overflow");
+    end
+  end
+
   task automatic check_symbol(input logic [7:0] value, inout logic saw_first, inout logic saw_last,
                               inout logic [24:0] info);
     logic [59:0] expected;
