@@ -110,6 +110,16 @@ behind each record are in ``tools/logs``.
      - 0
      - 85,241
      - 59,859
+   * - ``top_first_signoff``
+     - ``udf_top``
+     - whole sign-off run of ``top_first_route``
+     - +20.7
+     - 0
+     - +8.6
+     - 0
+     - 0
+     - 9,071 (top cells)
+     - 40,882 (logic)
 
 The top's area includes its memories and the four partitions. Flat timing
 of both routed levels together is in the record ``top_first_route``.
