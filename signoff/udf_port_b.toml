@@ -1,5 +1,5 @@
 # Port partition, stepping B: a timing ECO round on stepping A's routed partition
-include = "signoff/udf_port.limits.toml"
+include = "signoff/udf_port_b.limits.toml"
 design = "designs/udf_port.json"
 
 # Stepping A's routed partition, which make rebuilds, and the round's outputs
@@ -19,13 +19,6 @@ sdc = ["flow/constraints/udf_port_b.func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["flow/constraints/udf_port.shift.sdc"]
-
-# Stepping B's clock. The limits' own clk_core entry binds the period in
-# the constraints check, so the tighter bar is held as a goal on the
-# period that the slack check reads.
-[[goal]]
-figure = "period_clk_core_ns"
-max = 1.000
 
 # The workload runs at stepping B's period, for power and IR drop
 [power]

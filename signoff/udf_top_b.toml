@@ -1,5 +1,5 @@
 # Deframer top, stepping B: a timing ECO round on stepping A's routed top
-include = "signoff/udf_top.limits.toml"
+include = "signoff/udf_top_b.limits.toml"
 design = "designs/udf_top.json"
 patience = 3
 
@@ -23,13 +23,6 @@ sdc = ["flow/constraints/udf_top_b.func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["flow/constraints/udf_top.shift.sdc"]
-
-# Stepping B's clock. The limits' own clk_core entry binds the period in
-# the constraints check, so the tighter bar is held as a goal on the
-# period that the slack check reads.
-[[goal]]
-figure = "period_clk_core_ns"
-max = 1.000
 
 # Logic, pins, outline and the place of every start cell, the memories and
 # the partitions among them, stay as in stepping A. A round resizes cells
