@@ -22,7 +22,7 @@ FLOW_COMMON := flow/settings/kit.tcl flow/scripts/load_views.tcl
 FLOORPLAN_SCRIPTS := flow/scripts/floorplan.tcl flow/scripts/pins.tcl flow/scripts/scan_swap.tcl
 PLACE_SCRIPTS := flow/scripts/place.tcl flow/scripts/scan_stitch.tcl flow/scripts/check_design.tcl
 
-.PHONY: all synth floorplan place route gds top-route top-gds flat-timing early equiv scan-flush scan-flush-top check-floorplan ci-flow ci signoff handoff eco eco-top flat-timing-b pictures clean FORCE
+.PHONY: all synth outline floorplan place route gds top-route top-gds flat-timing early equiv scan-flush scan-flush-top check-floorplan ci-flow ci signoff handoff eco eco-top flat-timing-b pictures clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -41,24 +41,24 @@ $(PORT)/synth.hash: STAMP_INPUTS = $(PORT_RTL) flow/constraints/udf_port.func.sd
 $(PORT)/synth/synth.v: $(PORT)/synth.hash
 	$(call synthesize,udf_port,flow/constraints/udf_port.func.sdc,$(PORT)/synth,$(PORT_MACRO_LIBS),,$(PORT_RTL))
 
-# Outline of the die and the partitions, from the synthesized areas of both
-# levels. The top is synthesized once more for this with the partitions as
-# empty boxes, since its own synthesis needs the placed partition's views.
+# Outline of the die and the partitions, solved from the synthesized areas
+# of both levels. The flow no longer runs it: its result at RTL freeze is
+# fixed in the partition's settings. The top is synthesized once more for
+# this with the partitions as empty boxes, since its own synthesis needs the
+# placed partition's views.
 $(TOP)/size.hash: STAMP_INPUTS = $(TOP_RTL) flow/constraints/udf_top.func.sdc $(TOOL_FILES)
 $(TOP)/size/synth.v: $(TOP)/size.hash
 	$(call synthesize,udf_top,flow/constraints/udf_top.func.sdc,$(TOP)/size,$(TOP_MACRO_LIBS),udf_port,$(TOP_RTL))
 
-OUTLINE_INPUTS := flow/scripts/outline.py flow/scripts/check_floorplan.py flow/settings/kit.tcl flow/settings/udf_port.tcl flow/settings/udf_top.tcl
-$(BUILD)/outline.tcl: $(PORT)/synth/synth.v $(TOP)/size/synth.v $(OUTLINE_INPUTS)
-	python3 flow/scripts/outline.py --partition $(PORT)/synth/synth.v --top $(TOP)/size/synth.v > $@
-	cat $@
+outline: $(PORT)/synth/synth.v $(TOP)/size/synth.v
+	python3 flow/scripts/outline.py --partition $(PORT)/synth/synth.v --top $(TOP)/size/synth.v
 
-$(PORT)/floorplan.hash: $(PORT)/synth/synth.v $(BUILD)/outline.tcl
-$(PORT)/floorplan.hash: STAMP_INPUTS = $(PORT)/synth/synth.v $(BUILD)/outline.tcl flow/constraints/udf_port.func.sdc \
+$(PORT)/floorplan.hash: $(PORT)/synth/synth.v
+$(PORT)/floorplan.hash: STAMP_INPUTS = $(PORT)/synth/synth.v flow/constraints/udf_port.func.sdc \
   $(FLOW_COMMON) $(FLOORPLAN_SCRIPTS) flow/settings/udf_port.tcl flow/scripts/udf_port.outline.tcl \
   flow/scripts/udf_port.macros.tcl flow/scripts/udf_port.pdn.tcl
 $(PORT)/floorplan/floorplan.odb: $(PORT)/floorplan.hash
-	$(call layout,flow/scripts/floorplan.tcl,udf_port,$(PORT)/floorplan,OUTLINE=$(BUILD)/outline.tcl NETLIST=$(PORT)/synth/synth.v SDC=flow/constraints/udf_port.func.sdc)
+	$(call layout,flow/scripts/floorplan.tcl,udf_port,$(PORT)/floorplan,NETLIST=$(PORT)/synth/synth.v SDC=flow/constraints/udf_port.func.sdc)
 
 $(PORT)/place.hash: $(PORT)/floorplan/floorplan.odb
 $(PORT)/place.hash: STAMP_INPUTS = $(PORT)/floorplan/floorplan.odb flow/constraints/udf_port.func.sdc $(FLOW_COMMON) \
@@ -350,7 +350,7 @@ handoff: $(PORT)/gds/udf_port.gds $(TOP)/gds/udf_top.gds $(PORT)/abstract/udf_po
 	cat $(HANDOFF)/manifest.sha256
 
 clean:
-	rm -rf $(PORT) $(TOP) $(FLAT) $(BUILD)/outline.tcl $(BUILD)/signoff/udf_port.early $(BUILD)/signoff/udf_top.early
+	rm -rf $(PORT) $(TOP) $(FLAT) $(BUILD)/signoff/udf_port.early $(BUILD)/signoff/udf_top.early
 
 # Landing checks
 ci:

@@ -24,9 +24,9 @@ Stages
    * - synthesis
      - functional SDC, RVT and LVT cells, clock gates, memories as black boxes
      - ``LEVEL/synth/synth.v``, ``LEVEL/synth/reports/``
-   * - outline
+   * - outline (``make outline``, not part of the build)
      - die and partition outlines from the synthesized areas of both levels
-     - ``outline.tcl``, ``udf_top/size/synth.v``
+     - printed, ``udf_top/size/synth.v``
    * - floorplan
      - outline, memories and partitions, taps, power grid, pins, scan flops
      - ``LEVEL/floorplan/floorplan.odb``, ``.def``, ``.v``
@@ -215,10 +215,14 @@ top memories in three columns against the east edge and the top's own logic.
 The partition's height therefore sets the die's height, and the partition's
 width and the top region together set its width.
 
-``flow/scripts/outline.py`` solves this from the synthesized netlists before
-the partition's floorplan. The top's own synthesis needs the views of the
-placed partition, so the top is synthesized a second time for its area alone,
-with the partitions as empty boxes. Cell areas come from the kit's LEF, and
+``flow/scripts/outline.py`` solved this from the synthesized netlists at RTL
+freeze (``make outline``), and the partition's settings hold the result (236
+rows, 266.328 um), so the outline stays the same when the netlist changes
+later. The partition's floorplan reports the utilization that its netlist
+gives in that outline, and stops when it is more than two points from 52%.
+The top's own synthesis needs the views of the placed partition, so for the
+outline the top is synthesized a second time for its area alone, with the
+partitions as empty boxes. Cell areas come from the kit's LEF, and
 every flop counts as the scan flop that replaces it. For a partition core of
 :math:`n` rows of 0.27 um, with its cells, memories and taps
 (:math:`A_p`) at the target utilization of 52%,

@@ -9,8 +9,11 @@ foreach name {slow fast typical} {
   dict set macro_libs $name [list $lib_dir/fakeregfile_128x64.lib $lib_dir/fakeram7_128x64.lib]
 }
 
-# Floorplan
+# Floorplan. The outline is the one that flow/scripts/outline.py solved at
+# RTL freeze (make outline), and stays fixed when the netlist changes.
 set target_utilization 0.52
+set core_rows 236
+set die_width 266.328
 set core_margin 0.540
 set macro_halo 2.16
 
