@@ -39,6 +39,7 @@ step vt-top python3 scripts/check_vt_share.py build/udf_top/route/route.v --macr
 step vt-port-b python3 scripts/check_vt_share.py build/udf_port/eco/eco.v
 step vt-top-b python3 scripts/check_vt_share.py build/udf_top/eco/eco.v --macro udf_port
 step ir-sum python3 scripts/check_ir_sum.py build/signoff/udf_port/report.json build/signoff/udf_top/report.json
+step ir-sum-b python3 scripts/check_ir_sum.py build/signoff/udf_port_b/report.json build/signoff/udf_top_b/report.json
 
 for name in "${failures[@]}"; do
     echo "failed: $name"
