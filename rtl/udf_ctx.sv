@@ -1,7 +1,8 @@
 // Source contexts keep residues in two 256x64 macros (ports 0 and 1 in one,
 // 2 and 3 in the other) and the frame flags in flops. A retried read wins the
-// macro, then a first read with the ports taking turns, and a write-back
-// waits in a pending register, which also answers a read of its own source.
+// macro, then a first read with the ports taking turns. Write-backs of both
+// ports wait in one queue per macro and are written in order in cycles
+// without a read, and a read of a queued source gets the newest entry.
 module udf_ctx (
   input  logic         clk,
   input  logic         rst_n,
@@ -27,6 +28,34 @@ module udf_ctx (
   input  logic [27:0]  wb_source,
   input  logic [255:0] wb_data
 );
+
+  // Reads cannot wait past their retry, so write-backs wait here instead.
+  // When both ports of a pair end four allocations in one burst, up to five
+  // are queued. Eight entries leave room for close reads in between, and the
+  // queue has no full check.
+  localparam int QUEUE = 8;
+
+  function automatic logic [3:0] newest_match(
+    input logic [QUEUE-1:0]      valid,
+    input logic [QUEUE-1:0][7:0] address,
+    input logic [2:0]            head,
+    input logic [7:0]            key
+  );
+    logic [QUEUE-1:0] match;
+    logic [2:0]       slot;
+    logic [3:0]       found;
+    for (int i = 0; i < QUEUE; i++) begin
+      match[i] = valid[i] && address[i] == key;
+    end
+    found = '0;
+    for (int k = 0; k < QUEUE; k++) begin
+      slot = head + 3'(k);
+      if (match[slot]) begin
+        found = {1'b1, slot};
+      end
+    end
+    return found;
+  endfunction
 
   // Open-frame and continuity-unknown flags
   logic [127:0] open_flags [0:3];
@@ -61,62 +90,98 @@ module udf_ctx (
     end
   end
 
-  // Pending write-backs
-  logic [3:0]  pend_valid;
-  logic [3:0][6:0]  pend_source;
-  logic [3:0][63:0] pend_data;
-  logic [3:0]  pend_done;
+  // Write-back queues, entries keep the macro address
+  logic [QUEUE-1:0]       queue_valid [0:1];
+  logic [2:0]             queue_head [0:1];
+  logic [2:0]             queue_tail [0:1];
+  logic [1:0]             queue_pop;
+  logic [2*QUEUE-1:0]     slot_load;
+  logic [2*QUEUE-1:0]     slot_second;
+  logic [2*QUEUE-1:0][7:0]  entry_address;
+  logic [2*QUEUE-1:0][63:0] entry_data;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      pend_valid <= '0;
-    end else begin
-      for (int p = 0; p < 4; p++) begin
-        if (wb_valid[p]) begin
-          pend_valid[p] <= 1'b1;
-        end else if (pend_done[p]) begin
-          pend_valid[p] <= 1'b0;
-        end
+  always_comb begin
+    for (int m = 0; m < 2; m++) begin
+      for (int i = 0; i < QUEUE; i++) begin
+        slot_second[QUEUE*m+i] = wb_valid[2*m+1] && 3'(i) == queue_tail[m] + 3'(wb_valid[2*m]);
+        slot_load[QUEUE*m+i]   = slot_second[QUEUE*m+i] || (wb_valid[2*m] && 3'(i) == queue_tail[m]);
       end
     end
   end
 
-  for (genvar p = 0; p < 4; p++) begin : g_pend
-    logic pend_clk;
+  for (genvar s = 0; s < 2*QUEUE; s++) begin : g_slot
+    localparam int PAIR = s / QUEUE;
+    logic        slot_clk;
+    logic [7:0]  address;
+    logic [63:0] data;
 
     udf_icg u_icg (
       .clk         (clk),
-      .enable      (wb_valid[p]),
+      .enable      (slot_load[s]),
       .test_enable (scan_en),
-      .gated_clk   (pend_clk)
+      .gated_clk   (slot_clk)
     );
 
-    always_ff @(posedge pend_clk) begin
-      pend_source[p] <= wb_source[7*p +: 7];
-      pend_data[p]   <= wb_data[64*p +: 64];
+    always_ff @(posedge slot_clk) begin
+      if (slot_second[s]) begin
+        address <= {1'b1, wb_source[7*(2*PAIR+1) +: 7]};
+        data    <= wb_data[64*(2*PAIR+1) +: 64];
+      end else begin
+        address <= {1'b0, wb_source[7*(2*PAIR) +: 7]};
+        data    <= wb_data[64*(2*PAIR) +: 64];
+      end
+    end
+
+    assign entry_address[s] = address;
+    assign entry_data[s]    = data;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int m = 0; m < 2; m++) begin
+        queue_valid[m] <= '0;
+        queue_head[m]  <= '0;
+        queue_tail[m]  <= '0;
+      end
+    end else begin
+      for (int m = 0; m < 2; m++) begin
+        for (int i = 0; i < QUEUE; i++) begin
+          if (slot_load[QUEUE*m+i]) begin
+            queue_valid[m][i] <= 1'b1;
+          end else if (queue_pop[m] && 3'(i) == queue_head[m]) begin
+            queue_valid[m][i] <= 1'b0;
+          end
+        end
+        if (queue_pop[m]) begin
+          queue_head[m] <= queue_head[m] + 3'd1;
+        end
+        queue_tail[m] <= queue_tail[m] + 3'(wb_valid[2*m]) + 3'(wb_valid[2*m+1]);
+      end
     end
   end
 
   // One macro per pair of ports
   logic [1:0]  turn;
-  logic [1:0]  wb_turn;
-  logic [3:0]  forward;
+  logic [1:0]  forward;
+  logic [2:0]  forward_slot [0:1];
+  logic [3:0]  retry_match [0:1];
+  logic [3:0]  read_match [0:3];
+  logic [3:0]  grant_match [0:1];
   logic [1:0]  macro_ce;
   logic [1:0]  macro_we;
   logic [7:0]  macro_addr [0:1];
   logic [63:0] macro_wd [0:1];
   logic [63:0] macro_rd [0:1];
-  logic [6:0]  grant_source [0:3];
 
   always_comb begin
     read_grant  = '0;
     retry_grant = '0;
-    pend_done   = '0;
+    queue_pop   = '0;
     for (int m = 0; m < 2; m++) begin
       macro_ce[m]   = 1'b0;
       macro_we[m]   = 1'b0;
       macro_addr[m] = '0;
-      macro_wd[m]   = pend_data[2*m];
+      macro_wd[m]   = entry_data[QUEUE*m + 32'(queue_head[m])];
       if (read_retry[2*m]) begin
         retry_grant[2*m] = 1'b1;
         macro_ce[m]      = 1'b1;
@@ -133,43 +198,62 @@ module udf_ctx (
         read_grant[2*m+1] = 1'b1;
         macro_ce[m]       = 1'b1;
         macro_addr[m]     = {1'b1, read_source[7*(2*m+1) +: 7]};
-      end else if (pend_valid[2*m] && (!wb_turn[m] || !pend_valid[2*m+1])) begin
-        pend_done[2*m] = 1'b1;
-        macro_ce[m]    = 1'b1;
-        macro_we[m]    = 1'b1;
-        macro_addr[m]  = {1'b0, pend_source[2*m]};
-      end else if (pend_valid[2*m+1]) begin
-        pend_done[2*m+1] = 1'b1;
-        macro_ce[m]      = 1'b1;
-        macro_we[m]      = 1'b1;
-        macro_addr[m]    = {1'b1, pend_source[2*m+1]};
-        macro_wd[m]      = pend_data[2*m+1];
+      end else if (queue_valid[m][queue_head[m]]) begin
+        queue_pop[m]  = 1'b1;
+        macro_ce[m]   = 1'b1;
+        macro_we[m]   = 1'b1;
+        macro_addr[m] = entry_address[QUEUE*m + 32'(queue_head[m])];
       end
-    end
-    for (int p = 0; p < 4; p++) begin
-      grant_source[p] = retry_grant[p] ? retry_source[7*p +: 7] : read_source[7*p +: 7];
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      turn    <= '0;
-      wb_turn <= '0;
+      turn <= '0;
     end else begin
       for (int m = 0; m < 2; m++) begin
         if (read_grant[2*m] || read_grant[2*m+1]) begin
           turn[m] <= read_grant[2*m];
         end
-        if (pend_done[2*m] || pend_done[2*m+1]) begin
-          wb_turn[m] <= pend_done[2*m];
-        end
       end
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Queue lookup for each read that can win the macro. The matches are
+  // taken before the grant, which arrives late through the flag lookup.
+  always_comb begin
+    for (int m = 0; m < 2; m++) begin
+      if (read_retry[2*m]) begin
+        retry_match[m] = newest_match(queue_valid[m], entry_address[QUEUE*m +: QUEUE], queue_head[m],
+                                      {1'b0, retry_source[7*(2*m) +: 7]});
+      end else begin
+        retry_match[m] = newest_match(queue_valid[m], entry_address[QUEUE*m +: QUEUE], queue_head[m],
+                                      {1'b1, retry_source[7*(2*m+1) +: 7]});
+      end
+    end
     for (int p = 0; p < 4; p++) begin
-      forward[p] <= pend_valid[p] && pend_source[p] == grant_source[p];
+      read_match[p] = newest_match(queue_valid[p/2], entry_address[QUEUE*(p/2) +: QUEUE], queue_head[p/2],
+                                   {1'(p % 2), read_source[7*p +: 7]});
+    end
+    for (int m = 0; m < 2; m++) begin
+      if (retry_grant[2*m] || retry_grant[2*m+1]) begin
+        grant_match[m] = retry_match[m];
+      end else if (read_grant[2*m]) begin
+        grant_match[m] = read_match[2*m];
+      end else if (read_grant[2*m+1]) begin
+        grant_match[m] = read_match[2*m+1];
+      end else begin
+        grant_match[m] = '0;
+      end
+    end
+  end
+
+  // A granted read pops nothing, so the matched entry is still in place in
+  // the next cycle.
+  always_ff @(posedge clk) begin
+    for (int m = 0; m < 2; m++) begin
+      forward[m]      <= grant_match[m][3];
+      forward_slot[m] <= grant_match[m][2:0];
     end
   end
 
@@ -193,7 +277,7 @@ module udf_ctx (
 
   always_comb begin
     for (int p = 0; p < 4; p++) begin
-      read_data[64*p +: 64] = forward[p] ? pend_data[p] : macro_rd[p/2];
+      read_data[64*p +: 64] = forward[p/2] ? entry_data[QUEUE*(p/2) + 32'(forward_slot[p/2])] : macro_rd[p/2];
     end
   end
 
