@@ -79,12 +79,14 @@ module udf_parse (
 
   logic        cur_mode;
   logic [6:0]  cur_onu;
-  logic        cur_ploam;
+  logic [6:0]  cur_alloc;
   logic [31:0] cur_time;
-  logic [1:0]  cur_allocs;
-  logic [27:0] cur_indexes;
-  logic [51:0] cur_sizes;
-  logic [3:0]  cur_dbru;
+
+  logic        s1_ploam;
+  logic [1:0]  s1_allocs;
+  logic [27:0] s1_indexes;
+  logic [51:0] s1_sizes;
+  logic [3:0]  s1_dbru;
 
   logic [2:0]  next_seq;
   logic [2:0]  cw_seq;
@@ -104,16 +106,28 @@ module udf_parse (
   assign burst_start = rd_valid && rd_first && rd_info[15];
   assign burst_pop   = burst_start || lost_start;
 
+  // Descriptor fields of the burst. The decoder gives a codeword's verdict 13
+  // cycles after its first beat and never takes the next codeword within 17, so
+  // every verdict still finds its own burst here.
   always_ff @(posedge clk) begin
     if (burst_start) begin
-      cur_mode    <= burst_mode;
-      cur_onu     <= burst_onu;
-      cur_ploam   <= burst_ploam;
-      cur_time    <= burst_time;
-      cur_allocs  <= burst_allocs;
-      cur_indexes <= {burst_alloc3, burst_alloc2, burst_alloc1, burst_alloc0};
-      cur_sizes   <= {burst_size3, burst_size2, burst_size1, burst_size0};
-      cur_dbru    <= {burst_dbru3, burst_dbru2, burst_dbru1, burst_dbru0};
+      cur_mode  <= burst_mode;
+      cur_onu   <= burst_onu;
+      cur_alloc <= burst_alloc0;
+      cur_time  <= burst_time;
+    end
+  end
+
+  // Layout of the burst, one copy for each stage. A late codeword's first beat
+  // can follow the previous codeword's last beat directly, so each copy is
+  // loaded only when the burst's first beat enters its stage.
+  always_ff @(posedge clk) begin
+    if (burst_start) begin
+      s1_ploam   <= burst_ploam;
+      s1_allocs  <= burst_allocs;
+      s1_indexes <= {burst_alloc3, burst_alloc2, burst_alloc1, burst_alloc0};
+      s1_sizes   <= {burst_size3, burst_size2, burst_size1, burst_size0};
+      s1_dbru    <= {burst_dbru3, burst_dbru2, burst_dbru1, burst_dbru0};
     end
   end
 
@@ -249,6 +263,11 @@ module udf_parse (
   logic        s2_block_first;
   logic        s2_block_last;
   logic [64:0] s2_block_bits;
+  logic        s2_ploam;
+  logic [1:0]  s2_allocs;
+  logic [27:0] s2_indexes;
+  logic [51:0] s2_sizes;
+  logic [3:0]  s2_dbru;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -269,6 +288,16 @@ module udf_parse (
     s2_block_first <= s1_block_first;
     s2_block_last  <= s1_block_last;
     s2_block_bits  <= s1_pair[7'd71 - 7'(s1_bit_shift) -: 65];
+  end
+
+  always_ff @(posedge clk) begin
+    if (s1_start) begin
+      s2_ploam   <= s1_ploam;
+      s2_allocs  <= s1_allocs;
+      s2_indexes <= s1_indexes;
+      s2_sizes   <= s1_sizes;
+      s2_dbru    <= s1_dbru;
+    end
   end
 
   // Stage 3: layout walk or block decode
@@ -293,10 +322,10 @@ module udf_parse (
     .header_even_fail (hec0_fail),
     .header_odd       (hec1_out),
     .header_odd_fail  (hec1_fail),
-    .cur_ploam        (cur_ploam),
-    .cur_allocs       (cur_allocs),
-    .cur_sizes        (cur_sizes),
-    .cur_dbru         (cur_dbru),
+    .cur_ploam        (s2_ploam),
+    .cur_allocs       (s2_allocs),
+    .cur_sizes        (s2_sizes),
+    .cur_dbru         (s2_dbru),
     .word_pay         (walk_pay),
     .pay_bytes        (walk_bytes),
     .out_sof          (walk_sof),
@@ -326,9 +355,9 @@ module udf_parse (
     .block_first (s2_block_first),
     .block_last  (s2_block_last),
     .block_bits  (s2_block_bits),
-    .cur_allocs  (cur_allocs),
-    .cur_sizes   (cur_sizes),
-    .cur_indexes (cur_indexes),
+    .cur_allocs  (s2_allocs),
+    .cur_sizes   (s2_sizes),
+    .cur_indexes (s2_indexes),
     .out_valid   (decode_valid),
     .out_data    (decode_data),
     .out_bytes   (decode_bytes),
@@ -363,7 +392,7 @@ module udf_parse (
       frag_lf    <= walk_lf;
       frag_err   <= walk_err;
       frag_empty <= walk_empty;
-      frag_alloc <= cur_indexes[7 * walk_alloc +: 7];
+      frag_alloc <= s2_indexes[7 * walk_alloc +: 7];
     end else begin
       frag_data  <= decode_data;
       frag_bytes <= decode_bytes;
@@ -397,7 +426,7 @@ module udf_parse (
   end
 
   always_ff @(posedge clk) begin
-    event_alloc <= cur_indexes[7 * walk_lost_alloc +: 7];
+    event_alloc <= s2_indexes[7 * walk_lost_alloc +: 7];
   end
 
   always_ff @(posedge clk) begin
@@ -491,7 +520,7 @@ module udf_parse (
       upd_uncorr    <= 10'd0;
       upd_lost      <= 1'b1;
     end else if (vd_valid) begin
-      desc_data <= {cur_mode, cur_onu, cur_indexes[6:0], vd_index, cw_corrected, cw_uncorr, vd_first, vd_last, 1'b0, 4'd0, cur_time};
+      desc_data <= {cur_mode, cur_onu, cur_alloc, vd_index, cw_corrected, cw_uncorr, vd_first, vd_last, 1'b0, 4'd0, cur_time};
       if (vd_last) begin
         upd_onu       <= cur_onu;
         upd_corrected <= corrected_total[10] ? 10'h3FF : corrected_total[9:0];
