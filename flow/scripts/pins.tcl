@@ -41,12 +41,15 @@ foreach name $west {
 }
 set west [lmap name $west {expr {$name in $aligned ? [continue] : $name}}]
 
-# North and south pins stay over the region east of the partitions
+# North and south pins stay over the region east of the partitions, and
+# clear of their halo. A pin on the first M7 track past a partition's edge
+# can only leave along that edge, and any via down to M6 there lands within
+# the wide-metal spacing (0.072 um) of the partition's M6 obstruction.
 set start [$die xMin]
 foreach inst [$block getInsts] {
   set box [$inst getBBox]
   if {[[$inst getMaster] getName] eq "udf_port"} {
-    set start [expr {max($start, [$box xMax])}]
+    set start [expr {max($start, [$box xMax] + round($macro_halo * $dbu))}]
   }
 }
 set span [format "%.3f-%.3f" [expr {double($start) / $dbu}] [expr {double([$die xMax]) / $dbu}]]
