@@ -536,12 +536,16 @@ module udf_stitch (
     next_count   = residue_count;
     next_sop     = sop_pending;
     if (s4_valid && s4_close) begin
-      // Close beat for a frame that has delivered bytes, one zero byte
+      // Close beat for a frame that has delivered bytes, one zero byte. A lost
+      // event's close can fall between two codewords of another source's
+      // fragment, so only a local close resets the merge state.
       if (s4_close_local ? !sop_pending : !s4_context[59]) begin
         out0_valid = 1'b1;
         out0       = make_entry(64'd0, 3'd1, 1'b0, 1'b1, 1'b1, s4_source, s4_cw, 1'b0);
       end
-      next_sop = 1'b1;
+      if (s4_close_local) begin
+        next_sop = 1'b1;
+      end
     end else if (s4_valid && s4_ends && absorbed) begin
       next_count = 3'd0;
       next_sop   = 1'b1;
