@@ -808,8 +808,8 @@ def case_layouts():
     dense_writebacks(case, (5, 6))
 
     # Write-backs of every port pair, one pair at a time, both ways round where they share a macro
-    for leader, follower in ((0, 1), (1, 0), (2, 3), (3, 2), (0, 2), (0, 3), (1, 2), (1, 3)):
-        dense_writebacks(case, (-1, 0, 1), leader, follower, alone=True)
+    for fresh_port, open_port in ((0, 1), (1, 0), (2, 3), (3, 2), (0, 2), (0, 3), (1, 2), (1, 3)):
+        dense_writebacks(case, (-1, 0, 1), fresh_port, open_port, alone=True)
     return case
 
 
@@ -836,30 +836,30 @@ def continuing_burst(case, port, closing=False):
     return burst
 
 
-def dense_writebacks(case, offsets, leader=0, follower=1, alone=False):
+def dense_writebacks(case, offsets, fresh_port=0, open_port=1, alone=False):
     """Two ports end four allocations of 16 bytes each with a fragment that continues, so that
-    their write-backs meet at the context macros. The follower continues its frames there and has
-    residues to lose, the leader starts new ones, and its burst starts each offset (cycles)
+    their write-backs meet at the context macros. The open port continues its frames there and has
+    residues to lose, the fresh port starts new ones, and its burst starts each offset (cycles)
     earlier. With alone set, each offset's opening burst starts 100 cycles after the last word of
     every port, and no other port sends until the next offset, so that a failure belongs to this
     pair and offset."""
     onu = 6
     allocs = (24, 25, 26, 27)
-    for port in (leader, follower):
+    for port in (fresh_port, open_port):
         case.onu(port, onu, 4)
         for alloc in allocs:
             case.source(port, alloc, sizes=(40, 120))
     for offset in offsets:
         gap = 20
         if alone:
-            gap = max(case.port_free) + 100 - case.port_free[follower]
-        opening = case.xgs_burst(follower, onu, [(alloc, 5, False) for alloc in allocs], preamble_bits=64)
+            gap = max(case.port_free) + 100 - case.port_free[open_port]
+        opening = case.xgs_burst(open_port, onu, [(alloc, 5, False) for alloc in allocs], preamble_bits=64)
         case.add(opening, gap)
-        start = max(case.port_free[follower], case.port_free[leader] + offset) + 40
-        for port, advance in ((follower, 0), (leader, offset)):
+        start = max(case.port_free[open_port], case.port_free[fresh_port] + offset) + 40
+        for port, advance in ((open_port, 0), (fresh_port, offset)):
             burst = case.xgs_burst(port, onu, [(alloc, 4, False) for alloc in allocs], preamble_bits=64)
             case.add(burst, start - advance - case.port_free[port])
-        for port in (leader, follower):
+        for port in (fresh_port, open_port):
             regions = [(alloc, case.source(port, alloc).closing_size(False), False) for alloc in allocs]
             while xgs_total(False, [size for _, size, _ in regions]) % 216 < 60:
                 regions[-1] = (regions[-1][0], regions[-1][1] + 2, False)

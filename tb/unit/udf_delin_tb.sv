@@ -209,6 +209,86 @@ module udf_delin_tb;
     end
   end
 
+  // Burst-start decision. Registered hits in a searching window load the offset, the burst-active flag and
+  // the block distance in the next cycle, and the first chunk leaves then with the burst's mode unless word
+  // N + 1 is still missing. The hits and decision registers are internal, so we read them by name.
+  int          decide_delay = 1;
+  logic [2:0]  decision_seen = '0;
+  logic [15:0] decision_hits [3];
+  logic        active_before = 1'b0;
+  logic        pending_before = 1'b0;
+  int          entries_pushed = 0;
+  int          decisions = 0;
+  int          last_mode = -1;
+  logic [15:0] offsets_decided [2] = '{16'h0000, 16'h0000};
+  logic [15:0] offsets_after_change [2] = '{16'h0000, 16'h0000};
+
+  function automatic int highest_hit(input logic [15:0] hits);
+    for (int offset = 15; offset >= 0; offset--) begin
+      if (hits[offset]) return offset;
+    end
+    return -1;
+  endfunction
+
+  always @(posedge clk) begin
+    logic event_now;
+    logic rose;
+    logic first_chunk;
+    int   offset;
+    int   mode;
+
+    if (rst_n) begin
+      event_now = dut.u_corr.hit_valid && dut.u_corr.hit_any && dut.searching;
+      rose = dut.active && !active_before;
+      first_chunk = al_valid && al_cw_start && (al_index == 10'd0);
+
+      assert (rose || !decision_seen[decide_delay - 1])
+      else fail($sformatf("burst-active flag still low %0d cycles after registered hits that decide", decide_delay));
+      assert (!rose || decision_seen[decide_delay - 1])
+      else fail($sformatf("burst-active flag rose without registered hits that decide %0d cycles before", decide_delay));
+
+      if (decision_seen[decide_delay - 1]) begin
+        offset = highest_hit(decision_hits[decide_delay - 1]);
+        mode = (entries_pushed < burst_count) ? int'(bursts[entries_pushed][126]) : -1;
+        assert (dut.offset_value == 4'(offset) && dut.offset_select == 16'(1 << offset))
+        else fail($sformatf("decision loaded offset %0d (%h), highest registered hit %0d",
+                            dut.offset_value, dut.offset_select, offset));
+        if (mode == 1) begin
+          assert (dut.block_distance == 7'(50 - offset))
+          else fail($sformatf("decision loaded block distance %0d at offset %0d", dut.block_distance, offset));
+        end
+        assert (int'(dut.mode) == mode)
+        else fail($sformatf("mode %0d at the decision of burst %0d, expected %0d", dut.mode, entries_pushed, mode));
+        assert (first_chunk || dut.first_pending)
+        else fail($sformatf("no first chunk and none pending after the decision at offset %0d", offset));
+        if (first_chunk) begin
+          assert (int'(al_mode) == mode && int'(al_extra) == offset)
+          else fail($sformatf("first chunk with mode %0d and offset %0d, expected %0d and %0d",
+                              al_mode, al_extra, mode, offset));
+        end
+        if (mode >= 0) begin
+          decisions++;
+          offsets_decided[mode][offset] = 1'b1;
+          if (last_mode >= 0 && last_mode != mode) begin
+            offsets_after_change[mode][offset] = 1'b1;
+          end
+          last_mode = mode;
+        end
+      end else if (first_chunk) begin
+        assert (pending_before)
+        else fail("first chunk without a decision or a pending first word");
+      end
+
+      entries_pushed += int'(cnt_burst) + int'(cnt_lost);
+      decision_seen = {decision_seen[1:0], event_now};
+      decision_hits[2] = decision_hits[1];
+      decision_hits[1] = decision_hits[0];
+      decision_hits[0] = dut.u_corr.hits;
+      active_before = dut.active;
+      pending_before = dut.first_pending;
+    end
+  end
+
   task automatic check_symbol(input logic [7:0] value, inout logic saw_first, inout logic saw_last,
                               inout logic [24:0] info);
     logic [59:0] expected;
@@ -336,6 +416,11 @@ module udf_delin_tb;
         if (lost_pulses != lost_count) fail($sformatf("%0d cnt_lost pulses, expected %0d", lost_pulses, lost_count));
         $display("test %s: %0d symbols, %0d bursts, latest codeword end XGS-PON %0d, 10G-EPON %0d cycles (%0d 10G-EPON codewords late), highest codeword index %0d",
                  test, next_symbol, next_burst, worst_xgs, worst_epon, late_epon, highest_index);
+        $display("decisions: %0d, offsets XGS-PON %0d and 10G-EPON %0d of 16, after a change of standard %0d and %0d of 16",
+                 decisions, $countones(offsets_decided[0]), $countones(offsets_decided[1]),
+                 $countones(offsets_after_change[0]), $countones(offsets_after_change[1]));
+        if (test == "switch" && (offsets_after_change[0] != 16'hFFFF || offsets_after_change[1] != 16'hFFFF))
+          fail("the switch run must decide every offset of both standards right after the other standard");
         if (errors == 0) begin
           $display("BENCH PASS");
         end else begin
@@ -351,6 +436,9 @@ module udf_delin_tb;
     void'($value$plusargs("period_ns=%f", period_ns));
     void'($value$plusargs("test=%s", test));
     void'($value$plusargs("dir=%s", folder));
+    if ($test$plusargs("wrong_expect")) begin
+      decide_delay = 2;
+    end
     $readmemh({folder, "/", test, "_stim.hex"}, stimulus);
     $readmemh({folder, "/", test, "_rec.hex"}, records);
     $readmemh({folder, "/", test, "_cfg.hex"}, config_words);

@@ -394,6 +394,17 @@ def b2b_plan():
     return plan
 
 
+def switch_plan():
+    """Standards alternate with 4 guard words between bursts, and each standard meets every offset once after
+    a burst of the other. The first burst, in 10G-EPON, puts one in front of the first XGS-PON burst too."""
+    plan = [(EPON, 7, False, 4, {"max_size": 14})]
+    for number in range(32):
+        mode = number % 2
+        offset = (5 * (number // 2) + 3 * mode) % 16
+        plan.append((mode, offset, False, 4, {"max_size": 14}))
+    return plan
+
+
 def lost_plan():
     return [
         (XGS, 3, False, 6, {}),
@@ -431,3 +442,4 @@ build("b2bidle", 4, 0.1, b2b_plan(), 13)
 build("lost", 5, 0.05, lost_plan(), 17)
 build("priority", 6, 0.0, priority_plan(), 19, DELIM_PERIODIC)
 build("long", 7, 0.0, long_plan(), 23)
+build("switch", 8, 0.0, switch_plan(), 29)
