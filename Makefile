@@ -22,7 +22,7 @@ FLOW_COMMON := flow/settings/kit.tcl flow/scripts/load_views.tcl
 FLOORPLAN_SCRIPTS := flow/scripts/floorplan.tcl flow/scripts/pins.tcl flow/scripts/scan_swap.tcl
 PLACE_SCRIPTS := flow/scripts/place.tcl flow/scripts/scan_stitch.tcl flow/scripts/check_design.tcl
 
-.PHONY: all synth outline floorplan place route gds top-route top-gds flat-timing early equiv scan-flush scan-flush-top check-floorplan ci-flow ci signoff handoff eco eco-top flat-timing-b pictures clean FORCE
+.PHONY: all synth outline floorplan place route gds top-route top-gds flat-timing paths early early-port early-top equiv scan-flush scan-flush-top check-floorplan ci-flow ci signoff handoff eco eco-top flat-timing-b pictures clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -200,6 +200,42 @@ flat-timing:
 	if [ $$failed = 1 ]; then tail -n 5 $(FLAT)/func.log $(FLAT)/shift.log; exit 1; fi
 	python3 flow/scripts/check_flat_timing.py $(FLAT) > $(FLAT)/summary.txt; status=$$?; cat $(FLAT)/summary.txt; exit $$status
 
+# Worst paths of each routed level and of both flat, for the route and
+# sign-off records: three setup paths at the slow corner, one hold path at
+# the fast one, and the burst-start decision at both steppings' periods.
+# Each session reads one corner. An ECO round's databases and constraints
+# go in through the variables.
+PATHS ?= $(BUILD)/paths
+PATHS_PORT ?= $(PORT)/route/route
+PATHS_TOP ?= $(TOP)/route/route
+PATHS_VIEWS ?= $(PORT)/abstract
+PATHS_PORT_SDC ?= flow/constraints/udf_port.func.sdc
+PATHS_TOP_SDC ?= flow/constraints/udf_top.func.sdc
+PATHS_PORT_VARIABLES = ODB=$(PATHS_PORT).odb SPEF=$(PATHS_PORT).spef
+PATHS_TOP_VARIABLES = ODB=$(PATHS_TOP).odb SPEF=$(PATHS_TOP).spef PARTITION_VIEWS=$(PATHS_VIEWS)
+PATHS_FLAT_VARIABLES = TOP_NETLIST=$(PATHS_TOP).v TOP_SPEF=$(PATHS_TOP).spef PARTITION_NETLIST=$(PATHS_PORT).v \
+  PARTITION_SPEF=$(PATHS_PORT).spef
+paths:
+	rm -rf $(PATHS) && mkdir -p $(PATHS)
+	$(call layout,flow/scripts/worst_paths.tcl,udf_port,$(PATHS),CORNER=slow SECTIONS="setup decision" \
+	  SDC=$(PATHS_PORT_SDC) OUT=$(PATHS)/udf_port_slow.txt $(PATHS_PORT_VARIABLES),udf_port_slow.log)
+	$(call layout,flow/scripts/worst_paths.tcl,udf_port,$(PATHS),CORNER=slow SECTIONS=decision \
+	  SDC=flow/constraints/udf_port_b.func.sdc OUT=$(PATHS)/udf_port_slow_b.txt $(PATHS_PORT_VARIABLES),udf_port_slow_b.log)
+	$(call layout,flow/scripts/worst_paths.tcl,udf_port,$(PATHS),CORNER=fast SECTIONS=hold \
+	  SDC=$(PATHS_PORT_SDC) OUT=$(PATHS)/udf_port_fast.txt $(PATHS_PORT_VARIABLES),udf_port_fast.log)
+	$(call layout,flow/scripts/worst_paths.tcl,udf_top,$(PATHS),CORNER=slow SECTIONS=setup \
+	  SDC=$(PATHS_TOP_SDC) OUT=$(PATHS)/udf_top_slow.txt $(PATHS_TOP_VARIABLES),udf_top_slow.log)
+	$(call layout,flow/scripts/worst_paths.tcl,udf_top,$(PATHS),CORNER=fast SECTIONS=hold \
+	  SDC=$(PATHS_TOP_SDC) OUT=$(PATHS)/udf_top_fast.txt $(PATHS_TOP_VARIABLES),udf_top_fast.log)
+	$(call layout,flow/scripts/worst_paths.tcl,flat,$(PATHS),CORNER=slow SECTIONS="setup decision" \
+	  SDC=$(PATHS_TOP_SDC) OUT=$(PATHS)/flat_slow.txt $(PATHS_FLAT_VARIABLES),flat_slow.log)
+	$(call layout,flow/scripts/worst_paths.tcl,flat,$(PATHS),CORNER=fast SECTIONS=hold \
+	  SDC=$(PATHS_TOP_SDC) OUT=$(PATHS)/flat_fast.txt $(PATHS_FLAT_VARIABLES),flat_fast.log)
+	for part in udf_port_slow udf_port_slow_b udf_port_fast udf_top_slow udf_top_fast flat_slow flat_fast; do \
+	  cat $(PATHS)/$$part.txt && echo; \
+	done > $(PATHS)/worst_paths.txt
+	cat $(PATHS)/worst_paths.txt
+
 # Equivalence of the placed partition against its RTL
 $(PORT)/equiv.hash: $(PORT)/place/place.odb
 $(PORT)/equiv.hash: STAMP_INPUTS = $(PORT)/place/place.odb $(PORT_RTL) $(TOOL_FILES)
@@ -258,21 +294,29 @@ check-floorplan: $(PORT)/place/place.odb
 	$(if $(wildcard $(TOP)/place/place.def),python3 flow/scripts/check_floorplan.py --level udf_top \
 	  --floorplan $(TOP)/floorplan/floorplan.def --placed $(TOP)/place/place.def)
 
-# Constraints and taps before routing, each level and mode
-early: $(PORT)/place/place.odb $(TOP)/synth/synth.v
-	$(SIGNOFF) run signoff/udf_port.toml --early $(PORT)/place/place.def --out $(BUILD)/signoff/udf_port.early
+# Constraints and taps before routing, each level and mode. The levels run
+# apart, so that under make -j the partition's starts once it is placed.
+EARLY_CORES ?= $(THREADS)
+early: early-port early-top
+early-port: $(PORT)/place/place.odb
+	$(SIGNOFF) run signoff/udf_port.toml --early $(PORT)/place/place.def -j $(EARLY_CORES) --out $(BUILD)/signoff/udf_port.early
+early-top: $(TOP)/synth/synth.v
 	$(SIGNOFF) run signoff/udf_top.toml --early $(if $(wildcard $(TOP)/place/place.def),$(TOP)/place/place.def,$(TOP)/synth/synth.v) \
-	  --out $(BUILD)/signoff/udf_top.early
+	  -j $(EARLY_CORES) --out $(BUILD)/signoff/udf_top.early
 
-# Layout pictures from the placed DEFs
-pictures: $(PORT)/place/place.odb $(TOP)/place/place.odb
+# Layout pictures from the placed DEFs, without wiring
+PICTURE_LEFS := $(PORT_LEFS) $(filter-out $(PORT_LEFS),$(TOP_LEFS))
+pictures: $(PORT)/place/place.odb $(TOP)/place/place.odb flow/scripts/picture.py
 	for level in udf_port udf_top; do \
-	  QT_QPA_PLATFORM=offscreen LEVEL=$$level DEF=$(BUILD)/$$level/place/place.def PARTITION_VIEWS=$(PORT)/abstract \
-	  WIDTH=600 IMAGE=$(BUILD)/$$level/place/$$level.png openroad -no_init -exit flow/scripts/picture.tcl \
-	  > $(BUILD)/$$level/place/picture.log 2>&1 || exit 1; \
+	  klayout -zz -r flow/scripts/picture.py -rd lefs="$(PICTURE_LEFS)" -rd partitions=udf_port \
+	    -rd placed=$(BUILD)/$$level/place/place.def -rd image=$(BUILD)/$$level/place/$$level.png -rd image_width=800 \
+	    > $(BUILD)/$$level/place/picture.log 2>&1 || { tail -5 $(BUILD)/$$level/place/picture.log; exit 1; }; \
+	  tail -1 $(BUILD)/$$level/place/picture.log; \
 	done
 
-ci-flow: $(PORT)/place/place.odb check-floorplan equiv scan-flush early
+# The top's early run waits on the partition's route and views and the
+# top's synthesis, the longest chain, so it comes first for make -j.
+ci-flow: early-top early-port equiv scan-flush check-floorplan
 
 # Stepping B: a timing ECO round on the routed partition at 1.000 ns
 ECO_SDC := flow/constraints/udf_port_b.func.sdc
@@ -331,23 +375,62 @@ flat-timing-b: $(TOP)/eco/eco.odb
 	$(MAKE) flat-timing FLAT=$(BUILD)/flat_timing_b FLAT_INPUTS="TOP_NETLIST=$(TOP)/eco/eco.v TOP_SPEF=$(TOP)/eco/eco.spef \
 	  PARTITION_NETLIST=$(PORT)/eco/eco.v PARTITION_SPEF=$(PORT)/eco/eco.spef SDC_func=$(TOP_ECO_SDC)"
 
-# Hand-off views of stepping A: the layouts, the partition's abstract and
-# timing views, the routed netlists with their parasitics, and the
-# constraints of every mode
-HANDOFF := $(BUILD)/handoff/stepping_a
-handoff: $(PORT)/gds/udf_port.gds $(TOP)/gds/udf_top.gds $(PORT)/abstract/udf_port.lef
-	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/gds $(HANDOFF)/lef $(HANDOFF)/lib $(HANDOFF)/netlist $(HANDOFF)/spef $(HANDOFF)/sdc
-	cp $(PORT)/gds/udf_port.gds $(TOP)/gds/udf_top.gds $(HANDOFF)/gds/
-	cp $(PORT)/abstract/udf_port.lef $(HANDOFF)/lef/
-	cp $(PORT)/abstract/udf_port_slow.lib $(PORT)/abstract/udf_port_fast.lib $(PORT)/abstract/udf_port_typical.lib $(HANDOFF)/lib/
-	cp $(PORT)/route/route.v $(HANDOFF)/netlist/udf_port.v
-	cp $(TOP)/route/route.v $(HANDOFF)/netlist/udf_top.v
-	cp $(PORT)/route/route.spef $(HANDOFF)/spef/udf_port.spef
-	cp $(TOP)/route/route.spef $(HANDOFF)/spef/udf_top.spef
-	cp flow/constraints/udf_port.func.sdc flow/constraints/udf_port.shift.sdc \
-	  flow/constraints/udf_top.func.sdc flow/constraints/udf_top.shift.sdc $(HANDOFF)/sdc/
-	cd $(HANDOFF) && find . -type f ! -name manifest.sha256 | sort | xargs sha256sum > manifest.sha256
-	cat $(HANDOFF)/manifest.sha256
+# Hand-off views of both steppings, each in a folder of its own: the
+# layouts, abstracts and timing views of both levels, their routed netlists
+# and parasitics, the constraints of every mode and a manifest. The
+# partition's views are the ones that the top was built against, and the
+# top's are written here, one corner a session. The kit's extraction rules
+# hold one corner, so each level has one SPEF for every corner.
+HANDOFF := $(BUILD)/handoff
+HANDOFF_A := $(HANDOFF)/stepping_a
+HANDOFF_B := $(HANDOFF)/stepping_b
+handoff: $(HANDOFF_A)/manifest.sha256 $(HANDOFF_B)/manifest.sha256
+
+HANDOFF_A_CONSTRAINTS := $(addprefix flow/constraints/,udf_port.func.sdc udf_port.shift.sdc udf_top.func.sdc \
+  udf_top.shift.sdc)
+$(HANDOFF_A)/manifest.sha256: $(PORT)/gds/udf_port.gds $(TOP)/gds/udf_top.gds $(PORT)/abstract/udf_port.lef \
+  $(HANDOFF_A_CONSTRAINTS)
+$(HANDOFF_A)/manifest.sha256: HANDOFF_LAYOUTS = $(PORT)/gds/udf_port.gds $(TOP)/gds/udf_top.gds
+$(HANDOFF_A)/manifest.sha256: HANDOFF_PORT = $(PORT)/route/route
+$(HANDOFF_A)/manifest.sha256: HANDOFF_TOP = $(TOP)/route/route
+$(HANDOFF_A)/manifest.sha256: HANDOFF_PORT_VIEWS = $(PORT)/abstract
+$(HANDOFF_A)/manifest.sha256: HANDOFF_SDC = $(TOP_SDC)
+$(HANDOFF_A)/manifest.sha256: HANDOFF_CONSTRAINTS = $(HANDOFF_A_CONSTRAINTS)
+
+# Stepping B's functional constraints source stepping A's from their own
+# folder, so stepping A's go beside them.
+HANDOFF_B_CONSTRAINTS := $(addprefix flow/constraints/,udf_port_b.func.sdc udf_top_b.func.sdc udf_port.func.sdc \
+  udf_top.func.sdc udf_port.shift.sdc udf_top.shift.sdc)
+$(HANDOFF_B)/manifest.sha256: $(PORT)/eco/udf_port.gds $(TOP)/eco/udf_top.gds $(PORT_B_VIEWS)/udf_port.lef \
+  $(HANDOFF_B_CONSTRAINTS)
+$(HANDOFF_B)/manifest.sha256: HANDOFF_LAYOUTS = $(PORT)/eco/udf_port.gds $(TOP)/eco/udf_top.gds
+$(HANDOFF_B)/manifest.sha256: HANDOFF_PORT = $(PORT)/eco/eco
+$(HANDOFF_B)/manifest.sha256: HANDOFF_TOP = $(TOP)/eco/eco
+$(HANDOFF_B)/manifest.sha256: HANDOFF_PORT_VIEWS = $(PORT_B_VIEWS)
+$(HANDOFF_B)/manifest.sha256: HANDOFF_SDC = $(TOP_ECO_SDC)
+$(HANDOFF_B)/manifest.sha256: HANDOFF_CONSTRAINTS = $(HANDOFF_B_CONSTRAINTS)
+
+HANDOFF_TOP_VIEWS = PARTITION_VIEWS=$(HANDOFF_PORT_VIEWS) ROUTED_ODB=$(HANDOFF_TOP).odb SPEF=$(HANDOFF_TOP).spef \
+  SDC=$(HANDOFF_SDC)
+$(HANDOFF)/%/manifest.sha256: flow/scripts/views.tcl flow/settings/kit.tcl flow/settings/udf_top.tcl
+	rm -rf $(@D) $(HANDOFF)/logs/$* && mkdir -p $(@D)/gds $(@D)/lef $(@D)/lib $(@D)/netlist $(@D)/spef $(@D)/sdc
+	cp $(HANDOFF_LAYOUTS) $(@D)/gds/
+	cp $(HANDOFF_PORT_VIEWS)/udf_port.lef $(@D)/lef/
+	cp $(HANDOFF_PORT_VIEWS)/udf_port_slow.lib $(HANDOFF_PORT_VIEWS)/udf_port_fast.lib \
+	  $(HANDOFF_PORT_VIEWS)/udf_port_typical.lib $(@D)/lib/
+	$(call layout,flow/scripts/views.tcl,udf_top,$(HANDOFF)/logs/$*,CORNER=slow $(HANDOFF_TOP_VIEWS) \
+	  LIBERTY=$(@D)/lib/udf_top_slow.lib LEF=$(@D)/lef/udf_top.lef,slow.log)
+	$(call layout,flow/scripts/views.tcl,udf_top,$(HANDOFF)/logs/$*,CORNER=fast $(HANDOFF_TOP_VIEWS) \
+	  LIBERTY=$(@D)/lib/udf_top_fast.lib,fast.log)
+	$(call layout,flow/scripts/views.tcl,udf_top,$(HANDOFF)/logs/$*,CORNER=typical $(HANDOFF_TOP_VIEWS) \
+	  LIBERTY=$(@D)/lib/udf_top_typical.lib,typical.log)
+	cp $(HANDOFF_PORT).v $(@D)/netlist/udf_port.v
+	cp $(HANDOFF_TOP).v $(@D)/netlist/udf_top.v
+	cp $(HANDOFF_PORT).spef $(@D)/spef/udf_port.spef
+	cp $(HANDOFF_TOP).spef $(@D)/spef/udf_top.spef
+	cp $(HANDOFF_CONSTRAINTS) $(@D)/sdc/
+	cd $(@D) && find . -type f ! -name manifest.sha256 | sort | xargs sha256sum > manifest.sha256
+	cat $@
 
 clean:
 	rm -rf $(PORT) $(TOP) $(FLAT) $(BUILD)/signoff/udf_port.early $(BUILD)/signoff/udf_top.early
