@@ -1,36 +1,227 @@
-The counts below are cells of the synthesized netlists, memories and the
-partition boxes of the top included, before scan, taps and repair.
+The 48,000 and 28,000 cells of the first plan were trial figures as well.
+The plan of record is the size that synthesis gives for the frozen RTL,
+neither padded nor cut. Counts are cells of the synthesized netlists without
+memories and partition boxes, unless a table says otherwise.
 
 .. list-table:: Cells by level
    :header-rows: 1
 
    * - level
      - trial estimate
-     - planned size
+     - first plan
      - first synthesis
-     - with clock gating
+     - plan of record
+     - size bar
    * - ``udf_port``
      - 24,000
      - 48,000
      - 55,019
-     - 48,354
+     - 48,352
+     - 72,000
    * - ``udf_top``
      - 14,000
      - 28,000
      - 39,600
-     - 40,867
+     - 40,688
+     - 42,000
    * - design (four partitions and the top)
      - 110,000
      - 220,000
      - 259,676
-     - 234,283
+     - 234,096
+     -
 
-At first synthesis a partition came out 15% over its planned size and the
-top 41% over. Clock gates in place of the enable multiplexers take the
-partition to within 1% of its planned size. The top has gained stitcher
-registers since, and with its gates it stands 46% over. Its excess is in
-its flops (13,184), most of them in the four stitchers and the descriptor
-unit.
+The plan of record comes from the netlists ``build/udf_port/synth/synth.v``
+and ``build/udf_top/synth/synth.v``, whose reports count 48,354 and 40,698
+cells with the partition's two memories and the top's six memories and four
+partitions. These are the netlists that the runs ``port_second_signoff`` and
+``top_second_signoff`` checked. The first synthesis came before clock gating
+and counts the memories and partition boxes too (runs
+``port_first_placement`` and ``top_first_placement``).
+
+The sign-off limits keep 48,000 and 28,000 as their planned size, and the
+size check allows 1.5 times that. The check leaves buffers and ties out, so
+it counts 48,285 cells in the partition and 40,683 in the top. The top has
+therefore 1,317 cells (3%) left under its bar of 42,000, and the partition
+23,715. The check reads the synthesized netlist, so buffers that the layout
+or an ECO round adds never count, but any logic added to the top must fit
+in those 1,317 cells.
+
+Flops of the top
+~~~~~~~~~~~~~~~~
+
+Of the top's 40,688 cells, 13,184 are flops. Synthesis names each flop
+after its RTL register (``u_stitch0.spill[86]``, for example), so we
+counted the flat netlist ``build/udf_top/synth/synth.v`` by unit and
+register. Each of its flops is in exactly one row of the second table.
+
+.. list-table:: Flops of the top by unit
+   :header-rows: 1
+
+   * - unit
+     - instances
+     - flops
+   * - ``udf_stitch``
+     - ``u_stitch0`` to ``u_stitch3``
+     - 7,872 (1,968 each)
+   * - ``udf_bdesc``
+     - ``u_bdesc``
+     - 2,812
+   * - ``udf_ctx``
+     - ``u_ctx``
+     - 1,320
+   * - ``udf_egress``
+     - ``u_egress``
+     - 410
+   * - ``udf_regs``
+     - ``u_regs``
+     - 407
+   * - ``udf_gnt``
+     - ``u_gnt``
+     - 233
+   * - ``udf_cfg_if``
+     - ``u_cfg_if``
+     - 94
+   * - ``udf_time``
+     - ``u_time``
+     - 32
+   * - ``udf_rst_sync``
+     - ``u_core_rst``, ``u_cfg_rst``
+     - 4
+   * - all
+     -
+     - 13,184
+
+The second table gives each group of registers and the reason it is held in
+flops rather than in a memory. The stitcher rows add up all four ports.
+
+.. list-table:: Register groups of the top
+   :header-rows: 1
+
+   * - unit
+     - registers
+     - flops
+     - why flops
+   * - ``udf_stitch``
+     - ring FIFOs (``fifo``), four 96-bit head slots and four 86-bit tail
+       slots per port
+     - 2,912
+     - The egress checks the barrier and verdict of all 32 slots in one cycle
+       and its 32:1 mux reads one of them in the next. The slots exist to
+       hide the store macro's read cycle, since the pick at P + 5 leaves no
+       cycle for it.
+   * - ``udf_stitch``
+     - S1 to S4 (``s1_*`` to ``s4_*``, ``s3_context``, ``s4_context``)
+     - 1,936
+     - Pipeline stages P + 1 to P + 4 of the fragment path, rewritten in
+       every cycle.
+   * - ``udf_stitch``
+     - per-source tables (``discard``, ``frame_bad``, ``in_tail``)
+     - 1,152
+     - Reset clears them. In one cycle ``frame_bad`` is read for one source
+       and written for up to five (the beat's and four pending verdicts),
+       and ``in_tail`` is cleared whole.
+   * - ``udf_stitch``
+     - residue, spill register and write-back word
+     - 956
+     - Single words, read and written in every cycle.
+   * - ``udf_stitch``
+     - ring pointers and counts, fragment state
+     - 400
+     - Control state that reset must clear.
+   * - ``udf_stitch``
+     - lost-event queue (eight 7-bit entries per port)
+     - 260
+     - 56 data bits per port, against 1,280 in the kit's smallest memory
+       (``fakeram_64x20``).
+   * - ``udf_stitch``
+     - pending verdicts (four entries per port)
+     - 256
+     - Every entry is compared with the port's verdict count in every cycle.
+   * - ``udf_bdesc``
+     - descriptor queues, eight 70-bit entries per port
+     - 2,240
+     - A queue is written and read in the same cycle, so it would need a
+       two-port memory. The smallest (``fakeregfile_32x46``) takes two per
+       port for 70 bits, eight macros in all, with 24 of their 32 rows
+       unused.
+   * - ``udf_bdesc``
+     - input registers (``in_*``)
+     - 284
+     - Pipeline stage D + 1, which takes the long wires from the partitions.
+   * - ``udf_bdesc``
+     - ``bd_*`` and two 72-bit skid entries
+     - 219
+     - Every output is driven from a flop, and the skid entries take what the
+       pick sent before ``bd_ready`` fell.
+   * - ``udf_bdesc``
+     - pointers, pick, verdict outputs
+     - 69
+     - Control state that reset must clear.
+   * - ``udf_ctx``
+     - open-frame and continuity-unknown flags, 128 of each per port
+     - 1,024
+     - Reset clears them, since a context word is used only when its flag
+       is set. Each of the four stitchers reads and writes its source's
+       flags in the same cycle.
+   * - ``udf_ctx``
+     - pending write-backs (``pend_*``)
+     - 288
+     - Each one waits for a free macro cycle and is compared with every read
+       of the port in that time, to be forwarded to it.
+   * - ``udf_ctx``
+     - turns, forward flags
+     - 8
+     - Control state.
+   * - ``udf_egress``
+     - ``eg_*`` (``out_beat``) and two 79-bit skid entries
+     - 240
+     - As for the descriptor bus.
+   * - ``udf_egress``
+     - verdict history and counts, 32 and 8 bits per port
+     - 160
+     - Reset clears them, and all 32 bits of a port are read in one cycle.
+   * - ``udf_egress``
+     - pick
+     - 10
+     - Control state.
+   * - ``udf_regs``
+     - ``ring_drops<p>``, ``lost_closes<p>``, ``bd_drops``
+     - 288
+     - Nine 32-bit counters that reset clears and that can all step in one
+       cycle.
+   * - ``udf_regs``
+     - partition command, held answer, ``scratch``, state
+     - 117
+     - Held stable for the partitions or for the ``clk_cfg`` side, and
+       ``scratch`` is a single word that reset clears.
+   * - ``udf_cfg_if``
+     - held request, ``cfg_rdata``, state
+     - 90
+     - Held stable while the core side samples them, and the pins are
+       driven from flops.
+   * - ``udf_gnt``
+     - two 48-bit skid entries, count, ``gnt_ready``
+     - 99
+     - ``gnt_ready`` must come from a flop and be low in reset.
+   * - ``udf_gnt``
+     - frame count and allocation record to the ports
+     - 134
+     - Outputs to all four partitions, driven from flops.
+   * - ``udf_time``
+     - arrival-time count
+     - 32
+     - A counter.
+   * - ``udf_rst_sync``, ``udf_sync``
+     - two reset synchronizers, and three for the register-port handshake
+       (``xreq``, ``xack``, ``core_up``)
+     - 10
+     - Synchronizer stages.
+
+Three quarters of the flops sit in the stitchers and the descriptor queues.
+Of the large groups only the descriptor queues could move into memories,
+and at the cost of eight two-port macros. The RTL and the memory placement
+are frozen, so they stay in flops, each entry behind its own clock gate.
 
 .. list-table:: Outlines
    :header-rows: 1
@@ -48,25 +239,31 @@ unit.
    * - top region, east of the partitions
      - 79.2 x 274.59
 
-.. list-table:: Areas of the routed levels
+.. list-table:: Routed levels
    :header-rows: 1
 
    * - level
+     - cells in the layout
      - die (um2)
      - core (um2)
      - standard cells (um2)
      - memories and partitions (um2)
    * - ``udf_port``
+     - 55,478
      - 17,258
      - 16,902
      - 8,594
      - 642
    * - ``udf_top``
+     - 59,797
      - 98,042
      - 96,682
      - 8,861
      - 76,055
 
-The areas are those of the runs ``port_second_signoff`` and
-``top_second_signoff``. The partition's outline is the one that 52%
-utilization at the floorplan gives, and the die follows from it.
+The cells in the layout are those of the runs ``port_second_route`` and
+``top_second_route``, taps and the buffers of placement, clock tree and
+repair included and fillers not. The areas are those of the runs
+``port_second_signoff`` and ``top_second_signoff`` on the same layouts. The
+partition's outline is the one that 52% utilization at the floorplan gives,
+and the die follows from it.
