@@ -123,6 +123,7 @@ model = ["tb/macros/fakeram_256x64.sv"]
 [[macro]]
 name = "udf_port"
 lef = "build/udf_port/abstract/udf_port.lef"
+gds = "build/udf_port/gds/udf_port.gds"
 lib = { slow = "build/udf_port/abstract/udf_port_slow.lib", typical = "build/udf_port/abstract/udf_port_typical.lib", fast = "build/udf_port/abstract/udf_port_fast.lib" }
 
 # Scan
