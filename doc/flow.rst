@@ -93,8 +93,16 @@ or rebuilding an identical netlist does not ripple down the flow.
      - a random stream shifted through every chain of the placed partition
    * - ``make early``
      - the early sign-off run on each level, into ``build/signoff/LEVEL.early``
+   * - ``make paths``
+     - the three worst setup paths at the slow corner and the worst hold path
+       at the fast corner of each routed level and of both flat, and the
+       burst-start decision path from the delineator's hits at the periods of
+       both steppings, one corner a session, into ``build/paths``
    * - ``make ci-flow``
-     - the partition through placement, then the three checks above and ``early``
+     - the flow lane of the landing run (``make ci``), beside its function
+       lane and within its share of the cores: ``early`` at both levels, the
+       three checks above, and the partition's route and views that the
+       top's ``early`` needs
    * - ``make pictures``
      - a picture of each placed level, from its DEF
 
@@ -330,6 +338,11 @@ are on the north edge and clock, reset and test pins on the south edge, on
 M7. Egress and descriptor pins are on the east edge on M6, over the
 memories. Signals route on M2 to M7.
 
+North and south pins start one halo (2.16 um) east of the partitions. A pin
+on the first M7 track past a partition's east edge can only leave along that
+edge, and its via down to M6 landed 0.069 um from the partition's M6
+obstruction, against a spacing rule of 0.072 um.
+
 Every port of both levels gets a buffer during placement, as the sign-off
 checks ask. The first layouts drew each top PHY pin directly over its
 partition pin, which left those nets without wire or buffer at the top, and
@@ -373,8 +386,13 @@ Power grid
      - 0.544 um
      - 10.8 um
      - top
-   * - M8, M9
-     - mesh, top pins on M9
+   * - M8
+     - mesh, straps 1.6 um apart
+     - 1.6 um
+     - 10.8 um
+     - top
+   * - M9
+     - mesh, straps 1.6 um apart, top pins
      - 1.6 um
      - 21.6 um
      - top
@@ -404,6 +422,14 @@ the same net is 59 um away. For the drop analysis a bump is four feed points
 4 um apart on its own net's strap under the pad, which
 ``flow/scripts/bump_sources.py`` writes from the top's DEF into the
 sign-off configuration.
+
+The M8 straps stand twice as dense as those on M9. The bumps stand evenly
+over the die, while the top's own load lies east of the partitions, so its
+current spreads east on M8. With M8 at 21.6 um the top's drop was 2.458%
+(VDD), near the north-east reassembly memory, and with 10.8 um a trial
+route read 1.456%. Both figures leave out the partitions' current. Counted
+with it, a drop run of the 10.8 um grid read 4.14% (VDD) and 4.20% (VSS),
+worst at ``u_port3``, so the top's 2.5% share does not hold yet.
 
 Clocking
 --------
@@ -583,6 +609,11 @@ file in a new session.
 The layout (``udf_top.gds``) merges the routed DEF with the kit's cell
 layouts and the partition's GDS, which the four instances take unchanged.
 The top's memories stay as their abstracts, as the partition's do.
+
+The top's sign-off configuration names the partition's GDS beside its
+abstract and views, so the sign-off run takes the four copies as hardened
+blocks. Its drop analysis then counts each copy with the power of the
+partition's own run.
 
 Flat timing
 -----------

@@ -247,9 +247,8 @@ Size
 ----
 
 The trial estimate was 24,000 cells per partition and 14,000 at the top,
-110,000 in all. The first synthesis corrects these figures, neither padded
-nor cut, in the section below. Planned sizes of the specification are 48,000
-cells for a partition and 28,000 for the top.
+110,000 in all. The first plan then set 48,000 cells for a partition and
+28,000 for the top.
 
 .. include:: size.rst
 
@@ -259,10 +258,15 @@ RTL freeze
 The RTL of both levels is frozen at commit ``3068aad``. From there on an RTL
 change needs a reason from a sign-off report, a review or a failing test,
 and its record in ``runs/`` names that reason. Coverage joins the landing
-checks from the freeze on. Two such changes are due: the parser's handling
-of a late codeword, on which the loss run fails, and the context unit's
-write-backs when two ports' bursts start together (*Dacnis-UDF verification
-plan*, Open failures).
+checks from the freeze on.
+
+Three RTL changes have followed the freeze. The parser carries the burst's
+layout with each stage (``cbacbce``), because the loss run failed without it.
+The context unit queues its write-backs (``0792441``), because the layouts
+run failed on the write-back pattern of two ports that share a context
+macro. The stitcher resets its merge state only on a local close
+(``9eb5d60``), for a fault that was found by reading the units. All three
+are described in *Dacnis-UDF verification plan*, section Faults found late.
 
 Floorplan
 ---------

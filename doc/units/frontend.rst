@@ -349,6 +349,9 @@ played with and without idle words against the same expected symbols.
    * - ``+test=long``
      - one XGS-PON burst of four allocations of 8191 words (607 codewords,
        index 0 to 606) at one word a cycle, then a short 10G-EPON burst
+   * - ``+test=switch``
+     - 33 bursts of alternating standards, 4 guard words apart, in which each
+       standard meets all 16 offsets right after a burst of the other
 
 The bench also counts codewords itself from ``burst_first`` and compares the
 count with the index in ``sym_info``, so an index that wraps fails even if
@@ -356,7 +359,19 @@ the vectors were wrong in the same way.
 A copy of ``udf_delin`` whose codeword count wraps at 512 passed the six
 other runs and failed ``long`` from codeword index 513 on.
 
-All seven runs pass in both simulators with these codeword ends.
+An assertion checks every burst-start decision. The registered hits must
+load the burst-active flag, the offset (one-hot and binary), the 10G-EPON
+block distance and the mode of the burst's queue entry in exactly the next
+cycle, and the first chunk must leave in that cycle with the same mode and
+offset or be pending. The assertion reads the hits and the decision
+registers inside the units by name. The switch run fails if either standard
+has not met every offset right after the other. ``+wrong_expect`` moves the
+expected decision to 2 cycles after the hits, and the bench then ends with
+``BENCH FAIL``. A copy with one register stage between the hits and the
+decision fails as well.
+
+All eight runs pass in both simulators, the first seven with these codeword
+ends.
 
 .. list-table::
    :header-rows: 1

@@ -38,7 +38,8 @@ Units
      - joins fragments, packs beats, writes the head and tail rings of one port
    * - ``udf_ctx``
      - 1
-     - residues in two 256x64 macros, open-frame and continuity flags in flops
+     - residues in two 256x64 macros with a write-back queue each,
+       open-frame and continuity flags in flops
    * - ``udf_egress``
      - 1
      - verdict history, round-robin over the ports, egress output buffer
@@ -134,6 +135,31 @@ ring was empty, plus one cycle for each other port's beat picked ahead of it
 (at most 3). An EOP beat can also wait for its verdict. The long wires from
 the west side to the east side run between P and P + 1 and between the S4
 logic and the FIFO, both from flop to flop.
+
+Context unit
+~~~~~~~~~~~~
+
+``udf_ctx`` keeps the residues of ports 0 and 1 in one 256x64 macro and
+those of ports 2 and 3 in the other. The macro address is the port's bit
+within its pair above the 7-bit source. Each macro serves one access per
+cycle, in this order: a retried read, then a first read with the two ports
+taking turns, then the oldest queued write-back.
+
+The write-backs of both ports of a pair wait in one queue of eight entries
+per macro. An entry holds the 8-bit macro address and the 64-bit context
+word, and each slot is loaded through its own ``udf_icg``. When both ports
+write back in the same cycle, the even port's entry goes first. The queue
+is written to the macro in order, in cycles without a read.
+
+A read of a source that has a queued entry gets the newest matching entry,
+in the cycle in which the macro's output would have arrived. The read
+timing, the latency of the table above and the egress order are therefore
+the same as without the queue.
+
+The queue has no full check, and a ninth entry would overwrite the oldest.
+A cycle model of a context macro peaked at five queued entries per macro
+in traffic that keeps the spacing rule of *Dacnis-UDF specification*,
+section Burst spacing.
 
 Descriptor path
 ---------------
@@ -462,6 +488,11 @@ the model in ``tb/macros``.
 the simulator. Removing the barrier makes it fail, and so does a stitcher that
 delivers the rest of a cut SDU as a new frame.
 
+The unit bench's traffic does not fill the write-back queue. The queue is
+checked at block level by the layouts case, which plays the write-back
+pattern of every pair of ports (*Dacnis-UDF verification plan*, section
+Faults found late).
+
 Size
 ----
 
@@ -469,8 +500,8 @@ A synthesis of ``udf_top`` at the slow corner with the partitions as black
 boxes gives 41,244 cells, 13,184 of them registers and 261 clock gates. The
 layout estimate meets the clock with 1 ps to spare, on the path from S4 of a
 stitcher to the clock gate of a ring FIFO slot. The count is well above the
-28,000 cells planned for the top. The units synthesized alone give the split
-below.
+28,000 cells of the first plan. The units synthesized alone give the split
+below. All of these figures predate the write-back queues.
 
 .. list-table::
    :header-rows: 1
@@ -481,7 +512,7 @@ below.
    * - ``udf_stitch`` (each of 4)
      - 6,909
      - 1,931
-   * - ``udf_ctx``
+   * - ``udf_ctx``, before the write-back queues
      - 5,567
      - 1,320
    * - ``udf_bdesc``
@@ -491,8 +522,12 @@ below.
      - 4,322
      - 410
 
-The ring FIFO slots, the descriptor queue entries and the pending
-write-backs each sit behind a ``udf_icg``, since they are wide banks written
-in few cycles, and this saves their hold muxes. Most of what remains is the
+The write-back queues replaced one pending write-back per port. They hold
+sixteen slots of 72 bits and add about 4,000 cells, which brings the top to
+45,470 cells at synthesis, over its size bar of 42,000.
+
+The ring FIFO slots, the descriptor queue entries and the write-back queue
+slots each sit behind a ``udf_icg``, since they are wide banks written in
+few cycles, and this saves their hold muxes. Most of what remains is the
 per-source flag tables (1,024 frame flags and 1,152 stitcher flags with their
 lookups), the 32:1 entry mux of the egress and the queue read muxes.
