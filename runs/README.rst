@@ -160,7 +160,27 @@ behind each record are in ``tools/logs``.
      - 0 (deck), 1 (routing rules)
      - 8,861 (top cells)
      - 40,683 (logic)
+   * - ``third_route``
+     - ``udf_port``
+     - detailed route, fill, GDS
+     - +15.5
+     - 0
+     - +10.3
+     - 0
+     - 0
+     - 9,364
+     - 56,123
+   * - ``third_route``
+     - ``udf_top``
+     - detailed route, fill, GDS
+     - +10.0
+     - 0
+     - +7.5
+     - 0
+     - 0
+     - 90,229
+     - 69,680
 
 The top's area includes its memories and the four partitions. Flat timing
-of both routed levels together is in the records ``top_first_route`` and
-``top_second_route``, and the first stepping B rounds in ``stepping_b_first_round``.
+of both routed levels together is in the records ``top_first_route``,
+``top_second_route`` and ``third_route``, and the first stepping B rounds in ``stepping_b_first_round``.
