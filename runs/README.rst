@@ -180,6 +180,26 @@ behind each record are in ``tools/logs``.
      - 0
      - 90,229
      - 69,680
+   * - ``port_third_signoff``
+     - ``udf_port``
+     - whole sign-off run of ``third_route``, SIGNOFF PASS
+     - +48.1
+     - 0
+     - +9.6
+     - 0
+     - 0
+     - 8,666
+     - 48,914 (logic)
+   * - ``top_third_signoff``
+     - ``udf_top``
+     - sign-off run of ``third_route`` without the deck; ir and size fail
+     - +10.7
+     - 0
+     - +8.1
+     - 0
+     - not run (deck), 0 (routing rules)
+     - 10,055 (top cells)
+     - 45,330 (logic)
 
 The top's area includes its memories and the four partitions. Flat timing
 of both routed levels together is in the records ``top_first_route``,

@@ -1,18 +1,18 @@
 name,figure,value
 udf_port,bench_cycles,27290
 udf_port,bench_sustained_words_per_kcycle,1000
-udf_port,cell_area_um2,8594.34
+udf_port,cell_area_um2,8666.42
 udf_port,core_area_um2,16901.6
 udf_port,die_area_um2,17258.1
 udf_port,excepted_endpoints,0
 udf_port,exceptions,2
-udf_port,hold_slack_ns,0.009064
+udf_port,hold_slack_ns,0.00957
 udf_port,period_ns,1.0416
-udf_port,power_mw,24.5807
-udf_port,setup_slack_ns,0.053789
-udf_port,synth_cells,48352
-udf_port,timed_endpoints,36608
-udf_port,wire_length_um,330828
+udf_port,power_mw,24.942
+udf_port,setup_slack_ns,0.048061
+udf_port,synth_cells,49007
+udf_port,timed_endpoints,37004
+udf_port,wire_length_um,332102
 udf_top,bench_cycles,27290
 udf_top,bench_sustained_words_per_kcycle,1000
 udf_top,cell_area_um2,8861.45
