@@ -257,19 +257,19 @@ between VDD and VSS, each feeding its strap at four points.
      - run
    * - ``udf_port``, stepping A
      - 0.5%
-     - 0.331% (VSS)
-     - 24.6 mW (11.0 mW in the memories)
-     - ``port_second_signoff``
-   * - ``udf_top``, stepping A
+     - 0.307% (VDD)
+     - 24.94 mW (11.0 mW in the memories)
+     - ``port_third_signoff``
+   * - ``udf_top``, stepping A, the partitions' current included
      - 2.5%
-     - 2.458% (VDD)
-     - 43.2 mW (29.3 mW in the memories and partitions)
-     - ``top_second_signoff``
+     - 4.27% (VSS), over the share
+     - 43.35 mW of the top, and 24.94 mW each partition
+     - ``top_third_signoff``
    * - both levels, stepping A
      - 3%
-     - 2.789%
+     - 4.57%, over the limit
      -
-     - ``top_second_signoff``
+     - ``port_third_signoff``, ``top_third_signoff``
    * - ``udf_port``, stepping B
      - 0.5%
      - 0.345% (VSS)
@@ -281,10 +281,11 @@ between VDD and VSS, each feeding its strap at four points.
      - not measured
      - none yet
 
-The top's stepping B round has had no power or drop run. Its stepping A drop
-leaves 0.04 points of its share, and the partition's drop rose by 4% from
-stepping A to stepping B. If the top's rises alike, it reaches about 2.56%,
-over its share, so this is the first figure to measure for stepping B. The
+The top's drop with the partitions' current is over its share already in
+stepping A, so the block is not signed off for power, and the chip's grid
+over the block should be planned against the drops above. It builds up
+where the partitions' current enters their M6 pins from the top's M7
+straps. The top's stepping B round has had no power or drop run. The
 timing views carry no power data.
 
 Views
