@@ -9,7 +9,7 @@ cd "$(dirname "$0")/.."
 # (model, function runs of both levels, reset check). Every tool takes its
 # thread count from its lane's share, so the lanes never ask for more than
 # CI_CORES between them.
-cores=${CI_CORES:-8}
+cores=${CI_CORES:-14}
 flow_cores=${CI_FLOW_CORES:-$(( (cores + 1) / 2 ))}
 function_cores=$(( cores > flow_cores ? cores - flow_cores : 1 ))
 
