@@ -4,7 +4,7 @@ SYNTH := gatesyn
 PNR := laypnr
 EQUIV := eqcheck
 SIM := poppy
-THREADS ?= 6
+THREADS ?= 8
 
 FLOW_HOME ?= /opt/orfs/flow
 ASAP7_LIBS := $(FLOW_HOME)/platforms/asap7/lib/NLDM
