@@ -8,6 +8,15 @@ east of the partitions) and the outline of the RTL freeze, which the
 partition's settings now hold. Every stage ran with 8 threads, the
 partition from 13:06 and the top from 14:43, each in about 15 minutes.
 
+A later ``make pictures`` in the default build folder found the stage
+stamps changed, since they hash the input paths with the build folder's
+name, and rebuilt the partition from the floorplan to its views and the
+top through placement, at the default of 6 threads. The sign-off runs read
+the 8-thread partition (its DEF was read at 15:16, before the rebuilt one
+replaced it, and its GDS was not rebuilt) and the 8-thread top route and
+GDS, so the figures in these records belong to the 8-thread layouts. The
+default thread count is now 8, so a clean build repeats them.
+
 .. figure:: top_third_placement.png
 
    Placed top of this run, drawn without wiring by ``flow/scripts/picture.py``
