@@ -45,13 +45,15 @@ come from the runs of commit `f7b24e1` (RTL of `9eb5d60`, flow of
 ## What is closed and what is open
 
 Closed: the full-size RTL of both levels with its specification, reference
-model and testbench; the loss run's parser fault, the context write-back
-fault and a stitcher fault found by reading, each fixed at its cause with
-the case that shows it; both levels floorplanned on the frozen outline,
+model and testbench; the loss run's parser fault and the context write-back
+fault, each fixed at its cause with the case that shows it, and a stitcher
+fault found by reading, fixed too; both levels floorplanned on the frozen outline,
 placed, clock-tree built, routed with no router violation and merged to
-GDS; the partition's whole sign-off run passes every check; the top's passes timing at every corner and mode, clocks, routing rules, LVS, equivalence, crossings, coverage, mutants and gate-level simulation; the whole-block scan shift through all 20 chains, the
-four-state reset check, the floorplan and SLVT checks; the hand-off views
-of both steppings (`make handoff`) and the integration notes.
+GDS; the partition's whole sign-off run passes every check; the top's passes timing at every corner and mode, clocks, routing rules, LVS, equivalence, crossings, coverage, mutants and gate-level simulation; the four-state reset check, the floorplan and SLVT
+checks on this layout; the hand-off rule for both steppings (`make
+handoff`, tried on the second route's databases) and the integration
+notes. The whole-block scan shift (`make scan-flush-top`) last passed on
+the second route and was not run on the third.
 
 Open (each is a row in `signoff/pending` with its figure):
 
@@ -63,7 +65,8 @@ Open (each is a row in `signoff/pending` with its figure):
 - flat timing misses hold at the fast corner by 6.48 ps on the input
   `bd_ready`, whose reference in flat timing is the mean clock arrival
   over both levels; the top's own hold is +8.1 ps;
-- the top's layout deck (drc) and levels check were not run on this layout;
+- the top's layout deck (drc), its levels check and the whole-block scan
+  shift were not run on this layout;
 - the burst queue fault outside the spacing rule, the missing cases for
   the two late faults, and unexamined mutant survivors (partition 91, 93,
   100, top 105);
