@@ -22,7 +22,7 @@ FLOW_COMMON := flow/settings/kit.tcl flow/scripts/load_views.tcl
 FLOORPLAN_SCRIPTS := flow/scripts/floorplan.tcl flow/scripts/pins.tcl flow/scripts/scan_swap.tcl
 PLACE_SCRIPTS := flow/scripts/place.tcl flow/scripts/scan_stitch.tcl flow/scripts/check_design.tcl
 
-.PHONY: all synth outline floorplan place route gds top-route top-gds flat-timing paths early early-port early-top equiv scan-flush scan-flush-top check-floorplan ci-flow ci signoff handoff eco eco-top flat-timing-b pictures clean FORCE
+.PHONY: all synth outline floorplan place route gds top-route top-gds flat-timing paths early early-port early-top equiv scan-flush scan-flush-top check-floorplan ci-flow ci signoff release handoff eco eco-top flat-timing-b pictures clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -443,3 +443,7 @@ ci:
 # checks
 signoff: gds top-gds eco-top
 	scripts/signoff.sh
+
+# The same runs under the release bars, which admit no open item
+release: gds top-gds eco-top
+	SIGNOFF_ARGS=--release scripts/signoff.sh

@@ -5,6 +5,9 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 cores=${SIGNOFF_CORES:-6}
+# SIGNOFF_ARGS=--record renews runs/signoff.csv; --release applies the
+# release bars
+read -r -a extra <<< "${SIGNOFF_ARGS:-}"
 passed=0
 failed=0
 failures=()
@@ -22,10 +25,10 @@ step() {
 }
 
 # The sign-off command, partition first
-step signoff-port signoff run signoff/udf_port.toml -j "$cores"
-step signoff-top signoff run signoff/udf_top.toml -j "$cores"
-step signoff-port-b signoff run signoff/udf_port_b.toml -j "$cores"
-step signoff-top-b signoff run signoff/udf_top_b.toml -j "$cores"
+step signoff-port signoff run signoff/udf_port.toml -j "$cores" "${extra[@]}"
+step signoff-top signoff run signoff/udf_top.toml -j "$cores" "${extra[@]}"
+step signoff-port-b signoff run signoff/udf_port_b.toml -j "$cores" "${extra[@]}"
+step signoff-top-b signoff run signoff/udf_top_b.toml -j "$cores" "${extra[@]}"
 
 # Own checks
 step flat-timing make flat-timing
