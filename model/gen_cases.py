@@ -833,6 +833,10 @@ def case_layouts():
     # Write-backs of every port pair, one pair at a time, both ways round where they share a macro
     for fresh_port, open_port in ((0, 1), (1, 0), (2, 3), (3, 2), (0, 2), (0, 3), (1, 2), (1, 3)):
         dense_writebacks(case, (-1, 0, 1), fresh_port, open_port, alone=True)
+
+    # Continuing fragments in consecutive cycles on both ports of each pair
+    short_layouts = (((3, False), (3, False), (3, False), (3, False)), ((4, True), (3, False), (3, False), (3, False)))
+    back_to_back_reads(case, short_layouts, (-2, -1, 0, 1, 2))
     return case
 
 
@@ -887,6 +891,38 @@ def dense_writebacks(case, offsets, fresh_port=0, open_port=1, alone=False):
             while xgs_total(False, [size for _, size, _ in regions]) % 216 < 60:
                 regions[-1] = (regions[-1][0], regions[-1][1] + 2, False)
             case.add(case.xgs_burst(port, onu, regions, split=False, preamble_bits=64), 20)
+
+
+def back_to_back_reads(case, layouts, offsets):
+    """Each port opens a frame in each of four allocations, then continues the four frames with
+    4-byte fragments whose first beats come in consecutive readout beats, so that it asks for two
+    context reads in back-to-back cycles. The odd port of each pair starts its continuing burst
+    offset cycles after the even one. The next burst ends the four frames and opens new ones, for
+    every layout and offset in turn."""
+    onu = 7
+    allocs = (28, 29, 30, 31)
+    for port in range(4):
+        case.onu(port, onu, 4)
+        for alloc in allocs:
+            case.source(port, alloc, sizes=(24, 48))
+    begin = max(case.port_free) + 100
+    for port in range(4):
+        opening = case.xgs_burst(port, onu, [(alloc, 5, False) for alloc in allocs], preamble_bits=64)
+        case.add(opening, begin - case.port_free[port])
+    plays = [(regions, offset) for regions in layouts for offset in offsets]
+    for index, (regions, offset) in enumerate(plays):
+        start = max(case.port_free) + 40 + abs(offset)
+        for port in range(4):
+            shift = offset if port % 2 else 0
+            continuing = [(alloc, size, dbru) for alloc, (size, dbru) in zip(allocs, regions)]
+            case.add(case.xgs_burst(port, onu, continuing, preamble_bits=64), start + shift - case.port_free[port])
+        for port in range(4):
+            ending = [(alloc, case.source(port, alloc).closing_size(False), False) for alloc in allocs]
+            if index + 1 < len(plays):
+                ending = [(alloc, size + 5, dbru) for alloc, size, dbru in ending]
+            while xgs_total(False, [size for _, size, _ in ending]) % 216 < 60:
+                ending[-1] = (ending[-1][0], ending[-1][1] + 2, False)
+            case.add(case.xgs_burst(port, onu, ending, split=index + 1 < len(plays), preamble_bits=64), 20)
 
 
 def lost_gap(case, port):

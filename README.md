@@ -76,7 +76,6 @@ Open (each is a row in `signoff/pending` with its figure):
   burst's queue entry), which needs a rule in the specification first.
 
 ## Building and testing
-## Building and testing
 
 The project needs these tools on the path: the sign-off command `signoff`
 (which judges every level; nothing in the project wraps or copies its
