@@ -1131,6 +1131,7 @@ def case_frames():
             case.add(burst, rng.randint(20, 200))
         close_sources(case, port, 40)
     late_behind_full_codeword(case, 2)
+    ends_in_consecutive_beats(case, 0)
     case.frame_check = True
     return case
 
@@ -1145,6 +1146,30 @@ def late_behind_full_codeword(case, port):
     case.add(full, 60)
     late = case.add(case.xgs_burst(port, 3, [(10, 1, True)], guard_words=0, preamble_bits=48))
     case.late.add(late.number)
+
+
+def ends_in_consecutive_beats(case, port):
+    """Two allocations of one burst each continue a frame from the burst before and end it in
+    consecutive readout beats, the first in word 0 of a beat and the second in word 1 of the next,
+    behind a header that spans the two. Residues of 3 and 7 bytes make each end give two ring
+    beats. The port starts 100 cycles after every other port's last word."""
+    onu = 7
+    first, second = 40, 41
+    case.onu(port, onu, 4)
+
+    def payload(length):
+        return bytes(case.rng.randrange(256) for _ in range(length))
+
+    opening = case.xgs_burst(port, onu, [
+        (first, 7, False, [XgemFrame(payload(19), False, 0x100 + first)]),
+        (second, 8, False, [XgemFrame(payload(23), False, 0x100 + second)]),
+    ], preamble_bits=64)
+    case.add(opening, max(case.port_free) + 100 - case.port_free[port])
+    ending = case.xgs_burst(port, onu, [
+        (first, 4, False, [XgemFrame(payload(8), True, 0x100 + first)]),
+        (second, 3, False, [XgemFrame(payload(4), True, 0x100 + second)]),
+    ], preamble_bits=64)
+    case.add(ending, 60)
 
 
 def queued_across_frames(case):
