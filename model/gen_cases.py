@@ -1149,25 +1149,29 @@ def late_behind_full_codeword(case, port):
 
 
 def ends_in_consecutive_beats(case, port):
-    """Two allocations of one burst each continue a frame from the burst before and end it in
-    consecutive readout beats, the first in word 0 of a beat and the second in word 1 of the next,
-    behind a header that spans the two. Residues of 3 and 7 bytes make each end give two ring
-    beats. The port starts 100 cycles after every other port's last word."""
+    """Four allocations of one burst each continue a frame from the burst before and end it. The
+    first ends in word 0 of a readout beat and the second in word 1 of the next, behind a header
+    that spans the two. The third's header fills the next beat, the third ends in word 0 of the
+    beat after it and the fourth in word 1 of the next. Residues of 3, 7, 5 and 6 bytes make each
+    end give two ring beats, so four such cycles come with only one cycle without a beat among
+    them. The port starts 100 cycles after every other port's last word."""
     onu = 7
-    first, second = 40, 41
+    allocs = (40, 41, 42, 43)
     case.onu(port, onu, 4)
 
     def payload(length):
         return bytes(case.rng.randrange(256) for _ in range(length))
 
+    opened = (19, 23, 21, 22)
     opening = case.xgs_burst(port, onu, [
-        (first, 7, False, [XgemFrame(payload(19), False, 0x100 + first)]),
-        (second, 8, False, [XgemFrame(payload(23), False, 0x100 + second)]),
+        (alloc, (8 + length + 3) // 4, False, [XgemFrame(payload(length), False, 0x100 + alloc)])
+        for alloc, length in zip(allocs, opened)
     ], preamble_bits=64)
     case.add(opening, max(case.port_free) + 100 - case.port_free[port])
+    closed = (8, 4, 4, 4)
     ending = case.xgs_burst(port, onu, [
-        (first, 4, False, [XgemFrame(payload(8), True, 0x100 + first)]),
-        (second, 3, False, [XgemFrame(payload(4), True, 0x100 + second)]),
+        (alloc, (8 + length) // 4, False, [XgemFrame(payload(length), True, 0x100 + alloc)])
+        for alloc, length in zip(allocs, closed)
     ], preamble_bits=64)
     case.add(ending, 60)
 

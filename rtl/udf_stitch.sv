@@ -616,29 +616,46 @@ module udf_stitch (
     wb_data   <= {4'd0, next_sop, next_count, next_residue[63:8]};
   end
 
-  // Spill register
+  // Spill queue
 
-  // A frame end can give two beats in one cycle, and the second waits here
-  // for the next cycle. The next fragment needs a header or start cycle
-  // first, so the spill is free again before it can give two beats.
-  logic            spill_valid;
-  logic [ENTRY:0]  spill;
-  logic            write_valid;
-  logic [ENTRY:0]  write_item;
+  // A frame end can give two beats in one cycle, and the ring takes one a
+  // cycle. In one burst, four continued frames with residues of 5 to 7
+  // bytes can end in four such cycles with a single header beat among them,
+  // so up to three beats wait here, oldest first.
+  localparam int SPILL = 3;
 
-  assign write_valid = spill_valid || out0_valid;
-  assign write_item  = spill_valid ? spill : {s4_ring, out0};
+  logic [1:0]                 spill_count;
+  logic [SPILL-1:0][ENTRY:0]  spill;
+  logic [SPILL+1:0][ENTRY:0]  pending;
+  logic [2:0]                 pending_count;
+  logic                       write_valid;
+  logic [ENTRY:0]             write_item;
+
+  always_comb begin
+    pending = '0;
+    for (int i = 0; i < SPILL; i++) begin
+      pending[i] = spill[i];
+    end
+    pending[3'(spill_count)]        = {s4_ring, out0};
+    pending[3'(spill_count) + 3'd1] = {s4_ring, out1};
+    pending_count = 3'(spill_count) + 3'(out0_valid) + 3'(out1_valid);
+  end
+
+  assign write_valid = pending_count != 3'd0;
+  assign write_item  = pending[0];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      spill_valid <= 1'b0;
+      spill_count <= '0;
     end else begin
-      spill_valid <= spill_valid ? out0_valid : out1_valid;
+      spill_count <= write_valid ? 2'(pending_count - 3'd1) : 2'd0;
     end
   end
 
   always_ff @(posedge clk) begin
-    spill <= spill_valid ? {s4_ring, out0} : {s4_ring, out1};
+    for (int i = 0; i < SPILL; i++) begin
+      spill[i] <= pending[i + 1];
+    end
   end
 
   // Head and tail rings

@@ -79,8 +79,11 @@ continuing first beat, nothing for a new frame, and the stitcher's own
 residue register otherwise. The merge joins the residue (0 to 7 bytes) and
 the beat (0 to 8 bytes) into up to 15 bytes, sends a full 8-byte beat when
 there is one and keeps the rest. At the end of a frame the rest goes out as
-the EOP beat, so a frame end can give two beats in one cycle, and the second
-waits in a one-entry spill register. At the end of a fragment that does not
+the EOP beat, so a frame end can give two beats in one cycle. The rings take
+one beat a cycle, and the extra beats wait in a three-entry spill queue. In
+one burst, four continued frames with residues of 5 to 7 bytes can end in
+four such cycles with a single header beat among them, which leaves three
+beats waiting (the ``frames`` case plays it). At the end of a fragment that does not
 end its frame (``frag_lf`` low) the residue and the pending-SOP bit are
 written back to the context macro.
 
@@ -272,7 +275,7 @@ and clears the table whenever the tail ring is empty. A false mark only costs
 a barrier.
 
 A fragment whose beat finds its ring with fewer free entries than the margin
-(12, for the beats in S2 to S4 and the spill) is dropped from that beat to its
+(12, for the beats in S2 to S4, the spill queue and a close beat) is dropped from that beat to its
 end, and ``ring_drops<p>`` counts its frame. If the frame has already
 delivered bytes, the stitcher then writes a close beat of one zero byte with
 ``eg_err``, which uses the margin. A frame that has delivered nothing gives
@@ -436,9 +439,6 @@ Rules the top relies on
    * - a lost event comes between fragments, and between bursts for a lost
        burst
      - it waits for an empty pipeline
-   * - a fragment is preceded by a cycle without a beat (a header or start
-       block)
-     - the spill register holds one extra beat
    * - the verdict of codeword c reaches the top before the beats of c + 1
      - the stitcher reads it on a change of codeword
    * - a partition answers a register access within 30 cycles
@@ -485,7 +485,10 @@ the model in ``tb/macros``.
        mid-traffic with no offer while it lasts
 
 ``udf_top_units_tb`` passed with 20 seeds in Verilator and with several in
-the simulator. Removing the barrier makes it fail, and so does a stitcher that
+the simulator. From a random start state (``+verilator+rand+reset+2``) seed
+14 failed the four-port latency check, because the bench took the undefined
+``eg_valid`` of the first reset cycle for a beat. Its monitor now ignores
+cycles in reset, and 40 seeds pass from a random start state. Removing the barrier makes it fail, and so does a stitcher that
 delivers the rest of a cut SDU as a new frame.
 
 The unit bench's traffic does not fill the write-back queue. The queue is

@@ -511,7 +511,7 @@ module udf_top_units_tb;
     if (m_frag_valid[0] && m_frag_alloc[0] == 7'd70 && m_frag_sof[0] && race_in < 0) begin
       race_in = cycle;
     end
-    if (eg_valid && eg_ready && eg_sop && eg_source >= 7'd70 && eg_source <= 7'd73) begin
+    if (rst_core_n && eg_valid && eg_ready && eg_sop && eg_source >= 7'd70 && eg_source <= 7'd73) begin
       race_out.push_back(cycle);
     end
   end
