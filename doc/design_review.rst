@@ -184,3 +184,33 @@ Second review
        with its frame, and each partition keeps the counts of four frames.
      - Run ``frames`` (a burst queued before the next frame's record, counts
        with their upper bits set).
+
+Open case
+---------
+
+The bench found one more fault of the plan after the second review. Its fix
+changes the partition's pins, so it waits for a change of the plan and a
+review of that change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 30
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 19
+     - Each context macro serves one access a cycle for two ports. Four
+       12-byte allocations on both ports of a pair ask for eight context
+       reads within five cycles, so the last one needs four tries, and the
+       stitcher gives two. One read in 13 plays was lost, and its frame was
+       merged with another source's residue.
+     - high
+     - None in this release. The latency table leaves no stage to wait in,
+       so the reads must start earlier, from the parser, which knows a
+       burst's allocations before its first fragment. That adds partition
+       pins.
+     - Runs ``layouts`` and ``gaps`` with the layouts case, which fail
+       (*Dacnis-UDF verification plan*, section Failing runs).

@@ -1,5 +1,5 @@
 The 48,000 and 28,000 cells of the first plan were trial figures as well.
-The plan of record is the size that synthesis gives for the frozen RTL,
+The plan of record is the size that synthesis gives for the current RTL,
 neither padded nor cut. Counts are cells of the synthesized netlists without
 memories and partition boxes, unless a table says otherwise.
 
@@ -10,6 +10,7 @@ memories and partition boxes, unless a table says otherwise.
      - trial estimate
      - first plan
      - first synthesis
+     - RTL freeze
      - plan of record
      - size bar
    * - ``udf_port``
@@ -17,40 +18,77 @@ memories and partition boxes, unless a table says otherwise.
      - 48,000
      - 55,019
      - 48,352
+     - 49,007
      - 72,000
    * - ``udf_top``
      - 14,000
      - 28,000
      - 39,600
      - 40,688
+     - 48,034
      - 42,000
    * - design (four partitions and the top)
      - 110,000
      - 220,000
      - 259,676
      - 234,096
+     - 244,062
      -
 
 The plan of record comes from the netlists ``build/udf_port/synth/synth.v``
-and ``build/udf_top/synth/synth.v``, whose reports count 48,354 and 40,698
-cells with the partition's two memories and the top's six memories and four
-partitions. These are the netlists that the runs ``port_second_signoff`` and
-``top_second_signoff`` checked. The first synthesis came before clock gating
-and counts the memories and partition boxes too (runs
-``port_first_placement`` and ``top_first_placement``).
+and ``build/udf_top/synth/synth.v`` of commit ``0081bb9``, built by ``make``
+in an empty build folder. Their reports count 49,009 and 48,044 cells with
+the partition's two memories and the top's six memories and four
+partitions. The RTL freeze column gives the netlists that the runs
+``port_second_signoff`` and ``top_second_signoff`` checked. The first
+synthesis came before clock gating and counts the memories and partition
+boxes too (runs ``port_first_placement`` and ``top_first_placement``).
+
+.. list-table:: Plan of record by kind of cell
+   :header-rows: 1
+
+   * - level
+     - cells
+     - buffers
+     - ties
+     - counted by the size check
+     - registers
+     - clock gates
+   * - ``udf_port``
+     - 49,007
+     - 91
+     - 2
+     - 48,914
+     - 8,690
+     - 781
+   * - ``udf_top``
+     - 48,034
+     - 158
+     - 1
+     - 47,875
+     - 14,858
+     - 375
+
+Synthesis adds all of the partition's clock gates. Of the top's 375, 80 are
+placed by its RTL through ``udf_icg`` (one for each ring slot, descriptor
+queue entry and write-back queue entry), and synthesis adds the other 295.
 
 The sign-off limits keep 48,000 and 28,000 as their planned size, and the
 size check allows 1.5 times that. The check leaves buffers and ties out, so
-it counts 48,285 cells in the partition and 40,683 in the top. The top has
-therefore 1,317 cells (3%) left under its bar of 42,000, and the partition
-23,715. The check reads the synthesized netlist, so buffers that the layout
-or an ECO round adds never count, but any logic added to the top must fit
-in those 1,317 cells.
+it counts 48,914 cells in the partition and 47,875 in the top. Leaving out
+every ``BUF`` and ``TIE`` cell gives exactly the partition's count in its
+sign-off runs. The check reads the synthesized netlist, so buffers that the
+layout or an ECO round adds never count.
+
+The partition has 23,086 cells left under its bar. The top is 5,875 cells
+(14%) over its bar of 42,000, and its size check fails. The context unit's
+write-back queues and the stitchers' spill queues put it there, as the
+section Size after the late fixes shows.
 
 Flops of the top
 ~~~~~~~~~~~~~~~~
 
-Of the top's 40,688 cells, 13,184 are flops. Synthesis names each flop
+Of the top's 48,034 cells, 14,858 are flops. Synthesis names each flop
 after its RTL register (``u_stitch0.spill[86]``, for example), so we
 counted the flat netlist ``build/udf_top/synth/synth.v`` by unit and
 register. Each of its flops is in exactly one row of the second table.
@@ -63,13 +101,13 @@ register. Each of its flops is in exactly one row of the second table.
      - flops
    * - ``udf_stitch``
      - ``u_stitch0`` to ``u_stitch3``
-     - 7,872 (1,968 each)
+     - 8,652 (2,163 each)
    * - ``udf_bdesc``
      - ``u_bdesc``
      - 2,812
    * - ``udf_ctx``
      - ``u_ctx``
-     - 1,320
+     - 2,214
    * - ``udf_egress``
      - ``u_egress``
      - 410
@@ -90,7 +128,7 @@ register. Each of its flops is in exactly one row of the second table.
      - 4
    * - all
      -
-     - 13,184
+     - 14,858
 
 The second table gives each group of registers and the reason it is held in
 flops rather than in a memory. The stitcher rows add up all four ports.
@@ -116,14 +154,19 @@ flops rather than in a memory. The stitcher rows add up all four ports.
      - Pipeline stages P + 1 to P + 4 of the fragment path, rewritten in
        every cycle.
    * - ``udf_stitch``
+     - spill queue (``spill``), three 97-bit entries per port, and its count
+     - 1,172
+     - Two beats can enter and one leave in the same cycle, and every entry
+       moves up one place when the oldest leaves.
+   * - ``udf_stitch``
      - per-source tables (``discard``, ``frame_bad``, ``in_tail``)
      - 1,152
      - Reset clears them. In one cycle ``frame_bad`` is read for one source
        and written for up to five (the beat's and four pending verdicts),
        and ``in_tail`` is cleared whole.
    * - ``udf_stitch``
-     - residue, spill register and write-back word
-     - 956
+     - residue, write-back word and their flags
+     - 564
      - Single words, read and written in every cycle.
    * - ``udf_stitch``
      - ring pointers and counts, fragment state
@@ -159,19 +202,20 @@ flops rather than in a memory. The stitcher rows add up all four ports.
      - 69
      - Control state that reset must clear.
    * - ``udf_ctx``
+     - write-back queues, eight 72-bit entries (``address``, ``data``) for
+       each of the two macros
+     - 1,152
+     - A read needs the newest queued entry of its source in the same cycle,
+       which takes a match across all entries.
+   * - ``udf_ctx``
      - open-frame and continuity-unknown flags, 128 of each per port
      - 1,024
      - Reset clears them, since a context word is used only when its flag
        is set. Each of the four stitchers reads and writes its source's
        flags in the same cycle.
    * - ``udf_ctx``
-     - pending write-backs (``pend_*``)
-     - 288
-     - Each one waits for a free macro cycle and is compared with every read
-       of the port in that time, to be forwarded to it.
-   * - ``udf_ctx``
-     - turns, forward flags
-     - 8
+     - queue pointers and valid bits, turns, forward flags and slots
+     - 38
      - Control state.
    * - ``udf_egress``
      - ``eg_*`` (``out_beat``) and two 79-bit skid entries
@@ -218,10 +262,11 @@ flops rather than in a memory. The stitcher rows add up all four ports.
      - 10
      - Synchronizer stages.
 
-Three quarters of the flops sit in the stitchers and the descriptor queues.
-Of the large groups only the descriptor queues could move into memories,
-and at the cost of eight two-port macros. The RTL and the memory placement
-are frozen, so they stay in flops, each entry behind its own clock gate.
+Nearly three quarters of the flops sit in the stitchers and the descriptor
+queues. Of the large groups only the descriptor queues could move into
+memories, and at the cost of eight two-port macros. The RTL and the memory
+placement are frozen, so they stay in flops, each entry behind its own clock
+gate.
 
 .. list-table:: Outlines
    :header-rows: 1
@@ -271,10 +316,11 @@ and the die follows from it.
 Size after the late fixes
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The tables above describe the netlists of the RTL freeze. The fixes that
-followed (the parser's per-stage burst layout, the context unit's
-write-back queues and the stitcher's merge state) changed both levels. The
-netlists of the run ``fourth_route`` count, in the size check's terms:
+The outlines and routed levels above describe the layouts of the RTL
+freeze. The fixes that followed changed both levels. The parser's per-stage
+burst layout, the context unit's write-back queues and the stitcher's merge
+state came before the run ``fourth_route``, and the stitcher's spill queue
+came with commit ``0081bb9``. In the size check's terms the netlists count:
 
 .. list-table::
    :header-rows: 1
@@ -282,24 +328,36 @@ netlists of the run ``fourth_route`` count, in the size check's terms:
    * - level
      - RTL freeze
      - fourth route
+     - plan of record
      - size bar
    * - ``udf_port``
      - 48,285
+     - 48,914
      - 48,914
      - 72,000
    * - ``udf_top``
      - 40,683
      - 45,330
+     - 47,875
      - 42,000
 
-The top grew by 4,647 cells, all in the context unit: 906 flops (the two
-queues of eight 72-bit entries with their pointers) and some 3,700 gates
-of the queues' forwarding (the newest entry whose source matches a read,
-for each of the four ports) and write order. The top is
-therefore 3,330 cells over its bar, and the size check fails.
+The partition has not changed since the fourth route. The top grew by
+7,192 cells in two steps, and each step fixed lost data.
 
-Three attempts to bring it back under the bar were measured on synthesis
-of the same RTL, with the partition's views of the fourth route:
+The context unit's write-back queues (two queues of eight 72-bit entries
+with forwarding) fixed lost residue write-backs. They added 4,647 cells by
+the fourth route: 894 flops and some 3,700 gates of the queues' forwarding
+(the newest entry whose source matches a read, for each of the four ports)
+and write order. The top was then 3,330 cells over its bar.
+
+The spill queue in each stitcher holds three beats where the spill register
+held one, so it adds two 97-bit entries per stitcher. It fixed a beat that
+was lost when continued frames end in consecutive readout beats. It added
+2,545 cells, of which 780 are flops.
+
+Three attempts to bring the top back under the bar were measured on
+synthesis of the fourth route's RTL, before the spill queue, with the
+partition's views of the fourth route:
 
 .. list-table::
    :header-rows: 1
@@ -316,4 +374,5 @@ of the same RTL, with the partition's views of the fourth route:
 The queue's depth moves the count little, since the forwarding and order
 logic is built for every port whatever the depth, and five entries leave
 no room for close reads. Neither attempt reaches 42,000, so the top keeps
-the eight-entry queues and the size check stays open with 45,330 cells.
+the eight-entry queues. With the spill queues as well, the size check stays
+open with 47,875 cells.
