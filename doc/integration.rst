@@ -191,8 +191,9 @@ codeword is at a west pin to that codeword's first egress beat and its
 descriptor at the east pins. By the count of *Dacnis-UDF specification*,
 section Latency, it is at most 95 cycles, of which up to three are one cycle
 for each other port's beat or descriptor ahead in the round-robin. The
-testbench measured at most 94 cycles to the first beat and 92 to 94 cycles
-to the descriptor.
+testbench measured at most 95 cycles to the first beat (in the layouts
+run, where all four ports deliver in the same cycle) and 92 to 95 cycles to
+the descriptor, in the runs of ``fifth_signoff``.
 
 The constant that ranging subtracts is 96 cycles, the specification's bound.
 It is the only figure that holds for every burst, in both modes and in both
@@ -259,33 +260,36 @@ between VDD and VSS, each feeding its strap at four points.
      - 0.5%
      - 0.307% (VDD)
      - 24.94 mW (11.0 mW in the memories)
-     - ``port_fourth_signoff``
+     - ``fifth_signoff``
    * - ``udf_top``, stepping A, the partitions' current included
      - 2.5%
-     - 2.27% (VSS)
-     - 43.0 mW of the top, and 24.94 mW each partition
-     - ``top_fourth_signoff``
+     - 2.274% (VSS)
+     - 44.4 mW of the top, and 24.94 mW each partition
+     - ``fifth_signoff``
    * - both levels, stepping A
      - 3%
-     - 2.58%
+     - 2.581%
      -
-     - ``port_fourth_signoff``, ``top_fourth_signoff``
+     - ``fifth_signoff``
    * - ``udf_port``, stepping B
      - 0.5%
      - 0.316% (VDD)
      - 25.82 mW at 1.000 ns
-     - ``stepping_b_second_round``
-   * - ``udf_top``, stepping B
+     - ``fifth_signoff``
+   * - ``udf_top``, stepping B, the partitions' current included
      - 2.5%
-     - not measured
-     - not measured
-     - none yet
+     - 2.354% (VSS)
+     - 45.7 mW of the top at 1.000 ns, and 25.82 mW each partition
+     - ``fifth_signoff``
+   * - both levels, stepping B
+     - 3%
+     - 2.670%
+     -
+     - ``fifth_signoff``
 
 The drop builds up where the partitions' current enters their M6 pins from
 the top's M7 straps, and the top's grid lands a pair of M7 straps on the
-partitions' centre line for it. Stepping B's clock adds about 4% to the
-power, which would put the top near 2.36%, but the top's stepping B round
-has had no power or drop run. The timing views carry no power data.
+partitions' centre line for it. The timing views carry no power data.
 
 Views
 -----

@@ -280,8 +280,90 @@ behind each record are in ``tools/logs``.
      - 0
      - not measured
      - 64,079
+   * - ``fifth_route``
+     - ``udf_port``
+     - detailed route, fill, GDS; built again from empty, identical to ``fourth_route``
+     - +15.5
+     - 0
+     - +10.3
+     - 0
+     - 0
+     - 9,364
+     - 56,123
+   * - ``fifth_route``
+     - ``udf_top``
+     - detailed route, fill, GDS, with the spill queues
+     - +23.1
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - 86,333
+     - 66,972
+   * - ``stepping_b_third_round``
+     - ``udf_port``
+     - ECO round at 1.000 ns on ``fifth_route``
+     - +17.3 (1.000 ns)
+     - 0
+     - +10.2
+     - 0
+     - 0
+     - not measured
+     - 56,125
+   * - ``stepping_b_third_round``
+     - ``udf_top``
+     - ECO round at 1.000 ns on ``fifth_route``
+     - +15.6 (1.000 ns)
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - not measured
+     - 66,972
+   * - ``fifth_signoff``
+     - ``udf_port``
+     - whole sign-off run from an empty build folder, SIGNOFF OPEN (bench, coverage, mutants, gatesim)
+     - +48.1
+     - 0
+     - +9.6
+     - 0
+     - 0
+     - 8,666
+     - 48,914 (logic)
+   * - ``fifth_signoff``
+     - ``udf_top``
+     - whole sign-off run, SIGNOFF OPEN (the same, size and levels)
+     - +17.8
+     - 0
+     - +9.8
+     - 0
+     - 0 (deck, 202 windows), 0 (routing rules)
+     - 10,084 (top cells)
+     - 47,875 (logic)
+   * - ``fifth_signoff``
+     - ``udf_port_b``
+     - whole sign-off run of the round, SIGNOFF OPEN (bench, coverage, mutants, gatesim)
+     - +27.8 (1.000 ns)
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - not measured
+     - 48,914 (logic)
+   * - ``fifth_signoff``
+     - ``udf_top_b``
+     - whole sign-off run of the round, SIGNOFF OPEN (the same, size and levels)
+     - +13.4 (1.000 ns)
+     - 0
+     - +9.8
+     - 0
+     - 0
+     - not measured
+     - 47,875 (logic)
 
 The top's area includes its memories and the four partitions. Flat timing
 of both routed levels together is in the records ``top_first_route``,
-``top_second_route``, ``third_route`` and ``fourth_route``, and the stepping B
-rounds in ``stepping_b_first_round`` and ``stepping_b_second_round``.
+``top_second_route``, ``third_route``, ``fourth_route`` and
+``fifth_signoff``, and that of the stepping B rounds in
+``stepping_b_first_round``, ``stepping_b_second_round`` and
+``stepping_b_third_round``.

@@ -70,9 +70,10 @@ extracted parasitics::
    flat     slow  setup 24.7 ps  depth 17  u_port3/u_prof.reg_err -> u_regs.xrdata[13]  fanout
    flat     fast  hold   9.5 ps  depth  1  the partition's hold path
 
-The burst-start decision (registered hits to the codeword counter's
-reload) has +247.1 ps in the partition at 960 MHz and +205.5 ps at
-1.000 ns, and +230.5 ps flat.
+The burst-start decision has, in the partition, +352.5 ps from the
+registered hits to the offset select and +247.1 ps to the codeword
+counter's reload at 960 MHz, and +310.9 ps and +205.5 ps at 1.000 ns.
+Flat, the two paths have +335.8 ps and +230.5 ps at 960 MHz.
 
 The top's worst path is now the register read data from a partition
 through the read multiplexer of ``u_regs`` (1,235 ps of data path from the

@@ -29,31 +29,31 @@ udf_port_b,timed_endpoints,37004
 udf_port_b,wire_length_um,332175
 udf_top,bench_cycles,27290
 udf_top,bench_sustained_words_per_kcycle,1000
-udf_top,cell_area_um2,9578.32
+udf_top,cell_area_um2,10083.9
 udf_top,core_area_um2,96682.1
 udf_top,die_area_um2,98041.8
 udf_top,excepted_endpoints,612
 udf_top,exceptions,16
-udf_top,hold_slack_ns,0.008911
+udf_top,hold_slack_ns,0.009811
 udf_top,max_delays_ns,11.0416
 udf_top,period_ns,1.0416
-udf_top,power_mw,142.806
-udf_top,setup_slack_ns,0.032348
-udf_top,synth_cells,45460
-udf_top,timed_endpoints,60050
-udf_top,wire_length_um,523017
+udf_top,power_mw,144.165
+udf_top,setup_slack_ns,0.017769
+udf_top,synth_cells,48034
+udf_top,timed_endpoints,63170
+udf_top,wire_length_um,538210
 udf_top_b,bench_cycles,27290
 udf_top_b,bench_sustained_words_per_kcycle,1000
-udf_top_b,cell_area_um2,9630.43
+udf_top_b,cell_area_um2,10084.1
 udf_top_b,core_area_um2,96682.1
 udf_top_b,die_area_um2,98041.8
 udf_top_b,excepted_endpoints,612
 udf_top_b,exceptions,16
-udf_top_b,hold_slack_ns,0.009
+udf_top_b,hold_slack_ns,0.009819
 udf_top_b,max_delays_ns,11
 udf_top_b,period_ns,1
-udf_top_b,power_mw,147.544
-udf_top_b,setup_slack_ns,0.028162
-udf_top_b,synth_cells,45460
-udf_top_b,timed_endpoints,60050
-udf_top_b,wire_length_um,524994
+udf_top_b,power_mw,148.95
+udf_top_b,setup_slack_ns,0.013368
+udf_top_b,synth_cells,48034
+udf_top_b,timed_endpoints,63170
+udf_top_b,wire_length_um,538228
