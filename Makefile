@@ -2,6 +2,7 @@
 
 include tools/tools.mk
 include tools/reset_check.mk
+include tools/unit_benches.mk
 
 BUILD := build
 SIGNOFF := signoff
@@ -434,6 +435,12 @@ $(HANDOFF)/%/manifest.sha256: flow/scripts/views.tcl flow/settings/kit.tcl flow/
 
 clean:
 	rm -rf $(PORT) $(TOP) $(FLAT) $(BUILD)/signoff/udf_port.early $(BUILD)/signoff/udf_top.early
+
+# Unit benches, each with its own file list in tb/unit. The front end's and
+# the parser's benches play one generated case a run, chosen by plusarg.
+UNIT_BENCHES := udf_cfg_tb udf_delin_tb udf_gnt_tb udf_hec_tb udf_parse_tb udf_prof_tb udf_rsdec_tb udf_top_units_tb
+UNIT_CASES_udf_delin_tb := $(addprefix test=,offsets idle b2b b2bidle lost priority long switch)
+UNIT_CASES_udf_parse_tb := $(addprefix case=,xgs epon lost mixed reset)
 
 # Landing checks
 ci:

@@ -309,7 +309,9 @@ The unit testbench ``tb/unit/udf_rsdec_tb.sv`` drives the stimulus in
 ``tests/cases/unit_rsdec`` and checks every readout beat (data, byte count,
 flags and info), every verdict, the 70 and 83 cycle latencies of each burst's
 first codeword within the rule, and the number of ``cnt_late`` pulses. It
-ends with ``BENCH PASS`` or ``BENCH FAIL``. The files are written by
+ends with ``BENCH PASS`` or ``BENCH FAIL``. With ``+wrong_expect`` one
+expected data bit of the first beat is inverted, and the bench then ends with
+``BENCH FAIL`` (``make unit`` runs that control). The files are written by
 ``tests/unit/gen_rsdec.py`` from the reference model ``model/rs.py``, which
 implements the same algorithm with the same verdict rule. The expected bytes
 of an uncorrectable codeword's first 14 beats come from the model's

@@ -93,6 +93,11 @@ module udf_rsdec_tb;
     $readmemh({cases, "/expect_rd.hex"}, expect_rd, 0, beat_count - 1);
     $readmemh({cases, "/expect_vd.hex"}, expect_vd, 0, word_count - 1);
 
+    // Control run: one expected data bit of the first beat is wrong
+    if ($test$plusargs("wrong_expect")) begin
+      expect_rd[0][63] = !expect_rd[0][63];
+    end
+
     {sym_valid, sym_two, sym_first, sym_last, sym_data, sym_info} = '0;
     repeat (10) @(negedge clk);
     rst_n = 1'b1;

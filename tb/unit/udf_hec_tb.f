@@ -1,0 +1,2 @@
+rtl/udf_hec.sv
+tb/unit/udf_hec_tb.sv
