@@ -357,8 +357,11 @@ of an uncorrectable codeword's first 14 beats come from the model's
      - BENCH PASS, 156 codewords, 3067 beats, 117 latency checks, 3 late
    * - same, random start state
      - BENCH PASS
-   * - same, one expected byte changed
+   * - same, one expected byte changed by hand
      - BENCH FAIL at that beat
+   * - ``make unit``, the simulator, seeds 1 to 3 and ``+wrong_expect``
+     - BENCH PASS on every seed, BENCH FAIL with the control (codeword 0
+       beat 0)
 
 .. list-table:: First synthesis, slow corner, no layout
    :header-rows: 1
