@@ -360,6 +360,16 @@ behind each record are in ``tools/logs``.
      - 0
      - not measured
      - 47,875 (logic)
+   * - ``release_runs``
+     - all four
+     - whole sign-off runs with ``--release``, SIGNOFF FAIL on the open items of ``fifth_signoff`` alone
+     -
+     -
+     -
+     -
+     -
+     -
+     -
 
 The top's area includes its memories and the four partitions. Flat timing
 of both routed levels together is in the records ``top_first_route``,

@@ -146,5 +146,5 @@ Not run
 
 No run measured coverage or drew mutants, as said above, so the figures
 of ``port_fourth_tests`` and ``top_fourth_signoff`` are the last measured
-ones and are older than the spill queue. The release runs follow in
+ones and are older than the spill queue. The release runs are recorded in
 ``release_runs``.
