@@ -19,15 +19,16 @@ plays and merges a frame with another source's residue (the layouts case,
 which changes the partition's pins, and waits for a change of the plan.
 Because the partition's testbench runs the whole block, that fault keeps
 the bench, the gate-level simulation, the mutant draw and the coverage
-measurement open at every level and stepping, and the top's cell count
-stays over its bar. Every other check passes: `make signoff` from an empty
+measurement open at every level and stepping. Apart from it, the top's cell
+count stays over its bar. Every other check passes: `make signoff` from an empty
 build folder at commit `16341b9` gives SIGNOFF OPEN for `udf_port`,
 `udf_top`, `udf_port_b` and `udf_top_b`, with every open item in
 `signoff/pending`, and all 16 of the project's own checks pass
-(`fifth_signoff`). A second fault that the bench found, a beat lost when
-continued frames end in consecutive readout beats, is fixed by a spill
-queue in each stitcher (`fifth_route`). Figures come from the runs of
-commit `16341b9`, recorded in `runs/`.
+(`fifth_signoff`). A second fault, a beat lost when continued frames end
+in consecutive readout beats, was found by a new case and is fixed by a
+spill queue in each stitcher (`fifth_route`). Figures come from the runs of
+commit `16341b9`, recorded in `runs/`, and the unit benches from `make
+unit` at `c973e2e`.
 
 ## Targets and results
 
@@ -62,7 +63,8 @@ timing at every corner and mode, clocks, electrical rules, routing, the
 layout deck, LVS, equivalence, crossings, power and IR drop; stepping B's ECO
 rounds at 1.000 ns within 3% of each level, with their frozen and
 equivalence checks; flat timing, the four-state reset check, the scan shift
-through all 20 chains, the floorplan, SLVT and IR-sum checks; the hand-off
+through all 20 chains, the floorplan, SLVT and IR-sum checks; the eight
+unit benches with their wrong-expectation controls (`make unit`); the hand-off
 views of both steppings (`make handoff`, built on these databases) and the
 integration notes.
 
