@@ -6,9 +6,10 @@ build folder on a new machine, with 8 threads. The only change against
 ``fourth_route`` is the stitcher's spill queue of three entries, which
 fixes the beat that was lost when continued frames end in consecutive
 readout beats (*Dacnis-UDF verification plan*, section Faults found late).
-The partition's RTL did not change. The partition took 5 minutes from
-synthesis to its views, and the top 3 minutes from synthesis to its GDS,
-and the ECO rounds of stepping B followed in 2 minutes.
+The partition's RTL did not change. In the build of ``fifth_signoff`` the
+partition took 2 minutes from the start to its views, the top 2 minutes
+from synthesis to its GDS, and the ECO rounds of stepping B under a minute
+each, 5 minutes in all.
 
 The partition came out identical to the fourth route in every figure below
 and in its worst paths, as the pinned thread count should give, now on
