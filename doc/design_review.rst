@@ -185,12 +185,11 @@ Second review
      - Run ``frames`` (a burst queued before the next frame's record, counts
        with their upper bits set).
 
-Open case
----------
+Case found by the bench
+-----------------------
 
 The bench found one more fault of the plan after the second review. Its fix
-changes the partition's pins, so it waits for a change of the plan and a
-review of that change.
+adds pins to the partition, which the plan did not have.
 
 .. list-table::
    :header-rows: 1
@@ -208,9 +207,12 @@ review of that change.
        stitcher gives two. One read in 13 plays was lost, and its frame was
        merged with another source's residue.
      - high
-     - None in this release. The latency table leaves no stage to wait in,
-       so the reads must start earlier, from the parser, which knows a
-       burst's allocations before its first fragment. That adds partition
-       pins.
-     - Runs ``layouts`` and ``gaps`` with the layouts case, which fail
-       (*Dacnis-UDF verification plan*, section Failing runs).
+     - The parser names each burst's allocations to the top as context
+       hints (``hint_valid``, ``hint_alloc``), one a cycle from the burst's
+       first beat on, at least three cycles ahead of the first fragment.
+       The context unit reads them into four prefetch slots per port in
+       free macro cycles, and every write-back also updates the slots of
+       its source. A fragment's read takes its slot without the macro. No
+       stage is added, so the latency table is unchanged.
+     - Runs ``layouts`` and ``gaps`` with the layouts case; the top's and
+       the parser's unit benches (hints missing, replaced and overwritten).

@@ -101,6 +101,10 @@ Boundary
      - out
      - continuity of this allocation is lost: a lost burst (one event for
        each of its allocations) or a HEC failure
+   * - ``hint_valid``, ``hint_alloc[6:0]``
+     - out
+     - context hint: an allocation of a burst whose first beat has reached
+       the parser, one a cycle in burst order
    * - ``desc_valid``, ``desc_data[69:0]``
      - out
      - a descriptor, bits 69:0 of the top's descriptor layout

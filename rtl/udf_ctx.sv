@@ -1,8 +1,12 @@
 // Source contexts keep residues in two 256x64 macros (ports 0 and 1 in one,
-// 2 and 3 in the other) and the frame flags in flops. A retried read wins the
-// macro, then a first read with the ports taking turns. Write-backs of both
-// ports wait in one queue per macro and are written in order in cycles
-// without a read, and a read of a queued source gets the newest entry.
+// 2 and 3 in the other) and the frame flags in flops. Each port names the
+// allocations of a new burst ahead of its fragments, and their contexts are
+// read into four prefetch slots per port in cycles that no fragment needs.
+// A fragment's read takes its slot when the slot has the data, and otherwise
+// the macro, a retry first, then a first read with the ports taking turns.
+// Write-backs of both ports wait in one queue per macro and are written in
+// cycles without a read, a read of a queued source gets the newest entry, and
+// every write-back also updates the slots of its source.
 module udf_ctx (
   input  logic         clk,
   input  logic         rst_n,
@@ -16,6 +20,9 @@ module udf_ctx (
   input  logic [3:0]   cu_set,
   input  logic [3:0]   cu_clear,
 
+  input  logic [3:0]   hint_valid,
+  input  logic [27:0]  hint_source,
+
   input  logic [3:0]   read_request,
   input  logic [27:0]  read_source,
   input  logic [3:0]   read_retry,
@@ -23,6 +30,7 @@ module udf_ctx (
   output logic [3:0]   read_grant,
   output logic [3:0]   retry_grant,
   output logic [255:0] read_data,
+  output logic [255:0] retry_data,
 
   input  logic [3:0]   wb_valid,
   input  logic [27:0]  wb_source,
@@ -160,13 +168,142 @@ module udf_ctx (
     end
   end
 
+  // Prefetch slots, four per port in a ring that the hints fill in order.
+  // A slot waits for its read, is in flight in the cycle after the read
+  // won the macro, and then holds the data. A write-back of the slot's
+  // source overwrites the data at any time, and the read in flight is then
+  // not taken.
+  localparam int SLOTS = 4;
+
+  logic [4*SLOTS-1:0]       slot_valid;
+  logic [4*SLOTS-1:0]       slot_filled;
+  logic [4*SLOTS-1:0]       slot_flight;
+  logic [4*SLOTS-1:0][6:0]  slot_source;
+  logic [4*SLOTS-1:0][59:0] slot_data;
+  logic [1:0]               hint_ptr [0:3];
+  logic [4*SLOTS-1:0]       slot_hint;
+  logic [4*SLOTS-1:0]       slot_snoop;
+  logic [4*SLOTS-1:0]       slot_fetch;
+  logic [4*SLOTS-1:0]       slot_waiting;
+  logic [4*SLOTS-1:0]       slot_ready;
+
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      for (int k = 0; k < SLOTS; k++) begin
+        slot_hint[SLOTS*p+k]    = hint_valid[p] && hint_ptr[p] == 2'(k);
+        slot_snoop[SLOTS*p+k]   = wb_valid[p] && slot_valid[SLOTS*p+k] && slot_source[SLOTS*p+k] == wb_source[7*p +: 7];
+        slot_waiting[SLOTS*p+k] = slot_valid[SLOTS*p+k] && !slot_filled[SLOTS*p+k] && !slot_flight[SLOTS*p+k];
+        slot_ready[SLOTS*p+k]   = slot_valid[SLOTS*p+k] && (slot_filled[SLOTS*p+k] || slot_flight[SLOTS*p+k]);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slot_valid  <= '0;
+      slot_filled <= '0;
+      slot_flight <= '0;
+      for (int p = 0; p < 4; p++) begin
+        hint_ptr[p] <= '0;
+      end
+    end else begin
+      for (int s = 0; s < 4*SLOTS; s++) begin
+        if (slot_hint[s]) begin
+          slot_valid[s]  <= 1'b1;
+          slot_filled[s] <= 1'b0;
+          slot_flight[s] <= 1'b0;
+        end else if (slot_snoop[s] || slot_flight[s]) begin
+          slot_filled[s] <= 1'b1;
+          slot_flight[s] <= 1'b0;
+        end else if (slot_fetch[s]) begin
+          slot_flight[s] <= 1'b1;
+        end
+      end
+      for (int p = 0; p < 4; p++) begin
+        hint_ptr[p] <= hint_ptr[p] + 2'(hint_valid[p]);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < 4*SLOTS; s++) begin
+      if (slot_hint[s]) begin
+        slot_source[s] <= hint_source[7*(s/SLOTS) +: 7];
+      end
+    end
+  end
+
+  logic [63:0] fetched [0:1];
+
+  for (genvar s = 0; s < 4*SLOTS; s++) begin : g_prefetch
+    localparam int PORT = s / SLOTS;
+    logic        data_clk;
+    logic [59:0] data;
+
+    udf_icg u_icg (
+      .clk         (clk),
+      .enable      (slot_snoop[s] || slot_flight[s]),
+      .test_enable (scan_en),
+      .gated_clk   (data_clk)
+    );
+
+    always_ff @(posedge data_clk) begin
+      if (slot_snoop[s]) begin
+        data <= wb_data[64*PORT +: 60];
+      end else begin
+        data <= fetched[PORT/2][59:0];
+      end
+    end
+
+    assign slot_data[s] = data;
+  end
+
+  // Slot lookup of each first read, and the oldest waiting slot of each
+  // port for the next prefetch
+  logic [3:0]       read_hit;
+  logic [1:0]       hit_slot [0:3];
+  logic [3:0]       read_need;
+  logic [3:0]       prefetch_want;
+  logic [1:0]       prefetch_slot [0:3];
+  logic [1:0]       oldest;
+
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      read_hit[p] = 1'b0;
+      hit_slot[p] = '0;
+      for (int k = 0; k < SLOTS; k++) begin
+        if (slot_ready[SLOTS*p+k] && slot_source[SLOTS*p+k] == read_source[7*p +: 7]) begin
+          read_hit[p] = 1'b1;
+          hit_slot[p] = 2'(k);
+        end
+      end
+      read_need[p] = read_request[p] && !read_hit[p];
+
+      prefetch_want[p] = 1'b0;
+      prefetch_slot[p] = '0;
+      for (int j = SLOTS - 1; j >= 0; j--) begin
+        oldest = hint_ptr[p] + 2'(j);
+        if (slot_waiting[SLOTS*p + 32'(oldest)]) begin
+          prefetch_want[p] = 1'b1;
+          prefetch_slot[p] = oldest;
+        end
+      end
+    end
+  end
+
   // One macro per pair of ports
   logic [1:0]  turn;
+  logic [1:0]  prefetch_turn;
   logic [1:0]  forward;
   logic [2:0]  forward_slot [0:1];
   logic [3:0]  retry_match [0:1];
   logic [3:0]  read_match [0:3];
+  logic [3:0]  prefetch_match [0:1];
   logic [3:0]  grant_match [0:1];
+  logic [3:0]  macro_read;
+  logic [1:0]  prefetch_grant;
+  logic [1:0]  prefetch_odd;
+  logic [6:0]  prefetch_source [0:1];
   logic [1:0]  macro_ce;
   logic [1:0]  macro_we;
   logic [7:0]  macro_addr [0:1];
@@ -174,9 +311,18 @@ module udf_ctx (
   logic [63:0] macro_rd [0:1];
 
   always_comb begin
-    read_grant  = '0;
-    retry_grant = '0;
-    queue_pop   = '0;
+    for (int m = 0; m < 2; m++) begin
+      prefetch_odd[m]    = prefetch_want[2*m+1] && (prefetch_turn[m] || !prefetch_want[2*m]);
+      prefetch_source[m] = prefetch_odd[m] ? slot_source[SLOTS*(2*m+1) + 32'(prefetch_slot[2*m+1])]
+                                           : slot_source[SLOTS*(2*m) + 32'(prefetch_slot[2*m])];
+    end
+  end
+
+  always_comb begin
+    macro_read     = '0;
+    retry_grant    = '0;
+    prefetch_grant = '0;
+    queue_pop      = '0;
     for (int m = 0; m < 2; m++) begin
       macro_ce[m]   = 1'b0;
       macro_we[m]   = 1'b0;
@@ -190,14 +336,18 @@ module udf_ctx (
         retry_grant[2*m+1] = 1'b1;
         macro_ce[m]        = 1'b1;
         macro_addr[m]      = {1'b1, retry_source[7*(2*m+1) +: 7]};
-      end else if (read_request[2*m] && (!turn[m] || !read_request[2*m+1])) begin
-        read_grant[2*m] = 1'b1;
+      end else if (read_need[2*m] && (!turn[m] || !read_need[2*m+1])) begin
+        macro_read[2*m] = 1'b1;
         macro_ce[m]     = 1'b1;
         macro_addr[m]   = {1'b0, read_source[7*(2*m) +: 7]};
-      end else if (read_request[2*m+1]) begin
-        read_grant[2*m+1] = 1'b1;
+      end else if (read_need[2*m+1]) begin
+        macro_read[2*m+1] = 1'b1;
         macro_ce[m]       = 1'b1;
         macro_addr[m]     = {1'b1, read_source[7*(2*m+1) +: 7]};
+      end else if (prefetch_want[2*m] || prefetch_want[2*m+1]) begin
+        prefetch_grant[m] = 1'b1;
+        macro_ce[m]       = 1'b1;
+        macro_addr[m]     = {prefetch_odd[m], prefetch_source[m]};
       end else if (queue_valid[m][queue_head[m]]) begin
         queue_pop[m]  = 1'b1;
         macro_ce[m]   = 1'b1;
@@ -205,21 +355,39 @@ module udf_ctx (
         macro_addr[m] = entry_address[QUEUE*m + 32'(queue_head[m])];
       end
     end
+    read_grant = macro_read | (read_request & read_hit);
+  end
+
+  // A slot goes in flight when its prefetch wins the macro, or when a read
+  // or retry of its source does, and takes that read's data.
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      for (int k = 0; k < SLOTS; k++) begin
+        slot_fetch[SLOTS*p+k] = slot_waiting[SLOTS*p+k] && (
+          (prefetch_grant[p/2] && prefetch_odd[p/2] == 1'(p % 2) && prefetch_slot[p] == 2'(k)) ||
+          (macro_read[p] && slot_source[SLOTS*p+k] == read_source[7*p +: 7]) ||
+          (retry_grant[p] && slot_source[SLOTS*p+k] == retry_source[7*p +: 7]));
+      end
+    end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      turn <= '0;
+      turn          <= '0;
+      prefetch_turn <= '0;
     end else begin
       for (int m = 0; m < 2; m++) begin
-        if (read_grant[2*m] || read_grant[2*m+1]) begin
-          turn[m] <= read_grant[2*m];
+        if (macro_read[2*m] || macro_read[2*m+1]) begin
+          turn[m] <= macro_read[2*m];
+        end
+        if (prefetch_grant[m]) begin
+          prefetch_turn[m] <= !prefetch_odd[m];
         end
       end
     end
   end
 
-  // Queue lookup for each read that can win the macro. The matches are
+  // Queue lookup for each access that can win the macro. The matches are
   // taken before the grant, which arrives late through the flag lookup.
   always_comb begin
     for (int m = 0; m < 2; m++) begin
@@ -230,6 +398,8 @@ module udf_ctx (
         retry_match[m] = newest_match(queue_valid[m], entry_address[QUEUE*m +: QUEUE], queue_head[m],
                                       {1'b1, retry_source[7*(2*m+1) +: 7]});
       end
+      prefetch_match[m] = newest_match(queue_valid[m], entry_address[QUEUE*m +: QUEUE], queue_head[m],
+                                       {prefetch_odd[m], prefetch_source[m]});
     end
     for (int p = 0; p < 4; p++) begin
       read_match[p] = newest_match(queue_valid[p/2], entry_address[QUEUE*(p/2) +: QUEUE], queue_head[p/2],
@@ -238,10 +408,12 @@ module udf_ctx (
     for (int m = 0; m < 2; m++) begin
       if (retry_grant[2*m] || retry_grant[2*m+1]) begin
         grant_match[m] = retry_match[m];
-      end else if (read_grant[2*m]) begin
+      end else if (macro_read[2*m]) begin
         grant_match[m] = read_match[2*m];
-      end else if (read_grant[2*m+1]) begin
+      end else if (macro_read[2*m+1]) begin
         grant_match[m] = read_match[2*m+1];
+      end else if (prefetch_grant[m]) begin
+        grant_match[m] = prefetch_match[m];
       end else begin
         grant_match[m] = '0;
       end
@@ -250,10 +422,17 @@ module udf_ctx (
 
   // A granted read pops nothing, so the matched entry is still in place in
   // the next cycle.
+  logic [3:0] from_slot;
+  logic [1:0] from_slot_index [0:3];
+
   always_ff @(posedge clk) begin
     for (int m = 0; m < 2; m++) begin
       forward[m]      <= grant_match[m][3];
       forward_slot[m] <= grant_match[m][2:0];
+    end
+    for (int p = 0; p < 4; p++) begin
+      from_slot[p]       <= read_request[p] && read_hit[p];
+      from_slot_index[p] <= hit_slot[p];
     end
   end
 
@@ -275,9 +454,15 @@ module udf_ctx (
     .rd_out  (macro_rd[1])
   );
 
+  // A read that took a slot and a retry of the same port can both be
+  // granted in one cycle, so the retry's data has a bus of its own.
   always_comb begin
+    for (int m = 0; m < 2; m++) begin
+      fetched[m] = forward[m] ? entry_data[QUEUE*m + 32'(forward_slot[m])] : macro_rd[m];
+    end
     for (int p = 0; p < 4; p++) begin
-      read_data[64*p +: 64] = forward[p/2] ? entry_data[QUEUE*(p/2) + 32'(forward_slot[p/2])] : macro_rd[p/2];
+      read_data[64*p +: 64]  = from_slot[p] ? {4'd0, slot_data[SLOTS*p + 32'(from_slot_index[p])]} : fetched[p/2];
+      retry_data[64*p +: 64] = fetched[p/2];
     end
   end
 

@@ -57,6 +57,9 @@ module udf_parse (
   output logic        lost_valid,
   output logic [6:0]  lost_alloc,
 
+  output logic        hint_valid,
+  output logic [6:0]  hint_alloc,
+
   output logic        desc_valid,
   output logic [69:0] desc_data,
 
@@ -128,6 +131,38 @@ module udf_parse (
       s1_indexes <= {burst_alloc3, burst_alloc2, burst_alloc1, burst_alloc0};
       s1_sizes   <= {burst_size3, burst_size2, burst_size1, burst_size0};
       s1_dbru    <= {burst_dbru3, burst_dbru2, burst_dbru1, burst_dbru0};
+    end
+  end
+
+  // Context hints
+  // Each allocation of a new burst is named to the top, one a cycle from the
+  // burst's first beat on, so that its context is read before the first
+  // fragment leaves. A burst that starts while hints are still going out
+  // takes the register over, and the top reads any allocation that missed
+  // its hint when the fragment arrives.
+  logic [20:0] hint_rest;
+  logic [1:0]  hint_left;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      hint_valid <= 1'b0;
+      hint_left  <= '0;
+    end else if (burst_start) begin
+      hint_valid <= 1'b1;
+      hint_left  <= burst_allocs;
+    end else begin
+      hint_valid <= hint_left != 2'd0;
+      hint_left  <= hint_left - 2'(hint_left != 2'd0);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (burst_start) begin
+      hint_alloc <= burst_alloc0;
+      hint_rest  <= {burst_alloc3, burst_alloc2, burst_alloc1};
+    end else begin
+      hint_alloc <= hint_rest[6:0];
+      hint_rest  <= {7'd0, hint_rest[20:7]};
     end
   end
 

@@ -42,6 +42,8 @@ module udf_port (
 
   output logic        lost_valid,
   output logic [6:0]  lost_alloc,
+  output logic        hint_valid,
+  output logic [6:0]  hint_alloc,
 
   output logic        desc_valid,
   output logic [69:0] desc_data
@@ -300,6 +302,8 @@ module udf_port (
     .frag_cw       (frag_cw),
     .lost_valid    (lost_valid),
     .lost_alloc    (lost_alloc),
+    .hint_valid    (hint_valid),
+    .hint_alloc    (hint_alloc),
     .desc_valid    (desc_valid),
     .desc_data     (desc_data),
     .upd_req       (upd_req),

@@ -40,6 +40,7 @@ module udf_stitch (
   input  logic           read_grant,
   input  logic           retry_grant,
   input  logic [63:0]    read_data,
+  input  logic [63:0]    retry_data,
   output logic           wb_valid,
   output logic [6:0]     wb_source,
   output logic [63:0]    wb_data,
@@ -464,7 +465,7 @@ module udf_stitch (
     s4_ring        <= s3_ring;
     s4_source      <= s3_source;
     s4_cw          <= s3_cw;
-    s4_context     <= s3_retried ? read_data : s3_context;
+    s4_context     <= s3_retried ? retry_data : s3_context;
   end
 
   // Merge stage (S4)

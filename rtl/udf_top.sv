@@ -100,6 +100,9 @@ module udf_top (
   logic [3:0]    read_grant;
   logic [3:0]    retry_grant;
   logic [255:0]  read_data;
+  logic [255:0]  retry_data;
+  logic [3:0]    hint_valid;
+  logic [27:0]   hint_alloc;
   logic [3:0]    wb_valid;
   logic [27:0]   wb_source;
   logic [255:0]  wb_data;
@@ -175,6 +178,8 @@ module udf_top (
     .frag_cw     (frag_cw[0]),
     .lost_valid  (lost_valid[0]),
     .lost_alloc  (lost_alloc[0]),
+    .hint_valid  (hint_valid[0]),
+    .hint_alloc  (hint_alloc[6:0]),
     .desc_valid  (desc_valid[0]),
     .desc_data   (desc_data[69:0])
   );
@@ -213,6 +218,8 @@ module udf_top (
     .frag_cw     (frag_cw[1]),
     .lost_valid  (lost_valid[1]),
     .lost_alloc  (lost_alloc[1]),
+    .hint_valid  (hint_valid[1]),
+    .hint_alloc  (hint_alloc[13:7]),
     .desc_valid  (desc_valid[1]),
     .desc_data   (desc_data[139:70])
   );
@@ -251,6 +258,8 @@ module udf_top (
     .frag_cw     (frag_cw[2]),
     .lost_valid  (lost_valid[2]),
     .lost_alloc  (lost_alloc[2]),
+    .hint_valid  (hint_valid[2]),
+    .hint_alloc  (hint_alloc[20:14]),
     .desc_valid  (desc_valid[2]),
     .desc_data   (desc_data[209:140])
   );
@@ -289,6 +298,8 @@ module udf_top (
     .frag_cw     (frag_cw[3]),
     .lost_valid  (lost_valid[3]),
     .lost_alloc  (lost_alloc[3]),
+    .hint_valid  (hint_valid[3]),
+    .hint_alloc  (hint_alloc[27:21]),
     .desc_valid  (desc_valid[3]),
     .desc_data   (desc_data[279:210])
   );
@@ -403,6 +414,7 @@ module udf_top (
     .read_grant     (read_grant[0]),
     .retry_grant    (retry_grant[0]),
     .read_data      (read_data[63:0]),
+    .retry_data     (retry_data[63:0]),
     .wb_valid       (wb_valid[0]),
     .wb_source      (wb_source[6:0]),
     .wb_data        (wb_data[63:0]),
@@ -449,6 +461,7 @@ module udf_top (
     .read_grant     (read_grant[1]),
     .retry_grant    (retry_grant[1]),
     .read_data      (read_data[127:64]),
+    .retry_data     (retry_data[127:64]),
     .wb_valid       (wb_valid[1]),
     .wb_source      (wb_source[13:7]),
     .wb_data        (wb_data[127:64]),
@@ -495,6 +508,7 @@ module udf_top (
     .read_grant     (read_grant[2]),
     .retry_grant    (retry_grant[2]),
     .read_data      (read_data[191:128]),
+    .retry_data     (retry_data[191:128]),
     .wb_valid       (wb_valid[2]),
     .wb_source      (wb_source[20:14]),
     .wb_data        (wb_data[191:128]),
@@ -541,6 +555,7 @@ module udf_top (
     .read_grant     (read_grant[3]),
     .retry_grant    (retry_grant[3]),
     .read_data      (read_data[255:192]),
+    .retry_data     (retry_data[255:192]),
     .wb_valid       (wb_valid[3]),
     .wb_source      (wb_source[27:21]),
     .wb_data        (wb_data[255:192]),
@@ -565,6 +580,8 @@ module udf_top (
     .open_clear   (open_clear),
     .cu_set       (cu_set),
     .cu_clear     (cu_clear),
+    .hint_valid   (hint_valid),
+    .hint_source  (hint_alloc),
     .read_request (read_request),
     .read_source  (read_source),
     .read_retry   (read_retry),
@@ -572,6 +589,7 @@ module udf_top (
     .read_grant   (read_grant),
     .retry_grant  (retry_grant),
     .read_data    (read_data),
+    .retry_data   (retry_data),
     .wb_valid     (wb_valid),
     .wb_source    (wb_source),
     .wb_data      (wb_data)

@@ -69,9 +69,10 @@ interleave. A beat passes four stages.
 In S1 the beat is registered next to the partition and its source's flags
 are looked up. A first beat (``frag_sof``) whose source has its open-frame
 flag set continues a frame from an earlier burst, so we read that source's
-context word. The context macro of a port pair serves one access per cycle.
-A read that loses to the other port is retried in S2 with priority, and the
-word reaches the merge in S4 either way. S2 and S3 only carry the beat while
+context word. The read normally finds the word in a prefetch slot of the
+context unit. Otherwise it goes to the context macro of the port pair, which
+serves one access per cycle, and a read that loses to the other port is
+retried in S2 with priority. The word reaches the merge in S4 either way. S2 and S3 only carry the beat while
 the read is under way.
 
 In S4 the beat is merged with the residue, which is the context word for a
@@ -145,24 +146,56 @@ Context unit
 ``udf_ctx`` keeps the residues of ports 0 and 1 in one 256x64 macro and
 those of ports 2 and 3 in the other. The macro address is the port's bit
 within its pair above the 7-bit source. Each macro serves one access per
-cycle, in this order: a retried read, then a first read with the two ports
-taking turns, then the oldest queued write-back.
+cycle, so it cannot serve every read when a fragment asks for it. Four
+12-byte allocations continuing frames on both ports of a pair ask for eight
+reads within five cycles, and a fragment's stages leave room for only two
+tries.
+
+Each partition therefore names a burst's allocations ahead of its fragments
+(``hint_valid``, ``hint_alloc``, one a cycle from the cycle after the
+burst's first beat reaches the parser). The earliest fragment leaves the
+parser three cycles after its beat arrived, so the first hint comes at least
+three cycles ahead of its fragment and every further hint comes earlier than
+its fragment by more. Each port has four prefetch slots in a ring. A hint
+takes the next slot and marks it waiting, and the context of a waiting slot
+is read from the macro in a cycle that no fragment's read needs. The read
+then takes the newest queued write-back of its source, just as a
+fragment's read does, and its data lands in the slot in the cycle after the
+read. A write-back of a slot's source overwrites the slot's data whenever it
+comes, so a slot always holds the newest context of its source and a read
+in flight when the write-back comes is dropped.
+
+A fragment's read (S1) that finds a slot of its source with data, or with
+its read in flight, is granted at once and gets the slot's data in S2
+without using the macro. Any other read goes to the macro in this order: a
+retried read, then a first read with the two ports taking turns, then the
+oldest waiting slot with the two ports taking turns, then the oldest queued
+write-back. A read that wins the macro for a source with a waiting slot
+also fills that slot. Because an S1 read that takes a slot and an S2 retry
+of the same port can be granted in the same cycle, the retry's data comes
+on a bus of its own (``retry_data``).
+
+Four slots are enough. A burst has at most four allocations, and the ring
+overwrites a slot four hints after it was filled. The hint that overwrites
+an allocation's slot belongs to the next burst, whose first beat reaches
+the parser after the last beat of this one. Counted from the trailer, DBRu
+and header bytes that lie between them, that hint comes after the
+allocation's first fragment has passed S1. A hint that was replaced, and a
+loss close whose source has no slot, take the macro as described above.
 
 The write-backs of both ports of a pair wait in one queue of eight entries
 per macro. An entry holds the 8-bit macro address and the 64-bit context
 word, and each slot is loaded through its own ``udf_icg``. When both ports
 write back in the same cycle, the even port's entry goes first. The queue
-is written to the macro in order, in cycles without a read.
-
-A read of a source that has a queued entry gets the newest matching entry,
-in the cycle in which the macro's output would have arrived. The read
-timing, the latency of the table above and the egress order are therefore
-the same as without the queue.
+is written to the macro in order, in cycles without a read. A read of a
+source that has a queued entry gets the newest matching entry, in the cycle
+in which the macro's output would have arrived. The read timing, the
+latency of the table above and the egress order are therefore the same as
+without the queue and the slots.
 
 The queue has no full check, and a ninth entry would overwrite the oldest.
-A cycle model of a context macro peaked at five queued entries per macro
-in traffic that keeps the spacing rule of *Dacnis-UDF specification*,
-section Burst spacing.
+In the block bench the queue peaked at four entries per macro, in the
+layouts case (*Dacnis-UDF verification plan*, section Faults found late).
 
 Descriptor path
 ---------------
@@ -436,6 +469,11 @@ Rules the top relies on
    * - an allocation appears once in a burst, and its next fragment comes at
        least 6 cycles after the fragment that left its residue
      - the context read must see the write-back
+   * - a burst's context hints come one a cycle, the first at least three
+       cycles ahead of the burst's first fragment, and a hint's slot is not
+       overwritten before its fragment has passed S1
+     - a continuing fragment's read must not need the macro when both ports
+       of a pair read in consecutive cycles
    * - a lost event comes between fragments, and between bursts for a lost
        burst
      - it waits for an empty pipeline

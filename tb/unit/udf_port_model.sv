@@ -35,6 +35,8 @@ module udf_port (
   output logic [2:0]  frag_cw,
   output logic        lost_valid,
   output logic [6:0]  lost_alloc,
+  output logic        hint_valid,
+  output logic [6:0]  hint_alloc,
   output logic        desc_valid,
   output logic [69:0] desc_data
 );
@@ -57,6 +59,8 @@ module udf_port (
   assign frag_cw     = udf_top_units_tb.m_frag_cw[id];
   assign lost_valid  = udf_top_units_tb.m_lost_valid[id];
   assign lost_alloc  = udf_top_units_tb.m_lost_alloc[id];
+  assign hint_valid  = udf_top_units_tb.m_hint_valid[id];
+  assign hint_alloc  = udf_top_units_tb.m_hint_alloc[id];
   assign desc_valid  = udf_top_units_tb.m_desc_valid[id];
   assign desc_data   = udf_top_units_tb.m_desc_data[id];
 

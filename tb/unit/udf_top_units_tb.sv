@@ -25,6 +25,8 @@ module udf_top_units_tb;
   logic [2:0]  m_frag_cw [0:3];
   logic        m_lost_valid [0:3];
   logic [6:0]  m_lost_alloc [0:3];
+  logic        m_hint_valid [0:3];
+  logic [6:0]  m_hint_alloc [0:3];
   logic        m_desc_valid [0:3];
   logic [69:0] m_desc_data [0:3];
 
@@ -127,6 +129,8 @@ module udf_top_units_tb;
     bit [2:0]  cw;
     bit        lost;
     bit [6:0]  lost_alloc;
+    bit        hint;
+    bit [6:0]  hint_alloc;
     bit        desc;
     bit [69:0] desc_data;
   endclass
@@ -163,6 +167,8 @@ module udf_top_units_tb;
       m_frag_cw[p]    <= e.cw;
       m_lost_valid[p] <= e.lost;
       m_lost_alloc[p] <= e.lost_alloc;
+      m_hint_valid[p] <= e.hint;
+      m_hint_alloc[p] <= e.hint_alloc;
       m_desc_valid[p] <= e.desc;
       m_desc_data[p]  <= e.desc_data;
     end
