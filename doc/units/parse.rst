@@ -234,6 +234,15 @@ its outputs follow those of the burst before it. It then gives one descriptor
 (``lost`` set, index 0, first and last set, corrected 0), one ``lost_valid``
 per allocation in consecutive cycles, and a counter update with ``upd_lost``.
 
+A delivered burst also names its allocations to the top as context hints,
+so that the top can read their contexts before the first fragments arrive.
+In the cycle after the burst's first beat arrives, ``hint_valid`` is high
+with the first allocation on ``hint_alloc``, and each further allocation of
+the burst follows in the next cycle, in burst order. A burst that starts
+while hints of the one before are still going out replaces them, and the
+top reads any allocation that missed its hint when its fragment arrives.
+Both modes give hints, and a lost entry gives none.
+
 A delivered burst gives one descriptor per codeword, with ONU, mode, time and
 first allocation from the queue entry and index, first and last from
 ``rd_info``. A late codeword is reported uncorrectable with 0 corrected
@@ -337,8 +346,9 @@ Three unit benches cover the units. Each prints ``BENCH PASS`` or
    * - ``udf_parse_tb``
      - cases ``xgs``, ``epon``, ``lost``, ``mixed`` and ``reset``
        (``+case=NAME``) from ``tests/unit/gen_parse.py``
-     - every fragment beat and descriptor at its exact cycle, lost events
-       (at their exact cycle where a beat causes them), updates, HEC count
+     - every fragment beat, context hint and descriptor at its exact cycle,
+       lost events (at their exact cycle where a beat causes them), updates,
+       HEC count
 
 The cases are written into ``tests/cases/unit_parse`` by ``python3
 tests/unit/gen_parse.py``. They cover bursts with and without PLOAMu and DBRu,
@@ -349,7 +359,9 @@ whose corrected sum saturates, lost bursts of either mode between delivered
 ones, 10G-EPON frames ending at every byte position, each coding error, bursts
 of 1 to 55 blocks, random verdicts with uncorrectable and late codewords, and
 a core reset in the middle of a 10G-EPON burst followed by a burst in the
-first cycle after it.
+first cycle after it. No case starts a burst while hints of the one before are still going
+out, because first beats are at least 32 cycles apart, so the replacement
+of hints is not played.
 
 Synthesis
 ---------

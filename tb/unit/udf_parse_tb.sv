@@ -44,6 +44,8 @@ module udf_parse_tb;
   logic [2:0]  frag_cw;
   logic        lost_valid;
   logic [6:0]  lost_alloc;
+  logic        hint_valid;
+  logic [6:0]  hint_alloc;
   logic        desc_valid;
   logic [69:0] desc_data;
   logic        upd_req;
@@ -100,6 +102,8 @@ module udf_parse_tb;
     .frag_cw       (frag_cw),
     .lost_valid    (lost_valid),
     .lost_alloc    (lost_alloc),
+    .hint_valid    (hint_valid),
+    .hint_alloc    (hint_alloc),
     .desc_valid    (desc_valid),
     .desc_data     (desc_data),
     .upd_req       (upd_req),
@@ -122,9 +126,10 @@ module udf_parse_tb;
   logic [191:0] bursts [0:1023];
   logic [127:0] frags  [0:16383];
   logic [63:0]  losts  [0:4095];
+  logic [63:0]  hints  [0:4095];
   logic [127:0] descs  [0:4095];
   logic [31:0]  upds   [0:1023];
-  logic [31:0]  counts [0:7];
+  logic [31:0]  counts [0:8];
 
   string case_name;
   int    cycle;
@@ -132,6 +137,8 @@ module udf_parse_tb;
   int    burst_head;
   int    frag_index;
   int    lost_index;
+  int    hint_index;
+  int    hints_checked;
   int    desc_index;
   int    upd_index;
   int    hec_seen;
@@ -229,6 +236,27 @@ module udf_parse_tb;
     end
   endtask
 
+  // One hint a cycle, each at its exact cycle, and none in between
+  task automatic check_hint();
+    logic [63:0] want;
+    bit          due;
+    want = hints[hint_index];
+    due  = hint_index < counts[8] && want[38:7] == 32'(cycle);
+    if (due) begin
+      hint_index++;
+    end
+    if (hint_valid && !due) begin
+      fail($sformatf("unexpected context hint alloc %0d", hint_alloc));
+    end else if (due && !hint_valid) begin
+      fail($sformatf("context hint %0d missing, want alloc %0d", hint_index - 1, want[6:0]));
+    end else if (due) begin
+      hints_checked++;
+      if (hint_alloc !== want[6:0]) begin
+        fail($sformatf("context hint %0d alloc %0d, want %0d", hint_index - 1, hint_alloc, want[6:0]));
+      end
+    end
+  endtask
+
   task automatic check_desc();
     logic [127:0] want;
     if (desc_index >= counts[4]) begin
@@ -265,6 +293,7 @@ module udf_parse_tb;
     $readmemh({"tests/cases/unit_parse/", case_name, "_bursts.hex"}, bursts);
     $readmemh({"tests/cases/unit_parse/", case_name, "_frags.hex"}, frags);
     $readmemh({"tests/cases/unit_parse/", case_name, "_lost.hex"}, losts);
+    $readmemh({"tests/cases/unit_parse/", case_name, "_hints.hex"}, hints);
     $readmemh({"tests/cases/unit_parse/", case_name, "_desc.hex"}, descs);
     $readmemh({"tests/cases/unit_parse/", case_name, "_upd.hex"}, upds);
     $readmemh({"tests/cases/unit_parse/", case_name, "_count.hex"}, counts);
@@ -277,6 +306,8 @@ module udf_parse_tb;
     burst_head  = 0;
     frag_index  = 0;
     lost_index  = 0;
+    hint_index  = 0;
+    hints_checked = 0;
     desc_index  = 0;
     upd_index   = 0;
     hec_seen    = 0;
@@ -298,7 +329,8 @@ module udf_parse_tb;
         fail("pop of an empty burst queue");
       end
 
-      if (cycle >= 10 && $isunknown({frag_valid, lost_valid, desc_valid, upd_req, cnt_hec, burst_pop})) begin
+      if (cycle >= 10 && $isunknown({frag_valid, lost_valid, hint_valid, desc_valid, upd_req, cnt_hec,
+                                    burst_pop})) begin
         fail("control output unknown after reset");
       end
       if (frag_valid) begin
@@ -310,6 +342,7 @@ module udf_parse_tb;
       if (lost_valid) begin
         check_lost();
       end
+      check_hint();
       if (desc_valid) begin
         check_desc();
       end
@@ -335,13 +368,17 @@ module udf_parse_tb;
     end
 
     if (burst_head != counts[1] || frag_index != counts[2] || lost_index != counts[3]
-        || desc_index != counts[4] || upd_index != counts[5] || hec_seen != counts[6]) begin
-      fail($sformatf("totals: bursts %0d/%0d frags %0d/%0d lost %0d/%0d desc %0d/%0d upd %0d/%0d hec %0d/%0d",
-                     burst_head, counts[1], frag_index, counts[2], lost_index, counts[3], desc_index,
-                     counts[4], upd_index, counts[5], hec_seen, counts[6]));
+        || desc_index != counts[4] || upd_index != counts[5] || hec_seen != counts[6]
+        || hint_index != counts[8]) begin
+      fail($sformatf({"totals: bursts %0d/%0d frags %0d/%0d lost %0d/%0d desc %0d/%0d upd %0d/%0d hec %0d/%0d",
+                      " hints %0d/%0d"}, burst_head, counts[1], frag_index, counts[2], lost_index, counts[3],
+                     desc_index, counts[4], upd_index, counts[5], hec_seen, counts[6], hint_index, counts[8]));
     end
-    $display("case %s: %0d fragment beats, %0d descriptors, %0d errors", case_name, frag_index, desc_index,
-             errors);
+    if (hints_checked == 0) begin
+      fail("no context hint checked");
+    end
+    $display("case %s: %0d fragment beats, %0d descriptors, %0d context hints, %0d errors", case_name,
+             frag_index, desc_index, hints_checked, errors);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin

@@ -69,6 +69,7 @@ class Case:
         self.lost = []
         self.desc = []
         self.upd = []
+        self.hints = []
         self.hec = 0
         self.seq = 0
         self.cycle = 20
@@ -143,6 +144,11 @@ class Case:
         self.upd.append(dict(onu=entry["onu"], corrected=sum_corrected, uncorr=sum_uncorr, lost=0))
         self.push_burst(entry, starts[0])
         self.cycle = max(cycle, starts[-1] + VERDICT_DELAY + 6)
+
+        # Context hints, replacing any of the previous burst not yet given
+        self.hints = [hint for hint in self.hints if hint["cycle"] <= starts[0]]
+        for number in range(entry["allocs"] + 1):
+            self.hints.append(dict(cycle=starts[0] + 1 + number, alloc=entry["alloc"][number]))
         return starts, seqs
 
     def lost_burst(self, mode):
@@ -175,6 +181,7 @@ class Case:
         self.frags = [frag for frag in self.frags if frag["cycle"] <= reset]
         self.desc = [desc for desc in self.desc if desc["cycle"] <= reset]
         self.lost = [event for event in self.lost if event["cycle"] <= reset]
+        self.hints = [hint for hint in self.hints if hint["cycle"] <= reset]
         self.upd.pop()
         self.seq = 0
         self.cycle = reset + 8
@@ -386,6 +393,10 @@ class Case:
             out.write(HEADER_LINE)
             for event in self.lost:
                 out.write(f"{event['cycle'] << 7 | event['alloc']:016x}\n")
+        with open(prefix + "_hints.hex", "w") as out:
+            out.write(HEADER_LINE)
+            for hint in self.hints:
+                out.write(f"{hint['cycle'] << 7 | hint['alloc']:016x}\n")
         with open(prefix + "_desc.hex", "w") as out:
             out.write(HEADER_LINE)
             for desc in self.desc:
@@ -398,7 +409,7 @@ class Case:
         with open(prefix + "_count.hex", "w") as out:
             out.write(HEADER_LINE)
             for count in (cycles, len(self.bursts), len(self.frags), len(self.lost), len(self.desc),
-                          len(self.upd), self.hec, self.reset_cycle):
+                          len(self.upd), self.hec, self.reset_cycle, len(self.hints)):
                 out.write(f"{count:08x}\n")
 
 
