@@ -27,6 +27,16 @@ global_route -guide_file $stage_dir/route.guide -congestion_report_file $reports
 # Detailed route. A memory's M4 signal pins are 24 nm squares, some in line
 # with its supply strips 24 nm away, and a via whose M4 pad overhangs such
 # a pin shorts the strip. Vias up to M4 therefore stay inside their pins.
+# The codeword buffer's M4 obstruction starts 0.1 um in from its pin edge,
+# and a V4 from an M5 track there lands in that gap with its pad on a
+# strip, so the gap is kept free of V4.
+set dbu [$block getDbUnitsPerMicron]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "fakeregfile_128x64"} continue
+  set box [$inst getBBox]
+  odb::dbObstruction_create $block [[ord::get_db_tech] findLayer V4] \
+    [$box xMin] [$box yMin] [expr {[$box xMin] + round(0.1 * $dbu)}] [$box yMax]
+}
 detailed_route -output_drc $reports/drc.rpt -bottom_routing_layer $min_routing_layer \
   -top_routing_layer $max_routing_layer -via_in_pin_top_layer M4 -verbose 1
 
