@@ -18,26 +18,26 @@ memories and partition boxes, unless a table says otherwise.
      - 48,000
      - 55,019
      - 48,352
-     - 49,007
+     - 48,645
      - 72,000
    * - ``udf_top``
      - 14,000
      - 28,000
      - 39,600
      - 40,688
-     - 48,034
+     - 54,326
      - 42,000
    * - design (four partitions and the top)
      - 110,000
      - 220,000
      - 259,676
      - 234,096
-     - 244,062
+     - 248,906
      -
 
 The plan of record comes from the netlists ``build/udf_port/synth/synth.v``
-and ``build/udf_top/synth/synth.v`` of commit ``0081bb9``, built by ``make``
-in an empty build folder. Their reports count 49,009 and 48,044 cells with
+and ``build/udf_top/synth/synth.v`` of commit ``fc36833``, built by
+``make``. Their reports count 48,647 and 54,336 cells with
 the partition's two memories and the top's six memories and four
 partitions. The RTL freeze column gives the netlists that the runs
 ``port_second_signoff`` and ``top_second_signoff`` checked. The first
@@ -55,40 +55,41 @@ boxes too (runs ``port_first_placement`` and ``top_first_placement``).
      - registers
      - clock gates
    * - ``udf_port``
-     - 49,007
-     - 91
+     - 48,645
+     - 107
      - 2
-     - 48,914
-     - 8,690
-     - 781
+     - 48,536
+     - 8,721
+     - 799
    * - ``udf_top``
-     - 48,034
-     - 158
+     - 54,326
+     - 136
      - 1
-     - 47,875
-     - 14,858
-     - 375
+     - 54,189
+     - 16,000
+     - 423
 
-Synthesis adds all of the partition's clock gates. Of the top's 375, 80 are
+Synthesis adds all of the partition's clock gates. Of the top's 423, 96 are
 placed by its RTL through ``udf_icg`` (one for each ring slot, descriptor
-queue entry and write-back queue entry), and synthesis adds the other 295.
+queue entry, write-back queue entry and prefetch slot), and synthesis adds
+the other 327.
 
 The sign-off limits keep 48,000 and 28,000 as their planned size, and the
 size check allows 1.5 times that. The check leaves buffers and ties out, so
-it counts 48,914 cells in the partition and 47,875 in the top. Leaving out
+it counts 48,536 cells in the partition and 54,189 in the top. Leaving out
 every ``BUF`` and ``TIE`` cell gives exactly the partition's count in its
 sign-off runs. The check reads the synthesized netlist, so buffers that the
 layout or an ECO round adds never count.
 
-The partition has 23,086 cells left under its bar. The top is 5,875 cells
-(14%) over its bar of 42,000, and its size check fails. The context unit's
-write-back queues and the stitchers' spill queues put it there, as the
-section Size after the late fixes shows.
+The partition has 23,464 cells left under its bar. The top is 12,189 cells
+(29%) over its bar of 42,000, and its size check fails. The context unit's
+write-back queues and prefetch slots and the stitchers' spill queues put it
+there, as the section Size after the late fixes shows.
 
 Flops of the top
 ~~~~~~~~~~~~~~~~
 
-Of the top's 48,034 cells, 14,858 are flops. Synthesis names each flop
+Of the top's 54,326 cells, 16,000 are flops. Synthesis names each flop
 after its RTL register (``u_stitch0.spill[86]``, for example), so we
 counted the flat netlist ``build/udf_top/synth/synth.v`` by unit and
 register. Each of its flops is in exactly one row of the second table.
@@ -107,7 +108,7 @@ register. Each of its flops is in exactly one row of the second table.
      - 2,812
    * - ``udf_ctx``
      - ``u_ctx``
-     - 2,214
+     - 3,356
    * - ``udf_egress``
      - ``u_egress``
      - 410
@@ -128,7 +129,7 @@ register. Each of its flops is in exactly one row of the second table.
      - 4
    * - all
      -
-     - 14,858
+     - 16,000
 
 The second table gives each group of registers and the reason it is held in
 flops rather than in a memory. The stitcher rows add up all four ports.
@@ -214,8 +215,15 @@ flops rather than in a memory. The stitcher rows add up all four ports.
        is set. Each of the four stitchers reads and writes its source's
        flags in the same cycle.
    * - ``udf_ctx``
-     - queue pointers and valid bits, turns, forward flags and slots
-     - 38
+     - prefetch slots, four per port, each a 60-bit context word, a 7-bit
+       source and three state bits
+     - 1,120
+     - Every slot's source is compared with its port's read and write-back
+       in every cycle, and a write-back can update several slots while a
+       read takes another.
+   * - ``udf_ctx``
+     - queue and hint pointers, valid bits, turns, forward flags and slots
+     - 60
      - Control state.
    * - ``udf_egress``
      - ``eg_*`` (``out_beat``) and two 79-bit skid entries
@@ -319,8 +327,9 @@ Size after the late fixes
 The outlines and routed levels above describe the layouts of the RTL
 freeze. The fixes that followed changed both levels. The parser's per-stage
 burst layout, the context unit's write-back queues and the stitcher's merge
-state came before the run ``fourth_route``, and the stitcher's spill queue
-came with commit ``0081bb9``. In the size check's terms the netlists count:
+state came before the run ``fourth_route``, the stitcher's spill queue came
+with commit ``0081bb9`` and the context hints with ``fc36833``. In the size
+check's terms the netlists count:
 
 .. list-table::
    :header-rows: 1
@@ -328,21 +337,25 @@ came with commit ``0081bb9``. In the size check's terms the netlists count:
    * - level
      - RTL freeze
      - fourth route
+     - spill queues
      - plan of record
      - size bar
    * - ``udf_port``
      - 48,285
      - 48,914
      - 48,914
+     - 48,536
      - 72,000
    * - ``udf_top``
      - 40,683
      - 45,330
      - 47,875
+     - 54,189
      - 42,000
 
-The partition has not changed since the fourth route. The top grew by
-7,192 cells in two steps, and each step fixed lost data.
+The partition gained only the hint register (31 flops), and its synthesis
+came out 378 cells smaller. The top grew by 13,506 cells in three steps,
+and each step fixed lost data.
 
 The context unit's write-back queues (two queues of eight 72-bit entries
 with forwarding) fixed lost residue write-backs. They added 4,647 cells by
@@ -354,6 +367,13 @@ The spill queue in each stitcher holds three beats where the spill register
 held one, so it adds two 97-bit entries per stitcher. It fixed a beat that
 was lost when continued frames end in consecutive readout beats. It added
 2,545 cells, of which 780 are flops.
+
+The context unit's prefetch slots fixed a context read that was lost when
+both ports of a pair read in consecutive cycles. They added 6,314 cells,
+1,142 of them flops. Most of the rest is the slots' data path: a 2:1 mux in
+front of each of the 960 data flops (the write-back or the read), a 4:1
+mux of 60 bits per port onto the read data, and the 7-bit source compares
+of every slot against its port's read, write-back and grant.
 
 Three attempts to bring the top back under the bar were measured on
 synthesis of the fourth route's RTL, before the spill queue, with the
@@ -374,5 +394,5 @@ partition's views of the fourth route:
 The queue's depth moves the count little, since the forwarding and order
 logic is built for every port whatever the depth, and five entries leave
 no room for close reads. Neither attempt reaches 42,000, so the top keeps
-the eight-entry queues. With the spill queues as well, the size check stays
-open with 47,875 cells.
+the eight-entry queues. With the spill queues and the prefetch slots as
+well, the size check stays open with 54,189 cells.

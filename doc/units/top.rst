@@ -153,10 +153,12 @@ tries.
 
 Each partition therefore names a burst's allocations ahead of its fragments
 (``hint_valid``, ``hint_alloc``, one a cycle from the cycle after the
-burst's first beat reaches the parser). The earliest fragment leaves the
-parser three cycles after its beat arrived, so the first hint comes at least
-three cycles ahead of its fragment and every further hint comes earlier than
-its fragment by more. Each port has four prefetch slots in a ring. A hint
+burst's first beat reaches the parser). An XGS-PON burst's first beat holds
+the burst header and no payload, and a beat leaves the parser three cycles
+after it arrived, so at the partition's pins the first hint comes at least
+three cycles ahead of the first fragment and every further hint earlier
+than its fragment by more. 10G-EPON frames never continue into another
+burst, so their first beats need no context. Each port has four prefetch slots in a ring. A hint
 takes the next slot and marks it waiting, and the context of a waiting slot
 is read from the macro in a cycle that no fragment's read needs. The read
 then takes the newest queued write-back of its source, just as a
@@ -180,8 +182,16 @@ overwrites a slot four hints after it was filled. The hint that overwrites
 an allocation's slot belongs to the next burst, whose first beat reaches
 the parser after the last beat of this one. Counted from the trailer, DBRu
 and header bytes that lie between them, that hint comes after the
-allocation's first fragment has passed S1. A hint that was replaced, and a
-loss close whose source has no slot, take the macro as described above.
+allocation's first fragment has passed S1. This holds while one burst's
+hints end before the next burst starts, which the spacing rule ensures,
+since first beats come at least 32 cycles apart. Where it did not, a hint
+that was replaced or a slot that was overwritten early would only send its
+read to the macro. Slots are not cleared when their burst ends, so a later
+read of the same source can still find one, and a source hinted in two
+bursts can hold two slots. Both are safe, since every write-back updates
+all slots of its source, and a read takes any of them. A write-back to a
+slot still waiting for its read fills the slot, and no later read replaces
+that data. A loss close whose source has no slot takes the macro.
 
 The write-backs of both ports of a pair wait in one queue of eight entries
 per macro. An entry holds the 8-bit macro address and the 64-bit context
@@ -516,11 +526,18 @@ the model in ``tb/macros``.
        continuity, head beats passing tail beats, the barrier for a source in
        both rings, empty last beats, 40 rounds of random bursts on four ports
        with cut SDUs, losses and back-pressure against a reference model,
-       descriptor drops, a full ring with ``eg_ready`` low (a cut frame ends
+       context hints chosen per burst (given three or more cycles ahead of
+       the first beat, cut short by the next burst's hints, or left out),
+       both ports of a pair reading in the same cycles with and without
+       hints, loss closes of sources whose slot was overwritten by six newer
+       hints, a hinted read still in flight behind a retry, descriptor drops,
+       a full ring with ``eg_ready`` low (a cut frame ends
        in whole beats and a zero byte with ``eg_err``, later fragments of its
        SDU do not appear, the source's next frame is clean, and
        ``ring_drops3`` counts each dropped frame once), a core reset in
-       mid-traffic with no offer while it lasts
+       mid-traffic with no offer while it lasts. It counts slot hits with
+       data and in flight, write-backs into a slot, reads through the macro
+       and retries, and fails when one of them is zero.
 
 ``udf_top_units_tb`` passed with 20 seeds in Verilator and with several in
 the simulator. From a random start state (``+verilator+rand+reset+2``) seed
@@ -529,7 +546,15 @@ the simulator. From a random start state (``+verilator+rand+reset+2``) seed
 cycles in reset, and 40 seeds pass from a random start state. Removing the barrier makes it fail, and so does a stitcher that
 delivers the rest of a cut SDU as a new frame.
 
-The unit bench's traffic does not fill the write-back queue. The queue is
+With seed 1 the top's bench counted 172 slot hits with data, 1 in flight,
+193 write-backs into a slot, 62 reads through the macro, 2 retries and 17
+loss closes through the macro. A context unit whose write-backs skip the
+slots, or whose slot lookup ignores the source, makes it fail on seeds 1
+to 3 (scratch copies of ``udf_ctx``), and the bench without hints passed
+both. No write-back came to a slot that was still waiting for its read.
+
+The unit bench's traffic does not fill the write-back queue, and its peak
+there was not measured. The queue is
 checked at block level by the layouts case, which plays the write-back
 pattern of every pair of ports (*Dacnis-UDF verification plan*, section
 Faults found late).
@@ -565,10 +590,12 @@ below. All of these figures predate the write-back queues.
 
 The write-back queues replaced one pending write-back per port. They hold
 sixteen slots of 72 bits and add about 4,000 cells, which brings the top to
-45,470 cells at synthesis, over its size bar of 42,000.
+45,470 cells at synthesis, over its size bar of 42,000. The stitchers' spill
+queues and the context unit's prefetch slots followed, and the top now has
+54,326 cells (*Dacnis-UDF specification*, section Size).
 
-The ring FIFO slots, the descriptor queue entries and the write-back queue
-slots each sit behind a ``udf_icg``, since they are wide banks written in
+The ring FIFO slots, the descriptor queue entries, the write-back queue
+slots and the prefetch slots each sit behind a ``udf_icg``, since they are wide banks written in
 few cycles, and this saves their hold muxes. Most of what remains is the
 per-source flag tables (1,024 frame flags and 1,152 stitcher flags with their
 lookups), the 32:1 entry mux of the egress and the queue read muxes.

@@ -141,6 +141,23 @@ module udf_top_units_tb;
   endclass
 
   Event events [0:3][$];
+  int   popped [0:3];
+
+  // Context hints, kept as absolute event numbers (popped plus queue index).
+  // A burst's hints may start at hint_floor, after the last fragment beat or
+  // lost event so far. hint_start and hint_count give the window of the last
+  // burst's hints, hint_start -1 when it gave none.
+  int   hint_floor [0:3];
+  int   hint_start [0:3];
+  int   hint_count [0:3];
+  bit   hint_overlapped [0:3];
+  int   hints_given = 0;
+  int   hints_replaced = 0;
+  int   bursts_hinted = 0;
+  int   bursts_overlapping = 0;
+  int   bursts_unhinted = 0;
+  int   pair_bursts = 0;
+  int   stale_losses = 0;
 
   // Driver: one event per port and cycle, as partition flops would give
   always @(posedge clk_core) begin
@@ -148,6 +165,7 @@ module udf_top_units_tb;
       Event e;
       if (events[p].size() != 0) begin
         e = events[p].pop_front();
+        popped[p]++;
       end else begin
         e = new();
       end
@@ -211,6 +229,8 @@ module udf_top_units_tb;
     e.lost       = 1'b1;
     e.lost_alloc = 7'(source);
     events[p].push_back(e);
+    hint_floor[p] = popped[p] + events[p].size();
+    hint_start[p] = -1;
     cont_unknown[p][source] = 1'b1;
     if (open_frame[p][source]) begin
       Frame f;
@@ -293,6 +313,7 @@ module udf_top_units_tb;
         frame_bad[p][source] = 1'b1;
       end
       events[p].push_back(e);
+      hint_floor[p] = popped[p] + events[p].size();
       beats_sent[p]++;
       left      -= n;
       cw_left[p] -= n;
@@ -313,6 +334,7 @@ module udf_top_units_tb;
       e.alloc = 7'(source);
       e.cw    = 3'(seq[p]);
       events[p].push_back(e);
+      hint_floor[p] = popped[p] + events[p].size();
       // A frame whose bytes fill whole beats and whose empty last beat
       // comes later is closed with one zero byte and eg_err
       n = building[p][source].bytes.size();
@@ -334,26 +356,117 @@ module udf_top_units_tb;
     end
   endtask
 
+  // Hint policies of a burst
+  localparam int HINT_NONE    = 0;
+  localparam int HINT_AHEAD   = 1;
+  localparam int HINT_OVERLAP = 2;
+
+  function automatic int pick_policy(input int p);
+    int r;
+    r = int'($urandom_range(9));
+    if (r < 2) begin
+      return HINT_NONE;
+    end
+    if (r < 5 && hint_start[p] >= popped[p] && hint_count[p] >= 2 && !hint_overlapped[p]) begin
+      return HINT_OVERLAP;
+    end
+    return HINT_AHEAD;
+  endfunction
+
+  // Window of a burst's hints, for a burst whose first beat is the next
+  // event but one (send_fragment_ending idles a cycle first). The first hint
+  // comes at least 3 cycles ahead of that beat, at the earliest right after
+  // the last beat before the burst, and idles are added when there is no
+  // room. An overlapping burst starts inside the last burst's window and
+  // cuts its remaining hints. lead 0 picks the distance at random.
+  task automatic hint_window(input int p, input int policy, input int lead, output int start);
+    int first;
+    int latest;
+    first  = popped[p] + events[p].size() + 1;
+    start  = -1;
+    hint_overlapped[p] = (policy == HINT_OVERLAP);
+    if (policy == HINT_OVERLAP) begin
+      int stop;
+      start = hint_start[p] + 1 + int'($urandom_range(hint_count[p] - 2));
+      stop  = hint_start[p] + hint_count[p];
+      for (int i = start; i < stop; i++) begin
+        events[p][i - popped[p]].hint = 1'b0;
+        hints_replaced++;
+      end
+      bursts_overlapping++;
+    end else if (policy == HINT_AHEAD) begin
+      int floor;
+      floor  = (hint_floor[p] > popped[p]) ? hint_floor[p] : popped[p];
+      latest = first - ((lead > 0) ? lead : 3);
+      if (latest < floor) begin
+        idle(p, floor - latest);
+        latest = floor;
+      end
+      if (lead > 0) begin
+        start = latest;
+      end else begin
+        int pick;
+        pick = int'($urandom_range(2));
+        if (pick == 0) begin
+          start = floor;
+        end else if (pick == 1) begin
+          start = latest - int'($urandom_range(1));
+        end else begin
+          start = floor + int'($urandom_range(latest - floor));
+        end
+        start = (start < floor) ? floor : start;
+      end
+      bursts_hinted++;
+    end else begin
+      bursts_unhinted++;
+    end
+  endtask
+
+  // Hints of count allocations, base + (first_source + a) % span for a = 0
+  // to count - 1, one a cycle from start
+  task automatic give_hints(input int p, input int start, input int base, input int span, input int first_source,
+                            input int count);
+    hint_start[p] = start;
+    hint_count[p] = count;
+    if (start < 0) begin
+      return;
+    end
+    for (int a = 0; a < count; a++) begin
+      Event e;
+      e = events[p][start + a - popped[p]];
+      e.hint       = 1'b1;
+      e.hint_alloc = 7'(base + (first_source + a) % span);
+      hints_given++;
+    end
+  endtask
+
   // A burst: one to three allocations, each with whole frames and maybe a
   // cut last frame that continues in that allocation's next burst
   task automatic send_burst(input int p, input int sources);
     int count;
     int first_source;
+    // An allocation appears once in a burst
+    count = 1 + int'($urandom_range(2));
+    first_source = int'($urandom_range(sources - 1));
+    send_burst_of(p, first_source, count, pick_policy(p), 1'b0);
+  endtask
+
+  task automatic send_burst_of(input int p, input int first_source, input int count, input int policy,
+                               input bit cut_last);
+    int start;
+    hint_window(p, policy, 0, start);
     beats_sent[p] = 0;
     cw_index[p] = 0;
     cw_left[p]  = 24 + 8 * int'($urandom_range(24));
     cw_uncorr   = ($urandom_range(7) == 0);
-    // An allocation appears once in a burst
-    count = 1 + int'($urandom_range(2));
-    first_source = int'($urandom_range(sources - 1));
     for (int a = 0; a < count; a++) begin
       int source;
       int frames;
-      source = 4 * p + (first_source + a) % sources;
+      source = 4 * p + (first_source + a) % 4;
       frames = 1 + int'($urandom_range(2));
       for (int f = 0; f < frames; f++) begin
         bit cut;
-        cut = (f == frames - 1) && ($urandom_range(2) == 0);
+        cut = (f == frames - 1) && (cut_last || $urandom_range(2) == 0);
         send_fragment_ending(p, source, 1 + int'($urandom_range(90)), !cut, $urandom_range(15) == 0,
                              ($urandom_range(5) == 0) ? int'($urandom_range(1)) : -1);
       end
@@ -361,6 +474,82 @@ module udf_top_units_tb;
     send_desc(p, cw_uncorr, 1'b0);
     // Keep each port near its line rate, about one beat in five cycles
     idle(p, 6 + 4 * beats_sent[p]);
+    give_hints(p, start, 4 * p, 4, first_source, count);
+  endtask
+
+  // Both ports of a pair play bursts of the same shape, so that their first
+  // beats ask for context reads in the same cycles or a few cycles apart.
+  // The first burst leaves every frame open and the second continues them.
+  // Each port plays both with hints or both without. The sources (80 and
+  // up) are kept apart from the other bursts, whose four sources a port
+  // nearly always has in slots.
+  task automatic send_pair(input int m);
+    int count;
+    int first_source;
+    int policy [0:1];
+    count        = 2 + int'($urandom_range(2));
+    first_source = int'($urandom_range(7));
+    for (int i = 0; i < 2; i++) begin
+      policy[i] = ($urandom_range(1) == 0) ? HINT_NONE : HINT_AHEAD;
+    end
+    for (int b = 0; b < 2; b++) begin
+      int lead;
+      int size;
+      int length [0:3];
+      int delay [0:1];
+      int start [0:1];
+      lead = 3 + int'($urandom_range(1));
+      for (int a = 0; a < count; a++) begin
+        length[a] = 1 + int'($urandom_range(15));
+      end
+      delay[0] = ($urandom_range(1) == 0) ? int'($urandom_range(3)) : 0;
+      delay[1] = (delay[0] == 0) ? int'($urandom_range(3)) : 0;
+
+      // Equal queues on both ports, with room for the hint windows
+      size = 0;
+      for (int i = 0; i < 2; i++) begin
+        int p;
+        int room;
+        p         = 2 * m + i;
+        room      = hint_floor[p] - popped[p] + lead - 1 - delay[i];
+        size      = (events[p].size() - delay[i] > size) ? events[p].size() - delay[i] : size;
+        size      = (room > size) ? room : size;
+      end
+      for (int i = 0; i < 2; i++) begin
+        idle(2 * m + i, size + delay[i] - events[2 * m + i].size());
+      end
+
+      for (int i = 0; i < 2; i++) begin
+        int p;
+        p = 2 * m + i;
+        hint_window(p, policy[i], lead, start[i]);
+        beats_sent[p] = 0;
+        cw_index[p] = 0;
+        cw_left[p]  = 400;
+        cw_uncorr   = ($urandom_range(7) == 0);
+        for (int a = 0; a < count; a++) begin
+          send_fragment(p, 80 + 8 * p + (first_source + a) % 8, length[a], b == 1 && $urandom_range(1) == 0, 1'b0);
+        end
+        send_desc(p, cw_uncorr, 1'b0);
+        idle(p, 6 + 4 * beats_sent[p]);
+        give_hints(p, start[i], 80 + 8 * p, 8, first_source, count);
+        pair_bursts++;
+      end
+    end
+  endtask
+
+  // A loss on an open frame whose source has since lost its slot to six
+  // hints of the port's other sources
+  task automatic send_stale_loss(input int p);
+    int source;
+    source = int'($urandom_range(3));
+    send_burst_of(p, source, 1, HINT_AHEAD, 1'b1);
+    send_burst_of(p, (source + 1) % 4, 3, HINT_AHEAD, 1'b0);
+    send_burst_of(p, (source + 1) % 4, 3, HINT_AHEAD, 1'b0);
+    stale_losses += int'(open_frame[p][4 * p + source]);
+    send_lost(p, 4 * p + source);
+    send_desc(p, 1'b0, 1'b1);
+    idle(p, 4);
   endtask
 
   // Checkers
@@ -522,6 +711,49 @@ module udf_top_units_tb;
     end
   end
 
+  // Paths of the context unit, taken from its own signals because the
+  // macro's arbitration is not visible from the pins
+  int ctx_hit_data = 0;
+  int ctx_hit_flight = 0;
+  int ctx_wb_slot = 0;
+  int ctx_wb_fetched = 0;
+  int ctx_macro = 0;
+  int ctx_retry = 0;
+  int ctx_prefetch = 0;
+  int ctx_loss_macro = 0;
+  logic [3:0] loss_read;
+
+  assign loss_read = {dut.u_stitch3.lost_go, dut.u_stitch2.lost_go, dut.u_stitch1.lost_go, dut.u_stitch0.lost_go}
+                     & dut.u_ctx.read_request;
+
+  always @(posedge clk_core) begin
+    if (rst_core_n) begin
+      for (int p = 0; p < 4; p++) begin
+        int k;
+        k = 4 * p + int'(dut.u_ctx.hit_slot[p]);
+        if (dut.u_ctx.read_request[p] && dut.u_ctx.read_hit[p]) begin
+          if (dut.u_ctx.slot_filled[k]) begin
+            ctx_hit_data++;
+          end else begin
+            ctx_hit_flight++;
+          end
+        end
+        if (dut.u_ctx.wb_valid[p] && dut.u_ctx.slot_snoop[4 * p +: 4] != 4'd0) begin
+          ctx_wb_slot++;
+          if ((dut.u_ctx.slot_snoop[4 * p +: 4] & (dut.u_ctx.slot_filled[4 * p +: 4] | dut.u_ctx.slot_flight[4 * p +: 4])) != 4'd0) begin
+            ctx_wb_fetched++;
+          end
+        end
+        ctx_macro      += int'(dut.u_ctx.macro_read[p]);
+        ctx_retry      += int'(dut.u_ctx.retry_grant[p]);
+        ctx_loss_macro += int'(loss_read[p] && dut.u_ctx.macro_read[p]);
+      end
+      for (int m = 0; m < 2; m++) begin
+        ctx_prefetch += int'(dut.u_ctx.prefetch_grant[m]);
+      end
+    end
+  end
+
   // Bench tasks
 
   task automatic wait_idle(input int limit);
@@ -629,6 +861,11 @@ module udf_top_units_tb;
     end
     for (int p = 0; p < 4; p++) begin
       seq[p] = 0;
+      popped[p]     = 0;
+      hint_floor[p] = 0;
+      hint_start[p] = -1;
+      hint_count[p] = 0;
+      hint_overlapped[p] = 1'b0;
       for (int s = 0; s < 128; s++) begin
         open_frame[p][s]   = 1'b0;
         cont_unknown[p][s] = 1'b0;
@@ -836,6 +1073,7 @@ module udf_top_units_tb;
       end
     join_none
     for (int round = 0; round < 40; round++) begin
+      int extra;
       for (int p = 0; p < 4; p++) begin
         send_burst(p, 4);
         if ($urandom_range(5) == 0) begin
@@ -844,12 +1082,64 @@ module udf_top_units_tb;
           idle(p, 4);
         end
       end
+      extra = int'($urandom_range(3));
+      if (extra == 0) begin
+        send_pair(int'($urandom_range(1)));
+      end else if (extra == 1) begin
+        send_stale_loss(int'($urandom_range(3)));
+      end
       while (events[0].size() > 200 || events[1].size() > 200) begin
         @(posedge clk_core);
       end
     end
     wait_idle(20000);
     check_drained("random traffic");
+
+    // Prefetch behind a retry: sources 121 on port 0 and 122 on port 1 have
+    // no slot and read in the same cycle, so one read retries. The hint for
+    // source 120, three cycles ahead of its beat, waits for both and its
+    // read is still in flight when the beat asks for it.
+    cw_uncorr = 1'b0;
+    for (int p = 0; p < 2; p++) begin
+      cw_index[p] = 0;
+      cw_left[p]  = 200;
+    end
+    send_fragment(0, 120, 13, 1'b0, 1'b0);
+    send_fragment(0, 121, 13, 1'b0, 1'b0);
+    send_fragment(1, 122, 13, 1'b0, 1'b0);
+    for (int p = 0; p < 2; p++) begin
+      send_desc(p, 1'b0, 1'b0);
+      idle(p, 10);
+    end
+    idle(1, events[0].size() - events[1].size());
+    begin
+      int flight_before;
+      int retry_before;
+      int start;
+      flight_before = ctx_hit_flight;
+      retry_before  = ctx_retry;
+      for (int p = 0; p < 2; p++) begin
+        cw_index[p] = 0;
+        cw_left[p]  = 200;
+      end
+      start = popped[0] + events[0].size() + 1;
+      send_fragment(0, 121, 5, 1'b1, 1'b0);
+      send_fragment(1, 122, 5, 1'b1, 1'b0);
+      idle(0, 1);
+      send_fragment(0, 120, 5, 1'b1, 1'b0);
+      give_hints(0, start, 120, 1, 0, 1);
+      for (int p = 0; p < 2; p++) begin
+        send_desc(p, 1'b0, 1'b0);
+      end
+      wait_idle(2000);
+      check_drained("prefetch behind a retry");
+      if (ctx_retry == retry_before) begin
+        fail("reads of sources 121 and 122 did not retry");
+      end
+      if (ctx_hit_flight == flight_before) begin
+        fail("source 120 did not take its slot in flight");
+      end
+    end
 
     // Descriptor queue full: with bd_ready low the queue holds 8 and the
     // output buffer 3, and the next 3 of 14 are dropped
@@ -972,6 +1262,7 @@ module udf_top_units_tb;
       events[p].delete();
       expect_descs[p].delete();
       seq[p] = 0;
+      hint_start[p] = -1;
       for (int s = 0; s < 128; s++) begin
         expect_frames[p][s].delete();
         open_frame[p][s]   = 1'b0;
@@ -987,6 +1278,13 @@ module udf_top_units_tb;
     wait_idle(5000);
     check_drained("after core reset");
 
+    $display("context paths: slot hit with data %0d, slot hit in flight %0d, write-back into a slot %0d (%0d with data or in flight), read through the macro %0d, retry %0d, prefetch %0d, loss close through the macro %0d",
+             ctx_hit_data, ctx_hit_flight, ctx_wb_slot, ctx_wb_fetched, ctx_macro, ctx_retry, ctx_prefetch, ctx_loss_macro);
+    $display("hints %0d replaced %0d, bursts with hints %0d overlapping %0d without %0d, pair bursts %0d, losses after six hints %0d",
+             hints_given, hints_replaced, bursts_hinted, bursts_overlapping, bursts_unhinted, pair_bursts, stale_losses);
+    if (ctx_hit_data == 0 || ctx_hit_flight == 0 || ctx_wb_slot == 0 || ctx_macro == 0 || ctx_retry == 0) begin
+      fail("a path of the context unit never ran");
+    end
     $display("frames %0d descriptors %0d beats %0d errors %0d", frames_checked, descs_checked, beats_out, errors);
     if (errors == 0 && frames_checked > 100) begin
       $display("BENCH PASS");
