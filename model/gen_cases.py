@@ -837,6 +837,10 @@ def case_layouts():
     # Continuing fragments in consecutive cycles on both ports of each pair
     short_layouts = (((3, False), (3, False), (3, False), (3, False)), ((4, True), (3, False), (3, False), (3, False)))
     back_to_back_reads(case, short_layouts, (-2, -1, 0, 1, 2))
+
+    # The same on one pair while the other stays idle, so that the pairs' prefetches differ
+    back_to_back_reads(case, short_layouts, (-1, 0, 1), ports=(2, 3))
+    back_to_back_reads(case, short_layouts, (-1, 0, 1), ports=(0, 1))
     return case
 
 
@@ -893,30 +897,30 @@ def dense_writebacks(case, offsets, fresh_port=0, open_port=1, alone=False):
             case.add(case.xgs_burst(port, onu, regions, split=False, preamble_bits=64), 20)
 
 
-def back_to_back_reads(case, layouts, offsets):
+def back_to_back_reads(case, layouts, offsets, ports=(0, 1, 2, 3)):
     """Each port opens a frame in each of four allocations, then continues the four frames with
     4-byte fragments whose first beats come in consecutive readout beats, so that it asks for two
     context reads in back-to-back cycles. The odd port of each pair starts its continuing burst
     offset cycles after the even one. The next burst ends the four frames and opens new ones, for
-    every layout and offset in turn."""
+    every layout and offset in turn. Ports left out stay idle meanwhile."""
     onu = 7
     allocs = (28, 29, 30, 31)
-    for port in range(4):
+    for port in ports:
         case.onu(port, onu, 4)
         for alloc in allocs:
             case.source(port, alloc, sizes=(24, 48))
     begin = max(case.port_free) + 100
-    for port in range(4):
+    for port in ports:
         opening = case.xgs_burst(port, onu, [(alloc, 5, False) for alloc in allocs], preamble_bits=64)
         case.add(opening, begin - case.port_free[port])
     plays = [(regions, offset) for regions in layouts for offset in offsets]
     for index, (regions, offset) in enumerate(plays):
         start = max(case.port_free) + 40 + abs(offset)
-        for port in range(4):
+        for port in ports:
             shift = offset if port % 2 else 0
             continuing = [(alloc, size, dbru) for alloc, (size, dbru) in zip(allocs, regions)]
             case.add(case.xgs_burst(port, onu, continuing, preamble_bits=64), start + shift - case.port_free[port])
-        for port in range(4):
+        for port in ports:
             ending = [(alloc, case.source(port, alloc).closing_size(False), False) for alloc in allocs]
             if index + 1 < len(plays):
                 ending = [(alloc, size + 5, dbru) for alloc, size, dbru in ending]
