@@ -114,10 +114,10 @@ reaches only the buffer and the credit count.
      - wire to the stitcher
    * - P + 1
      - ``u_stitch<p>.s1_*``
-     - flag lookup, first context read
+     - flag lookup, prefetch slot lookup or first context read
    * - P + 2
      - ``s2_*``
-     - second context read if the first lost, macro output
+     - second context read if the first lost, slot data or macro output
    * - P + 3
      - ``s3_*``, ``s3_context``
      - macro output of the second read
