@@ -360,6 +360,86 @@ behind each record are in ``tools/logs``.
      - 0
      - not measured
      - 47,875 (logic)
+   * - ``sixth_route``
+     - ``udf_port``
+     - detailed route, fill, GDS, with the context hints and the V4 strip at the codeword buffer
+     - +14.5
+     - 0
+     - +10.5
+     - 0
+     - 0
+     - 9,362
+     - 55,521
+   * - ``sixth_route``
+     - ``udf_top``
+     - detailed route, fill, GDS, with the prefetch slots
+     - +66.6
+     - 0
+     - +7.4
+     - 0
+     - 0
+     - 87,664
+     - 77,526
+   * - ``stepping_b_fourth_round``
+     - ``udf_port``
+     - ECO round at 1.000 ns on ``sixth_route``
+     - +25.2 (1.000 ns)
+     - 0
+     - +10.1
+     - 0
+     - 0
+     - not measured
+     - 55,523
+   * - ``stepping_b_fourth_round``
+     - ``udf_top``
+     - ECO round at 1.000 ns on ``sixth_route``
+     - +25.0 (1.000 ns)
+     - 0
+     - +10.1
+     - 0
+     - 0
+     - not measured
+     - 77,537
+   * - ``sixth_signoff``
+     - ``udf_port``
+     - whole sign-off run in a clean clone with an empty build folder, SIGNOFF PASS
+     - +20.9
+     - 0
+     - +9.4
+     - 0
+     - 0
+     - 8,665
+     - 48,536 (logic)
+   * - ``sixth_signoff``
+     - ``udf_top``
+     - whole sign-off run, SIGNOFF OPEN (size)
+     - +70.8
+     - 0
+     - +6.5
+     - 0
+     - 0 (deck, 202 windows), 0 (routing rules)
+     - 11,414 (top cells)
+     - 54,189 (logic)
+   * - ``sixth_signoff``
+     - ``udf_port_b``
+     - whole sign-off run of the round, SIGNOFF PASS
+     - +33.7 (1.000 ns)
+     - 0
+     - +9.7
+     - 0
+     - 0
+     - not measured
+     - 48,536 (logic)
+   * - ``sixth_signoff``
+     - ``udf_top_b``
+     - whole sign-off run of the round, SIGNOFF OPEN (size)
+     - +33.9 (1.000 ns)
+     - 0
+     - +9.4
+     - 0
+     - 0
+     - not measured
+     - 54,189 (logic)
    * - ``release_runs``
      - all four
      - whole sign-off runs with ``--release``, SIGNOFF FAIL on the open items of ``fifth_signoff`` alone
@@ -374,6 +454,6 @@ behind each record are in ``tools/logs``.
 The top's area includes its memories and the four partitions. Flat timing
 of both routed levels together is in the records ``top_first_route``,
 ``top_second_route``, ``third_route``, ``fourth_route`` and
-``fifth_signoff``, and that of the stepping B rounds in
-``stepping_b_first_round``, ``stepping_b_second_round`` and
-``stepping_b_third_round``.
+``fifth_signoff`` and ``sixth_signoff``, and that of the stepping B rounds
+in ``stepping_b_first_round``, ``stepping_b_second_round``,
+``stepping_b_third_round`` and ``stepping_b_fourth_round``.
