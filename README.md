@@ -104,14 +104,15 @@ OpenROAD flow scripts in `$FLOW_HOME`.
 | `make unit` | the unit benches of `tb/unit`, every case with seeds 1 to 3 and each bench once with `+wrong_expect`, which must end in `BENCH FAIL`; logs in `build/unit` |
 | `python3 model/gen_cases.py` | regenerates the test cases in `tests/cases/` |
 
-The landing run passed on a clean clone of commit `8c386f7` in 394 s at
-`CI_CORES=8`, alone on the machine and with an empty home folder (unit
-benches 7 s, the partition's function checks 137 s, the top's 249 s, flow
-lane 351 s). Mutants are not judged while the layouts case fails, which
-makes it shorter than a run with the draw. It takes 14 cores by default.
+The landing run passed on a clean clone of commit `d206c9c` in 1,028 s at
+`CI_CORES=12`, alone on the machine and with an empty home folder (unit
+benches 5 s, the partition's function checks with its mutant draw 235 s,
+the top's 786 s, flow lane 241 s). The top's mutant draw takes most of it.
+It takes 14 cores by default.
 
-`make signoff` took 88 minutes with `SIGNOFF_CORES=12` from an empty build
-folder, 5 of them for both levels' layouts and stepping B's rounds.
+`make signoff` took 85 minutes with `SIGNOFF_CORES=12` in a clean clone
+with an empty build folder (`sixth_signoff`), most of it in the four
+sign-off runs.
 
 `build/` holds every result and is not committed; `make` rebuilds it from
 the committed files.
