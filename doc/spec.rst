@@ -260,13 +260,19 @@ change needs a reason from a sign-off report, a review or a failing test,
 and its record in ``runs/`` names that reason. Coverage joins the landing
 checks from the freeze on.
 
-Three RTL changes have followed the freeze. The parser carries the burst's
+Five RTL changes have followed the freeze. The parser carries the burst's
 layout with each stage (``cbacbce``), because the loss run failed without it.
 The context unit queues its write-backs (``0792441``), because the layouts
 run failed on the write-back pattern of two ports that share a context
 macro. The stitcher resets its merge state only on a local close
-(``9eb5d60``), for a fault that was found by reading the units. All three
-are described in *Dacnis-UDF verification plan*, section Faults found late.
+(``9eb5d60``), for a fault that was found by reading the units. Its spill
+register became a queue of three entries (``0081bb9``), because the frames
+run lost a beat when continued frames end in consecutive readout beats.
+The parser sends context hints, which add two partition outputs, and the
+context unit reads contexts ahead into prefetch slots (``fc36833``),
+because the layouts run lost a context read when both ports of a pair read
+in consecutive cycles. All five are described in *Dacnis-UDF verification
+plan*, section Faults found late.
 
 Floorplan
 ---------
