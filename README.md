@@ -16,7 +16,7 @@ timing ECO on the routed databases.
 folder, gives SIGNOFF PASS for `udf_port` (960 MHz) and `udf_port_b`
 (1.0 GHz), and SIGNOFF OPEN for `udf_top` and `udf_top_b`, whose only open
 item is the top's cell count (54,189 against a bar of 42,000). All 16 of the
-project's own checks pass (`sixth_signoff`). The last function fault, a
+project's own checks pass (`sixth_signoff`). The last function fault in legal traffic, a
 context read that the layouts case lost when both ports of a context pair
 delivered continued frames of 12-byte allocations in consecutive cycles
 (*Design review*, case 19), is fixed: the parser sends each burst's
