@@ -1,6 +1,28 @@
 Release runs
 ============
 
+Sixth route
+-----------
+
+``make release`` ran in the clean clone of commit ``f78e54f``, on the
+build folder of ``sixth_signoff``, with ``SIGNOFF_CORES=12``, so the
+layouts were not built again. It took 76 minutes, and the verdicts are::
+
+   SIGNOFF PASS udf_port: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   SIGNOFF FAIL udf_top (not signed off): 28 passed; failed: size; not applicable: lock, frozen, antenna, rebuilt, faults
+   SIGNOFF PASS udf_port_b: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+   SIGNOFF FAIL udf_top_b (not signed off): 29 passed; failed: size; not applicable: lock, antenna, rebuilt, faults
+   signoff: 14 passed, 2 failed
+
+Under the release bars the partition is signed off in both steppings. The
+tops fail on their cell count alone, the one item that ``sixth_signoff``
+left open, and all twelve of the project's own checks passed again, so
+release 1.0 is not marked. The clean clone has no locked folder beside it,
+so the lock check had nothing to compare.
+
+Fifth route
+-----------
+
 ``make release`` ran in the clean clone of commit ``16341b9``, on the
 build folder of ``fifth_signoff``, with ``SIGNOFF_CORES=12``. It runs the
 four whole sign-off runs with ``--release``, where nothing may be open, and

@@ -169,9 +169,9 @@ partition, 5,300 to 5,302 at the top on ``clk_core`` and 96 on
 1.300, channels 5.09 to 5.15 um), the SLVT share (0% at every level and
 stepping) and the IR sums passed.
 
-Not run
+Not run here
 -------
 
-The release runs (``signoff run --release``) were not made again on these
-layouts; ``release_runs`` holds those of the fifth route. The landing
-checks are recorded in the README.
+The release runs on these layouts are recorded in ``release_runs``, and the
+landing checks in the README. The lock check ran only in the earlier run
+from ``71f75cd``, since a clean clone has no locked folder beside it.

@@ -76,7 +76,8 @@ Open (each is a row in `signoff/pending` with its figure):
   burst's queue entry), which needs a rule in the specification first.
 
 Release 1.0 is not marked, since the top is not signed off. `make release`
-runs the release bars (`release_runs`, on the fifth route).
+on these layouts gives SIGNOFF PASS for `udf_port` and `udf_port_b` and
+SIGNOFF FAIL for both tops on their size alone (`release_runs`).
 
 ## Building and testing
 
