@@ -169,8 +169,8 @@ partition, 5,300 to 5,302 at the top on ``clk_core`` and 96 on
 1.300, channels 5.09 to 5.15 um), the SLVT share (0% at every level and
 stepping) and the IR sums passed.
 
-Not run here
--------
+Elsewhere
+---------
 
 The release runs on these layouts are recorded in ``release_runs``, and the
 landing checks in the README. The lock check ran only in the earlier run
