@@ -413,8 +413,13 @@ One descriptor is issued for each codeword, and one for a lost burst.
      - arrival-time count at the cycle in which the delimiter was found (for a
        lost burst, the cycle in which its window closed)
 
-Each port's descriptors are issued in order. Descriptors of different ports
-are merged in round-robin order. A port queues up to eight descriptors at the
+Each port's descriptors are issued in burst order, with one exception. A
+lost burst is reported only after every codeword of the burst before it has
+been read out. If the next burst breaks the spacing rule and its first
+codeword is read out before then, the lost burst's descriptor follows that
+burst's descriptors, and its lost allocations are closed after that burst's
+fragments. Up to two lost bursts can wait in this way. Descriptors of
+different ports are merged in round-robin order. A port queues up to eight descriptors at the
 top; a descriptor that finds its queue full is dropped and counted.
 
 Egress frames

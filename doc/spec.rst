@@ -210,7 +210,9 @@ normally. Between bursts, the first codeword of a burst must end late enough
 that it finds the solver free on arrival. The exact rule, and the behaviour
 when a burst breaks it, are given in the decoder's section. A codeword that
 breaks the rule is passed on uncorrected, marked uncorrectable and counted in
-``late_cw``, and no codeword in flight is harmed.
+``late_cw``, and no codeword in flight is harmed. A lost burst between the
+two is then reported after the late burst (*Dacnis-UDF interface*, section
+Burst descriptors).
 
 Back-to-back bursts may alternate standards with only a few guard cycles.
 The last codeword of one burst is then solved and corrected while the next

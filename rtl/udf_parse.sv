@@ -78,6 +78,7 @@ module udf_parse (
   // Burst and codeword bookkeeping
   logic        burst_start;
   logic        lost_start;
+  logic        lost_take;
   logic        active;
 
   logic        cur_mode;
@@ -107,7 +108,7 @@ module udf_parse (
   logic        vd_late;
 
   assign burst_start = rd_valid && rd_first && rd_info[15];
-  assign burst_pop   = burst_start || lost_start;
+  assign burst_pop   = burst_start || lost_take;
 
   // Descriptor fields of the burst. The decoder gives a codeword's verdict 13
   // cycles after its first beat and never takes the next codeword within 17, so
@@ -477,12 +478,52 @@ module udf_parse (
   end
 
   // Lost bursts
-  // A lost burst is taken only when the parser is idle and the pipeline is
+  // A lost burst is reported only when the parser is idle and the pipeline is
   // empty, so its events and descriptor follow those of the burst before it.
-  logic pipe_busy;
+  // Its entry leaves the burst queue at once, into one of two set-aside
+  // entries, so that the next burst's first beat finds its own entry at the
+  // head even when it breaks the spacing rule and comes before the parser was
+  // idle. A lost burst set aside behind such a late burst is reported after it.
+  logic        pipe_busy;
+  logic        lost_ready;
+  logic        head_lost;
+  logic [69:0] head_record;
+  logic [69:0] lost_record;
+  logic [69:0] aside [2];
+  logic [1:0]  aside_count;
+  logic        aside_push;
+  logic        aside_pop;
 
-  assign pipe_busy  = rd_valid || s1_valid || s2_valid || event_lost || frag_valid;
-  assign lost_start = rst_n && burst_valid && burst_lost && !active && !pipe_busy && !lost_busy && !upd_req && !vd_valid;
+  assign pipe_busy   = rd_valid || s1_valid || s2_valid || event_lost || frag_valid;
+  assign lost_ready  = rst_n && !active && !pipe_busy && !lost_busy && !upd_req && !vd_valid;
+  assign head_lost   = rst_n && burst_valid && burst_lost && !burst_start;
+  assign head_record = {burst_mode, burst_onu, burst_time, burst_allocs,
+                        burst_alloc3, burst_alloc2, burst_alloc1, burst_alloc0};
+  assign lost_record = (aside_count != 2'd0) ? aside[0] : head_record;
+  assign lost_start  = lost_ready && (aside_count != 2'd0 || head_lost);
+  assign aside_pop   = lost_start && aside_count != 2'd0;
+  assign lost_take   = head_lost && (aside_count != 2'd2 || aside_pop);
+  assign aside_push  = lost_take && (aside_count != 2'd0 || !lost_start);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      aside_count <= '0;
+    end else begin
+      aside_count <= aside_count + 2'(aside_push) - 2'(aside_pop);
+    end
+  end
+
+  // Set-aside entries, the oldest in entry 0
+  always_ff @(posedge clk) begin
+    if (aside_pop) begin
+      aside[0] <= (aside_count == 2'd1) ? head_record : aside[1];
+    end else if (aside_push && aside_count == 2'd0) begin
+      aside[0] <= head_record;
+    end
+    if (aside_push && (aside_count == 2'd1) != aside_pop) begin
+      aside[1] <= head_record;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -497,11 +538,11 @@ module udf_parse (
   always_ff @(posedge clk) begin
     if (lost_start) begin
       lost_index     <= 2'd0;
-      lost_count     <= burst_allocs;
-      lost_allocs[0] <= burst_alloc0;
-      lost_allocs[1] <= burst_alloc1;
-      lost_allocs[2] <= burst_alloc2;
-      lost_allocs[3] <= burst_alloc3;
+      lost_count     <= lost_record[29:28];
+      lost_allocs[0] <= lost_record[6:0];
+      lost_allocs[1] <= lost_record[13:7];
+      lost_allocs[2] <= lost_record[20:14];
+      lost_allocs[3] <= lost_record[27:21];
     end else begin
       lost_index <= lost_index + 2'd1;
     end
@@ -549,8 +590,9 @@ module udf_parse (
 
   always_ff @(posedge clk) begin
     if (lost_start) begin
-      desc_data     <= {burst_mode, burst_onu, burst_alloc0, 10'd0, 5'd0, 1'b0, 1'b1, 1'b1, 1'b1, 4'd0, burst_time};
-      upd_onu       <= burst_onu;
+      desc_data     <= {lost_record[69:62], lost_record[6:0], 10'd0, 5'd0, 1'b0, 1'b1, 1'b1, 1'b1, 4'd0,
+                        lost_record[61:30]};
+      upd_onu       <= lost_record[68:62];
       upd_corrected <= 10'd0;
       upd_uncorr    <= 10'd0;
       upd_lost      <= 1'b1;

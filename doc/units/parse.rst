@@ -228,11 +228,28 @@ Bursts, descriptors and counters
 --------------------------------
 
 The parser pops the burst-queue head when the first beat of a burst's first
-codeword arrives, and keeps that entry for the whole burst. A lost entry at
-the head is taken only while no burst is open and the pipeline is empty, so
-its outputs follow those of the burst before it. It then gives one descriptor
-(``lost`` set, index 0, first and last set, corrected 0), one ``lost_valid``
-per allocation in consecutive cycles, and a counter update with ``upd_lost``.
+codeword arrives, and keeps that entry for the whole burst. A lost entry is
+reported only while no burst is open, the pipeline is empty and no counter
+update is pending, so its outputs follow those of the burst before it. It
+then gives one descriptor (``lost`` set, index 0, first and last set,
+corrected 0), one ``lost_valid`` per allocation in consecutive cycles, and a
+counter update with ``upd_lost``.
+
+A lost entry does not wait at the queue head for that moment. In the cycle
+after it reaches the head, it is popped into one of two set-aside entries
+(its mode, ONU, time and allocations, 70 bits each), unless the parser can
+report it in that same cycle. The next burst's first beat then always finds
+its own entry at the head. This matters when that burst breaks the spacing
+rule: its first codeword may follow the last codeword of the burst before by
+only 17 cycles, and the parser is then never idle in between. The lost
+burst is reported once the parser is next idle, which is after the late
+burst, so its descriptor, events and counter update follow the late
+burst's. Set-aside entries are reported oldest first. Only when both are
+taken and a third lost entry is at the head can a first beat find a lost
+entry there, which needs three lost bursts before the parser is idle again,
+either between two bursts or each behind one of three late bursts in a row.
+That burst is then parsed with the lost entry's layout, as every burst of
+the port after it is, until a core reset.
 
 A delivered burst also names its allocations to the top as context hints,
 so that the top can read their contexts before the first fragments arrive.
@@ -255,9 +272,8 @@ sequence counter that starts at 0 after reset, and ``frag_cw`` carries the
 value of the beat's codeword.
 
 The parser relies on these rules of the upstream units: the first beats of
-two codewords are at least 32 cycles apart, a verdict arrives before the next
-codeword's first beat, and a lost burst at the queue head is cleared (about 10
-cycles) before the next burst's first beat.
+two codewords are at least 17 cycles apart (32 within the spacing rule), and
+a verdict arrives before the next codeword's first beat.
 
 Profile memory and registers
 ----------------------------
@@ -344,7 +360,7 @@ Three unit benches cover the units. Each prints ``BENCH PASS`` or
      - read data, thresholds, final words against a model applied in
        acknowledge order
    * - ``udf_parse_tb``
-     - cases ``xgs``, ``epon``, ``lost``, ``mixed`` and ``reset``
+     - cases ``xgs``, ``epon``, ``lost``, ``mixed``, ``reset`` and ``late``
        (``+case=NAME``) from ``tests/unit/gen_parse.py``
      - every fragment beat, context hint and descriptor at its exact cycle,
        lost events (at their exact cycle where a beat causes them), updates,
@@ -359,8 +375,13 @@ whose corrected sum saturates, lost bursts of either mode between delivered
 ones, 10G-EPON frames ending at every byte position, each coding error, bursts
 of 1 to 55 blocks, random verdicts with uncorrectable and late codewords, and
 a core reset in the middle of a 10G-EPON burst followed by a burst in the
-first cycle after it. No case starts a burst while hints of the one before are still going
-out, because first beats are at least 32 cycles apart, so the replacement
+first cycle after it. The ``late`` case puts one or two lost bursts behind a
+burst whose last codeword has 15 beats, then a late burst whose first
+codeword follows that codeword by 17 cycles, in both modes, and expects the
+lost bursts after the late one. Before the set-aside entries the parser
+failed it with 453 errors at seed 1, the late burst parsed with the lost entry's
+layout. No case starts a burst while hints of the one before are still going
+out, because first beats of two bursts are at least 17 cycles apart, so the replacement
 of hints is not played.
 
 Synthesis

@@ -76,6 +76,10 @@ class Case:
         self.push_cycle = 1
         self.all_sixteen = False
         self.reset_cycle = 0
+        self.last_start = 0
+        self.next_start = None
+        self.next_late = False
+        self.set_aside = []
 
     # Readout and verdict of one codeword
     def put_codeword(self, start, message, info, late, corrected, uncorr):
@@ -120,12 +124,16 @@ class Case:
     def send_burst(self, entry, messages):
         mode = entry["mode"]
         starts = []
-        cycle = self.cycle
+        cycle = self.cycle if self.next_start is None else self.next_start
+        self.next_start = None
         sum_corrected = 0
         sum_uncorr = 0
         seqs = []
         for index, message in enumerate(messages):
             late, corrected, uncorr = self.verdict()
+            if self.next_late:
+                late, corrected, uncorr = 1, 0, 0
+                self.next_late = False
             k = len(message)
             info = (mode << 24) | ((k & 0xFF) << 16) | (int(index == 0) << 15) \
                 | (int(index == len(messages) - 1) << 14) | (index << 4)
@@ -144,6 +152,7 @@ class Case:
         self.upd.append(dict(onu=entry["onu"], corrected=sum_corrected, uncorr=sum_uncorr, lost=0))
         self.push_burst(entry, starts[0])
         self.cycle = max(cycle, starts[-1] + VERDICT_DELAY + 6)
+        self.last_start = starts[-1]
 
         # Context hints, replacing any of the previous burst not yet given
         self.hints = [hint for hint in self.hints if hint["cycle"] <= starts[0]]
@@ -156,13 +165,34 @@ class Case:
         entry["push"] = self.push_cycle
         self.push_cycle += 1
         self.bursts.append(entry)
+        self.report_lost(entry)
+        self.cycle += 16
+
+    # Lost burst followed by a late burst, 17 cycles behind the last codeword
+    # of the burst before, so that the parser is never idle in between. The
+    # lost burst is set aside and reported after the late burst.
+    def lost_before_late(self, mode):
+        entry = self.entry(mode, lost=1, allocs=self.rng.randrange(1, 5))
+        entry["push"] = self.push_cycle
+        self.push_cycle += 1
+        self.bursts.append(entry)
+        self.set_aside.append(entry)
+        self.next_start = self.last_start + 17
+        self.next_late = True
+
+    def report_set_aside(self):
+        for entry in self.set_aside:
+            self.report_lost(entry)
+        self.set_aside = []
+
+    def report_lost(self, entry):
+        mode = entry["mode"]
         self.desc.append(dict(cycle=0, data=descriptor(mode, entry["onu"], entry["alloc"][0], 0, 0, 0,
                                                        1, 1, 1, entry["time"])))
         for alloc in entry["alloc"][:entry["allocs"] + 1]:
             self.lost.append(dict(cycle=0, alloc=alloc))
         self.upd.append(dict(onu=entry["onu"], corrected=0, uncorr=0, lost=1))
         self.seq += 1
-        self.cycle += 16
 
     def entry(self, mode, lost=0, allocs=1, ploam=0):
         rng = self.rng
@@ -229,7 +259,15 @@ class Case:
         stream += rng.randbytes(4)
         messages = [bytes(stream[i:i + 216]) for i in range(0, len(stream), 216)]
         starts, seqs = self.send_burst(entry, messages)
+        self.report_after(self.xgs_layout, entry, plans, stream, starts, seqs, layout, headers_at)
 
+    def report_after(self, expect, *args):
+        expect(*args)
+        if self.set_aside:
+            self.report_set_aside()
+            self.cycle += 16
+
+    def xgs_layout(self, entry, plans, stream, starts, seqs, layout, headers_at):
         def beat_of(word):
             return (4 * word) // 216, ((4 * word) % 216) // 8
 
@@ -303,7 +341,9 @@ class Case:
             bits = bits.rjust(8 * k, "0")
             messages.append(int(bits, 2).to_bytes(k, "big"))
         starts, seqs = self.send_burst(entry, messages)
+        self.report_after(self.epon_blocks, entry, sizes, blocks, starts, seqs)
 
+    def epon_blocks(self, entry, sizes, blocks, starts, seqs):
         owner = []
         for number, size in enumerate(sizes):
             owner += [entry["alloc"][number]] * (size // 2)
@@ -582,6 +622,34 @@ def case_lost(folder, seed):
     case.write(folder)
 
 
+def case_late(folder, seed):
+    """Lost bursts behind bursts whose short last codeword is followed 17 cycles
+    later by a late burst, in both modes, with one and with two lost bursts."""
+    case = Case("late", seed)
+    rng = case.rng
+    for round_number in range(8):
+        # Last codeword of 15 beats (120 bytes of XGS-PON, 14 blocks of 10G-EPON),
+        # so that the pipeline is busy up to the late burst's first beat
+        if round_number % 2:
+            blocks = [idle_block()] + epon_frame(rng, rng.randrange(20, 60))
+            blocks = pad_blocks(rng, blocks, [14])[:14]
+            case.epon_burst(blocks, [28])
+        else:
+            words = 28 if round_number % 4 else 82
+            case.xgs_burst(0, [(0, random_frames(rng, words), 0)])
+        for _ in range(1 + (round_number >= 4)):
+            case.lost_before_late(rng.randrange(2))
+        if round_number % 3:
+            case.xgs_burst(rng.randrange(2), [(rng.randrange(2), random_frames(rng, 60), 0),
+                                              (0, random_frames(rng, 20), 0)])
+        else:
+            blocks = [idle_block()] + epon_frame(rng, rng.randrange(20, 200))
+            blocks = pad_blocks(rng, blocks, [len(blocks) + 1])
+            case.epon_burst(blocks, [2 * len(blocks)])
+        case.lost_burst(rng.randrange(2))
+    case.write(folder)
+
+
 def case_reset(folder, seed):
     case = Case("reset", seed)
     rng = case.rng
@@ -633,6 +701,7 @@ def main():
     case_lost(args.out, args.seed + 2)
     case_mixed(args.out, args.seed + 3)
     case_reset(args.out, args.seed + 4)
+    case_late(args.out, args.seed + 5)
 
 
 if __name__ == "__main__":
