@@ -39,6 +39,13 @@ if {[llength $hold_buffers]} {
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 0
 repair_timing -hold -hold_margin $hold_margin
+
+# Hold repair can slow paths that the setup repair had just met, and
+# detailed routing then takes some 15 ps more from the long wires into the
+# store memories. Setup is repaired once more with that margin, and hold
+# after it.
+repair_timing -setup -setup_margin $route_setup_margin
+repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
 global_route -guide_file $stage_dir/global_route.guide -congestion_report_file $reports/congestion.rpt -verbose

@@ -56,3 +56,4 @@ set input_hold_ports {eg_ready bd_ready gnt_valid gnt_data[*]}
 # Routing
 set min_clock_layer M4
 set routing_adjustment 0.10
+set route_setup_margin 15
