@@ -267,6 +267,9 @@ module udf_tb;
       eg_hold = 0;
       bd_hold = 0;
     end
+`ifdef UDF_RTL_PROBES
+    probe_step();
+`endif
 
     egress_step();
     descriptor_step();
@@ -276,6 +279,109 @@ module udf_tb;
     if (traffic_on)
       traffic_cycle++;
   endtask
+
+`ifdef UDF_RTL_PROBES
+  // RTL probes
+  // Neither the context unit's write-back queues nor the stitchers' spill
+  // queues check for a full queue, and the context unit's read paths do not
+  // show at the pins, so RTL runs watch them from inside the design. Netlist
+  // runs have no such hierarchy and must leave UDF_RTL_PROBES undefined.
+  int wb_peak[2] = '{default: 0};
+  int spill_peak[4] = '{default: 0};
+  int ctx_hit_data = 0;
+  int ctx_hit_flight = 0;
+  int ctx_macro = 0;
+  int ctx_macro_loss = 0;
+  int ctx_retry = 0;
+  int ctx_own_fill = 0;
+  int ctx_prefetch = 0;
+  int ctx_wb_ready = 0;
+  int ctx_wb_waiting = 0;
+  int ctx_wb_hint = 0;
+
+  // Demand is what the queue holds after the coming edge, and more than
+  // its entries means that a push overwrites one still waiting.
+  task automatic watch_queue(string name, int entries, int demand, inout int peak);
+    if (demand > peak)
+      peak = demand;
+    if (demand > entries)
+      fail($sformatf("%s needs %0d entries and has %0d", name, demand, entries), "queues");
+  endtask
+
+  task automatic probe_step();
+    int         pending[4];
+    int         demand;
+    int         slot;
+    logic [3:0] lost_go;
+    logic [3:0] snoop;
+
+    if (!judge || dut.core_rst_n !== 1'b1)
+      return;
+
+    // Write-back queue of each pair of ports
+    for (int m = 0; m < 2; m++) begin
+      demand = $countones(dut.u_ctx.queue_valid[m]) + int'(dut.u_ctx.wb_valid[2 * m]) +
+               int'(dut.u_ctx.wb_valid[2 * m + 1]) - int'(dut.u_ctx.queue_pop[m]);
+      watch_queue($sformatf("write-back queue of ports %0d and %0d", 2 * m, 2 * m + 1),
+                  $bits(dut.u_ctx.queue_valid[m]), demand, wb_peak[m]);
+    end
+
+    // Spill queue of each stitcher, after the ring takes one beat
+    pending = '{int'(dut.u_stitch0.pending_count), int'(dut.u_stitch1.pending_count),
+                int'(dut.u_stitch2.pending_count), int'(dut.u_stitch3.pending_count)};
+    for (int p = 0; p < 4; p++)
+      watch_queue($sformatf("spill queue of port %0d", p), $size(dut.u_stitch0.spill),
+                  pending[p] > 0 ? pending[p] - 1 : 0, spill_peak[p]);
+
+    // Context reads and write-backs by path
+    lost_go = {dut.u_stitch3.lost_go, dut.u_stitch2.lost_go, dut.u_stitch1.lost_go,
+               dut.u_stitch0.lost_go};
+    for (int p = 0; p < 4; p++) begin
+      slot = 4 * p + int'(dut.u_ctx.hit_slot[p]);
+      if (dut.u_ctx.read_request[p] && dut.u_ctx.read_hit[p]) begin
+        if (dut.u_ctx.slot_filled[slot])
+          ctx_hit_data++;
+        else
+          ctx_hit_flight++;
+      end
+      if (dut.u_ctx.macro_read[p]) begin
+        ctx_macro++;
+        if (lost_go[p])
+          ctx_macro_loss++;
+      end
+      if (dut.u_ctx.retry_grant[p])
+        ctx_retry++;
+      if ((dut.u_ctx.macro_read[p] || dut.u_ctx.retry_grant[p]) &&
+          dut.u_ctx.slot_fetch[4 * p +: 4] != 4'd0)
+        ctx_own_fill++;
+      snoop = dut.u_ctx.wb_valid[p] ? dut.u_ctx.slot_snoop[4 * p +: 4] : 4'd0;
+      if ((snoop & dut.u_ctx.slot_waiting[4 * p +: 4]) != 4'd0)
+        ctx_wb_waiting++;
+      if ((snoop & ~dut.u_ctx.slot_waiting[4 * p +: 4]) != 4'd0)
+        ctx_wb_ready++;
+      if (dut.u_ctx.wb_valid[p] && dut.u_ctx.hint_valid[p] &&
+          dut.u_ctx.wb_source[7 * p +: 7] == dut.u_ctx.hint_source[7 * p +: 7])
+        ctx_wb_hint++;
+    end
+    for (int m = 0; m < 2; m++)
+      ctx_prefetch += int'(dut.u_ctx.prefetch_grant[m]);
+  endtask
+
+  task automatic report_probes();
+    $display("queue peaks: write-back %0d and %0d of %0d, spill %0d %0d %0d %0d of %0d",
+             wb_peak[0], wb_peak[1], $bits(dut.u_ctx.queue_valid[0]), spill_peak[0], spill_peak[1],
+             spill_peak[2], spill_peak[3], $size(dut.u_stitch0.spill));
+    $write("context reads: %0d from a slot with data, %0d from a slot in flight, ", ctx_hit_data,
+           ctx_hit_flight);
+    $write("%0d through the macro (%0d loss closes), %0d retries, ", ctx_macro, ctx_macro_loss,
+           ctx_retry);
+    $display("%0d filling their own waiting slot", ctx_own_fill);
+    $display("context prefetches: %0d", ctx_prefetch);
+    $write("context write-backs: %0d into a slot with data or in flight, %0d into a waiting slot, ",
+           ctx_wb_ready, ctx_wb_waiting);
+    $display("%0d in the cycle of their source's hint", ctx_wb_hint);
+  endtask
+`endif
 
   // Egress
   task automatic egress_step();
@@ -1014,6 +1120,9 @@ module udf_tb;
   endtask
 
   task automatic finish_run();
+`ifdef UDF_RTL_PROBES
+    report_probes();
+`endif
     $display("FIGURE cycles %0d", cycle);
     if (errors == 0)
       $display("BENCH PASS");
