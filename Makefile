@@ -3,6 +3,7 @@
 include tools/tools.mk
 include tools/reset_check.mk
 include tools/unit_benches.mk
+include tools/block_bench.mk
 
 BUILD := build
 SIGNOFF := signoff

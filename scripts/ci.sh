@@ -6,9 +6,9 @@ cd "$(dirname "$0")/.."
 # Two lanes run side by side, each within its share of the cores: the flow
 # lane (placement, equivalence, scan, floorplan targets and the early runs,
 # with the partition's route for the top's views) and the function lane
-# (model, unit benches, function runs of both levels, reset check). Every
-# tool takes its thread count from its lane's share, so the lanes never ask
-# for more than CI_CORES between them.
+# (model, unit benches, the block bench with its RTL probes, function runs
+# of both levels, reset check). Every tool takes its thread count from its
+# lane's share, so the lanes never ask for more than CI_CORES between them.
 cores=${CI_CORES:-14}
 flow_cores=${CI_FLOW_CORES:-$(( (cores + 1) / 2 ))}
 function_cores=$(( cores > flow_cores ? cores - flow_cores : 1 ))
@@ -47,6 +47,7 @@ flow_lane() {
 function_lane() {
     step model python3 -m pytest -q tests/model
     step unit make unit
+    step bench-rtl make bench-rtl
     step signoff-port signoff run signoff/udf_port.toml --only lock,design,bench,mutants,coverage \
         -j "$function_cores" --out build/signoff/ci-port
     step signoff-top signoff run signoff/udf_top.toml --only lock,design,bench,mutants,coverage \
@@ -62,7 +63,7 @@ function_lane
 wait "$flow_pid"
 
 # Logs and verdicts
-steps=(model unit signoff-port signoff-top reset flow)
+steps=(model unit bench-rtl signoff-port signoff-top reset flow)
 for name in "${steps[@]}"; do
     cat "$logs/$name.log"
     echo

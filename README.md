@@ -90,7 +90,7 @@ OpenROAD flow scripts in `$FLOW_HOME`.
 
 | command | does |
 |---|---|
-| `bash .ci/run` | the landing checks: model tests, the unit benches, the testbench, mutants and coverage at both levels, the partition through placement, equivalence, floorplan targets, scan shift, early sign-off of both levels, the reset check, in two lanes within `CI_CORES` (this is the test command) |
+| `bash .ci/run` | the landing checks: model tests, the unit benches, the testbench (with its RTL probes, and in the sign-off runs), mutants and coverage at both levels, the partition through placement, equivalence, floorplan targets, scan shift, early sign-off of both levels, the reset check, in two lanes within `CI_CORES` (this is the test command) |
 | `make synth`, `make floorplan`, `make place` | the flow stages of both levels, each redone only when the content of its inputs changes |
 | `make route gds top-route top-gds` | both levels to their routed databases and GDS |
 | `make signoff` | the whole sign-off runs of both levels and both steppings and the project's own checks (flat timing, reset, scan shift of both levels, floorplan, SLVT, IR sum); `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
@@ -103,6 +103,7 @@ OpenROAD flow scripts in `$FLOW_HOME`.
 | `make early` | `signoff run --early` on each level |
 | `make reset-check` | the four-state reset simulation of the top |
 | `make unit` | the unit benches of `tb/unit`, every case with seeds 1 to 3 and each bench once with `+wrong_expect`, which must end in `BENCH FAIL`; logs in `build/unit` |
+| `make bench-rtl` | the twelve runs of the top-level testbench on the RTL in the simulator, with its probes of the write-back and spill queues and the context paths; logs in `build/bench` |
 | `python3 model/gen_cases.py` | regenerates the test cases in `tests/cases/` |
 
 The landing run passed on a clean clone of commit `d206c9c` in 1,028 s at
