@@ -1048,7 +1048,66 @@ def case_loss():
 
     # Port 1: a stale verdict entry of allocation 3, then its frame continues again
     stale_verdict_entry(case, 1)
+
+    # Ports 2 and 3 in the same cycles: loss closes without a prefetch slot, then a hint that
+    # comes with the write-back of its own source
+    slotless_loss_closes(case, (2, 3))
+    hint_beside_writeback(case, (2, 3))
     return case
+
+
+def slotless_loss_closes(case, ports):
+    """Each port opens frames in allocations 28 and 29, sends a burst of four other allocations,
+    whose hints take every prefetch slot of the port, and then loses its next burst to 28 and 29.
+    The two loss closes of each port find no slot and read the context macro. The ports share a
+    macro and play the same bursts in the same cycles, so both ports' reads meet there and one of
+    them retries. A last burst ends the open SDUs of 28 and 29."""
+    onu = 7
+    opened = (28, 29)
+    others = onu_allocs(XGS_ONUS[0])
+    flips = tuple(case.rng.sample(range(64), 20))
+    begin = max(case.port_free[port] for port in ports) + 100
+    for port in ports:
+        case.onu(port, onu, 4)
+        for alloc in opened:
+            case.source(port, alloc).next_sdus = [300]
+        # The ports have been idle for longer than a window, so the records come just ahead
+        regions = [(alloc, 20, False) for alloc in opened]
+        case.add(case.xgs_burst(port, onu, regions, preamble_bits=64), begin - case.port_free[port],
+                 offer=begin - 50)
+    for port in ports:
+        regions = [(alloc, 6, False) for alloc in others]
+        case.add(case.xgs_burst(port, XGS_ONUS[0], regions, split=False, preamble_bits=64), 40)
+    for port in ports:
+        lost = case.xgs_burst(port, onu, [(alloc, 20, False) for alloc in opened], preamble_bits=64)
+        lost.delimiter_flips = flips
+        case.add(lost, 10, lost=True)
+    gap = lost_gap(case, ports[0])
+    for port in ports:
+        regions = [(alloc, case.source(port, alloc).closing_size(False), False) for alloc in opened]
+        while xgs_total(False, [size for _, size, _ in regions]) % 216 < 60:
+            regions[-1] = (regions[-1][0], regions[-1][1] + 2, False)
+        case.add(case.xgs_burst(port, onu, regions, split=False, preamble_bits=64), gap)
+
+
+def hint_beside_writeback(case, ports):
+    """Allocation 30 fills a full codeword and leaves its frame open in the last readout beat.
+    The next burst, with no guard words and a 48-bit preamble, follows at once and continues the
+    frame with a 4-byte fragment, which the spacing rule just allows. Its hint then reaches the
+    top in the cycle of the write-back that the open frame left, so the prefetch must take that
+    write-back from the queue. A last burst ends the SDU."""
+    onu = 7
+    alloc = 30
+    begin = max(case.port_free[port] for port in ports) + 100
+    for port in ports:
+        case.source(port, alloc).next_sdus = [600]
+        case.add(case.xgs_burst(port, onu, [(alloc, 52, False)], preamble_bits=64),
+                 begin - case.port_free[port])
+    for port in ports:
+        case.add(case.xgs_burst(port, onu, [(alloc, 3, False)], guard_words=0, preamble_bits=48))
+    for port in ports:
+        size = case.source(port, alloc).closing_size(False)
+        case.add(case.xgs_burst(port, onu, [(alloc, size, False)], split=False, preamble_bits=64), 40)
 
 
 def stale_verdict_entry(case, port):
