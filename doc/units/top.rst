@@ -204,8 +204,10 @@ latency of the table above and the egress order are therefore the same as
 without the queue and the slots.
 
 The queue has no full check, and a ninth entry would overwrite the oldest.
-In the block bench the queue peaked at four entries per macro, in the
-layouts case (*Dacnis-UDF verification plan*, section Faults found late).
+The block bench's RTL runs fail when a write-back would do so, and the
+queue peaked there at four entries per macro, in the layouts case
+(*Dacnis-UDF verification plan*, sections RTL probes and Faults found
+late).
 
 Descriptor path
 ---------------
@@ -554,10 +556,10 @@ to 3 (scratch copies of ``udf_ctx``), and the bench without hints passed
 both. No write-back came to a slot that was still waiting for its read.
 
 The unit bench's traffic does not fill the write-back queue, and its peak
-there was not measured. The queue is
-checked at block level by the layouts case, which plays the write-back
-pattern of every pair of ports (*Dacnis-UDF verification plan*, section
-Faults found late).
+there was not measured. At block level the queue is watched by the RTL
+probes of the top-level testbench, and the layouts case plays the
+write-back pattern of every pair of ports (*Dacnis-UDF verification plan*,
+sections RTL probes and Faults found late).
 
 Size
 ----
