@@ -525,7 +525,11 @@ the model in ``tb/macros``.
      - ``udf_top`` with stand-in partitions: the P + 7 and D + 4 latencies,
        first beats of four ports in one cycle leaving in P + 7 to P + 10, EOP
        held for its verdict, uncorrectable codewords, loss closes and
-       continuity, head beats passing tail beats, the barrier for a source in
+       continuity, a lost burst of four allocations with open SDUs whose
+       events end in the cycle before the next burst's first fragment, that
+       burst continuing the second, the first or the last of the four (every
+       beat of that source checked), and the same with the events 20 cycles
+       earlier, head beats passing tail beats, the barrier for a source in
        both rings, empty last beats, 40 rounds of random bursts on four ports
        with cut SDUs, losses and back-pressure against a reference model,
        context hints chosen per burst (given three or more cycles ahead of
@@ -548,8 +552,37 @@ the simulator. From a random start state (``+verilator+rand+reset+2``) seed
 cycles in reset, and 40 seeds pass from a random start state. Removing the barrier makes it fail, and so does a stitcher that
 delivers the rest of a cut SDU as a new frame.
 
-With seed 1 the top's bench counted 172 slot hits with data, 1 in flight,
-193 write-backs into a slot, 62 reads through the macro, 2 retries and 17
+The case of a loss before the next burst fails on the RTL with seeds 1 to
+3, so the bench ends in ``BENCH FAIL``. The parser reports a lost burst
+once it is idle, which can be the cycle before the next burst's first
+readout beat R, and its four events then leave in R + 1 to R + 4. That
+burst's first fragment can leave in R + 4, and the case plays its events
+one cycle earlier. The stitcher takes the first event in the cycle after it
+arrives, and the close of that allocation's frame holds S2 to S4 for the
+next three cycles. The first beat of the next burst enters S1 right behind
+them, and its beats keep S1 busy, so the other three events wait in the
+queue until the whole burst has passed. When the continued allocation is
+the second or the last of the four, its first beat still finds the
+open-frame flag set and joins the open frame. That frame then ends clean
+with the old residue and the new bytes, with no close beat, and the loss
+only marks the source's next frame. Seed 1 gives::
+
+   MISMATCH eg_err 0, want 1, port 2 source 31 at cycle 454
+   MISMATCH frame bytes, port 2 source 31, 45 bytes want 17 at cycle 454
+   MISMATCH loss before the next burst, allocation 2 of 4, 0 idle cycles: beat 2 of source 31 has sop 0 eop 0 err 0 and 8 bytes, want 0 1 1 and 1 at cycle 523
+   MISMATCH loss before the next burst, allocation 2 of 4, 0 idle cycles: 1 frames of port 2 source 31 missing at cycle 523
+
+The same four errors come for the last place (source 43), and no others in
+the bench. The first place passes, as do all three with the events 20
+cycles earlier. A scratch copy of the bench that expects the close beat
+without ``eg_err`` fails all six plays. In a scratch copy where only the
+continued allocation has an open frame, every play passed, because events
+without a close take one cycle each. Moving the last event into the cycle
+of the first fragment, as the parser allows, then failed the last place
+as well.
+
+With seed 1 the top's bench counted 169 slot hits with data, 1 in flight,
+190 write-backs into a slot, 76 reads through the macro, 4 retries and 32
 loss closes through the macro. A context unit whose write-backs skip the
 slots, or whose slot lookup ignores the source, makes it fail on seeds 1
 to 3 (scratch copies of ``udf_ctx``), and the bench without hints passed

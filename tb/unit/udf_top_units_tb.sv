@@ -140,6 +140,13 @@ module udf_top_units_tb;
     bit           err;
   endclass
 
+  class Beat;
+    byte unsigned bytes [$];
+    bit           sop;
+    bit           eop;
+    bit           err;
+  endclass
+
   Event events [0:3][$];
   int   popped [0:3];
 
@@ -271,13 +278,20 @@ module udf_top_units_tb;
   // cycles after its last byte
   task automatic send_fragment_ending(input int p, input int source, input int length, input bit lf,
                                       input bit err, input int empty_gap);
+    send_fragment_placed(p, source, length, lf, err, empty_gap, 1, 8);
+  endtask
+
+  // lead idle cycles come before the first beat, which carries at most
+  // first_bytes
+  task automatic send_fragment_placed(input int p, input int source, input int length, input bit lf,
+                                      input bit err, input int empty_gap, input int lead, input int first_bytes);
     int left;
     bit first;
     bit empty_end;
     empty_end = (empty_gap >= 0);
     left  = length;
     first = 1'b1;
-    idle(p, 1);
+    idle(p, lead);
     if (!open_frame[p][source]) begin
       building[p][source] = new();
       frame_bad[p][source] = 1'b0;
@@ -289,7 +303,8 @@ module udf_top_units_tb;
       if (cw_left[p] == 0) begin
         end_codeword(p);
       end
-      n = (left < 8) ? left : 8;
+      n = first ? first_bytes : 8;
+      n = (left < n) ? left : n;
       n = (cw_left[p] < n) ? cw_left[p] : n;
       e = new();
       e.frag  = 1'b1;
@@ -698,6 +713,26 @@ module udf_top_units_tb;
     end
   end
 
+  // Egress beats of one traced source, in order
+  int  traced_port = -1;
+  int  traced_source = -1;
+  Beat traced_beats [$];
+  Beat wanted_beats [$];
+
+  always @(posedge clk_core) begin
+    if (rst_core_n && eg_valid && eg_ready && int'(eg_port) == traced_port && int'(eg_source) == traced_source) begin
+      Beat b;
+      b = new();
+      for (int i = 0; i < ((eg_bytes == 3'd0) ? 8 : int'(eg_bytes)); i++) begin
+        b.bytes.push_back(eg_data[63-8*i -: 8]);
+      end
+      b.sop = eg_sop;
+      b.eop = eg_eop;
+      b.err = eg_err;
+      traced_beats.push_back(b);
+    end
+  end
+
   // First beats of sources 70 to 73, one on each port
   int race_in = -1;
   int race_out [$];
@@ -786,6 +821,41 @@ module udf_top_units_tb;
           fail($sformatf("%s: %0d frames of port %0d source %0d missing", what, expect_frames[p][s].size(), p, s));
         end
       end
+    end
+  endtask
+
+  // The first count bytes in whole beats but the last
+  task automatic want_beats(input byte unsigned bytes [$], input int count, input bit sop, input bit eop,
+                            input bit err);
+    for (int i = 0; i < count; i += 8) begin
+      Beat b;
+      b = new();
+      for (int j = i; j < count && j < i + 8; j++) begin
+        b.bytes.push_back(bytes[j]);
+      end
+      b.sop = sop && i == 0;
+      b.eop = eop && i + 8 >= count;
+      b.err = err && b.eop;
+      wanted_beats.push_back(b);
+    end
+  endtask
+
+  task automatic check_traced(input string what);
+    for (int i = 0; i < traced_beats.size() && i < wanted_beats.size(); i++) begin
+      Beat got;
+      Beat want;
+      got  = traced_beats[i];
+      want = wanted_beats[i];
+      if (got.sop != want.sop || got.eop != want.eop || got.err != want.err || got.bytes != want.bytes) begin
+        fail($sformatf("%s: beat %0d of source %0d has sop %0d eop %0d err %0d and %0d bytes, want %0d %0d %0d and %0d",
+                       what, i, traced_source, got.sop, got.eop, got.err, got.bytes.size(),
+                       want.sop, want.eop, want.err, want.bytes.size()));
+        return;
+      end
+    end
+    if (traced_beats.size() != wanted_beats.size()) begin
+      fail($sformatf("%s: %0d beats of source %0d, want %0d", what, traced_beats.size(), traced_source,
+                     wanted_beats.size()));
     end
   endtask
 
@@ -961,6 +1031,89 @@ module udf_top_units_tb;
     send_desc(0, 1'b0, 1'b0);
     wait_idle(2000);
     check_drained("loss");
+
+    // Loss before the next burst: four allocations of port 2 leave SDUs open
+    // with residues, and their next burst is lost. The parser reports it
+    // once idle, so its events can end in the cycle before the next burst's
+    // first fragment (first readout beat R, first payload in beat R + 1,
+    // fragment in R + 4). That burst continues the SDU of one of the four,
+    // its fragments come back to back, and each first beat has 4 bytes. The
+    // open frame must end in its whole beats and a close beat of one zero
+    // byte with eg_err, and the continuation is a frame of its own with
+    // eg_err. The continued allocation is the second, the first and the last
+    // of the four, and then the same with the events 20 cycles earlier.
+    begin
+      int order [3];
+      order = '{1, 0, 3};
+      for (int v = 0; v < 6; v++) begin
+        int lead;
+        int base;
+        int x;
+        int first_beat;
+        int errors_before;
+        string what;
+        Beat close;
+        byte unsigned open_bytes [$];
+        byte unsigned next_bytes [$];
+        lead   = (v < 3) ? 0 : 20;
+        base   = 30 + 5 * v;
+        x      = base + order[v % 3];
+        what   = $sformatf("loss before the next burst, allocation %0d of 4, %0d idle cycles", order[v % 3] + 1,
+                           lead);
+        errors_before = errors;
+        traced_port   = 2;
+        traced_source = x;
+        traced_beats.delete();
+        wanted_beats.delete();
+
+        // Earlier burst
+        cw_index[2] = 0;
+        cw_left[2]  = 400;
+        cw_uncorr   = 1'b0;
+        for (int a = 0; a < 4; a++) begin
+          send_fragment(2, base + a, 9 + 8 * int'($urandom_range(1)) + int'($urandom_range(6)), 1'b0, 1'b0);
+        end
+        open_bytes = building[2][x].bytes;
+        send_desc(2, 1'b0, 1'b0);
+        idle(2, 10);
+
+        // Lost burst
+        send_desc(2, 1'b0, 1'b1);
+        for (int a = 0; a < 4; a++) begin
+          send_lost(2, base + a);
+        end
+        idle(2, lead);
+
+        // Next burst, hinted from R + 1, with its descriptor in R + 14
+        first_beat  = popped[2] + events[2].size();
+        cw_index[2] = 0;
+        cw_left[2]  = 400;
+        send_fragment_placed(2, x, 13 + 8 * int'($urandom_range(1)) + int'($urandom_range(3)), 1'b1, 1'b0, -1, 0, 4);
+        next_bytes = building[2][x].bytes;
+        send_fragment_placed(2, base + 4, 5 + int'($urandom_range(30)), 1'b1, 1'b0, -1, 0, 4);
+        give_hints(2, first_beat - 3, x, 1, 0, 1);
+        give_hints(2, first_beat - 2, base + 4, 1, 0, 1);
+        idle(2, first_beat + 10 - popped[2] - events[2].size());
+        send_desc(2, 1'b0, 1'b0);
+
+        want_beats(open_bytes, 8 * (open_bytes.size() / 8), 1'b1, 1'b0, 1'b0);
+        close = new();
+        close.bytes.push_back(8'h00);
+        close.eop = 1'b1;
+        close.err = 1'b1;
+        wanted_beats.push_back(close);
+        want_beats(next_bytes, next_bytes.size(), 1'b1, 1'b1, 1'b1);
+
+        wait_idle(3000);
+        check_traced(what);
+        check_drained(what);
+        for (int s = base; s < base + 5; s++) begin
+          expect_frames[2][s].delete();
+        end
+        $display("%s: %0d errors", what, errors - errors_before);
+      end
+      traced_port = -1;
+    end
 
     // Head before tail: tail beats of source 40 wait with eg_ready low, then
     // head beats of source 41 pass them
