@@ -526,10 +526,12 @@ the model in ``tb/macros``.
        first beats of four ports in one cycle leaving in P + 7 to P + 10, EOP
        held for its verdict, uncorrectable codewords, loss closes and
        continuity, a lost burst of four allocations with open SDUs whose
-       events end in the cycle before the next burst's first fragment, that
-       burst continuing the second, the first or the last of the four (every
-       beat of that source checked), and the same with the events 20 cycles
-       earlier, head beats passing tail beats, the barrier for a source in
+       last event comes in the cycle before the next burst's first fragment,
+       in the cycle of that fragment or 20 cycles before it, that burst
+       continuing the second, the first or the last of the four (every beat
+       of that source checked), a lost burst of two such allocations whose
+       events end two cycles before the first fragment with the second
+       continued, head beats passing tail beats, the barrier for a source in
        both rings, empty last beats, 40 rounds of random bursts on four ports
        with cut SDUs, losses and back-pressure against a reference model,
        context hints chosen per burst (given three or more cycles ahead of
@@ -572,17 +574,21 @@ only marks the source's next frame. Seed 1 gives::
    MISMATCH loss before the next burst, allocation 2 of 4, 0 idle cycles: beat 2 of source 31 has sop 0 eop 0 err 0 and 8 bytes, want 0 1 1 and 1 at cycle 523
    MISMATCH loss before the next burst, allocation 2 of 4, 0 idle cycles: 1 frames of port 2 source 31 missing at cycle 523
 
-The same four errors come for the last place (source 43), and no others in
-the bench. The first place passes, as do all three with the events 20
-cycles earlier. A scratch copy of the bench that expects the close beat
-without ``eg_err`` fails all six plays. In a scratch copy where only the
-continued allocation has an open frame, every play passed, because events
-without a close take one cycle each. Moving the last event into the cycle
-of the first fragment, as the parser allows, then failed the last place
-as well.
+The same four errors come for the last place (source 43). The first place
+passes, as do all three with the events 20 cycles earlier. With the last
+event in the cycle of the first fragment, the earliest that the parser
+gives for four allocations, the second and the last place fail in the same
+way (sources 61 and 73) and the first passes. Two allocations end their
+events in R + 2 at the earliest, and that play fails too (source 76). The
+bench gives no other errors. A scratch copy of the bench that expects the
+close beat without ``eg_err`` failed the first six plays. In a scratch copy
+where only the continued allocation has an open frame, every play passed,
+because events without a close take one cycle each. Moving the last event
+into the cycle of the first fragment, as the parser allows, then failed the
+last place as well.
 
-With seed 1 the top's bench counted 169 slot hits with data, 1 in flight,
-190 write-backs into a slot, 76 reads through the macro, 4 retries and 32
+With seed 1 the top's bench counted 157 slot hits with data, 1 in flight,
+177 write-backs into a slot, 80 reads through the macro, 5 retries and 40
 loss closes through the macro. A context unit whose write-backs skip the
 slots, or whose slot lookup ignores the source, makes it fail on seeds 1
 to 3 (scratch copies of ``udf_ctx``), and the bench without hints passed

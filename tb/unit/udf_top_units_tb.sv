@@ -1032,34 +1032,50 @@ module udf_top_units_tb;
     wait_idle(2000);
     check_drained("loss");
 
-    // Loss before the next burst: four allocations of port 2 leave SDUs open
-    // with residues, and their next burst is lost. The parser reports it
-    // once idle, so its events can end in the cycle before the next burst's
-    // first fragment (first readout beat R, first payload in beat R + 1,
-    // fragment in R + 4). That burst continues the SDU of one of the four,
-    // its fragments come back to back, and each first beat has 4 bytes. The
-    // open frame must end in its whole beats and a close beat of one zero
-    // byte with eg_err, and the continuation is a frame of its own with
-    // eg_err. The continued allocation is the second, the first and the last
-    // of the four, and then the same with the events 20 cycles earlier.
+    // Loss before the next burst: allocations of port 2 leave SDUs open with
+    // residues, and their next burst is lost. The burst after it continues
+    // the SDU of one of them (X), its fragments come back to back, and each
+    // first beat has 4 bytes. X's open frame must end in its whole beats and
+    // a close beat of one zero byte with eg_err, and the continuation is a
+    // frame of its own with eg_err.
+    //
+    // The parser starts a lost report in a cycle L only with rd_valid low, so
+    // the next burst's first readout beat R comes in L + 1 at the earliest.
+    // The lost descriptor leaves in L + 1 and the events of n allocations in
+    // L + 2 to L + 1 + n. Beat R holds the burst header and the first word of
+    // the XGEM header, so the first payload is word 1 of R + 1 and its
+    // fragment leaves in R + 4. With R = L + 1, four events end in R + 4 with
+    // the first fragment, and two end in R + 2. We play four allocations
+    // with the last event 1 cycle (R = L + 2) and 21 cycles ahead of the
+    // first fragment, then at the earliest the parser gives, in the same
+    // cycle for four allocations and 2 cycles ahead for two (gap).
     begin
-      int order [3];
-      order = '{1, 0, 3};
-      for (int v = 0; v < 6; v++) begin
-        int lead;
+      int places [10];
+      int counts [10];
+      int gaps [10];
+      places = '{1, 0, 3, 1, 0, 3, 1, 0, 3, 1};
+      counts = '{4, 4, 4, 4, 4, 4, 4, 4, 4, 2};
+      gaps   = '{1, 1, 1, 21, 21, 21, 0, 0, 0, 2};
+      for (int v = 0; v < 10; v++) begin
+        int count;
+        int gap;
         int base;
         int x;
         int first_beat;
         int errors_before;
+        string timing;
         string what;
+        Event shared;
         Beat close;
         byte unsigned open_bytes [$];
         byte unsigned next_bytes [$];
-        lead   = (v < 3) ? 0 : 20;
+        count  = counts[v];
+        gap    = gaps[v];
         base   = 30 + 5 * v;
-        x      = base + order[v % 3];
-        what   = $sformatf("loss before the next burst, allocation %0d of 4, %0d idle cycles", order[v % 3] + 1,
-                           lead);
+        x      = base + places[v];
+        timing = (gap == 0) ? "last event with the first fragment"
+                            : $sformatf("%0d idle cycle%s", gap - 1, (gap == 2) ? "" : "s");
+        what   = $sformatf("loss before the next burst, allocation %0d of %0d, %s", places[v] + 1, count, timing);
         errors_before = errors;
         traced_port   = 2;
         traced_source = x;
@@ -1070,7 +1086,7 @@ module udf_top_units_tb;
         cw_index[2] = 0;
         cw_left[2]  = 400;
         cw_uncorr   = 1'b0;
-        for (int a = 0; a < 4; a++) begin
+        for (int a = 0; a < count; a++) begin
           send_fragment(2, base + a, 9 + 8 * int'($urandom_range(1)) + int'($urandom_range(6)), 1'b0, 1'b0);
         end
         open_bytes = building[2][x].bytes;
@@ -1079,10 +1095,15 @@ module udf_top_units_tb;
 
         // Lost burst
         send_desc(2, 1'b0, 1'b1);
-        for (int a = 0; a < 4; a++) begin
+        for (int a = 0; a < count; a++) begin
           send_lost(2, base + a);
         end
-        idle(2, lead);
+        // Last event in the first fragment's cycle
+        if (gap == 0) begin
+          shared = events[2].pop_back();
+        end else begin
+          idle(2, gap - 1);
+        end
 
         // Next burst, hinted from R + 1, with its descriptor in R + 14
         first_beat  = popped[2] + events[2].size();
@@ -1091,6 +1112,10 @@ module udf_top_units_tb;
         send_fragment_placed(2, x, 13 + 8 * int'($urandom_range(1)) + int'($urandom_range(3)), 1'b1, 1'b0, -1, 0, 4);
         next_bytes = building[2][x].bytes;
         send_fragment_placed(2, base + 4, 5 + int'($urandom_range(30)), 1'b1, 1'b0, -1, 0, 4);
+        if (gap == 0) begin
+          events[2][first_beat - popped[2]].lost       = 1'b1;
+          events[2][first_beat - popped[2]].lost_alloc = shared.lost_alloc;
+        end
         give_hints(2, first_beat - 3, x, 1, 0, 1);
         give_hints(2, first_beat - 2, base + 4, 1, 0, 1);
         idle(2, first_beat + 10 - popped[2] - events[2].size());
