@@ -125,10 +125,15 @@ module udf_stitch (
   // Lost events wait here until the pipeline is empty, so that a residue
   // write-back ahead of them has reached the context unit.
   logic [6:0] lost_queue [0:7];
+  logic [7:0] lost_done;
   logic [3:0] lost_write_ptr;
   logic [3:0] lost_read_ptr;
   logic       lost_go;
+  logic       lost_skip;
   logic       pipe_busy;
+  logic [7:0] lost_waiting;
+  logic [7:0] lost_match;
+  logic       loss_first;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -150,7 +155,37 @@ module udf_stitch (
     end
   end
 
-  assign lost_go = !s1_valid && !pipe_busy && (lost_write_ptr != lost_read_ptr);
+  // Events still waiting, and those of the fragment's source
+  always_comb begin
+    for (int i = 0; i < 8; i++) begin
+      lost_waiting[i] = {1'b0, 3'(i) - lost_read_ptr[2:0]} < lost_write_ptr - lost_read_ptr;
+      lost_match[i]   = lost_waiting[i] && !lost_done[i] && lost_queue[i] == s1_alloc;
+    end
+  end
+
+  // A fragment that starts its region while a lost event of its source still
+  // waits comes after that loss, since the parser sends a lost burst's events
+  // ahead of the next burst's beats. The fragment then does the loss's work
+  // itself (the close beat of the open frame and the flags), and the waiting
+  // events are marked done.
+  assign loss_first = s1_valid && s1_sof && lost_match != 8'd0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lost_done <= '0;
+    end else begin
+      for (int i = 0; i < 8; i++) begin
+        if (lost_valid && lost_write_ptr[2:0] == 3'(i)) begin
+          lost_done[i] <= 1'b0;
+        end else if (loss_first && lost_match[i]) begin
+          lost_done[i] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  assign lost_go   = !s1_valid && !pipe_busy && (lost_write_ptr != lost_read_ptr);
+  assign lost_skip = lost_done[lost_read_ptr[2:0]];
 
   // Per-source state kept here: frame_bad holds the uncorrectable mark of
   // an open frame, and discard marks an open frame that lost beats on a full
@@ -181,12 +216,18 @@ module udf_stitch (
   logic        bad_now;
   logic        frame_ends;
 
+  // After a loss that the fragment takes over, its frame starts anew
+  logic        open_now;
+  logic        loss_close;
+
   assign source      = s1_valid ? s1_alloc : lost_queue[lost_read_ptr[2:0]];
   assign flag_source = source;
   assign ring_sel    = !s1_head;
   assign first       = s1_sof;
-  assign continuing  = first && flag_open;
-  assign silent      = first ? discard[source] : frag_silent;
+  assign open_now    = flag_open && !loss_first;
+  assign loss_close  = loss_first && flag_open && !discard[source];
+  assign continuing  = first && open_now;
+  assign silent      = first ? (discard[source] && !loss_first) : frag_silent;
   assign drop_beat   = silent || (first ? !data_room[ring_sel] : (dropping || !data_room[ring_sel]));
   assign frame_ends  = s1_eof && s1_lf;
 
@@ -203,6 +244,7 @@ module udf_stitch (
   logic        t_close;
   logic        t_close_local;
   logic        t_ctx;
+  logic        t_loss;
   logic        t_err;
 
   always_comb begin
@@ -214,13 +256,16 @@ module udf_stitch (
     t_close       = 1'b0;
     t_close_local = 1'b0;
     t_ctx         = 1'b0;
+    t_loss        = 1'b0;
     t_err         = 1'b0;
     if (s1_valid && !drop_beat) begin
       t_valid = 1'b1;
-      t_ctx   = continuing;
-      t_err   = frame_ends && (s1_err || flag_cu || bad_now);
-      if (first && !flag_open && !frame_ends) begin
+      t_ctx   = continuing || loss_close;
+      t_loss  = loss_close;
+      t_err   = frame_ends && (s1_err || flag_cu || loss_first || bad_now);
+      if (first && !open_now && !frame_ends) begin
         open_set = 1'b1;
+        cu_set   = loss_first;
       end
       if (frame_ends) begin
         open_clear = 1'b1;
@@ -239,12 +284,21 @@ module udf_stitch (
         t_valid       = 1'b1;
         t_close       = 1'b1;
         t_close_local = 1'b1;
-      end else if (first ? flag_open : frag_continuing) begin
+      end else if (first ? (open_now || loss_close) : frag_continuing) begin
         t_valid = 1'b1;
         t_close = 1'b1;
         t_ctx   = 1'b1;
       end
-    end else if (lost_go) begin
+    end else if (s1_valid && loss_first) begin
+      // The fragment is dropped on a full ring, so only the loss's close goes
+      cu_set     = 1'b1;
+      open_clear = flag_open;
+      if (loss_close) begin
+        t_valid = 1'b1;
+        t_close = 1'b1;
+        t_ctx   = 1'b1;
+      end
+    end else if (lost_go && !lost_skip) begin
       cu_set     = 1'b1;
       open_clear = flag_open;
       if (flag_open && !discard[source]) begin
@@ -278,7 +332,7 @@ module udf_stitch (
       frag_silent <= 1'b0;
     end else begin
       ring_drop  <= s1_valid && drop_beat && s1_eof && !silent;
-      lost_close <= lost_go && flag_open && !discard[source];
+      lost_close <= (lost_go && !lost_skip && flag_open && !discard[source]) || loss_close;
 
       for (int i = 0; i < 4; i++) begin
         if (pend_valid[i] && verdict_arrived(pend_cw[i], verdict_count)) begin
@@ -295,8 +349,11 @@ module udf_stitch (
         if (s1_eof) begin
           frame_bad[source] <= pend_push && bad_now;
           discard[source]   <= drop_beat && !s1_lf;
+        end else if (loss_first) begin
+          frame_bad[source] <= 1'b0;
+          discard[source]   <= 1'b0;
         end
-      end else if (lost_go) begin
+      end else if (lost_go && !lost_skip) begin
         frame_bad[source] <= 1'b0;
         discard[source]   <= 1'b0;
       end
@@ -332,7 +389,7 @@ module udf_stitch (
       frag_bad        <= 1'b0;
     end else if (s1_valid) begin
       frag_passed     <= !s1_eof && (first ? !drop_beat : frag_passed);
-      frag_continuing <= first ? flag_open : frag_continuing;
+      frag_continuing <= first ? open_now : frag_continuing;
       frag_bad        <= bad_now;
     end
   end
@@ -349,6 +406,7 @@ module udf_stitch (
   logic        s2_close;
   logic        s2_close_local;
   logic        s2_ctx;
+  logic        s2_loss;
   logic        s2_granted;
   logic        s2_err;
   logic [63:0] s2_data;
@@ -365,6 +423,7 @@ module udf_stitch (
   logic        s3_close;
   logic        s3_close_local;
   logic        s3_ctx;
+  logic        s3_loss;
   logic        s3_retried;
   logic        s3_err;
   logic [63:0] s3_data;
@@ -382,6 +441,7 @@ module udf_stitch (
   logic        s4_close;
   logic        s4_close_local;
   logic        s4_ctx;
+  logic        s4_loss;
   logic        s4_err;
   logic [63:0] s4_data;
   logic [3:0]  s4_count;
@@ -423,6 +483,7 @@ module udf_stitch (
     s2_close       <= t_close;
     s2_close_local <= t_close_local;
     s2_ctx         <= t_ctx;
+    s2_loss        <= t_loss;
     s2_granted     <= read_grant && read_request;
     s2_err         <= t_err;
     s2_data        <= s1_data & byte_mask;
@@ -438,6 +499,7 @@ module udf_stitch (
     s3_close       <= s2_close;
     s3_close_local <= s2_close_local;
     s3_ctx         <= s2_ctx;
+    s3_loss        <= s2_loss;
     s3_retried     <= read_retry && retry_grant;
     s3_err         <= s2_err;
     s3_data        <= s2_data;
@@ -456,6 +518,7 @@ module udf_stitch (
     s4_close       <= s3_close;
     s4_close_local <= s3_close_local;
     s4_ctx         <= s3_ctx;
+    s4_loss        <= s3_loss;
     s4_err         <= s3_err;
     s4_data        <= s3_data;
     s4_count       <= s3_count;
@@ -491,15 +554,18 @@ module udf_stitch (
   logic              next_sop;
   logic              absorb;
   logic              absorbed;
+  logic              merge_ctx;
 
   // An empty last beat right behind a beat that completes the frame's bytes
   // turns that beat into the EOP, since eg_bytes has no code for zero bytes.
   assign absorb = s4_valid && !s4_close && !s4_ends && total == 4'd8
                && s3_valid && !s3_close && s3_empty && s3_ends && !s3_first;
 
-  assign use_residue = !s4_first ? residue : (s4_ctx ? {s4_context[55:0], 8'h00} : 64'd0);
-  assign use_count   = !s4_first ? residue_count : (s4_ctx ? s4_context[58:56] : 3'd0);
-  assign use_sop     = !s4_first ? sop_pending : (s4_ctx ? s4_context[59] : 1'b1);
+  // A fragment that took over a loss read the context only for the close
+  assign merge_ctx   = s4_ctx && !s4_loss;
+  assign use_residue = !s4_first ? residue : (merge_ctx ? {s4_context[55:0], 8'h00} : 64'd0);
+  assign use_count   = !s4_first ? residue_count : (merge_ctx ? s4_context[58:56] : 3'd0);
+  assign use_sop     = !s4_first ? sop_pending : (merge_ctx ? s4_context[59] : 1'b1);
 
   assign total    = {1'b0, use_count} + s4_count;
   assign shifted  = {s4_data, 64'd0} >> {use_count, 3'b000};
@@ -584,6 +650,14 @@ module udf_stitch (
       next_residue = combined[127:64];
       next_count   = total[2:0];
       next_sop     = use_sop;
+    end
+
+    // The close beat of the lost frame goes ahead of the new frame's beat
+    if (s4_valid && s4_loss && !s4_context[59]) begin
+      out1_valid = out0_valid;
+      out1       = out0;
+      out0_valid = 1'b1;
+      out0       = make_entry(64'd0, 3'd1, 1'b0, 1'b1, 1'b1, s4_source, s4_cw, 1'b0);
     end
   end
 

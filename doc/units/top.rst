@@ -361,6 +361,17 @@ nothing is dropped, and it is still counted. Lost events wait in an 8-entry
 queue and are taken only when no beat is in S1 to S4, so that the write-back
 of the fragment before them has reached the context unit.
 
+The parser sends a lost burst's events ahead of the next burst's first
+readout beat, but the last of four can reach the top in the cycle of that
+burst's first fragment, and the queue is taken only between beats. A
+fragment that starts its region while an event of its own source still
+waits therefore does that loss's work itself. Its token reads the context,
+and S4 writes the open frame's close beat ahead of the fragment's own
+beat, which starts a new frame whose end carries ``eg_err``. The waiting
+events of the source are marked done, and the queue later drops them with
+no effect. The close beat goes to the ring of the fragment, behind the
+barrier of any older tail beats of its source.
+
 A beat with ``frag_empty`` carries no byte. When it ends a frame with a
 residue, the residue is the EOP beat. When the frame's bytes filled whole
 beats and the empty beat is right behind the last of them, the merge makes
@@ -486,9 +497,9 @@ Rules the top relies on
        overwritten before its fragment has passed S1
      - a continuing fragment's read must not need the macro when both ports
        of a pair read in consecutive cycles
-   * - a lost event comes between fragments, and between bursts for a lost
-       burst
-     - it waits for an empty pipeline
+   * - the events of a lost burst reach the top no later than the next
+       burst's first fragment
+     - a later event would not be taken over by that burst's fragments
    * - the verdict of codeword c reaches the top before the beats of c + 1
      - the stitcher reads it on a change of codeword
    * - a partition answers a register access within 30 cycles
@@ -554,38 +565,36 @@ the simulator. From a random start state (``+verilator+rand+reset+2``) seed
 cycles in reset, and 40 seeds pass from a random start state. Removing the barrier makes it fail, and so does a stitcher that
 delivers the rest of a cut SDU as a new frame.
 
-The case of a loss before the next burst fails on the RTL with seeds 1 to
-3, so the bench ends in ``BENCH FAIL``. The parser reports a lost burst
-once it is idle, which can be the cycle before the next burst's first
+The case of a loss before the next burst failed on the RTL with seeds 1 to
+3 before the stitcher took over waiting losses. The parser reports a lost
+burst once it is idle, which can be the cycle before the next burst's first
 readout beat R, and its four events then leave in R + 1 to R + 4. That
-burst's first fragment can leave in R + 4, and the case plays its events
-one cycle earlier. The stitcher takes the first event in the cycle after it
-arrives, and the close of that allocation's frame holds S2 to S4 for the
-next three cycles. The first beat of the next burst enters S1 right behind
-them, and its beats keep S1 busy, so the other three events wait in the
-queue until the whole burst has passed. When the continued allocation is
-the second or the last of the four, its first beat still finds the
-open-frame flag set and joins the open frame. That frame then ends clean
-with the old residue and the new bytes, with no close beat, and the loss
-only marks the source's next frame. Seed 1 gives::
+burst's first fragment can leave in R + 4. The stitcher took the first
+event in the cycle after it arrived, and the close of that allocation's
+frame held S2 to S4 for the next three cycles. The first beat of the next
+burst entered S1 right behind them, and its beats kept S1 busy, so the
+other three events waited in the queue until the whole burst had passed.
+When the continued allocation was the second or the last of the four, its
+first beat still found the open-frame flag set and joined the open frame.
+That frame then ended clean with the old residue and the new bytes, with
+no close beat, and the loss only marked the source's next frame. Seed 1
+gave::
 
    MISMATCH eg_err 0, want 1, port 2 source 31 at cycle 454
    MISMATCH frame bytes, port 2 source 31, 45 bytes want 17 at cycle 454
    MISMATCH loss before the next burst, allocation 2 of 4, 0 idle cycles: beat 2 of source 31 has sop 0 eop 0 err 0 and 8 bytes, want 0 1 1 and 1 at cycle 523
    MISMATCH loss before the next burst, allocation 2 of 4, 0 idle cycles: 1 frames of port 2 source 31 missing at cycle 523
 
-The same four errors come for the last place (source 43). The first place
-passes, as do all three with the events 20 cycles earlier. With the last
-event in the cycle of the first fragment, the earliest that the parser
-gives for four allocations, the second and the last place fail in the same
-way (sources 61 and 73) and the first passes. Two allocations end their
-events in R + 2 at the earliest, and that play fails too (source 76). The
-bench gives no other errors. A scratch copy of the bench that expects the
-close beat without ``eg_err`` failed the first six plays. In a scratch copy
-where only the continued allocation has an open frame, every play passed,
-because events without a close take one cycle each. Moving the last event
-into the cycle of the first fragment, as the parser allows, then failed the
-last place as well.
+The same four errors came for the last place (source 43), with the last
+event in the cycle of the first fragment for the second and the last place
+(sources 61 and 73), and for two allocations whose events end in R + 2
+(source 76). The first place passed, as did all three with the events 20
+cycles earlier. A scratch copy of the bench that expects the close beat
+without ``eg_err`` failed the first six plays. In a scratch copy where only
+the continued allocation has an open frame, every play with the events a
+cycle before the fragment passed, because events without a close take one
+cycle each. With the takeover in the stitcher, all ten plays pass with
+seeds 1 to 3.
 
 With seed 1 the top's bench counted 157 slot hits with data, 1 in flight,
 177 write-backs into a slot, 80 reads through the macro, 5 retries and 40
