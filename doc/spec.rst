@@ -262,7 +262,7 @@ change needs a reason from a sign-off report, a review or a failing test,
 and its record in ``runs/`` names that reason. Coverage joins the landing
 checks from the freeze on.
 
-Six RTL changes have followed the freeze. The parser carries the burst's
+Seven RTL changes have followed the freeze. The parser carries the burst's
 layout with each stage (``cbacbce``), because the loss run failed without it.
 The context unit queues its write-backs (``0792441``), because the layouts
 run failed on the write-back pattern of two ports that share a context
@@ -275,8 +275,11 @@ context unit reads contexts ahead into prefetch slots (``fc36833``),
 because the layouts run lost a context read when both ports of a pair read
 in consecutive cycles. The parser sets lost bursts aside (``292be23``),
 because its unit case of a late burst behind a lost one parsed that burst
-and every later one with the entry of the burst before. All six are
-described in *Dacnis-UDF verification plan*, section Faults found late.
+and every later one with the entry of the burst before. A stitcher's
+fragment takes over a lost event of its source that still waits in the
+queue (``88dcf90``), because the top's unit bench showed a loss close
+passed by the next burst's continuing fragment. All seven are described in
+*Dacnis-UDF verification plan*, section Faults found late.
 
 Floorplan
 ---------
