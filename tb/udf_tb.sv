@@ -288,6 +288,10 @@ module udf_tb;
   // runs have no such hierarchy and must leave UDF_RTL_PROBES undefined.
   int wb_peak[2] = '{default: 0};
   int spill_peak[4] = '{default: 0};
+  int burst_peak[4] = '{default: 0};
+  int aside_peak[4] = '{default: 0};
+  int all_full[4] = '{default: 0};
+  int window_held[4] = '{default: 0};
   int ctx_hit_data = 0;
   int ctx_hit_flight = 0;
   int ctx_macro = 0;
@@ -310,6 +314,13 @@ module udf_tb;
 
   task automatic probe_step();
     int         pending[4];
+    int         burst[4];
+    int         aside[4];
+    logic [3:0] armed;
+    logic [3:0] active;
+    logic [3:0] reached;
+    int         burst_entries;
+    int         aside_entries;
     int         demand;
     int         slot;
     logic [3:0] lost_go;
@@ -332,6 +343,31 @@ module udf_tb;
     for (int p = 0; p < 4; p++)
       watch_queue($sformatf("spill queue of port %0d", p), $size(dut.u_stitch0.spill),
                   pending[p] > 0 ? pending[p] - 1 : 0, spill_peak[p]);
+
+    // Burst queue and set-aside entries of each port, and windows that only
+    // the full burst queue keeps closed
+    burst = '{int'(dut.u_port0.u_delin.queue_count), int'(dut.u_port1.u_delin.queue_count),
+              int'(dut.u_port2.u_delin.queue_count), int'(dut.u_port3.u_delin.queue_count)};
+    aside = '{int'(dut.u_port0.u_parse.aside_count), int'(dut.u_port1.u_parse.aside_count),
+              int'(dut.u_port2.u_parse.aside_count), int'(dut.u_port3.u_parse.aside_count)};
+    armed = {dut.u_port3.u_delin.armed, dut.u_port2.u_delin.armed, dut.u_port1.u_delin.armed,
+             dut.u_port0.u_delin.armed};
+    active = {dut.u_port3.u_delin.active, dut.u_port2.u_delin.active, dut.u_port1.u_delin.active,
+              dut.u_port0.u_delin.active};
+    reached = {dut.u_port3.u_delin.start_reached, dut.u_port2.u_delin.start_reached,
+               dut.u_port1.u_delin.start_reached, dut.u_port0.u_delin.start_reached};
+    burst_entries = $size(dut.u_port0.u_delin.queue_entry);
+    aside_entries = $size(dut.u_port0.u_parse.aside);
+    for (int p = 0; p < 4; p++) begin
+      if (burst[p] > burst_peak[p])
+        burst_peak[p] = burst[p];
+      if (aside[p] > aside_peak[p])
+        aside_peak[p] = aside[p];
+      if (burst[p] == burst_entries && aside[p] == aside_entries)
+        all_full[p]++;
+      if (burst[p] == burst_entries && armed[p] && !active[p] && reached[p])
+        window_held[p]++;
+    end
 
     // Context reads and write-backs by path
     lost_go = {dut.u_stitch3.lost_go, dut.u_stitch2.lost_go, dut.u_stitch1.lost_go,
@@ -368,9 +404,16 @@ module udf_tb;
   endtask
 
   task automatic report_probes();
-    $display("queue peaks: write-back %0d and %0d of %0d, spill %0d %0d %0d %0d of %0d",
-             wb_peak[0], wb_peak[1], $bits(dut.u_ctx.queue_valid[0]), spill_peak[0], spill_peak[1],
-             spill_peak[2], spill_peak[3], $size(dut.u_stitch0.spill));
+    $write("queue peaks: write-back %0d and %0d of %0d, spill %0d %0d %0d %0d of %0d, ",
+           wb_peak[0], wb_peak[1], $bits(dut.u_ctx.queue_valid[0]), spill_peak[0], spill_peak[1],
+           spill_peak[2], spill_peak[3], $size(dut.u_stitch0.spill));
+    $write("burst %0d %0d %0d %0d of %0d, ", burst_peak[0], burst_peak[1], burst_peak[2],
+           burst_peak[3], $size(dut.u_port0.u_delin.queue_entry));
+    $write("set-aside %0d %0d %0d %0d of %0d, ", aside_peak[0], aside_peak[1], aside_peak[2],
+           aside_peak[3], $size(dut.u_port0.u_parse.aside));
+    $display("all full %0d %0d %0d %0d cycles, window held %0d %0d %0d %0d cycles", all_full[0],
+             all_full[1], all_full[2], all_full[3], window_held[0], window_held[1], window_held[2],
+             window_held[3]);
     $write("context reads: %0d from a slot with data, %0d from a slot in flight, ", ctx_hit_data,
            ctx_hit_flight);
     $write("%0d through the macro (%0d loss closes), %0d retries, ", ctx_macro, ctx_macro_loss,
