@@ -980,15 +980,21 @@ def case_loss():
         allocation.content[0].hec_flips = sum(1 << bit for bit in flips)
     case.add(burst, 40)
 
-    # Port 0: disabled during a long burst, so the six bursts behind it are lost at once
-    # while the parser still works on the long one, and the burst queue fills up
+    # Port 0: disabled during a long burst, so the eight bursts behind it are lost at once
+    # while the parser still works on the long one. Two take the parser's set-aside entries,
+    # four fill the burst queue and the seventh window waits for a free entry.
+    # The port's grant queue holds six records, so the last two are offered at the long
+    # burst's end to keep the grant bus free for the other ports. Their frames come from
+    # the generator of the late bursts, so that the case's other draws do not move.
     held = case.add(case.xgs_burst(0, 3, [(10, 160, False)], split=False), 30)
     case.disable_during(held)
-    for index in range(6):
+    held_end = case.port_free[0]
+    for index in range(8):
         onu = XGS_ONUS[index % 4]
         alloc = onu_allocs(onu)[2 + index // 4]
-        burst = case.add(case.xgs_burst(0, onu, [(alloc, 3, False, tiny_frame(rng, alloc))]),
-                         offer=held.cycle, lost=True)
+        offer, draws = (held.cycle, rng) if index < GRANT_QUEUE else (held_end, payloads)
+        burst = case.add(case.xgs_burst(0, onu, [(alloc, 3, False, tiny_frame(draws, alloc))]),
+                         offer=offer, lost=True)
         case.dropped.add(burst.number)
 
     # Port 1: uncorrectable first codewords
