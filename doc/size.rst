@@ -18,26 +18,26 @@ memories and partition boxes, unless a table says otherwise.
      - 48,000
      - 55,019
      - 48,352
-     - 48,645
+     - 49,279
      - 72,000
    * - ``udf_top``
      - 14,000
      - 28,000
      - 39,600
      - 40,688
-     - 54,326
+     - 54,493
      - 42,000
    * - design (four partitions and the top)
      - 110,000
      - 220,000
      - 259,676
      - 234,096
-     - 248,906
+     - 251,609
      -
 
 The plan of record comes from the netlists ``build/udf_port/synth/synth.v``
-and ``build/udf_top/synth/synth.v`` of commit ``fc36833``, built by
-``make``. Their reports count 48,647 and 54,336 cells with
+and ``build/udf_top/synth/synth.v`` of commit ``1a8c6ad``, built by
+``make``. Their reports count 49,281 and 54,503 cells with
 the partition's two memories and the top's six memories and four
 partitions. The RTL freeze column gives the netlists that the runs
 ``port_second_signoff`` and ``top_second_signoff`` checked. The first
@@ -55,18 +55,18 @@ boxes too (runs ``port_first_placement`` and ``top_first_placement``).
      - registers
      - clock gates
    * - ``udf_port``
-     - 48,645
-     - 107
+     - 49,279
+     - 133
      - 2
-     - 48,536
-     - 8,721
-     - 799
+     - 49,144
+     - 8,863
+     - 823
    * - ``udf_top``
-     - 54,326
-     - 136
+     - 54,493
+     - 166
      - 1
-     - 54,189
-     - 16,000
+     - 54,326
+     - 16,044
      - 423
 
 Synthesis adds all of the partition's clock gates. Of the top's 423, 96 are
@@ -76,12 +76,12 @@ the other 327.
 
 The sign-off limits keep 48,000 and 28,000 as their planned size, and the
 size check allows 1.5 times that. The check leaves buffers and ties out, so
-it counts 48,536 cells in the partition and 54,189 in the top. Leaving out
+it counts 49,144 cells in the partition and 54,326 in the top. Leaving out
 every ``BUF`` and ``TIE`` cell gives exactly the partition's count in its
 sign-off runs. The check reads the synthesized netlist, so buffers that the
 layout or an ECO round adds never count.
 
-The partition has 23,464 cells left under its bar. The top is 12,189 cells
+The partition has 22,856 cells left under its bar. The top is 12,326 cells
 (29%) over its bar of 42,000, and its size check fails. The context unit's
 write-back queues and prefetch slots and the stitchers' spill queues put it
 there, as the section Size after the late fixes shows.
@@ -89,7 +89,7 @@ there, as the section Size after the late fixes shows.
 Flops of the top
 ~~~~~~~~~~~~~~~~
 
-Of the top's 54,326 cells, 16,000 are flops. Synthesis names each flop
+Of the top's 54,493 cells, 16,044 are flops. Synthesis names each flop
 after its RTL register (``u_stitch0.spill[86]``, for example), so we
 counted the flat netlist ``build/udf_top/synth/synth.v`` by unit and
 register. Each of its flops is in exactly one row of the second table.
@@ -102,7 +102,7 @@ register. Each of its flops is in exactly one row of the second table.
      - flops
    * - ``udf_stitch``
      - ``u_stitch0`` to ``u_stitch3``
-     - 8,652 (2,163 each)
+     - 8,696 (2,174 each)
    * - ``udf_bdesc``
      - ``u_bdesc``
      - 2,812
@@ -129,7 +129,7 @@ register. Each of its flops is in exactly one row of the second table.
      - 4
    * - all
      -
-     - 16,000
+     - 16,044
 
 The second table gives each group of registers and the reason it is held in
 flops rather than in a memory. The stitcher rows add up all four ports.
@@ -151,7 +151,7 @@ flops rather than in a memory. The stitcher rows add up all four ports.
        cycle for it.
    * - ``udf_stitch``
      - S1 to S4 (``s1_*`` to ``s4_*``, ``s3_context``, ``s4_context``)
-     - 1,936
+     - 1,948
      - Pipeline stages P + 1 to P + 4 of the fragment path, rewritten in
        every cycle.
    * - ``udf_stitch``
@@ -174,8 +174,8 @@ flops rather than in a memory. The stitcher rows add up all four ports.
      - 400
      - Control state that reset must clear.
    * - ``udf_stitch``
-     - lost-event queue (eight 7-bit entries per port)
-     - 260
+     - lost-event queue (eight 7-bit entries and their done marks per port)
+     - 292
      - 56 data bits per port, against 1,280 in the kit's smallest memory
        (``fakeram_64x20``).
    * - ``udf_stitch``
@@ -328,8 +328,10 @@ The outlines and routed levels above describe the layouts of the RTL
 freeze. The fixes that followed changed both levels. The parser's per-stage
 burst layout, the context unit's write-back queues and the stitcher's merge
 state came before the run ``fourth_route``, the stitcher's spill queue came
-with commit ``0081bb9`` and the context hints with ``fc36833``. In the size
-check's terms the netlists count:
+with commit ``0081bb9``, the context hints with ``fc36833``, and the
+parser's set-aside entries and the stitchers' takeover of waiting lost
+events with ``292be23`` and ``88dcf90``. In the size check's terms the
+netlists count:
 
 .. list-table::
    :header-rows: 1
@@ -338,6 +340,7 @@ check's terms the netlists count:
      - RTL freeze
      - fourth route
      - spill queues
+     - context hints
      - plan of record
      - size bar
    * - ``udf_port``
@@ -345,17 +348,23 @@ check's terms the netlists count:
      - 48,914
      - 48,914
      - 48,536
+     - 49,144
      - 72,000
    * - ``udf_top``
      - 40,683
      - 45,330
      - 47,875
      - 54,189
+     - 54,326
      - 42,000
 
-The partition gained only the hint register (31 flops), and its synthesis
-came out 378 cells smaller. The top grew by 13,506 cells in three steps,
-and each step fixed lost data.
+The partition gained the hint register (31 flops), with which its
+synthesis came out 378 cells smaller, and then the parser's two set-aside
+entries (142 flops), which added 608 cells. The top grew by 13,643 cells
+in four steps, and each step fixed lost or misdelivered data. The last,
+the stitchers' takeover of waiting lost events, adds 44 flops and the
+source compares against each lost-event queue, and the top's count moved
+by 137 cells with it.
 
 The context unit's write-back queues (two queues of eight 72-bit entries
 with forwarding) fixed lost residue write-backs. They added 4,647 cells by
@@ -395,4 +404,4 @@ The queue's depth moves the count little, since the forwarding and order
 logic is built for every port whatever the depth, and five entries leave
 no room for close reads. Neither attempt reaches 42,000, so the top keeps
 the eight-entry queues. With the spill queues and the prefetch slots as
-well, the size check stays open with 54,189 cells.
+well, the size check stays open with 54,326 cells.
