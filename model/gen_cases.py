@@ -1117,14 +1117,18 @@ def hint_beside_writeback(case, ports):
 
 
 def stale_verdict_entry(case, port):
-    """Four fragments end their regions open within one codeword, so that all four
-    pending verdict entries of the port's stitch are in use. The fourth source opens a
-    frame again more than 32 codewords later and continues it into the next burst."""
+    """Four fragments end their regions open within one uncorrectable codeword, so that all
+    four pending verdict entries of the port's stitch are in use and each of the four frames
+    must come out bad. The fourth source opens a frame again more than 32 codewords later and
+    continues it into the next burst with good codewords."""
     onu = XGS_ONUS[0]
     allocs = onu_allocs(onu)
     for alloc in allocs:
         case.source(port, alloc).next_sdus = [100]
-    case.add(case.xgs_burst(port, onu, [(alloc, 3, False) for alloc in allocs]), 40)
+    # The errors come from a generator of their own, so that the case's later draws do not move
+    burst = case.xgs_burst(port, onu, [(alloc, 3, False) for alloc in allocs])
+    spare_headers(burst, random.Random(5052))
+    case.add(burst, 40)
     regions = [(alloc, case.source(port, alloc).closing_size(False), False) for alloc in allocs]
     case.add(case.xgs_burst(port, onu, regions, split=False), 40)
 
@@ -1149,6 +1153,25 @@ HEC_NO_ROOT = ((14, 20, 25, 33), (14, 16, 17, 20))
 # bit 15 in the header that fills its beat, and 2 at that of bit 42 in the header that
 # spans two beats.
 HEC_NEAR_ROOT = ((1, 2, 3, 10), (1, 2, 6, 33))
+
+
+def spare_headers(burst, rng):
+    """Errors in the first codeword beyond correction, none of them on a header byte as the
+    decoder reads it out, so that every fragment of the codeword still arrives."""
+    data, _ = xgs_burst_data(burst)
+    length = xgs_codeword_lengths(len(data))[0]
+    headers = xgs_header_bytes(burst)
+    message = data[:length]
+    codeword = message + rs.encode(message)
+    while True:
+        errors = symbol_errors(rng, length + 32, 20, headers)
+        received = apply_symbol_errors(codeword, errors)
+        if not rs.decode(received, length)[2]:
+            continue
+        seen = early_corrections(received, length)
+        if all(seen[offset] == message[offset] for offset in headers if offset < length):
+            break
+    burst.symbol_errors[0] = errors
 
 
 def hide_header(case, burst, alloc_index):
