@@ -440,6 +440,86 @@ behind each record are in ``tools/logs``.
      - 0
      - not measured
      - 54,189 (logic)
+   * - ``seventh_route``
+     - ``udf_port``
+     - detailed route, fill, GDS, with the parser's set-aside entries
+     - +29.1
+     - 0
+     - +10.6
+     - 0
+     - 0
+     - 9,479
+     - 56,332
+   * - ``seventh_route``
+     - ``udf_top``
+     - detailed route, fill, GDS, with the stitchers' takeover and the setup repair after the hold repair (first route of the parser's change alone -28.6)
+     - +37.8
+     - 0
+     - +8.9
+     - 0
+     - 0
+     - 87,671
+     - 76,922
+   * - ``stepping_b_fifth_round``
+     - ``udf_port``
+     - ECO round at 1.000 ns on ``seventh_route``
+     - +25.0 (1.000 ns)
+     - 0
+     - +10.1
+     - 0
+     - 0
+     - not measured
+     - 56,337
+   * - ``stepping_b_fifth_round``
+     - ``udf_top``
+     - ECO round at 1.000 ns on ``seventh_route``
+     - +24.4 (1.000 ns)
+     - 0
+     - +10.1
+     - 0
+     - 0
+     - not measured
+     - 76,928
+   * - ``seventh_signoff``
+     - ``udf_port``
+     - whole sign-off run in a clean clone with an empty build folder, SIGNOFF PASS
+     - +55.6
+     - 0
+     - +9.2
+     - 0
+     - 0 (deck, 38 windows), 0 (routing rules)
+     - 8,782
+     - 49,144 (logic)
+   * - ``seventh_signoff``
+     - ``udf_top``
+     - whole sign-off run, SIGNOFF OPEN (size)
+     - +49.0
+     - 0
+     - +8.6
+     - 0
+     - 0 (deck, 202 windows), 0 (routing rules)
+     - 11,421 (top cells)
+     - 54,326 (logic)
+   * - ``seventh_signoff``
+     - ``udf_port_b``
+     - whole sign-off run of the round, SIGNOFF PASS
+     - +35.3 (1.000 ns)
+     - 0
+     - +9.7
+     - 0
+     - 0
+     - not measured
+     - 49,144 (logic)
+   * - ``seventh_signoff``
+     - ``udf_top_b``
+     - whole sign-off run of the round, SIGNOFF OPEN (size)
+     - +25.5 (1.000 ns)
+     - 0
+     - +9.4
+     - 0
+     - 0
+     - not measured
+     - 54,326 (logic)
    * - ``release_runs``
      - all four
      - whole sign-off runs with ``--release``: on the fifth route SIGNOFF FAIL on the open items of ``fifth_signoff`` alone; on the sixth route SIGNOFF PASS for both partitions and FAIL for both tops on size alone
@@ -454,6 +534,7 @@ behind each record are in ``tools/logs``.
 The top's area includes its memories and the four partitions. Flat timing
 of both routed levels together is in the records ``top_first_route``,
 ``top_second_route``, ``third_route``, ``fourth_route`` and
-``fifth_signoff`` and ``sixth_signoff``, and that of the stepping B rounds
-in ``stepping_b_first_round``, ``stepping_b_second_round``,
-``stepping_b_third_round`` and ``stepping_b_fourth_round``.
+``fifth_signoff``, ``sixth_signoff`` and ``seventh_signoff``, and that of
+the stepping B rounds in ``stepping_b_first_round``,
+``stepping_b_second_round``, ``stepping_b_third_round``,
+``stepping_b_fourth_round`` and ``stepping_b_fifth_round``.
