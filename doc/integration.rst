@@ -192,8 +192,8 @@ descriptor at the east pins. By the count of *Dacnis-UDF specification*,
 section Latency, it is at most 95 cycles, of which up to three are one cycle
 for each other port's beat or descriptor ahead in the round-robin. The
 testbench measured at most 95 cycles to the first beat (in the layouts
-run, where all four ports deliver in the same cycle) and 92 to 95 cycles to
-the descriptor, in the runs of ``sixth_signoff``.
+run, where all four ports deliver in the same cycle) and 90 to 95 cycles to
+the descriptor, in the runs of ``seventh_signoff``.
 
 The constant that ranging subtracts is 96 cycles, the specification's bound.
 It is the only figure that holds for every burst, in both modes and in both
@@ -211,8 +211,8 @@ Test
 ``scan_out[n]``. The scan flip-flops have only an inverted output, so a chain
 inverts at every stage, and the pattern generator takes each chain's polarity
 from the netlist. The lengths below are those that the scan shift
-simulation of the routed top counted. A full load takes 5,302 cycles, or
-53.0 us.
+simulation of the routed top counted. A full load takes 5,316 cycles, or
+53.2 us.
 
 .. list-table::
    :header-rows: 1
@@ -224,11 +224,11 @@ simulation of the routed top counted. A full load takes 5,302 cycles, or
    * - 0 to 15
      - ``u_port<p>`` holds chains 4p to 4p+3
      - ``clk_core``
-     - 2,181, 2,181, 2,181, 2,178
+     - 2,216, 2,216, 2,216, 2,215
    * - 16 to 18
      - top
      - ``clk_core``
-     - 5,302, 5,302, 5,300
+     - 5,316, 5,316, 5,316
    * - 19
      - top
      - ``clk_cfg``
@@ -259,33 +259,33 @@ between VDD and VSS, each feeding its strap at four points.
    * - ``udf_port``, stepping A
      - 0.5%
      - 0.307% (VDD)
-     - 24.87 mW (11.0 mW in the memories)
-     - ``sixth_signoff``
+     - 24.96 mW (11.0 mW in the memories)
+     - ``seventh_signoff``
    * - ``udf_top``, stepping A, the partitions' current included
      - 2.5%
-     - 2.267% (VSS)
-     - 44.8 mW of the top, and 24.87 mW each partition
-     - ``sixth_signoff``
+     - 2.276% (VSS)
+     - 44.9 mW of the top, and 24.96 mW each partition
+     - ``seventh_signoff``
    * - both levels, stepping A
      - 3%
-     - 2.574%
+     - 2.583%
      -
-     - ``sixth_signoff``
+     - ``seventh_signoff``
    * - ``udf_port``, stepping B
      - 0.5%
      - 0.316% (VDD)
-     - 25.74 mW at 1.000 ns
-     - ``sixth_signoff``
+     - 25.84 mW at 1.000 ns
+     - ``seventh_signoff``
    * - ``udf_top``, stepping B, the partitions' current included
      - 2.5%
-     - 2.347% (VSS)
-     - 46.1 mW of the top at 1.000 ns, and 25.74 mW each partition
-     - ``sixth_signoff``
+     - 2.356% (VSS)
+     - 46.2 mW of the top at 1.000 ns, and 25.84 mW each partition
+     - ``seventh_signoff``
    * - both levels, stepping B
      - 3%
-     - 2.663%
+     - 2.672%
      -
-     - ``sixth_signoff``
+     - ``seventh_signoff``
 
 The drop builds up where the partitions' current enters their M6 pins from
 the top's M7 straps, and the top's grid lands a pair of M7 straps on the

@@ -9,50 +9,51 @@ and merges the four ports onto one egress bus and one burst-descriptor bus.
 Stepping A runs the core clock at 960 MHz; stepping B is to reach 1.0 GHz by
 timing ECO on the routed databases.
 
-![Placed top: four partitions on the west, the PHY buffer column, the top's cells and memories on the east](runs/top_sixth_placement.png)
+![Placed top: four partitions on the west, the PHY buffer column, the top's cells and memories on the east](runs/top_seventh_placement.png)
 
 **Status: the partition is signed off in both steppings; the top is not.**
-`make signoff` in a clean clone of commit `f78e54f`, with an empty build
+`make signoff` in a clean clone of commit `ffc06f7`, with an empty build
 folder, gives SIGNOFF PASS for `udf_port` (960 MHz) and `udf_port_b`
 (1.0 GHz), and SIGNOFF OPEN for `udf_top` and `udf_top_b`, whose only open
-item is the top's cell count (54,189 against a bar of 42,000). All 16 of the
-project's own checks pass (`sixth_signoff`). The last function fault in legal traffic, a
-context read that the layouts case lost when both ports of a context pair
-delivered continued frames of 12-byte allocations in consecutive cycles
-(*Design review*, case 19), is fixed: the parser sends each burst's
-allocations to the top as context hints, and the top reads their contexts
-into prefetch slots before the fragments arrive (`sixth_route`). Every bench
-run now passes on the RTL and on the netlists, and the mutant draw and
-coverage pass at every level. Figures come from the runs of commit
-`f78e54f`, recorded in `runs/`.
+item is the top's cell count (54,326 against a bar of 42,000). All 16 of the
+project's own checks pass (`seventh_signoff`). Two more faults were fixed
+at their cause since the sixth sign-off: the parser now sets a lost burst's
+queue entry aside at once, so that a burst passed on late behind it is no
+longer parsed with the lost burst's layout, and a stitcher's fragment now
+takes over a lost event of its source that still waits, so that the next
+burst's continuing fragment no longer joins the frame that the loss should
+have closed (`seventh_route`). Every bench run passes on the RTL and on the
+netlists, and the mutant draw and coverage pass at every level. Figures
+come from the runs of commit `ffc06f7`, recorded in `runs/`.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, stepping A | 960 MHz at SS 0.63 V 100 C, 5% OCV, 30 ps setup uncertainty | partition +20.9 ps setup, +9.4 ps hold; top +70.8 ps, +6.5 ps; both levels flat +15.1 ps setup, +5.6 ps hold (FF) | `sixth_signoff` |
-| core clock, stepping B | 1.0 GHz by timing ECO, at most 3% of a level's instances a round | partition +33.7 ps, hold +9.7 ps (0.13% touched); top +33.9 ps, +9.4 ps (0.01% touched); flat +25.4 ps, +8.3 ps | `stepping_b_fourth_round`, `sixth_signoff` |
-| burst-start decision | one cycle from the registered hits | one cycle (unit bench assertion, all 16 offsets, both modes); paths to the offset select and the counter reload +341.4 and +202.5 ps at 960 MHz, +299.8 and +160.9 ps at 1.0 GHz | `sixth_route`, delineator unit bench |
-| register-port clock | 200 MHz, asynchronous | met; crossings listed and checked | `sixth_signoff` |
-| latency, west to east | at most 96 cycles, same in both modes | at most 95 to the first beat (four ports in one cycle), checked by the bench on every first codeword | bench runs of `sixth_signoff` |
+| core clock, stepping A | 960 MHz at SS 0.63 V 100 C, 5% OCV, 30 ps setup uncertainty | partition +55.6 ps setup, +9.2 ps hold; top +49.0 ps, +8.6 ps; both levels flat +38.9 ps setup, +7.3 ps hold (FF) | `seventh_signoff` |
+| core clock, stepping B | 1.0 GHz by timing ECO, at most 3% of a level's instances a round | partition +35.3 ps, hold +9.7 ps (0.07% touched); top +25.5 ps, +9.4 ps (0.11% touched); flat +25.8 ps, +7.9 ps | `stepping_b_fifth_round`, `seventh_signoff` |
+| burst-start decision | one cycle from the registered hits | one cycle (unit bench assertion, all 16 offsets, both modes); paths to the offset select and the counter reload +386.7 and +285.5 ps at 960 MHz, +345.1 and +243.9 ps at 1.0 GHz | `seventh_route`, delineator unit bench |
+| register-port clock | 200 MHz, asynchronous | met; crossings listed and checked | `seventh_signoff` |
+| latency, west to east | at most 96 cycles, same in both modes | at most 95 to the first beat (four ports in one cycle), checked by the bench on every first codeword | bench runs of `seventh_signoff` |
 | sustained throughput | 1000 words per 1000 cycles, lowest port | 1000 | bench `workload` |
-| function | every frame delivered as sent | all 12 bench runs pass on the RTL and on both netlists of every level and stepping | `sixth_signoff` |
-| outline | 1.3 times as wide as tall | 357.05 x 274.59 um (1.300), 98,042 um2 (goal 99,000) | `sixth_signoff` |
-| partition utilization | 52% at the floorplan | 52.7% in the frozen outline (17,258 um2, goal 17,450) | `sixth_signoff` |
-| channels between partitions | at most 12 um | 5.09 to 5.15 um | `make check-floorplan` in `sixth_signoff` |
-| SLVT share | at most 35% per level | 0% at both levels in both steppings (RVT and LVT only) | `scripts/check_vt_share.py` in `sixth_signoff` |
-| static IR drop | 0.5% partition, 2.5% top, 3% together | stepping A: partition 0.307%, top 2.267% with the partitions' current, 2.574% together; stepping B: 0.316%, 2.347%, 2.663% | `sixth_signoff` |
-| RTL coverage | 90% of lines and branches | partition 98.31% and 97.68%, top 97.57% and 96.75% | `sixth_signoff` |
-| mutants caught | 85% of 30, 70% of 20 in control | partition 30/30, 17/20; top 28/30 (2 proved equivalent), 16/20 | `sixth_signoff` |
-| cells | the limits' 48,000 per partition and 28,000 at the top (bar 1.5 times) | 48,647 per partition (48,536 in the size check), 54,336 at the top (54,189 in the size check, over its bar of 42,000) | `sixth_signoff`, `doc/size.rst` |
+| function | every frame delivered as sent | all 12 bench runs pass on the RTL and on both netlists of every level and stepping | `seventh_signoff` |
+| outline | 1.3 times as wide as tall | 357.05 x 274.59 um (1.300), 98,042 um2 (goal 99,000) | `seventh_signoff` |
+| partition utilization | 52% at the floorplan | 53.3% in the frozen outline (17,258 um2, goal 17,450) | `seventh_signoff` |
+| channels between partitions | at most 12 um | 5.09 to 5.15 um | `make check-floorplan` in `seventh_signoff` |
+| SLVT share | at most 35% per level | 0% at both levels in both steppings (RVT and LVT only) | `scripts/check_vt_share.py` in `seventh_signoff` |
+| static IR drop | 0.5% partition, 2.5% top, 3% together | stepping A: partition 0.307%, top 2.276% with the partitions' current, 2.583% together; stepping B: 0.316%, 2.356%, 2.672% | `seventh_signoff` |
+| RTL coverage | 90% of lines and branches | partition 98.33% and 97.72%, top 98.03% and 97.34% | `seventh_signoff` |
+| mutants caught | 85% of 30, 70% of 20 in control | partition 30/30, 17/20; top 28/30 (2 proved equivalent), 15/20 | `seventh_signoff` |
+| cells | the limits' 48,000 per partition and 28,000 at the top (bar 1.5 times) | 49,279 per partition (49,144 in the size check), 54,493 at the top (54,326 in the size check, over its bar of 42,000) | `seventh_signoff`, `doc/size.rst` |
 
 ## What is closed and what is open
 
 Closed: the full-size RTL of both levels with its specification, reference
 model and testbench; the parser's late-codeword fault, the context
-write-back fault, the stitcher's merge-state and spill faults and the lost
-context read, each fixed at its cause with a case that fails without the
-fix; both levels floorplanned on the frozen outline, placed, clock-tree
+write-back fault, the stitcher's merge-state and spill faults, the lost
+context read, the burst queue entry taken by a late burst and the loss
+close passed by the next burst, each fixed at its cause with a case that
+fails without the fix; both levels floorplanned on the frozen outline, placed, clock-tree
 built, routed with no router violation and merged to GDS; the partition
 signed off in both steppings (SIGNOFF PASS); at the top, in both steppings,
 every check of the sign-off run but the cell count, among them timing at
@@ -62,18 +63,23 @@ coverage, power and IR drop; stepping B's ECO rounds at 1.000 ns within 3%
 of each level, with their frozen and equivalence checks; flat timing, the
 four-state reset check, the scan shift through all 20 chains, the
 floorplan, SLVT and IR-sum checks; the eight unit benches with their
-wrong-expectation controls (`make unit`); the hand-off views of both
+wrong-expectation controls (`make unit`); the block bench's probes of the
+queues inside the RTL (`make bench-rtl`); the hand-off views of both
 steppings (`make handoff`) and the integration notes.
 
 Open (each is a row in `signoff/pending` with its figure):
 
-- the top's cell count, at both steppings: 54,189 against its bar of
+- the top's cell count, at both steppings: 54,326 against its bar of
   42,000, from the context unit's write-back queues and prefetch slots and
   the stitchers' spill queues, which fixed three losses of data; an area
   goal in synthesis and five-entry queues missed the bar too, so neither
-  stepping of the top is signed off;
-- a parser fault outside the spacing rule (a late burst behind a lost
-  burst's queue entry), which needs a rule in the specification first.
+  stepping of the top is signed off.
+
+Known weaknesses, listed in the verification plan's section Open
+weaknesses: three lost bursts before the parser is idle again, with a
+burst right behind them, still give the burst queue fault (two are set
+aside); no block case plays a lost burst right ahead of a late burst or of
+the next burst's fragments, which only the unit benches play.
 
 Release 1.0 is not marked, since the top is not signed off. `make release`
 on these layouts gives SIGNOFF PASS for `udf_port` and `udf_port_b` and
