@@ -84,15 +84,17 @@ Clocks and resets
    * - ``clk_core``
      - 1.0416 ns
      - 1.000 ns
-     - 353 to 495 ps, 258 to 350 ps, 202 to 267 ps
+     - 378 to 509 ps, 273 to 359 ps, 213 to 275 ps
    * - ``clk_cfg``
      - 5.0 ns
      - 5.0 ns
-     - 197 to 211 ps, 149 to 159 ps, 120 to 128 ps
+     - 179 to 199 ps, 135 to 151 ps, 109 to 123 ps
 
 The two clocks are asynchronous. Both run at 10 ns in shift mode. The
 insertion delays are the clock tree paths that the views of the routed top
-give at a sharp input edge, and both steppings agree to 0.1 ps. The chip's
+give at the sharpest input edge of their tables, the least and the most
+over rise and fall, from ``make handoff`` on the layouts of
+``seventh_signoff``, and both steppings agree to 0.1 ps. The chip's
 tree must allow for them, since every arc of a view is timed from the clock
 pin.
 

@@ -144,8 +144,10 @@ entry and loses it. The loss case's four pending verdicts on port 1 came
 from a correctable codeword, so the lost verdict changed nothing. Commit
 ``452174d``, after this run, makes that codeword uncorrectable, and the
 mutant then fails the loss run (*Dacnis-UDF verification plan*, section
-Showing a check fail). The mutant draws with that case ran in the landing
-checks, which the README records.
+Showing a check fail). The landing checks on that commit drew the same
+mutants and caught 97, so the top's control draw there caught 16 of 20.
+That commit changes only the loss case and documents, so the layouts and
+every other figure of this record hold for it.
 
 Own checks
 ----------

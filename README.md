@@ -112,14 +112,18 @@ OpenROAD flow scripts in `$FLOW_HOME`.
 | `make bench-rtl` | the twelve runs of the top-level testbench on the RTL in the simulator, with its probes of the write-back and spill queues and the context paths; logs in `build/bench` |
 | `python3 model/gen_cases.py` | regenerates the test cases in `tests/cases/` |
 
-The landing run passed on a clean clone of commit `d206c9c` in 1,028 s at
+The landing run passed on a clean clone of commit `452174d` in 1,108 s at
 `CI_CORES=12`, alone on the machine and with an empty home folder (unit
-benches 5 s, the partition's function checks with its mutant draw 235 s,
-the top's 786 s, flow lane 241 s). The top's mutant draw takes most of it.
-It takes 14 cores by default.
+benches 7 s, the block bench with its RTL probes 18 s, the partition's
+function checks with its mutant draw 242 s, the top's 840 s, flow lane
+264 s). The top's mutant draw takes most of it. It takes 14 cores by
+default. Its draws caught 30 of 30 and 17 of 20 mutants in the partition
+and 28 of 30 (2 proved equivalent) and 16 of 20 at the top, where the
+loss case of that commit now catches mutant 97, which the draw of
+`seventh_signoff` left.
 
-`make signoff` took 85 minutes with `SIGNOFF_CORES=12` in a clean clone
-with an empty build folder (`sixth_signoff`), most of it in the four
+`make signoff` took 104 minutes with `SIGNOFF_CORES=12` in a clean clone
+with an empty build folder (`seventh_signoff`), most of it in the four
 sign-off runs.
 
 `build/` holds every result and is not committed; `make` rebuilds it from
