@@ -145,9 +145,10 @@ from a correctable codeword, so the lost verdict changed nothing. Commit
 ``452174d``, after this run, makes that codeword uncorrectable, and the
 mutant then fails the loss run (*Dacnis-UDF verification plan*, section
 Showing a check fail). The landing checks on that commit drew the same
-mutants and caught 97, so the top's control draw there caught 16 of 20.
-That commit changes only the loss case and documents, so the layouts and
-every other figure of this record hold for it.
+mutants and caught 97, so the top's control draw there caught 16 of 20,
+with the same coverage as here. That commit changes only the loss case and
+documents, so the layouts are those of this record. The gate-level runs of
+the changed loss case were not repeated.
 
 Own checks
 ----------
