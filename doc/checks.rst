@@ -172,10 +172,10 @@ least 256 cycles. The log ends with ``scan flush: PASS`` or
      - flops
      - clock
    * - 0 to 15
-     - 2,181 (2,178 in each partition's last chain)
+     - 2,216 (2,215 in each partition's last chain)
      - ``clk_core``
    * - 16, 17, 18
-     - 5,302, 5,302, 5,300
+     - 5,316, 5,316, 5,316
      - ``clk_core``
    * - 19
      - 96
