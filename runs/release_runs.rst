@@ -1,6 +1,33 @@
 Release runs
 ============
 
+Seventh route
+-------------
+
+``make release`` ran in a clean clone of commit ``fe1c0f3`` with an empty
+build folder, with ``SIGNOFF_CORES=12``. It built both levels and stepping
+B's rounds, ran the four whole sign-off runs with ``--release``, where
+nothing may be open, and then the project's own checks, in 93 minutes 53
+seconds. Its layouts are bit for bit those of ``seventh_signoff`` (the same
+checksums of both levels' synthesized netlists and routed and ECO
+databases). The verdicts are::
+
+   SIGNOFF PASS udf_port: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   SIGNOFF FAIL udf_top (not signed off): 28 passed; failed: size; not applicable: lock, frozen, antenna, rebuilt, faults
+   SIGNOFF PASS udf_port_b: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+   SIGNOFF FAIL udf_top_b (not signed off): 29 passed; failed: size; not applicable: lock, antenna, rebuilt, faults
+   signoff: 14 passed, 2 failed
+
+Under the release bars the partition is signed off in both steppings. The
+tops fail on their cell count alone (54,326 in the size check against
+42,000), and all twelve of the project's own checks passed, so release 1.0
+is not marked. This run has the loss case of commit ``452174d``, which
+``seventh_signoff`` did not: the bench and the gate-level runs passed at
+every level and stepping (24 of 24 gate-level items at the tops), and the
+tops' mutant draws caught 28 of 30 (2 proved equivalent) and 16 of 20,
+mutant 97 among them. The clean clone has no locked folder beside it, so
+the lock check had nothing to compare.
+
 Sixth route
 -----------
 

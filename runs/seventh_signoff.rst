@@ -173,6 +173,5 @@ floorplan (partition 53.3%, die 357.048 x 274.590 um at 1.300, channels
 Elsewhere
 ---------
 
-The landing checks on the final commit are in the README. Release runs were
-not made on these layouts, since the top's size keeps both tops from a
-release verdict (``release_runs`` has those of the sixth route).
+The landing checks on the final commit are in the README, and the release
+runs on these layouts in ``release_runs``.
