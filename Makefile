@@ -440,7 +440,7 @@ clean:
 # Unit benches, each with its own file list in tb/unit. The front end's and
 # the parser's benches play one generated case a run, chosen by plusarg.
 UNIT_BENCHES := udf_cfg_tb udf_delin_tb udf_gnt_tb udf_hec_tb udf_parse_tb udf_prof_tb udf_rsdec_tb udf_top_units_tb
-UNIT_CASES_udf_delin_tb := $(addprefix test=,offsets idle b2b b2bidle lost priority long switch)
+UNIT_CASES_udf_delin_tb := $(addprefix test=,offsets idle b2b b2bidle lost priority long switch lostwait queuefull)
 UNIT_CASES_udf_parse_tb := $(addprefix case=,xgs epon lost mixed reset late)
 
 # Landing checks

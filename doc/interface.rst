@@ -418,7 +418,10 @@ lost burst is reported only after every codeword of the burst before it has
 been read out. If the next burst breaks the spacing rule and its first
 codeword is read out before then, the lost burst's descriptor follows that
 burst's descriptors, and its lost allocations are closed after that burst's
-fragments. Up to two lost bursts can wait in this way. Descriptors of
+fragments. A port counts its lost bursts (windows that closed with no hit,
+and bursts that found the port disabled) until they are reported. While five
+wait, the port opens no further window until one of them is reported, so its
+allocation records queue up and can hold up the grant bus. Descriptors of
 different ports are merged in round-robin order. A port queues up to eight descriptors at the
 top; a descriptor that finds its queue full is dropped and counted.
 

@@ -192,6 +192,10 @@ ends (hit or window closed), depth 4:
    * - ``alloc<i>[6:0]``, ``size<i>[12:0]``, ``dbru<i>``
      - for i from 0 to 3
 
+The head is popped with ``burst_pop``. The parser pulses ``lost_report`` for
+one cycle each time that it reports a lost burst, and the delineator opens
+no window while five lost bursts wait for that report.
+
 Profile access, ``udf_delin`` and ``udf_parse`` to ``udf_prof``:
 
 .. list-table::

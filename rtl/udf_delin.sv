@@ -66,7 +66,8 @@ module udf_delin (
   output logic        burst_dbru0,
   output logic        burst_dbru1,
   output logic        burst_dbru2,
-  output logic        burst_dbru3
+  output logic        burst_dbru3,
+  input  logic        lost_report
 );
 
   localparam logic [3:0] S_POP    = 4'd0;
@@ -201,6 +202,8 @@ module udf_delin (
   logic [31:0] push_time;
   logic        active;
   logic [2:0]  queue_count;
+  logic [2:0]  lost_waiting;
+  logic        lost_held;
 
   // Judged on time_now a cycle early, so that the window rule of the word at the input register is a flop.
   assign start_distance = time_now[16:5] - setup_start;
@@ -209,7 +212,7 @@ module udf_delin (
     start_reached <= !start_distance[11];
   end
 
-  assign opening = armed && !active && !queue_count[2] && start_reached;
+  assign opening = armed && !active && !queue_count[2] && !lost_held && start_reached;
   assign search = in_valid && ((opening && enable && (window_length != 16'd0)) || (state == S_SEARCH));
 
   udf_delin_corr u_corr (
@@ -478,6 +481,19 @@ module udf_delin (
   assign {burst_lost, burst_mode, burst_onu, burst_ploam, burst_time, burst_allocs,
           burst_alloc0, burst_size0, burst_dbru0, burst_alloc1, burst_size1, burst_dbru1,
           burst_alloc2, burst_size2, burst_dbru2, burst_alloc3, burst_size3, burst_dbru3} = queue_head;
+
+  // Lost bursts not yet reported by the parser. Its four set-aside entries
+  // hold every lost burst ahead of a found one only while at most four wait
+  // when the window opens.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lost_waiting <= '0;
+    end else begin
+      lost_waiting <= lost_waiting + 3'(push_lost) - 3'(lost_report);
+    end
+  end
+
+  assign lost_held = lost_waiting > 3'd4;
 
   // Word delay towards the aligner
   logic        delay_valid;

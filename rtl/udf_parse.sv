@@ -69,6 +69,7 @@ module udf_parse (
   output logic [9:0]  upd_uncorr,
   output logic        upd_lost,
   input  logic        upd_ack,
+  output logic        lost_report,
 
   output logic        cnt_hec
 );
@@ -480,17 +481,20 @@ module udf_parse (
   // Lost bursts
   // A lost burst is reported only when the parser is idle and the pipeline is
   // empty, so its events and descriptor follow those of the burst before it.
-  // Its entry leaves the burst queue at once, into one of two set-aside
+  // Its entry leaves the burst queue at once, into one of four set-aside
   // entries, so that the next burst's first beat finds its own entry at the
   // head even when it breaks the spacing rule and comes before the parser was
   // idle. A lost burst set aside behind such a late burst is reported after it.
+  // The delineator opens no window while five lost bursts wait, so a lost
+  // entry at the head always finds a free set-aside entry.
   logic        pipe_busy;
   logic        lost_ready;
   logic        head_lost;
   logic [69:0] head_record;
   logic [69:0] lost_record;
-  logic [69:0] aside [2];
-  logic [1:0]  aside_count;
+  logic [69:0] aside [4];
+  logic [2:0]  aside_count;
+  logic [2:0]  aside_slot;
   logic        aside_push;
   logic        aside_pop;
 
@@ -499,29 +503,33 @@ module udf_parse (
   assign head_lost   = rst_n && burst_valid && burst_lost && !burst_start;
   assign head_record = {burst_mode, burst_onu, burst_time, burst_allocs,
                         burst_alloc3, burst_alloc2, burst_alloc1, burst_alloc0};
-  assign lost_record = (aside_count != 2'd0) ? aside[0] : head_record;
-  assign lost_start  = lost_ready && (aside_count != 2'd0 || head_lost);
-  assign aside_pop   = lost_start && aside_count != 2'd0;
-  assign lost_take   = head_lost && (aside_count != 2'd2 || aside_pop);
-  assign aside_push  = lost_take && (aside_count != 2'd0 || !lost_start);
+  assign lost_record = (aside_count != 3'd0) ? aside[0] : head_record;
+  assign lost_start  = lost_ready && (aside_count != 3'd0 || head_lost);
+  assign aside_pop   = lost_start && aside_count != 3'd0;
+  assign lost_take   = head_lost && (aside_count != 3'd4 || aside_pop);
+  assign aside_push  = lost_take && (aside_count != 3'd0 || !lost_start);
+  assign aside_slot  = aside_count - 3'(aside_pop);
+  assign lost_report = lost_start;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       aside_count <= '0;
     end else begin
-      aside_count <= aside_count + 2'(aside_push) - 2'(aside_pop);
+      aside_count <= aside_count + 3'(aside_push) - 3'(aside_pop);
     end
   end
 
   // Set-aside entries, the oldest in entry 0
   always_ff @(posedge clk) begin
-    if (aside_pop) begin
-      aside[0] <= (aside_count == 2'd1) ? head_record : aside[1];
-    end else if (aside_push && aside_count == 2'd0) begin
-      aside[0] <= head_record;
+    for (int index = 0; index < 3; index++) begin
+      if (aside_push && aside_slot == 3'(index)) begin
+        aside[index] <= head_record;
+      end else if (aside_pop) begin
+        aside[index] <= aside[index + 1];
+      end
     end
-    if (aside_push && (aside_count == 2'd1) != aside_pop) begin
-      aside[1] <= head_record;
+    if (aside_push && aside_slot == 3'd3) begin
+      aside[3] <= head_record;
     end
   end
 

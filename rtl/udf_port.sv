@@ -69,6 +69,7 @@ module udf_port (
   logic [9:0]  upd_uncorr;
   logic        upd_lost;
   logic        upd_ack;
+  logic        lost_report;
 
   // Counter pulses
   logic        cnt_burst;
@@ -193,7 +194,8 @@ module udf_port (
     .burst_dbru0    (burst_dbru0),
     .burst_dbru1    (burst_dbru1),
     .burst_dbru2    (burst_dbru2),
-    .burst_dbru3    (burst_dbru3)
+    .burst_dbru3    (burst_dbru3),
+    .lost_report    (lost_report)
   );
 
   udf_descr u_descr (
@@ -312,6 +314,7 @@ module udf_port (
     .upd_uncorr    (upd_uncorr),
     .upd_lost      (upd_lost),
     .upd_ack       (upd_ack),
+    .lost_report   (lost_report),
     .cnt_hec       (cnt_hec)
   );
 

@@ -292,6 +292,8 @@ module udf_tb;
   int aside_peak[4] = '{default: 0};
   int all_full[4] = '{default: 0};
   int window_held[4] = '{default: 0};
+  int waiting_peak[4] = '{default: 0};
+  int report_held[4] = '{default: 0};
   int ctx_hit_data = 0;
   int ctx_hit_flight = 0;
   int ctx_macro = 0;
@@ -316,6 +318,7 @@ module udf_tb;
     int         pending[4];
     int         burst[4];
     int         aside[4];
+    int         waiting[4];
     logic [3:0] armed;
     logic [3:0] active;
     logic [3:0] reached;
@@ -344,12 +347,15 @@ module udf_tb;
       watch_queue($sformatf("spill queue of port %0d", p), $size(dut.u_stitch0.spill),
                   pending[p] > 0 ? pending[p] - 1 : 0, spill_peak[p]);
 
-    // Burst queue and set-aside entries of each port, and windows that only
-    // the full burst queue keeps closed
+    // Burst queue and set-aside entries of each port, lost bursts waiting for
+    // their report, and windows that only the full burst queue or the waiting
+    // lost bursts keep closed
     burst = '{int'(dut.u_port0.u_delin.queue_count), int'(dut.u_port1.u_delin.queue_count),
               int'(dut.u_port2.u_delin.queue_count), int'(dut.u_port3.u_delin.queue_count)};
     aside = '{int'(dut.u_port0.u_parse.aside_count), int'(dut.u_port1.u_parse.aside_count),
               int'(dut.u_port2.u_parse.aside_count), int'(dut.u_port3.u_parse.aside_count)};
+    waiting = '{int'(dut.u_port0.u_delin.lost_waiting), int'(dut.u_port1.u_delin.lost_waiting),
+                int'(dut.u_port2.u_delin.lost_waiting), int'(dut.u_port3.u_delin.lost_waiting)};
     armed = {dut.u_port3.u_delin.armed, dut.u_port2.u_delin.armed, dut.u_port1.u_delin.armed,
              dut.u_port0.u_delin.armed};
     active = {dut.u_port3.u_delin.active, dut.u_port2.u_delin.active, dut.u_port1.u_delin.active,
@@ -365,8 +371,12 @@ module udf_tb;
         aside_peak[p] = aside[p];
       if (burst[p] == burst_entries && aside[p] == aside_entries)
         all_full[p]++;
+      if (waiting[p] > waiting_peak[p])
+        waiting_peak[p] = waiting[p];
       if (burst[p] == burst_entries && armed[p] && !active[p] && reached[p])
         window_held[p]++;
+      else if (waiting[p] > aside_entries && armed[p] && !active[p] && reached[p])
+        report_held[p]++;
     end
 
     // Context reads and write-backs by path
@@ -411,9 +421,12 @@ module udf_tb;
            burst_peak[3], $size(dut.u_port0.u_delin.queue_entry));
     $write("set-aside %0d %0d %0d %0d of %0d, ", aside_peak[0], aside_peak[1], aside_peak[2],
            aside_peak[3], $size(dut.u_port0.u_parse.aside));
-    $display("all full %0d %0d %0d %0d cycles, window held %0d %0d %0d %0d cycles", all_full[0],
-             all_full[1], all_full[2], all_full[3], window_held[0], window_held[1], window_held[2],
-             window_held[3]);
+    $write("all full %0d %0d %0d %0d cycles, window held %0d %0d %0d %0d cycles, ", all_full[0],
+           all_full[1], all_full[2], all_full[3], window_held[0], window_held[1], window_held[2],
+           window_held[3]);
+    $display("lost waiting %0d %0d %0d %0d, held for reports %0d %0d %0d %0d cycles", waiting_peak[0],
+             waiting_peak[1], waiting_peak[2], waiting_peak[3], report_held[0], report_held[1],
+             report_held[2], report_held[3]);
     $write("context reads: %0d from a slot with data, %0d from a slot in flight, ", ctx_hit_data,
            ctx_hit_flight);
     $write("%0d through the macro (%0d loss closes), %0d retries, ", ctx_macro, ctx_macro_loss,

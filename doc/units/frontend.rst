@@ -91,11 +91,17 @@ Search window
 The window rule is judged on ``time_now`` one cycle early, so the condition is
 a flip-flop by the time the word reaches the input register. The window opens
 in the first cycle in which the rule holds, the set-up is done, the previous
-burst's last word has left the aligner and the burst queue has a free entry.
+burst's last word has left the aligner, the burst queue has a free entry and
+no more than four lost bursts of the port wait to be reported by the parser.
 It stays open for the number of cycles in the window register. The delimiter
 registers and the window length are taken at set-up, and ``enable`` when the
 window opens. A word is searched when the window is open in its cycle at the
 pins.
+
+A window held closed by a full queue or by five waiting lost bursts opens as
+soon as the parser pops an entry or pulses ``lost_report``, if the other
+conditions hold. When the pop or the pulse comes in the cycle in which
+``time_now`` is R, the word at the pins in cycle R is the first one searched.
 
 If the port is disabled when the window would open, the burst is pushed as
 lost at once, with that cycle's ``time_now``. If the window closes with no
@@ -300,6 +306,15 @@ taken with ``burst_pop``. A window does not open while the queue is full.
 ``cnt_burst`` and ``cnt_lost`` pulse for one cycle, one cycle after their
 decision.
 
+The delineator also counts the lost bursts that the parser has not yet
+reported. The count rises with each lost decision and falls with each pulse
+of ``lost_report`` from the parser, and no window opens while it is five.
+The parser sets every lost entry aside as soon as it reaches the queue head
+and has four set-aside entries, so with at most four lost bursts waiting when
+a window opens, every lost entry ahead of a found burst has left the head by
+the time that burst's first beat arrives. While five wait, grants of the port
+stay in the grant queue, which can hold up the grant bus.
+
 Out of range
 ------------
 
@@ -318,12 +333,18 @@ Unit bench
 ``tb/unit/udf_delin_tb.sv`` connects the three units as the partition does and
 plays vectors from ``tests/unit/gen_frontend.py``, which writes
 ``tests/cases/unit_frontend/``. It answers threshold reads two cycles after the
-request and takes queue entries three cycles after they appear. It checks
-every symbol, ``sym_first``, ``sym_last`` and ``sym_info``, every queue entry,
-the counter pulses, and the cycle of every codeword's last symbol. The
-generator works that cycle out from the rule of the Latency section, and the
-bench also holds every XGS-PON codeword at exactly 4. The same bursts are
-played with and without idle words against the same expected symbols.
+request and takes queue entries three cycles after they appear. In place of
+the parser it pulses ``lost_report`` in the cycle in which it takes a lost
+entry. In ``lostwait`` the vectors give the reports instead, and in
+``queuefull`` they hold the pops for a stretch of cycles, after which the
+bench starts its three-cycle wait again. It checks every symbol,
+``sym_first``, ``sym_last`` and ``sym_info``, every queue entry in order, the
+counter pulses and the cycle of every codeword's last symbol. The generator
+works that cycle out from the rule of the Latency section, and the bench also
+holds every XGS-PON codeword at exactly 4. A burst pushed while four entries
+wait, or while five lost bursts wait for their report, is an error. The same
+bursts are played with and without idle words against the same expected
+symbols.
 
 .. list-table::
    :header-rows: 1
@@ -352,12 +373,41 @@ played with and without idle words against the same expected symbols.
    * - ``+test=switch``
      - 33 bursts of alternating standards, 4 guard words apart, in which each
        standard meets all 16 offsets right after a burst of the other
+   * - ``+test=lostwait``
+     - reports withheld until five lost and disabled bursts wait, then four
+       windows that open at a report: one misses its delimiter a cycle before
+       the report, two meet a disabled port, and one finds its delimiter in
+       the report's cycle, then reports one to five at a time ahead of
+       further bursts
+   * - ``+test=queuefull``
+     - pops held until four entries wait (a found, a lost, a disabled and a
+       found burst, the last one found while three wait), a burst whose
+       delimiter passes while its window is held, so that the window opens
+       at the first pop and closes with no hit, and two found bursts after it
 
 The bench also counts codewords itself from ``burst_first`` and compares the
 count with the index in ``sym_info``, so an index that wraps fails even if
 the vectors were wrong in the same way.
 A copy of ``udf_delin`` whose codeword count wraps at 512 passed the six
 other runs and failed ``long`` from codeword index 513 on.
+
+In ``queuefull`` the held burst's lost entry carries the time of the first
+pop plus the window length, so the entry pins the cycle in which the window
+opened. The two copies of ``udf_delin`` below pass every other run and fail
+``queuefull`` at seed 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - copy
+     - errors
+     - first failure
+   * - no full-queue guard on the window
+     - 411
+     - the held burst is found and pushed while four entries wait
+   * - guard at three entries
+     - 8
+     - the burst that should be found while three wait is lost
 
 An assertion checks every burst-start decision. The registered hits must
 load the burst-active flag, the offset (one-hot and binary), the 10G-EPON
@@ -370,8 +420,7 @@ expected decision to 2 cycles after the hits, and the bench then ends with
 ``BENCH FAIL``. A copy with one register stage between the hits and the
 decision fails as well.
 
-All eight runs pass in both simulators, the first seven with these codeword
-ends.
+All ten runs pass in both simulators, with these codeword ends.
 
 .. list-table::
    :header-rows: 1
@@ -413,6 +462,21 @@ ends.
      - 0
    * - ``long``
      - 150788
+     - 4
+     - 4
+     - 0
+   * - ``switch``
+     - 5286
+     - 4
+     - 5
+     - 1
+   * - ``lostwait``
+     - 577
+     - 4
+     - 4
+     - 0
+   * - ``queuefull``
+     - 796
      - 4
      - 4
      - 0

@@ -236,20 +236,19 @@ corrected 0), one ``lost_valid`` per allocation in consecutive cycles, and a
 counter update with ``upd_lost``.
 
 A lost entry does not wait at the queue head for that moment. In the cycle
-after it reaches the head, it is popped into one of two set-aside entries
+after it reaches the head, it is popped into one of four set-aside entries
 (its mode, ONU, time and allocations, 70 bits each), unless the parser can
-report it in that same cycle. The next burst's first beat then always finds
-its own entry at the head. This matters when that burst breaks the spacing
-rule: its first codeword may follow the last codeword of the burst before by
-only 17 cycles, and the parser is then never idle in between. The lost
-burst is reported once the parser is next idle, which is after the late
-burst, so its descriptor, events and counter update follow the late
-burst's. Set-aside entries are reported oldest first. Only when both are
-taken and a third lost entry is at the head can a first beat find a lost
-entry there, which needs three lost bursts before the parser is idle again,
-either between two bursts or each behind one of three late bursts in a row.
-That burst is then parsed with the lost entry's layout, as every burst of
-the port after it is, until a core reset.
+report it in that same cycle. The next burst's first beat then finds its own
+entry at the head. This matters when that burst breaks the spacing rule: its
+first codeword may follow the last codeword of the burst before by only 17
+cycles, and the parser is then never idle in between. The lost burst is
+reported once the parser is next idle, which is after the late burst, so its
+descriptor, events and counter update follow the late burst's. Set-aside
+entries are reported oldest first, and each report pulses ``lost_report`` to
+the delineator for one cycle, in the cycle in which the descriptor is loaded.
+The delineator opens no window while five lost bursts wait to be reported,
+so the four entries always have room for every lost entry ahead of a found
+burst, however many late bursts follow each other.
 
 A delivered burst also names its allocations to the top as context hints,
 so that the top can read their contexts before the first fragments arrive.
@@ -363,8 +362,9 @@ Three unit benches cover the units. Each prints ``BENCH PASS`` or
      - cases ``xgs``, ``epon``, ``lost``, ``mixed``, ``reset`` and ``late``
        (``+case=NAME``) from ``tests/unit/gen_parse.py``
      - every fragment beat, context hint and descriptor at its exact cycle,
-       lost events (at their exact cycle where a beat causes them), updates,
-       HEC count
+       lost events (at their exact cycle where a beat causes them),
+       ``lost_report`` in the cycle before each lost descriptor, updates, HEC
+       count
 
 The cases are written into ``tests/cases/unit_parse`` by ``python3
 tests/unit/gen_parse.py``. They cover bursts with and without PLOAMu and DBRu,
@@ -375,14 +375,31 @@ whose corrected sum saturates, lost bursts of either mode between delivered
 ones, 10G-EPON frames ending at every byte position, each coding error, bursts
 of 1 to 55 blocks, random verdicts with uncorrectable and late codewords, and
 a core reset in the middle of a 10G-EPON burst followed by a burst in the
-first cycle after it. The ``late`` case puts one or two lost bursts behind a
+first cycle after it. The ``late`` case puts one to four lost bursts behind a
 burst whose last codeword has 15 beats, then a late burst whose first
 codeword follows that codeword by 17 cycles, in both modes, and expects the
-lost bursts after the late one. Before the set-aside entries the parser
-failed it with 453 errors at seed 1, the late burst parsed with the lost entry's
-layout. No case starts a burst while hints of the one before are still going
-out, because first beats of two bursts are at least 17 cycles apart, so the replacement
-of hints is not played.
+lost bursts after the late one. It also plays four late bursts in a row with
+one lost burst ahead of each, so that the parser is not idle until the fourth
+has ended. A ``lost_report`` pulse without a lost descriptor in the next
+cycle, or a lost descriptor without one, is an error. Copies of the parser
+with fewer set-aside entries fail the case at seed 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - parser
+     - errors in ``late``
+   * - no set-aside entries, on the earlier ``late`` case of one or two lost
+       bursts (the late burst parsed with the lost entry's layout)
+     - 453
+   * - two set-aside entries
+     - 1031
+   * - three set-aside entries
+     - 693
+
+No case starts a burst while hints of the one before are still going out,
+because first beats of two bursts are at least 17 cycles apart, so the
+replacement of hints is not played.
 
 Synthesis
 ---------

@@ -19,12 +19,12 @@ module udf_delin_tb;
   always #(period_ns / 2.0) clk = !clk;
 
   // Vectors
-  logic [17:0]  stimulus  [MAX_CYCLES];
+  logic [19:0]  stimulus  [MAX_CYCLES];
   logic [52:0]  records   [MAX_RECORDS];
   logic [65:0]  config_words [131];
   logic [59:0]  symbols   [MAX_SYMBOLS];
   logic [127:0] bursts    [MAX_BURSTS];
-  logic [31:0]  summary   [6];
+  logic [31:0]  summary   [7];
 
   int total_cycles;
   int record_count;
@@ -32,6 +32,7 @@ module udf_delin_tb;
   int burst_count;
   int found_count;
   int lost_count;
+  bit withhold;
 
   // DUT signals
   logic [15:0] phy_data = '0;
@@ -78,6 +79,7 @@ module udf_delin_tb;
   logic         burst_pop = 1'b0;
   logic         burst_valid;
   logic [127:0] burst_head;
+  logic         lost_report = 1'b0;
 
   udf_delin dut (
     .clk            (clk),
@@ -135,7 +137,8 @@ module udf_delin_tb;
     .burst_dbru2    (burst_head[21]),
     .burst_alloc3   (burst_head[20:14]),
     .burst_size3    (burst_head[13:1]),
-    .burst_dbru3    (burst_head[0])
+    .burst_dbru3    (burst_head[0]),
+    .lost_report    (lost_report)
   );
 
   udf_descr u_descr (
@@ -190,6 +193,11 @@ module udf_delin_tb;
   int late_epon = 0;
   int codeword_count = 0;
   int highest_index = 0;
+  int lost_waiting = 0;
+  int most_waiting = 0;
+  int reports = 0;
+  int queued = 0;
+  int most_queued = 0;
 
   task automatic fail(input string message);
     errors++;
@@ -362,6 +370,18 @@ module udf_delin_tb;
       burst_pulses += int'(cnt_burst);
       lost_pulses += int'(cnt_lost);
 
+      // A push while four entries wait means a window opened on a full queue.
+      if ((cnt_burst || cnt_lost) && queued >= 4) fail("burst pushed while four queue entries wait");
+      queued += int'(cnt_burst) + int'(cnt_lost) - int'(burst_pop && burst_valid);
+      if (queued > most_queued) most_queued = queued;
+
+      // lost bursts pushed and not yet reported
+      if (cnt_lost && lost_waiting >= 5) fail("lost burst pushed while five wait to be reported");
+      if (lost_report && lost_waiting == 0) fail("lost_report with no lost burst waiting");
+      lost_waiting += int'(cnt_lost) - int'(lost_report);
+      reports += int'(lost_report);
+      if (lost_waiting > most_waiting) most_waiting = lost_waiting;
+
       cycle++;
 
       // PHY words
@@ -399,12 +419,17 @@ module udf_delin_tb;
         end
       end
 
-      // the parser takes queue entries after a short wait
+      // the parser takes queue entries after a short wait, and reports a lost one as it takes it unless the
+      // vectors give the reports. While the vectors hold the pops, the wait starts again.
       burst_pop <= 1'b0;
-      if (burst_valid && !burst_pop) begin
+      lost_report <= withhold && (cycle < total_cycles) && stimulus[cycle][18];
+      if ((cycle < total_cycles) && stimulus[cycle][19]) begin
+        pop_wait = 0;
+      end else if (burst_valid && !burst_pop) begin
         pop_wait++;
         if (pop_wait == 3) begin
           burst_pop <= 1'b1;
+          if (!withhold) lost_report <= burst_head[127];
           pop_wait = 0;
         end
       end
@@ -414,6 +439,7 @@ module udf_delin_tb;
         if (next_burst != burst_count) fail($sformatf("%0d of %0d queue entries seen", next_burst, burst_count));
         if (burst_pulses != found_count) fail($sformatf("%0d cnt_burst pulses, expected %0d", burst_pulses, found_count));
         if (lost_pulses != lost_count) fail($sformatf("%0d cnt_lost pulses, expected %0d", lost_pulses, lost_count));
+        if (reports != lost_count) fail($sformatf("%0d lost reports, expected %0d", reports, lost_count));
         $display("test %s: %0d symbols, %0d bursts, latest codeword end XGS-PON %0d, 10G-EPON %0d cycles (%0d 10G-EPON codewords late), highest codeword index %0d",
                  test, next_symbol, next_burst, worst_xgs, worst_epon, late_epon, highest_index);
         $display("decisions: %0d, offsets XGS-PON %0d and 10G-EPON %0d of 16, after a change of standard %0d and %0d of 16",
@@ -421,6 +447,10 @@ module udf_delin_tb;
                  $countones(offsets_after_change[0]), $countones(offsets_after_change[1]));
         if (test == "switch" && (offsets_after_change[0] != 16'hFFFF || offsets_after_change[1] != 16'hFFFF))
           fail("the switch run must decide every offset of both standards right after the other standard");
+        $display("queue entries waiting: at most %0d", most_queued);
+        if (test == "queuefull" && most_queued < 4) fail("four queue entries never waited at once");
+        if (withhold) $display("lost bursts waiting to be reported: at most %0d", most_waiting);
+        if (withhold && most_waiting < 5) fail("five lost bursts never waited at once");
         if (errors == 0) begin
           $display("BENCH PASS");
         end else begin
@@ -456,6 +486,7 @@ module udf_delin_tb;
     burst_count = int'(summary[3]);
     found_count = int'(summary[4]);
     lost_count = int'(summary[5]);
+    withhold = (summary[6] == 32'd1);
     repeat (8) @(posedge clk);
     @(negedge clk);
     rst_n = 1'b1;

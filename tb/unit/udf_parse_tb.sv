@@ -54,6 +54,7 @@ module udf_parse_tb;
   logic [9:0]  upd_uncorr;
   logic        upd_lost;
   logic        upd_ack;
+  logic        lost_report;
   logic        cnt_hec;
 
   udf_parse dut (
@@ -112,6 +113,7 @@ module udf_parse_tb;
     .upd_uncorr    (upd_uncorr),
     .upd_lost      (upd_lost),
     .upd_ack       (upd_ack),
+    .lost_report   (lost_report),
     .cnt_hec       (cnt_hec)
   );
 
@@ -142,6 +144,8 @@ module udf_parse_tb;
   int    desc_index;
   int    upd_index;
   int    hec_seen;
+  int    reports_seen;
+  bit    report_before;
   int    ack_delay;
   bit    pop_pending;
   bit    wrong_expect;
@@ -311,6 +315,8 @@ module udf_parse_tb;
     desc_index  = 0;
     upd_index   = 0;
     hec_seen    = 0;
+    reports_seen = 0;
+    report_before = 0;
     ack_delay   = 0;
     pop_pending = 0;
     upd_ack     = 1'b0;
@@ -330,7 +336,7 @@ module udf_parse_tb;
       end
 
       if (cycle >= 10 && $isunknown({frag_valid, lost_valid, hint_valid, desc_valid, upd_req, cnt_hec,
-                                    burst_pop})) begin
+                                    burst_pop, lost_report})) begin
         fail("control output unknown after reset");
       end
       if (frag_valid) begin
@@ -346,6 +352,16 @@ module udf_parse_tb;
       if (desc_valid) begin
         check_desc();
       end
+
+      // Each lost report pulses in the cycle before its descriptor
+      if (desc_valid && desc_data[36] && !report_before) begin
+        fail("lost descriptor without lost_report in the cycle before");
+      end
+      if (report_before && !(desc_valid && desc_data[36])) begin
+        fail("lost_report not followed by a lost descriptor");
+      end
+      report_before = rst_n && lost_report;
+      reports_seen += int'(rst_n && lost_report);
       if (cnt_hec) begin
         hec_seen++;
       end
@@ -377,8 +393,8 @@ module udf_parse_tb;
     if (hints_checked == 0) begin
       fail("no context hint checked");
     end
-    $display("case %s: %0d fragment beats, %0d descriptors, %0d context hints, %0d errors", case_name,
-             frag_index, desc_index, hints_checked, errors);
+    $display("case %s: %0d fragment beats, %0d descriptors, %0d context hints, %0d lost reports, %0d errors",
+             case_name, frag_index, desc_index, hints_checked, reports_seen, errors);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin

@@ -15,6 +15,9 @@ DELIM_EPON = (0b10 << 64) | 0x6B3C_9E05_F1A2_47D8
 DELIM_PERIODIC = 0xAAAA_AAAA_AAAA_AAAA
 MARGIN = 48
 LATENCY = 4
+HOLD = 64
+REPORT_DELAY = 20
+RELEASE = 40
 
 
 def to_bits(value, width):
@@ -211,7 +214,7 @@ class Line:
         return word_cycle, cycle + 40
 
 
-def build(name, seed, idle_rate, plan, rng_seed_base, delim_xgs=DELIM_XGS):
+def build(name, seed, idle_rate, plan, rng_seed_base, delim_xgs=DELIM_XGS, withhold=False):
     rng = random.Random(rng_seed_base)
     idle_rng = random.Random(seed)
     thresholds = [onu % 16 for onu in range(128)]
@@ -246,9 +249,12 @@ def build(name, seed, idle_rate, plan, rng_seed_base, delim_xgs=DELIM_XGS):
             allocs.append((rng.randrange(128), size, rng.randrange(2)))
         burst = Burst(rng, mode, onu, allocs, rng.randrange(2), len(frames) - 1, frames[-1][1], errors,
                       delim_xgs, extra.get("run_on", False))
-        burst.lost = errors_over or extra.get("disabled", False)
-        burst.disabled = extra.get("disabled", False)
-        burst.future = extra.get("future", burst.lost)
+        burst.held = extra.get("held")
+        burst.reports_before = extra.get("reports_before", 0)
+        burst.full = extra.get("full", False)
+        burst.disabled = extra.get("disabled", False) or burst.held == "disabled"
+        burst.lost = errors_over or burst.disabled or burst.held == "lost" or burst.full
+        burst.future = extra.get("future", burst.lost or burst.held is not None)
         burst.threshold = threshold
         line.add([0] * (16 * gap_words))
         burst.region_start = len(line.bits)
@@ -272,15 +278,40 @@ def build(name, seed, idle_rate, plan, rng_seed_base, delim_xgs=DELIM_XGS):
         return word_cycle[bit // 16]
 
     previous_end = None
+    reports = []
+    release = None
     for burst in bursts:
         mode = burst.mode
         delim_cycle = cycle_of(burst.delim_end)
-        if burst.future:
+        reports += [previous_end + REPORT_DELAY + number for number in range(burst.reports_before)]
+        burst.disable_from = None
+        if burst.held:
+            # Five lost bursts wait, so the window opens at the report and not at the rule. A delimiter
+            # just before the report is missed, and one in the report's cycle is found.
+            rule = 32 * math.ceil((previous_end + MARGIN) / 32)
+            if burst.disabled:
+                opening = rule + HOLD
+            else:
+                assert rule + 8 <= delim_cycle < rule + WINDOW, (name, "held window misses the delimiter")
+                opening = delim_cycle + int(burst.lost)
+            reports.append(opening)
+            burst.start = (rule >> 5) & 0xFFF
+            burst.opening = opening
+            burst.disable_from = rule - 40
+        elif burst.full:
+            # Four entries wait until the bench takes one, RELEASE cycles after the delimiter. The window opens
+            # in the cycle of that pop and misses the delimiter.
+            assert release is None, (name, "one release a run")
+            burst.start = ((delim_cycle >> 5) - 8) & 0xFFF
+            burst.opening = delim_cycle + RELEASE
+            release = burst.opening
+        elif burst.future:
             earliest = previous_end + MARGIN if previous_end is not None else first_cycle
             opening = max(32 * math.ceil(earliest / 32), 32 * ((delim_cycle - 24) // 32))
             assert opening + 8 <= delim_cycle < opening + WINDOW, (name, "window misses the delimiter")
             burst.start = (opening >> 5) & 0xFFF
             burst.opening = opening
+            assert all(report < opening for report in reports), (name, "report after the window opens")
         else:
             burst.start = ((delim_cycle >> 5) - 8) & 0xFFF
         first_bit = burst.region_start if previous_end is None else max(0, burst.region_start - 64)
@@ -314,13 +345,18 @@ def build(name, seed, idle_rate, plan, rng_seed_base, delim_xgs=DELIM_XGS):
     valid_at = {}
     for word, cycle in enumerate(word_cycle):
         valid_at[cycle] = int("".join(str(b) for b in line.bits[16 * word:16 * word + 16]), 2)
-    disabled_ranges = [(b.opening - 40, b.opening + 8) for b in bursts if b.disabled]
+    disabled_ranges = [(b.disable_from or b.opening - 40, b.opening + 8) for b in bursts if b.disabled]
+    assert not reports or withhold, (name, "reports in a run where the bench reports at once")
     for cycle in range(total_cycles):
         enable = 0 if any(lo <= cycle < hi for lo, hi in disabled_ranges) else 1
+        report = int(cycle in reports)
+        # the bench counts three cycles from the first cycle without the hold, so it pops at the release
+        hold = int(release is not None and cycle < release - 2)
+        flags = (hold << 19) | (report << 18) | (enable << 17)
         if cycle in valid_at:
-            stimulus.append((enable << 17) | (1 << 16) | valid_at[cycle])
+            stimulus.append(flags | (1 << 16) | valid_at[cycle])
         else:
-            stimulus.append((enable << 17) | idle_rng.randrange(1 << 16))
+            stimulus.append(flags | idle_rng.randrange(1 << 16))
     with open(os.path.join(args.out, name + "_stim.hex"), "w") as handle:
         handle.write(header)
         handle.writelines("%05x\n" % value for value in stimulus)
@@ -370,8 +406,8 @@ def build(name, seed, idle_rate, plan, rng_seed_base, delim_xgs=DELIM_XGS):
     found = sum(1 for b in bursts if not b.lost)
     with open(os.path.join(args.out, name + "_sum.hex"), "w") as handle:
         handle.write(header)
-        handle.write("%x\n%x\n%x\n%x\n%x\n%x\n" % (total_cycles, len(records), len(symbols), len(bursts),
-                                                  found, len(bursts) - found))
+        handle.write("%x\n%x\n%x\n%x\n%x\n%x\n%x\n" % (total_cycles, len(records), len(symbols), len(bursts),
+                                                      found, len(bursts) - found, int(withhold)))
     print("%s: %d cycles, %d bursts, %d symbols, %d XGS-PON and %d 10G-EPON codewords late" %
           (name, total_cycles, len(bursts), len(symbols), late[XGS], late[EPON]))
 
@@ -418,6 +454,40 @@ def lost_plan():
     ]
 
 
+def lostwait_plan():
+    """The parser's reports are withheld, so five lost bursts wait and the windows after them are held."""
+    return [
+        (XGS, 3, False, 6, {}),
+        (XGS, 9, True, 80, {}),
+        (EPON, 5, False, 220, {"disabled": True}),
+        (EPON, 1, True, 220, {}),
+        (XGS, 12, False, 220, {"disabled": True}),
+        (XGS, 6, True, 220, {}),
+        (EPON, 10, False, 180, {"held": "lost"}),
+        (XGS, 2, False, 60, {"held": "disabled"}),
+        (EPON, 13, False, 60, {"held": "disabled"}),
+        (EPON, 15, False, 150, {"held": "found"}),
+        (XGS, 7, True, 80, {}),
+        (EPON, 4, True, 220, {"reports_before": 1}),
+        (XGS, 11, False, 220, {"reports_before": 5, "future": True}),
+        (EPON, 8, True, 80, {}),
+        (XGS, 0, False, 220, {"reports_before": 1, "future": True}),
+    ]
+
+
+def queuefull_plan():
+    """The bench takes no queue entry until four wait and the window of the burst after them is held."""
+    return [
+        (XGS, 3, False, 6, {}),
+        (EPON, 9, True, 80, {}),
+        (XGS, 12, False, 220, {"disabled": True}),
+        (EPON, 6, False, 80, {"future": True}),
+        (EPON, 15, False, 6, {"full": True, "allocs": 1, "max_size": 4}),
+        (XGS, 7, False, 260, {"future": True}),
+        (EPON, 0, False, 6, {}),
+    ]
+
+
 def priority_plan():
     return [(XGS, 2 + (5 * number) % 14, False, 6, {"threshold": 0, "errors": "zero", "run_on": True})
             for number in range(10)]
@@ -443,3 +513,5 @@ build("lost", 5, 0.05, lost_plan(), 17)
 build("priority", 6, 0.0, priority_plan(), 19, DELIM_PERIODIC)
 build("long", 7, 0.0, long_plan(), 23)
 build("switch", 8, 0.0, switch_plan(), 29)
+build("lostwait", 9, 0.0, lostwait_plan(), 31, withhold=True)
+build("queuefull", 10, 0.0, queuefull_plan(), 37)

@@ -80,6 +80,7 @@ class Case:
         self.next_start = None
         self.next_late = False
         self.set_aside = []
+        self.chain = False
 
     # Readout and verdict of one codeword
     def put_codeword(self, start, message, info, late, corrected, uncorr):
@@ -263,7 +264,7 @@ class Case:
 
     def report_after(self, expect, *args):
         expect(*args)
-        if self.set_aside:
+        if self.set_aside and not self.chain:
             self.report_set_aside()
             self.cycle += 16
 
@@ -622,30 +623,61 @@ def case_lost(folder, seed):
     case.write(folder)
 
 
+def short_burst(case, mode, words=28):
+    """Burst whose last codeword has 15 beats (120 bytes of XGS-PON, 14 blocks of 10G-EPON)."""
+    rng = case.rng
+    if mode:
+        blocks = [idle_block()] + epon_frame(rng, rng.randrange(20, 60))
+        blocks = pad_blocks(rng, blocks, [14])[:14]
+        case.epon_burst(blocks, [28])
+    else:
+        case.xgs_burst(0, [(0, random_frames(rng, words), 0)])
+
+
+def late_burst(case, mode):
+    rng = case.rng
+    if mode:
+        blocks = [idle_block()] + epon_frame(rng, rng.randrange(20, 200))
+        blocks = pad_blocks(rng, blocks, [len(blocks) + 1])
+        case.epon_burst(blocks, [2 * len(blocks)])
+    else:
+        case.xgs_burst(rng.randrange(2), [(rng.randrange(2), random_frames(rng, 60), 0),
+                                          (0, random_frames(rng, 20), 0)])
+
+
 def case_late(folder, seed):
     """Lost bursts behind bursts whose short last codeword is followed 17 cycles
-    later by a late burst, in both modes, with one and with two lost bursts."""
+    later by a late burst, in both modes, with one to four lost bursts, and one
+    lost burst ahead of each of four late bursts in a row."""
     case = Case("late", seed)
     rng = case.rng
     for round_number in range(8):
-        # Last codeword of 15 beats (120 bytes of XGS-PON, 14 blocks of 10G-EPON),
-        # so that the pipeline is busy up to the late burst's first beat
-        if round_number % 2:
-            blocks = [idle_block()] + epon_frame(rng, rng.randrange(20, 60))
-            blocks = pad_blocks(rng, blocks, [14])[:14]
-            case.epon_burst(blocks, [28])
-        else:
-            words = 28 if round_number % 4 else 82
-            case.xgs_burst(0, [(0, random_frames(rng, words), 0)])
+        # Short last codeword, so that the pipeline is busy up to the late burst's first beat
+        short_burst(case, round_number % 2, 28 if round_number % 4 else 82)
         for _ in range(1 + (round_number >= 4)):
             case.lost_before_late(rng.randrange(2))
-        if round_number % 3:
-            case.xgs_burst(rng.randrange(2), [(rng.randrange(2), random_frames(rng, 60), 0),
-                                              (0, random_frames(rng, 20), 0)])
-        else:
-            blocks = [idle_block()] + epon_frame(rng, rng.randrange(20, 200))
-            blocks = pad_blocks(rng, blocks, [len(blocks) + 1])
-            case.epon_burst(blocks, [2 * len(blocks)])
+        late_burst(case, int(round_number % 3 == 0))
+        case.lost_burst(rng.randrange(2))
+
+    # Three and four lost bursts, more than the old two set-aside entries
+    for lost_count in (3, 4):
+        for mode in (0, 1):
+            for late_mode in (0, 1):
+                short_burst(case, mode, 82 if late_mode else 28)
+                for _ in range(lost_count):
+                    case.lost_before_late(rng.randrange(2))
+                late_burst(case, late_mode)
+                case.lost_burst(rng.randrange(2))
+
+    # Four late bursts in a row, each with a short codeword and one lost burst
+    # ahead of it, so that the parser is never idle until the fourth has ended
+    for mode in (0, 1):
+        short_burst(case, mode)
+        case.chain = True
+        for number in range(4):
+            case.lost_before_late(rng.randrange(2))
+            case.chain = number < 3
+            short_burst(case, (mode + number + 1) % 2)
         case.lost_burst(rng.randrange(2))
     case.write(folder)
 
