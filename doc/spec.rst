@@ -262,7 +262,7 @@ change needs a reason from a sign-off report, a review or a failing test,
 and its record in ``runs/`` names that reason. Coverage joins the landing
 checks from the freeze on.
 
-Seven RTL changes have followed the freeze. The parser carries the burst's
+Eight RTL changes have followed the freeze. The parser carries the burst's
 layout with each stage (``cbacbce``), because the loss run failed without it.
 The context unit queues its write-backs (``0792441``), because the layouts
 run failed on the write-back pattern of two ports that share a context
@@ -278,8 +278,11 @@ because its unit case of a late burst behind a lost one parsed that burst
 and every later one with the entry of the burst before. A stitcher's
 fragment takes over a lost event of its source that still waits in the
 queue (``88dcf90``), because the top's unit bench showed a loss close
-passed by the next burst's continuing fragment. All seven are described in
-*Dacnis-UDF verification plan*, section Faults found late.
+passed by the next burst's continuing fragment. The parser's set-aside
+entries became four, and the delineator holds a window while five lost
+bursts wait for their report (``04f5a5b``), because three lost bursts before
+the parser was idle again still gave the first fault. All eight are
+described in *Dacnis-UDF verification plan*, section Faults found late.
 
 Floorplan
 ---------
