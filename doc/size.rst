@@ -405,3 +405,51 @@ logic is built for every port whatever the depth, and five entries leave
 no room for close reads. Neither attempt reaches 42,000, so the top keeps
 the eight-entry queues. With the spill queues and the prefetch slots as
 well, the size check stays open with 54,326 cells.
+
+Synthesis settings on the current RTL
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+We measured the settings again on the RTL of commit ``f0445cf``, with the
+partition's views of the seventh route, since the queues and slots came
+after the three attempts above. The kit's flops have an inverted output
+only, and 5,807 of the top's 9,094 inverters sit on a flop output, so we
+also let synthesis choose each register's polarity. Cells are counted in
+each netlist by name as the size check counts them, without ``BUF`` and
+``TIE`` cells, and the synthesis messages are kept in ``tools/logs``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - synthesis of the top
+     - cells in the size check
+     - flops
+     - inverters
+   * - as built
+     - 54,326
+     - 16,044
+     - 9,094
+   * - goal set to area rather than balanced
+     - 53,826
+     - 16,044
+     - 8,565
+   * - clock gates from two register bits rather than four
+     - 54,326
+     - 16,044
+     - 9,094
+   * - registers free to hold their complement
+     - 54,326
+     - 16,044
+     - 9,094
+   * - registers free to hold their complement, to merge and to go
+     - 52,582
+     - 15,620
+     - 9,029
+
+Clock gates from two bits and free polarity each gave the same netlist as
+the design as built, and the area goal saved 500 cells. The last row is no
+netlist that we could ship, because the register-level checks of sign-off
+and the equivalence check need every register of the RTL in its own cell
+and polarity, and it is still 10,582 cells over the bar. The top is 29%
+over its bar, and synthesis settings move it by 1 to 3%. Only a smaller
+architecture of the stitchers and the context unit could reach the bar, and
+that would take out the storage that fixed the losses of data above.
