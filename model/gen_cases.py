@@ -1055,11 +1055,36 @@ def case_loss():
     # Port 1: a stale verdict entry of allocation 3, then its frame continues again
     stale_verdict_entry(case, 1)
 
+    # Port 1: three bursts in the burst queue and a lost one behind them
+    full_burst_queue(case, 1)
+
     # Ports 2 and 3 in the same cycles: loss closes without a prefetch slot, then a hint that
     # comes with the write-back of its own source
     slotless_loss_closes(case, (2, 3))
     hint_beside_writeback(case, (2, 3))
     return case
+
+
+def full_burst_queue(case, port):
+    """Three shortest bursts back to back, the second and third without guard words and with a
+    48-bit preamble, so that all three wait in the burst queue for their first beats. The
+    second breaks the spacing rule and is passed on late, and the third, which the solver then
+    takes, keeps it. The port
+    is disabled during the third, so the next burst is lost at once and fills the queue, and the
+    window of the one after it waits until the first burst's first beat takes its entry. The
+    write is started at the third burst's delimiter and lands before that burst ends."""
+    onu = XGS_ONUS[2]
+    alloc = onu_allocs(onu)[3]
+    first = case.add(case.xgs_burst(port, onu, [(alloc, 1, True)]), 300)
+    late = case.add(case.xgs_burst(port, onu, [(alloc, 1, True)], guard_words=0, preamble_bits=48))
+    case.late.add(late.number)
+    last = case.add(case.xgs_burst(port, onu, [(alloc, 1, True)], guard_words=0, preamble_bits=48))
+    line = build_line(last, 0)
+    address = 0x1000 + 0x200 * port + 0x105
+    case.later_writes.append((last.cycle + line.delimiter_word, address, case.window[port]))
+    for _ in range(2):
+        lost = case.add(case.xgs_burst(port, onu, [(alloc, 1, True)]), offer=first.cycle, lost=True)
+        case.dropped.add(lost.number)
 
 
 def slotless_loss_closes(case, ports):
