@@ -520,6 +520,86 @@ behind each record are in ``tools/logs``.
      - 0
      - not measured
      - 54,326 (logic)
+   * - ``eighth_route``
+     - ``udf_port``
+     - detailed route, fill, GDS, with four set-aside entries and the window held for lost-burst reports
+     - +17.6
+     - 0
+     - +9.8
+     - 1
+     - 0
+     - 9,545
+     - 56,799
+   * - ``eighth_route``
+     - ``udf_top``
+     - detailed route, fill, GDS, synthesized again on the partition's new views
+     - +45.3
+     - 0
+     - +0.5
+     - 0
+     - 0
+     - 87,465
+     - 74,470
+   * - ``stepping_b_sixth_round``
+     - ``udf_port``
+     - ECO round at 1.000 ns on ``eighth_route``
+     - +24.3 (1.000 ns)
+     - 0
+     - +10.2
+     - 0
+     - 0
+     - not measured
+     - 56,802
+   * - ``stepping_b_sixth_round``
+     - ``udf_top``
+     - ECO round at 1.000 ns on ``eighth_route``
+     - +24.5 (1.000 ns)
+     - 0
+     - +9.5
+     - 0
+     - 0
+     - not measured
+     - 74,498
+   * - ``eighth_signoff``
+     - ``udf_port``
+     - whole sign-off run in a clean clone with an empty build folder, SIGNOFF PASS
+     - +40.2
+     - 0
+     - +9.5
+     - 0
+     - 0 (deck), 0 (routing rules)
+     - 8,848
+     - 49,572 (logic)
+   * - ``eighth_signoff``
+     - ``udf_top``
+     - whole sign-off run, SIGNOFF OPEN (size)
+     - +52.3
+     - 0
+     - +3.1
+     - 0
+     - 0 (deck), 0 (routing rules)
+     - 11,215 (top cells)
+     - 54,039 (logic)
+   * - ``eighth_signoff``
+     - ``udf_port_b``
+     - whole sign-off run of the round, SIGNOFF PASS
+     - +30.3 (1.000 ns)
+     - 0
+     - +10.1
+     - 0
+     - 0
+     - not measured
+     - 49,572 (logic)
+   * - ``eighth_signoff``
+     - ``udf_top_b``
+     - whole sign-off run of the round, SIGNOFF OPEN (size)
+     - +34.8 (1.000 ns)
+     - 0
+     - +9.2
+     - 0
+     - 0
+     - not measured
+     - 54,039 (logic)
    * - ``release_runs``
      - all four
      - whole sign-off runs with ``--release``: on the fifth route SIGNOFF FAIL on the open items of ``fifth_signoff`` alone; on the sixth and the seventh route SIGNOFF PASS for both partitions and FAIL for both tops on size alone
@@ -534,7 +614,8 @@ behind each record are in ``tools/logs``.
 The top's area includes its memories and the four partitions. Flat timing
 of both routed levels together is in the records ``top_first_route``,
 ``top_second_route``, ``third_route``, ``fourth_route`` and
-``fifth_signoff``, ``sixth_signoff`` and ``seventh_signoff``, and that of
-the stepping B rounds in ``stepping_b_first_round``,
-``stepping_b_second_round``, ``stepping_b_third_round``,
-``stepping_b_fourth_round`` and ``stepping_b_fifth_round``.
+``fifth_signoff``, ``sixth_signoff``, ``seventh_signoff`` and
+``eighth_signoff``, and that of the stepping B rounds in
+``stepping_b_first_round``, ``stepping_b_second_round``,
+``stepping_b_third_round``, ``stepping_b_fourth_round``,
+``stepping_b_fifth_round`` and ``stepping_b_sixth_round``.
