@@ -172,7 +172,7 @@ least 256 cycles. The log ends with ``scan flush: PASS`` or
      - flops
      - clock
    * - 0 to 15
-     - 2,216 (2,215 in each partition's last chain)
+     - 2,252 (2,251 in each partition's last chain)
      - ``clk_core``
    * - 16, 17, 18
      - 5,316, 5,316, 5,316

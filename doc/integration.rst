@@ -195,7 +195,7 @@ section Latency, it is at most 95 cycles, of which up to three are one cycle
 for each other port's beat or descriptor ahead in the round-robin. The
 testbench measured at most 95 cycles to the first beat (in the layouts
 run, where all four ports deliver in the same cycle) and 90 to 95 cycles to
-the descriptor, in the runs of ``seventh_signoff``.
+the descriptor, in the runs of ``eighth_signoff``.
 
 The constant that ranging subtracts is 96 cycles, the specification's bound.
 It is the only figure that holds for every burst, in both modes and in both
@@ -226,7 +226,7 @@ simulation of the routed top counted. A full load takes 5,316 cycles, or
    * - 0 to 15
      - ``u_port<p>`` holds chains 4p to 4p+3
      - ``clk_core``
-     - 2,216, 2,216, 2,216, 2,215
+     - 2,252, 2,252, 2,252, 2,251
    * - 16 to 18
      - top
      - ``clk_core``
@@ -262,32 +262,32 @@ between VDD and VSS, each feeding its strap at four points.
      - 0.5%
      - 0.307% (VDD)
      - 24.96 mW (11.0 mW in the memories)
-     - ``seventh_signoff``
+     - ``eighth_signoff``
    * - ``udf_top``, stepping A, the partitions' current included
      - 2.5%
      - 2.276% (VSS)
      - 44.9 mW of the top, and 24.96 mW each partition
-     - ``seventh_signoff``
+     - ``eighth_signoff``
    * - both levels, stepping A
      - 3%
      - 2.583%
      -
-     - ``seventh_signoff``
+     - ``eighth_signoff``
    * - ``udf_port``, stepping B
      - 0.5%
      - 0.316% (VDD)
-     - 25.84 mW at 1.000 ns
-     - ``seventh_signoff``
+     - 25.85 mW at 1.000 ns
+     - ``eighth_signoff``
    * - ``udf_top``, stepping B, the partitions' current included
      - 2.5%
-     - 2.356% (VSS)
-     - 46.2 mW of the top at 1.000 ns, and 25.84 mW each partition
-     - ``seventh_signoff``
+     - 2.357% (VSS)
+     - 46.2 mW of the top at 1.000 ns, and 25.85 mW each partition
+     - ``eighth_signoff``
    * - both levels, stepping B
      - 3%
-     - 2.672%
+     - 2.673%
      -
-     - ``seventh_signoff``
+     - ``eighth_signoff``
 
 The drop builds up where the partitions' current enters their M6 pins from
 the top's M7 straps, and the top's grid lands a pair of M7 straps on the

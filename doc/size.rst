@@ -18,26 +18,26 @@ memories and partition boxes, unless a table says otherwise.
      - 48,000
      - 55,019
      - 48,352
-     - 49,279
+     - 49,659
      - 72,000
    * - ``udf_top``
      - 14,000
      - 28,000
      - 39,600
      - 40,688
-     - 54,493
+     - 54,210
      - 42,000
    * - design (four partitions and the top)
      - 110,000
      - 220,000
      - 259,676
      - 234,096
-     - 251,609
+     - 252,846
      -
 
 The plan of record comes from the netlists ``build/udf_port/synth/synth.v``
-and ``build/udf_top/synth/synth.v`` of commit ``1a8c6ad``, built by
-``make``. Their reports count 49,281 and 54,503 cells with
+and ``build/udf_top/synth/synth.v`` of commit ``fdd658d``, built by
+``make``. Their reports count 49,661 and 54,220 cells with
 the partition's two memories and the top's six memories and four
 partitions. The RTL freeze column gives the netlists that the runs
 ``port_second_signoff`` and ``top_second_signoff`` checked. The first
@@ -55,17 +55,17 @@ boxes too (runs ``port_first_placement`` and ``top_first_placement``).
      - registers
      - clock gates
    * - ``udf_port``
-     - 49,279
-     - 133
+     - 49,659
+     - 85
      - 2
-     - 49,144
-     - 8,863
-     - 823
+     - 49,572
+     - 9,007
+     - 847
    * - ``udf_top``
-     - 54,493
-     - 166
+     - 54,210
+     - 170
      - 1
-     - 54,326
+     - 54,039
      - 16,044
      - 423
 
@@ -76,12 +76,12 @@ the other 327.
 
 The sign-off limits keep 48,000 and 28,000 as their planned size, and the
 size check allows 1.5 times that. The check leaves buffers and ties out, so
-it counts 49,144 cells in the partition and 54,326 in the top. Leaving out
+it counts 49,572 cells in the partition and 54,039 in the top. Leaving out
 every ``BUF`` and ``TIE`` cell gives exactly the partition's count in its
 sign-off runs. The check reads the synthesized netlist, so buffers that the
 layout or an ECO round adds never count.
 
-The partition has 22,856 cells left under its bar. The top is 12,326 cells
+The partition has 22,428 cells left under its bar. The top is 12,039 cells
 (29%) over its bar of 42,000, and its size check fails. The context unit's
 write-back queues and prefetch slots and the stitchers' spill queues put it
 there, as the section Size after the late fixes shows.
@@ -89,7 +89,7 @@ there, as the section Size after the late fixes shows.
 Flops of the top
 ~~~~~~~~~~~~~~~~
 
-Of the top's 54,493 cells, 16,044 are flops. Synthesis names each flop
+Of the top's 54,210 cells, 16,044 are flops. Synthesis names each flop
 after its RTL register (``u_stitch0.spill[86]``, for example), so we
 counted the flat netlist ``build/udf_top/synth/synth.v`` by unit and
 register. Each of its flops is in exactly one row of the second table.
@@ -330,8 +330,9 @@ burst layout, the context unit's write-back queues and the stitcher's merge
 state came before the run ``fourth_route``, the stitcher's spill queue came
 with commit ``0081bb9``, the context hints with ``fc36833``, and the
 parser's set-aside entries and the stitchers' takeover of waiting lost
-events with ``292be23`` and ``88dcf90``. In the size check's terms the
-netlists count:
+events with ``292be23`` and ``88dcf90``. The parser's set-aside entries
+became four and the delineator's lost-burst count came with ``04f5a5b``.
+In the size check's terms the netlists count:
 
 .. list-table::
    :header-rows: 1
@@ -348,23 +349,26 @@ netlists count:
      - 48,914
      - 48,914
      - 48,536
-     - 49,144
+     - 49,572
      - 72,000
    * - ``udf_top``
      - 40,683
      - 45,330
      - 47,875
      - 54,189
-     - 54,326
+     - 54,039
      - 42,000
 
 The partition gained the hint register (31 flops), with which its
 synthesis came out 378 cells smaller, and then the parser's two set-aside
-entries (142 flops), which added 608 cells. The top grew by 13,643 cells
-in four steps, and each step fixed lost or misdelivered data. The last,
-the stitchers' takeover of waiting lost events, adds 44 flops and the
-source compares against each lost-event queue, and the top's count moved
-by 137 cells with it.
+entries (142 flops), which added 608 cells, and two more set-aside entries
+with the lost-burst count (144 flops), which added 428. The top grew by
+13,643 cells in four steps, and each step fixed lost or misdelivered data.
+The last, the stitchers' takeover of waiting lost events, adds 44 flops and
+the source compares against each lost-event queue, and the top's count
+moved by 137 cells with it. The partition's last change left the top's RTL
+as it was, and the top's count fell by 287 with the new timing of the
+partition's pins.
 
 The context unit's write-back queues (two queues of eight 72-bit entries
 with forwarding) fixed lost residue write-backs. They added 4,647 cells by
@@ -404,7 +408,7 @@ The queue's depth moves the count little, since the forwarding and order
 logic is built for every port whatever the depth, and five entries leave
 no room for close reads. Neither attempt reaches 42,000, so the top keeps
 the eight-entry queues. With the spill queues and the prefetch slots as
-well, the size check stays open with 54,326 cells.
+well, the size check stays open with 54,039 cells.
 
 Synthesis settings on the current RTL
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -642,7 +642,7 @@ The write-back queues replaced one pending write-back per port. They hold
 sixteen slots of 72 bits and add about 4,000 cells, which brings the top to
 45,470 cells at synthesis, over its size bar of 42,000. The stitchers' spill
 queues and the context unit's prefetch slots followed, and the top now has
-54,493 cells at synthesis, 54,326 in the size check (*Dacnis-UDF
+54,210 cells at synthesis, 54,039 in the size check (*Dacnis-UDF
 specification*, section Size).
 
 The ring FIFO slots, the descriptor queue entries, the write-back queue
