@@ -9,51 +9,49 @@ and merges the four ports onto one egress bus and one burst-descriptor bus.
 Stepping A runs the core clock at 960 MHz; stepping B is to reach 1.0 GHz by
 timing ECO on the routed databases.
 
-![Placed top: four partitions on the west, the PHY buffer column, the top's cells and memories on the east](runs/top_seventh_placement.png)
+![Placed top: four partitions on the west, the PHY buffer column, the top's cells and memories on the east](runs/top_eighth_placement.png)
 
 **Status: the partition is signed off in both steppings; the top is not.**
-`make signoff` in a clean clone of commit `ffc06f7`, with an empty build
+`make signoff` in a clean clone of commit `fdd658d`, with an empty build
 folder, gives SIGNOFF PASS for `udf_port` (960 MHz) and `udf_port_b`
 (1.0 GHz), and SIGNOFF OPEN for `udf_top` and `udf_top_b`, whose only open
-item is the top's cell count (54,326 against a bar of 42,000). All 16 of the
-project's own checks pass (`seventh_signoff`). Two more faults were fixed
-at their cause since the sixth sign-off: the parser now sets a lost burst's
-queue entry aside at once, so that a burst passed on late behind it is no
-longer parsed with the lost burst's layout, and a stitcher's fragment now
-takes over a lost event of its source that still waits, so that the next
-burst's continuing fragment no longer joins the frame that the loss should
-have closed (`seventh_route`). Every bench run passes on the RTL and on the
-netlists, and the mutant draw and coverage pass at every level. Figures
-come from the runs of commit `ffc06f7`, recorded in `runs/`.
+item is the top's cell count (54,039 against a bar of 42,000). All 16 of the
+project's own checks pass (`eighth_signoff`). Since the seventh sign-off the
+parser has four set-aside entries for lost bursts and the delineator opens
+no window while five lost bursts wait to be reported, so that no number of
+late bursts can make a burst take a lost burst's queue entry (`eighth_route`).
+Every bench run passes on the RTL and on the netlists, and the mutant draw
+and coverage pass at every level. Figures come from the runs of commit
+`fdd658d`, recorded in `runs/`.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, stepping A | 960 MHz at SS 0.63 V 100 C, 5% OCV, 30 ps setup uncertainty | partition +55.6 ps setup, +9.2 ps hold; top +49.0 ps, +8.6 ps; both levels flat +38.9 ps setup, +7.3 ps hold (FF) | `seventh_signoff` |
-| core clock, stepping B | 1.0 GHz by timing ECO, at most 3% of a level's instances a round | partition +35.3 ps, hold +9.7 ps (0.07% touched); top +25.5 ps, +9.4 ps (0.11% touched); flat +25.8 ps, +7.9 ps | `stepping_b_fifth_round`, `seventh_signoff` |
-| burst-start decision | one cycle from the registered hits | one cycle (unit bench assertion, all 16 offsets, both modes); paths to the offset select and the counter reload +386.7 and +285.5 ps at 960 MHz, +345.1 and +243.9 ps at 1.0 GHz | `seventh_route`, delineator unit bench |
-| register-port clock | 200 MHz, asynchronous | met; crossings listed and checked | `seventh_signoff` |
-| latency, west to east | at most 96 cycles, same in both modes | at most 95 to the first beat (four ports in one cycle), checked by the bench on every first codeword | bench runs of `seventh_signoff` |
+| core clock, stepping A | 960 MHz at SS 0.63 V 100 C, 5% OCV, 30 ps setup uncertainty | partition +40.2 ps setup, +9.5 ps hold; top +52.3 ps, +3.1 ps; both levels flat +35.1 ps setup, +1.0 ps hold (FF) | `eighth_signoff` |
+| core clock, stepping B | 1.0 GHz by timing ECO, at most 3% of a level's instances a round | partition +30.3 ps, hold +10.1 ps (0.42% touched); top +34.8 ps, +9.2 ps (0.07% touched); flat +25.4 ps, +7.4 ps | `stepping_b_sixth_round`, `eighth_signoff` |
+| burst-start decision | one cycle from the registered hits | one cycle (unit bench assertion, all 16 offsets, both modes); paths to the offset select and the counter reload +362.1 and +207.3 ps at 960 MHz, +320.5 and +165.7 ps at 1.0 GHz | `eighth_route`, delineator unit bench |
+| register-port clock | 200 MHz, asynchronous | met; crossings listed and checked | `eighth_signoff` |
+| latency, west to east | at most 96 cycles, same in both modes | at most 95 to the first beat (four ports in one cycle), checked by the bench on every first codeword | bench runs of `eighth_signoff` |
 | sustained throughput | 1000 words per 1000 cycles, lowest port | 1000 | bench `workload` |
-| function | every frame delivered as sent | all 12 bench runs pass on the RTL and on both netlists of every level and stepping | `seventh_signoff` |
-| outline | 1.3 times as wide as tall | 357.05 x 274.59 um (1.300), 98,042 um2 (goal 99,000) | `seventh_signoff` |
-| partition utilization | 52% at the floorplan | 53.3% in the frozen outline (17,258 um2, goal 17,450) | `seventh_signoff` |
-| channels between partitions | at most 12 um | 5.09 to 5.15 um | `make check-floorplan` in `seventh_signoff` |
-| SLVT share | at most 35% per level | 0% at both levels in both steppings (RVT and LVT only) | `scripts/check_vt_share.py` in `seventh_signoff` |
-| static IR drop | 0.5% partition, 2.5% top, 3% together | stepping A: partition 0.307%, top 2.276% with the partitions' current, 2.583% together; stepping B: 0.316%, 2.356%, 2.672% | `seventh_signoff` |
-| RTL coverage | 90% of lines and branches | partition 98.33% and 97.72%, top 98.03% and 97.34% | `seventh_signoff` |
-| mutants caught | 85% of 30, 70% of 20 in control | partition 30/30, 17/20; top 28/30 (2 proved equivalent), 15/20 | `seventh_signoff` |
-| cells | the limits' 48,000 per partition and 28,000 at the top (bar 1.5 times) | 49,279 per partition (49,144 in the size check), 54,493 at the top (54,326 in the size check, over its bar of 42,000) | `seventh_signoff`, `doc/size.rst` |
+| function | every frame delivered as sent | all 12 bench runs pass on the RTL and on both netlists of every level and stepping | `eighth_signoff` |
+| outline | 1.3 times as wide as tall | 357.05 x 274.59 um (1.300), 98,042 um2 (goal 99,000) | `eighth_signoff` |
+| partition utilization | 52% at the floorplan | 53.8% in the frozen outline (17,258 um2, goal 17,450) | `eighth_signoff` |
+| channels between partitions | at most 12 um | 5.09 to 5.15 um | `make check-floorplan` in `eighth_signoff` |
+| SLVT share | at most 35% per level | 0% at both levels in both steppings (RVT and LVT only) | `scripts/check_vt_share.py` in `eighth_signoff` |
+| static IR drop | 0.5% partition, 2.5% top, 3% together | stepping A: partition 0.307%, top 2.276% with the partitions' current, 2.583% together; stepping B: 0.316%, 2.357%, 2.673% | `eighth_signoff` |
+| RTL coverage | 90% of lines and branches | partition 98.33% and 97.72%, top 98.03% and 97.34% | `eighth_signoff` |
+| mutants caught | 85% of 30, 70% of 20 in control | partition 30/30, 16/20; top 28/30 (2 proved equivalent), 16/20 | `eighth_signoff` |
+| cells | the limits' 48,000 per partition and 28,000 at the top (bar 1.5 times) | 49,659 per partition (49,572 in the size check), 54,210 at the top (54,039 in the size check, over its bar of 42,000) | `eighth_signoff`, `doc/size.rst` |
 
 ## What is closed and what is open
 
 Closed: the full-size RTL of both levels with its specification, reference
 model and testbench; the parser's late-codeword fault, the context
 write-back fault, the stitcher's merge-state and spill faults, the lost
-context read, the burst queue entry taken by a late burst and the loss
-close passed by the next burst, each fixed at its cause with a case that
-fails without the fix; both levels floorplanned on the frozen outline, placed, clock-tree
+context read, the burst queue entry taken by a late burst (for any number
+of late bursts in a row) and the loss close passed by the next burst, each
+fixed at its cause with a case that fails without the fix; both levels floorplanned on the frozen outline, placed, clock-tree
 built, routed with no router violation and merged to GDS; the partition
 signed off in both steppings (SIGNOFF PASS); at the top, in both steppings,
 every check of the sign-off run but the cell count, among them timing at
@@ -69,17 +67,23 @@ steppings (`make handoff`) and the integration notes.
 
 Open (each is a row in `signoff/pending` with its figure):
 
-- the top's cell count, at both steppings: 54,326 against its bar of
+- the top's cell count, at both steppings: 54,039 against its bar of
   42,000, from the context unit's write-back queues and prefetch slots and
   the stitchers' spill queues, which fixed three losses of data; an area
-  goal in synthesis and five-entry queues missed the bar too, so neither
-  stepping of the top is signed off.
+  goal in synthesis, five-entry queues and every synthesis setting that we
+  measured on the current RTL (52,582 at best, with registers free to merge
+  and to hold their complement) missed the bar too, so neither stepping of
+  the top is signed off.
 
 Known weaknesses, listed in the verification plan's section Open
-weaknesses: three lost bursts before the parser is idle again, with a
-burst right behind them, still give the burst queue fault (two are set
-aside); no block case plays a lost burst right ahead of a late burst or of
-the next burst's fragments, which only the unit benches play.
+weaknesses: the top's hold and the flat hold of stepping A have only
++3.1 ps and +1.0 ps to spare, on a scan shift between two spill queue
+entries (stepping B's round brings them to +9.2 ps and +7.4 ps); while five
+lost bursts of a port wait to be reported, its windows stay closed and its
+records can hold the grant bus; the block bench fills the burst queue only
+with a burst that breaks the spacing rule; no block case plays a lost burst
+right ahead of a late burst or of the next burst's fragments, which only
+the unit benches play.
 
 Release 1.0 is not marked, since the top is not signed off. `make release`
 in a clean clone of commit `fe1c0f3`, on these layouts, gives SIGNOFF PASS
@@ -114,18 +118,18 @@ OpenROAD flow scripts in `$FLOW_HOME`.
 | `make bench-rtl` | the twelve runs of the top-level testbench on the RTL in the simulator, with its probes of the write-back and spill queues and the context paths; logs in `build/bench` |
 | `python3 model/gen_cases.py` | regenerates the test cases in `tests/cases/` |
 
-The landing run passed on a clean clone of commit `452174d` in 1,108 s at
+The landing run passed on a clean clone of commit `7411b7e` in 1,060 s at
 `CI_CORES=12`, alone on the machine and with an empty home folder (unit
-benches 7 s, the block bench with its RTL probes 18 s, the partition's
-function checks with its mutant draw 242 s, the top's 840 s, flow lane
-264 s). The top's mutant draw takes most of it. It takes 14 cores by
-default. Its draws caught 30 of 30 and 17 of 20 mutants in the partition
-and 28 of 30 (2 proved equivalent) and 16 of 20 at the top, where the
-loss case of that commit now catches mutant 97, which the draw of
-`seventh_signoff` left.
+benches 6 s, the block bench with its RTL probes 14 s, the partition's
+function checks with its mutant draw 231 s, the top's 808 s, flow lane
+239 s). The top's mutant draw takes most of it. It takes 14 cores by
+default. Its draws caught 30 of 30 and 17 of 20 mutants in the partition,
+where the loss case of that commit now catches mutant 101, which the draw
+of `eighth_signoff` left, and 28 of 30 (2 proved equivalent) and 16 of 20
+at the top. Later commits change records and documents only.
 
-`make signoff` took 104 minutes with `SIGNOFF_CORES=12` in a clean clone
-with an empty build folder (`seventh_signoff`), most of it in the four
+`make signoff` took 91 minutes with `SIGNOFF_CORES=12` in a clean clone
+with an empty build folder (`eighth_signoff`), most of it in the four
 sign-off runs.
 
 `build/` holds every result and is not committed; `make` rebuilds it from
