@@ -84,17 +84,17 @@ Clocks and resets
    * - ``clk_core``
      - 1.0416 ns
      - 1.000 ns
-     - 378 to 509 ps, 273 to 359 ps, 213 to 275 ps
+     - 375 to 478 ps, 270 to 343 ps, 210 to 266 ps
    * - ``clk_cfg``
      - 5.0 ns
      - 5.0 ns
-     - 179 to 199 ps, 135 to 151 ps, 109 to 123 ps
+     - 203 to 222 ps, 151 to 167 ps, 122 to 136 ps
 
 The two clocks are asynchronous. Both run at 10 ns in shift mode. The
 insertion delays are the clock tree paths that the views of the routed top
 give at the sharpest input edge of their tables, the least and the most
 over rise and fall, from ``make handoff`` on the layouts of
-``seventh_signoff``, and both steppings agree to 0.1 ps. The chip's
+``eighth_signoff``, and both steppings agree to 0.1 ps. The chip's
 tree must allow for them, since every arc of a view is timed from the clock
 pin.
 
