@@ -105,7 +105,13 @@ port's read data. Next to try at the top is to register the scan outputs
 once more at the top, which shift mode allows. The worst hold paths are
 scan shifts between flops on different clock branches, limited by skew.
 A hold repair on the routed database, with extracted wires, is the next
-step if the top's hold margin is to come back to the earlier 8 ps.
+step if the top's hold margin is to come back to the earlier 8 ps. We tried
+it outside the flow with stepping B's round script and stepping A's
+constraints on the top's routed database (3 threads): it added 28 hold
+buffers and resized one cell (29 instances, 0.04%), took hold from +0.5 ps
+to +9.6 ps at the fast corner, left setup at +45.3 ps and routed the 58
+changed nets with no violation. It is not a stage of the flow yet, so the
+sign-off figures of ``eighth_signoff`` are those of the route without it.
 
 Not checked here
 ----------------
