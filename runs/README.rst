@@ -602,7 +602,7 @@ behind each record are in ``tools/logs``.
      - 54,039 (logic)
    * - ``release_runs``
      - all four
-     - whole sign-off runs with ``--release``: on the fifth route SIGNOFF FAIL on the open items of ``fifth_signoff`` alone; on the sixth and the seventh route SIGNOFF PASS for both partitions and FAIL for both tops on size alone
+     - whole sign-off runs with ``--release``: on the fifth route SIGNOFF FAIL on the open items of ``fifth_signoff`` alone; on the sixth, seventh and eighth route SIGNOFF PASS for both partitions and FAIL for both tops on size alone
      -
      -
      -

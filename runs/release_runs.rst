@@ -1,6 +1,32 @@
 Release runs
 ============
 
+Eighth route
+------------
+
+``make release`` ran in the clean clone of ``eighth_signoff``, brought to
+commit ``2a39824``, on its build folder, with ``SIGNOFF_CORES=12``. No
+input of a stage had changed, so the layouts were not built again. It ran
+the four whole sign-off runs with ``--release`` and then the project's own
+checks, in 77 minutes 48 seconds. The verdicts are::
+
+   SIGNOFF PASS udf_port: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   SIGNOFF FAIL udf_top (not signed off): 28 passed; failed: size; not applicable: lock, frozen, antenna, rebuilt, faults
+   SIGNOFF PASS udf_port_b: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+   SIGNOFF FAIL udf_top_b (not signed off): 29 passed; failed: size; not applicable: lock, antenna, rebuilt, faults
+   signoff: 14 passed, 2 failed
+
+Under the release bars the partition is signed off in both steppings. The
+tops fail on their cell count alone (54,039 in the size check against
+42,000), and all twelve of the project's own checks passed, so release 1.0
+is not marked. This run has the loss case of commit ``7411b7e``, which
+``eighth_signoff`` did not: the bench and the gate-level runs passed at
+every level and stepping (from three random starts and from all ones), and
+the partition's mutant draws caught 30 of 30 and 17 of 20, mutant 101
+among them. The tops' draws caught 28 of 30 (2 proved equivalent) and 16
+of 20. The clean clone has no locked folder beside it, so the lock check
+had nothing to compare.
+
 Seventh route
 -------------
 

@@ -86,10 +86,10 @@ right ahead of a late burst or of the next burst's fragments, which only
 the unit benches play.
 
 Release 1.0 is not marked, since the top is not signed off. `make release`
-in a clean clone of commit `fe1c0f3`, on these layouts, gives SIGNOFF PASS
-for `udf_port` and `udf_port_b` and SIGNOFF FAIL for both tops on their
-size alone, with every other check and all twelve own checks passing
-(`release_runs`).
+in the clean clone of `eighth_signoff`, brought to commit `2a39824`, on
+these layouts, gives SIGNOFF PASS for `udf_port` and `udf_port_b` and
+SIGNOFF FAIL for both tops on their size alone, with every other check and
+all twelve own checks passing (`release_runs`).
 
 ## Building and testing
 
