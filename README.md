@@ -118,15 +118,15 @@ OpenROAD flow scripts in `$FLOW_HOME`.
 | `make bench-rtl` | the twelve runs of the top-level testbench on the RTL in the simulator, with its probes of the write-back and spill queues and the context paths; logs in `build/bench` |
 | `python3 model/gen_cases.py` | regenerates the test cases in `tests/cases/` |
 
-The landing run passed on a clean clone of commit `7411b7e` in 1,060 s at
+The landing run passed on a clean clone of commit `fde36de` in 1,049 s at
 `CI_CORES=12`, alone on the machine and with an empty home folder (unit
-benches 6 s, the block bench with its RTL probes 14 s, the partition's
-function checks with its mutant draw 231 s, the top's 808 s, flow lane
-239 s). The top's mutant draw takes most of it. It takes 14 cores by
+benches 6 s, the block bench with its RTL probes 12 s, the partition's
+function checks with its mutant draw 232 s, the top's 799 s, flow lane
+229 s). The top's mutant draw takes most of it. It takes 14 cores by
 default. Its draws caught 30 of 30 and 17 of 20 mutants in the partition,
-where the loss case of that commit now catches mutant 101, which the draw
-of `eighth_signoff` left, and 28 of 30 (2 proved equivalent) and 16 of 20
-at the top. Later commits change records and documents only.
+where the loss case of commit `7411b7e` now catches mutant 101, which the
+draw of `eighth_signoff` left, and 28 of 30 (2 proved equivalent) and 16 of
+20 at the top.
 
 `make signoff` took 91 minutes with `SIGNOFF_CORES=12` in a clean clone
 with an empty build folder (`eighth_signoff`), most of it in the four
