@@ -294,6 +294,8 @@ module udf_tb;
   int window_held[4] = '{default: 0};
   int waiting_peak[4] = '{default: 0};
   int report_held[4] = '{default: 0};
+  int event_peak[4] = '{default: 0};
+  int event_taken[4] = '{default: 0};
   int ctx_hit_data = 0;
   int ctx_hit_flight = 0;
   int ctx_macro = 0;
@@ -328,6 +330,10 @@ module udf_tb;
     int         slot;
     logic [3:0] lost_go;
     logic [3:0] snoop;
+    int         events[4];
+    logic [3:0] event_in;
+    logic [3:0] event_out;
+    logic [3:0] taken;
 
     if (!judge || dut.core_rst_n !== 1'b1)
       return;
@@ -379,6 +385,28 @@ module udf_tb;
         report_held[p]++;
     end
 
+    // Lost events waiting in each stitcher, and fragments that find an event
+    // of their own source still waiting. The queue refuses an event whenever
+    // eight wait, even in the cycle in which one leaves.
+    events = '{int'(4'(dut.u_stitch0.lost_write_ptr - dut.u_stitch0.lost_read_ptr)),
+               int'(4'(dut.u_stitch1.lost_write_ptr - dut.u_stitch1.lost_read_ptr)),
+               int'(4'(dut.u_stitch2.lost_write_ptr - dut.u_stitch2.lost_read_ptr)),
+               int'(4'(dut.u_stitch3.lost_write_ptr - dut.u_stitch3.lost_read_ptr))};
+    event_in = {dut.u_stitch3.lost_valid, dut.u_stitch2.lost_valid, dut.u_stitch1.lost_valid,
+                dut.u_stitch0.lost_valid};
+    event_out = {dut.u_stitch3.lost_go, dut.u_stitch2.lost_go, dut.u_stitch1.lost_go,
+                 dut.u_stitch0.lost_go};
+    taken = {dut.u_stitch3.loss_first, dut.u_stitch2.loss_first, dut.u_stitch1.loss_first,
+             dut.u_stitch0.loss_first};
+    for (int p = 0; p < 4; p++) begin
+      demand = events[p] + int'(event_in[p]);
+      if (events[p] < $size(dut.u_stitch0.lost_queue))
+        demand -= int'(event_out[p]);
+      watch_queue($sformatf("lost-event queue of port %0d", p), $size(dut.u_stitch0.lost_queue), demand,
+                  event_peak[p]);
+      event_taken[p] += int'(taken[p]);
+    end
+
     // Context reads and write-backs by path
     lost_go = {dut.u_stitch3.lost_go, dut.u_stitch2.lost_go, dut.u_stitch1.lost_go,
                dut.u_stitch0.lost_go};
@@ -427,6 +455,9 @@ module udf_tb;
     $display("lost waiting %0d %0d %0d %0d, held for reports %0d %0d %0d %0d cycles", waiting_peak[0],
              waiting_peak[1], waiting_peak[2], waiting_peak[3], report_held[0], report_held[1],
              report_held[2], report_held[3]);
+    $display("lost events: peak %0d %0d %0d %0d of %0d, %0d %0d %0d %0d fragments ahead of their own loss",
+             event_peak[0], event_peak[1], event_peak[2], event_peak[3], $size(dut.u_stitch0.lost_queue),
+             event_taken[0], event_taken[1], event_taken[2], event_taken[3]);
     $write("context reads: %0d from a slot with data, %0d from a slot in flight, ", ctx_hit_data,
            ctx_hit_flight);
     $write("%0d through the macro (%0d loss closes), %0d retries, ", ctx_macro, ctx_macro_loss,
