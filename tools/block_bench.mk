@@ -32,7 +32,7 @@ bench-rtl:
 	  if [ $$status -ne 0 ] || [ "$$(tail -n 1 $$log)" != "BENCH PASS" ]; then verdict=FAIL; failed=1; \
 	  else good=$$((good + 1)); fi; \
 	  printf '%-30s %s %4d.%d s\n' $$name $$verdict $$((tenths / 10)) $$((tenths % 10)); \
-	  grep -E '^(queue peaks|context)' $$log | sed 's/^/  /'; \
+	  grep -E '^(queue peaks|lost events|context)' $$log | sed 's/^/  /'; \
 	done < $(BENCH_DIR)/runs.txt; \
 	echo "block bench: $$good of $$runs runs pass, logs in $(BENCH_DIR)"; \
 	exit $$failed
