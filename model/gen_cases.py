@@ -9,7 +9,7 @@ from pathlib import Path
 import rs
 from udf_model import (
     BLOCKS_PER_CODEWORD, EPON, EPON_DELIMITER, EPON_TERMINATE, XGS, XGS_DELIMITER, Allocation, Burst, Receiver, XgemFrame,
-    apply_symbol_errors, build_line, burst_records, control_block, counter_lines, early_corrections,
+    GUARD_WORD, Line, apply_symbol_errors, build_line, burst_records, control_block, counter_lines, early_corrections,
     epon_codeword_blocks, epon_frame_blocks, epon_sent_symbols, frame_records,
     hec_check, idle_block, pad4, xgs_burst_data, xgs_codeword_lengths,
 )
@@ -145,6 +145,7 @@ class Case:
         self.egress_hold = None
         self.later_writes = []
         self.dropped = set()
+        self.unsent = set()
         self.late = set()
         self.port_id_base = [0x100] * 4
 
@@ -163,7 +164,13 @@ class Case:
     def onu(self, port, onu, threshold=4):
         self.thresholds[(port, onu)] = threshold
 
-    def add(self, burst, gap=0, offer=None, lost=False):
+    def line_of(self, burst, count=0, lost=False):
+        """A burst that a disabled port drops may be left off the line, as one guard word."""
+        if burst.number in self.unsent:
+            return Line([GUARD_WORD], 0, -1, [0])
+        return build_line(burst, count, lost=lost)
+
+    def add(self, burst, gap=0, offer=None, lost=False, unsent=False):
         """Schedule a burst after the port's previous one, gap idle cycles later."""
         burst.number = self.next_number
         self.next_number += 1
@@ -173,7 +180,9 @@ class Case:
         if offer is None:
             offer = self.port_last_start[burst.port] if self.port_bursts(burst.port) else 0
         self.offers[burst.number] = offer
-        line = build_line(burst, 0)
+        if unsent:
+            self.unsent.add(burst.number)
+        line = self.line_of(burst)
         self.port_free[burst.port] = burst.cycle + len(line.words)
         self.port_last_start[burst.port] = burst.cycle
         self.bursts.append(burst)
@@ -234,7 +243,7 @@ class Case:
             burst.frame = self.frame_of(burst.number)
         self.lines = {}
         for burst in self.bursts:
-            self.lines[burst.number] = build_line(burst, self.counts[burst.frame], lost=burst.number in self.lost)
+            self.lines[burst.number] = self.line_of(burst, self.counts[burst.frame], burst.number in self.lost)
         self.receiver = Receiver()
         self.stream_offset = {}
         for address, data in self.registers():
@@ -391,6 +400,8 @@ class Case:
             while sum(1 for leave in queue if leave > cycle) >= GRANT_QUEUE:
                 cycle = min(leave for leave in queue if leave > cycle)
             queue.append(max(cycle, search_end[number] or 0) + len(burst.allocations) + 2)
+            if number in self.unsent:
+                continue
             line = self.lines[number]
             deadline = burst.cycle + line.delimiter_word - GRANT_MARGIN
             if cycle > deadline:
@@ -1337,12 +1348,147 @@ def case_ringfull():
     return case
 
 
+def case_queues():
+    case = Case("queues", 909, "burst queues filled by traffic that keeps the spacing rule, and lost "
+                "events of lost bursts reported back to back")
+    rng = case.rng
+    for port in range(4):
+        for onu in XGS_ONUS + (EPON_ONUS if port == 2 else ()):
+            case.onu(port, onu)
+    case.new_frame(0x6_1357_9BDF_0246, 0)
+
+    def shortest(port, onu, alloc, **options):
+        return case.xgs_burst(port, onu, [(alloc, 1, True)], **options)
+
+    def tight(port, onu, alloc):
+        return shortest(port, onu, alloc, guard_words=0, preamble_bits=48)
+
+    def framed(port, onu, alloc, **options):
+        return case.xgs_burst(port, onu, [(alloc, 3, False, tiny_frame(rng, alloc))], **options)
+
+    def tight_framed(port, onu, alloc):
+        return framed(port, onu, alloc, guard_words=0, preamble_bits=48)
+
+    def shortest_epon(port, onu, alloc):
+        burst = case.epon_burst(port, onu, [(alloc, 2)])
+        burst.allocations[0].content = [idle_block()]
+        return burst
+
+    # The ports take turns, because each timed write takes about 35 cycles
+    for port in range(4):
+        case.port_free[port] = 80 * port
+    full_queue_behind_two(case, 0, XGS_ONUS, shortest, shortest, 0, 4)
+    full_queue_behind_two(case, 1, XGS_ONUS, shortest, tight, 4, 3)
+    full_queue_behind_two(case, 2, EPON_ONUS, shortest_epon, shortest_epon, 1, 3)
+    full_queue_behind_two(case, 3, XGS_ONUS, framed, tight_framed, 0, 3)
+    for port in range(4):
+        reopen_port(case, port)
+
+    lost_events_back_to_back(case, 0)
+    loss_ahead_of_fragment(case, 2)
+    case.later_writes.sort()
+    return case
+
+
+def full_queue_behind_two(case, port, onus, first_kind, second_kind, gap, lost_count):
+    """Two shortest bursts whose first codewords end as close as the spacing rule allows. A timed
+    write, started at the second burst's delimiter, disables the port before that burst ends, so
+    the bursts behind it are lost at once. The first two fill the burst queue behind the two
+    found bursts, which still wait for their first beats, and each further window waits until a
+    found burst's first beat takes its entry. Every lost burst has its own ONU and allocation."""
+    alloc = onu_allocs(onus[0])[0]
+    first = case.add(first_kind(port, onus[0], alloc))
+    second = case.add(second_kind(port, onus[0], alloc), gap)
+    line = build_line(second, 0)
+    address = 0x1000 + 0x200 * port + 0x105
+    case.later_writes.append((second.cycle + line.delimiter_word, address, case.window[port]))
+    for index in range(lost_count):
+        onu = onus[1 + index % 3]
+        alloc = onu_allocs(onu)[index // 3]
+        lost = case.add(first_kind(port, onu, alloc), offer=first.cycle, lost=True)
+        case.dropped.add(lost.number)
+
+
+def reopen_port(case, port):
+    """Enable the port again once its last lost burst has been pushed, and offer the next
+    burst's records only after the write has landed, so that its window opens enabled."""
+    cycle = case.port_free[port] + 150
+    address = 0x1000 + 0x200 * port + 0x105
+    case.later_writes.append((cycle, address, (1 << 16) | case.window[port]))
+    onu = XGS_ONUS[0]
+    alloc = onu_allocs(onu)[1]
+    burst = case.xgs_burst(port, onu, [(alloc, 20, False)], split=False)
+    case.add(burst, cycle + 200 - case.port_free[port], offer=cycle + 100)
+
+
+def lost_events_back_to_back(case, port):
+    """Four bursts leave SDUs open in allocations 0 to 15. The port is then disabled during a
+    long burst, so the four bursts of four allocations each behind it are lost at once and wait
+    in the parser's set-aside entries. The parser reports them one after another once the long
+    burst is read out, and each of their 16 allocations closes an open frame in the stitcher.
+    After the port is enabled again, one burst per ONU continues the SDUs."""
+    for onu in XGS_ONUS:
+        for alloc in onu_allocs(onu):
+            case.source(port, alloc).next_sdus = [76]
+        case.add(case.xgs_burst(port, onu, [(alloc, 20, False) for alloc in onu_allocs(onu)]), 60)
+    held = case.add(case.xgs_burst(port, XGS_ONUS[0], [(16, 106, False)], split=False), 30)
+    case.disable_during(held)
+    for onu in XGS_ONUS:
+        regions = [(alloc, 2, False, [XgemFrame(b"", False, 0x100 + alloc)]) for alloc in onu_allocs(onu)]
+        lost = case.add(case.xgs_burst(port, onu, regions), offer=held.cycle, lost=True)
+        case.dropped.add(lost.number)
+    cycle = case.port_free[port] + 150
+    address = 0x1000 + 0x200 * port + 0x105
+    case.later_writes.append((cycle, address, (1 << 16) | case.window[port]))
+    case.port_free[port] = cycle + 160
+    first = len(case.bursts)
+    close_sources(case, port)
+    # The first closing burst's records wait until the port is enabled again
+    case.offers[case.bursts[first].number] = cycle + 100
+
+
+def loss_ahead_of_fragment(case, port):
+    """Three bursts leave SDUs open in allocations 0 to 11, and the port is disabled during a
+    long burst, so that the three bursts of four allocations behind it are lost at once and
+    left off the line. The port is enabled again right behind the third, and the next burst
+    continues allocation 11 as early as its window allows. Its first fragment then reaches
+    the stitcher while the event of allocation 11, the last of the twelve, still waits.
+
+    Cycles count from the word that ends the long burst's last codeword. The lost decisions
+    come at 3, 16 and 29 and the window after them opens about 13 cycles later. The parser
+    reports from 104, and the stitcher takes one event every 4 cycles from 108, the last at
+    152. The write that enables the port lands 9 to 13 cycles after it starts, so it starts
+    at 25, and the model applies it at the next window because the records come at 21."""
+    onus = XGS_ONUS[:3]
+    case.port_free[port] = max(case.port_free)
+    for onu in onus:
+        for alloc in onu_allocs(onu):
+            case.source(port, alloc).next_sdus = [76]
+        case.add(case.xgs_burst(port, onu, [(alloc, 20, False) for alloc in onu_allocs(onu)]), 60)
+    held = case.add(case.xgs_burst(port, XGS_ONUS[3], [(16, 106, False)], split=False), 30)
+    case.disable_during(held)
+    end = held.cycle + build_line(held, 0).codeword_end_words[-1]
+    for onu in onus:
+        regions = [(alloc, 2, False, [XgemFrame(b"", False, 0x100 + alloc)]) for alloc in onu_allocs(onu)]
+        lost = case.add(case.xgs_burst(port, onu, regions), offer=held.cycle, lost=True, unsent=True)
+        case.dropped.add(lost.number)
+    address = 0x1000 + 0x200 * port + 0x105
+    case.later_writes.append((end + 25, address, (1 << 16) | case.window[port]))
+    alloc = onu_allocs(onus[-1])[-1]
+    burst = case.xgs_burst(port, onus[-1], [(alloc, case.source(port, alloc).closing_size(False), False)],
+                           guard_words=0, preamble_bits=48)
+    delimiter = build_line(burst, 0).delimiter_word
+    case.add(burst, end + 45 - delimiter - case.port_free[port], offer=end + 21)
+    close_sources(case, port, 200)
+
+
 MORE_CASES = {
     "layouts": case_layouts,
     "loss": case_loss,
     "frames": case_frames,
     "backpressure": case_backpressure,
     "ringfull": case_ringfull,
+    "queues": case_queues,
 }
 
 
