@@ -20,9 +20,12 @@ project's own checks pass (`eighth_signoff`). Since the seventh sign-off the
 parser has four set-aside entries for lost bursts and the delineator opens
 no window while five lost bursts wait to be reported, so that no number of
 late bursts can make a burst take a lost burst's queue entry (`eighth_route`).
-Every bench run passes on the RTL and on the netlists, and the mutant draw
-and coverage pass at every level. Figures come from the runs of commit
-`fdd658d`, recorded in `runs/`.
+Every bench run of that sign-off passes on the RTL and on the netlists, and
+the mutant draw and coverage pass at every level. Figures come from the
+runs of commit `fdd658d`, recorded in `runs/`. Since then the bench has a
+thirteenth run, `queues`, which fails on the RTL: four lost bursts with 16
+open allocations, reported back to back, overflow the stitcher's
+lost-event queue of 8 entries, and three loss closes are lost.
 
 ## Targets and results
 
@@ -75,15 +78,19 @@ Open (each is a row in `signoff/pending` with its figure):
   and to hold their complement) missed the bar too, so neither stepping of
   the top is signed off.
 
+Also open, with no row there yet: the stitcher's lost-event queue, which
+the `queues` run overflows with legal traffic (verification plan, section
+Faults found late). The RTL is not changed for it yet.
+
 Known weaknesses, listed in the verification plan's section Open
 weaknesses: the top's hold and the flat hold of stepping A have only
 +3.1 ps and +1.0 ps to spare, on a scan shift between two spill queue
 entries (stepping B's round brings them to +9.2 ps and +7.4 ps); while five
 lost bursts of a port wait to be reported, its windows stay closed and its
-records can hold the grant bus; the block bench fills the burst queue only
-with a burst that breaks the spacing rule; no block case plays a lost burst
-right ahead of a late burst or of the next burst's fragments, which only
-the unit benches play.
+records can hold the grant bus; the block bench plays a lost event that
+its own source's next fragment meets only once, on timing measured on the
+RTL; a lost burst right ahead of a late burst needs traffic that breaks the
+spacing rule, so only the parser's unit bench plays it.
 
 Release 1.0 is not marked, since the top is not signed off. `make release`
 in the clean clone of `eighth_signoff`, brought to commit `2a39824`, on
@@ -115,7 +122,7 @@ OpenROAD flow scripts in `$FLOW_HOME`.
 | `make early` | `signoff run --early` on each level |
 | `make reset-check` | the four-state reset simulation of the top |
 | `make unit` | the unit benches of `tb/unit`, every case with seeds 1 to 3 and each bench once with `+wrong_expect`, which must end in `BENCH FAIL`; logs in `build/unit` |
-| `make bench-rtl` | the twelve runs of the top-level testbench on the RTL in the simulator, with its probes of the write-back and spill queues and the context paths; logs in `build/bench` |
+| `make bench-rtl` | the thirteen runs of the top-level testbench on the RTL in the simulator, with its probes of the write-back, spill, burst and lost-event queues and the context paths; logs in `build/bench` |
 | `python3 model/gen_cases.py` | regenerates the test cases in `tests/cases/` |
 
 The landing run passed on a clean clone of commit `fde36de` in 1,049 s at
