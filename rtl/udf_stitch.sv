@@ -123,42 +123,51 @@ module udf_stitch (
   end
 
   // Lost events wait here until the pipeline is empty, so that a residue
-  // write-back ahead of them has reached the context unit.
-  logic [6:0] lost_queue [0:7];
-  logic [7:0] lost_done;
-  logic [3:0] lost_write_ptr;
-  logic [3:0] lost_read_ptr;
-  logic       lost_go;
-  logic       lost_skip;
-  logic       pipe_busy;
-  logic [7:0] lost_waiting;
-  logic [7:0] lost_match;
-  logic       loss_first;
+  // write-back ahead of them has reached the context unit. The queue holds
+  // every event of the six lost bursts that can wait for the parser and of
+  // four HEC failures, even if none leaves meanwhile. Eight entries
+  // overflowed in the block bench's queues run.
+  localparam int LostEntries = 32;
+  localparam int LostBits = $clog2(LostEntries);
+
+  logic [6:0]           lost_queue [0:LostEntries-1];
+  logic [LostEntries-1:0] lost_done;
+  logic [LostBits:0]    lost_write_ptr;
+  logic [LostBits:0]    lost_read_ptr;
+  logic                 lost_full;
+  logic                 lost_go;
+  logic                 lost_skip;
+  logic                 pipe_busy;
+  logic [LostEntries-1:0] lost_waiting;
+  logic [LostEntries-1:0] lost_match;
+  logic                 loss_first;
+
+  assign lost_full = (lost_write_ptr - lost_read_ptr) == (LostBits + 1)'(LostEntries);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       lost_write_ptr <= '0;
       lost_read_ptr  <= '0;
     end else begin
-      if (lost_valid && (lost_write_ptr - lost_read_ptr) != 4'd8) begin
-        lost_write_ptr <= lost_write_ptr + 4'd1;
+      if (lost_valid && !lost_full) begin
+        lost_write_ptr <= lost_write_ptr + 1'b1;
       end
       if (lost_go) begin
-        lost_read_ptr <= lost_read_ptr + 4'd1;
+        lost_read_ptr <= lost_read_ptr + 1'b1;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (lost_valid) begin
-      lost_queue[lost_write_ptr[2:0]] <= lost_alloc;
+    if (lost_valid && !lost_full) begin
+      lost_queue[lost_write_ptr[LostBits-1:0]] <= lost_alloc;
     end
   end
 
   // Events still waiting, and those of the fragment's source
   always_comb begin
-    for (int i = 0; i < 8; i++) begin
-      lost_waiting[i] = {1'b0, 3'(i) - lost_read_ptr[2:0]} < lost_write_ptr - lost_read_ptr;
+    for (int i = 0; i < LostEntries; i++) begin
+      lost_waiting[i] = {1'b0, LostBits'(i) - lost_read_ptr[LostBits-1:0]} < lost_write_ptr - lost_read_ptr;
       lost_match[i]   = lost_waiting[i] && !lost_done[i] && lost_queue[i] == s1_alloc;
     end
   end
@@ -168,14 +177,14 @@ module udf_stitch (
   // ahead of the next burst's beats. The fragment then does the loss's work
   // itself (the close beat of the open frame and the flags), and the waiting
   // events are marked done.
-  assign loss_first = s1_valid && s1_sof && lost_match != 8'd0;
+  assign loss_first = s1_valid && s1_sof && lost_match != '0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       lost_done <= '0;
     end else begin
-      for (int i = 0; i < 8; i++) begin
-        if (lost_valid && lost_write_ptr[2:0] == 3'(i)) begin
+      for (int i = 0; i < LostEntries; i++) begin
+        if (lost_valid && !lost_full && lost_write_ptr[LostBits-1:0] == LostBits'(i)) begin
           lost_done[i] <= 1'b0;
         end else if (loss_first && lost_match[i]) begin
           lost_done[i] <= 1'b1;
@@ -185,7 +194,7 @@ module udf_stitch (
   end
 
   assign lost_go   = !s1_valid && !pipe_busy && (lost_write_ptr != lost_read_ptr);
-  assign lost_skip = lost_done[lost_read_ptr[2:0]];
+  assign lost_skip = lost_done[lost_read_ptr[LostBits-1:0]];
 
   // Per-source state kept here: frame_bad holds the uncorrectable mark of
   // an open frame, and discard marks an open frame that lost beats on a full
@@ -220,7 +229,7 @@ module udf_stitch (
   logic        open_now;
   logic        loss_close;
 
-  assign source      = s1_valid ? s1_alloc : lost_queue[lost_read_ptr[2:0]];
+  assign source      = s1_valid ? s1_alloc : lost_queue[lost_read_ptr[LostBits-1:0]];
   assign flag_source = source;
   assign ring_sel    = !s1_head;
   assign first       = s1_sof;

@@ -331,6 +331,7 @@ module udf_tb;
     logic [3:0] lost_go;
     logic [3:0] snoop;
     int         events[4];
+    int         event_span;
     logic [3:0] event_in;
     logic [3:0] event_out;
     logic [3:0] taken;
@@ -387,11 +388,13 @@ module udf_tb;
 
     // Lost events waiting in each stitcher, and fragments that find an event
     // of their own source still waiting. The queue refuses an event whenever
-    // eight wait, even in the cycle in which one leaves.
-    events = '{int'(4'(dut.u_stitch0.lost_write_ptr - dut.u_stitch0.lost_read_ptr)),
-               int'(4'(dut.u_stitch1.lost_write_ptr - dut.u_stitch1.lost_read_ptr)),
-               int'(4'(dut.u_stitch2.lost_write_ptr - dut.u_stitch2.lost_read_ptr)),
-               int'(4'(dut.u_stitch3.lost_write_ptr - dut.u_stitch3.lost_read_ptr))};
+    // it is full, even in the cycle in which one leaves. Its pointers count
+    // to twice its entries.
+    event_span = 2 * $size(dut.u_stitch0.lost_queue);
+    events = '{(int'(dut.u_stitch0.lost_write_ptr) - int'(dut.u_stitch0.lost_read_ptr) + event_span) % event_span,
+               (int'(dut.u_stitch1.lost_write_ptr) - int'(dut.u_stitch1.lost_read_ptr) + event_span) % event_span,
+               (int'(dut.u_stitch2.lost_write_ptr) - int'(dut.u_stitch2.lost_read_ptr) + event_span) % event_span,
+               (int'(dut.u_stitch3.lost_write_ptr) - int'(dut.u_stitch3.lost_read_ptr) + event_span) % event_span};
     event_in = {dut.u_stitch3.lost_valid, dut.u_stitch2.lost_valid, dut.u_stitch1.lost_valid,
                 dut.u_stitch0.lost_valid};
     event_out = {dut.u_stitch3.lost_go, dut.u_stitch2.lost_go, dut.u_stitch1.lost_go,
