@@ -130,45 +130,62 @@ module udf_stitch (
   localparam int LostEntries = 32;
   localparam int LostBits = $clog2(LostEntries);
 
-  logic [6:0]           lost_queue [0:LostEntries-1];
+  logic [6:0]             lost_queue [0:LostEntries-1];
   logic [LostEntries-1:0] lost_done;
-  logic [LostBits:0]    lost_write_ptr;
-  logic [LostBits:0]    lost_read_ptr;
-  logic                 lost_full;
-  logic                 lost_go;
-  logic                 lost_skip;
-  logic                 pipe_busy;
   logic [LostEntries-1:0] lost_waiting;
   logic [LostEntries-1:0] lost_match;
-  logic                 loss_first;
+  logic [LostBits:0]      lost_write_ptr;
+  logic [LostBits:0]      lost_read_ptr;
+  logic [LostBits:0]      lost_read_next;
+  logic                   lost_full;
+  logic                   lost_write;
+  logic                   lost_go;
+  logic                   lost_skip;
+  logic                   pipe_busy;
+  logic                   loss_first;
 
-  assign lost_full = (lost_write_ptr - lost_read_ptr) == (LostBits + 1)'(LostEntries);
+  // The oldest event and its done mark are kept in registers of their own,
+  // so that the pipeline reads no wide mux of the queue.
+  logic [6:0]             lost_head;
+  logic                   lost_head_done;
+  logic                   lost_head_match;
+
+  assign lost_full      = (lost_write_ptr - lost_read_ptr) == (LostBits + 1)'(LostEntries);
+  assign lost_write     = lost_valid && !lost_full;
+  assign lost_read_next = lost_read_ptr + 1'b1;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       lost_write_ptr <= '0;
       lost_read_ptr  <= '0;
+      lost_waiting   <= '0;
     end else begin
-      if (lost_valid && !lost_full) begin
+      for (int i = 0; i < LostEntries; i++) begin
+        if (lost_write && lost_write_ptr[LostBits-1:0] == LostBits'(i)) begin
+          lost_waiting[i] <= 1'b1;
+        end else if (lost_go && lost_read_ptr[LostBits-1:0] == LostBits'(i)) begin
+          lost_waiting[i] <= 1'b0;
+        end
+      end
+      if (lost_write) begin
         lost_write_ptr <= lost_write_ptr + 1'b1;
       end
       if (lost_go) begin
-        lost_read_ptr <= lost_read_ptr + 1'b1;
+        lost_read_ptr <= lost_read_next;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (lost_valid && !lost_full) begin
+    if (lost_write) begin
       lost_queue[lost_write_ptr[LostBits-1:0]] <= lost_alloc;
     end
   end
 
-  // Events still waiting, and those of the fragment's source
+  // Events of the fragment's source among those still waiting
   always_comb begin
     for (int i = 0; i < LostEntries; i++) begin
-      lost_waiting[i] = {1'b0, LostBits'(i) - lost_read_ptr[LostBits-1:0]} < lost_write_ptr - lost_read_ptr;
-      lost_match[i]   = lost_waiting[i] && !lost_done[i] && lost_queue[i] == s1_alloc;
+      lost_match[i] = lost_waiting[i] && !lost_done[i] && lost_queue[i] == s1_alloc;
     end
   end
 
@@ -184,7 +201,7 @@ module udf_stitch (
       lost_done <= '0;
     end else begin
       for (int i = 0; i < LostEntries; i++) begin
-        if (lost_valid && !lost_full && lost_write_ptr[LostBits-1:0] == LostBits'(i)) begin
+        if (lost_write && lost_write_ptr[LostBits-1:0] == LostBits'(i)) begin
           lost_done[i] <= 1'b0;
         end else if (loss_first && lost_match[i]) begin
           lost_done[i] <= 1'b1;
@@ -193,8 +210,33 @@ module udf_stitch (
     end
   end
 
+  // The head follows the read pointer. An event written into an empty queue,
+  // or behind the only one as that one leaves, goes straight to the head.
+  // lost_go needs an empty S1, so it never meets loss_first.
+  assign lost_head_match = lost_write_ptr != lost_read_ptr && !lost_head_done && lost_head == s1_alloc;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lost_head      <= '0;
+      lost_head_done <= 1'b0;
+    end else if (lost_go) begin
+      if (lost_write && lost_write_ptr == lost_read_next) begin
+        lost_head      <= lost_alloc;
+        lost_head_done <= 1'b0;
+      end else begin
+        lost_head      <= lost_queue[lost_read_next[LostBits-1:0]];
+        lost_head_done <= lost_done[lost_read_next[LostBits-1:0]];
+      end
+    end else if (lost_write && lost_write_ptr == lost_read_ptr) begin
+      lost_head      <= lost_alloc;
+      lost_head_done <= 1'b0;
+    end else if (loss_first && lost_head_match) begin
+      lost_head_done <= 1'b1;
+    end
+  end
+
   assign lost_go   = !s1_valid && !pipe_busy && (lost_write_ptr != lost_read_ptr);
-  assign lost_skip = lost_done[lost_read_ptr[LostBits-1:0]];
+  assign lost_skip = lost_head_done;
 
   // Per-source state kept here: frame_bad holds the uncorrectable mark of
   // an open frame, and discard marks an open frame that lost beats on a full
@@ -229,7 +271,7 @@ module udf_stitch (
   logic        open_now;
   logic        loss_close;
 
-  assign source      = s1_valid ? s1_alloc : lost_queue[lost_read_ptr[LostBits-1:0]];
+  assign source      = s1_valid ? s1_alloc : lost_head;
   assign flag_source = source;
   assign ring_sel    = !s1_head;
   assign first       = s1_sof;
