@@ -72,7 +72,7 @@ $(PORT)/place/place.odb: $(PORT)/place.hash
 # Partition clock tree, repair on the tree, routing and fill, layout
 $(PORT)/cts.hash: $(PORT)/place/place.odb
 $(PORT)/cts.hash: STAMP_INPUTS = $(PORT)/place/place.odb flow/constraints/udf_port.func.sdc $(FLOW_COMMON) \
-  flow/scripts/cts.tcl flow/settings/udf_port.tcl
+  flow/scripts/cts.tcl flow/scripts/scan_order.tcl flow/settings/udf_port.tcl
 $(PORT)/cts/cts.odb: $(PORT)/cts.hash
 	$(call layout,flow/scripts/cts.tcl,udf_port,$(PORT)/cts,PLACED_ODB=$(PORT)/place/place.odb SDC=flow/constraints/udf_port.func.sdc)
 
@@ -90,24 +90,35 @@ $(PORT)/route/route.odb: $(PORT)/route.hash
 	$(call layout,flow/scripts/route.tcl,udf_port,$(PORT)/route,REPAIRED_ODB=$(PORT)/repair/repair.odb SDC=flow/constraints/udf_port.func.sdc)
 	cat $(PORT)/route/reports/summary.rpt
 
+# Hold repair on the routed partition, with its extracted wires, and setup
+# brought back to the level's margin where the route lost it. Stepping A's
+# layouts and views and stepping B's rounds start from it.
+$(PORT)/hold.hash: $(PORT)/route/route.odb
+$(PORT)/hold.hash: STAMP_INPUTS = $(PORT)/route/route.odb $(PORT)/route/route.spef flow/constraints/udf_port.func.sdc \
+  $(FLOW_COMMON) flow/scripts/eco_timing.tcl flow/scripts/check_design.tcl flow/settings/udf_port.tcl
+$(PORT)/hold/hold.odb: $(PORT)/hold.hash
+	$(call layout,flow/scripts/eco_timing.tcl,udf_port,$(PORT)/hold,START_ODB=$(PORT)/route/route.odb \
+	  START_SPEF=$(PORT)/route/route.spef SDC=flow/constraints/udf_port.func.sdc)
+	cat $(PORT)/hold/record.txt
+
 # The kit's memories have no drawn layout, so they stay as their abstracts.
 PORT_LEFS := $(KIT)/lef/asap7_tech_1x_201209.lef $(KIT)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
   $(KIT)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(KIT)/lef/fakeregfile_128x64.lef $(KIT)/lef/fakeram7_128x64.lef
 CELL_GDS := $(KIT)/gds/asap7sc7p5t_28_R_220121a.gds $(KIT)/gds/asap7sc7p5t_28_L_220121a.gds
-$(PORT)/gds/udf_port.gds: $(PORT)/route/route.odb flow/scripts/merge_gds.py
+$(PORT)/gds/udf_port.gds: $(PORT)/hold/hold.odb flow/scripts/merge_gds.py
 	mkdir -p $(PORT)/gds
 	klayout -zz -r flow/scripts/merge_gds.py -rd tech=$(KIT)/KLayout/asap7.lyt -rd lefs="$(PORT_LEFS)" \
-	  -rd gds="$(CELL_GDS)" -rd allow_empty='fake.*' -rd routed=$(PORT)/route/route.def -rd level=udf_port \
+	  -rd gds="$(CELL_GDS)" -rd allow_empty='fake.*' -rd routed=$(PORT)/hold/hold.def -rd level=udf_port \
 	  -rd out=$@ > $(PORT)/gds/log 2>&1 || { tail -20 $(PORT)/gds/log; exit 1; }
 	tail -2 $(PORT)/gds/log
 
-route: $(PORT)/route/route.odb
+route: $(PORT)/hold/hold.odb
 gds: $(PORT)/gds/udf_port.gds
 
-# Partition views for the top, from the routed partition
-PORT_VIEW_VARIABLES := ROUTED_ODB=$(PORT)/route/route.odb SPEF=$(PORT)/route/route.spef SDC=flow/constraints/udf_port.func.sdc
-$(PORT)/abstract.hash: $(PORT)/route/route.odb
-$(PORT)/abstract.hash: STAMP_INPUTS = $(PORT)/route/route.odb $(PORT)/route/route.spef flow/constraints/udf_port.func.sdc \
+# Partition views for the top, from the routed partition after its hold repair
+PORT_VIEW_VARIABLES := ROUTED_ODB=$(PORT)/hold/hold.odb SPEF=$(PORT)/hold/hold.spef SDC=flow/constraints/udf_port.func.sdc
+$(PORT)/abstract.hash: $(PORT)/hold/hold.odb
+$(PORT)/abstract.hash: STAMP_INPUTS = $(PORT)/hold/hold.odb $(PORT)/hold/hold.spef flow/constraints/udf_port.func.sdc \
   flow/scripts/abstract.tcl flow/settings/kit.tcl flow/settings/udf_port.tcl
 $(PORT)/abstract/udf_port.lef: $(PORT)/abstract.hash
 	$(call layout,flow/scripts/abstract.tcl,udf_port,$(PORT)/abstract,CORNER=slow $(PORT_VIEW_VARIABLES),slow.log)
@@ -140,8 +151,8 @@ $(TOP)/place/place.odb: $(TOP)/place.hash
 PORT_VIEWS := $(PORT)/abstract/udf_port.lef $(PORT)/abstract/udf_port_slow.lib $(PORT)/abstract/udf_port_fast.lib
 TOP_SDC := flow/constraints/udf_top.func.sdc
 $(TOP)/cts.hash: $(TOP)/place/place.odb
-$(TOP)/cts.hash: STAMP_INPUTS = $(TOP)/place/place.odb $(TOP_SDC) $(FLOW_COMMON) flow/scripts/cts.tcl flow/settings/udf_top.tcl \
-  $(PORT_VIEWS)
+$(TOP)/cts.hash: STAMP_INPUTS = $(TOP)/place/place.odb $(TOP_SDC) $(FLOW_COMMON) flow/scripts/cts.tcl flow/scripts/scan_order.tcl \
+  flow/settings/udf_top.tcl $(PORT_VIEWS)
 $(TOP)/cts/cts.odb: $(TOP)/cts.hash
 	$(call layout,flow/scripts/cts.tcl,udf_top,$(TOP)/cts,$(TOP_VARIABLES) PLACED_ODB=$(TOP)/place/place.odb SDC=$(TOP_SDC))
 
@@ -169,19 +180,27 @@ $(TOP)/route/route.odb: $(TOP)/route.hash
 	  GLOBAL_ROUTE_ODB=$(TOP)/global_route/global_route.odb SDC=$(TOP_SDC))
 	cat $(TOP)/route/reports/summary.rpt
 
+$(TOP)/hold.hash: $(TOP)/route/route.odb
+$(TOP)/hold.hash: STAMP_INPUTS = $(TOP)/route/route.odb $(TOP)/route/route.spef $(TOP_SDC) $(FLOW_COMMON) \
+  flow/scripts/eco_timing.tcl flow/scripts/check_design.tcl flow/settings/udf_top.tcl $(PORT_VIEWS)
+$(TOP)/hold/hold.odb: $(TOP)/hold.hash
+	$(call layout,flow/scripts/eco_timing.tcl,udf_top,$(TOP)/hold,$(TOP_VARIABLES) START_ODB=$(TOP)/route/route.odb \
+	  START_SPEF=$(TOP)/route/route.spef SDC=$(TOP_SDC))
+	cat $(TOP)/hold/record.txt
+
 # The top's layout takes the partition's GDS for its four copies. Its
 # memories have no drawn layout either and stay as their abstracts.
 TOP_LEFS := $(KIT)/lef/asap7_tech_1x_201209.lef $(KIT)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
   $(KIT)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(KIT)/lef/fakeram_256x128.lef $(KIT)/lef/fakeram_256x64.lef \
   $(PORT)/abstract/udf_port.lef
-$(TOP)/gds/udf_top.gds: $(TOP)/route/route.odb $(PORT)/gds/udf_port.gds flow/scripts/merge_gds.py
+$(TOP)/gds/udf_top.gds: $(TOP)/hold/hold.odb $(PORT)/gds/udf_port.gds flow/scripts/merge_gds.py
 	mkdir -p $(TOP)/gds
 	klayout -zz -r flow/scripts/merge_gds.py -rd tech=$(KIT)/KLayout/asap7.lyt -rd lefs="$(TOP_LEFS)" \
-	  -rd gds="$(CELL_GDS) $(PORT)/gds/udf_port.gds" -rd allow_empty='fake.*' -rd routed=$(TOP)/route/route.def \
+	  -rd gds="$(CELL_GDS) $(PORT)/gds/udf_port.gds" -rd allow_empty='fake.*' -rd routed=$(TOP)/hold/hold.def \
 	  -rd level=udf_top -rd out=$@ > $(TOP)/gds/log 2>&1 || { tail -20 $(TOP)/gds/log; exit 1; }
 	tail -2 $(TOP)/gds/log
 
-top-route: $(TOP)/route/route.odb
+top-route: $(TOP)/hold/hold.odb
 top-gds: $(TOP)/gds/udf_top.gds
 
 # Flat timing of both routed levels, each mode in a session of its own with
@@ -190,8 +209,8 @@ top-gds: $(TOP)/gds/udf_top.gds
 # both netlists.
 STA ?= sta
 FLAT := $(BUILD)/flat_timing
-FLAT_INPUTS ?= TOP_NETLIST=$(TOP)/route/route.v TOP_SPEF=$(TOP)/route/route.spef \
-  PARTITION_NETLIST=$(PORT)/route/route.v PARTITION_SPEF=$(PORT)/route/route.spef
+FLAT_INPUTS ?= TOP_NETLIST=$(TOP)/hold/hold.v TOP_SPEF=$(TOP)/hold/hold.spef \
+  PARTITION_NETLIST=$(PORT)/hold/hold.v PARTITION_SPEF=$(PORT)/hold/hold.spef
 flat-timing:
 	rm -rf $(FLAT) && mkdir -p $(FLAT)
 	jobs=""; for mode in func shift; do \
@@ -208,8 +227,8 @@ flat-timing:
 # Each session reads one corner. An ECO round's databases and constraints
 # go in through the variables.
 PATHS ?= $(BUILD)/paths
-PATHS_PORT ?= $(PORT)/route/route
-PATHS_TOP ?= $(TOP)/route/route
+PATHS_PORT ?= $(PORT)/hold/hold
+PATHS_TOP ?= $(TOP)/hold/hold
 PATHS_VIEWS ?= $(PORT)/abstract
 PATHS_PORT_SDC ?= flow/constraints/udf_port.func.sdc
 PATHS_TOP_SDC ?= flow/constraints/udf_top.func.sdc
@@ -271,7 +290,7 @@ scan-flush: $(PORT)/flush/pass
 # Shift through every chain of the routed top, its partitions included. The
 # kit's empty models cover the fill, tap and decap cells of the routed
 # netlists, and the script stops on any cell that has no model.
-$(TOP)/flush/pass: $(TOP)/route/route.odb $(PORT)/route/route.odb flow/scripts/scan_flush.py
+$(TOP)/flush/pass: $(TOP)/hold/hold.odb $(PORT)/hold/hold.odb flow/scripts/scan_flush.py
 	rm -rf $(TOP)/flush && mkdir -p $(TOP)/flush/cells
 	sed -n '/^primitive/,/^endprimitive/p' $(CELL_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v > $(TOP)/flush/cells/primitives.v
 	for file in $(CELL_MODELS)/asap7sc7p5t_*_RVT_*.v $(CELL_MODELS)/empty.v; do \
@@ -279,9 +298,9 @@ $(TOP)/flush/pass: $(TOP)/route/route.odb $(PORT)/route/route.odb flow/scripts/s
 	  sed '/^primitive/,/^endprimitive/d' $$file > $(TOP)/flush/cells/$$name.v; \
 	  sed -e 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' -e '/^primitive/,/^endprimitive/d' $$file > $(TOP)/flush/cells/$${name}_L.v; \
 	done
-	ls $(abspath $(TOP)/flush/cells)/*.v $(abspath $(wildcard tb/macros/fake*.sv) $(TOP)/route/route.v $(PORT)/route/route.v) \
+	ls $(abspath $(TOP)/flush/cells)/*.v $(abspath $(wildcard tb/macros/fake*.sv) $(TOP)/hold/hold.v $(PORT)/hold/hold.v) \
 	  > $(TOP)/flush/models.f
-	python3 flow/scripts/scan_flush.py --netlist $(TOP)/route/route.v --netlist $(PORT)/route/route.v --top udf_top \
+	python3 flow/scripts/scan_flush.py --netlist $(TOP)/hold/hold.v --netlist $(PORT)/hold/hold.v --top udf_top \
 	  --chains 20 --clock clk_core:0-18 --clock clk_cfg:19 --models $(TOP)/flush/models.f --out $(TOP)/flush/scan_flush_tb.sv
 	{ cat $(TOP)/flush/models.f; echo $(abspath $(TOP)/flush/scan_flush_tb.sv); } > $(TOP)/flush/files.f
 	$(call netlist_simulation,$(TOP)/flush,files.f,scan_flush_tb)
@@ -320,15 +339,15 @@ pictures: $(PORT)/place/place.odb $(TOP)/place/place.odb flow/scripts/picture.py
 # top's synthesis, the longest chain, so it comes first for make -j.
 ci-flow: early-top early-port equiv scan-flush check-floorplan
 
-# Stepping B: a timing ECO round on the routed partition at 1.000 ns
+# Stepping B: a timing ECO round on stepping A's partition at 1.000 ns
 ECO_SDC := flow/constraints/udf_port_b.func.sdc
-$(PORT)/eco.hash: $(PORT)/route/route.odb
-$(PORT)/eco.hash: STAMP_INPUTS = $(PORT)/route/route.odb $(PORT)/route/route.spef $(ECO_SDC) \
+$(PORT)/eco.hash: $(PORT)/hold/hold.odb
+$(PORT)/eco.hash: STAMP_INPUTS = $(PORT)/hold/hold.odb $(PORT)/hold/hold.spef $(ECO_SDC) \
   flow/constraints/udf_port.func.sdc $(FLOW_COMMON) flow/scripts/eco_timing.tcl flow/scripts/check_design.tcl \
   flow/settings/udf_port.tcl
 $(PORT)/eco/eco.odb: $(PORT)/eco.hash
-	$(call layout,flow/scripts/eco_timing.tcl,udf_port,$(PORT)/eco,START_ODB=$(PORT)/route/route.odb \
-	  START_SPEF=$(PORT)/route/route.spef SDC=$(ECO_SDC))
+	$(call layout,flow/scripts/eco_timing.tcl,udf_port,$(PORT)/eco,START_ODB=$(PORT)/hold/hold.odb \
+	  START_SPEF=$(PORT)/hold/hold.spef SDC=$(ECO_SDC))
 	cat $(PORT)/eco/record.txt
 $(PORT)/eco/udf_port.gds: $(PORT)/eco/eco.odb flow/scripts/merge_gds.py
 	klayout -zz -r flow/scripts/merge_gds.py -rd tech=$(KIT)/KLayout/asap7.lyt -rd lefs="$(PORT_LEFS)" \
@@ -352,16 +371,16 @@ $(PORT_B_VIEWS)/udf_port.lef: $(PORT)/eco_abstract.hash
 	$(call layout,flow/scripts/abstract.tcl,udf_port,$(PORT_B_VIEWS),CORNER=fast $(PORT_B_VIEW_VARIABLES),fast.log)
 	$(call layout,flow/scripts/abstract.tcl,udf_port,$(PORT_B_VIEWS),CORNER=typical $(PORT_B_VIEW_VARIABLES),typical.log)
 
-# Stepping B: a timing ECO round on the routed top at 1.000 ns, timed
+# Stepping B: a timing ECO round on stepping A's top at 1.000 ns, timed
 # through the views of the partition's round
 TOP_ECO_SDC := flow/constraints/udf_top_b.func.sdc
-$(TOP)/eco.hash: $(TOP)/route/route.odb $(PORT_B_VIEWS)/udf_port.lef
-$(TOP)/eco.hash: STAMP_INPUTS = $(TOP)/route/route.odb $(TOP)/route/route.spef $(TOP_ECO_SDC) \
+$(TOP)/eco.hash: $(TOP)/hold/hold.odb $(PORT_B_VIEWS)/udf_port.lef
+$(TOP)/eco.hash: STAMP_INPUTS = $(TOP)/hold/hold.odb $(TOP)/hold/hold.spef $(TOP_ECO_SDC) \
   flow/constraints/udf_top.func.sdc $(FLOW_COMMON) flow/scripts/eco_timing.tcl flow/scripts/check_design.tcl \
   flow/settings/udf_top.tcl $(PORT_B_VIEWS)/udf_port_slow.lib $(PORT_B_VIEWS)/udf_port_fast.lib
 $(TOP)/eco/eco.odb: $(TOP)/eco.hash
 	$(call layout,flow/scripts/eco_timing.tcl,udf_top,$(TOP)/eco,PARTITION_VIEWS=$(PORT_B_VIEWS) \
-	  START_ODB=$(TOP)/route/route.odb START_SPEF=$(TOP)/route/route.spef SDC=$(TOP_ECO_SDC))
+	  START_ODB=$(TOP)/hold/hold.odb START_SPEF=$(TOP)/hold/hold.spef SDC=$(TOP_ECO_SDC))
 	cat $(TOP)/eco/record.txt
 TOP_B_LEFS := $(filter-out $(PORT)/abstract/udf_port.lef,$(TOP_LEFS)) $(PORT_B_VIEWS)/udf_port.lef
 $(TOP)/eco/udf_top.gds: $(TOP)/eco/eco.odb $(PORT)/eco/udf_port.gds flow/scripts/merge_gds.py
@@ -393,8 +412,8 @@ HANDOFF_A_CONSTRAINTS := $(addprefix flow/constraints/,udf_port.func.sdc udf_por
 $(HANDOFF_A)/manifest.sha256: $(PORT)/gds/udf_port.gds $(TOP)/gds/udf_top.gds $(PORT)/abstract/udf_port.lef \
   $(HANDOFF_A_CONSTRAINTS)
 $(HANDOFF_A)/manifest.sha256: HANDOFF_LAYOUTS = $(PORT)/gds/udf_port.gds $(TOP)/gds/udf_top.gds
-$(HANDOFF_A)/manifest.sha256: HANDOFF_PORT = $(PORT)/route/route
-$(HANDOFF_A)/manifest.sha256: HANDOFF_TOP = $(TOP)/route/route
+$(HANDOFF_A)/manifest.sha256: HANDOFF_PORT = $(PORT)/hold/hold
+$(HANDOFF_A)/manifest.sha256: HANDOFF_TOP = $(TOP)/hold/hold
 $(HANDOFF_A)/manifest.sha256: HANDOFF_PORT_VIEWS = $(PORT)/abstract
 $(HANDOFF_A)/manifest.sha256: HANDOFF_SDC = $(TOP_SDC)
 $(HANDOFF_A)/manifest.sha256: HANDOFF_CONSTRAINTS = $(HANDOFF_A_CONSTRAINTS)

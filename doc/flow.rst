@@ -34,13 +34,13 @@ Stages
      - global placement, scan stitching, repair, legal placement, checks
      - ``LEVEL/place/place.odb``, ``.def``, ``.v``, ``LEVEL/place/reports/``
    * - views (partition)
-     - abstract LEF and one Liberty view a corner of the routed partition, for the top
+     - abstract LEF and one Liberty view a corner of the partition after its hold repair, for the top
      - ``udf_port/abstract/udf_port.lef``, ``udf_port_slow.lib``, ``udf_port_fast.lib``
    * - equivalence (partition)
      - placed netlist against the RTL, ``scan_en`` held at 0
      - ``udf_port/equiv/pass``
    * - clock tree (partition)
-     - ``clk_core`` tree, memories hung on its leaves
+     - ``clk_core`` tree, memories hung on its leaves, chains ordered by clock leaf
      - ``udf_port/cts/cts.odb``, ``.def``
    * - repair (partition)
      - setup at the slow corner and hold at both, on the built tree
@@ -48,11 +48,14 @@ Stages
    * - routing (partition)
      - global route, repair, detailed route, fill
      - ``udf_port/route/route.odb``, ``.def``, ``.spef``, ``reports/``
+   * - hold repair (partition)
+     - test-pin slew, setup to 55 ps and hold to 10 ps on the extracted wires, changed nets routed again
+     - ``udf_port/hold/hold.odb``, ``.def``, ``.v``, ``.spef``, ``record.txt``, ``reports/``
    * - layout (partition)
-     - the routed DEF with the kit's cell layouts
+     - the DEF of the hold repair with the kit's cell layouts
      - ``udf_port/gds/udf_port.gds``
    * - clock tree (top)
-     - ``clk_core`` and ``clk_cfg`` trees, balanced to the partitions' latency
+     - ``clk_core`` and ``clk_cfg`` trees, balanced to the partitions' latency, chains ordered by clock leaf
      - ``udf_top/cts/cts.odb``, ``.def``
    * - repair (top)
      - setup at the slow corner and hold at both, on the built trees
@@ -63,8 +66,11 @@ Stages
    * - routing (top)
      - detailed route, fill, extraction
      - ``udf_top/route/route.odb``, ``.def``, ``.v``, ``.spef``, ``reports/``
+   * - hold repair (top)
+     - as in the partition, through the partition's views
+     - ``udf_top/hold/hold.odb``, ``.def``, ``.v``, ``.spef``, ``record.txt``, ``reports/``
    * - layout (top)
-     - the routed DEF with the cell layouts and the partition's GDS
+     - the DEF of the hold repair with the cell layouts and the partition's GDS
      - ``udf_top/gds/udf_top.gds``
 
 A stage reruns only when the content of one of its inputs changes. Each
@@ -543,6 +549,23 @@ stage of a synchronizer is turned to start there instead.
 
 Chains 0 to 15 of the top run through the partitions, four each.
 
+Once the clock tree is built, each chain is put in order again by clock
+leaf (``flow/scripts/scan_order.tcl``). A shift path is one flop's ``QN``
+straight into the next flop's ``SI``, so its hold is about the skew between
+the two flops, and the chains stitched by location before the tree crossed
+from one branch to another at every third or fourth flop. On the eighth
+route a shift between two spill queue entries on leaves 38 ps apart kept
+only +0.5 ps of hold. The chain keeps its flops, its first and its last,
+and within each window of 64 flops along it the flops go leaf by leaf, the
+leaves in the order of their mean place in the window. A flop behind a
+clock gate counts under the leaf that feeds the gate and goes ahead of the
+leaf's ungated flops, since its clock comes later. Taking whole leaves
+along the chain, without windows, cut the leaf changes six-fold but made
+the scan wires 12% (partition) and 20% (top) longer in a trial route,
+because a leaf's gated flops lie spread out. Windows of 256 flops gave the
+partition 14% more wire. Windows of 64 cost 2 to 3% and cut the leaf
+changes by about a third.
+
 ``make scan-flush`` runs the placed partition netlist on the kit's cell
 models with ``scan_en`` at 1 and shifts a random stream into every chain,
 and ``make scan-flush-top`` does the same for all 20 chains of the routed
@@ -556,7 +579,7 @@ planted.
 Partition back end
 ------------------
 
-The partition goes on from placement to a routed layout in four stages,
+The partition goes on from placement to a routed layout in five stages,
 each of which saves its database and DEF. The top's views of the partition
 are then written from the routed database and its extracted wires.
 
@@ -575,7 +598,19 @@ quarter of them lie in line with a supply strip of the memory 24 nm away, so
 a via whose M4 pad overhangs such a pin shorts the strip. The detailed
 router keeps vias up to M4 inside their pins. Without that, three to five
 such shorts were left at the codeword buffer in each of four trial routes
-of this layout. Fill takes the decap cells first and then the fillers, in
+of this layout.
+
+The routed database then gets its hold repair, with the ECO round script
+of stepping B (``flow/scripts/eco_timing.tcl``) and stepping A's
+constraints. It reads the extracted wires at both corners, so it sees the
+hold that routing left, which the repairs before it could only estimate.
+Case analysis keeps repair off the test pins' nets, whose slew sign-off
+still judges, so their constants are lifted for a slew repair with a 10%
+margin. Setup is then brought back to 55 ps where it is lower, and hold
+is repaired to 10 ps at the ends that miss it. Every start cell keeps its
+place, new cells are legalized around them, and the changed nets are
+routed again. The stage records what it touched by kind and as a share of
+the level (``record.txt``). Stepping B's rounds start from this database. Fill takes the decap cells first and then the fillers, in
 both thresholds. The layout (``udf_port.gds``) is the routed DEF streamed
 out by KLayout with the kit's cell layouts merged in. The kit's memories
 have no drawn layout, so they stay as their LEF abstracts, and the merge
@@ -586,7 +621,7 @@ Top back end
 
 The top takes the same stages from placement on, with global and detailed
 routing split so that a route is judged before the detailed router runs. Its
-views of the partition come from the routed partition, read with its
+views of the partition come from the partition after its hold repair, read with its
 extracted wires and built tree. They place the partition's registers 205 to
 312 ps behind its clock pin at the slow corner and 115 to 168 ps at the fast
 corner, and the top's tree balances its own registers against that.
@@ -623,7 +658,8 @@ timing reads hold inside a block 4 to 6 ps worse than the block alone, so
 the top keeps the same margin.
 
 The inputs that end at the top's own registers (``eg_ready``, ``bd_ready``,
-``gnt_valid``, ``gnt_data``) keep 20 ps more. Flat timing counts their
+``gnt_valid``, ``gnt_data`` and the scan inputs of chains 16 to 18) keep
+20 ps more, in repair and in the hold repair after routing. Flat timing counts their
 budgets from the mean clock arrival over the registers of both levels, and
 the partitions' registers, about seven in ten of the design's, take the
 clock some 50 ps before the top's own, so an input's data arrives that much
@@ -631,7 +667,9 @@ earlier against the top's registers than in the top's own run. On the third
 route this left ``bd_ready`` to the descriptor unit's credit flops at
 -6.48 ps in flat timing with +7.5 ps in the top's. Repair therefore times
 these inputs with their minimum delay 20 ps below the constraints', and the
-fourth route reads +7.34 ps in flat timing.
+fourth route reads +7.34 ps in flat timing. A trial route with the chains
+in leaf order later left ``scan_in[18]`` at +3.6 ps in flat timing, so the
+scan inputs of the top's own chains joined the list.
 
 Routing
 ~~~~~~~
@@ -651,7 +689,10 @@ read back for both corners before the reports, because the fast corner's
 hold read 40 ps worse straight after the extraction than from the same
 file in a new session.
 
-The layout (``udf_top.gds``) merges the routed DEF with the kit's cell
+The routed top then gets the same hold repair as the partition, timed
+through the partition's views.
+
+The layout (``udf_top.gds``) merges the DEF of the hold repair with the kit's cell
 layouts and the partition's GDS, which the four instances take unchanged.
 The top's memories stay as their abstracts, as the partition's do.
 
@@ -665,7 +706,7 @@ Flat timing
 
 The sign-off run times the top through the partition's views, so the paths
 inside the partitions and across their edges are judged together only by
-``make flat-timing``. It reads both routed netlists in OpenSTA, without the
+``make flat-timing``. It reads both netlists of the hold repair in OpenSTA, without the
 partition's views, then the top's SPEF and the partition's SPEF once for
 each copy (``read_spef -path u_port<p>``). The top's SDC of each mode is
 read with the built trees, and the partition's memories get the doubled

@@ -37,8 +37,8 @@ step reset make reset-check
 step scan-flush make scan-flush
 step scan-flush-top make scan-flush-top
 step floorplan make check-floorplan
-step vt-port python3 scripts/check_vt_share.py build/udf_port/route/route.v
-step vt-top python3 scripts/check_vt_share.py build/udf_top/route/route.v --macro udf_port
+step vt-port python3 scripts/check_vt_share.py build/udf_port/hold/hold.v
+step vt-top python3 scripts/check_vt_share.py build/udf_top/hold/hold.v --macro udf_port
 step vt-port-b python3 scripts/check_vt_share.py build/udf_port/eco/eco.v
 step vt-top-b python3 scripts/check_vt_share.py build/udf_top/eco/eco.v --macro udf_port
 step ir-sum python3 scripts/check_ir_sum.py build/signoff/udf_port/report.json build/signoff/udf_top/report.json

@@ -4,7 +4,7 @@ design = "designs/udf_port.json"
 
 [files]
 synth = "build/udf_port/synth/synth.v"
-def = "build/udf_port/route/route.def"
+def = "build/udf_port/hold/hold.def"
 gds = "build/udf_port/gds/udf_port.gds"
 
 [[mode]]

@@ -4,7 +4,7 @@ design = "designs/udf_port.json"
 
 # Stepping A's routed partition, which make rebuilds, and the round's outputs
 [vars]
-start = "build/udf_port/route"
+start = "build/udf_port/hold"
 round = "build/udf_port/eco"
 
 [files]
@@ -28,7 +28,7 @@ workload = "test=workload +period_ns=1.0"
 # among them, stay as in stepping A. A round resizes cells where they stand
 # and adds buffers.
 [frozen]
-start = "$start/route.def"
+start = "$start/hold.def"
 keep = ["logic", "placement", "pins", "pin_order", "outline"]
 
 # Port budgets of the partition, as in stepping A

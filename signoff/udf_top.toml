@@ -5,7 +5,7 @@ patience = 3
 
 [files]
 synth = "build/udf_top/synth/synth.v"
-def = "build/udf_top/route/route.def"
+def = "build/udf_top/hold/hold.def"
 gds = "build/udf_top/gds/udf_top.gds"
 
 [[mode]]

@@ -6,7 +6,7 @@ patience = 3
 # Stepping A's routed top, which make rebuilds, the round's outputs, and the
 # partition's own round with its views
 [vars]
-start = "build/udf_top/route"
+start = "build/udf_top/hold"
 round = "build/udf_top/eco"
 partition = "build/udf_port/eco"
 views = "build/udf_port/eco/abstract"
@@ -28,7 +28,7 @@ sdc = ["flow/constraints/udf_top.shift.sdc"]
 # the partitions among them, stay as in stepping A. A round resizes cells
 # where they stand and adds buffers.
 [frozen]
-start = "$start/route.def"
+start = "$start/hold.def"
 keep = ["logic", "placement", "pins", "pin_order", "outline"]
 
 # The workload at stepping B's period, and the supply bumps for the drop

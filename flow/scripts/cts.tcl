@@ -95,6 +95,7 @@ foreach {iterm port} $memory_clocks {
   incr count
   puts "cts: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] on its own buffer from [$parent getName]"
 }
+source flow/scripts/scan_order.tcl
 global_connect
 detailed_placement
 check_placement -verbose

@@ -1,4 +1,4 @@
-# One timing ECO round on a routed level
+# One timing ECO round on a routed level, or stepping A's hold repair on it
 
 # Every start cell keeps its place, so a round resizes and swaps cells where
 # they stand and adds buffers. An instance counts as touched when it is new,
@@ -15,6 +15,7 @@ set_dont_use $dont_use
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 set block [ord::get_db_block]
 set reports $stage_dir/reports
+set output [file tail $stage_dir]
 file mkdir $reports
 
 # Slack of the start on its own extracted wires, read for each corner
@@ -181,10 +182,17 @@ puts "eco: $instances instances, at most $budget touched"
 remove_fillers
 global_route -start_incremental
 
+# Slew of the test pins' nets. Case analysis keeps the repair off them,
+# though their slew is still judged, so the constants are lifted for it.
+unset_case_analysis [get_ports $constant_ports]
+repair_design -slew_margin 10
+set_case_analysis 0 [get_ports $constant_ports]
+keep_places $block $start
+
 # Setup repair in steps of margin. The last fifth of the budget is kept for
 # hold repair. A cell that found no room for its new size is left alone in
 # the next try, so that the repair takes another cell of the path.
-set setup_target [expr {[info exists ::env(SETUP_MARGIN)] ? $::env(SETUP_MARGIN) : 25}]
+set setup_target [set setup_margin_$output]
 set setup_budget [expr {int(0.8 * $budget)}]
 set untouchable {}
 set margin 0
@@ -213,7 +221,20 @@ foreach inst $untouchable {
 
 # Only the ends under the margin are padded. Left to itself the repair also
 # pads ends that meet it narrowly, which took 735 buffers for three ends.
-repair_timing -hold -hold_margin $hold_margin -hold_missed_only -skip_pin_swap -skip_gate_cloning
+# Hold buffers must not take back the setup that the repair above won: one
+# on gnt_valid took the top from +39.5 to +7.6 ps.
+# The top's inputs that end at its own registers keep the extra hold of the
+# repair stage for flat timing, and get their own constraint back after.
+if {[info exists input_hold_margin]} {
+  set outside [at_mean_arrival clk_core]
+  set_input_delay {*}$outside -min [expr {-$input_hold_margin}] [get_ports $input_hold_ports]
+}
+set setup_floor [expr {max(0.0, min($margin, [sta::worst_slack_scene [sta::find_scene slow] max] * 1e12))}]
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_floor -hold_missed_only -skip_pin_swap \
+  -skip_gate_cloning
+if {[info exists input_hold_margin]} {
+  set_input_delay {*}$outside -min 0 [get_ports $input_hold_ports]
+}
 keep_places $block $start
 
 # Legalize the new cells around the start cells, which are held in place
@@ -272,7 +293,7 @@ foreach name [dict keys $rerouted] {
 puts "eco: [dict size $rerouted] nets routed again"
 
 # Routing of the changed nets
-global_route -end_incremental -guide_file $stage_dir/eco.guide -congestion_report_file $reports/congestion.rpt
+global_route -end_incremental -guide_file $stage_dir/$output.guide -congestion_report_file $reports/congestion.rpt
 detailed_route -output_drc $reports/drc.rpt -bottom_routing_layer $min_routing_layer \
   -top_routing_layer $max_routing_layer -verbose 1
 
@@ -285,8 +306,8 @@ check_placement -verbose
 
 # Slack after the round, on wires extracted afresh
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $stage_dir/eco.spef
-read_parasitics $stage_dir/eco.spef
+write_spef $stage_dir/$output.spef
+read_parasitics $stage_dir/$output.spef
 set after [measure]
 report_checks -path_delay max -corner slow -group_path_count 20 -format full_clock_expanded > $reports/setup_slow.rpt
 report_checks -path_delay min -corner fast -group_path_count 20 -format full_clock_expanded > $reports/hold_fast.rpt
@@ -322,6 +343,6 @@ puts $record "route_violations $violations"
 close $record
 
 # Results
-write_db $stage_dir/eco.odb
-write_def $stage_dir/eco.def
-write_verilog $stage_dir/eco.v
+write_db $stage_dir/$output.odb
+write_def $stage_dir/$output.def
+write_verilog $stage_dir/$output.v

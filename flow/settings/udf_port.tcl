@@ -46,8 +46,17 @@ set scan_first_chain 0
 # flat timing at the top, so the partition keeps 10 ps in hand.
 set hold_margin 10
 
+# Chain order after the tree, by clock leaf within windows of this many flops
+set scan_order_window 64
+
 # Routing. With a quarter of each layer held back, global routing left some
 # hundred gcell edges over; a tenth leaves none, and detailed routing
 # still closes.
 set min_clock_layer M4
 set routing_adjustment 0.10
+
+# Timing ECO. The hold repair after routing brings setup back to the first
+# margin, since the partition's sign-off reads about 8 ps over the flow and
+# the eighth sign-off had +40.2 ps. Stepping B's rounds aim at the second.
+set setup_margin_hold 35
+set setup_margin_eco 25

@@ -51,9 +51,18 @@ set sync_first_stage {u_sync.*meta}
 # alone, so the top keeps the partition's 10 ps of hold in hand.
 set hold_margin 10
 set input_hold_margin 20
-set input_hold_ports {eg_ready bd_ready gnt_valid gnt_data[*]}
+set input_hold_ports {eg_ready bd_ready gnt_valid gnt_data[*] scan_in[16] scan_in[17] scan_in[18]}
+
+# Chain order after the tree, by clock leaf within windows of this many flops
+set scan_order_window 64
 
 # Routing
 set min_clock_layer M4
 set routing_adjustment 0.10
 set route_setup_margin 15
+
+# Timing ECO. The hold repair after routing brings setup back to the first
+# margin, since the top's sign-off reads about 5 ps under the flow and the
+# eighth sign-off had +52.3 ps. Stepping B's rounds aim at the second.
+set setup_margin_hold 55
+set setup_margin_eco 25
