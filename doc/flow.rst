@@ -606,7 +606,7 @@ constraints. It reads the extracted wires at both corners, so it sees the
 hold that routing left, which the repairs before it could only estimate.
 Case analysis keeps repair off the test pins' nets, whose slew sign-off
 still judges, so their constants are lifted for a slew repair with a 10%
-margin. Setup is then brought back to 55 ps where it is lower, and hold
+margin. Setup is then brought back to the level's margin (35 ps in the partition, 55 ps at the top) where it is lower, and hold
 is repaired to 10 ps at the ends that miss it. Every start cell keeps its
 place, new cells are legalized around them, and the changed nets are
 routed again. The stage records what it touched by kind and as a share of
