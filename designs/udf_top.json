@@ -82,7 +82,6 @@
       "+test=frames",
       "+test=backpressure",
       "+test=ringfull",
-      "+test=queues",
       "+test=gaps +seed=1",
       "+test=gaps +case=layouts +seed=3",
       "+test=resets +seed=1",

@@ -282,8 +282,8 @@ passed by the next burst's continuing fragment. The parser's set-aside
 entries became four, and the delineator holds a window while five lost
 bursts wait for their report (``04f5a5b``), because three lost bursts before
 the parser was idle again still gave the first fault. The stitcher's
-lost-event queue holds 32 events rather than 8, because the queues run
-overflowed it with four lost bursts of open allocations reported back to
+lost-event queue holds 32 events rather than 8, because the loss run's
+queues traffic overflowed it with four lost bursts of open allocations reported back to
 back. All nine are
 described in *Dacnis-UDF verification plan*, section Faults found late.
 

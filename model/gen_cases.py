@@ -1073,6 +1073,10 @@ def case_loss():
     # comes with the write-back of its own source
     slotless_loss_closes(case, (2, 3))
     hint_beside_writeback(case, (2, 3))
+
+    # All ports: full burst queues within the spacing rule, and lost events back to back
+    queues_traffic(case)
+    case.later_writes.sort()
     return case
 
 
@@ -1348,14 +1352,24 @@ def case_ringfull():
     return case
 
 
-def case_queues():
-    case = Case("queues", 909, "burst queues filled by traffic that keeps the spacing rule, and lost "
-                "events of lost bursts reported back to back")
+def queues_traffic(case):
+    """Burst queues filled by traffic that keeps the spacing rule, and lost events of lost bursts
+    reported back to back. Every port starts idle, after the traffic before it has settled and
+    its open SDUs have been ended."""
     rng = case.rng
+
+    # Every port enabled again, with search windows of the full length, as the timing below was
+    # measured with them. The case's first register writes keep its own window. Open SDUs are
+    # then ended, by bursts whose records come once the write has landed.
+    first_window = list(case.window)
+    enable = max(case.port_free) + 300
     for port in range(4):
-        for onu in XGS_ONUS + (EPON_ONUS if port == 2 else ()):
-            case.onu(port, onu)
-    case.new_frame(0x6_1357_9BDF_0246, 0)
+        case.window[port] = 0xFFFF
+        case.later_writes.append((enable + 40 * port, 0x1000 + 0x200 * port + 0x105, (1 << 16) | 0xFFFF))
+        case.port_free[port] = max(case.port_free[port], enable + 40 * port + 300)
+        case.port_last_start[port] = enable + 40 * port + 100
+        close_sources(case, port, 100)
+    start = max(case.port_free) + 1000
 
     def shortest(port, onu, alloc, **options):
         return case.xgs_burst(port, onu, [(alloc, 1, True)], **options)
@@ -1376,7 +1390,7 @@ def case_queues():
 
     # The ports take turns, because each timed write takes about 35 cycles
     for port in range(4):
-        case.port_free[port] = 80 * port
+        case.port_free[port] = start + 80 * port
     full_queue_behind_two(case, 0, XGS_ONUS, shortest, shortest, 0, 4)
     full_queue_behind_two(case, 1, XGS_ONUS, shortest, tight, 4, 3)
     full_queue_behind_two(case, 2, EPON_ONUS, shortest_epon, shortest_epon, 1, 3)
@@ -1386,8 +1400,7 @@ def case_queues():
 
     lost_events_back_to_back(case, 0)
     loss_ahead_of_fragment(case, 2)
-    case.later_writes.sort()
-    return case
+    case.window = first_window
 
 
 def full_queue_behind_two(case, port, onus, first_kind, second_kind, gap, lost_count):
@@ -1488,7 +1501,6 @@ MORE_CASES = {
     "frames": case_frames,
     "backpressure": case_backpressure,
     "ringfull": case_ringfull,
-    "queues": case_queues,
 }
 
 
