@@ -29,7 +29,7 @@ memories and partition boxes, unless a table says otherwise.
      - 28,000
      - 39,600
      - 40,688
-     - 58,162
+     - 58,195
      - 56,000
      - 84,000
    * - design (four partitions and the top)
@@ -37,13 +37,13 @@ memories and partition boxes, unless a table says otherwise.
      - 220,000
      - 259,676
      - 234,096
-     - 256,798
+     - 256,831
      - 248,000
      -
 
 The plan of record comes from the netlists ``build/udf_port/synth/synth.v``
-and ``build/udf_top/synth/synth.v`` of commit ``22292e7``, built by
-``make``. Their reports count 49,661 and 58,162 cells with
+and ``build/udf_top/synth/synth.v`` of commit ``8a03d8a``, built by
+``make``. Their reports count 49,661 and 58,195 cells with
 the partition's two memories and the top's six memories and four
 partitions. The RTL freeze column gives the netlists that the runs
 ``port_second_signoff`` and ``top_second_signoff`` checked. The first
@@ -68,10 +68,10 @@ boxes too (runs ``port_first_placement`` and ``top_first_placement``).
      - 9,007
      - 847
    * - ``udf_top``
-     - 58,162
-     - 170
+     - 58,195
+     - 129
      - 1
-     - 57,981
+     - 58,055
      - 16,988
      - 615
 
@@ -81,27 +81,27 @@ queue entry, write-back queue entry and prefetch slot), and synthesis adds
 the other 519.
 
 The size check allows 1.5 times the planned size of the limits. It leaves
-buffers and ties out, so it counts 49,572 cells in the partition and 57,981
+buffers and ties out, so it counts 49,572 cells in the partition and 58,055
 in the top. Leaving out every ``BUF`` and ``TIE`` cell gives exactly the
 partition's count in its sign-off runs. The check reads the synthesized
 netlist, so buffers that the layout or an ECO round adds never count.
 
 The partition has 22,428 cells left under its bar of 72,000 and the top
-26,019 under its bar of 84,000. The top is 1,981 cells over its planned
+25,945 under its bar of 84,000. The top is 2,055 cells over its planned
 size, from the stitchers' lost-event queues of 32 entries, which came after
 the plan was corrected.
 
-The whole design counts 256,798 cells, 2.3 times the trial estimate of
+The whole design counts 256,831 cells, 2.3 times the trial estimate of
 about 110,000. Most of it is in the partitions. Each decoder's solver
 works on 33 general GF(2^8) multipliers, so that every first codeword's
 latency is fixed (*Dacnis-UDF specification*, section Data path), and the partition's first synthesis already came to 55,019 cells.
-The top grew by 17,474 cells after the RTL freeze with the storage of the
+The top grew by 17,507 cells after the RTL freeze with the storage of the
 late fixes, as the section Size after the late fixes shows.
 
 Flops of the top
 ~~~~~~~~~~~~~~~~
 
-Of the top's 58,162 cells, 16,988 are flops. Synthesis names each flop
+Of the top's 58,195 cells, 16,988 are flops. Synthesis names each flop
 after its RTL register (``u_stitch0.spill[86]``, for example), so we
 counted the flat netlist ``build/udf_top/synth/synth.v`` by unit and
 register. Each of its flops is in exactly one row of the second table.
@@ -373,20 +373,20 @@ and the stitchers' lost-event queues of 32 entries with ``5b2bbd7`` and
      - 47,875
      - 54,189
      - 54,039
-     - 57,981
+     - 58,055
      - 84,000
 
 The partition gained the hint register (31 flops), with which its
 synthesis came out 378 cells smaller, and then the parser's two set-aside
 entries (142 flops), which added 608 cells, and two more set-aside entries
 with the lost-burst count (144 flops), which added 428. The top grew by
-17,298 cells in five steps, and each step fixed lost or misdelivered data.
+17,372 cells in five steps, and each step fixed lost or misdelivered data.
 The stitchers' takeover of waiting lost events adds 44 flops and
 the source compares against each lost-event queue, and the top's count
 moved by 137 cells with it. The partition's last change left the top's RTL
 as it was, and the top's count fell by 287 with the new timing of the
 partition's pins. The lost-event queues of 32 entries with their head
-registers then added 3,942 cells, 944 of them flops.
+registers then added 4,016 cells, 944 of them flops.
 
 The context unit's write-back queues (two queues of eight 72-bit entries
 with forwarding) fixed lost residue write-backs. They added 4,647 cells by
