@@ -29,7 +29,7 @@ memories and partition boxes, unless a table says otherwise.
      - 28,000
      - 39,600
      - 40,688
-     - 58,195
+     - 58,185
      - 56,000
      - 84,000
    * - design (four partitions and the top)
@@ -37,7 +37,7 @@ memories and partition boxes, unless a table says otherwise.
      - 220,000
      - 259,676
      - 234,096
-     - 256,831
+     - 256,821
      - 248,000
      -
 
@@ -68,7 +68,7 @@ boxes too (runs ``port_first_placement`` and ``top_first_placement``).
      - 9,007
      - 847
    * - ``udf_top``
-     - 58,195
+     - 58,185
      - 129
      - 1
      - 58,055
@@ -91,17 +91,17 @@ The partition has 22,428 cells left under its bar of 72,000 and the top
 size, from the stitchers' lost-event queues of 32 entries, which came after
 the plan was corrected.
 
-The whole design counts 256,831 cells, 2.3 times the trial estimate of
+The whole design counts 256,821 cells, 2.3 times the trial estimate of
 about 110,000. Most of it is in the partitions. Each decoder's solver
 works on 33 general GF(2^8) multipliers, so that every first codeword's
 latency is fixed (*Dacnis-UDF specification*, section Data path), and the partition's first synthesis already came to 55,019 cells.
-The top grew by 17,507 cells after the RTL freeze with the storage of the
+The top grew by 17,497 cells after the RTL freeze with the storage of the
 late fixes, as the section Size after the late fixes shows.
 
 Flops of the top
 ~~~~~~~~~~~~~~~~
 
-Of the top's 58,195 cells, 16,988 are flops. Synthesis names each flop
+Of the top's 58,185 cells, 16,988 are flops. Synthesis names each flop
 after its RTL register (``u_stitch0.spill[86]``, for example), so we
 counted the flat netlist ``build/udf_top/synth/synth.v`` by unit and
 register. Each of its flops is in exactly one row of the second table.
