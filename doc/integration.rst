@@ -84,17 +84,17 @@ Clocks and resets
    * - ``clk_core``
      - 1.0416 ns
      - 1.000 ns
-     - 375 to 478 ps, 270 to 343 ps, 210 to 266 ps
+     - 374 to 522 ps, 275 to 368 ps, 217 to 283 ps
    * - ``clk_cfg``
      - 5.0 ns
      - 5.0 ns
-     - 203 to 222 ps, 151 to 167 ps, 122 to 136 ps
+     - 218 to 237 ps, 162 to 181 ps, 130 to 146 ps
 
 The two clocks are asynchronous. Both run at 10 ns in shift mode. The
 insertion delays are the clock tree paths that the views of the routed top
 give at the sharpest input edge of their tables, the least and the most
 over rise and fall, from ``make handoff`` on the layouts of
-``eighth_signoff``, and both steppings agree to 0.1 ps. The chip's
+``ninth_signoff``, and both steppings agree to 0.2 ps. The chip's
 tree must allow for them, since every arc of a view is timed from the clock
 pin.
 
@@ -194,8 +194,8 @@ descriptor at the east pins. By the count of *Dacnis-UDF specification*,
 section Latency, it is at most 95 cycles, of which up to three are one cycle
 for each other port's beat or descriptor ahead in the round-robin. The
 testbench measured at most 95 cycles to the first beat (in the layouts
-run, where all four ports deliver in the same cycle) and 90 to 95 cycles to
-the descriptor, in the runs of ``eighth_signoff``.
+run, where all four ports deliver in the same cycle) and 80 to 95 cycles to
+the descriptor, in the runs of ``ninth_signoff``.
 
 The constant that ranging subtracts is 96 cycles, the specification's bound.
 It is the only figure that holds for every burst, in both modes and in both
@@ -261,33 +261,33 @@ between VDD and VSS, each feeding its strap at four points.
    * - ``udf_port``, stepping A
      - 0.5%
      - 0.307% (VDD)
-     - 24.96 mW (11.0 mW in the memories)
-     - ``eighth_signoff``
+     - 25.00 mW (11.0 mW in the memories)
+     - ``ninth_signoff``
    * - ``udf_top``, stepping A, the partitions' current included
      - 2.5%
-     - 2.276% (VSS)
-     - 44.9 mW of the top, and 24.96 mW each partition
-     - ``eighth_signoff``
+     - 2.279% (VSS)
+     - 45.5 mW of the top, and 25.00 mW each partition
+     - ``ninth_signoff``
    * - both levels, stepping A
      - 3%
-     - 2.583%
+     - 2.586%
      -
-     - ``eighth_signoff``
+     - ``ninth_signoff``
    * - ``udf_port``, stepping B
      - 0.5%
      - 0.316% (VDD)
-     - 25.85 mW at 1.000 ns
-     - ``eighth_signoff``
+     - 25.88 mW at 1.000 ns
+     - ``ninth_signoff``
    * - ``udf_top``, stepping B, the partitions' current included
      - 2.5%
-     - 2.357% (VSS)
-     - 46.2 mW of the top at 1.000 ns, and 25.85 mW each partition
-     - ``eighth_signoff``
+     - 2.360% (VSS)
+     - 46.9 mW of the top at 1.000 ns, and 25.88 mW each partition
+     - ``ninth_signoff``
    * - both levels, stepping B
      - 3%
-     - 2.673%
+     - 2.676%
      -
-     - ``eighth_signoff``
+     - ``ninth_signoff``
 
 The drop builds up where the partitions' current enters their M6 pins from
 the top's M7 straps, and the top's grid lands a pair of M7 straps on the
