@@ -563,7 +563,7 @@ leaf's ungated flops, since its clock comes later. Taking whole leaves
 along the chain, without windows, cut the leaf changes six-fold but made
 the scan wires 12% (partition) and 20% (top) longer in a trial route,
 because a leaf's gated flops lie spread out. Windows of 256 flops gave the
-partition 14% more wire. Windows of 64 cost 2 to 3% and cut the leaf
+partition 14% more wire. Windows of 64 cost 1 to 3% of wire and cut the leaf
 changes by about a third.
 
 ``make scan-flush`` runs the placed partition netlist on the kit's cell
