@@ -600,9 +600,89 @@ behind each record are in ``tools/logs``.
      - 0
      - not measured
      - 54,039 (logic)
+   * - ``ninth_route``
+     - ``udf_port``
+     - detailed route, fill, GDS, chains in clock-leaf order, then the hold repair stage
+     - +39.7
+     - 0
+     - +10.7
+     - 2
+     - 0
+     - 9,572
+     - 56,889
+   * - ``ninth_route``
+     - ``udf_top``
+     - the same, with the lost-event queues of 32 entries
+     - +57.3
+     - 0
+     - +10.2
+     - 2
+     - 0
+     - 87,892
+     - 76,158
+   * - ``stepping_b_seventh_round``
+     - ``udf_port``
+     - ECO round at 1.000 ns on the hold repair of ``ninth_route``
+     - +24.4 (1.000 ns)
+     - 0
+     - +10.2
+     - 0
+     - 0
+     - not measured
+     - 57,398
+   * - ``stepping_b_seventh_round``
+     - ``udf_top``
+     - ECO round at 1.000 ns on the hold repair of ``ninth_route``
+     - +24.6 (1.000 ns)
+     - 0
+     - +10.2
+     - 0
+     - 0
+     - not measured
+     - 76,158
+   * - ``ninth_signoff``
+     - ``udf_port``
+     - whole sign-off run in a clean clone with an empty build folder, SIGNOFF PASS
+     - +49.9
+     - 0
+     - +10.5
+     - 0
+     - 0 (deck), 0 (routing rules)
+     - 8,875
+     - 49,572 (logic)
+   * - ``ninth_signoff``
+     - ``udf_top``
+     - whole sign-off run, SIGNOFF PASS
+     - +59.9
+     - 0
+     - +9.7
+     - 0
+     - 0 (deck), 0 (routing rules)
+     - 11,643 (top cells)
+     - 58,055 (logic)
+   * - ``ninth_signoff``
+     - ``udf_port_b``
+     - whole sign-off run of the round, SIGNOFF PASS
+     - +34.5 (1.000 ns)
+     - 0
+     - +9.6
+     - 0
+     - 0
+     - not measured
+     - 49,572 (logic)
+   * - ``ninth_signoff``
+     - ``udf_top_b``
+     - whole sign-off run of the round, SIGNOFF PASS
+     - +34.3 (1.000 ns)
+     - 0
+     - +9.7
+     - 0
+     - 0
+     - not measured
+     - 58,055 (logic)
    * - ``release_runs``
      - all four
-     - whole sign-off runs with ``--release``: on the fifth route SIGNOFF FAIL on the open items of ``fifth_signoff`` alone; on the sixth, seventh and eighth route SIGNOFF PASS for both partitions and FAIL for both tops on size alone
+     - whole sign-off runs with ``--release``: on the fifth route SIGNOFF FAIL on the open items of ``fifth_signoff`` alone; on the sixth, seventh and eighth route SIGNOFF PASS for both partitions and FAIL for both tops on size alone; on the ninth route SIGNOFF PASS at all four configurations, release 1.0
      -
      -
      -
@@ -614,8 +694,9 @@ behind each record are in ``tools/logs``.
 The top's area includes its memories and the four partitions. Flat timing
 of both routed levels together is in the records ``top_first_route``,
 ``top_second_route``, ``third_route``, ``fourth_route`` and
-``fifth_signoff``, ``sixth_signoff``, ``seventh_signoff`` and
-``eighth_signoff``, and that of the stepping B rounds in
+``fifth_signoff``, ``sixth_signoff``, ``seventh_signoff``,
+``eighth_signoff`` and ``ninth_signoff``, and that of the stepping B rounds in
 ``stepping_b_first_round``, ``stepping_b_second_round``,
 ``stepping_b_third_round``, ``stepping_b_fourth_round``,
-``stepping_b_fifth_round`` and ``stepping_b_sixth_round``.
+``stepping_b_fifth_round``, ``stepping_b_sixth_round`` and
+``stepping_b_seventh_round``.

@@ -1,6 +1,34 @@
 Release runs
 ============
 
+Ninth route
+-----------
+
+``make release`` ran in the clean clone of ``ninth_signoff`` at commit
+``8a03d8a``, on its build folder, with ``SIGNOFF_CORES=12``. No input of a
+stage had changed, so the layouts were not built again. It ran the four
+whole sign-off runs with ``--release``, where nothing may be open, and then
+the project's own checks, in 86 minutes 27 seconds. The verdicts are::
+
+   SIGNOFF PASS udf_port: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS udf_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+   SIGNOFF PASS udf_port_b: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+   SIGNOFF PASS udf_top_b: 30 passed; not applicable: lock, antenna, rebuilt, faults
+   signoff: 16 passed, 0 failed
+
+Under the release bars both levels are signed off in both steppings, and
+all twelve of the project's own checks passed, so release 1.0 is marked on
+these layouts. The figures are those of ``ninth_signoff``. The mutant draws
+caught 30 of 30 (one set aside) and 17 of 20 in the partition and 28 of 30
+(2 proved equivalent) and 16 of 20 at the top, at both steppings. The clean
+clone has no locked folder beside it, so the lock check had nothing to
+compare.
+
+``make handoff`` wrote both steppings' views from the same build, beside
+the release run, in 42 seconds with 3 threads. The worst paths are those
+of ``ninth_signoff``, since the layouts and the sign-off command's analysis
+are the same.
+
 Eighth route
 ------------
 
