@@ -98,10 +98,10 @@ over rise and fall, from ``make handoff`` on the layouts of
 tree must allow for them, since every arc of a view is timed from the clock
 pin.
 
-Both resets are asserted asynchronously and released through a two-stage
-synchronizer in their own domain. Each must be held low with its clock
-running for the length below, and the synchronized reset then stays asserted
-for two more cycles of that clock. In functional mode the block bounds each
+Both reset pins are asynchronous. Each reaches its logic through a two-flop
+synchronizer and one more flop in its own domain, on assertion as on
+release. Each must be held low with its clock running for the length below,
+and the logic then stays in reset for three more cycles of that clock. In functional mode the block bounds each
 reset pin's path to its first synchronizer stage at one ``clk_core`` period.
 
 .. list-table::

@@ -31,15 +31,23 @@ Clocks and resets
    * - ``clk_cfg``
      - register-port clock, 5.0 ns, asynchronous to ``clk_core``
    * - ``rst_core_n``
-     - core reset, active low, asynchronous assertion, released through a
-       two-stage synchronizer on ``clk_core``
+     - core reset, active low, asserted and released through a synchronizer
+       on ``clk_core``
    * - ``rst_cfg_n``
-     - register-port reset, active low, released through a two-stage
+     - register-port reset, active low, asserted and released through a
        synchronizer on ``clk_cfg``
 
-A reset must be held low for at least 8 cycles of its own clock. The
-synchronized reset of each domain stays asserted for 2 more cycles of that
-clock after the pin rises, and the logic behind it uses synchronous reset.
+``clk_cfg`` may stop between register accesses; the core domain runs on
+without it.
+
+A reset must be held low for at least 8 cycles of its own clock. Both edges
+of the pin pass the synchronizer. Counting the first ``clk_core`` edge that
+samples ``rst_core_n`` low as edge 1, ``gnt_ready`` falls at edge 3, so no
+record is taken at edge 4 or later. The logic takes its reset at edge 4, and
+``eg_valid`` and ``bd_valid`` fall then. The logic leaves reset at edge 4
+counted in the same way from the first edge that samples the pin high.
+``rst_cfg_n`` follows the same count on ``clk_cfg``, and ``cfg_ack`` falls at
+its edge 4. The logic behind each reset uses synchronous reset.
 
 A reset of the core domain alone clears every partition, the grant skid
 register, the stitchers, the open-frame flags, the egress and descriptor

@@ -42,8 +42,9 @@ Setup is timed at the slow corner (SS, 0.63 V, 100 C) with 5% OCV derates on
 cells and nets, hold at the slow and fast corners. Uncertainty is 30 ps for
 setup and 8 ps for hold on every clock in every mode.
 
-Both resets are asynchronous at the pins and synchronized in their own domain
-by two flip-flops, and every register behind them is reset synchronously, so
+Both resets are asynchronous at the pins and reach their logic through a
+two-flop synchronizer and one more flip-flop in their own domain, and every
+register behind them is reset synchronously, so
 every functional flip-flop can be a scan flip-flop. In shift mode
 ``scan_mode`` holds the synchronized resets inactive. Every clock gate is an
 integrated clock gate whose test enable is ``scan_en``. Scan chains never mix
@@ -237,8 +238,8 @@ Resets
      - 8 ``clk_cfg`` cycles
      - the ``clk_cfg`` side of the register port
 
-Eight cycles cover the two-stage synchronizer and leave the synchronized
-reset asserted for six cycles of its clock, which is longer than any pipeline
+The synchronizer delays assertion and release alike by three cycles, so the
+logic stays in reset for as many cycles as the pin is low, which is longer than any pipeline
 in the block needs to return to idle, since every control register is reset
 directly. The profile memory and the context residues are not cleared; the
 open-frame flags decide whether a residue is read at all. The register-port

@@ -4,6 +4,7 @@
 // completed frame count goes to all four ports at once.
 module udf_gnt (
   input  logic         clk,
+  input  logic         rst_early_n,
   input  logic         rst_n,
 
   input  logic         gnt_valid,
@@ -52,14 +53,15 @@ module udf_gnt (
 
   assign count_next = count + {1'b0, take} - {1'b0, pop};
 
-  // Skid register
+  // Skid register. gnt_ready falls with the early reset, one edge before
+  // the skid register is cleared, so no record is taken at the clearing edge.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       count     <= '0;
       gnt_ready <= 1'b0;
     end else begin
       count     <= count_next;
-      gnt_ready <= (count_next != 2'd2);
+      gnt_ready <= (count_next != 2'd2) && rst_early_n;
     end
   end
 

@@ -40,6 +40,7 @@ module udf_top (
   output logic [71:0] bd_data
 );
 
+  logic core_rst_early_n;
   logic core_rst_n;
   logic cfg_rst_n;
 
@@ -131,17 +132,19 @@ module udf_top (
 
   // Resets
   udf_rst_sync u_core_rst (
-    .clk       (clk_core),
-    .rst_pin_n (rst_core_n),
-    .scan_mode (scan_mode),
-    .rst_n     (core_rst_n)
+    .clk         (clk_core),
+    .rst_pin_n   (rst_core_n),
+    .scan_mode   (scan_mode),
+    .rst_early_n (core_rst_early_n),
+    .rst_n       (core_rst_n)
   );
 
   udf_rst_sync u_cfg_rst (
-    .clk       (clk_cfg),
-    .rst_pin_n (rst_cfg_n),
-    .scan_mode (scan_mode),
-    .rst_n     (cfg_rst_n)
+    .clk         (clk_cfg),
+    .rst_pin_n   (rst_cfg_n),
+    .scan_mode   (scan_mode),
+    .rst_early_n (),
+    .rst_n       (cfg_rst_n)
   );
 
   udf_port u_port0 (
@@ -356,6 +359,7 @@ module udf_top (
 
   udf_gnt u_gnt (
     .clk         (clk_core),
+    .rst_early_n (core_rst_early_n),
     .rst_n       (core_rst_n),
     .gnt_valid   (gnt_valid),
     .gnt_data    (gnt_data),

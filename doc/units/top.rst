@@ -53,9 +53,12 @@ Units
      - as needed
      - clock gate, two-flop synchronizer, reset synchronizer
 
-``udf_rst_sync`` passes the reset pin through ``udf_sync``, so both
-assertion and release take two cycles of the clock, and it holds its output
-high while ``scan_mode`` is 1. The top has one for each clock. ``udf_icg``
+``udf_rst_sync`` passes the reset pin through ``udf_sync`` and one more flop,
+so the logic is reset three cycles after the pin falls and released three
+cycles after it rises. Its early output, taken from ``udf_sync``, leads by one
+cycle and clears ``gnt_ready``, so no grant record is taken at the edge at
+which the skid register is cleared. Both outputs are held high while
+``scan_mode`` is 1. The top has one for each clock. ``udf_icg``
 wraps the kit cell ``ICGx1_ASAP7_75t_R`` with its test enable on ``scan_en``.
 The top's own scan chains (16 to 19) are stitched after synthesis, and the RTL
 ties ``scan_out[19:16]`` low.
@@ -472,7 +475,8 @@ Grants
 ------
 
 ``udf_gnt`` takes a record when ``gnt_valid`` and ``gnt_ready`` are both high.
-``gnt_ready`` is a flop that is low in reset, in the first cycle after it, and
+``gnt_ready`` is a flop that falls one cycle before a core reset reaches the
+skid register, stays low in reset and in the first cycle after it, and is low
 while both skid entries are full. An allocation record at the head waits for
 its port's ``alloc_space`` and is sent as a one-cycle ``alloc_valid`` with
 ``alloc_data``. Because ``alloc_space`` is registered in the port and may not

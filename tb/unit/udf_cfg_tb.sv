@@ -39,17 +39,19 @@ module udf_cfg_tb;
   logic [3:0]   reg_err;
 
   udf_rst_sync u_core_rst (
-    .clk       (clk_core),
-    .rst_pin_n (rst_core_pin_n),
-    .scan_mode (1'b0),
-    .rst_n     (core_rst_n)
+    .clk         (clk_core),
+    .rst_pin_n   (rst_core_pin_n),
+    .scan_mode   (1'b0),
+    .rst_early_n (),
+    .rst_n       (core_rst_n)
   );
 
   udf_rst_sync u_cfg_rst (
-    .clk       (clk_cfg),
-    .rst_pin_n (rst_cfg_pin_n),
-    .scan_mode (1'b0),
-    .rst_n     (cfg_rst_n)
+    .clk         (clk_cfg),
+    .rst_pin_n   (rst_cfg_pin_n),
+    .scan_mode   (1'b0),
+    .rst_early_n (),
+    .rst_n       (cfg_rst_n)
   );
 
   udf_cfg_if dut_cfg (

@@ -3,9 +3,15 @@
 module udf_gnt_tb;
 
   logic clk = 1'b0;
+  logic rst_early_n = 1'b0;
   logic rst_n = 1'b0;
 
   always #521 clk = !clk;
+
+  // The synchronizer's last stage
+  always @(posedge clk) begin
+    rst_n <= rst_early_n;
+  end
 
   logic        gnt_valid = 1'b0;
   logic [47:0] gnt_data = '0;
@@ -18,6 +24,7 @@ module udf_gnt_tb;
 
   udf_gnt dut (
     .clk         (clk),
+    .rst_early_n (rst_early_n),
     .rst_n       (rst_n),
     .gnt_valid   (gnt_valid),
     .gnt_data    (gnt_data),
@@ -91,6 +98,9 @@ module udf_gnt_tb;
     if (!rst_last && gnt_ready) begin
       fail("gnt_ready high in or right after reset");
     end
+    if (!rst_n && gnt_valid && gnt_ready) begin
+      fail("record taken at an edge that resets the skid register");
+    end
     rst_last <= rst_n;
     if (gnt_valid && gnt_ready) begin
       case (gnt_data[47:46])
@@ -156,7 +166,7 @@ module udf_gnt_tb;
     if (gnt_ready !== 1'b0) begin
       fail("gnt_ready high in reset");
     end
-    rst_n <= 1'b1;
+    rst_early_n <= 1'b1;
     drain();
 
     // Random traffic
@@ -184,14 +194,14 @@ module udf_gnt_tb;
     // between the two halves leaves the count undefined.
     queue_traffic(40, 1'b0);
     repeat (15) @(posedge clk);
-    rst_n <= 1'b0;
-    repeat (2) @(posedge clk);
+    rst_early_n <= 1'b0;
+    repeat (3) @(posedge clk);
     for (int p = 0; p < 4; p++) begin
       expect_alloc[p].delete();
     end
     expect_frame.delete();
     repeat (8) @(posedge clk);
-    rst_n <= 1'b1;
+    rst_early_n <= 1'b1;
     drain();
 
     $display("delivered %0d errors %0d at %0t", delivered, errors, $time);

@@ -658,7 +658,10 @@ module udf_top_units_tb;
 
   always @(posedge clk_core) begin
     reset_cycles <= rst_core_n ? 0 : reset_cycles + 1;
-    if (reset_cycles >= 3 && (eg_valid || bd_valid || gnt_ready)) begin
+    if (reset_cycles >= 3 && gnt_ready) begin
+      fail("gnt_ready high in core reset");
+    end
+    if (reset_cycles >= 4 && (eg_valid || bd_valid)) begin
       fail("output offered in core reset");
     end
   end
