@@ -206,12 +206,14 @@ top's side with room for two repeaters.
 The exceptions are few, and each has its reason beside it in the SDC:
 
 * The register port crosses between ``clk_cfg`` and ``clk_core`` by a
-  four-phase handshake through two-flop synchronizers, with address and data
-  held. Both directions are bounded by ``set_max_delay -ignore_clock_latency``
+  four-phase handshake through two-flop synchronizers. Address and data are
+  loaded at the edge that raises the level they go with and then held, so
+  they settle before the synchronized level is seen only because both
+  directions are bounded by ``set_max_delay -ignore_clock_latency``
   to one core period and have no hold check. The clocks are not grouped, so
   the bound stays timed.
-* ``rst_core_n`` and ``rst_cfg_n`` assert asynchronously and are released
-  through their synchronizers. Each pin is bounded to one core period with
+* ``rst_core_n`` and ``rst_cfg_n`` are asynchronous, and both edges pass
+  their synchronizers. Each pin is bounded to one core period with
   no hold check.
 
 Floorplan

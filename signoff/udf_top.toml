@@ -147,10 +147,10 @@ reason = "the register port's four-phase request and acknowledge, and the core-u
 [[crossing]]
 scheme = "qualified"
 from = ["u_cfg_if.xaddr", "u_cfg_if.xwrite", "u_cfg_if.xwdata"]
-reason = "held stable from before the request rises until the acknowledge is seen; the core side takes them only after its synchronized request"
+reason = "loaded at the clk_cfg edge that raises xreq and held until the acknowledge is seen; both modes bound every clk_cfg to clk_core path, xreq included, to one core period, so they settle before the second synchronizer stage passes xreq on a core period after the first takes it"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_regs.xrdata", "u_regs.xerr"]
-reason = "held stable from before the acknowledge rises until the request falls; the register side takes them only after its synchronized acknowledge"
+reason = "loaded at the clk_core edge that raises xack and held until the request falls; both modes bound every clk_core to clk_cfg path to one core period, well under the clk_cfg period that xack spends in the register side's synchronizer before it is used"
 

@@ -81,17 +81,18 @@ set_output_delay {*}$cfg_outside -max 2000 $cfg_outputs
 set_output_delay {*}$cfg_outside -min 0 $cfg_outputs
 
 # The register port crosses between the clocks by a four-phase handshake
-# through two-flop synchronizers, with address and data held stable. We
-# bound the crossing to one core period so that the held bits settle before
-# the synchronized request is seen, and drop its hold check.
+# through two-flop synchronizers. Address and data are loaded at the edge that
+# raises the request (and read data at the edge that raises the acknowledge)
+# and then held. We bound the crossing to one core period so that they settle
+# before the synchronized level is seen, and drop its hold check.
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_cfg] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_cfg] -to [get_clocks clk_core]
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_cfg]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_cfg]
 
-# Both resets assert asynchronously and are released through their own
-# two-flop synchronizer, so we bound the pin to the first stage at one core
-# period and drop its hold check.
+# Both reset pins are asynchronous, and each reaches its logic through its own
+# two-flop synchronizer and one more flop, on assertion as on release, so we
+# bound the pin to the first stage at one core period and drop its hold check.
 set_input_delay {*}$core_outside 0 [get_ports rst_core_n]
 set_input_delay {*}$cfg_outside 0 [get_ports rst_cfg_n]
 set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_core_n rst_cfg_n}]

@@ -58,8 +58,8 @@ set_false_path -hold -from [get_clocks clk_cfg] -to [get_clocks clk_core]
 set_max_delay $period -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_cfg]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_cfg]
 
-# Both resets assert asynchronously in shift as well, so we bound each pin to
-# its first synchronizer stage at one period and drop its hold check, as in
+# Both reset pins stay asynchronous in shift, so we bound each pin to its
+# first synchronizer stage at one period and drop its hold check, as in
 # functional mode.
 set_input_delay {*}$core_outside 0 [get_ports rst_core_n]
 set_input_delay {*}$cfg_outside 0 [get_ports rst_cfg_n]
