@@ -400,5 +400,4 @@ Stepping B differs from stepping A only in the ``clk_core`` period and in the
 cells that the ECO rounds resized, swapped or added. Logic, memory
 placement, outlines, pins and latency are the same, and both steppings'
 abstracts are identical, so a chip built for stepping A takes stepping B's
-views without change. Stepping B is not signed off: the top's round has had
-no whole sign-off run, and the run records give the rounds' figures.
+views without change.

@@ -134,8 +134,8 @@ Register port, north edge, ``clk_cfg``:
      - read data, valid while ``cfg_ack`` is high
    * - ``cfg_err``
      - out
-     - the access had no effect (unmapped address, or core in reset); valid
-       while ``cfg_ack`` is high
+     - the address is unmapped or the core is in reset, and the access had
+       no effect; valid while ``cfg_ack`` is high
 
 The handshake is four-phase. The master raises ``cfg_req``, the slave raises
 ``cfg_ack``, the master lowers ``cfg_req``, and the slave lowers ``cfg_ack``.
@@ -271,12 +271,14 @@ are taken from the first record. In 10G-EPON mode ``size`` must be even (whole
 
 Frame count records carry the 51-bit superframe count of the downstream frame
 whose grants follow. The low record holds count bits 25:0 in bits 25:0, and
-the high record holds bits 50:26 in bits 24:0. The high record completes the
+the high record holds bits 50:26 in bits 24:0. Their other bits are ignored.
+The high record completes the
 count: each partition stores it as a new frame, and every allocation record
 taken after it belongs to that frame. Up to four frames can have allocations
 queued at once.
 
-Records for one port must be sent in burst order. Each partition queues up
+While an XGS-PON SDU is open on an allocation index, that index must not
+carry a 10G-EPON burst. Records for one port must be sent in burst order. Each partition queues up
 to eight allocation records. ``gnt_ready`` falls while the queue of the port
 named by the record at the head of the skid register is full, so a full port
 holds up the whole bus.
@@ -295,7 +297,9 @@ window register. A hit is a position where the
 received bits differ from the port's delimiter register in no more than the
 ONU profile's threshold bits. The earliest hit in the window wins, and later
 hits until the burst ends are ignored. A window that closes with no hit makes
-the burst lost.
+the burst lost. A delimiter whose last word reaches the pins less than 16
+cycles after the first cycle after a window that closed with no hit may be
+missed.
 
 XGS-PON
 ~~~~~~~
@@ -315,14 +319,15 @@ is the superframe count of the frame to which the burst's first allocation
 belongs. For each bit, the key bit is k = r[57] ^ r[38], the received bit is
 XORed with k, and the state becomes ``{r[56:0], k}``.
 
-The burst header holds ONU-ID (10 bits), Ind (9 bits) and HEC (13 bits). It is
-checked with the header error control below on the 32 bits placed in the low
-half of a 64-bit word of zeros; it is not compared with the grant.
+The burst header holds ONU-ID (10 bits), Ind (9 bits) and HEC (13 bits). The
+parser skips it: its HEC is not checked, and it is not compared with the
+grant.
 
 An XGEM header is 8 bytes: PLI (bits 63:50, payload length in bytes), key
 index (49:48), XGEM port-ID (47:32), options (31:14), LF (13, last fragment)
 and HEC (12:0). The payload follows, padded with zeros to a multiple of 4
-bytes. A header with PLI 0 is an idle frame and carries nothing. Frames fill
+bytes. A header with PLI 0 is an idle frame. It carries nothing and leaves an
+open SDU of its allocation as it is, whatever its LF bit. Frames fill
 the allocation's region exactly. The DBRu, PLOAMu and trailer are checked by
 nobody and are not delivered.
 
@@ -412,14 +417,17 @@ One descriptor is issued for each codeword, and one for a lost burst.
      - the burst's last codeword
    * - 36
      - lost
-     - no delimiter was found; index 0, first and last set
+     - no delimiter was found; index 0, first and last set, corrected and
+       uncorrectable 0
    * - 35:32
      - reserved
      - 0
    * - 31:0
      - time
-     - arrival-time count at the cycle in which the delimiter was found (for a
-       lost burst, the cycle in which its window closed)
+     - the count of the cycle in which the word holding the delimiter's last
+       bit is sampled (lost burst: of the first cycle after its window); the
+       word sampled three ``clk_core`` edges after the first edge that samples
+       ``rst_core_n`` high has count 0
 
 Each port's descriptors are issued in burst order, with one exception. A
 lost burst is reported only after every codeword of the burst before it has
@@ -448,7 +456,9 @@ may interleave. Within one source every beat is in order.
 - a HEC failure, a length beyond the allocation or a 10G-EPON coding error ended
   the frame;
 - a lost burst, or a HEC failure, hid the frame's end: the frame is closed by
-  an EOP beat with no new bytes;
+  an EOP beat with one zero byte that was not sent (``eg_bytes`` = 1). A bad
+  frame whose end arrives as a beat without bytes after its last full beat
+  has left ends the same way;
 - the frame follows such a loss in its allocation and is its first frame to
   end after it (its start may have been lost);
 - its reassembly ring was full.
@@ -457,7 +467,9 @@ Register map
 ------------
 
 Addresses are word addresses. An access to an unmapped address completes with
-``cfg_err`` high, reads zero and has no effect.
+``cfg_err`` high, reads zero and has no effect. A write to a read-only register
+completes without ``cfg_err`` and has no effect. Unused bits read 0 and are
+ignored on write.
 
 .. list-table::
    :header-rows: 1

@@ -323,6 +323,12 @@ Out of range
 - A delimiter whose last word reaches the pins less than three cycles after
   the previous burst's last word may be missed, and finding it drops the
   previous burst's symbols still in the compactor.
+- A delimiter whose last word reaches the pins less than 16 cycles after the
+  first cycle after a window that closed with no hit may be missed. The next
+  burst's set-up starts once the lost window has drained, and its window
+  opens 12 cycles after the lost burst's time at the earliest with one
+  record, a cycle later for each further record and one more when the
+  threshold read waits for the profile memory.
 - A frame count that overwrites a frame table entry still in use by queued
   records gives those bursts the new seed.
 - A 10G-EPON burst whose sizes sum to zero is not supported.
