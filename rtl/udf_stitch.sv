@@ -469,6 +469,8 @@ module udf_stitch (
   logic        s2_ring;
   logic [6:0]  s2_source;
   logic [7:0]  s2_cw;
+  logic        s2_fresh;
+  logic [59:0] s2_fresh_word;
 
   logic        s3_valid;
   logic        s3_close;
@@ -487,6 +489,7 @@ module udf_stitch (
   logic [6:0]  s3_source;
   logic [7:0]  s3_cw;
   logic [63:0] s3_context;
+  logic        s3_fresh;
 
   logic        s4_valid;
   logic        s4_close;
@@ -496,13 +499,14 @@ module udf_stitch (
   logic        s4_err;
   logic [63:0] s4_data;
   logic [3:0]  s4_count;
-  logic        s4_first;
   logic        s4_eof;
   logic        s4_ends;
   logic        s4_ring;
   logic [6:0]  s4_source;
   logic [7:0]  s4_cw;
   logic [63:0] s4_context;
+  logic        s4_follow;
+  logic        s4_local;
 
   logic [63:0] byte_mask;
 
@@ -530,6 +534,22 @@ module udf_stitch (
 
   assign pipe_busy = s2_valid || s3_valid || s4_valid;
 
+  // Write-backs that a context read can miss. The context unit serves a
+  // write-back to reads from the second cycle after wb_valid, so a read in
+  // S1 misses the write-backs of the beats then in S2 to S4 and of the beat
+  // that has just left S4. Each stage takes a matching write-back in its
+  // own cycle, a newer one wins, and the write-back of the beat right ahead
+  // in S4 is still in the merge registers (s4_follow).
+  logic wb_hit1;
+  logic wb_hit2;
+  logic wb_hit3;
+  logic wb_from_s4;
+
+  assign wb_hit1    = wb_valid && wb_source == source;
+  assign wb_hit2    = wb_valid && wb_source == s2_source;
+  assign wb_hit3    = wb_valid && wb_source == s3_source;
+  assign wb_from_s4 = s4_valid && !s4_close && s4_eof && !s4_ends;
+
   always_ff @(posedge clk) begin
     s2_close       <= t_close;
     s2_close_local <= t_close_local;
@@ -546,6 +566,8 @@ module udf_stitch (
     s2_ring        <= (t_close && lost_go) ? 1'b1 : ring_sel;
     s2_source      <= source;
     s2_cw          <= cw_ext;
+    s2_fresh       <= wb_hit1;
+    s2_fresh_word  <= wb_data[59:0];
 
     s3_close       <= s2_close;
     s3_close_local <= s2_close_local;
@@ -562,7 +584,12 @@ module udf_stitch (
     s3_ring        <= s2_ring;
     s3_source      <= s2_source;
     s3_cw          <= s2_cw;
-    if (s2_granted) begin
+    s3_fresh       <= s2_fresh || wb_hit2;
+    if (wb_hit2) begin
+      s3_context <= wb_data;
+    end else if (s2_fresh) begin
+      s3_context <= {4'd0, s2_fresh_word};
+    end else if (s2_granted) begin
       s3_context <= read_data;
     end
 
@@ -573,13 +600,14 @@ module udf_stitch (
     s4_err         <= s3_err;
     s4_data        <= s3_data;
     s4_count       <= s3_count;
-    s4_first       <= s3_first;
     s4_eof         <= s3_eof;
     s4_ends        <= s3_ends;
     s4_ring        <= s3_ring;
     s4_source      <= s3_source;
     s4_cw          <= s3_cw;
-    s4_context     <= s3_retried ? retry_data : s3_context;
+    s4_context     <= wb_hit3 ? wb_data : (s3_retried && !s3_fresh) ? retry_data : s3_context;
+    s4_follow      <= wb_from_s4 && s4_source == s3_source;
+    s4_local       <= !s3_first || (wb_from_s4 && s4_source == s3_source && s3_ctx && !s3_loss);
   end
 
   // Merge stage (S4)
@@ -606,6 +634,7 @@ module udf_stitch (
   logic              absorb;
   logic              absorbed;
   logic              merge_ctx;
+  logic              context_sop;
 
   // An empty last beat right behind a beat that completes the frame's bytes
   // turns that beat into the EOP, since eg_bytes has no code for zero bytes.
@@ -614,9 +643,10 @@ module udf_stitch (
 
   // A fragment that took over a loss read the context only for the close
   assign merge_ctx   = s4_ctx && !s4_loss;
-  assign use_residue = !s4_first ? residue : (merge_ctx ? {s4_context[55:0], 8'h00} : 64'd0);
-  assign use_count   = !s4_first ? residue_count : (merge_ctx ? s4_context[58:56] : 3'd0);
-  assign use_sop     = !s4_first ? sop_pending : (merge_ctx ? s4_context[59] : 1'b1);
+  assign context_sop = s4_follow ? sop_pending : s4_context[59];
+  assign use_residue = s4_local ? residue : (merge_ctx ? {s4_context[55:0], 8'h00} : 64'd0);
+  assign use_count   = s4_local ? residue_count : (merge_ctx ? s4_context[58:56] : 3'd0);
+  assign use_sop     = s4_local ? sop_pending : (merge_ctx ? s4_context[59] : 1'b1);
 
   assign total    = {1'b0, use_count} + s4_count;
   assign shifted  = {s4_data, 64'd0} >> {use_count, 3'b000};
@@ -657,7 +687,7 @@ module udf_stitch (
       // Close beat for a frame that has delivered bytes, one zero byte. A lost
       // event's close can fall between two codewords of another source's
       // fragment, so only a local close resets the merge state.
-      if (s4_close_local ? !sop_pending : !s4_context[59]) begin
+      if (s4_close_local ? !sop_pending : !context_sop) begin
         out0_valid = 1'b1;
         out0       = make_entry(64'd0, 3'd1, 1'b0, 1'b1, 1'b1, s4_source, s4_cw, 1'b0);
       end
@@ -704,7 +734,7 @@ module udf_stitch (
     end
 
     // The close beat of the lost frame goes ahead of the new frame's beat
-    if (s4_valid && s4_loss && !s4_context[59]) begin
+    if (s4_valid && s4_loss && !context_sop) begin
       out1_valid = out0_valid;
       out1       = out0;
       out0_valid = 1'b1;

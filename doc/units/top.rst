@@ -68,12 +68,24 @@ interleave. A beat passes four stages.
 
 In S1 the beat is registered next to the partition and its source's flags
 are looked up. A first beat (``frag_sof``) whose source has its open-frame
-flag set continues a frame from an earlier burst, so we read that source's
-context word. The read normally finds the word in a prefetch slot of the
+flag set continues a frame from an earlier fragment, so we read that
+source's context word. The read normally finds the word in a prefetch slot of the
 context unit. Otherwise it goes to the context macro of the port pair, which
 serves one access per cycle, and a read that loses to the other port is
-retried in S2 with priority. The word reaches the merge in S4 either way. S2 and S3 only carry the beat while
-the read is under way.
+retried in S2 with priority. The word reaches the merge in S4 either way.
+S2 and S3 only carry the beat while the read is under way.
+
+The context unit serves a write-back to reads from the second cycle after
+``wb_valid``, so a read misses the write-backs of the beats in S2 to S4 and
+of the beat that has just left S4. This matters when a fragment follows an
+open fragment of its own allocation within four cycles, for example an XGEM
+frame with LF 0 right behind which the next frame of the same allocation
+starts, or allocation records (a, b, a) with a short region b. Each of S1 to
+S3 therefore compares its source with ``wb_source`` and takes a matching
+write-back in place of the read's word, a newer one winning. When the beat
+right ahead in S4 wrote back the same source, the merge takes the residue
+registers instead (``s4_follow``). A fragment can therefore follow its own
+allocation's open fragment at any distance, the next cycle included.
 
 In S4 the beat is merged with the residue, which is the context word for a
 continuing first beat, nothing for a new frame, and the stitcher's own
@@ -357,9 +369,9 @@ A loss (``lost_valid``) sets the source's continuity-unknown flag. If the
 source has an open frame that has delivered bytes, the frame is closed by an
 EOP beat of one zero byte (``eg_bytes`` = 1) with ``eg_err``, the residue is
 discarded and ``lost_closes<p>`` counts it. An open frame that has delivered
-nothing is dropped, and it is still counted. Lost events wait in an 8-entry
-queue and are taken only when no beat is in S1 to S4, so that the write-back
-of the fragment before them has reached the context unit.
+nothing is dropped, and it is still counted. Lost events wait in a 32-entry
+queue and are taken only when no beat is in S1 to S4, so that the fragment
+before them has written its residue back.
 
 The parser sends a lost burst's events ahead of the next burst's first
 readout beat, but the last of four can reach the top in the cycle of that
@@ -489,9 +501,6 @@ Rules the top relies on
 
    * - rule
      - reason
-   * - an allocation appears once in a burst, and its next fragment comes at
-       least 6 cycles after the fragment that left its residue
-     - the context read must see the write-back
    * - a burst's context hints come one a cycle, the first at least three
        cycles ahead of the burst's first fragment, and a hint's slot is not
        overwritten before its fragment has passed S1
@@ -544,12 +553,17 @@ the model in ``tb/macros``.
        events end two cycles before the first fragment with the second
        continued, head beats passing tail beats, the barrier for a source in
        both rings, empty last beats, 40 rounds of random bursts on four ports
-       with cut SDUs, losses and back-pressure against a reference model,
+       with cut SDUs, allocations that come again in a burst, XGEM frames
+       with LF 0 followed by the rest of their SDU, losses and back-pressure
+       against a reference model,
        context hints chosen per burst (given three or more cycles ahead of
        the first beat, cut short by the next burst's hints, or left out),
        both ports of a pair reading in the same cycles with and without
        hints, loss closes of sources whose slot was overwritten by six newer
-       hints, a hinted read still in flight behind a retry, descriptor drops,
+       hints, a hinted read still in flight behind a retry, a fragment that
+       continues its allocation's open fragment 0 to 6 cycles behind it,
+       directly (records (a, a)) or with a fragment of another allocation
+       between them (records (a, b, a)), with and without hints, descriptor drops,
        a full ring with ``eg_ready`` low (a cut frame ends
        in whole beats and a zero byte with ``eg_err``, later fragments of its
        SDU do not appear, the source's next frame is clean, and

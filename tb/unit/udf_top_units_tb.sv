@@ -261,6 +261,7 @@ module udf_top_units_tb;
   int cw_left [0:3];
   int cw_index [0:3];
   int beats_sent [0:3];
+  bit mixed_records = 1'b0;
 
   task automatic end_codeword(input int p);
     send_desc(p, cw_uncorr, 1'b0);
@@ -460,7 +461,6 @@ module udf_top_units_tb;
   task automatic send_burst(input int p, input int sources);
     int count;
     int first_source;
-    // An allocation appears once in a burst
     count = 1 + int'($urandom_range(2));
     first_source = int'($urandom_range(sources - 1));
     send_burst_of(p, first_source, count, pick_policy(p), 1'b0);
@@ -478,10 +478,18 @@ module udf_top_units_tb;
       int source;
       int frames;
       source = 4 * p + (first_source + a) % 4;
+      // With mixed records an allocation can come again in the burst, and
+      // an XGEM frame with LF 0 can be followed by the rest of its SDU
+      if (mixed_records && a > 0 && $urandom_range(3) == 0) begin
+        source = 4 * p + (first_source + int'($urandom_range(a - 1))) % 4;
+      end
       frames = 1 + int'($urandom_range(2));
       for (int f = 0; f < frames; f++) begin
         bit cut;
         cut = (f == frames - 1) && (cut_last || $urandom_range(2) == 0);
+        if (mixed_records && $urandom_range(3) == 0) begin
+          send_fragment_placed(p, source, 1 + int'($urandom_range(20)), 1'b0, 1'b0, -1, 0, 8);
+        end
         send_fragment_ending(p, source, 1 + int'($urandom_range(90)), !cut, $urandom_range(15) == 0,
                              ($urandom_range(5) == 0) ? int'($urandom_range(1)) : -1);
       end
@@ -1238,6 +1246,73 @@ module udf_top_units_tb;
     wait_idle(2000);
     check_drained("empty last beats");
 
+    // Fragments of one allocation close together: A leaves its SDU open and
+    // B continues it g cycles after A's last beat (0 means the next cycle).
+    // A starts a frame with fewer than 8 bytes, starts one with a residue,
+    // or itself continues an SDU of an earlier burst. With records (a, b, a)
+    // a fragment of another allocation lies between them, which leaves its
+    // own SDU open or ends it. Every other play hints a, and the sources of
+    // the other plays have no slot, so that their reads take the macro.
+    begin
+      int lengths [3];
+      lengths = '{3, 13, 21};
+      for (int mid = 0; mid < 3; mid++) begin
+        for (int g = 0; g <= 6; g++) begin
+          for (int k = 0; k < 3; k++) begin
+            int    a;
+            int    b;
+            int    first_beat;
+            int    errors_before;
+            bit    hinted;
+            string what;
+            hinted = ((g + k) % 2 == 0);
+            a      = (hinted ? 100 : 108) + k;
+            b      = 104 + g % 3;
+            what   = $sformatf("allocation %0s, A of %0d bytes%s, B %0d cycles behind%s",
+                               (mid == 0) ? "(a, a)" : (mid == 1) ? "(a, b, a), b open" : "(a, b, a), b ended",
+                               lengths[k], (k == 2) ? " continuing" : "", g, hinted ? ", hinted" : "");
+            errors_before = errors;
+            cw_uncorr = 1'b0;
+            if (k == 2) begin
+              cw_index[1] = 0;
+              cw_left[1]  = 400;
+              send_fragment(1, a, 5, 1'b0, 1'b0);
+              send_desc(1, 1'b0, 1'b0);
+              idle(1, 10);
+            end
+            cw_index[1] = 0;
+            cw_left[1]  = 400;
+            if (hinted) begin
+              idle(1, 3);
+            end
+            first_beat = popped[1] + events[1].size() + 1;
+            send_fragment(1, a, lengths[k], 1'b0, 1'b0);
+            if (mid != 0) begin
+              send_fragment_placed(1, b, 1 + (g + k) % 8, mid == 2, 1'b0, -1, 0, 8);
+            end
+            send_fragment_placed(1, a, 7 + g, 1'b1, 1'b0, -1, g, 8);
+            if (hinted) begin
+              give_hints(1, first_beat - 3, a, 1, 0, 1);
+            end
+            send_desc(1, 1'b0, 1'b0);
+            wait_idle(2000);
+            if (mid == 1) begin
+              // b's SDU ends in a burst of its own
+              cw_index[1] = 0;
+              cw_left[1]  = 400;
+              send_fragment(1, b, 4, 1'b1, 1'b0);
+              send_desc(1, 1'b0, 1'b0);
+              wait_idle(2000);
+            end
+            check_drained(what);
+            if (errors != errors_before) begin
+              $display("%s: %0d errors", what, errors - errors_before);
+            end
+          end
+        end
+      end
+    end
+
     // Random traffic on all four ports, with losses and back-pressure
     fork
       begin
@@ -1250,6 +1325,7 @@ module udf_top_units_tb;
         bd_ready <= 1'b1;
       end
     join_none
+    mixed_records = 1'b1;
     for (int round = 0; round < 40; round++) begin
       int extra;
       for (int p = 0; p < 4; p++) begin
@@ -1272,6 +1348,7 @@ module udf_top_units_tb;
     end
     wait_idle(20000);
     check_drained("random traffic");
+    mixed_records = 1'b0;
 
     // Prefetch behind a retry: sources 121 on port 0 and 122 on port 1 have
     // no slot and read in the same cycle, so one read retries. The hint for
