@@ -192,6 +192,17 @@ The longest header layout is the 4-byte burst header, the 48-byte PLOAMu, a
 10G-EPON burst, delivers its first payload earlier. No stage may be added
 to this path, and each unit's section lists its cycles register by register.
 
+One layout of the first codeword is an exception. When its first full
+egress beat is its last payload beat, fills its frame's bytes to a multiple
+of 8, and belongs to a frame that goes on into the second codeword, the top
+holds that beat until the frame's next beat arrives, because only an EOP
+beat may carry fewer than 8 bytes (*Top units*, section Fragment path).
+The first egress beat then leaves with the second codeword's first beat of
+that frame, later than the bound. In 10G-EPON this is a first frame that
+starts in the block before the codeword's last one, with no frame ending
+earlier in the codeword. In XGS-PON every earlier fragment of the codeword
+must leave its SDU open with fewer than 8 bytes.
+
 A codeword that is not the first of its burst may wait for the solver (see
 the decoder's section), so only first codewords have a fixed latency. A
 10G-EPON burst of one to three blocks can reach the decoder one cycle later

@@ -507,6 +507,7 @@ module udf_stitch (
   logic [63:0] s4_context;
   logic        s4_follow;
   logic        s4_local;
+  logic        s4_alone;
 
   logic [63:0] byte_mask;
 
@@ -608,6 +609,7 @@ module udf_stitch (
     s4_context     <= wb_hit3 ? wb_data : (s3_retried && !s3_fresh) ? retry_data : s3_context;
     s4_follow      <= wb_from_s4 && s4_source == s3_source;
     s4_local       <= !s3_first || (wb_from_s4 && s4_source == s3_source && s3_ctx && !s3_loss);
+    s4_alone       <= s3_valid && !s3_close && !s3_eof && !(s2_valid && !s2_close && !s2_first);
   end
 
   // Merge stage (S4)
@@ -616,6 +618,7 @@ module udf_stitch (
   logic [63:0]  residue;
   logic [2:0]   residue_count;
   logic         sop_pending;
+  logic         held;
 
   logic [63:0]  use_residue;
   logic [2:0]   use_count;
@@ -635,6 +638,10 @@ module udf_stitch (
   logic              absorbed;
   logic              merge_ctx;
   logic              context_sop;
+  logic              next_held;
+  logic              release_held;
+  logic              prepend;
+  logic [ENTRY-1:0]  prepend_entry;
 
   // An empty last beat right behind a beat that completes the frame's bytes
   // turns that beat into the EOP, since eg_bytes has no code for zero bytes.
@@ -644,9 +651,9 @@ module udf_stitch (
   // A fragment that took over a loss read the context only for the close
   assign merge_ctx   = s4_ctx && !s4_loss;
   assign context_sop = s4_follow ? sop_pending : s4_context[59];
-  assign use_residue = s4_local ? residue : (merge_ctx ? {s4_context[55:0], 8'h00} : 64'd0);
+  assign use_residue = s4_local ? (residue & {64{!held}}) : (merge_ctx ? {s4_context[55:0], 8'h00} : 64'd0);
   assign use_count   = s4_local ? residue_count : (merge_ctx ? s4_context[58:56] : 3'd0);
-  assign use_sop     = s4_local ? sop_pending : (merge_ctx ? s4_context[59] : 1'b1);
+  assign use_sop     = s4_local ? (sop_pending && !held) : (merge_ctx ? s4_context[59] : 1'b1);
 
   assign total    = {1'b0, use_count} + s4_count;
   assign shifted  = {s4_data, 64'd0} >> {use_count, 3'b000};
@@ -683,11 +690,12 @@ module udf_stitch (
     next_residue = residue;
     next_count   = residue_count;
     next_sop     = sop_pending;
+    next_held    = held && !release_held;
     if (s4_valid && s4_close) begin
       // Close beat for a frame that has delivered bytes, one zero byte. A lost
       // event's close can fall between two codewords of another source's
       // fragment, so only a local close resets the merge state.
-      if (s4_close_local ? !sop_pending : !context_sop) begin
+      if (s4_close_local ? (!sop_pending || held) : !context_sop) begin
         out0_valid = 1'b1;
         out0       = make_entry(64'd0, 3'd1, 1'b0, 1'b1, 1'b1, s4_source, s4_cw, 1'b0);
       end
@@ -698,8 +706,9 @@ module udf_stitch (
       next_count = 3'd0;
       next_sop   = 1'b1;
     end else if (s4_valid && s4_ends && total == 4'd0) begin
-      // A later empty last beat can only close the frame with a zero byte
-      if (!use_sop) begin
+      // An empty last beat after a fragment's end can only close the frame
+      // with a zero byte. Within a fragment the held beat takes the EOP.
+      if (!use_sop && !held) begin
         out0_valid = 1'b1;
         out0       = make_entry(64'd0, 3'd1, 1'b0, 1'b1, 1'b1, s4_source, s4_cw, 1'b1);
       end
@@ -721,6 +730,14 @@ module udf_stitch (
       out0       = make_entry(combined[127:64], 3'd0, use_sop, 1'b1, s3_err, s4_source, s3_cw, 1'b1);
       next_count = 3'd0;
       next_sop   = 1'b1;
+    end else if (s4_valid && total == 4'd8 && s4_alone) begin
+      // A full beat that ends the bytes so far and has no beat of its
+      // fragment behind it may still be the frame's last, so it waits for
+      // the next beat to learn whether that is an empty EOP.
+      next_residue = combined[127:64];
+      next_count   = 3'd0;
+      next_sop     = use_sop;
+      next_held    = 1'b1;
     end else if (s4_valid && total >= 4'd8) begin
       out0_valid   = 1'b1;
       out0         = make_entry(combined[127:64], 3'd0, use_sop, 1'b0, 1'b0, s4_source, s4_cw, 1'b1);
@@ -733,12 +750,27 @@ module udf_stitch (
       next_sop     = use_sop;
     end
 
-    // The close beat of the lost frame goes ahead of the new frame's beat
-    if (s4_valid && s4_loss && !context_sop) begin
+    // The held beat, or the close beat of a lost frame, goes ahead of the
+    // beat merged in this cycle
+    if (prepend) begin
       out1_valid = out0_valid;
       out1       = out0;
       out0_valid = 1'b1;
-      out0       = make_entry(64'd0, 3'd1, 1'b0, 1'b1, 1'b1, s4_source, s4_cw, 1'b0);
+      out0       = prepend_entry;
+    end
+  end
+
+  // The next beat of its fragment, or a close of the fragment dropped on a
+  // full ring, releases the held beat, as the EOP when that beat is empty
+  assign release_held = held && s4_valid && (!s4_close || s4_close_local);
+  assign prepend      = release_held || (s4_valid && s4_loss && !context_sop);
+
+  always_comb begin
+    if (held) begin
+      prepend_entry = make_entry(residue, 3'd0, sop_pending, !s4_close && s4_ends && s4_count == 4'd0,
+                                 !s4_close && s4_ends && s4_count == 4'd0 && s4_err, s4_source, s4_cw, 1'b1);
+    end else begin
+      prepend_entry = make_entry(64'd0, 3'd1, 1'b0, 1'b1, 1'b1, s4_source, s4_cw, 1'b0);
     end
   end
 
@@ -747,8 +779,10 @@ module udf_stitch (
       residue_count <= '0;
       sop_pending   <= 1'b1;
       absorbed      <= 1'b0;
+      held          <= 1'b0;
     end else begin
       absorbed      <= absorb;
+      held          <= next_held;
       residue_count <= next_count;
       sop_pending   <= next_sop;
     end

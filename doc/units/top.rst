@@ -92,13 +92,25 @@ continuing first beat, nothing for a new frame, and the stitcher's own
 residue register otherwise. The merge joins the residue (0 to 7 bytes) and
 the beat (0 to 8 bytes) into up to 15 bytes, sends a full 8-byte beat when
 there is one and keeps the rest. At the end of a frame the rest goes out as
-the EOP beat, so a frame end can give two beats in one cycle. The rings take
-one beat a cycle, and the extra beats wait in a three-entry spill queue. In
-one burst, four continued frames with residues of 5 to 7 bytes can end in
-four such cycles with a single header beat among them, which leaves three
-beats waiting (the ``frames`` case plays it). At the end of a fragment that does not
-end its frame (``frag_lf`` low) the residue and the pending-SOP bit are
-written back to the context macro.
+the EOP beat, so a frame end can give two beats in one cycle.
+
+A full beat that leaves no rest may still be its frame's last, because the
+end can come later as an empty beat, and only an EOP beat may carry fewer
+than 8 bytes. Such a beat is sent at once only when the next beat of its
+fragment is right behind it in S3. Otherwise the merge holds it (``held``)
+until the fragment's next beat reaches S4 and then sends it ahead of that
+beat, as the EOP when that beat is an empty end. A close of the fragment on
+a full ring releases it too. Beats that stream on consecutive cycles never
+wait, so within a burst a beat is held only where the readout of a codeword
+ends inside a fragment. A held beat and the beat behind it also make two
+beats in one cycle, but the cycle that held it sent none.
+
+The rings take one beat a cycle, and the extra beats wait in a three-entry
+spill queue. In one burst, four continued frames with residues of 5 to 7
+bytes can end in four such cycles with a single header beat among them,
+which leaves three beats waiting (the ``frames`` case plays it). At the end
+of a fragment that does not end its frame (``frag_lf`` low) the residue and
+the pending-SOP bit are written back to the context macro.
 
 A beat with ``frag_head`` goes to the head ring, any other beat to the tail
 ring. A ring is a region of the store macro followed by a four-entry flop
@@ -148,9 +160,23 @@ reaches only the buffer and the credit count.
 
 The beat is on ``eg_valid`` in cycle P + 7 when ``eg_ready`` is high and the
 ring was empty, plus one cycle for each other port's beat picked ahead of it
-(at most 3). An EOP beat can also wait for its verdict. The long wires from
-the west side to the east side run between P and P + 1 and between the S4
-logic and the FIFO, both from flop to flop.
+(at most 3). An EOP beat can also wait for its verdict, and a held beat
+leaves with the beat that releases it.
+
+A held beat can be the first egress beat of a burst's first codeword, whose
+latency is otherwise fixed (*Dacnis-UDF specification*, section Latency).
+This happens when no frame sends a full beat from the first codeword before
+its last payload beat, that beat fills its frame's bytes to a multiple of 8,
+and the frame goes on into the second codeword. The beat then leaves with
+that frame's first beat of the second codeword. In 10G-EPON the first frame
+must start in the block before the codeword's last one, with no frame ending
+earlier in the codeword. In XGS-PON every earlier fragment of the first
+codeword must leave its SDU open with fewer than 8 bytes, residue included,
+and the fragment at its end must reach a multiple of 8 bytes at the last
+word.
+
+The long wires from the west side to the east side run between P and P + 1
+and between the S4 logic and the FIFO, both from flop to flop.
 
 Context unit
 ~~~~~~~~~~~~
@@ -386,11 +412,16 @@ barrier of any older tail beats of its source.
 
 A beat with ``frag_empty`` carries no byte. When it ends a frame with a
 residue, the residue is the EOP beat. When the frame's bytes filled whole
-beats and the empty beat is right behind the last of them, the merge makes
-that beat the EOP (``eg_bytes`` has no code for zero bytes). When the empty
-beat comes later, the last full beat has already left, and the frame is
-closed with one zero byte and ``eg_err``. A frame with no byte at all is not
-delivered.
+beats, the last of them is still in S4 or held there, and the merge makes it
+the EOP (``eg_bytes`` has no code for zero bytes). A 10G-EPON terminate
+without data in any later block, the first block of the next codeword
+included, therefore ends its frame with exactly its bytes. An empty beat
+that starts a fragment is an XGS-PON header whose PLI runs past a region
+that ends right after it. It carries ``frag_err``, and the parser reports a
+loss of the allocation with it. The frame's bytes up to it left with the
+fragment before, since a context word holds at most 7 bytes, so a frame that
+filled whole beats is closed with one zero byte and ``eg_err``. A frame with
+no byte at all is not delivered.
 
 Verdicts
 ~~~~~~~~
@@ -563,14 +594,18 @@ the model in ``tb/macros``.
        hints, a hinted read still in flight behind a retry, a fragment that
        continues its allocation's open fragment 0 to 6 cycles behind it,
        directly (records (a, a)) or with a fragment of another allocation
-       between them (records (a, b, a)), with and without hints, descriptor drops,
+       between them (records (a, b, a)), with and without hints, an empty
+       last beat 1 to 120 cycles after a frame of 8 to 208 bytes, in the
+       frame's last codeword or the next, with and without an error,
+       descriptor drops,
        a full ring with ``eg_ready`` low (a cut frame ends
        in whole beats and a zero byte with ``eg_err``, later fragments of its
        SDU do not appear, the source's next frame is clean, and
        ``ring_drops3`` counts each dropped frame once), a core reset in
        mid-traffic with no offer while it lasts. It counts slot hits with
        data and in flight, write-backs into a slot, reads through the macro
-       and retries, and fails when one of them is zero.
+       and retries, and held beats released with bytes and as the EOP, and
+       fails when one of them is zero.
 
 ``udf_top_units_tb`` passed with 20 seeds in Verilator and with several in
 the simulator. From a random start state (``+verilator+rand+reset+2``) seed

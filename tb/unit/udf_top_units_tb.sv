@@ -261,6 +261,7 @@ module udf_top_units_tb;
   int cw_left [0:3];
   int cw_index [0:3];
   int beats_sent [0:3];
+  bit empty_in_next_codeword = 1'b0;
   bit mixed_records = 1'b0;
 
   task automatic end_codeword(input int p);
@@ -338,6 +339,9 @@ module udf_top_units_tb;
     if (empty_end) begin
       Event e;
       int   n;
+      if (empty_in_next_codeword && cw_left[p] == 0) begin
+        end_codeword(p);
+      end
       idle(p, empty_gap);
       e = new();
       e.frag  = 1'b1;
@@ -351,10 +355,11 @@ module udf_top_units_tb;
       e.cw    = 3'(seq[p]);
       events[p].push_back(e);
       hint_floor[p] = popped[p] + events[p].size();
-      // A frame whose bytes fill whole beats and whose empty last beat
-      // comes later is closed with one zero byte and eg_err
+      // An empty fragment cannot turn the last beat of an earlier fragment
+      // into the EOP, so a frame whose bytes fill whole beats is closed
+      // with one zero byte and eg_err
       n = building[p][source].bytes.size();
-      if (lf && n != 0 && n % 8 == 0 && (empty_gap > 0 || length == 0)) begin
+      if (lf && n != 0 && n % 8 == 0 && length == 0) begin
         building[p][source].bytes.push_back(8'h00);
         err = 1'b1;
       end
@@ -793,6 +798,38 @@ module udf_top_units_tb;
       end
       for (int m = 0; m < 2; m++) begin
         ctx_prefetch += int'(dut.u_ctx.prefetch_grant[m]);
+      end
+    end
+  end
+
+  // Full beats held for the next beat of their fragment, released with
+  // bytes behind them, as the EOP of an empty last beat, or by a close
+  int held_bytes = 0;
+  int held_eop = 0;
+  int held_close = 0;
+  logic [3:0] release_held;
+  logic [3:0] release_close;
+  logic [3:0] release_eop;
+
+  assign release_held  = {dut.u_stitch3.release_held, dut.u_stitch2.release_held,
+                          dut.u_stitch1.release_held, dut.u_stitch0.release_held};
+  assign release_close = {dut.u_stitch3.s4_close, dut.u_stitch2.s4_close,
+                          dut.u_stitch1.s4_close, dut.u_stitch0.s4_close};
+  assign release_eop   = {dut.u_stitch3.prepend_entry[68], dut.u_stitch2.prepend_entry[68],
+                          dut.u_stitch1.prepend_entry[68], dut.u_stitch0.prepend_entry[68]};
+
+  always @(posedge clk_core) begin
+    if (rst_core_n) begin
+      for (int p = 0; p < 4; p++) begin
+        if (release_held[p]) begin
+          if (release_close[p]) begin
+            held_close++;
+          end else if (release_eop[p]) begin
+            held_eop++;
+          end else begin
+            held_bytes++;
+          end
+        end
       end
     end
   end
@@ -1246,6 +1283,43 @@ module udf_top_units_tb;
     wait_idle(2000);
     check_drained("empty last beats");
 
+    // Empty last beats long after the frame's last full beat, as a 10G-EPON
+    // terminate without data or a coding error gives them. The frame must
+    // end in exactly its bytes, and eg_err only for an error. Some frames
+    // fill their codeword, and the empty beat then belongs to the next
+    // one, as when a terminate is the first block of the next codeword.
+    begin
+      int gaps [6];
+      int lengths [4];
+      gaps    = '{1, 2, 3, 7, 30, 120};
+      lengths = '{8, 16, 64, 208};
+      for (int n = 0; n < 2; n++) begin
+        for (int i = 0; i < 6; i++) begin
+          for (int j = 0; j < 4; j++) begin
+            int    errors_before;
+            bit    err;
+            string what;
+            err  = ((i + j) % 3 == 2);
+            what = $sformatf("empty last beat %0d cycles after a frame of %0d bytes%s%s", gaps[i], lengths[j],
+                             err ? " with an error" : "", (n == 1) ? " in the next codeword" : "");
+            errors_before = errors;
+            cw_uncorr   = 1'b0;
+            cw_index[2] = 0;
+            cw_left[2]  = (n == 1) ? lengths[j] : 400;
+            empty_in_next_codeword = (n == 1);
+            send_fragment_ending(2, 96 + j, lengths[j], 1'b1, err, gaps[i]);
+            empty_in_next_codeword = 1'b0;
+            send_desc(2, 1'b0, 1'b0);
+            wait_idle(2000);
+            check_drained(what);
+            if (errors != errors_before) begin
+              $display("%s: %0d errors", what, errors - errors_before);
+            end
+          end
+        end
+      end
+    end
+
     // Fragments of one allocation close together: A leaves its SDU open and
     // B continues it g cycles after A's last beat (0 means the next cycle).
     // A starts a frame with fewer than 8 bytes, starts one with a residue,
@@ -1539,6 +1613,10 @@ module udf_top_units_tb;
              hints_given, hints_replaced, bursts_hinted, bursts_overlapping, bursts_unhinted, pair_bursts, stale_losses);
     if (ctx_hit_data == 0 || ctx_hit_flight == 0 || ctx_wb_slot == 0 || ctx_macro == 0 || ctx_retry == 0) begin
       fail("a path of the context unit never ran");
+    end
+    $display("held beats released with bytes %0d, as the EOP %0d, by a close %0d", held_bytes, held_eop, held_close);
+    if (held_bytes == 0 || held_eop == 0) begin
+      fail("a held beat was never released with bytes or as the EOP");
     end
     $display("frames %0d descriptors %0d beats %0d errors %0d", frames_checked, descs_checked, beats_out, errors);
     if (errors == 0 && frames_checked > 100) begin
