@@ -261,6 +261,8 @@ module udf_top_units_tb;
   int cw_left [0:3];
   int cw_index [0:3];
   int beats_sent [0:3];
+  bit empty_in_next_codeword = 1'b0;
+  bit mixed_records = 1'b0;
 
   task automatic end_codeword(input int p);
     send_desc(p, cw_uncorr, 1'b0);
@@ -337,6 +339,9 @@ module udf_top_units_tb;
     if (empty_end) begin
       Event e;
       int   n;
+      if (empty_in_next_codeword && cw_left[p] == 0) begin
+        end_codeword(p);
+      end
       idle(p, empty_gap);
       e = new();
       e.frag  = 1'b1;
@@ -350,10 +355,11 @@ module udf_top_units_tb;
       e.cw    = 3'(seq[p]);
       events[p].push_back(e);
       hint_floor[p] = popped[p] + events[p].size();
-      // A frame whose bytes fill whole beats and whose empty last beat
-      // comes later is closed with one zero byte and eg_err
+      // An empty fragment cannot turn the last beat of an earlier fragment
+      // into the EOP, so a frame whose bytes fill whole beats is closed
+      // with one zero byte and eg_err
       n = building[p][source].bytes.size();
-      if (lf && n != 0 && n % 8 == 0 && (empty_gap > 0 || length == 0)) begin
+      if (lf && n != 0 && n % 8 == 0 && length == 0) begin
         building[p][source].bytes.push_back(8'h00);
         err = 1'b1;
       end
@@ -460,7 +466,6 @@ module udf_top_units_tb;
   task automatic send_burst(input int p, input int sources);
     int count;
     int first_source;
-    // An allocation appears once in a burst
     count = 1 + int'($urandom_range(2));
     first_source = int'($urandom_range(sources - 1));
     send_burst_of(p, first_source, count, pick_policy(p), 1'b0);
@@ -478,10 +483,18 @@ module udf_top_units_tb;
       int source;
       int frames;
       source = 4 * p + (first_source + a) % 4;
+      // With mixed records an allocation can come again in the burst, and
+      // an XGEM frame with LF 0 can be followed by the rest of its SDU
+      if (mixed_records && a > 0 && $urandom_range(3) == 0) begin
+        source = 4 * p + (first_source + int'($urandom_range(a - 1))) % 4;
+      end
       frames = 1 + int'($urandom_range(2));
       for (int f = 0; f < frames; f++) begin
         bit cut;
         cut = (f == frames - 1) && (cut_last || $urandom_range(2) == 0);
+        if (mixed_records && $urandom_range(3) == 0) begin
+          send_fragment_placed(p, source, 1 + int'($urandom_range(20)), 1'b0, 1'b0, -1, 0, 8);
+        end
         send_fragment_ending(p, source, 1 + int'($urandom_range(90)), !cut, $urandom_range(15) == 0,
                              ($urandom_range(5) == 0) ? int'($urandom_range(1)) : -1);
       end
@@ -788,6 +801,38 @@ module udf_top_units_tb;
       end
       for (int m = 0; m < 2; m++) begin
         ctx_prefetch += int'(dut.u_ctx.prefetch_grant[m]);
+      end
+    end
+  end
+
+  // Full beats held for the next beat of their fragment, released with
+  // bytes behind them, as the EOP of an empty last beat, or by a close
+  int held_bytes = 0;
+  int held_eop = 0;
+  int held_close = 0;
+  logic [3:0] release_held;
+  logic [3:0] release_close;
+  logic [3:0] release_eop;
+
+  assign release_held  = {dut.u_stitch3.release_held, dut.u_stitch2.release_held,
+                          dut.u_stitch1.release_held, dut.u_stitch0.release_held};
+  assign release_close = {dut.u_stitch3.s4_close, dut.u_stitch2.s4_close,
+                          dut.u_stitch1.s4_close, dut.u_stitch0.s4_close};
+  assign release_eop   = {dut.u_stitch3.prepend_entry[68], dut.u_stitch2.prepend_entry[68],
+                          dut.u_stitch1.prepend_entry[68], dut.u_stitch0.prepend_entry[68]};
+
+  always @(posedge clk_core) begin
+    if (rst_core_n) begin
+      for (int p = 0; p < 4; p++) begin
+        if (release_held[p]) begin
+          if (release_close[p]) begin
+            held_close++;
+          end else if (release_eop[p]) begin
+            held_eop++;
+          end else begin
+            held_bytes++;
+          end
+        end
       end
     end
   end
@@ -1241,6 +1286,110 @@ module udf_top_units_tb;
     wait_idle(2000);
     check_drained("empty last beats");
 
+    // Empty last beats long after the frame's last full beat, as a 10G-EPON
+    // terminate without data or a coding error gives them. The frame must
+    // end in exactly its bytes, and eg_err only for an error. Some frames
+    // fill their codeword, and the empty beat then belongs to the next
+    // one, as when a terminate is the first block of the next codeword.
+    begin
+      int gaps [6];
+      int lengths [4];
+      gaps    = '{1, 2, 3, 7, 30, 120};
+      lengths = '{8, 16, 64, 208};
+      for (int n = 0; n < 2; n++) begin
+        for (int i = 0; i < 6; i++) begin
+          for (int j = 0; j < 4; j++) begin
+            int    errors_before;
+            bit    err;
+            string what;
+            err  = ((i + j) % 3 == 2);
+            what = $sformatf("empty last beat %0d cycles after a frame of %0d bytes%s%s", gaps[i], lengths[j],
+                             err ? " with an error" : "", (n == 1) ? " in the next codeword" : "");
+            errors_before = errors;
+            cw_uncorr   = 1'b0;
+            cw_index[2] = 0;
+            cw_left[2]  = (n == 1) ? lengths[j] : 400;
+            empty_in_next_codeword = (n == 1);
+            send_fragment_ending(2, 96 + j, lengths[j], 1'b1, err, gaps[i]);
+            empty_in_next_codeword = 1'b0;
+            send_desc(2, 1'b0, 1'b0);
+            wait_idle(2000);
+            check_drained(what);
+            if (errors != errors_before) begin
+              $display("%s: %0d errors", what, errors - errors_before);
+            end
+          end
+        end
+      end
+    end
+
+    // Fragments of one allocation close together: A leaves its SDU open and
+    // B continues it g cycles after A's last beat (0 means the next cycle).
+    // A starts a frame with fewer than 8 bytes, starts one with a residue,
+    // or itself continues an SDU of an earlier burst. With records (a, b, a)
+    // a fragment of another allocation lies between them, which leaves its
+    // own SDU open or ends it. Every other play hints a, and the sources of
+    // the other plays have no slot, so that their reads take the macro.
+    begin
+      int lengths [3];
+      lengths = '{3, 13, 21};
+      for (int mid = 0; mid < 3; mid++) begin
+        for (int g = 0; g <= 6; g++) begin
+          for (int k = 0; k < 3; k++) begin
+            int    a;
+            int    b;
+            int    first_beat;
+            int    errors_before;
+            bit    hinted;
+            string what;
+            hinted = ((g + k) % 2 == 0);
+            a      = (hinted ? 100 : 108) + k;
+            b      = 104 + g % 3;
+            what   = $sformatf("allocation %0s, A of %0d bytes%s, B %0d cycles behind%s",
+                               (mid == 0) ? "(a, a)" : (mid == 1) ? "(a, b, a), b open" : "(a, b, a), b ended",
+                               lengths[k], (k == 2) ? " continuing" : "", g, hinted ? ", hinted" : "");
+            errors_before = errors;
+            cw_uncorr = 1'b0;
+            if (k == 2) begin
+              cw_index[1] = 0;
+              cw_left[1]  = 400;
+              send_fragment(1, a, 5, 1'b0, 1'b0);
+              send_desc(1, 1'b0, 1'b0);
+              idle(1, 10);
+            end
+            cw_index[1] = 0;
+            cw_left[1]  = 400;
+            if (hinted) begin
+              idle(1, 3);
+            end
+            first_beat = popped[1] + events[1].size() + 1;
+            send_fragment(1, a, lengths[k], 1'b0, 1'b0);
+            if (mid != 0) begin
+              send_fragment_placed(1, b, 1 + (g + k) % 8, mid == 2, 1'b0, -1, 0, 8);
+            end
+            send_fragment_placed(1, a, 7 + g, 1'b1, 1'b0, -1, g, 8);
+            if (hinted) begin
+              give_hints(1, first_beat - 3, a, 1, 0, 1);
+            end
+            send_desc(1, 1'b0, 1'b0);
+            wait_idle(2000);
+            if (mid == 1) begin
+              // b's SDU ends in a burst of its own
+              cw_index[1] = 0;
+              cw_left[1]  = 400;
+              send_fragment(1, b, 4, 1'b1, 1'b0);
+              send_desc(1, 1'b0, 1'b0);
+              wait_idle(2000);
+            end
+            check_drained(what);
+            if (errors != errors_before) begin
+              $display("%s: %0d errors", what, errors - errors_before);
+            end
+          end
+        end
+      end
+    end
+
     // Random traffic on all four ports, with losses and back-pressure
     fork
       begin
@@ -1253,6 +1402,7 @@ module udf_top_units_tb;
         bd_ready <= 1'b1;
       end
     join_none
+    mixed_records = 1'b1;
     for (int round = 0; round < 40; round++) begin
       int extra;
       for (int p = 0; p < 4; p++) begin
@@ -1275,6 +1425,7 @@ module udf_top_units_tb;
     end
     wait_idle(20000);
     check_drained("random traffic");
+    mixed_records = 1'b0;
 
     // Prefetch behind a retry: sources 121 on port 0 and 122 on port 1 have
     // no slot and read in the same cycle, so one read retries. The hint for
@@ -1465,6 +1616,10 @@ module udf_top_units_tb;
              hints_given, hints_replaced, bursts_hinted, bursts_overlapping, bursts_unhinted, pair_bursts, stale_losses);
     if (ctx_hit_data == 0 || ctx_hit_flight == 0 || ctx_wb_slot == 0 || ctx_macro == 0 || ctx_retry == 0) begin
       fail("a path of the context unit never ran");
+    end
+    $display("held beats released with bytes %0d, as the EOP %0d, by a close %0d", held_bytes, held_eop, held_close);
+    if (held_bytes == 0 || held_eop == 0) begin
+      fail("a held beat was never released with bytes or as the EOP");
     end
     $display("frames %0d descriptors %0d beats %0d errors %0d", frames_checked, descs_checked, beats_out, errors);
     if (errors == 0 && frames_checked > 100) begin
