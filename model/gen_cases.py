@@ -94,8 +94,9 @@ def epon_fill(rng, blocks, sizes=(64, 1500), lengths=None, first_block=0):
     """Frames separated by one idle block, then idle blocks to the end.
 
     first_block is the allocation's first block in its burst. A frame whose
-    terminate carries no byte is kept off the first block of a codeword,
-    because the top closes such a frame with a filler byte and eg_err.
+    terminate carries no byte is kept off the first block of a codeword, so
+    that random traffic stays the same, and the frames case places such
+    terminates on purpose.
     """
     content = []
     lengths = list(lengths or [])
@@ -265,8 +266,6 @@ class Case:
         receiver = self.receiver
         if receiver.undefined:
             raise SystemExit(f"{self.name}: case leaves the specification: {receiver.undefined}")
-        if receiver.empty_terminates:
-            raise SystemExit(f"{self.name}: empty terminates open a codeword: {receiver.empty_terminates}")
         for burst in self.bursts:
             result = receiver.results[burst.number]
             line = self.lines[burst.number]
@@ -1264,6 +1263,7 @@ def case_frames():
         close_sources(case, port, 40)
     late_behind_full_codeword(case, 2)
     ends_in_consecutive_beats(case, 0)
+    terminate_opens_codeword(case, 1)
     case.frame_check = True
     return case
 
@@ -1306,6 +1306,25 @@ def ends_in_consecutive_beats(case, port):
         for alloc, length in zip(allocs, closed)
     ], preamble_bits=64)
     case.add(ending, 60)
+
+
+def terminate_opens_codeword(case, port):
+    """10G-EPON frames of a multiple of 8 bytes whose terminate without data (0x87) is the first
+    block of the second or third codeword: 208 bytes from block 0, 200 bytes behind an idle
+    block, and 424 bytes from block 0. The port begins 100 cycles after the last word of every
+    port."""
+    payloads = random.Random(6064)
+    onu = 14
+    case.onu(port, onu, 4)
+    case.port_free[port] = max(case.port_free) + 100
+    for alloc, lead, length, blocks in ((48, 0, 208, 36), (49, 1, 200, 36), (50, 0, 424, 63)):
+        content = [idle_block() for _ in range(lead)]
+        content += epon_frame_blocks(bytes(payloads.randrange(256) for _ in range(length)))
+        if (len(content) - 1) % BLOCKS_PER_CODEWORD:
+            raise SystemExit(f"{case.name}: terminate of allocation {alloc} is not a codeword's first block")
+        content += [idle_block() for _ in range(blocks - len(content))]
+        burst = Burst(0, port, EPON, onu, [Allocation(alloc, 2 * blocks, False, content)], preamble_bits=64)
+        case.add(burst, 60)
 
 
 def queued_across_frames(case):

@@ -540,7 +540,6 @@ class Receiver:
         }
         self.profiles = {}
         self.undefined = []
-        self.empty_terminates = []
         self.later_writes = []
         self.loads = [None] * 4
 
@@ -918,8 +917,6 @@ class Receiver:
                 source = owners[index]
                 frame_sources = []
             elif kind in EPON_TERMINATE:
-                if in_frame and not EPON_TERMINATE[kind] and index and origin[index] != origin[index - 1]:
-                    self.empty_terminates.append((port, source, index))
                 if in_frame:
                     tail = block.payload[1:1 + EPON_TERMINATE[kind]]
                     frame_sources.append(origin[index])

@@ -241,6 +241,16 @@ def test_epon_round_trip_across_codewords():
     assert [(item.value >> 40) & 0x1F for item in receiver.descriptors] == [3, 1, 0]
 
 
+def test_epon_empty_terminate_opening_codeword_ends_frame_whole():
+    rng = random.Random(12)
+    payload = random_bytes(rng, 208)
+    blocks = model.epon_frame_blocks(payload)
+    assert len(blocks) == 28 and blocks[27].payload[0] == 0x87
+    blocks += [model.idle_block() for _ in range(36 - len(blocks))]
+    burst = Burst(1, 0, EPON, 9, [Allocation(40, 72, False, blocks)])
+    receiver = receive([burst], [0], {(0, 9): 0})
+    assert frames_by_source(receiver) == {40: [(False, payload)]}
+
 def test_epon_coding_error_ends_frame_bad():
     rng = random.Random(9)
     payload = random_bytes(rng, 40)
