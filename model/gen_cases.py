@@ -1263,6 +1263,7 @@ def case_frames():
         close_sources(case, port, 40)
     late_behind_full_codeword(case, 2)
     ends_in_consecutive_beats(case, 0)
+    continuing_in_one_burst(case)
     terminate_opens_codeword(case, 1)
     case.frame_check = True
     return case
@@ -1306,6 +1307,55 @@ def ends_in_consecutive_beats(case, port):
         for alloc, length in zip(allocs, closed)
     ], preamble_bits=64)
     case.add(ending, 60)
+
+
+def continuing_in_one_burst(case):
+    """A fragment that continues a frame left open earlier in the same burst, a few beats behind
+    it. On port 0 one allocation carries a fragment with LF 0, zero to six idle XGEM frames, the
+    fragment with LF 1 and a whole frame. On port 3 the burst has records (a, a), with a DBRu or
+    none and a fragment with LF 0 in the first region, and on both ports records (a, b, a) with a
+    short region b of one to thirteen words. Each group has a source of its own, each burst
+    starts 60 cycles after the one before, and both ports begin 100 cycles after the last word
+    of every port."""
+    payloads = random.Random(6063)
+
+    def xgem(alloc, length, last):
+        return XgemFrame(bytes(payloads.randrange(256) for _ in range(length)), last, 0x100 + alloc)
+
+    def region(alloc, frames, dbru=False):
+        size = (4 if dbru else 0) + sum(8 + pad4(len(frame.payload)) for frame in frames)
+        return (alloc, size // 4, dbru, frames)
+
+    onu = 13
+    begin = max(case.port_free) + 100
+    for port in (0, 3):
+        case.onu(port, onu, 4)
+        case.port_free[port] = begin
+
+    # One allocation, the fragments 0 to 6 beats apart
+    for alloc, opening in ((46, 1), (52, 5), (54, 13)):
+        for idle in range(7):
+            frames = [xgem(alloc, opening, False)] + [xgem(alloc, 0, False) for _ in range(idle)]
+            frames += [xgem(alloc, 7, True), xgem(alloc, 20, True)]
+            case.add(case.xgs_burst(0, onu, [region(alloc, frames)], preamble_bits=64), 60)
+
+    # Records (a, a)
+    for alloc, dbru in ((58, True), (60, False)):
+        for opening, closing in ((13, 43), (9, 20), (21, 3), (1, 43)):
+            regions = [region(alloc, [xgem(alloc, opening, False)], dbru),
+                       region(alloc, [xgem(alloc, closing, True)])]
+            case.add(case.xgs_burst(3, onu, regions, preamble_bits=64), 60)
+
+    # Records (a, b, a) with a short region b
+    for port, (first, other) in ((0, (56, 57)), (3, (62, 63))):
+        for words in range(1, 14, 2):
+            if words == 1:
+                middle = (other, 1, True, [])
+            else:
+                middle = region(other, [xgem(other, 4 * (words - 2), True)])
+            regions = [region(first, [xgem(first, 13, False)]), middle,
+                       region(first, [xgem(first, 43, True)])]
+            case.add(case.xgs_burst(port, onu, regions, preamble_bits=64), 60)
 
 
 def terminate_opens_codeword(case, port):

@@ -280,6 +280,15 @@ def test_lost_burst_closes_open_frame():
     assert (receiver.descriptors[1].value >> 36) & 1 == 1
 
 
+def test_allocation_twice_in_a_burst_continues_its_frame():
+    rng = random.Random(13)
+    head = random_bytes(rng, 13)
+    tail = random_bytes(rng, 43)
+    burst = Burst(1, 0, XGS, 3, [Allocation(58, 7, True, [XgemFrame(head, False, 0x13A)]),
+                                 Allocation(58, 13, False, [XgemFrame(tail, True, 0x13A)])])
+    receiver = receive([burst], [0], {(0, 3): 2})
+    assert frames_by_source(receiver) == {58: [(False, head + tail)]}
+
 def test_uncorrectable_codeword_marks_its_frames():
     rng = random.Random(11)
     first = random_bytes(rng, 150)
