@@ -144,6 +144,8 @@ class Case:
         self.clean = False
         self.frame_check = False
         self.egress_hold = None
+        self.egress_stalls = []
+        self.uncorrectable_sources = set()
         self.later_writes = []
         self.dropped = set()
         self.unsent = set()
@@ -305,10 +307,12 @@ class Case:
                     sent[key][:-1] += epon_payloads(allocation.content)
         got = {}
         for frame in self.receiver.frames:
-            if frame.err:
+            if frame.err and (frame.port, frame.source) not in self.uncorrectable_sources:
                 raise SystemExit(f"{self.name}: frame of source {frame.source} marked bad")
             got.setdefault((frame.port, frame.source), []).append(frame.data)
         for key, frames in sent.items():
+            if key in self.uncorrectable_sources:
+                continue
             if frames[-1]:
                 raise SystemExit(f"{self.name}: source {key} left open")
             if got.get(key, []) != frames[:-1]:
@@ -417,6 +421,7 @@ class Case:
         lines.append(f"cfg bd_ready {self.bd_ready}")
         if self.egress_hold:
             lines.append(f"cfg egress_hold {self.egress_hold[0]} {self.egress_hold[1]}")
+        lines.extend(f"cfg egress_hold {start} {end}" for start, end in self.egress_stalls)
         lines.extend(f"reg {address:04x} {data:08x}" for address, data in self.registers())
         lines.extend(f"reg {address:04x} {data:08x} {cycle}" for cycle, address, data in self.later_writes)
         lines.extend(f"gnt {cycle} {record:012x}" for cycle, _, _, record, _ in self.grant_events())
@@ -434,7 +439,7 @@ class Case:
             lines.append(f"desc {item.port} {item.value:018x} {item.burst}")
         for burst in self.bursts:
             result = receiver.results[burst.number]
-            if result.found and result.first_ok and not self.egress_hold:
+            if result.found and result.first_ok and not self.egress_hold and not self.egress_stalls:
                 lines.append(f"first {burst.port} {burst.number} {result.first_source}")
         for address, value, mask, name in counter_lines(receiver):
             if self.egress_hold and name.startswith("ring_drops"):
@@ -452,7 +457,7 @@ class Case:
 
     def summary(self):
         receiver = self.receiver
-        firsts = 0 if self.egress_hold else sum(1 for burst in self.bursts
+        firsts = 0 if self.egress_hold or self.egress_stalls else sum(1 for burst in self.bursts
                                                  if receiver.results[burst.number].first_ok)
         bad = sum(1 for frame in receiver.frames if frame.err)
         cut = sum(1 for frame in receiver.frames if self.may_be_cut(frame))
@@ -1398,7 +1403,34 @@ def case_backpressure():
         case.port_free[port] = 90 * port
         steady_traffic(case, port, 11000, load_gap=320, spaced=True)
     case.clean = True
+    stalled_verdicts(case, 0)
     return case
+
+
+def stalled_verdicts(case, port):
+    """eg_ready held low while a frame of a corrected codeword, and one of an uncorrectable
+    codeword, wait for the egress and 40, then 300, descriptors of their port leave behind
+    them. The port then sends shortest bursts, which carry no frame, so no ring fills. Each
+    stall starts 100 cycles ahead of the frames' burst, once the other ports are idle, and ends
+    200 cycles after the last shortest burst."""
+    payloads = random.Random(7071)
+    onu = 13
+    case.onu(port, onu, 4)
+    case.uncorrectable_sources.add((port, 45))
+    for passing in (40, 300):
+        start = max(case.port_free) + 1000
+        case.port_free[port] = start + 100
+        for alloc, errors in ((44, 8), (45, 20)):
+            frame = XgemFrame(bytes(payloads.randrange(256) for _ in range(39)), True, 0x100 + alloc)
+            burst = case.xgs_burst(port, onu, [(alloc, 12, False, [frame])], preamble_bits=64)
+            headers = xgs_header_bytes(burst)
+            burst.symbol_errors[0] = symbol_errors(payloads, 56 + 32, errors, headers)
+            case.add(burst, 20)
+        for index in range(passing):
+            alloc = onu_allocs(XGS_ONUS[index % 4])[3]
+            case.add(case.xgs_burst(port, XGS_ONUS[index % 4], [(alloc, 1, True)], preamble_bits=64))
+        case.egress_stalls.append((start, case.port_free[port] + 200))
+        case.port_free[port] += 200
 
 
 def case_ringfull():

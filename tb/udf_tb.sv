@@ -494,7 +494,7 @@ module udf_tb;
     end
 
     eg_ready = egress_pct >= 100 || $urandom_range(99) < egress_pct;
-    if (traffic_on && traffic_cycle >= tc.hold_start && traffic_cycle < tc.hold_end)
+    if (traffic_on && tc.held(traffic_cycle))
       eg_ready = 0;
 
     if (judge && eg_valid === 1'b1 && eg_ready && rst_core_n && score_on)
@@ -1066,7 +1066,7 @@ module udf_tb;
 
     egress_pct = tc.egress_ready_pct;
     bd_pct = tc.bd_ready_pct;
-    latency_on = egress_pct >= 100 && bd_pct >= 100 && !stretch && tc.hold_start < 0;
+    latency_on = egress_pct >= 100 && bd_pct >= 100 && !stretch && tc.hold_start.size() == 0;
     time_known = 0;
     frames_seen = 0;
     descs_seen = 0;

@@ -9,8 +9,8 @@ package udf_tb_case_pkg;
     int    max_cycles;
     int    egress_ready_pct;
     int    bd_ready_pct;
-    int    hold_start;
-    int    hold_end;
+    int    hold_start[$];
+    int    hold_end[$];
 
     // Register writes
     bit [15:0] reg_addr[$];
@@ -65,14 +65,19 @@ package udf_tb_case_pkg;
       max_cycles = 0;
       egress_ready_pct = 100;
       bd_ready_pct = 100;
-      hold_start = -1;
-      hold_end = -1;
     endfunction
 
     function bit [7:0] frame_byte(int frame, int offset);
       bit [63:0] line;
       line = frame_lines[frame_base[frame] + offset / 8];
       return line[63 - 8 * (offset % 8) -: 8];
+    endfunction
+
+    function bit held(int cycle);
+      foreach (hold_start[i])
+        if (cycle >= hold_start[i] && cycle < hold_end[i])
+          return 1;
+      return 0;
     endfunction
 
     function bit [15:0] burst_word(int burst, int offset);
@@ -133,8 +138,10 @@ package udf_tb_case_pkg;
         if (keyword == "cfg") begin
           fields = $sscanf(line, "%s %s", keyword, key);
           if (key == "egress_hold") begin
-            if ($sscanf(line, "%s %s %d %d", keyword, key, hold_start, hold_end) != 4)
+            if ($sscanf(line, "%s %s %d %d", keyword, key, a, b) != 4)
               return $sformatf("%s:%0d: bad cfg line", file_path, line_number);
+            hold_start.push_back(a);
+            hold_end.push_back(b);
           end
           else begin
             fields = $sscanf(line, "%s %s %d", keyword, key, a);
