@@ -146,6 +146,7 @@ class Case:
         self.egress_hold = None
         self.egress_stalls = []
         self.uncorrectable_sources = set()
+        self.first_payload_limit = Receiver.FIRST_PAYLOAD_LIMIT
         self.later_writes = []
         self.dropped = set()
         self.unsent = set()
@@ -248,6 +249,8 @@ class Case:
         for burst in self.bursts:
             self.lines[burst.number] = self.line_of(burst, self.counts[burst.frame], burst.number in self.lost)
         self.receiver = Receiver()
+        if self.first_payload_limit is None:
+            self.receiver.FIRST_PAYLOAD_LIMIT = 1 << 20
         self.stream_offset = {}
         for address, data in self.registers():
             self.receiver.write_register(address, data)
@@ -1596,7 +1599,60 @@ def loss_ahead_of_fragment(case, port):
     close_sources(case, port, 200)
 
 
+def case_latency():
+    case = Case("latency", 909, "first-beat latency: header layouts that put the first payload past byte 64, "
+                "and first codewords behind a loaded egress")
+    setup_onus(case)
+    case.new_frame(0x6_1357_9BDF_0246, 0)
+    case.first_payload_limit = None
+    payloads = random.Random(9091)
+
+    def frame(alloc, length):
+        return XgemFrame(bytes(payloads.randrange(256) for _ in range(length)), True, 0x100 + alloc)
+
+    def idle(alloc, count):
+        return [XgemFrame(b"", False, 0x100 + alloc) for _ in range(count)]
+
+    # Port 0 alone: the 100-byte frame's payload starts 8 bytes further on in each burst
+    onu = XGS_ONUS[0]
+    alloc = onu_allocs(onu)[0]
+    for ploam, counts in ((True, range(0, 17)), (False, range(4, 21, 2))):
+        for count in counts:
+            frames = idle(alloc, count) + [frame(alloc, 100)]
+            size = (4 + 8 * count + 108) // 4
+            case.add(case.xgs_burst(0, onu, [(alloc, size, True, frames)], ploam=ploam, preamble_bits=64), 300)
+
+    # Leading allocations of only a DBRu
+    onu = XGS_ONUS[1]
+    allocs = onu_allocs(onu)
+    for leading in range(1, 4):
+        regions = [(other, 1, True, []) for other in allocs[:leading]]
+        regions.append((allocs[leading], 28, True, [frame(allocs[leading], 100)]))
+        case.add(case.xgs_burst(0, onu, regions, ploam=True, preamble_bits=64), 300)
+
+    # Ports 1 to 3 stream 1400-byte frames, and port 0 sends a full codeword with a 200-byte
+    # frame, then the shortest burst with an 8-byte frame right behind it
+    begin = max(case.port_free) + 300
+    for port in (1, 2, 3):
+        case.port_free[port] = begin
+        onu = XGS_ONUS[port - 1]
+        alloc = onu_allocs(onu)[0]
+        case.source(port, alloc, sizes=(1400, 1400))
+        while case.port_free[port] < begin + 8000:
+            size = (8 * 216 - 8) // 4
+            case.add(case.xgs_burst(port, onu, [(alloc, size, False)], preamble_bits=64))
+        close_sources(case, port)
+    case.port_free[0] = begin + 1000
+    onu = XGS_ONUS[3]
+    first, second = onu_allocs(onu)[:2]
+    while case.port_free[0] < begin + 7000:
+        case.add(case.xgs_burst(0, onu, [(first, 52, False, [frame(first, 200)])], preamble_bits=64), 400)
+        case.add(case.xgs_burst(0, onu, [(second, 4, False, [frame(second, 8)])], preamble_bits=64))
+    return case
+
+
 MORE_CASES = {
+    "latency": case_latency,
     "layouts": case_layouts,
     "loss": case_loss,
     "frames": case_frames,

@@ -141,6 +141,7 @@ module udf_tb;
   int      latency_min = 0;
   int      latency_max = 0;
   int      latency_worst = 0;
+  int      beat_worst = -1;
   int      latency_checks = 0;
   int      frames_seen = 0;
   int      descs_seen = 0;
@@ -515,6 +516,8 @@ module udf_tb;
       burst = tc.burst_index[tc.first_burst[watch]];
       if (cwend_cycle[burst] >= 0 && cwend_cycle[burst] < eg_offer_cycle) begin
         latency = eg_offer_cycle - cwend_cycle[burst];
+        if (latency > beat_worst)
+          beat_worst = latency;
         note_latency(latency, $sformatf("first beat of burst %0d (port %0d source %0d)",
                                         tc.first_burst[watch], key / 128, key % 128));
       end
@@ -1074,6 +1077,7 @@ module udf_tb;
     lost_descs_seen = 0;
     latency_checks = 0;
     latency_worst = 0;
+    beat_worst = -1;
     latency_min = 1 << 30;
     latency_max = -1;
     stretch_total = 0;
@@ -1177,8 +1181,8 @@ module udf_tb;
     $display("case %s: %0d frames and %0d descriptors taken, %0d frames and %0d descriptors missing",
              tc.path, frames_seen, descs_seen, missing_frames, missing_descs);
     if (latency_checks > 0)
-      $display("first-codeword latency: %0d checks, worst %0d cycles, descriptor %0d to %0d",
-               latency_checks, latency_worst, latency_min, latency_max);
+      $display("first-codeword latency: %0d checks, worst %0d cycles, first beat %0d, descriptor %0d to %0d",
+               latency_checks, latency_worst, beat_worst, latency_min, latency_max);
   endtask
 
   task automatic stop_scoreboard();
