@@ -37,4 +37,24 @@ bench-rtl:
 	echo "block bench: $$good of $$runs runs pass, logs in $(BENCH_DIR)"; \
 	exit $$failed
 
+# First-beat latency run, outside the design file's bench list. It fails
+# when the run fails, and prints the worst first beat it saw.
+LATENCY_DIR ?= build/latency
+
+.PHONY: latency-check
+latency-check:
+	@rm -rf $(LATENCY_DIR) && mkdir -p $(LATENCY_DIR)
+	@command -v $(SIM) > /dev/null || { echo "latency check: simulator $(SIM) not found"; exit 1; }
+	@printf '%s\n' $(BENCH_SOURCES) > $(LATENCY_DIR)/files.f
+	@log=$(LATENCY_DIR)/latency.log; \
+	timeout $(BENCH_TIMEOUT) $(SIM) sim -f $(LATENCY_DIR)/files.f --top udf_tb --seed 1 --threads 1 \
+	  --timescale 1ns/1ps +test=latency +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
+	status=$$?; \
+	grep -E '^ERROR' $$log | head -n 20; \
+	worst=$$(sed -n 's/^first-codeword latency: .* first beat \(-*[0-9]*\),.*/\1/p' $$log); \
+	echo "latency check: worst first beat $${worst:-not measured} cycles, limit 96, log $$log"; \
+	if [ $$status -ne 0 ] || [ "$$(tail -n 1 $$log)" != "BENCH PASS" ] || [ -z "$$worst" ]; then \
+	  echo "latency check: FAIL"; exit 1; fi; \
+	echo "latency check: PASS"
+
 .DEFAULT_GOAL := $(BENCH_SAVED_GOAL)
