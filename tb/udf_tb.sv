@@ -177,6 +177,14 @@ module udf_tb;
   bit      extra_gnt_on = 0;
   bit [47:0] extra_gnt = 0;
 
+  // Grant records held on the bus across a core reset
+  bit        gnt_flood = 0;
+  bit [47:0] flood_record = 0;
+  bit        edge_watch = 0;
+  int        taken_edges[$];
+  bit        reset_watch = 0;
+  int        reset_edge = -1;
+
   // Egress and descriptor monitors
   bit          eg_hold = 0;
   logic [78:0] eg_held_beat = 0;
@@ -223,7 +231,17 @@ module udf_tb;
       #(core_period * 0.2);
       core_step();
       ->core_tick;
+      if (edge_watch)
+        watch_grant_edge();
     end
+  endtask
+
+  // Records taken at the coming clk_core edge, read just ahead of it, so
+  // that a gnt_ready cleared between the bench's step and the edge counts
+  task automatic watch_grant_edge();
+    #(core_period * 0.7);
+    if (gnt_valid === 1'b1 && gnt_ready === 1'b1)
+      taken_edges.push_back(cycle + 1);
   endtask
 
   task automatic run_cfg_steps();
@@ -243,6 +261,11 @@ module udf_tb;
 
   task automatic core_step();
     cycle++;
+
+    // The first cycle after the core reset's start without the held beat
+    // or descriptor marks the edge at which the core logic took its reset
+    if (reset_watch && reset_edge < 0 && (eg_valid !== 1'b1 || bd_valid !== 1'b1))
+      reset_edge = cycle;
 
     if (!rst_core_n) begin
       core_low_calls++;
@@ -773,6 +796,12 @@ module udf_tb;
   // Grants
   task automatic grant_step();
     bit offer;
+
+    if (gnt_flood) begin
+      gnt_valid = 1;
+      gnt_data = flood_record;
+      return;
+    end
 
     if (extra_gnt_on) begin
       gnt_valid = 1;
@@ -1465,6 +1494,73 @@ module udf_tb;
     end
   endtask
 
+  // Kind-3 records are held on the bus while rst_core_n falls between two
+  // edges, phase periods after the first, and stays low for the minimum
+  // length. No record may be taken from the edge at which the core logic
+  // takes its reset until the synchronized reset ends. That edge is found
+  // from the pins: an egress beat and a descriptor are held with both ready
+  // inputs low, and one synchronized reset serves the whole core, so the
+  // edge after which they are gone is the one at which gnt_ready's logic
+  // was reset as well.
+  task automatic grants_across_core_reset(real phase);
+    int fall_cycle;
+    int rise_cycle;
+    int waited;
+    int late;
+
+    arm_case();
+    egress_pct = 0;
+    bd_pct = 0;
+    start_traffic();
+    waited = 0;
+    while (!(eg_valid === 1'b1 && bd_valid === 1'b1) && waited < 5000) begin
+      @(core_tick);
+      waited++;
+    end
+    if (!(eg_valid === 1'b1 && bd_valid === 1'b1))
+      fail("grants across a core reset: no egress beat and descriptor held after 5000 cycles", "reset");
+
+    flood_record = {2'b11, 46'(longint'({$urandom, $urandom}))};
+    gnt_flood = 1;
+    taken_edges.delete();
+    edge_watch = 1;
+    repeat (6)
+      @(core_tick);
+    if (taken_edges.size() == 0)
+      fail("grants across a core reset: no record taken in the 6 cycles ahead of the reset", "reset");
+
+    #(core_period * (phase - 0.2));
+    rst_core_n = 0;
+    fall_cycle = cycle;
+    reset_edge = -1;
+    reset_watch = 1;
+    repeat (RESET_CYCLES)
+      @(core_tick);
+    #(core_period * (phase - 0.2));
+    rst_core_n = 1;
+    rise_cycle = cycle;
+    repeat (4)
+      @(core_tick);
+    gnt_flood = 0;
+    edge_watch = 0;
+    reset_watch = 0;
+
+    if (reset_edge < 0)
+      fail("grants across a core reset: the held egress beat and descriptor outlived the reset", "reset");
+    else begin
+      late = 0;
+      foreach (taken_edges[i])
+        if (taken_edges[i] >= reset_edge && taken_edges[i] <= rise_cycle + 2) begin
+          late++;
+          fail($sformatf("grant record taken at the clk_core edge %0d cycles after rst_core_n fell (phase %0.2f), the core logic took its reset at edge %0d",
+                         taken_edges[i] - fall_cycle, phase, reset_edge - fall_cycle), "reset");
+        end
+      $display("resets: grants across a core reset at phase %0.2f: core logic reset at edge %0d after the fall, %0d records taken from then on",
+               phase, reset_edge - fall_cycle, late);
+    end
+    stop_scoreboard();
+  endtask
+
   task automatic run_resets_test();
     string name;
     int    mid;
@@ -1483,6 +1579,14 @@ module udf_tb;
     sweep_cfg_reset(1);
     access_in_core_reset();
     $display("resets: register sweeps done at core cycle %0d", cycle);
+
+    // Grant records held across a core reset that falls between two edges
+    load_case(name);
+    write_case_registers(1);
+    grants_across_core_reset(0.5);
+    write_case_registers(0);
+    grants_across_core_reset(0.85);
+    $display("resets: grants across core resets done at core cycle %0d", cycle);
 
     // Register-port reset in mid-traffic, across a register access
     load_case(name);
