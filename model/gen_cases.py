@@ -94,8 +94,9 @@ def epon_fill(rng, blocks, sizes=(64, 1500), lengths=None, first_block=0):
     """Frames separated by one idle block, then idle blocks to the end.
 
     first_block is the allocation's first block in its burst. A frame whose
-    terminate carries no byte is kept off the first block of a codeword,
-    because the top closes such a frame with a filler byte and eg_err.
+    terminate carries no byte is kept off the first block of a codeword, so
+    that random traffic stays the same, and the frames case places such
+    terminates on purpose.
     """
     content = []
     lengths = list(lengths or [])
@@ -143,6 +144,9 @@ class Case:
         self.clean = False
         self.frame_check = False
         self.egress_hold = None
+        self.egress_stalls = []
+        self.uncorrectable_sources = set()
+        self.first_payload_limit = Receiver.FIRST_PAYLOAD_LIMIT
         self.later_writes = []
         self.dropped = set()
         self.unsent = set()
@@ -245,6 +249,8 @@ class Case:
         for burst in self.bursts:
             self.lines[burst.number] = self.line_of(burst, self.counts[burst.frame], burst.number in self.lost)
         self.receiver = Receiver()
+        if self.first_payload_limit is None:
+            self.receiver.FIRST_PAYLOAD_LIMIT = 1 << 20
         self.stream_offset = {}
         for address, data in self.registers():
             self.receiver.write_register(address, data)
@@ -265,8 +271,6 @@ class Case:
         receiver = self.receiver
         if receiver.undefined:
             raise SystemExit(f"{self.name}: case leaves the specification: {receiver.undefined}")
-        if receiver.empty_terminates:
-            raise SystemExit(f"{self.name}: empty terminates open a codeword: {receiver.empty_terminates}")
         for burst in self.bursts:
             result = receiver.results[burst.number]
             line = self.lines[burst.number]
@@ -306,10 +310,12 @@ class Case:
                     sent[key][:-1] += epon_payloads(allocation.content)
         got = {}
         for frame in self.receiver.frames:
-            if frame.err:
+            if frame.err and (frame.port, frame.source) not in self.uncorrectable_sources:
                 raise SystemExit(f"{self.name}: frame of source {frame.source} marked bad")
             got.setdefault((frame.port, frame.source), []).append(frame.data)
         for key, frames in sent.items():
+            if key in self.uncorrectable_sources:
+                continue
             if frames[-1]:
                 raise SystemExit(f"{self.name}: source {key} left open")
             if got.get(key, []) != frames[:-1]:
@@ -418,6 +424,7 @@ class Case:
         lines.append(f"cfg bd_ready {self.bd_ready}")
         if self.egress_hold:
             lines.append(f"cfg egress_hold {self.egress_hold[0]} {self.egress_hold[1]}")
+        lines.extend(f"cfg egress_hold {start} {end}" for start, end in self.egress_stalls)
         lines.extend(f"reg {address:04x} {data:08x}" for address, data in self.registers())
         lines.extend(f"reg {address:04x} {data:08x} {cycle}" for cycle, address, data in self.later_writes)
         lines.extend(f"gnt {cycle} {record:012x}" for cycle, _, _, record, _ in self.grant_events())
@@ -435,7 +442,7 @@ class Case:
             lines.append(f"desc {item.port} {item.value:018x} {item.burst}")
         for burst in self.bursts:
             result = receiver.results[burst.number]
-            if result.found and result.first_ok and not self.egress_hold:
+            if result.found and result.first_ok and not self.egress_hold and not self.egress_stalls:
                 lines.append(f"first {burst.port} {burst.number} {result.first_source}")
         for address, value, mask, name in counter_lines(receiver):
             if self.egress_hold and name.startswith("ring_drops"):
@@ -453,7 +460,7 @@ class Case:
 
     def summary(self):
         receiver = self.receiver
-        firsts = 0 if self.egress_hold else sum(1 for burst in self.bursts
+        firsts = 0 if self.egress_hold or self.egress_stalls else sum(1 for burst in self.bursts
                                                  if receiver.results[burst.number].first_ok)
         bad = sum(1 for frame in receiver.frames if frame.err)
         cut = sum(1 for frame in receiver.frames if self.may_be_cut(frame))
@@ -1264,6 +1271,8 @@ def case_frames():
         close_sources(case, port, 40)
     late_behind_full_codeword(case, 2)
     ends_in_consecutive_beats(case, 0)
+    continuing_in_one_burst(case)
+    terminate_opens_codeword(case, 1)
     case.frame_check = True
     return case
 
@@ -1308,6 +1317,74 @@ def ends_in_consecutive_beats(case, port):
     case.add(ending, 60)
 
 
+def continuing_in_one_burst(case):
+    """A fragment that continues a frame left open earlier in the same burst, a few beats behind
+    it. On port 0 one allocation carries a fragment with LF 0, zero to six idle XGEM frames, the
+    fragment with LF 1 and a whole frame. On port 3 the burst has records (a, a), with a DBRu or
+    none and a fragment with LF 0 in the first region, and on both ports records (a, b, a) with a
+    short region b of one to thirteen words. Each group has a source of its own, each burst
+    starts 60 cycles after the one before, and both ports begin 100 cycles after the last word
+    of every port."""
+    payloads = random.Random(6063)
+
+    def xgem(alloc, length, last):
+        return XgemFrame(bytes(payloads.randrange(256) for _ in range(length)), last, 0x100 + alloc)
+
+    def region(alloc, frames, dbru=False):
+        size = (4 if dbru else 0) + sum(8 + pad4(len(frame.payload)) for frame in frames)
+        return (alloc, size // 4, dbru, frames)
+
+    onu = 13
+    begin = max(case.port_free) + 100
+    for port in (0, 3):
+        case.onu(port, onu, 4)
+        case.port_free[port] = begin
+
+    # One allocation, the fragments 0 to 6 beats apart
+    for alloc, opening in ((46, 1), (52, 5), (54, 13)):
+        for idle in range(7):
+            frames = [xgem(alloc, opening, False)] + [xgem(alloc, 0, False) for _ in range(idle)]
+            frames += [xgem(alloc, 7, True), xgem(alloc, 20, True)]
+            case.add(case.xgs_burst(0, onu, [region(alloc, frames)], preamble_bits=64), 60)
+
+    # Records (a, a)
+    for alloc, dbru in ((58, True), (60, False)):
+        for opening, closing in ((13, 43), (9, 20), (21, 3), (1, 43)):
+            regions = [region(alloc, [xgem(alloc, opening, False)], dbru),
+                       region(alloc, [xgem(alloc, closing, True)])]
+            case.add(case.xgs_burst(3, onu, regions, preamble_bits=64), 60)
+
+    # Records (a, b, a) with a short region b
+    for port, (first, other) in ((0, (56, 57)), (3, (62, 63))):
+        for words in range(1, 14, 2):
+            if words == 1:
+                middle = (other, 1, True, [])
+            else:
+                middle = region(other, [xgem(other, 4 * (words - 2), True)])
+            regions = [region(first, [xgem(first, 13, False)]), middle,
+                       region(first, [xgem(first, 43, True)])]
+            case.add(case.xgs_burst(port, onu, regions, preamble_bits=64), 60)
+
+
+def terminate_opens_codeword(case, port):
+    """10G-EPON frames of a multiple of 8 bytes whose terminate without data (0x87) is the first
+    block of the second or third codeword: 208 bytes from block 0, 200 bytes behind an idle
+    block, and 424 bytes from block 0. The port begins 100 cycles after the last word of every
+    port."""
+    payloads = random.Random(6064)
+    onu = 14
+    case.onu(port, onu, 4)
+    case.port_free[port] = max(case.port_free) + 100
+    for alloc, lead, length, blocks in ((48, 0, 208, 36), (49, 1, 200, 36), (50, 0, 424, 63)):
+        content = [idle_block() for _ in range(lead)]
+        content += epon_frame_blocks(bytes(payloads.randrange(256) for _ in range(length)))
+        if (len(content) - 1) % BLOCKS_PER_CODEWORD:
+            raise SystemExit(f"{case.name}: terminate of allocation {alloc} is not a codeword's first block")
+        content += [idle_block() for _ in range(blocks - len(content))]
+        burst = Burst(0, port, EPON, onu, [Allocation(alloc, 2 * blocks, False, content)], preamble_bits=64)
+        case.add(burst, 60)
+
+
 def queued_across_frames(case):
     """XGS-PON bursts whose records were queued before a later frame's record arrived."""
     count = 0
@@ -1329,7 +1406,34 @@ def case_backpressure():
         case.port_free[port] = 90 * port
         steady_traffic(case, port, 11000, load_gap=320, spaced=True)
     case.clean = True
+    stalled_verdicts(case, 0)
     return case
+
+
+def stalled_verdicts(case, port):
+    """eg_ready held low while a frame of a corrected codeword, and one of an uncorrectable
+    codeword, wait for the egress and 40, then 300, descriptors of their port leave behind
+    them. The port then sends shortest bursts, which carry no frame, so no ring fills. Each
+    stall starts 100 cycles ahead of the frames' burst, once the other ports are idle, and ends
+    200 cycles after the last shortest burst."""
+    payloads = random.Random(7071)
+    onu = 13
+    case.onu(port, onu, 4)
+    case.uncorrectable_sources.add((port, 45))
+    for passing in (40, 300):
+        start = max(case.port_free) + 1000
+        case.port_free[port] = start + 100
+        for alloc, errors in ((44, 8), (45, 20)):
+            frame = XgemFrame(bytes(payloads.randrange(256) for _ in range(39)), True, 0x100 + alloc)
+            burst = case.xgs_burst(port, onu, [(alloc, 12, False, [frame])], preamble_bits=64)
+            headers = xgs_header_bytes(burst)
+            burst.symbol_errors[0] = symbol_errors(payloads, 56 + 32, errors, headers)
+            case.add(burst, 20)
+        for index in range(passing):
+            alloc = onu_allocs(XGS_ONUS[index % 4])[3]
+            case.add(case.xgs_burst(port, XGS_ONUS[index % 4], [(alloc, 1, True)], preamble_bits=64))
+        case.egress_stalls.append((start, case.port_free[port] + 200))
+        case.port_free[port] += 200
 
 
 def case_ringfull():
@@ -1495,7 +1599,60 @@ def loss_ahead_of_fragment(case, port):
     close_sources(case, port, 200)
 
 
+def case_latency():
+    case = Case("latency", 909, "first-beat latency: header layouts that put the first payload past byte 64, "
+                "and first codewords behind a loaded egress")
+    setup_onus(case)
+    case.new_frame(0x6_1357_9BDF_0246, 0)
+    case.first_payload_limit = None
+    payloads = random.Random(9091)
+
+    def frame(alloc, length):
+        return XgemFrame(bytes(payloads.randrange(256) for _ in range(length)), True, 0x100 + alloc)
+
+    def idle(alloc, count):
+        return [XgemFrame(b"", False, 0x100 + alloc) for _ in range(count)]
+
+    # Port 0 alone: the 100-byte frame's payload starts 8 bytes further on in each burst
+    onu = XGS_ONUS[0]
+    alloc = onu_allocs(onu)[0]
+    for ploam, counts in ((True, range(0, 17)), (False, range(4, 21, 2))):
+        for count in counts:
+            frames = idle(alloc, count) + [frame(alloc, 100)]
+            size = (4 + 8 * count + 108) // 4
+            case.add(case.xgs_burst(0, onu, [(alloc, size, True, frames)], ploam=ploam, preamble_bits=64), 300)
+
+    # Leading allocations of only a DBRu
+    onu = XGS_ONUS[1]
+    allocs = onu_allocs(onu)
+    for leading in range(1, 4):
+        regions = [(other, 1, True, []) for other in allocs[:leading]]
+        regions.append((allocs[leading], 28, True, [frame(allocs[leading], 100)]))
+        case.add(case.xgs_burst(0, onu, regions, ploam=True, preamble_bits=64), 300)
+
+    # Ports 1 to 3 stream 1400-byte frames, and port 0 sends a full codeword with a 200-byte
+    # frame, then the shortest burst with an 8-byte frame right behind it
+    begin = max(case.port_free) + 300
+    for port in (1, 2, 3):
+        case.port_free[port] = begin
+        onu = XGS_ONUS[port - 1]
+        alloc = onu_allocs(onu)[0]
+        case.source(port, alloc, sizes=(1400, 1400))
+        while case.port_free[port] < begin + 8000:
+            size = (8 * 216 - 8) // 4
+            case.add(case.xgs_burst(port, onu, [(alloc, size, False)], preamble_bits=64))
+        close_sources(case, port)
+    case.port_free[0] = begin + 1000
+    onu = XGS_ONUS[3]
+    first, second = onu_allocs(onu)[:2]
+    while case.port_free[0] < begin + 7000:
+        case.add(case.xgs_burst(0, onu, [(first, 52, False, [frame(first, 200)])], preamble_bits=64), 400)
+        case.add(case.xgs_burst(0, onu, [(second, 4, False, [frame(second, 8)])], preamble_bits=64))
+    return case
+
+
 MORE_CASES = {
+    "latency": case_latency,
     "layouts": case_layouts,
     "loss": case_loss,
     "frames": case_frames,

@@ -141,6 +141,7 @@ module udf_tb;
   int      latency_min = 0;
   int      latency_max = 0;
   int      latency_worst = 0;
+  int      beat_worst = -1;
   int      latency_checks = 0;
   int      frames_seen = 0;
   int      descs_seen = 0;
@@ -175,6 +176,14 @@ module udf_tb;
   int      gnt_preoffer = 0;
   bit      extra_gnt_on = 0;
   bit [47:0] extra_gnt = 0;
+
+  // Grant records held on the bus across a core reset
+  bit        gnt_flood = 0;
+  bit [47:0] flood_record = 0;
+  bit        edge_watch = 0;
+  int        taken_edges[$];
+  bit        reset_watch = 0;
+  int        reset_edge = -1;
 
   // Egress and descriptor monitors
   bit          eg_hold = 0;
@@ -222,7 +231,17 @@ module udf_tb;
       #(core_period * 0.2);
       core_step();
       ->core_tick;
+      if (edge_watch)
+        watch_grant_edge();
     end
+  endtask
+
+  // Records taken at the coming clk_core edge, read just ahead of it, so
+  // that a gnt_ready cleared between the bench's step and the edge counts
+  task automatic watch_grant_edge();
+    #(core_period * 0.7);
+    if (gnt_valid === 1'b1 && gnt_ready === 1'b1)
+      taken_edges.push_back(cycle + 1);
   endtask
 
   task automatic run_cfg_steps();
@@ -242,6 +261,11 @@ module udf_tb;
 
   task automatic core_step();
     cycle++;
+
+    // The first cycle after the core reset's start without the held beat
+    // or descriptor marks the edge at which the core logic took its reset
+    if (reset_watch && reset_edge < 0 && (eg_valid !== 1'b1 || bd_valid !== 1'b1))
+      reset_edge = cycle;
 
     if (!rst_core_n) begin
       core_low_calls++;
@@ -494,7 +518,7 @@ module udf_tb;
     end
 
     eg_ready = egress_pct >= 100 || $urandom_range(99) < egress_pct;
-    if (traffic_on && traffic_cycle >= tc.hold_start && traffic_cycle < tc.hold_end)
+    if (traffic_on && tc.held(traffic_cycle))
       eg_ready = 0;
 
     if (judge && eg_valid === 1'b1 && eg_ready && rst_core_n && score_on)
@@ -515,6 +539,8 @@ module udf_tb;
       burst = tc.burst_index[tc.first_burst[watch]];
       if (cwend_cycle[burst] >= 0 && cwend_cycle[burst] < eg_offer_cycle) begin
         latency = eg_offer_cycle - cwend_cycle[burst];
+        if (latency > beat_worst)
+          beat_worst = latency;
         note_latency(latency, $sformatf("first beat of burst %0d (port %0d source %0d)",
                                         tc.first_burst[watch], key / 128, key % 128));
       end
@@ -770,6 +796,12 @@ module udf_tb;
   // Grants
   task automatic grant_step();
     bit offer;
+
+    if (gnt_flood) begin
+      gnt_valid = 1;
+      gnt_data = flood_record;
+      return;
+    end
 
     if (extra_gnt_on) begin
       gnt_valid = 1;
@@ -1066,7 +1098,7 @@ module udf_tb;
 
     egress_pct = tc.egress_ready_pct;
     bd_pct = tc.bd_ready_pct;
-    latency_on = egress_pct >= 100 && bd_pct >= 100 && !stretch && tc.hold_start < 0;
+    latency_on = egress_pct >= 100 && bd_pct >= 100 && !stretch && tc.hold_start.size() == 0;
     time_known = 0;
     frames_seen = 0;
     descs_seen = 0;
@@ -1074,6 +1106,7 @@ module udf_tb;
     lost_descs_seen = 0;
     latency_checks = 0;
     latency_worst = 0;
+    beat_worst = -1;
     latency_min = 1 << 30;
     latency_max = -1;
     stretch_total = 0;
@@ -1177,8 +1210,8 @@ module udf_tb;
     $display("case %s: %0d frames and %0d descriptors taken, %0d frames and %0d descriptors missing",
              tc.path, frames_seen, descs_seen, missing_frames, missing_descs);
     if (latency_checks > 0)
-      $display("first-codeword latency: %0d checks, worst %0d cycles, descriptor %0d to %0d",
-               latency_checks, latency_worst, latency_min, latency_max);
+      $display("first-codeword latency: %0d checks, worst %0d cycles, first beat %0d, descriptor %0d to %0d",
+               latency_checks, latency_worst, beat_worst, latency_min, latency_max);
   endtask
 
   task automatic stop_scoreboard();
@@ -1461,6 +1494,73 @@ module udf_tb;
     end
   endtask
 
+  // Kind-3 records are held on the bus while rst_core_n falls between two
+  // edges, phase periods after the first, and stays low for the minimum
+  // length. No record may be taken from the edge at which the core logic
+  // takes its reset until the synchronized reset ends. That edge is found
+  // from the pins: an egress beat and a descriptor are held with both ready
+  // inputs low, and one synchronized reset serves the whole core, so the
+  // edge after which they are gone is the one at which gnt_ready's logic
+  // was reset as well.
+  task automatic grants_across_core_reset(real phase);
+    int fall_cycle;
+    int rise_cycle;
+    int waited;
+    int late;
+
+    arm_case();
+    egress_pct = 0;
+    bd_pct = 0;
+    start_traffic();
+    waited = 0;
+    while (!(eg_valid === 1'b1 && bd_valid === 1'b1) && waited < 5000) begin
+      @(core_tick);
+      waited++;
+    end
+    if (!(eg_valid === 1'b1 && bd_valid === 1'b1))
+      fail("grants across a core reset: no egress beat and descriptor held after 5000 cycles", "reset");
+
+    flood_record = {2'b11, 46'(longint'({$urandom, $urandom}))};
+    gnt_flood = 1;
+    taken_edges.delete();
+    edge_watch = 1;
+    repeat (6)
+      @(core_tick);
+    if (taken_edges.size() == 0)
+      fail("grants across a core reset: no record taken in the 6 cycles ahead of the reset", "reset");
+
+    #(core_period * (phase - 0.2));
+    rst_core_n = 0;
+    fall_cycle = cycle;
+    reset_edge = -1;
+    reset_watch = 1;
+    repeat (RESET_CYCLES)
+      @(core_tick);
+    #(core_period * (phase - 0.2));
+    rst_core_n = 1;
+    rise_cycle = cycle;
+    repeat (4)
+      @(core_tick);
+    gnt_flood = 0;
+    edge_watch = 0;
+    reset_watch = 0;
+
+    if (reset_edge < 0)
+      fail("grants across a core reset: the held egress beat and descriptor outlived the reset", "reset");
+    else begin
+      late = 0;
+      foreach (taken_edges[i])
+        if (taken_edges[i] >= reset_edge && taken_edges[i] <= rise_cycle + 2) begin
+          late++;
+          fail($sformatf("grant record taken at the clk_core edge %0d cycles after rst_core_n fell (phase %0.2f), the core logic took its reset at edge %0d",
+                         taken_edges[i] - fall_cycle, phase, reset_edge - fall_cycle), "reset");
+        end
+      $display("resets: grants across a core reset at phase %0.2f: core logic reset at edge %0d after the fall, %0d records taken from then on",
+               phase, reset_edge - fall_cycle, late);
+    end
+    stop_scoreboard();
+  endtask
+
   task automatic run_resets_test();
     string name;
     int    mid;
@@ -1479,6 +1579,14 @@ module udf_tb;
     sweep_cfg_reset(1);
     access_in_core_reset();
     $display("resets: register sweeps done at core cycle %0d", cycle);
+
+    // Grant records held across a core reset that falls between two edges
+    load_case(name);
+    write_case_registers(1);
+    grants_across_core_reset(0.5);
+    write_case_registers(0);
+    grants_across_core_reset(0.85);
+    $display("resets: grants across core resets done at core cycle %0d", cycle);
 
     // Register-port reset in mid-traffic, across a register access
     load_case(name);

@@ -241,6 +241,16 @@ def test_epon_round_trip_across_codewords():
     assert [(item.value >> 40) & 0x1F for item in receiver.descriptors] == [3, 1, 0]
 
 
+def test_epon_empty_terminate_opening_codeword_ends_frame_whole():
+    rng = random.Random(12)
+    payload = random_bytes(rng, 208)
+    blocks = model.epon_frame_blocks(payload)
+    assert len(blocks) == 28 and blocks[27].payload[0] == 0x87
+    blocks += [model.idle_block() for _ in range(36 - len(blocks))]
+    burst = Burst(1, 0, EPON, 9, [Allocation(40, 72, False, blocks)])
+    receiver = receive([burst], [0], {(0, 9): 0})
+    assert frames_by_source(receiver) == {40: [(False, payload)]}
+
 def test_epon_coding_error_ends_frame_bad():
     rng = random.Random(9)
     payload = random_bytes(rng, 40)
@@ -269,6 +279,15 @@ def test_lost_burst_closes_open_frame():
     assert receiver.counters["lost_closes"][0] == 1
     assert (receiver.descriptors[1].value >> 36) & 1 == 1
 
+
+def test_allocation_twice_in_a_burst_continues_its_frame():
+    rng = random.Random(13)
+    head = random_bytes(rng, 13)
+    tail = random_bytes(rng, 43)
+    burst = Burst(1, 0, XGS, 3, [Allocation(58, 7, True, [XgemFrame(head, False, 0x13A)]),
+                                 Allocation(58, 13, False, [XgemFrame(tail, True, 0x13A)])])
+    receiver = receive([burst], [0], {(0, 3): 2})
+    assert frames_by_source(receiver) == {58: [(False, head + tail)]}
 
 def test_uncorrectable_codeword_marks_its_frames():
     rng = random.Random(11)
