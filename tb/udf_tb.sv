@@ -11,6 +11,8 @@ module udf_tb;
   localparam int        CFG_TIMEOUT    = 400;
   localparam int        DRAIN_CYCLES   = 300;
   localparam int        RESET_CYCLES   = 8;
+  localparam int        READY_DROP_EDGE = 3;
+  localparam int        RESET_EDGE      = 4;
 
   localparam int ACCESS_DONE      = 0;
   localparam int ACCESS_ABANDONED = 1;
@@ -254,9 +256,12 @@ module udf_tb;
   endtask
 
   // Core step
-  function automatic bit core_reset_expected();
-    return core_low_calls >= 3 ||
-           (core_high_calls >= 1 && core_high_calls <= 2 && core_last_low_run >= 3);
+  // A reset pin moves only between the bench's step and the next edge, so
+  // the step after edge k of a reset has seen the pin k times. The release
+  // is counted in the same way, and the logic is free at its edge RESET_EDGE.
+  function automatic bit core_reset_expected(int from_edge);
+    return core_low_calls >= from_edge ||
+           (core_high_calls >= 1 && core_high_calls < RESET_EDGE && core_last_low_run >= RESET_EDGE);
   endfunction
 
   task automatic core_step();
@@ -271,7 +276,7 @@ module udf_tb;
       core_low_calls++;
       core_high_calls = 0;
       core_last_low_run = core_low_calls;
-      if (core_low_calls >= 3)
+      if (core_low_calls >= READY_DROP_EDGE)
         judge = 1;
     end
     else begin
@@ -279,9 +284,9 @@ module udf_tb;
       core_high_calls++;
     end
 
-    if (judge && core_reset_expected()) begin
-      if (gnt_ready !== 1'b0)
-        fail("gnt_ready is not low in core reset", "reset");
+    if (judge && core_reset_expected(READY_DROP_EDGE) && gnt_ready !== 1'b0)
+      fail("gnt_ready is not low in core reset", "reset");
+    if (judge && core_reset_expected(RESET_EDGE)) begin
       if (eg_valid !== 1'b0)
         fail("eg_valid is not low in core reset", "reset");
       if (bd_valid !== 1'b0)
@@ -885,8 +890,8 @@ module udf_tb;
 
   // Register-port step
   function automatic bit cfg_reset_expected();
-    return cfg_low_calls >= 3 ||
-           (cfg_high_calls >= 1 && cfg_high_calls <= 2 && cfg_last_low_run >= 3);
+    return cfg_low_calls >= RESET_EDGE ||
+           (cfg_high_calls >= 1 && cfg_high_calls < RESET_EDGE && cfg_last_low_run >= RESET_EDGE);
   endfunction
 
   task automatic cfg_step();
@@ -896,7 +901,7 @@ module udf_tb;
       cfg_low_calls++;
       cfg_high_calls = 0;
       cfg_last_low_run = cfg_low_calls;
-      if (cfg_low_calls >= 3)
+      if (cfg_low_calls >= RESET_EDGE)
         judge_cfg = 1;
     end
     else begin
@@ -1496,17 +1501,18 @@ module udf_tb;
 
   // Kind-3 records are held on the bus while rst_core_n falls between two
   // edges, phase periods after the first, and stays low for the minimum
-  // length. No record may be taken from the edge at which the core logic
-  // takes its reset until the synchronized reset ends. That edge is found
-  // from the pins: an egress beat and a descriptor are held with both ready
-  // inputs low, and one synchronized reset serves the whole core, so the
-  // edge after which they are gone is the one at which gnt_ready's logic
-  // was reset as well.
+  // length. No record may be taken from edge RESET_EDGE of the reset until
+  // the logic leaves it, nor from the edge at which the core logic took its
+  // reset if that came earlier. That edge is found from the pins: an egress
+  // beat and a descriptor are held with both ready inputs low, and one
+  // synchronized reset serves the whole core, so the edge after which they
+  // are gone is the one at which gnt_ready's logic was reset as well.
   task automatic grants_across_core_reset(real phase);
     int fall_cycle;
     int rise_cycle;
     int waited;
     int late;
+    int first_barred;
 
     arm_case();
     egress_pct = 0;
@@ -1548,9 +1554,13 @@ module udf_tb;
     if (reset_edge < 0)
       fail("grants across a core reset: the held egress beat and descriptor outlived the reset", "reset");
     else begin
+      if (reset_edge - fall_cycle != RESET_EDGE)
+        fail($sformatf("grants across a core reset: the core logic took its reset at edge %0d after rst_core_n fell (phase %0.2f), not at edge %0d",
+                       reset_edge - fall_cycle, phase, RESET_EDGE), "reset");
+      first_barred = reset_edge < fall_cycle + RESET_EDGE ? reset_edge : fall_cycle + RESET_EDGE;
       late = 0;
       foreach (taken_edges[i])
-        if (taken_edges[i] >= reset_edge && taken_edges[i] <= rise_cycle + 2) begin
+        if (taken_edges[i] >= first_barred && taken_edges[i] < rise_cycle + RESET_EDGE) begin
           late++;
           fail($sformatf("grant record taken at the clk_core edge %0d cycles after rst_core_n fell (phase %0.2f), the core logic took its reset at edge %0d",
                          taken_edges[i] - fall_cycle, phase, reset_edge - fall_cycle), "reset");
