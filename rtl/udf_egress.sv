@@ -1,8 +1,9 @@
 // The egress offers each port's head-ring entry, or its tail-ring entry when
-// the head ring is empty or waits at a barrier, and holds an EOP beat until
-// its codeword's verdict has arrived. A round-robin picks one port (E1) and
-// the entry mux follows in the next cycle (E2), adding the verdict to eg_err,
-// into a three-entry output buffer that the pick fills on credits.
+// the head ring is empty or waits at a barrier, and holds an EOP beat whose
+// entry still waits for its codeword's verdict. A round-robin picks one port
+// (E1) and the entry mux follows in the next cycle (E2), into a three-entry
+// output buffer that the pick fills on credits. It also keeps each port's
+// verdict history for the stitchers.
 module udf_egress (
   input  logic          clk,
   input  logic          rst_n,
@@ -35,28 +36,15 @@ module udf_egress (
   localparam int E_EOP     = 68;
   localparam int E_ERR     = 69;
   localparam int E_SOURCE  = 70;
-  localparam int E_CW      = 77;
   localparam int E_HAS_CW  = 85;
   localparam int E_BAR_VAL = 86;
   localparam int E_BAR     = 87;
   localparam int ENTRY     = 96;
 
-  function automatic logic verdict_arrived(input logic [7:0] seq, input logic [7:0] count);
-    logic [7:0] age;
-    age = count - 8'd1 - seq;
-    return !age[7];
-  endfunction
-
-  // The table keeps the last 32 verdicts, and an older one reads as
-  // uncorrectable
-  function automatic logic verdict_bad(input logic [7:0] seq, input logic [7:0] count, input logic [31:0] history);
-    logic [7:0] age;
-    age = count - 8'd1 - seq;
-    return (age[7:5] != 3'b000) || history[seq[4:0]];
-  endfunction
-
-  function automatic logic entry_ready(input logic [ENTRY-1:0] e, input logic [7:0] count);
-    return !e[E_EOP] || !e[E_HAS_CW] || verdict_arrived(e[E_CW +: 8], count);
+  // The stitcher's slot holds the verdict, so E_HAS_CW here means it has not
+  // arrived yet and E_ERR already includes it
+  function automatic logic entry_ready(input logic [ENTRY-1:0] e);
+    return !e[E_EOP] || !e[E_HAS_CW];
   endfunction
 
   function automatic logic entry_blocked(input logic [ENTRY-1:0] e, input logic [8:0] pops);
@@ -65,7 +53,8 @@ module udf_egress (
     return e[E_BAR_VAL] && age[8];
   endfunction
 
-  // Verdict history, one bit per descriptor sequence number modulo 32
+  // Verdict history, one bit per descriptor sequence number modulo 32, and
+  // the count of each port's descriptors
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       verdict_count <= '0;
@@ -97,8 +86,8 @@ module udf_egress (
     for (int p = 0; p < 4; p++) begin
       for (int i = 0; i < 4; i++) begin
         head_blocked_at[p][i] = entry_blocked(ring_slots[ENTRY*(8*p + i) +: ENTRY], tail_pop_count[9*p +: 9]);
-        head_ready_at[p][i]   = entry_ready(ring_slots[ENTRY*(8*p + i) +: ENTRY], verdict_count[8*p +: 8]);
-        tail_ready_at[p][i]   = entry_ready(ring_slots[ENTRY*(8*p + 4 + i) +: ENTRY], verdict_count[8*p +: 8]);
+        head_ready_at[p][i]   = entry_ready(ring_slots[ENTRY*(8*p + i) +: ENTRY]);
+        tail_ready_at[p][i]   = entry_ready(ring_slots[ENTRY*(8*p + 4 + i) +: ENTRY]);
       end
       head_blocked[p] = head_blocked_at[p][ring_read_ptr[4*p +: 2]];
       head_ready[p]   = head_ready_at[p][ring_read_ptr[4*p +: 2]];
@@ -158,15 +147,13 @@ module udf_egress (
     sel_slot <= ring_read_ptr[4*pick_port + 2*offer_ring[pick_port] +: 2];
   end
 
-  // E2: entry mux and final error
+  // E2: entry mux
   logic [ENTRY-1:0] sel_entry;
   logic             sel_err;
   logic [78:0]      beat;
 
   assign sel_entry = ring_slots[ENTRY*(8*int'(sel_port) + 4*int'(sel_ring) + int'(sel_slot)) +: ENTRY];
-  assign sel_err   = sel_entry[E_ERR]
-                  || (sel_entry[E_EOP] && sel_entry[E_HAS_CW]
-                      && verdict_bad(sel_entry[E_CW +: 8], verdict_count[8*sel_port +: 8], verdict_table[32*sel_port +: 32]));
+  assign sel_err   = sel_entry[E_ERR];
   assign beat      = {sel_entry[63:0], sel_entry[E_BYTES +: 3], sel_entry[E_SOP], sel_entry[E_EOP],
                       sel_port, sel_entry[E_SOURCE +: 7], sel_err};
 

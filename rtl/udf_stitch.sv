@@ -24,6 +24,8 @@ module udf_stitch (
 
   input  logic [7:0]     verdict_count,
   input  logic [31:0]    verdict_table,
+  input  logic           verdict_valid,
+  input  logic           verdict_uncorr,
 
   output logic [6:0]     flag_source,
   input  logic           flag_open,
@@ -79,12 +81,12 @@ module udf_stitch (
     return !age[7];
   endfunction
 
-  // The table keeps the last 32 verdicts, and an older one reads as
-  // uncorrectable
-  function automatic logic verdict_bad(input logic [7:0] seq, input logic [7:0] count, input logic [31:0] history);
-    logic [7:0] age;
-    age = count - 8'd1 - seq;
-    return (age[7:5] != 3'b000) || history[seq[4:0]];
+  // Every verdict read from the history is one of the last few: the one
+  // before a change of codeword, a pending entry's in the cycle it arrives,
+  // and a beat's at its ring write, a few cycles after S1. Beats that wait
+  // longer keep their verdict in the ring (see the rings below).
+  function automatic logic verdict_bad(input logic [4:0] seq, input logic [31:0] history);
+    return history[seq];
   endfunction
 
   // Input stage (S1)
@@ -288,7 +290,7 @@ module udf_stitch (
 
   // The codeword before a change of codeword has its verdict by now
   assign bad_base = first ? (continuing && frame_bad[source]) : frag_bad;
-  assign bad_now  = bad_base || (!first && cw_ext != frag_cw_prev && verdict_bad(frag_cw_prev, verdict_count, verdict_table));
+  assign bad_now  = bad_base || (!first && cw_ext != frag_cw_prev && verdict_bad(frag_cw_prev[4:0], verdict_table));
 
   // Tokens into S2
   logic        t_valid;
@@ -388,7 +390,7 @@ module udf_stitch (
       for (int i = 0; i < 4; i++) begin
         if (pend_valid[i] && verdict_arrived(pend_cw[i], verdict_count)) begin
           pend_valid[i] <= 1'b0;
-          if (verdict_bad(pend_cw[i], verdict_count, verdict_table)) begin
+          if (verdict_bad(pend_cw[i][4:0], verdict_table)) begin
             frame_bad[pend_source[i]] <= 1'b1;
           end
         end
@@ -803,6 +805,9 @@ module udf_stitch (
 
   logic             write_ring;
   logic [ENTRY-1:0] write_entry;
+  logic             write_verdict;
+  logic             write_current;
+  logic             write_waits;
   logic             write_bypass;
   logic             write_mem;
   logic             read_mem;
@@ -813,6 +818,31 @@ module udf_stitch (
   logic [7:0]       store_addr;
   logic [127:0]     store_wd;
   logic [127:0]     store_rd;
+
+  // Verdicts of waiting entries
+  localparam int E_RUN = 96;
+
+  logic [1:0]       run_open;
+  logic [1:0]       run_in_mem;
+  logic [1:0]       run_out;
+  logic [7:0]       run_addr [0:1];
+  logic [1:0]       fill_open;
+  logic [63:0]      late_head;
+  logic [191:0]     late_tail;
+  logic [6:0]       head_late_count;
+  logic [7:0]       tail_late_count;
+  logic [1:0]       late_push;
+  logic [1:0]       late_pop;
+  logic [1:0]       late_popped;
+  logic [1:0]       late_oldest;
+  logic [1:0]       run_waits;
+  logic [1:0]       run_bad;
+  logic [1:0][3:0]  slot_load;
+  logic [1:0][3:0]  slot_waits;
+  logic [1:0][3:0]  slot_bad;
+  logic             fill_word_waits;
+  logic [1:0]       fill_run_waits;
+  logic [1:0]       fill_run_bad;
 
   always_comb begin
     for (int r = 0; r < 2; r++) begin
@@ -828,6 +858,9 @@ module udf_stitch (
 
   // The head beat of a source with older tail beats carries a barrier, the
   // tail write count, and leaves only after the tail has been read past it.
+  // An EOP beat takes its codeword's verdict into E_ERR here if it has
+  // arrived, in this cycle at the latest. Otherwise its codeword is the
+  // port's next verdict, and the entry waits (E_HAS_CW).
   always_comb begin
     write_ring  = write_item[ENTRY];
     write_entry = write_item[ENTRY-1:0];
@@ -835,6 +868,13 @@ module udf_stitch (
       write_entry[E_BAR_VAL]  = in_tail[write_item[E_SOURCE +: 5]];
       write_entry[E_BAR +: 9] = tail_write_count;
     end
+    write_verdict = write_item[E_EOP] && write_item[E_HAS_CW];
+    write_current = write_item[E_CW +: 8] == verdict_count;
+    write_waits   = write_verdict && write_current && !verdict_valid;
+    write_entry[E_ERR] = write_item[E_ERR]
+                      || (write_verdict && (write_current ? verdict_valid && verdict_uncorr
+                                                          : verdict_bad(write_item[E_CW +: 5], verdict_table)));
+    write_entry[E_HAS_CW] = write_waits;
     write_bypass = write_valid && bypass_ok[write_ring];
     write_mem    = write_valid && !bypass_ok[write_ring] && !mem_full[write_ring];
     read_mem     = !write_mem && (fill_ok[0] || fill_ok[1]);
@@ -845,7 +885,7 @@ module udf_stitch (
     store_ce   = write_mem || read_mem;
     store_we   = write_mem;
     store_addr = write_mem ? mem_write_addr[write_ring] : mem_read_addr[read_ring];
-    store_wd   = {32'd0, write_entry};
+    store_wd   = {31'd0, write_waits && !run_open[write_ring], write_entry};
   end
 
   udf_sram_store u_store (
@@ -918,20 +958,160 @@ module udf_stitch (
     end
   end
 
-  // FIFO slots, each behind its own clock gate
+  // Waiting EOP beats
+  //
+  // Every entry that waits belongs to the port's next verdict, so its
+  // arrival (verdict_valid) settles all of them. Those in the FIFO slots take
+  // it in slot_waits and slot_bad. Of those written into the macro, each ring
+  // marks the first since the last verdict (bit E_RUN of the word) and keeps
+  // its address. When the verdict arrives before that word has come back out
+  // of the macro, it is shifted into the ring's late queue (late_head,
+  // late_tail), and the word takes the oldest entry when it comes out. The
+  // unmarked waiting words behind it take the same verdict from run_waits
+  // and run_bad. The queues hold one bit per macro entry, so a beat keeps its
+  // verdict however long the egress is held.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      run_open   <= '0;
+      run_in_mem <= '0;
+    end else begin
+      for (int r = 0; r < 2; r++) begin
+        if (write_mem && write_ring == 1'(r) && write_waits) begin
+          run_open[r] <= 1'b1;
+        end else if (verdict_valid) begin
+          run_open[r] <= 1'b0;
+        end
+        if (write_mem && write_ring == 1'(r) && write_waits && !run_open[r]) begin
+          run_in_mem[r] <= 1'b1;
+        end else if (run_out[r]) begin
+          run_in_mem[r] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int r = 0; r < 2; r++) begin
+      if (write_mem && write_ring == 1'(r) && write_waits && !run_open[r]) begin
+        run_addr[r] <= mem_write_addr[r];
+      end
+    end
+  end
+
+  // The open run's first word comes out of the macro (run_out), and whether
+  // its verdict was still to come in the cycle of the read (fill_open)
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      run_out <= '0;
+    end else begin
+      for (int r = 0; r < 2; r++) begin
+        run_out[r] <= read_mem && read_ring == 1'(r) && run_open[r] && run_addr[r] == mem_read_addr[r];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int r = 0; r < 2; r++) begin
+      fill_open[r] <= run_open[r] && run_addr[r] == mem_read_addr[r] && !verdict_valid;
+    end
+  end
+
+  // A word that takes the oldest late verdict is counted out a cycle later,
+  // which keeps the macro's read data off the count.
+  always_comb begin
+    for (int r = 0; r < 2; r++) begin
+      late_push[r] = verdict_valid && run_open[r] && run_in_mem[r] && !run_out[r];
+    end
+    late_oldest[0] = late_head[6'(head_late_count - 7'(late_popped[0]) - 7'd1)];
+    late_oldest[1] = late_tail[tail_late_count - 8'(late_popped[1]) - 8'd1];
+    fill_word_waits = store_rd[E_EOP] && store_rd[E_HAS_CW];
+    for (int r = 0; r < 2; r++) begin
+      late_pop[r]       = inflight[r] && fill_word_waits && store_rd[E_RUN] && !fill_open[r];
+      fill_run_waits[r] = store_rd[E_RUN] ? fill_open[r] : run_waits[r];
+      fill_run_bad[r]   = store_rd[E_RUN] ? late_oldest[r] : run_bad[r];
+      for (int i = 0; i < 4; i++) begin
+        slot_load[r][i] = ((write_bypass && write_ring == 1'(r)) || inflight[r]) && fifo_write[r][1:0] == 2'(i);
+      end
+    end
+  end
+
+  // Late queues, newest in bit 0
+  always_ff @(posedge clk) begin
+    if (late_push[0]) begin
+      late_head <= {late_head[62:0], verdict_uncorr};
+    end
+    if (late_push[1]) begin
+      late_tail <= {late_tail[190:0], verdict_uncorr};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      late_popped     <= '0;
+      head_late_count <= '0;
+      tail_late_count <= '0;
+    end else begin
+      late_popped     <= late_pop;
+      head_late_count <= head_late_count + 7'(late_push[0]) - 7'(late_popped[0]);
+      tail_late_count <= tail_late_count + 8'(late_push[1]) - 8'(late_popped[1]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      run_waits  <= '0;
+      run_bad    <= '0;
+      slot_waits <= '0;
+      slot_bad   <= '0;
+    end else begin
+      for (int r = 0; r < 2; r++) begin
+        if (inflight[r] && fill_word_waits && store_rd[E_RUN]) begin
+          run_waits[r] <= fill_open[r] && !verdict_valid;
+          run_bad[r]   <= fill_open[r] ? verdict_valid && verdict_uncorr : late_oldest[r];
+        end else if (run_waits[r] && verdict_valid) begin
+          run_waits[r] <= 1'b0;
+          run_bad[r]   <= verdict_uncorr;
+        end
+
+        for (int i = 0; i < 4; i++) begin
+          if (slot_load[r][i] && inflight[r]) begin
+            slot_waits[r][i] <= fill_word_waits && fill_run_waits[r] && !verdict_valid;
+            slot_bad[r][i]   <= fill_word_waits && (fill_run_waits[r] ? verdict_valid && verdict_uncorr
+                                                                      : fill_run_bad[r]);
+          end else if (slot_load[r][i]) begin
+            slot_waits[r][i] <= write_waits;
+            slot_bad[r][i]   <= 1'b0;
+          end else if (slot_waits[r][i] && verdict_valid) begin
+            slot_waits[r][i] <= 1'b0;
+            slot_bad[r][i]   <= verdict_uncorr;
+          end
+        end
+      end
+    end
+  end
+
+  // FIFO slots, each behind its own clock gate. The codeword fields stay
+  // out, since the slot's verdict is in slot_waits and slot_bad.
   for (genvar r = 0; r < 2; r++) begin : g_ring
     for (genvar i = 0; i < 4; i++) begin : g_slot
-      logic slot_clk;
+      logic             slot_clk;
+      logic [ENTRY-1:0] slot_entry;
 
       udf_icg u_icg (
         .clk         (clk),
-        .enable      (((write_bypass && write_ring == 1'(r)) || inflight[r]) && fifo_write[r][1:0] == 2'(i)),
+        .enable      (slot_load[r][i]),
         .test_enable (scan_en),
         .gated_clk   (slot_clk)
       );
 
+      always_comb begin
+        slot_entry             = inflight[r] ? store_rd[ENTRY-1:0] : write_entry;
+        slot_entry[E_CW +: 8]  = '0;
+        slot_entry[E_HAS_CW]   = 1'b0;
+      end
+
       always_ff @(posedge slot_clk) begin
-        fifo[r][i] <= inflight[r] ? store_rd[ENTRY-1:0] : write_entry;
+        fifo[r][i] <= slot_entry;
       end
     end
   end
@@ -940,7 +1120,9 @@ module udf_stitch (
   always_comb begin
     for (int r = 0; r < 2; r++) begin
       for (int i = 0; i < 4; i++) begin
-        ring_slots[ENTRY*(4*r+i) +: ENTRY] = fifo[r][i];
+        ring_slots[ENTRY*(4*r+i) +: ENTRY]    = fifo[r][i];
+        ring_slots[ENTRY*(4*r+i) + E_HAS_CW]  = slot_waits[r][i];
+        ring_slots[ENTRY*(4*r+i) + E_ERR]     = fifo[r][i][E_ERR] || slot_bad[r][i];
       end
       ring_read_ptr[2*r +: 2] = fifo_read[r][1:0];
       ring_ready[r]           = (fifo_write[r] != fifo_read[r]);

@@ -35,7 +35,8 @@ Units
      - core side of the register port, top registers and counters
    * - ``udf_stitch``
      - 4
-     - joins fragments, packs beats, writes the head and tail rings of one port
+     - joins fragments, packs beats, writes the head and tail rings of one
+       port and keeps the verdicts of their waiting EOP beats
    * - ``udf_ctx``
      - 1
      - residues in two 256x64 macros with a write-back queue each,
@@ -97,11 +98,11 @@ FIFO in cycles without a write, head ring first.
 
 The egress looks at the head entry of each port's head ring, or of its tail
 ring when the head ring is empty. An EOP beat is offered only once its
-codeword's descriptor has arrived. In E1 a round-robin picks one port and
-pops its entry, and in E2 the 32:1 mux takes the entry, adds the verdict to
-``eg_err`` and writes the beat into a three-entry output buffer whose head
-drives the pins. The pick runs on credits for that buffer, so ``eg_ready``
-reaches only the buffer and the credit count.
+codeword's descriptor has arrived, and its slot then holds the verdict (see
+Verdicts). In E1 a round-robin picks one port and pops its entry, and in E2
+the 32:1 mux takes the entry and writes the beat into a three-entry output
+buffer whose head drives the pins. The pick runs on credits for that buffer,
+so ``eg_ready`` reaches only the buffer and the credit count.
 
 .. list-table:: Fragment beat, register by register
    :header-rows: 1
@@ -129,7 +130,7 @@ reaches only the buffer and the credit count.
      - round-robin pick (E1), pop
    * - P + 6
      - ``u_egress.sel_*``
-     - 32:1 entry mux and verdict (E2)
+     - 32:1 entry mux (E2)
    * - P + 7
      - ``eg_*`` (``out_beat``)
      - on the pins
@@ -298,7 +299,8 @@ data.
    * - 66:64
      - byte count, 0 meaning 8
    * - 67, 68, 69
-     - SOP, EOP, error
+     - SOP, EOP, error (with the codeword's verdict if it had arrived at
+       the write)
    * - 76:70
      - source (allocation index)
    * - 84:77
@@ -307,8 +309,13 @@ data.
      - the EOP waits for the verdict of that codeword
    * - 86, 95:87
      - barrier valid, barrier (tail write count)
-   * - 127:96
+   * - 96
+     - first waiting entry of its run in the macro
+   * - 127:97
      - 0
+
+A FIFO slot holds bits 95:0 with 85:77 cleared, and two flops of its own
+give its wait and its late verdict.
 
 Within one source the beats leave in order. The egress serves a port's tail
 ring only while its head ring is empty or its head entry waits at a barrier.
@@ -387,8 +394,7 @@ Each port's descriptors carry its running sequence number modulo 8, and
 ``frag_cw`` names the sequence number of a beat's codeword. The egress counts
 the port's descriptors in 8 bits and keeps one uncorrectable bit for each of
 the last 32. The stitcher extends ``frag_cw`` to 8 bits as the number within
--4 and +3 of that count, so the ring entry names its codeword without wrap.
-A verdict that has fallen out of the last 32 reads as uncorrectable.
+-4 and +3 of that count, so a beat names its codeword without wrap.
 
 The verdict for a frame's codewords other than the last is taken in the
 stitcher. When the beats of a fragment move on to a new codeword, the verdict
@@ -397,8 +403,33 @@ verdict 13 cycles after its first readout beat and the next codeword starts
 after a full codeword of readout or a burst gap. A fragment that ends with its
 SDU still open leaves its last codeword in a 4-entry pending list, one for
 each allocation of a burst, and the verdict marks the frame when it arrives.
-The EOP beat itself waits in the ring until its own codeword's verdict has
-arrived, and the egress adds that verdict.
+The list is checked in every cycle, so an entry reads its verdict as soon
+as it enters the history.
+
+The EOP beat takes its own codeword's verdict when it is written into a ring.
+If the verdict is in the history by then, or enters it at the end of that
+cycle, it goes into the entry's error bit. The write comes at most a few cycles after S1, so this
+read of the history, like the two above, is of one of the last few verdicts.
+
+Otherwise the entry waits (bit 85). Because the verdict of codeword c arrives
+before the beats of c + 1, a waiting entry always belongs to the port's next
+verdict, and every waiting entry of the port takes that verdict when it
+enters the history. An entry in a FIFO slot takes it in the slot's own
+flops. Of the entries written into the macro since the last verdict, the
+first in each ring is marked (bit 96) and its address kept. If the verdict
+arrives while that word is still in the macro, it is shifted into the ring's
+late queue, which has one bit per macro entry (64 for the head ring, 192 for
+the tail ring). When the word comes out, it takes the oldest bit of the
+queue, or waits in its slot if its verdict is still to come, and the
+unmarked waiting words behind it take the same verdict. The egress holds an
+EOP beat whose slot waits and takes ``eg_err`` from the slot as it is.
+
+For example, with ``eg_ready`` low, a short burst whose one frame ends in
+its first beats leaves the EOP in the head macro as a marked word, and its
+verdict goes into the head ring's late queue a few cycles later. Every
+further such burst adds one bit, and bursts without frames add none. When
+``eg_ready`` rises, the marked words come out in the same order and take the
+bits oldest first, however many descriptors have passed meanwhile.
 
 Register port
 -------------
@@ -501,7 +532,8 @@ Rules the top relies on
        burst's first fragment
      - a later event would not be taken over by that burst's fragments
    * - the verdict of codeword c reaches the top before the beats of c + 1
-     - the stitcher reads it on a change of codeword
+     - the stitcher reads it on a change of codeword, and every entry that
+       waits belongs to the next verdict
    * - a partition answers a register access within 30 cycles
      - register-port reset length
 
@@ -554,9 +586,17 @@ the model in ``tb/macros``.
        in whole beats and a zero byte with ``eg_err``, later fragments of its
        SDU do not appear, the source's next frame is clean, and
        ``ring_drops3`` counts each dropped frame once), a core reset in
-       mid-traffic with no offer while it lasts. It counts slot hits with
-       data and in flight, write-backs into a slot, reads through the macro
-       and retries, and fails when one of them is zero.
+       mid-traffic with no offer while it lasts, EOP beats held with
+       ``eg_ready`` low while 40 or 300 descriptors of their port pass (one
+       frame in a ring FIFO, corrected or uncorrectable, and runs of frames
+       of 8 and 12 codewords in the head and tail macro with mixed verdicts,
+       once more with ``eg_ready`` high in about one cycle of two). It counts slot
+       hits with data and in flight, write-backs into a slot, reads through
+       the macro and retries, and on port 0 run starts in the macro, waiting
+       words read out of it before and after their verdict, unmarked ones
+       among them and waiting slots settled by a verdict. It fails when one
+       of these is zero, when a late queue is read empty, or when one still
+       holds bits once the rings have drained.
 
 ``udf_top_units_tb`` passed with 20 seeds in Verilator and with several in
 the simulator. From a random start state (``+verilator+rand+reset+2``) seed
@@ -602,6 +642,13 @@ loss closes through the macro. A context unit whose write-backs skip the
 slots, or whose slot lookup ignores the source, makes it fail on seeds 1
 to 3 (scratch copies of ``udf_ctx``), and the bench without hints passed
 both. No write-back came to a slot that was still waiting for its read.
+
+With seed 1 the bench counted on port 0 76 run starts in the macro, 11
+waiting words read out before their verdict and 127 after it (62 of them
+unmarked), and 109 waiting slots settled by a verdict. Scratch copies of
+``udf_stitch`` fail with seed 1 when the late queue gives its newest bit,
+when unmarked waiting words take the queue's bit instead of their run's
+verdict, or when words from the macro never wait in their slot.
 
 The unit bench's traffic does not fill the write-back queue, and its peak
 there was not measured. At block level the queue is watched by the RTL
@@ -650,3 +697,11 @@ slots and the prefetch slots each sit behind a ``udf_icg``, since they are wide 
 few cycles, and this saves their hold muxes. Most of what remains is the
 per-source flag tables (1,024 frame flags and 1,152 stitcher flags with their
 lookups), the 32:1 entry mux of the egress and the queue read muxes.
+
+The ring verdicts hold 256 late-queue bits per port. With the partitions as
+black boxes they take the top from 60,748 to 64,447 cells at synthesis and
+from 16,988 to 17,964 flops, and the layout estimate still meets the clock
+with 1 ps to spare. The late queues with their read muxes take about 4,000
+cells. The rest of the change saves some 300, since the egress no longer
+compares every slot's codeword with the verdict count and the FIFO slots no
+longer hold the codeword.

@@ -789,6 +789,50 @@ module udf_top_units_tb;
     end
   end
 
+  // Paths of the ring verdicts, from the stitchers' own signals: waiting
+  // EOP words written into the macro as the first of their run, waiting
+  // words filled from the macro before and after their verdict (unmarked
+  // ones take their run's verdict), and waiting FIFO slots settled by an
+  // arriving verdict
+  int verdict_run_starts = 0;
+  int verdict_fills_early = 0;
+  int verdict_fills_late = 0;
+  int verdict_fills_unmarked = 0;
+  int verdict_slot_settles = 0;
+
+  task automatic count_verdict_paths(input logic write_mem, input logic write_ring, input logic write_waits,
+                                     input logic [1:0] run_open, input logic [1:0] inflight,
+                                     input logic fill_word_waits, input logic [1:0] fill_run_waits,
+                                     input logic mark, input logic [7:0] slot_waits, input logic verdict_valid);
+    verdict_run_starts += int'(write_mem && write_waits && !run_open[write_ring]);
+    for (int r = 0; r < 2; r++) begin
+      if (inflight[r] && fill_word_waits) begin
+        verdict_fills_early    += int'(fill_run_waits[r]);
+        verdict_fills_late     += int'(!fill_run_waits[r]);
+        verdict_fills_unmarked += int'(!mark);
+      end
+    end
+    verdict_slot_settles += verdict_valid ? $countones(slot_waits) : 0;
+  endtask
+
+  always @(posedge clk_core) begin
+    if (rst_core_n && (dut.u_stitch0.late_pop[0]
+                       && dut.u_stitch0.head_late_count == 7'(dut.u_stitch0.late_popped[0])
+                       || dut.u_stitch0.late_pop[1]
+                       && dut.u_stitch0.tail_late_count == 8'(dut.u_stitch0.late_popped[1]))) begin
+      fail("late verdict queue of port 0 read while empty");
+    end
+  end
+
+  always @(posedge clk_core) begin
+    if (rst_core_n) begin
+      count_verdict_paths(dut.u_stitch0.write_mem, dut.u_stitch0.write_ring, dut.u_stitch0.write_waits,
+                          dut.u_stitch0.run_open, dut.u_stitch0.inflight, dut.u_stitch0.fill_word_waits,
+                          dut.u_stitch0.fill_run_waits, dut.u_stitch0.store_rd[96], dut.u_stitch0.slot_waits,
+                          dut.u_stitch0.verdict_valid);
+    end
+  end
+
   // Bench tasks
 
   task automatic wait_idle(input int limit);
@@ -838,6 +882,62 @@ module udf_top_units_tb;
       b.err = err && b.eop;
       wanted_beats.push_back(b);
     end
+  endtask
+
+  // Held EOP beats: codewords of port 0, each a burst of its own in the head
+  // or tail ring, with one or two frames whose EOP beats reach the ring
+  // before the codeword's descriptor. Each descriptor is followed by passing
+  // descriptors of bursts without frames, with the opposite verdict when
+  // flip is set. eg_ready stays low from before the first beat until all
+  // have passed, or with busy set it is high in about one cycle of two.
+  bit hold_busy = 1'b0;
+
+  task automatic play_held_eops(input string what, input bit tail, input int codewords, input int passing,
+                                input bit [15:0] pattern, input int first_length, input int second_length,
+                                input bit flip, input bit busy);
+    int errors_before;
+    errors_before = errors;
+    if (busy) begin
+      hold_busy = 1'b1;
+      fork
+        while (hold_busy) begin
+          @(posedge clk_core);
+          eg_ready <= ($urandom_range(1) == 0);
+        end
+      join_none
+    end else begin
+      eg_ready <= 1'b0;
+    end
+    for (int k = 0; k < codewords; k++) begin
+      cw_index[0] = int'(tail);
+      cw_left[0]  = 400;
+      cw_uncorr   = pattern[k];
+      send_fragment(0, 96 + 2 * k, first_length, 1'b1, 1'b0);
+      if (second_length > 0) begin
+        send_fragment(0, 97 + 2 * k, second_length, 1'b1, 1'b0);
+      end
+      idle(0, 3);
+      send_desc(0, pattern[k], 1'b0);
+      for (int j = 0; j < passing; j++) begin
+        idle(0, 3);
+        send_desc(0, flip && !pattern[k], 1'b0);
+      end
+    end
+    cw_uncorr = 1'b0;
+    while (events[0].size() != 0) begin
+      @(posedge clk_core);
+    end
+    repeat (20) @(posedge clk_core);
+    hold_busy = 1'b0;
+    repeat (2) @(posedge clk_core);
+    eg_ready <= 1'b1;
+    wait_idle(5000);
+    check_drained(what);
+    if (dut.u_stitch0.head_late_count != 7'd0 || dut.u_stitch0.tail_late_count != 8'd0) begin
+      fail($sformatf("%s: late verdict queues of port 0 hold %0d and %0d after the rings drained", what,
+                     dut.u_stitch0.head_late_count, dut.u_stitch0.tail_late_count));
+    end
+    $display("%s: %0d errors", what, errors - errors_before);
   endtask
 
   task automatic check_traced(input string what);
@@ -1238,6 +1338,20 @@ module udf_top_units_tb;
     wait_idle(2000);
     check_drained("empty last beats");
 
+    // Held EOPs: a frame's EOP beat waits in the ring with eg_ready low
+    // while 40 or 300 descriptors of its port pass, and takes the verdict of
+    // its own codeword however many have passed. The first three hold the
+    // EOP in a ring FIFO, the others hold runs of EOPs of several codewords
+    // in the head or tail ring's memory.
+    play_held_eops("held EOP, 40 descriptors", 1'b0, 1, 40, 16'h0000, 39, 0, 1'b0, 1'b0);
+    play_held_eops("held EOP, 300 descriptors", 1'b0, 1, 300, 16'h0000, 39, 0, 1'b0, 1'b0);
+    play_held_eops("held EOP of an uncorrectable codeword, 40 descriptors", 1'b0, 1, 40, 16'h0001, 39, 0,
+                   1'b0, 1'b0);
+    play_held_eops("held EOPs of 8 codewords in the head ring", 1'b0, 8, 30, 16'h0096, 20, 11, 1'b1, 1'b0);
+    play_held_eops("held EOPs of 12 codewords in the tail ring", 1'b1, 12, 25, 16'h0A5C, 20, 11, 1'b1, 1'b0);
+    play_held_eops("EOPs of 12 codewords in the tail ring, eg_ready high in about one cycle of two",
+                   1'b1, 12, 25, 16'h0A5C, 20, 11, 1'b1, 1'b1);
+
     // Random traffic on all four ports, with losses and back-pressure
     fork
       begin
@@ -1462,6 +1576,12 @@ module udf_top_units_tb;
              hints_given, hints_replaced, bursts_hinted, bursts_overlapping, bursts_unhinted, pair_bursts, stale_losses);
     if (ctx_hit_data == 0 || ctx_hit_flight == 0 || ctx_wb_slot == 0 || ctx_macro == 0 || ctx_retry == 0) begin
       fail("a path of the context unit never ran");
+    end
+    $display("ring verdicts of port 0: run starts in the macro %0d, waiting words filled before the verdict %0d and after it %0d (%0d unmarked), waiting slots settled %0d",
+             verdict_run_starts, verdict_fills_early, verdict_fills_late, verdict_fills_unmarked, verdict_slot_settles);
+    if (verdict_run_starts == 0 || verdict_fills_early == 0 || verdict_fills_late == 0 || verdict_fills_unmarked == 0
+        || verdict_slot_settles == 0) begin
+      fail("a path of the ring verdicts never ran");
     end
     $display("frames %0d descriptors %0d beats %0d errors %0d", frames_checked, descs_checked, beats_out, errors);
     if (errors == 0 && frames_checked > 100) begin
