@@ -216,3 +216,74 @@ adds pins to the partition, which the plan did not have.
        stage is added, so the latency table is unchanged.
      - Runs ``layouts`` and ``gaps`` with the layouts case; the top's and
        the parser's unit benches (hints missing, replaced and overwritten).
+
+Cases found at the pins
+-----------------------
+
+Five more faults were found by cases worked at the pins of ``udf_top`` after
+the first release. The first four are fixed, each with a case that fails on
+the earlier RTL. The fifth is a limit of the plan and stays open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 30
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 20
+     - A fragment that continues an SDU left open a few beats earlier in its
+       own burst (records (a, a) or (a, b, a), or an XGEM frame with LF 0
+       right ahead of the next one) read its context before the earlier
+       fragment's write-back reached the context unit, and was merged with
+       a stale residue with ``eg_err`` 0. Nothing in the grant rules kept an
+       allocation to one region of a burst.
+     - high
+     - S1 to S3 of the stitcher take a matching write-back of their own
+       port over the read's word, and S4 takes its own residue when the
+       beat ahead wrote back the same source. The rule that an allocation
+       appears once in a burst is gone.
+     - Run ``frames`` (records (a, a) and (a, b, a), fragments 0 to 6 idle
+       frames apart); the top's unit bench.
+   * - 21
+     - A 10G-EPON frame whose terminate without data opens the next
+       codeword came out one byte long with ``eg_err``, because its last
+       full beat had left without EOP.
+     - high
+     - A full beat that is not followed by its fragment's next beat in the
+       next cycle waits as the residue until that beat comes, and becomes
+       the EOP when that beat is an empty end. Streaming beats do not wait.
+       One first-codeword layout then misses the latency bound (case 24).
+     - Run ``frames`` (0x87 terminates in blocks 27 and 54); the top's unit
+       bench.
+   * - 22
+     - A frame whose EOP beat waited in its ring while more than 32
+       descriptors of its port passed read its verdict as uncorrectable.
+     - medium
+     - An EOP beat takes its codeword's verdict at the ring write. One that
+       is written before its verdict waits, and the next verdict of its port
+       settles it, in a flop of its FIFO slot or in a late-verdict queue
+       with a bit for each macro entry of its ring.
+     - Run ``backpressure`` (``eg_ready`` low while 42 and 302 descriptors
+       pass, corrected and uncorrectable); the top's unit bench.
+   * - 23
+     - ``gnt_ready`` was cleared by the same synchronized reset as the skid
+       register, one edge after that reset reached the logic, so a record
+       was taken at the edge that cleared the register.
+     - medium
+     - The reset synchronizer has one more stage. ``gnt_ready`` falls from
+       the synchronizer's output one edge before the logic takes its reset.
+     - Run ``resets`` (records held on the bus across core resets that fall
+       between edges); the grant unit bench.
+   * - 24
+     - The first beat of a burst whose first payload lies past the
+       codeword's 64th byte (idle XGEM frames, a first allocation of only a
+       DBRu), or whose first codeword waits behind the head beats of its
+       port's burst before under load, leaves later than 96 cycles.
+     - high
+     - None. Readout gives one beat a cycle from a buffer with one read
+       port, and the head ring is one FIFO per port. The latency target
+       stays open.
+     - Run ``latency`` (``make latency-check``), outside the sign-off list.

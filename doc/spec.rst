@@ -188,21 +188,32 @@ at most three.
      - 8
      - 95
 
-The longest header layout is the 4-byte burst header, the 48-byte PLOAMu, a
-4-byte DBRu and the 8-byte XGEM header. Every other layout, and every
-10G-EPON burst, delivers its first payload earlier. No stage may be added
-to this path, and each unit's section lists its cycles register by register.
+The table's header layout is the 4-byte burst header, the 48-byte PLOAMu, a
+4-byte DBRu and the 8-byte XGEM header, so the first payload byte lies within
+the codeword's first 64 bytes. No stage may be added to this path, and each
+unit's section lists its cycles register by register.
 
-One layout of the first codeword is an exception. When its first full
-egress beat is its last payload beat, fills its frame's bytes to a multiple
-of 8, and belongs to a frame that goes on into the second codeword, the top
-holds that beat until the frame's next beat arrives, because only an EOP
-beat may carry fewer than 8 bytes (*Top units*, section Fragment path).
-The first egress beat then leaves with the second codeword's first beat of
-that frame, later than the bound. In 10G-EPON this is a first frame that
-starts in the block before the codeword's last one, with no frame ending
-earlier in the codeword. In XGS-PON every earlier fragment of the codeword
-must leave its SDU open with fewer than 8 bytes.
+The bound is not met in three kinds of case, so the latency target is open
+(*Dacnis-UDF verification plan*, section Open faults):
+
+- Readout gives one 8-byte beat a cycle, so every further 8 bytes ahead of
+  the first payload add a cycle, whatever puts them there (idle XGEM frames,
+  a first region cut short by a HEC failure, a first allocation of only a
+  DBRu). A first payload at byte 104 leaves at cycle 97 with the port alone.
+  A bound for every layout needs a readout of more than one beat a cycle,
+  which the codeword buffer's single read port does not give.
+- A port's head ring is one FIFO. Under load a first codeword's beats wait
+  behind the head beats of the port's burst before, which leave at a quarter
+  of the egress while the round-robin serves four busy ports.
+- When the first codeword's first full egress beat is its last payload beat,
+  fills its frame's bytes to a multiple of 8, and belongs to a frame that goes
+  on into the second codeword, the top holds that beat until the frame's next
+  beat arrives, because only an EOP beat may carry fewer than 8 bytes (*Top
+  units*, section Fragment path). The beat then leaves with the second
+  codeword's first beat of that frame. In 10G-EPON this is a first frame that
+  starts in the block before the codeword's last one, with no frame ending
+  earlier in the codeword. In XGS-PON every earlier fragment of the codeword
+  must leave its SDU open with fewer than 8 bytes.
 
 A codeword that is not the first of its burst may wait for the solver (see
 the decoder's section), so only first codewords have a fixed latency. A

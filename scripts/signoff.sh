@@ -34,6 +34,7 @@ step signoff-top-b signoff run signoff/udf_top_b.toml -j "$cores" "${extra[@]}"
 step flat-timing make flat-timing
 step flat-timing-b make flat-timing-b
 step reset make reset-check
+step latency make latency-check
 step scan-flush make scan-flush
 step scan-flush-top make scan-flush-top
 step floorplan make check-floorplan
