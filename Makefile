@@ -203,22 +203,23 @@ $(TOP)/gds/udf_top.gds: $(TOP)/hold/hold.odb $(PORT)/gds/udf_port.gds flow/scrip
 top-route: $(TOP)/hold/hold.odb
 top-gds: $(TOP)/gds/udf_top.gds
 
-# Flat timing of both routed levels, each mode in a session of its own with
-# half the threads. The sign-off run times the top through the partition's
-# views, so this is where paths that cross into a partition are judged on
-# both netlists.
+# Flat timing of both routed levels, each mode and corner in a session of
+# its own with a quarter of the threads. The sign-off run times the top
+# through the partition's views, so this is where paths that cross into a
+# partition are judged on both netlists.
 STA ?= sta
 FLAT := $(BUILD)/flat_timing
 FLAT_INPUTS ?= TOP_NETLIST=$(TOP)/hold/hold.v TOP_SPEF=$(TOP)/hold/hold.spef \
   PARTITION_NETLIST=$(PORT)/hold/hold.v PARTITION_SPEF=$(PORT)/hold/hold.spef
 flat-timing:
 	rm -rf $(FLAT) && mkdir -p $(FLAT)
-	jobs=""; for mode in func shift; do \
-	  env MODE=$$mode STAGE_DIR=$(FLAT) $(FLAT_INPUTS) $(STA) -no_init -no_splash -threads $$(( ($(THREADS) + 1) / 2 )) -exit \
-	    flow/scripts/flat_timing.tcl > $(FLAT)/$$mode.log 2>&1 & jobs="$$jobs $$!"; \
-	done; \
+	jobs=""; for mode in func shift; do for corner in slow fast; do \
+	  env MODE=$$mode CORNER=$$corner STAGE_DIR=$(FLAT) $(FLAT_INPUTS) $(STA) -no_init -no_splash \
+	    -threads $$(( ($(THREADS) + 3) / 4 )) -exit flow/scripts/flat_timing.tcl > $(FLAT)/$${mode}_$$corner.log 2>&1 & \
+	  jobs="$$jobs $$!"; \
+	done; done; \
 	failed=0; for job in $$jobs; do wait $$job || failed=1; done; \
-	if [ $$failed = 1 ]; then tail -n 5 $(FLAT)/func.log $(FLAT)/shift.log; exit 1; fi
+	if [ $$failed = 1 ]; then tail -n 5 $(FLAT)/*.log; exit 1; fi
 	python3 flow/scripts/check_flat_timing.py $(FLAT) > $(FLAT)/summary.txt; status=$$?; cat $(FLAT)/summary.txt; exit $$status
 
 # Worst paths of each routed level and of both flat, for the route and

@@ -90,7 +90,7 @@ or rebuilding an identical netlist does not ripple down the flow.
    * - ``make top-route``, ``top-gds``
      - the top through routing, or to its GDS
    * - ``make flat-timing``
-     - both routed levels timed flat, into ``build/flat_timing``
+     - both routed levels timed flat, one mode and corner a session, into ``build/flat_timing``
    * - ``make equiv``
      - equivalence of the placed partition
    * - ``make check-floorplan``
@@ -710,8 +710,8 @@ inside the partitions and across their edges are judged together only by
 partition's views, then the top's SPEF and the partition's SPEF once for
 each copy (``read_spef -path u_port<p>``). The top's SDC of each mode is
 read with the built trees, and the partition's memories get the doubled
-derate of its own SDC. Each mode runs in a session of its own, and setup
-and hold are reported at both corners.
+derate of its own SDC. Each mode and corner runs in a session of its own,
+as in the sign-off run, and setup and hold are reported at both corners.
 
 The target fails on negative setup or hold slack, on a missing input, and
 on a report without a slack line. It leaves the reports and

@@ -1,6 +1,8 @@
-# Flat timing of the routed top with its four partitions, one mode a session
+# Flat timing of the routed top with its four partitions, one mode and one
+# corner a session
 
 set mode $::env(MODE)
+set corner $::env(CORNER)
 set stage_dir $::env(STAGE_DIR)
 source flow/settings/kit.tcl
 foreach name {TOP_NETLIST TOP_SPEF PARTITION_NETLIST PARTITION_SPEF} {
@@ -10,16 +12,17 @@ foreach name {TOP_NETLIST TOP_SPEF PARTITION_NETLIST PARTITION_SPEF} {
   }
 }
 
-# Cells and every memory of both levels, no partition view
+# Cells and every memory of both levels at this corner alone, no partition
+# view. The kit's fast library has arcs on XOR2, XNOR2 and HA cells that the
+# slow one lacks, and a session that reads both times the fast corner on the
+# slow library's arcs.
 set memory_libs {}
 foreach name {fakeram_256x128 fakeram_256x64 fakeregfile_128x64 fakeram7_128x64} {
   lappend memory_libs $lib_dir/$name.lib
 }
-define_corners slow fast
-foreach corner {slow fast} {
-  foreach lib [concat [dict get $corner_libs $corner] $memory_libs] {
-    read_liberty -corner $corner $lib
-  }
+define_corners $corner
+foreach lib [concat [dict get $corner_libs $corner] $memory_libs] {
+  read_liberty -corner $corner $lib
 }
 
 # Both netlists; the partition's module takes the place of its view
@@ -42,15 +45,14 @@ for {set port 0} {$port < 4} {incr port} {
   read_spef -path u_port$port $::env(PARTITION_SPEF)
 }
 
-# Setup and hold at both corners
-foreach {check corner} {max slow min fast max fast min slow} {
+# Setup and hold
+foreach check {max min} {
   report_checks -path_delay $check -corner $corner -format full_clock_expanded \
     > $stage_dir/${mode}_${check}_$corner.rpt
 }
-report_clock_skew -setup -corner slow > $stage_dir/${mode}_skew.rpt
-report_clock_skew -hold -corner fast >> $stage_dir/${mode}_skew.rpt
+set skew_check [expr {$corner eq "slow" ? "-setup" : "-hold"}]
+report_clock_skew $skew_check -corner $corner > $stage_dir/${mode}_skew_$corner.rpt
 
 # Insertion delay over the registers of both levels
-report_clock_latency -scenes slow > $stage_dir/${mode}_latency_slow.rpt
-report_clock_latency -scenes fast > $stage_dir/${mode}_latency_fast.rpt
-puts "flat: $mode done"
+report_clock_latency -scenes $corner > $stage_dir/${mode}_latency_$corner.rpt
+puts "flat: $mode at $corner done"
