@@ -90,15 +90,33 @@ $(PORT)/route/route.odb: $(PORT)/route.hash
 	$(call layout,flow/scripts/route.tcl,udf_port,$(PORT)/route,REPAIRED_ODB=$(PORT)/repair/repair.odb SDC=flow/constraints/udf_port.func.sdc)
 	cat $(PORT)/route/reports/summary.rpt
 
+# Timing ECO round, or stepping A's hold repair, one corner a session: hold
+# of the start, setup repair, hold repair, setup again where hold repair
+# took some, and hold after the round with its record. Each session hands
+# its layout and extracted wires on to the next.
+# $(call timing_eco,level,folder,start without extension,variables)
+ECO_SCRIPTS := flow/scripts/eco_session.tcl flow/scripts/eco_timing.tcl flow/scripts/eco_report.tcl
+define timing_eco
+	rm -rf $(2)/steps
+	$(call layout,flow/scripts/eco_report.tcl,$(1),$(2),STEP=before CORNER=fast START_ODB=$(3).odb IN_ODB=$(3).odb \
+	  IN_SPEF=$(3).spef $(4),before.log)
+	$(call layout,flow/scripts/eco_timing.tcl,$(1),$(2),STEP=setup CORNER=slow IN_ODB=$(3).odb IN_SPEF=$(3).spef $(4),setup.log)
+	$(call layout,flow/scripts/eco_timing.tcl,$(1),$(2),STEP=hold CORNER=fast IN_ODB=$(2)/steps/setup.odb \
+	  IN_SPEF=$(2)/steps/setup.spef $(4),hold.log)
+	$(call layout,flow/scripts/eco_timing.tcl,$(1),$(2),STEP=guard CORNER=slow IN_ODB=$(2)/steps/hold.odb \
+	  IN_SPEF=$(2)/steps/hold.spef $(4),guard.log)
+	$(call layout,flow/scripts/eco_report.tcl,$(1),$(2),STEP=after CORNER=fast START_ODB=$(3).odb \
+	  IN_ODB=$(2)/$(notdir $(2)).odb IN_SPEF=$(2)/$(notdir $(2)).spef $(4),after.log)
+endef
+
 # Hold repair on the routed partition, with its extracted wires, and setup
 # brought back to the level's margin where the route lost it. Stepping A's
 # layouts and views and stepping B's rounds start from it.
 $(PORT)/hold.hash: $(PORT)/route/route.odb
 $(PORT)/hold.hash: STAMP_INPUTS = $(PORT)/route/route.odb $(PORT)/route/route.spef flow/constraints/udf_port.func.sdc \
-  $(FLOW_COMMON) flow/scripts/eco_timing.tcl flow/scripts/check_design.tcl flow/settings/udf_port.tcl
+  flow/settings/kit.tcl $(ECO_SCRIPTS) flow/scripts/check_design.tcl flow/settings/udf_port.tcl
 $(PORT)/hold/hold.odb: $(PORT)/hold.hash
-	$(call layout,flow/scripts/eco_timing.tcl,udf_port,$(PORT)/hold,START_ODB=$(PORT)/route/route.odb \
-	  START_SPEF=$(PORT)/route/route.spef SDC=flow/constraints/udf_port.func.sdc)
+	$(call timing_eco,udf_port,$(PORT)/hold,$(PORT)/route/route,SDC=flow/constraints/udf_port.func.sdc)
 	cat $(PORT)/hold/record.txt
 
 # The kit's memories have no drawn layout, so they stay as their abstracts.
@@ -181,11 +199,10 @@ $(TOP)/route/route.odb: $(TOP)/route.hash
 	cat $(TOP)/route/reports/summary.rpt
 
 $(TOP)/hold.hash: $(TOP)/route/route.odb
-$(TOP)/hold.hash: STAMP_INPUTS = $(TOP)/route/route.odb $(TOP)/route/route.spef $(TOP_SDC) $(FLOW_COMMON) \
-  flow/scripts/eco_timing.tcl flow/scripts/check_design.tcl flow/settings/udf_top.tcl $(PORT_VIEWS)
+$(TOP)/hold.hash: STAMP_INPUTS = $(TOP)/route/route.odb $(TOP)/route/route.spef $(TOP_SDC) flow/settings/kit.tcl \
+  $(ECO_SCRIPTS) flow/scripts/check_design.tcl flow/settings/udf_top.tcl $(PORT_VIEWS)
 $(TOP)/hold/hold.odb: $(TOP)/hold.hash
-	$(call layout,flow/scripts/eco_timing.tcl,udf_top,$(TOP)/hold,$(TOP_VARIABLES) START_ODB=$(TOP)/route/route.odb \
-	  START_SPEF=$(TOP)/route/route.spef SDC=$(TOP_SDC))
+	$(call timing_eco,udf_top,$(TOP)/hold,$(TOP)/route/route,$(TOP_VARIABLES) SDC=$(TOP_SDC))
 	cat $(TOP)/hold/record.txt
 
 # The top's layout takes the partition's GDS for its four copies. Its
@@ -344,11 +361,10 @@ ci-flow: early-top early-port equiv scan-flush check-floorplan
 ECO_SDC := flow/constraints/udf_port_b.func.sdc
 $(PORT)/eco.hash: $(PORT)/hold/hold.odb
 $(PORT)/eco.hash: STAMP_INPUTS = $(PORT)/hold/hold.odb $(PORT)/hold/hold.spef $(ECO_SDC) \
-  flow/constraints/udf_port.func.sdc $(FLOW_COMMON) flow/scripts/eco_timing.tcl flow/scripts/check_design.tcl \
+  flow/constraints/udf_port.func.sdc flow/settings/kit.tcl $(ECO_SCRIPTS) flow/scripts/check_design.tcl \
   flow/settings/udf_port.tcl
 $(PORT)/eco/eco.odb: $(PORT)/eco.hash
-	$(call layout,flow/scripts/eco_timing.tcl,udf_port,$(PORT)/eco,START_ODB=$(PORT)/hold/hold.odb \
-	  START_SPEF=$(PORT)/hold/hold.spef SDC=$(ECO_SDC))
+	$(call timing_eco,udf_port,$(PORT)/eco,$(PORT)/hold/hold,SDC=$(ECO_SDC))
 	cat $(PORT)/eco/record.txt
 $(PORT)/eco/udf_port.gds: $(PORT)/eco/eco.odb flow/scripts/merge_gds.py
 	klayout -zz -r flow/scripts/merge_gds.py -rd tech=$(KIT)/KLayout/asap7.lyt -rd lefs="$(PORT_LEFS)" \
@@ -377,11 +393,10 @@ $(PORT_B_VIEWS)/udf_port.lef: $(PORT)/eco_abstract.hash
 TOP_ECO_SDC := flow/constraints/udf_top_b.func.sdc
 $(TOP)/eco.hash: $(TOP)/hold/hold.odb $(PORT_B_VIEWS)/udf_port.lef
 $(TOP)/eco.hash: STAMP_INPUTS = $(TOP)/hold/hold.odb $(TOP)/hold/hold.spef $(TOP_ECO_SDC) \
-  flow/constraints/udf_top.func.sdc $(FLOW_COMMON) flow/scripts/eco_timing.tcl flow/scripts/check_design.tcl \
+  flow/constraints/udf_top.func.sdc flow/settings/kit.tcl $(ECO_SCRIPTS) flow/scripts/check_design.tcl \
   flow/settings/udf_top.tcl $(PORT_B_VIEWS)/udf_port_slow.lib $(PORT_B_VIEWS)/udf_port_fast.lib
 $(TOP)/eco/eco.odb: $(TOP)/eco.hash
-	$(call layout,flow/scripts/eco_timing.tcl,udf_top,$(TOP)/eco,PARTITION_VIEWS=$(PORT_B_VIEWS) \
-	  START_ODB=$(TOP)/hold/hold.odb START_SPEF=$(TOP)/hold/hold.spef SDC=$(TOP_ECO_SDC))
+	$(call timing_eco,udf_top,$(TOP)/eco,$(TOP)/hold/hold,PARTITION_VIEWS=$(PORT_B_VIEWS) SDC=$(TOP_ECO_SDC))
 	cat $(TOP)/eco/record.txt
 TOP_B_LEFS := $(filter-out $(PORT)/abstract/udf_port.lef,$(TOP_LEFS)) $(PORT_B_VIEWS)/udf_port.lef
 $(TOP)/eco/udf_top.gds: $(TOP)/eco/eco.odb $(PORT)/eco/udf_port.gds flow/scripts/merge_gds.py

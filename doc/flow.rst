@@ -49,7 +49,8 @@ Stages
      - global route, repair, detailed route, fill
      - ``udf_port/route/route.odb``, ``.def``, ``.spef``, ``reports/``
    * - hold repair (partition)
-     - test-pin slew, setup to 55 ps and hold to 10 ps on the extracted wires, changed nets routed again
+     - one corner a session on the extracted wires: test-pin slew and setup to 35 ps at the slow corner, hold
+       to 10 ps at the fast corner, setup again where hold repair took some, changed nets routed again
      - ``udf_port/hold/hold.odb``, ``.def``, ``.v``, ``.spef``, ``record.txt``, ``reports/``
    * - layout (partition)
      - the DEF of the hold repair with the kit's cell layouts
@@ -67,7 +68,7 @@ Stages
      - detailed route, fill, extraction
      - ``udf_top/route/route.odb``, ``.def``, ``.v``, ``.spef``, ``reports/``
    * - hold repair (top)
-     - as in the partition, through the partition's views
+     - as in the partition, setup to 55 ps, through the partition's views
      - ``udf_top/hold/hold.odb``, ``.def``, ``.v``, ``.spef``, ``record.txt``, ``reports/``
    * - layout (top)
      - the DEF of the hold repair with the cell layouts and the partition's GDS
@@ -590,6 +591,16 @@ hold at both corners. Hold is repaired to 10 ps rather than 0, because a
 partition's hold can read a few ps worse in flat timing at the top than
 alone.
 
+The stages up to routing read both corners in one session. The kit's fast
+library gives XOR2, XNOR2 and HA cells arcs that the slow library lacks, and
+such a session drops them, so it times the fast corner on the slow
+library's arcs. The port delays also count from one register pin chosen for
+both corners, which can lie a few ps off each corner's own mean arrival.
+These stages repair on estimated wires anyway. The hold repair after
+routing times every end again on the extracted wires, one corner a session,
+and brings setup and hold back to the level's margins, so the earlier
+stages keep one session and their figures count as estimates.
+
 Routing runs on M2 to M6, clocks on M4 and above, with a tenth of every
 layer's tracks held back in global routing for the detailed router. After
 global routing the design is repaired once more on the routed wire lengths
@@ -600,18 +611,49 @@ router keeps vias up to M4 inside their pins. Without that, three to five
 such shorts were left at the codeword buffer in each of four trial routes
 of this layout.
 
-The routed database then gets its hold repair, with the ECO round script
+The routed database then gets its hold repair, with the ECO round scripts
 of stepping B (``flow/scripts/eco_timing.tcl``) and stepping A's
-constraints. It reads the extracted wires at both corners, so it sees the
-hold that routing left, which the repairs before it could only estimate.
+constraints. It times the extracted wires, so it sees the hold that routing
+left, which the repairs before it could only estimate. Each session reads
+one corner's libraries, and hands its database and extracted wires on to
+the next.
+
+.. list-table::
+   :header-rows: 1
+
+   * - session
+     - corner
+     - what it does
+   * - before
+     - fast
+     - hold of the start, and the state of every start cell
+   * - setup
+     - slow
+     - test-pin slew, then setup up to the level's margin
+   * - hold
+     - fast
+     - hold to 10 ps at the ends that miss it
+   * - guard
+     - slow
+     - setup back to what the setup session reached where hold buffers took
+       some, by sizing the start's cells, and the results
+   * - after
+     - fast
+     - hold of the results, the record and the verdict
+
 Case analysis keeps repair off the test pins' nets, whose slew sign-off
 still judges, so their constants are lifted for a slew repair with a 10%
-margin. Setup is then brought back to the level's margin (35 ps in the partition, 55 ps at the top) where it is lower, and hold
-is repaired to 10 ps at the ends that miss it. Every start cell keeps its
-place, new cells are legalized around them, and the changed nets are
-routed again. The stage records what it touched by kind and as a share of
-the level (``record.txt``). Stepping B's rounds start from this database. Fill takes the decap cells first and then the fillers, in
-both thresholds. The layout (``udf_port.gds``) is the routed DEF streamed
+margin. The setup margin is 35 ps in the partition and 55 ps at the top.
+The hold session cannot see setup, and a hold buffer on a long path costs
+its setup, so the guard session holds the cells that the round added and
+sizes the others. Every start cell keeps its place, new cells are legalized
+around the cells that the session started with, and the nets that the
+session changed are routed again and extracted. The stage records what it
+touched against the start, by kind and as a share of the level
+(``record.txt``), and fails on negative setup at the slow corner or
+negative hold at the fast corner. Stepping B's rounds start from this
+database. Fill takes the decap cells first and then the fillers, in both
+thresholds. The layout (``udf_port.gds``) is the routed DEF streamed
 out by KLayout with the kit's cell layouts merged in. The kit's memories
 have no drawn layout, so they stay as their LEF abstracts, and the merge
 fails on any other cell without a layout.
