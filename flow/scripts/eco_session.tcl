@@ -184,7 +184,7 @@ proc keep_places {block start} {
     }
     if {$inside && ![overlaps [dict get $taken $y] $x $right $name]} {
       dict lappend taken $y [list $x $right $name]
-    } else {
+    } elseif {[[$inst getMaster] getName] ne $master} {
       $inst swapMaster [$db findMaster $master]
       lappend reverted $inst
     }
