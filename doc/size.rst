@@ -29,7 +29,7 @@ memories and partition boxes, unless a table says otherwise.
      - 28,000
      - 39,600
      - 40,688
-     - 58,185
+     - 62,273
      - 56,000
      - 84,000
    * - design (four partitions and the top)
@@ -37,13 +37,13 @@ memories and partition boxes, unless a table says otherwise.
      - 220,000
      - 259,676
      - 234,096
-     - 256,821
+     - 260,909
      - 248,000
      -
 
 The plan of record comes from the netlists ``build/udf_port/synth/synth.v``
-and ``build/udf_top/synth/synth.v`` of commit ``8a03d8a``, built by
-``make``. Their reports count 49,661 and 58,195 cells with
+and ``build/udf_top/synth/synth.v`` of commit ``166ca36``, built by
+``make``. Their reports count 49,661 and 62,283 cells with
 the partition's two memories and the top's six memories and four
 partitions. The RTL freeze column gives the netlists that the runs
 ``port_second_signoff`` and ``top_second_signoff`` checked. The first
@@ -68,40 +68,41 @@ boxes too (runs ``port_first_placement`` and ``top_first_placement``).
      - 9,007
      - 847
    * - ``udf_top``
-     - 58,185
-     - 129
+     - 62,273
+     - 196
      - 1
-     - 58,055
-     - 16,988
-     - 615
+     - 62,076
+     - 18,226
+     - 803
 
-Synthesis adds all of the partition's clock gates. Of the top's 615, 96 are
+Synthesis adds all of the partition's clock gates. Of the top's 803, 96 are
 placed by its RTL through ``udf_icg`` (one for each ring slot, descriptor
 queue entry, write-back queue entry and prefetch slot), and synthesis adds
-the other 519.
+the other 707.
 
 The size check allows 1.5 times the planned size of the limits. It leaves
-buffers and ties out, so it counts 49,572 cells in the partition and 58,055
+buffers and ties out, so it counts 49,572 cells in the partition and 62,076
 in the top. Leaving out every ``BUF`` and ``TIE`` cell gives exactly the
 partition's count in its sign-off runs. The check reads the synthesized
 netlist, so buffers that the layout or an ECO round adds never count.
 
 The partition has 22,428 cells left under its bar of 72,000 and the top
-25,945 under its bar of 84,000. The top is 2,055 cells over its planned
-size, from the stitchers' lost-event queues of 32 entries, which came after
-the plan was corrected.
+21,924 under its bar of 84,000. The top is 6,076 cells over its planned
+size, from the storage that the stitchers gained after the plan was
+corrected (the lost-event queues of 32 entries, the write-back bypass, the
+held beat and the ring verdicts at the write).
 
-The whole design counts 256,821 cells, 2.3 times the trial estimate of
+The whole design counts 260,909 cells, 2.4 times the trial estimate of
 about 110,000. Most of it is in the partitions. Each decoder's solver
 works on 33 general GF(2^8) multipliers, so that every first codeword's
 latency is fixed (*Dacnis-UDF specification*, section Data path), and the partition's first synthesis already came to 55,019 cells.
-The top grew by 17,497 cells after the RTL freeze with the storage of the
+The top grew by 21,585 cells after the RTL freeze with the storage of the
 late fixes, as the section Size after the late fixes shows.
 
 Flops of the top
 ~~~~~~~~~~~~~~~~
 
-Of the top's 58,185 cells, 16,988 are flops. Synthesis names each flop
+Of the top's 62,273 cells, 18,226 are flops. Synthesis names each flop
 after its RTL register (``u_stitch0.spill[86]``, for example), so we
 counted the flat netlist ``build/udf_top/synth/synth.v`` by unit and
 register. Each of its flops is in exactly one row of the second table.
@@ -114,7 +115,7 @@ register. Each of its flops is in exactly one row of the second table.
      - flops
    * - ``udf_stitch``
      - ``u_stitch0`` to ``u_stitch3``
-     - 9,640 (2,410 each)
+     - 10,876 (2,719 each)
    * - ``udf_bdesc``
      - ``u_bdesc``
      - 2,812
@@ -138,10 +139,10 @@ register. Each of its flops is in exactly one row of the second table.
      - 32
    * - ``udf_rst_sync``
      - ``u_core_rst``, ``u_cfg_rst``
-     - 4
+     - 6
    * - all
      -
-     - 16,988
+     - 18,226
 
 The second table gives each group of registers and the reason it is held in
 flops rather than in a memory. The stitcher rows add up all four ports.
@@ -154,18 +155,31 @@ flops rather than in a memory. The stitcher rows add up all four ports.
      - flops
      - why flops
    * - ``udf_stitch``
-     - ring FIFOs (``fifo``), four 96-bit head slots and four 86-bit tail
+     - ring FIFOs (``fifo``), four 87-bit head slots and four 77-bit tail
        slots per port
-     - 2,912
-     - The egress checks the barrier and verdict of all 32 slots in one cycle
+     - 2,624
+     - The egress checks the barrier and EOP of all 32 slots in one cycle
        and its 32:1 mux reads one of them in the next. The slots exist to
        hide the store macro's read cycle, since the pick at P + 5 leaves no
        cycle for it.
    * - ``udf_stitch``
-     - S1 to S4 (``s1_*`` to ``s4_*``, ``s3_context``, ``s4_context``)
-     - 1,948
+     - slot verdict flags (``slot_waits``, ``slot_bad``), two per FIFO slot
+     - 64
+     - Reset clears them, and every waiting slot of a port takes its verdict
+       in the cycle it arrives.
+   * - ``udf_stitch``
+     - S1 to S4 (``s1_*`` to ``s4_*`` outside the bypass, ``s3_context``,
+       ``s4_context``)
+     - 1,952
      - Pipeline stages P + 1 to P + 4 of the fragment path, rewritten in
        every cycle.
+   * - ``udf_stitch``
+     - write-back bypass (``s2_fresh_word``, ``s2_fresh``, ``s3_fresh``,
+       ``s4_follow``)
+     - 252
+     - Each stage takes a write-back of its source in its own cycle, since
+       the context read in S1 misses those of the beats in S2 to S4 and of
+       the beat just past S4.
    * - ``udf_stitch``
      - spill queue (``spill``), three 97-bit entries per port, and its count
      - 1,172
@@ -178,8 +192,9 @@ flops rather than in a memory. The stitcher rows add up all four ports.
        and written for up to five (the beat's and four pending verdicts),
        and ``in_tail`` is cleared whole.
    * - ``udf_stitch``
-     - residue, write-back word and their flags
-     - 564
+     - residue or held full beat, write-back word and their flags
+       (``held`` among them)
+     - 568
      - Single words, read and written in every cycle.
    * - ``udf_stitch``
      - ring pointers and counts, fragment state
@@ -195,6 +210,18 @@ flops rather than in a memory. The stitcher rows add up all four ports.
      - pending verdicts (four entries per port)
      - 256
      - Every entry is compared with the port's verdict count in every cycle.
+   * - ``udf_stitch``
+     - late-verdict queues (``late_head``, ``late_tail``), one bit per macro
+       entry of the head and tail ring (64 and 192 per port), and their
+       counts
+     - 1,088
+     - 256 bits per port, against 1,280 in the kit's smallest memory, and a
+       verdict shifts in while a word leaving the macro reads the oldest.
+   * - ``udf_stitch``
+     - waiting-run state of each ring (``run_*``, ``fill_open``)
+     - 112
+     - Control state. ``run_addr`` is compared with the macro's read address
+       in every cycle.
    * - ``udf_bdesc``
      - descriptor queues, eight 70-bit entries per port
      - 2,240
@@ -245,7 +272,8 @@ flops rather than in a memory. The stitcher rows add up all four ports.
    * - ``udf_egress``
      - verdict history and counts, 32 and 8 bits per port
      - 160
-     - Reset clears them, and all 32 bits of a port are read in one cycle.
+     - Reset clears them, and a stitcher reads up to six bits of its port's
+       history in one cycle.
    * - ``udf_egress``
      - pick
      - 10
@@ -278,10 +306,12 @@ flops rather than in a memory. The stitcher rows add up all four ports.
      - 32
      - A counter.
    * - ``udf_rst_sync``, ``udf_sync``
-     - two reset synchronizers, and three for the register-port handshake
-       (``xreq``, ``xack``, ``core_up``)
-     - 10
-     - Synchronizer stages.
+     - two reset synchronizers with their third stage (``rst_delay_n``), and
+       three for the register-port handshake (``xreq``, ``xack``,
+       ``core_up``)
+     - 12
+     - Synchronizer stages. The third stage lets ``gnt_ready`` fall one edge
+       ahead of the logic's reset.
 
 Nearly three quarters of the flops sit in the stitchers and the descriptor
 queues. Of the large groups only the descriptor queues could move into
@@ -345,8 +375,11 @@ with commit ``0081bb9``, the context hints with ``fc36833``, and the
 parser's set-aside entries and the stitchers' takeover of waiting lost
 events with ``292be23`` and ``88dcf90``. The parser's set-aside entries
 became four and the delineator's lost-burst count came with ``04f5a5b``,
-and the stitchers' lost-event queues of 32 entries with ``5b2bbd7`` and
-``6de6f27``. In the size check's terms the netlists count:
+the stitchers' lost-event queues of 32 entries with ``5b2bbd7`` and
+``6de6f27``, and the stitchers' write-back bypass, held beat and ring
+verdicts at the write and the reset synchronizers' third stage with
+``adf888a``, ``e2830c3``, ``dc4b98d`` and ``aeb26f4``. In the size check's
+terms the netlists count:
 
 .. list-table::
    :header-rows: 1
@@ -357,6 +390,7 @@ and the stitchers' lost-event queues of 32 entries with ``5b2bbd7`` and
      - spill queues
      - context hints
      - four set-aside entries
+     - lost-event queues
      - plan of record
      - size bar
    * - ``udf_port``
@@ -364,6 +398,7 @@ and the stitchers' lost-event queues of 32 entries with ``5b2bbd7`` and
      - 48,914
      - 48,914
      - 48,536
+     - 49,572
      - 49,572
      - 49,572
      - 72,000
@@ -374,19 +409,25 @@ and the stitchers' lost-event queues of 32 entries with ``5b2bbd7`` and
      - 54,189
      - 54,039
      - 58,055
+     - 62,076
      - 84,000
 
 The partition gained the hint register (31 flops), with which its
 synthesis came out 378 cells smaller, and then the parser's two set-aside
 entries (142 flops), which added 608 cells, and two more set-aside entries
 with the lost-burst count (144 flops), which added 428. The top grew by
-17,372 cells in five steps, and each step fixed lost or misdelivered data.
+21,393 cells in six steps, and each step fixed lost or misdelivered data.
 The stitchers' takeover of waiting lost events adds 44 flops and
 the source compares against each lost-event queue, and the top's count
 moved by 137 cells with it. The partition's last change left the top's RTL
 as it was, and the top's count fell by 287 with the new timing of the
 partition's pins. The lost-event queues of 32 entries with their head
-registers then added 4,016 cells, 944 of them flops.
+registers then added 4,016 cells, 944 of them flops. The write-back
+bypass, the held beat, the ring verdicts at the write and the third reset
+stage added 4,021 cells and 1,238 flops. The late-verdict queues, the slot
+flags and the run state take 1,264 flops, the bypass 252, the held beat and
+the merge stage's flags 8 and the reset stages 2, and the FIFO slots lost
+288 with their codeword fields.
 
 The context unit's write-back queues (two queues of eight 72-bit entries
 with forwarding) fixed lost residue write-backs. They added 4,647 cells by
