@@ -739,10 +739,10 @@ below. All of these figures predate the write-back queues.
      - 410
 
 The write-back queues replaced one pending write-back per port. They hold
-sixteen slots of 72 bits and add about 4,000 cells, which brings the top to
-45,470 cells at synthesis, over its size bar of 42,000. The stitchers' spill
-queues and the context unit's prefetch slots followed, and the top now has
-54,210 cells at synthesis, 54,039 in the size check (*Dacnis-UDF
+sixteen slots of 72 bits and add about 4,000 cells. The stitchers' spill
+queues, the context unit's prefetch slots, the lost-event queues, the
+write-back bypass and the ring verdicts' late queues followed, and the top
+now has 62,273 cells at synthesis, 62,076 in the size check (*Dacnis-UDF
 specification*, section Size).
 
 The ring FIFO slots, the descriptor queue entries, the write-back queue
@@ -751,10 +751,7 @@ few cycles, and this saves their hold muxes. Most of what remains is the
 per-source flag tables (1,024 frame flags and 1,152 stitcher flags with their
 lookups), the 32:1 entry mux of the egress and the queue read muxes.
 
-The ring verdicts hold 256 late-queue bits per port. With the partitions as
-black boxes they take the top from 60,748 to 64,447 cells at synthesis and
-from 16,988 to 17,964 flops, and the layout estimate still meets the clock
-with 1 ps to spare. The late queues with their read muxes take about 4,000
-cells. The rest of the change saves some 300, since the egress no longer
-compares every slot's codeword with the verdict count and the FIFO slots no
-longer hold the codeword.
+The ring verdicts hold 256 late-queue bits per port. The late queues with
+their read muxes take about 4,000 cells, and the egress no longer compares
+every slot's codeword with the verdict count, since the FIFO slots no longer
+hold the codeword.
