@@ -1071,7 +1071,7 @@ def case_loss():
     case.add(case.xgs_burst(2, 4, [(13, 40, True), (14, 30, False)], split=False), 40)
 
     # Port 1: a stale verdict entry of allocation 3, then its frame continues again
-    stale_verdict_entry(case, 1)
+    stale = stale_verdict_entry(case, 1)
 
     # Port 1: three bursts in the burst queue and a lost one behind them
     full_burst_queue(case, 1)
@@ -1083,6 +1083,9 @@ def case_loss():
 
     # All ports: full burst queues within the spacing rule, and lost events back to back
     queues_traffic(case)
+
+    # Port 1: the stale entry's place in the verdict history taken by an uncorrectable codeword
+    stale_entry_alias(case, 1, stale)
     case.later_writes.sort()
     return case
 
@@ -1189,6 +1192,50 @@ def stale_verdict_entry(case, port):
     case.add(case.xgs_burst(port, onu, [(last, 3, False)]), 40)
     closing = case.source(port, last).closing_size(False)
     case.add(case.xgs_burst(port, onu, [(last, closing, False)], split=False), 40)
+    return burst
+
+
+def port_codewords(case, port):
+    """Burst numbers of the port's descriptors so far, one for each codeword or lost burst,
+    in the order in which the port counts its verdicts."""
+    case.build()
+    return [item.burst for item in case.receiver.descriptors if item.port == port]
+
+
+def stale_entry_alias(case, port, stale):
+    """A frameless codeword of another ONU, 64 codewords after the stale entry's, is made
+    uncorrectable. The stitch keeps its last 32 verdicts by the low five bits of the codeword
+    count, so this verdict takes the place of the stale entry's. It arrives while allocation 3
+    has a frame open between two bursts of good codewords, and that frame must come out good.
+    Bursts without frames, one codeword each, bring the port's count up to it."""
+    onu = XGS_ONUS[0]
+    last = onu_allocs(onu)[3]
+    filler = XGS_ONUS[1]
+    counted = port_codewords(case, port)
+    target = counted.index(stale.number) + 64
+
+    case.source(port, last).next_sdus = [100]
+    opening = case.xgs_burst(port, onu, [(last, 3, False)])
+    fillers = target - len(counted) - len(xgs_codeword_lengths(len(xgs_burst_data(opening)[0])))
+    if fillers < 0:
+        raise SystemExit(f"{case.name}: port {port} is past codeword {target} already")
+    for _ in range(fillers):
+        case.add(case.xgs_burst(port, filler, [(onu_allocs(filler)[0], 1, True)], preamble_bits=64), 10)
+    case.add(opening, 40)
+
+    # The errors come from a generator of their own, like those of the stale entry
+    bad = case.xgs_burst(port, filler, [(onu_allocs(filler)[0], 1, True)], preamble_bits=64)
+    data, _ = xgs_burst_data(bad)
+    bad.symbol_errors[0] = symbol_errors(random.Random(5053), len(data) + 32, 20, xgs_header_bytes(bad))
+    case.add(bad, 10)
+    closing = case.source(port, last).closing_size(False)
+    case.add(case.xgs_burst(port, onu, [(last, closing, False)], split=False), 40)
+
+    counted = port_codewords(case, port)
+    uncorrectable = [(item.value >> 39) & 1 for item in case.receiver.descriptors
+                     if item.port == port and item.burst == bad.number]
+    if counted.index(bad.number) != target or uncorrectable != [1]:
+        raise SystemExit(f"{case.name}: burst {bad.number} is not an uncorrectable codeword {target}")
 
 
 # Four bit errors with even parity for which s1 X^2 + s1^2 X + s3 + s1^3 has no root
