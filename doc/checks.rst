@@ -196,4 +196,9 @@ Latency
 The latency bound is checked by the testbench itself: every run with
 ``first`` records measures each burst's first codeword from its last word at
 the west pins to its first egress beat and to its descriptor, and fails
-above 96 cycles.
+above 96 cycles. The twelve sign-off runs hold first payloads within the
+codeword's first 64 bytes. ``make latency-check`` plays the latency case,
+whose first payloads start later and whose first codewords wait behind a
+loaded egress, prints the worst first beat and fails above 96 cycles.
+``make signoff`` runs it as an own check, and it fails while the latency
+target is open (*Dacnis-UDF specification*, section Latency).

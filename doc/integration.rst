@@ -84,17 +84,17 @@ Clocks and resets
    * - ``clk_core``
      - 1.0416 ns
      - 1.000 ns
-     - 374 to 522 ps, 275 to 368 ps, 217 to 283 ps
+     - 382 to 492 ps, 281 to 348 ps, 220 to 270 ps
    * - ``clk_cfg``
      - 5.0 ns
      - 5.0 ns
-     - 218 to 237 ps, 162 to 181 ps, 130 to 146 ps
+     - 190 to 213 ps, 138 to 154 ps, 109 to 122 ps
 
 The two clocks are asynchronous. Both run at 10 ns in shift mode. The
 insertion delays are the clock tree paths that the views of the routed top
 give at the sharpest input edge of their tables, the least and the most
 over rise and fall, from ``make handoff`` on the layouts of
-``ninth_signoff``, and both steppings agree to 0.2 ps. The chip's
+``tenth_route``, and both steppings agree to 0.1 ps. The chip's
 tree must allow for them, since every arc of a view is timed from the clock
 pin.
 
@@ -191,19 +191,23 @@ Latency
 The latency runs from the cycle in which the word that ends a burst's first
 codeword is at a west pin to that codeword's first egress beat and its
 descriptor at the east pins. By the count of *Dacnis-UDF specification*,
-section Latency, it is at most 95 cycles, of which up to three are one cycle
-for each other port's beat or descriptor ahead in the round-robin. The
-testbench measured at most 95 cycles to the first beat (in the layouts
-run, where all four ports deliver in the same cycle) and 80 to 95 cycles to
-the descriptor, in the runs of ``ninth_signoff``.
+section Latency, it is at most 95 cycles for a first payload within the
+codeword's first 64 bytes with the port's head ring empty, of which up to
+three are one cycle for each other port's beat or descriptor ahead in the
+round-robin. The twelve block-bench runs on the RTL of commit ``166ca36``
+(``make bench-rtl``) measured at most 94 cycles to the first beat and 80 to
+95 cycles to the descriptor. The specification lists the cases in which the
+first beat leaves later, and the latency run (``make latency-check``) plays
+them: up to 154 cycles to the first beat, and 92 to 94 to the descriptor.
+The descriptor meets the bound in every case.
 
 The constant that ranging subtracts is 96 cycles, the specification's bound.
-It is the only figure that holds for every burst, in both modes and in both
-steppings, because the round-robin spread of up to three cycles depends on
-the other ports' traffic and the ECO rounds kept the latency frozen. A
-ranging process that needs the exact cycle reads the descriptor's arrival
-time instead, which is the core cycle count at which the delimiter was found
-and does not depend on the round-robin.
+It holds for every descriptor, in both modes and in both steppings, but not
+for the first egress beat in the cases above, and the round-robin spread of
+up to three cycles depends on the other ports' traffic. A ranging process
+that needs the exact cycle reads the descriptor's arrival time instead,
+which is the core cycle count at which the delimiter was found and does not
+depend on the round-robin.
 
 Test
 ----
