@@ -194,7 +194,7 @@ descriptor at the east pins. By the count of *Dacnis-UDF specification*,
 section Latency, it is at most 95 cycles for a first payload within the
 codeword's first 64 bytes with the port's head ring empty, of which up to
 three are one cycle for each other port's beat or descriptor ahead in the
-round-robin. The twelve block-bench runs on the RTL of commit ``166ca36``
+round-robin. The twelve block-bench runs on the RTL of commit ``e3b0c54``
 (``make bench-rtl``) measured at most 94 cycles to the first beat and 80 to
 95 cycles to the descriptor. The specification lists the cases in which the
 first beat leaves later, and the latency run (``make latency-check``) plays
@@ -266,32 +266,32 @@ between VDD and VSS, each feeding its strap at four points.
      - 0.5%
      - 0.307% (VDD)
      - 25.00 mW (11.0 mW in the memories)
-     - ``ninth_signoff``
+     - ``tenth_signoff``
    * - ``udf_top``, stepping A, the partitions' current included
      - 2.5%
      - 2.279% (VSS)
-     - 45.5 mW of the top, and 25.00 mW each partition
-     - ``ninth_signoff``
+     - 46.9 mW of the top, and 25.00 mW each partition
+     - ``tenth_signoff``
    * - both levels, stepping A
      - 3%
      - 2.586%
      -
-     - ``ninth_signoff``
+     - ``tenth_signoff``
    * - ``udf_port``, stepping B
      - 0.5%
      - 0.316% (VDD)
      - 25.88 mW at 1.000 ns
-     - ``ninth_signoff``
+     - ``tenth_signoff``
    * - ``udf_top``, stepping B, the partitions' current included
      - 2.5%
      - 2.360% (VSS)
-     - 46.9 mW of the top at 1.000 ns, and 25.88 mW each partition
-     - ``ninth_signoff``
+     - 48.3 mW of the top at 1.000 ns, and 25.88 mW each partition
+     - ``tenth_signoff``
    * - both levels, stepping B
      - 3%
      - 2.676%
      -
-     - ``ninth_signoff``
+     - ``tenth_signoff``
 
 The drop builds up where the partitions' current enters their M6 pins from
 the top's M7 straps, and the top's grid lands a pair of M7 straps on the

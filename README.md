@@ -9,70 +9,78 @@ and merges the four ports onto one egress bus and one burst-descriptor bus.
 Stepping A runs the core clock at 960 MHz; stepping B is to reach 1.0 GHz by
 timing ECO on the routed databases.
 
-![Placed top: four partitions on the west, the PHY buffer column, the top's cells and memories on the east](runs/top_ninth_placement.png)
+![Placed top: four partitions on the west, the PHY buffer column, the top's cells and memories on the east](runs/top_tenth_placement.png)
 
-**Status: release 1.0. Both levels are signed off in both steppings.**
-`make signoff` in a clean clone of commit `8a03d8a`, with an empty build
-folder, gives SIGNOFF PASS for `udf_port` and `udf_top` (960 MHz) and for
-`udf_port_b` and `udf_top_b` (1.0 GHz), and all twelve of the project's
-own checks pass (`ninth_signoff`). `make release` on the same build, with
-the release bars, gives SIGNOFF PASS at all four configurations and passes
-all twelve own checks (`release_runs`). `signoff/pending` is empty. Every
-figure below comes from the runs of commit `8a03d8a`, recorded in `runs/`;
-the later commits change documents and run records only.
+**Status: both levels pass the sign-off command in both steppings, but the
+design is not signed off: the latency target is open.** `make signoff` in a
+clean clone of commit `e3b0c54`, with an empty build folder, gives SIGNOFF
+PASS for `udf_port` and `udf_top` (960 MHz) and for `udf_port_b` and
+`udf_top_b` (1.0 GHz), and 16 of the project's 17 own checks pass; the
+latency check fails (`tenth_signoff`). `signoff/pending` holds that one
+row. Every figure below comes from the runs of commit `e3b0c54`, recorded
+in `runs/`, unless the table names another run; the later commits change
+documents and run records only.
 
-Since the eighth sign-off the top's planned size in the limits is 56,000
-cells (bar 84,000), each routed level gets a hold repair on its extracted
-wires as a stage of the flow, after its chains were put in clock-leaf order
-once the tree was built (`ninth_route`), and the stitchers' lost-event
-queues hold 32 events, since the loss case's queues traffic overflowed the
-eight entries with legal traffic.
+Release 1.0 (commit `8a03d8a`) has four faults at the pins of `udf_top`
+that are fixed here, and its hold figures were read with both corners in
+one session; both levels were laid out anew for the fixes (`tenth_route`,
+`stepping_b_eighth_round`), so no ECO script or patch is left over.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, stepping A | 960 MHz at SS 0.63 V 100 C, 5% OCV, 30 ps setup uncertainty | partition +49.9 ps setup, +10.5 ps hold; top +59.9 ps, +9.7 ps; both levels flat +40.8 ps setup, +8.6 ps hold (FF) | `ninth_signoff` |
-| core clock, stepping B | 1.0 GHz by timing ECO, at most 3% of a level's instances a round | partition +34.5 ps, hold +9.6 ps (2.79% touched); top +34.3 ps, +9.7 ps (0.02% touched); flat +25.4 ps, +8.6 ps | `stepping_b_seventh_round`, `ninth_signoff` |
-| burst-start decision | one cycle from the registered hits | one cycle (unit bench assertion, all 16 offsets, both modes); paths to the offset select and the counter reload +361.5 and +204.4 ps at 960 MHz, +319.9 and +162.8 ps at 1.0 GHz | `ninth_route`, delineator unit bench |
-| register-port clock | 200 MHz, asynchronous | met; crossings listed and checked | `ninth_signoff` |
-| latency, west to east | at most 96 cycles, same in both modes | at most 95 to the first beat (four ports in one cycle), checked by the bench on every first codeword | bench runs of `ninth_signoff` |
+| core clock, stepping A | 960 MHz at SS 0.63 V 100 C, 5% OCV, 30 ps setup uncertainty | partition +49.9 ps setup, +10.5 ps hold; top +64.8 ps, +10.6 ps; both levels flat +40.8 ps setup, +10.7 ps hold (FF), each corner timed alone | `tenth_signoff` |
+| core clock, stepping B | 1.0 GHz by timing ECO, at most 3% of a level's instances a round | partition +29.6 ps, hold +9.8 ps (2.35% touched); top +22.7 ps, +10.5 ps (0.01% touched); flat +21.5 ps, +10.4 ps | `stepping_b_eighth_round`, `tenth_signoff` |
+| burst-start decision | one cycle from the registered hits | one cycle (unit bench assertion, all 16 offsets, both modes); paths to the offset select and the counter reload +361.5 and +204.4 ps at 960 MHz, +319.9 and +162.8 ps at 1.0 GHz | `tenth_route`, delineator unit bench |
+| register-port clock | 200 MHz, asynchronous | met; crossings listed and checked | `tenth_signoff` |
+| latency, west to east | at most 96 cycles, same in both modes | **open**: the descriptor within 95 cycles in every run; the first beat within 94 cycles in the twelve sign-off runs, but up to 154 in the latency run (97 at a first payload at byte 104 with the port alone) | `make latency-check` and bench runs of `tenth_signoff` |
 | sustained throughput | 1000 words per 1000 cycles, lowest port | 1000 | bench `workload` |
-| function | every frame delivered as sent | all 12 bench runs pass on the RTL and on both netlists of every level and stepping | `ninth_signoff` |
-| outline | 1.3 times as wide as tall | 357.05 x 274.59 um (1.300), 98,042 um2 (goal 99,000) | `ninth_signoff` |
-| partition utilization | 52% at the floorplan | 53.8% in the frozen outline (17,258 um2, goal 17,450) | `ninth_signoff` |
-| channels between partitions | at most 12 um | 5.09 to 5.15 um | `make check-floorplan` in `ninth_signoff` |
-| SLVT share | at most 35% per level | 0% at both levels in both steppings (RVT and LVT only) | `scripts/check_vt_share.py` in `ninth_signoff` |
-| static IR drop | 0.5% partition, 2.5% top, 3% together | stepping A: partition 0.307%, top 2.279% with the partitions' current, 2.586% together; stepping B: 0.316%, 2.360%, 2.676% | `ninth_signoff` |
-| RTL coverage | 90% of lines and branches | partition 98.33% and 97.72%, top 98.33% and 97.57% | `ninth_signoff` |
-| mutants caught | 85% of 30, 70% of 20 in control | partition 30/30, 17/20; top 28/30 (2 proved equivalent), 16/20 | `ninth_signoff` |
-| cells | the limits' 48,000 per partition and 56,000 at the top (bar 1.5 times) | 49,659 per partition (49,572 in the size check), 58,185 at the top (58,055 in the size check); 256,821 in the whole design against a first estimate of about 110,000 | `ninth_signoff`, `doc/size.rst` |
+| function | every frame delivered as sent | all 12 bench runs pass on the RTL and on both netlists of every level and stepping | `tenth_signoff` |
+| outline | 1.3 times as wide as tall | 357.05 x 274.59 um (1.300), 98,042 um2 (goal 99,000) | `tenth_signoff` |
+| partition utilization | 52% at the floorplan | 53.8% in the frozen outline (17,258 um2, goal 17,450) | `tenth_signoff` |
+| channels between partitions | at most 12 um | 5.09 to 5.15 um | `make check-floorplan` in `tenth_signoff` |
+| SLVT share | at most 35% per level | 0% at both levels in both steppings (RVT and LVT only) | `scripts/check_vt_share.py` in `tenth_signoff` |
+| static IR drop | 0.5% partition, 2.5% top, 3% together | stepping A: partition 0.307%, top 2.279% with the partitions' current, 2.586% together; stepping B: 0.316%, 2.360%, 2.676% | `tenth_signoff` |
+| RTL coverage | 90% of lines and branches | partition 98.47% and 97.88%, top 98.36% and 97.76% | `tenth_signoff` |
+| mutants caught | 85% of 30, 70% of 20 in control | partition 30/30 (1 set aside), 17/20; top 28/30 (2 proved equivalent), 16/20 | `tenth_signoff` |
+| cells | the limits' 48,000 per partition and 56,000 at the top (bar 1.5 times) | 49,659 per partition (49,572 in the size check), 62,273 at the top (62,076 in the size check); 260,909 in the whole design against a first estimate of about 110,000 | `tenth_signoff`, `doc/size.rst` |
 
 ## What is closed and what is open
 
 Closed: the full-size RTL of both levels with its specification, reference
-model and testbench; the parser's late-codeword fault, the context
-write-back fault, the stitcher's merge-state and spill faults, the lost
-context read, the burst queue entry taken by a late burst (for any number
-of late bursts in a row), the loss close passed by the next burst and the
-overflow of the stitcher's lost-event queue, each fixed at its cause with a
-case that fails without the fix; both levels floorplanned on the frozen
-outline, placed, clock-tree built, routed with no router violation, hold
-repaired on their extracted wires and merged to GDS; both levels signed off
-in both steppings (SIGNOFF PASS), with every check of the sign-off run
-among them timing at every corner and mode, clocks, electrical rules,
-routing, the layout deck, LVS, equivalence, crossings, the bench,
+model and testbench; every fault found so far but the latency bound, each
+fixed at its cause with a case that fails without the fix (the parser's
+late codeword, the context write-back, the stitcher's merge state and
+spill, the lost context read, the burst queue entry taken by a late burst,
+the loss close passed by the next burst, the lost-event queue's overflow,
+and the four faults at the pins above); both levels floorplanned on the
+frozen outline, placed, clock-tree built, routed with no router violation,
+hold repaired on their extracted wires one corner a session and merged to
+GDS; both levels passing every check of the sign-off command in both
+steppings, among them timing at every corner and mode, clocks, electrical
+rules, routing, the layout deck, LVS, equivalence, crossings, the bench,
 gate-level simulation, mutants, coverage, size, power and IR drop;
 stepping B's ECO rounds at 1.000 ns within 3% of each level, with their
-frozen and equivalence checks; flat timing, the four-state reset check, the
-scan shift through all 20 chains, the floorplan, SLVT and IR-sum checks;
-the eight unit benches with their wrong-expectation controls (`make unit`);
-the block bench's probes of the queues inside the RTL (`make bench-rtl`);
-the hand-off views of both steppings (`make handoff`) and the integration
-notes.
+frozen and equivalence checks; flat timing one corner a session, the
+four-state reset check, the scan shift through all 20 chains, the
+floorplan, SLVT and IR-sum checks; the eight unit benches with their
+wrong-expectation controls (`make unit`); the block bench's probes of the
+queues inside the RTL (`make bench-rtl`); the hand-off views of both
+steppings (`make handoff`) and the integration notes.
 
-Open: nothing is on the pending list. Known weaknesses, listed in the
-verification plan's section Open weaknesses and in the run records:
+Open: the latency target. The first egress beat of a burst's first
+codeword leaves later than 96 cycles when the codeword's first payload
+starts past byte 64 (one cycle more for every 8 bytes, from idle XGEM
+frames, a first allocation of only a DBRu or a first region cut short),
+when the first codeword waits behind the head beats of its port's burst
+before under load, and in one layout in which the stitcher must hold the
+codeword's last full beat for its frame's end. Readout gives one beat a
+cycle from a codeword buffer with one read port, and the head ring is one
+FIFO per port, so no fix fits inside the plan (*Dacnis-UDF specification*,
+section Latency; design review case 24). The latency run fails on it, and
+`signoff/pending` lists it. Known weaknesses, listed in the verification
+plan's section Open weaknesses and in the run records:
 
 - the lost-event queue's 32 entries hold one run of lost-burst reports
   with no event taken, but no proof bounds two runs stacked while the next
@@ -80,19 +88,22 @@ verification plan's section Open weaknesses and in the run records:
   loss run peaks at 11);
 - while five lost bursts of a port wait to be reported, its windows stay
   closed and its records can hold the grant bus;
-- the block bench plays a lost event that its own source's next fragment
-  meets only once, on timing measured on the RTL while that traffic was a
-  run of its own; a lost burst right ahead of a late burst needs traffic
-  that breaks the spacing rule, so only the parser's unit bench plays it;
-- both levels' global routes leave two tracks of overflow that detailed
-  routing resolves with no violation (`ninth_route`);
-- stepping B's partition round touched 2.79% of the partition's
-  instances, close to its 3% limit, and stopped at +24.4 ps of its 25 ps
-  margin in the flow (`stepping_b_seventh_round`);
-- stepping A's flat hold is +8.58 ps, 0.58 ps over the +8 ps asked of the
-  hold repair, on a path inside a partition (`ninth_signoff`);
+- the ring verdicts rest on the partition's rule that the verdict of
+  codeword c reaches the top before the beats of c + 1, and the held-EOP
+  cases play port 0 only;
+- a beat the stitcher holds for its frame's end is outside the ring's
+  refusal margin, argued safe but played once per seed of the top's unit
+  bench;
+- both levels' global routes leave overflow (two tracks in the partition,
+  one at the top) that detailed routing resolves with no violation
+  (`tenth_route`);
+- stepping B's rounds ended short of their 25 ps flow margin (partition
+  +19.8 ps with 2.35% touched, top +20.6 ps), and the layout stages before
+  the hold repair still load both corners in one session
+  (`stepping_b_eighth_round`, `tenth_route`);
 - block-bench mutant survivors 91, 93, 100 (partition) and 4, 20, 95, 96,
-  103, 106 (top) keep their written arguments.
+  103, 106 (top) keep their written arguments; control mutant 97, which
+  the first run on the new RTL left alive, now fails the loss run.
 
 The hand-off views of both steppings are written by `make handoff`
 (`build/handoff`, see *Dacnis-UDF integration notes*, section Views), the
@@ -114,7 +125,7 @@ OpenROAD flow scripts in `$FLOW_HOME`.
 | `bash .ci/run` | the landing checks: model tests, the unit benches, the testbench (with its RTL probes, and in the sign-off runs), mutants and coverage at both levels, the partition through placement, equivalence, floorplan targets, scan shift, early sign-off of both levels, the reset check, in two lanes within `CI_CORES` (this is the test command) |
 | `make synth`, `make floorplan`, `make place` | the flow stages of both levels, each redone only when the content of its inputs changes |
 | `make route gds top-route top-gds` | both levels to their routed databases, their hold repair and GDS |
-| `make signoff` | the whole sign-off runs of both levels and both steppings and the project's own checks (flat timing, reset, scan shift of both levels, floorplan, SLVT, IR sum); `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
+| `make signoff` | the whole sign-off runs of both levels and both steppings and the project's own checks (flat timing, reset, latency, scan shift of both levels, floorplan, SLVT, IR sum); `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
 | `make release` | the same runs with the release bars, where nothing may be open |
 | `make eco eco-top flat-timing-b` | stepping B's ECO rounds and their flat timing |
 | `make handoff` | both steppings' GDS, LEF, Liberty per corner, netlists, SPEF and constraints in `build/handoff` |
@@ -125,6 +136,7 @@ OpenROAD flow scripts in `$FLOW_HOME`.
 | `make reset-check` | the four-state reset simulation of the top |
 | `make unit` | the unit benches of `tb/unit`, every case with seeds 1 to 3 and each bench once with `+wrong_expect`, which must end in `BENCH FAIL`; logs in `build/unit` |
 | `make bench-rtl` | the twelve runs of the top-level testbench on the RTL in the simulator, with its probes of the write-back, spill, burst and lost-event queues and the context paths; logs in `build/bench` |
+| `make latency-check` | the latency run of the top-level testbench on the RTL, outside the sign-off list; prints the worst first beat and fails above 96 cycles |
 | `python3 model/gen_cases.py` | regenerates the test cases in `tests/cases/` |
 
 The landing run passed on a clean clone of commit `1091b21` in 1,128 s at
@@ -136,9 +148,10 @@ default. Its draws caught 30 of 30 (one set aside) and 17 of 20 mutants in
 the partition, and 28 of 30 (2 proved equivalent) and 16 of 20 at the top.
 The commits after it change the README only.
 
-`make signoff` took 83 minutes with `SIGNOFF_CORES=12` in a clean clone
-with an empty build folder (`ninth_signoff`), most of it in the four
-sign-off runs, and `make release` on that build took 86 minutes.
+`make signoff` took 89 minutes with `SIGNOFF_CORES=12` in a clean clone
+with an empty build folder (`tenth_signoff`), most of it in the four
+sign-off runs. `make release` was not run on it, since its bars admit no
+open item and the latency target is open.
 
 `build/` holds every result and is not committed; `make` rebuilds it from
 the committed files.
