@@ -96,7 +96,8 @@ their source's saved residue and packs full beats into the port's reassembly
 memory, in a head ring for the burst's first codeword and a tail ring for the
 rest. ``udf_ctx`` keeps the residues and the open-frame flags of the 512
 sources. ``udf_egress`` serves the ports in round-robin order and, within a
-port, the head ring first. ``udf_bdesc`` merges the descriptor queues.
+port, a one-entry priority slot first, then the head ring. ``udf_bdesc``
+merges the descriptor queues.
 ``udf_cfg_if`` and ``udf_regs`` carry the register port across to the core
 clock, and ``udf_time`` keeps the 32-bit arrival-time count.
 
@@ -200,11 +201,19 @@ The bound is not met in three kinds of case, so the latency target is open
   the first payload add a cycle, whatever puts them there (idle XGEM frames,
   a first region cut short by a HEC failure, a first allocation of only a
   DBRu). A first payload at byte 104 leaves at cycle 97 with the port alone.
-  A bound for every layout needs a readout of more than one beat a cycle,
-  which the codeword buffer's single read port does not give.
-- A port's head ring is one FIFO. Under load a first codeword's beats wait
-  behind the head beats of the port's burst before, which leave at a quarter
-  of the egress while the round-robin serves four busy ports.
+  A wider readout would not close it for every layout. The Chien search
+  reaches the last data bytes of a codeword (208 to 215) in its fourteenth
+  cycle, so even a readout and parse that kept pace with it would give such a
+  payload to the top at cycle 90, and the top's path with the port alone
+  takes 7 more. Only a shorter solve would, and with at most 33 multipliers an
+  iteration takes two cycles (each half alone fills most of a cycle at the
+  slow corner).
+- A first beat whose source still has a beat in one of its port's rings must
+  leave after that beat. This happens when a burst continues a frame of the
+  burst before while that burst's beats are queued, or when its source shares
+  the low five bits of its number with a queued one. Every other first beat
+  passes the queued head beats of earlier bursts in the priority slot (*Top
+  units*, section Priority slot).
 - When the first codeword's first full egress beat is its last payload beat,
   fills its frame's bytes to a multiple of 8, and belongs to a frame that goes
   on into the second codeword, the top holds that beat until the frame's next

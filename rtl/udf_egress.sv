@@ -1,4 +1,5 @@
-// The egress offers each port's head-ring entry, or its tail-ring entry when
+// The egress offers each port's priority slot while it is full, else its
+// head-ring entry, or its tail-ring entry when
 // the head ring is empty or waits at a barrier, and holds an EOP beat whose
 // entry still waits for its codeword's verdict. A round-robin picks one port
 // (E1) and the entry mux follows in the next cycle (E2), into a three-entry
@@ -19,6 +20,9 @@ module udf_egress (
   input  logic [3:0]    head_busy,
   input  logic [35:0]   tail_pop_count,
   output logic [7:0]    ring_pop,
+  input  logic [383:0]  pri_entries,
+  input  logic [3:0]    pri_valid,
+  output logic [3:0]    pri_pop,
 
   output logic          eg_valid,
   input  logic          eg_ready,
@@ -81,6 +85,7 @@ module udf_egress (
   logic [3:0] tail_ready;
   logic [3:0] offer;
   logic [3:0] offer_ring;
+  logic [3:0] offer_pri;
 
   always_comb begin
     for (int p = 0; p < 4; p++) begin
@@ -94,7 +99,12 @@ module udf_egress (
       tail_ready[p]   = tail_ready_at[p][ring_read_ptr[4*p+2 +: 2]];
       offer[p]        = 1'b0;
       offer_ring[p]   = 1'b0;
-      if (ring_ready[2*p] && !head_blocked[p]) begin
+      offer_pri[p]    = 1'b0;
+      // A full priority slot that waits for its verdict holds the port
+      if (pri_valid[p]) begin
+        offer[p]     = entry_ready(pri_entries[ENTRY*p +: ENTRY]);
+        offer_pri[p] = 1'b1;
+      end else if (ring_ready[2*p] && !head_blocked[p]) begin
         offer[p] = head_ready[p];
       end else if (!head_busy[p] || (ring_ready[2*p] && head_blocked[p])) begin
         offer[p]      = ring_ready[2*p+1] && tail_ready[p];
@@ -119,7 +129,10 @@ module udf_egress (
       end
     end
     ring_pop = '0;
-    if (pick_valid) begin
+    pri_pop  = '0;
+    if (pick_valid && offer_pri[pick_port]) begin
+      pri_pop[pick_port] = 1'b1;
+    end else if (pick_valid) begin
       ring_pop[2*pick_port + {1'b0, offer_ring[pick_port]}] = 1'b1;
     end
   end
@@ -127,6 +140,7 @@ module udf_egress (
   logic       sel_valid;
   logic [1:0] sel_port;
   logic       sel_ring;
+  logic       sel_pri;
   logic [1:0] sel_slot;
 
   always_ff @(posedge clk) begin
@@ -144,6 +158,7 @@ module udf_egress (
   always_ff @(posedge clk) begin
     sel_port <= pick_port;
     sel_ring <= offer_ring[pick_port];
+    sel_pri  <= offer_pri[pick_port];
     sel_slot <= ring_read_ptr[4*pick_port + 2*offer_ring[pick_port] +: 2];
   end
 
@@ -152,7 +167,10 @@ module udf_egress (
   logic             sel_err;
   logic [78:0]      beat;
 
-  assign sel_entry = ring_slots[ENTRY*(8*int'(sel_port) + 4*int'(sel_ring) + int'(sel_slot)) +: ENTRY];
+  // The slot picked in E1 keeps its entry through E2, since a slot is
+  // written only while it is empty
+  assign sel_entry = sel_pri ? pri_entries[ENTRY*int'(sel_port) +: ENTRY]
+                             : ring_slots[ENTRY*(8*int'(sel_port) + 4*int'(sel_ring) + int'(sel_slot)) +: ENTRY];
   assign sel_err   = sel_entry[E_ERR];
   assign beat      = {sel_entry[63:0], sel_entry[E_BYTES +: 3], sel_entry[E_SOP], sel_entry[E_EOP],
                       sel_port, sel_entry[E_SOURCE +: 7], sel_err};

@@ -2,7 +2,8 @@
 // two stages for a context read when its frame continues from an earlier
 // burst (S2, S3), and is merged with the saved residue into full 8-byte beats
 // (S4). Beats go to the head ring (frag_head) or the tail ring, each a region
-// of the store macro followed by a four-entry flop FIFO that the egress reads.
+// of the store macro followed by a four-entry flop FIFO that the egress reads,
+// or to a one-entry priority slot that the egress serves ahead of both rings.
 module udf_stitch (
   input  logic           clk,
   input  logic           rst_n,
@@ -53,6 +54,9 @@ module udf_stitch (
   output logic           head_busy,
   output logic [8:0]     tail_pop_count,
   input  logic [1:0]     ring_pop,
+  output logic [95:0]    pri_entry,
+  output logic           pri_valid,
+  input  logic           pri_pop,
 
   output logic           ring_drop,
   output logic           lost_close
@@ -866,6 +870,20 @@ module udf_stitch (
   logic [1:0]       mem_full;
   logic [1:0]       fill_ok;
   logic [8:0]       tail_write_count;
+  logic [8:0]       head_write_count;
+  logic [8:0]       head_pop_count;
+  logic [8:0]       write_position [0:1];
+  logic [8:0]       pop_position [0:1];
+  logic [4:0]       pop_hash [0:1];
+  logic [1:0]       ring_written;
+  logic [1:0][31:0] queued;
+  logic [8:0]       queued_position [0:1][0:31];
+  logic             write_pri;
+  logic             pri_waits;
+  logic             pri_bad;
+  logic             pri_clk;
+  logic [ENTRY-1:0] pri_load;
+  logic [ENTRY-1:0] pri_store;
 
   logic             write_ring;
   logic [ENTRY-1:0] write_entry;
@@ -939,8 +957,10 @@ module udf_stitch (
                       || (write_verdict && (write_current ? verdict_valid && verdict_uncorr
                                                           : verdict_bad(write_item[E_CW +: 5], verdict_table)));
     write_entry[E_HAS_CW] = write_waits;
-    write_bypass = write_valid && bypass_ok[write_ring];
-    write_mem    = write_valid && !bypass_ok[write_ring] && !mem_full[write_ring];
+    write_pri    = write_valid && !write_ring && !pri_valid && head_busy
+                && !queued[0][write_item[E_SOURCE +: 5]] && !queued[1][write_item[E_SOURCE +: 5]];
+    write_bypass = write_valid && !write_pri && bypass_ok[write_ring];
+    write_mem    = write_valid && !write_pri && !bypass_ok[write_ring] && !mem_full[write_ring];
     read_mem     = !write_mem && (fill_ok[0] || fill_ok[1]);
     read_ring    = !fill_ok[0];
   end
@@ -1020,6 +1040,109 @@ module udf_stitch (
         in_tail <= '0;
       end
     end
+  end
+
+  // Priority slot
+  //
+  // A head-ring beat whose source has no beat in either ring goes into the
+  // slot when the slot is free and the head ring holds beats, and the egress
+  // serves the slot ahead of both rings. So a burst's first beat waits for
+  // other ports, not behind the head beats of its port's earlier bursts.
+  // Order within a source holds: every later beat of the source is written
+  // after the slot's, and while the slot waits for its verdict the egress
+  // serves nothing else of the port.
+  //
+  // queued marks the sources, by the low five bits, with a beat in a ring.
+  // Each ring counts its writes and pops, so a beat's position is the write
+  // count at its write and it leaves at the pop that finds the pop count
+  // there. A mark is cleared when the last beat written under it leaves.
+  always_comb begin
+    write_position[0] = head_write_count;
+    write_position[1] = tail_write_count;
+    pop_position[0]   = head_pop_count;
+    pop_position[1]   = tail_pop_count;
+    for (int r = 0; r < 2; r++) begin
+      ring_written[r] = (write_bypass || write_mem) && write_ring == 1'(r);
+      pop_hash[r]     = fifo[r][fifo_read[r][1:0]][E_SOURCE +: 5];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_write_count <= '0;
+      head_pop_count   <= '0;
+      queued           <= '0;
+    end else begin
+      if (ring_written[0]) begin
+        head_write_count <= head_write_count + 9'd1;
+      end
+      if (ring_pop[0]) begin
+        head_pop_count <= head_pop_count + 9'd1;
+      end
+      for (int r = 0; r < 2; r++) begin
+        if (ring_pop[r] && queued[r][pop_hash[r]] && queued_position[r][pop_hash[r]] == pop_position[r]) begin
+          queued[r][pop_hash[r]] <= 1'b0;
+        end
+        if (ring_written[r]) begin
+          queued[r][write_item[E_SOURCE +: 5]] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // A position is read only under its set mark, so it needs no reset
+  always_ff @(posedge clk) begin
+    for (int r = 0; r < 2; r++) begin
+      if (ring_written[r]) begin
+        queued_position[r][write_item[E_SOURCE +: 5]] <= write_position[r];
+      end
+    end
+  end
+
+  // The slot's verdict, as for the FIFO slots
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pri_valid <= 1'b0;
+      pri_waits <= 1'b0;
+      pri_bad   <= 1'b0;
+    end else if (write_pri) begin
+      pri_valid <= 1'b1;
+      pri_waits <= write_waits;
+      pri_bad   <= 1'b0;
+    end else begin
+      if (pri_pop) begin
+        pri_valid <= 1'b0;
+      end
+      if (pri_waits && verdict_valid) begin
+        pri_waits <= 1'b0;
+        pri_bad   <= verdict_uncorr;
+      end
+    end
+  end
+
+  udf_icg u_pri_icg (
+    .clk         (clk),
+    .enable      (write_pri),
+    .test_enable (scan_en),
+    .gated_clk   (pri_clk)
+  );
+
+  // The slot needs no barrier, since its source has no tail beat
+  always_comb begin
+    pri_load            = write_entry;
+    pri_load[E_CW +: 8] = '0;
+    pri_load[E_HAS_CW]  = 1'b0;
+    pri_load[E_BAR_VAL] = 1'b0;
+  end
+
+  always_ff @(posedge pri_clk) begin
+    pri_store <= pri_load;
+  end
+
+  always_comb begin
+    pri_entry           = pri_store;
+    pri_entry[E_HAS_CW] = pri_waits;
+    pri_entry[E_ERR]    = pri_store[E_ERR] || pri_bad;
   end
 
   // Waiting EOP beats

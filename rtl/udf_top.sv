@@ -113,6 +113,9 @@ module udf_top (
   logic [3:0]    head_busy;
   logic [35:0]   tail_pop_count;
   logic [7:0]    ring_pop;
+  logic [383:0]  pri_entries;
+  logic [3:0]    pri_valid;
+  logic [3:0]    pri_pop;
   logic [3:0]    ring_drop;
   logic [3:0]    lost_close;
   logic [3:0]    verdict_valid;
@@ -430,6 +433,9 @@ module udf_top (
     .head_busy      (head_busy[0]),
     .tail_pop_count (tail_pop_count[8:0]),
     .ring_pop       (ring_pop[1:0]),
+    .pri_entry      (pri_entries[95:0]),
+    .pri_valid      (pri_valid[0]),
+    .pri_pop        (pri_pop[0]),
     .ring_drop      (ring_drop[0]),
     .lost_close     (lost_close[0])
   );
@@ -479,6 +485,9 @@ module udf_top (
     .head_busy      (head_busy[1]),
     .tail_pop_count (tail_pop_count[17:9]),
     .ring_pop       (ring_pop[3:2]),
+    .pri_entry      (pri_entries[191:96]),
+    .pri_valid      (pri_valid[1]),
+    .pri_pop        (pri_pop[1]),
     .ring_drop      (ring_drop[1]),
     .lost_close     (lost_close[1])
   );
@@ -528,6 +537,9 @@ module udf_top (
     .head_busy      (head_busy[2]),
     .tail_pop_count (tail_pop_count[26:18]),
     .ring_pop       (ring_pop[5:4]),
+    .pri_entry      (pri_entries[287:192]),
+    .pri_valid      (pri_valid[2]),
+    .pri_pop        (pri_pop[2]),
     .ring_drop      (ring_drop[2]),
     .lost_close     (lost_close[2])
   );
@@ -577,6 +589,9 @@ module udf_top (
     .head_busy      (head_busy[3]),
     .tail_pop_count (tail_pop_count[35:27]),
     .ring_pop       (ring_pop[7:6]),
+    .pri_entry      (pri_entries[383:288]),
+    .pri_valid      (pri_valid[3]),
+    .pri_pop        (pri_pop[3]),
     .ring_drop      (ring_drop[3]),
     .lost_close     (lost_close[3])
   );
@@ -620,6 +635,9 @@ module udf_top (
     .head_busy      (head_busy),
     .tail_pop_count (tail_pop_count),
     .ring_pop       (ring_pop),
+    .pri_entries    (pri_entries),
+    .pri_valid      (pri_valid),
+    .pri_pop        (pri_pop),
     .eg_valid       (eg_valid),
     .eg_ready       (eg_ready),
     .eg_data        (eg_data),

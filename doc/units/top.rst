@@ -123,8 +123,15 @@ macro region is empty, with no read of it under way, goes straight into the
 FIFO. Otherwise it is written into the macro, and the macro is read into the
 FIFO in cycles without a write, head ring first.
 
-The egress looks at the head entry of each port's head ring, or of its tail
-ring when the head ring is empty. An EOP beat is offered only once its
+Each port also has a one-entry priority slot. A head-ring beat goes into the
+slot instead when the slot is empty, the head ring holds beats, and its source
+has no beat in either ring. This is what lets a burst's first beat pass the
+head beats that earlier bursts of the same port left queued (see Priority
+slot below).
+
+The egress looks at each port's priority slot while it is full, else the
+head entry of its head ring, or of its tail ring when the head ring is
+empty. An EOP beat is offered only once its
 codeword's descriptor has arrived, and its slot then holds the verdict (see
 Verdicts). In E1 a round-robin picks one port and pops its entry, and in E2
 the 32:1 mux takes the entry and writes the beat into a three-entry output
@@ -366,6 +373,31 @@ after the tail ring has been read that far. The stitcher marks a source in a
 32-bit table by the low five bits of its number when it writes a tail beat,
 and clears the table whenever the tail ring is empty. A false mark only costs
 a barrier.
+
+Priority slot
+-------------
+
+Under load the round-robin gives a port a quarter of the egress, and the
+beats of one first codeword can stay queued in the head ring for about 100
+cycles. A burst that follows at the shortest spacing would find its first
+beat behind them. The slot takes such a beat past the queue, and the egress
+serves it ahead of both rings, so that it waits only for the other ports.
+
+A beat may take the slot only if no beat of its source is in either ring,
+because it would otherwise pass an older beat of its own source. Every later
+beat of the source is written after it, into a ring, and the egress serves
+the slot first. While the slot waits for its codeword's verdict the egress
+offers nothing else of that port, since the beats behind it may belong to
+the same source. The verdict of the port's next codeword comes within a few
+cycles, as for any waiting EOP beat in a FIFO slot.
+
+The stitcher keeps, for each ring, a 32-entry table indexed by the low five
+bits of the source. An entry holds a mark and the ring's write count at the
+last write under that index. Each ring counts its writes and pops, and beats
+leave in the order in which they were written, so the pop that finds the pop
+count equal to the stored count takes the last such beat and clears the
+mark. Two sources that share the low five bits keep each other's mark, which
+only sends a beat to the ring.
 
 A fragment whose beat finds its ring with fewer free entries than the margin
 (12, for the beats in S2 to S4, the spill queue and a close beat) is dropped from that beat to its
