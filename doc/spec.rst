@@ -208,21 +208,24 @@ The bound is not met in three kinds of case, so the latency target is open
   takes 7 more. Only a shorter solve would, and with at most 33 multipliers an
   iteration takes two cycles (each half alone fills most of a cycle at the
   slow corner).
-- A first beat whose source still has a beat in one of its port's rings must
-  leave after that beat. This happens when a burst continues a frame of the
-  burst before while that burst's beats are queued, or when its source shares
-  the low five bits of its number with a queued one. Every other first beat
-  passes the queued head beats of earlier bursts in the priority slot (*Top
-  units*, section Priority slot).
+- Under load, a first beat still waits behind its port's queued beats when
+  its source is marked in the stitcher's tables of the head and tail rings
+  (*Top units*, section Priority slot). A mark stays until its ring is
+  empty, so this covers a burst of an allocation whose earlier beats or loss
+  close are queued, and any source that shares the low five bits of its
+  number with a source that had a beat in the ring since it was last empty.
+  A first beat also waits when a loss close of its own source takes the slot
+  just ahead of it. Every other first beat passes the queued beats in the
+  priority slot.
 - When the first codeword's first full egress beat is its last payload beat,
   fills its frame's bytes to a multiple of 8, and belongs to a frame that goes
   on into the second codeword, the top holds that beat until the frame's next
   beat arrives, because only an EOP beat may carry fewer than 8 bytes (*Top
-  units*, section Fragment path). The beat then leaves with the second
-  codeword's first beat of that frame. In 10G-EPON this is a first frame that
-  starts in the block before the codeword's last one, with no frame ending
-  earlier in the codeword. In XGS-PON every earlier fragment of the codeword
-  must leave its SDU open with fewer than 8 bytes.
+  units*, section Fragment path). The beat then goes with the second
+  codeword's first beat of that frame into the tail ring. In 10G-EPON this
+  is a first frame that starts in the block before the codeword's last one,
+  with no frame ending earlier in the codeword. In XGS-PON every earlier
+  fragment of the codeword must leave its SDU open with fewer than 8 bytes.
 
 A codeword that is not the first of its burst may wait for the solver (see
 the decoder's section), so only first codewords have a fixed latency. A
@@ -294,7 +297,7 @@ change needs a reason from a sign-off report, a review or a failing test,
 and its record in ``runs/`` names that reason. Coverage joins the landing
 checks from the freeze on.
 
-Eight RTL changes have followed the freeze. The parser carries the burst's
+Fourteen RTL changes have followed the freeze. The parser carries the burst's
 layout with each stage (``cbacbce``), because the loss run failed without it.
 The context unit queues its write-backs (``0792441``), because the layouts
 run failed on the write-back pattern of two ports that share a context
@@ -315,9 +318,15 @@ entries became four, and the delineator holds a window while five lost
 bursts wait for their report (``04f5a5b``), because three lost bursts before
 the parser was idle again still gave the first fault. The stitcher's
 lost-event queue holds 32 events rather than 8, because the loss run's
-queues traffic overflowed it with four lost bursts of open allocations reported back to
-back. All nine are
-described in *Dacnis-UDF verification plan*, section Faults found late.
+queues traffic overflowed it with four lost bursts of open allocations
+reported back to back. These nine are described in *Dacnis-UDF
+verification plan*, section Faults found late. Five more came from review
+cases 20 to 24 (*Design review*): the reset synchronizer's third
+stage (``aeb26f4``), the stitcher's fresh residue for a fragment right
+behind its own allocation (``adf888a``), the held full beat (``e2830c3``),
+verdicts kept for waiting EOP beats (``dc4b98d``), and the priority slot
+that lets a burst's first beat pass its port's queued beats, because the
+latency run's loaded part left first beats up to 154 cycles late.
 
 Floorplan
 ---------

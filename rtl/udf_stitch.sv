@@ -252,6 +252,7 @@ module udf_stitch (
   logic [127:0] frame_bad;
   logic [127:0] discard;
   logic [31:0]  in_tail;
+  logic [31:0]  in_head;
 
   logic [1:0]  data_room;
   logic        dropping;
@@ -870,14 +871,6 @@ module udf_stitch (
   logic [1:0]       mem_full;
   logic [1:0]       fill_ok;
   logic [8:0]       tail_write_count;
-  logic [8:0]       head_write_count;
-  logic [8:0]       head_pop_count;
-  logic [8:0]       write_position [0:1];
-  logic [8:0]       pop_position [0:1];
-  logic [4:0]       pop_hash [0:1];
-  logic [1:0]       ring_written;
-  logic [1:0][31:0] queued;
-  logic [8:0]       queued_position [0:1][0:31];
   logic             write_pri;
   logic             pri_waits;
   logic             pri_bad;
@@ -958,7 +951,7 @@ module udf_stitch (
                                                           : verdict_bad(write_item[E_CW +: 5], verdict_table)));
     write_entry[E_HAS_CW] = write_waits;
     write_pri    = write_valid && !write_ring && !pri_valid && head_busy
-                && !queued[0][write_item[E_SOURCE +: 5]] && !queued[1][write_item[E_SOURCE +: 5]];
+                && !in_head[write_item[E_SOURCE +: 5]] && !in_tail[write_item[E_SOURCE +: 5]];
     write_bypass = write_valid && !write_pri && bypass_ok[write_ring];
     write_mem    = write_valid && !write_pri && !bypass_ok[write_ring] && !mem_full[write_ring];
     read_mem     = !write_mem && (fill_ok[0] || fill_ok[1]);
@@ -1050,52 +1043,15 @@ module udf_stitch (
   // other ports, not behind the head beats of its port's earlier bursts.
   // Order within a source holds: every later beat of the source is written
   // after the slot's, and while the slot waits for its verdict the egress
-  // serves nothing else of the port.
-  //
-  // queued marks the sources, by the low five bits, with a beat in a ring.
-  // Each ring counts its writes and pops, so a beat's position is the write
-  // count at its write and it leaves at the pop that finds the pop count
-  // there. A mark is cleared when the last beat written under it leaves.
-  always_comb begin
-    write_position[0] = head_write_count;
-    write_position[1] = tail_write_count;
-    pop_position[0]   = head_pop_count;
-    pop_position[1]   = tail_pop_count;
-    for (int r = 0; r < 2; r++) begin
-      ring_written[r] = (write_bypass || write_mem) && write_ring == 1'(r);
-      pop_hash[r]     = fifo[r][fifo_read[r][1:0]][E_SOURCE +: 5];
-    end
-  end
-
+  // serves nothing else of the port. in_head marks sources in the head ring
+  // as in_tail does for the tail ring.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      head_write_count <= '0;
-      head_pop_count   <= '0;
-      queued           <= '0;
-    end else begin
-      if (ring_written[0]) begin
-        head_write_count <= head_write_count + 9'd1;
-      end
-      if (ring_pop[0]) begin
-        head_pop_count <= head_pop_count + 9'd1;
-      end
-      for (int r = 0; r < 2; r++) begin
-        if (ring_pop[r] && queued[r][pop_hash[r]] && queued_position[r][pop_hash[r]] == pop_position[r]) begin
-          queued[r][pop_hash[r]] <= 1'b0;
-        end
-        if (ring_written[r]) begin
-          queued[r][write_item[E_SOURCE +: 5]] <= 1'b1;
-        end
-      end
-    end
-  end
-
-  // A position is read only under its set mark, so it needs no reset
-  always_ff @(posedge clk) begin
-    for (int r = 0; r < 2; r++) begin
-      if (ring_written[r]) begin
-        queued_position[r][write_item[E_SOURCE +: 5]] <= write_position[r];
-      end
+      in_head <= '0;
+    end else if ((write_bypass || write_mem) && !write_ring) begin
+      in_head[write_item[E_SOURCE +: 5]] <= 1'b1;
+    end else if (!head_busy) begin
+      in_head <= '0;
     end
   end
 

@@ -391,13 +391,14 @@ offers nothing else of that port, since the beats behind it may belong to
 the same source. The verdict of the port's next codeword comes within a few
 cycles, as for any waiting EOP beat in a FIFO slot.
 
-The stitcher keeps, for each ring, a 32-entry table indexed by the low five
-bits of the source. An entry holds a mark and the ring's write count at the
-last write under that index. Each ring counts its writes and pops, and beats
-leave in the order in which they were written, so the pop that finds the pop
-count equal to the stored count takes the last such beat and clears the
-mark. Two sources that share the low five bits keep each other's mark, which
-only sends a beat to the ring.
+The stitcher marks the sources in the head ring in a 32-bit table by the low
+five bits of the source, as it does for the tail ring, and clears the table
+whenever the head ring is empty. A beat whose index is marked in either table
+goes to its ring, so a false mark costs a first beat its place in the slot
+but never breaks the order. A table of write positions for each index, which
+clears a mark when its source's last beat leaves, was tried first. It added
+about 3,000 flops to the top, and the top region could not hold them (see
+the run record ``eleventh_route``).
 
 A fragment whose beat finds its ring with fewer free entries than the margin
 (12, for the beats in S2 to S4, the spill queue and a close beat) is dropped from that beat to its
