@@ -212,6 +212,13 @@ proc finish_edits {name session_start} {
   foreach inst $held {
     $inst setPlacementStatus PLACED
   }
+
+  # Where the rows around a new cell are full, the start cells near it may
+  # move too, and count as touched
+  if {[catch {check_placement} message]} {
+    puts "eco: $name: $message, legalized again with the start cells free"
+    detailed_placement
+  }
   check_placement -verbose
 
   set touched [dict get [compare_state $block $start] touched]
