@@ -1320,6 +1320,9 @@ def case_frames():
     ends_in_consecutive_beats(case, 0)
     continuing_in_one_burst(case)
     terminate_opens_codeword(case, 1)
+    begin = max(case.port_free) + 400
+    priority_slot_bursts(case, 0, begin + 1000, 8)
+    stream_long_frames(case, (1, 2, 3), begin, case.port_free[0])
     case.frame_check = True
     return case
 
@@ -1432,6 +1435,94 @@ def terminate_opens_codeword(case, port):
         case.add(burst, 60)
 
 
+def stream_long_frames(case, ports, begin, until):
+    """1400-byte frames in back-to-back bursts of eight codewords on each port, from begin until
+    until, one allocation of ONU 1 to 3 per port. The open SDUs are closed at the end."""
+    for port in ports:
+        onu = XGS_ONUS[port - 1]
+        alloc = onu_allocs(onu)[0]
+        old = case.sources.get((port, alloc))
+        if old and old.open():
+            raise SystemExit(f"{case.name}: allocation {alloc} of port {port} is still open")
+        case.sources[(port, alloc)] = SduSource(case.rng, alloc, case.port_id_base[port] + alloc, (1400, 1400))
+        case.port_free[port] = max(case.port_free[port], begin)
+        while case.port_free[port] < until:
+            case.add(case.xgs_burst(port, onu, [(alloc, (8 * 216 - 8) // 4, False)], preamble_bits=64))
+        close_sources(case, port)
+
+
+def priority_slot_bursts(case, port, begin, pairs, stall_ends=()):
+    """First beats that may take the priority slot, and beats of a source that may not.
+
+    ONU 15 sends, from begin on:
+    - pairs of a full codeword with a 200-byte frame (allocation 66) and, right behind it, the
+      shortest burst with an 8-byte frame (allocation 67), 400 cycles apart;
+    - a full codeword of allocation 5, then shortest bursts of allocations 37, 37 and 5, whose
+      low five bits are those of 5;
+    - a full codeword whose 197-byte fragment of allocation 70 stays open, a shortest burst
+      that ends that SDU and one that brings a new frame of allocation 70;
+    - bursts of two codewords whose 413-byte frame or fragment of allocation 72 ends in the tail
+      ring, each followed right behind by a burst with a 24-byte frame of allocation 73 and a
+      30-byte frame of allocation 72;
+    - bursts that continue an SDU of allocation 74 by 12 to 36 bytes, then carry an 8-byte
+      frame and a 40-byte frame of allocation 75 and a 24-byte frame of allocation 76, and one
+      that ends the SDU of allocation 74.
+    Groups and these bursts are 400 cycles apart. Allocation 75's 8-byte frame ends in its first
+    beat, early in its codeword, so it waits in the slot for its verdict while the 40-byte frame
+    queues behind the beats of allocation 74. For each entry of stall_ends one more such burst
+    has eg_ready held low for 12 cycles that end that many cycles after its first codeword, so
+    that the beats of allocation 74 are still queued when the 8-byte frame arrives and drain
+    while it waits."""
+    payloads = random.Random(1501 + port)
+    onu = 15
+    case.onu(port, onu, 4)
+
+    def frame(alloc, length, last=True):
+        return XgemFrame(bytes(payloads.randrange(256) for _ in range(length)), last,
+                         case.port_id_base[port] + alloc)
+
+    def region(alloc, frames):
+        return (alloc, sum(8 + pad4(len(item.payload)) for item in frames) // 4, False, frames)
+
+    def send(regions, gap=0):
+        return case.add(case.xgs_burst(port, onu, regions, preamble_bits=64), gap)
+
+    case.port_free[port] = max(case.port_free[port], begin)
+
+    # Shortest burst behind a full codeword
+    for _ in range(pairs):
+        send([region(66, [frame(66, 200)])], 400)
+        send([region(67, [frame(67, 8)])])
+
+    # Allocations 5 and 37
+    send([region(5, [frame(5, 200)])], 400)
+    for alloc in (37, 37, 5):
+        send([region(alloc, [frame(alloc, 8)])], 12)
+
+    # Continuing while the burst before is queued
+    send([region(70, [frame(70, 197, False)])], 400)
+    send([region(70, [frame(70, 8)])])
+    send([region(70, [frame(70, 8)])], 12)
+
+    # Head beats of a source with tail beats
+    for last in (True, False, True, False):
+        send([region(72, [frame(72, 413, last)])], 400)
+        send([region(73, [frame(73, 24)]), region(72, [frame(72, 30)])])
+
+    # Slot waiting for its verdict
+    def waiting(length):
+        return send([region(74, [frame(74, length, False)]), region(75, [frame(75, 8), frame(75, 40)]),
+                     region(76, [frame(76, 24)])], 400)
+
+    for length in (12, 16, 20, 28, 36, 16, 20):
+        waiting(length)
+    for end in stall_ends:
+        burst = waiting(12)
+        codeword_end = burst.cycle + build_line(burst, 0).codeword_end_word
+        case.egress_stalls.append((codeword_end + end - 12, codeword_end + end))
+    send([region(74, [frame(74, 8)])], 400)
+
+
 def queued_across_frames(case):
     """XGS-PON bursts whose records were queued before a later frame's record arrived."""
     count = 0
@@ -1454,6 +1545,9 @@ def case_backpressure():
         steady_traffic(case, port, 11000, load_gap=320, spaced=True)
     case.clean = True
     stalled_verdicts(case, 0)
+    begin = max(case.port_free) + 400
+    priority_slot_bursts(case, 0, begin + 1000, 4, range(80, 90))
+    stream_long_frames(case, (1,), begin, case.port_free[0])
     return case
 
 
