@@ -335,6 +335,8 @@ module udf_tb;
   int ctx_wb_ready = 0;
   int ctx_wb_waiting = 0;
   int ctx_wb_hint = 0;
+  int slot_beats[4] = '{default: 0};
+  int slot_waited[4] = '{default: 0};
 
   // Demand is what the queue holds after the coming edge, and more than
   // its entries means that a push overwrites one still waiting.
@@ -364,6 +366,8 @@ module udf_tb;
     logic [3:0] event_in;
     logic [3:0] event_out;
     logic [3:0] taken;
+    logic [3:0] slot_write;
+    logic [3:0] slot_wait;
 
     if (!judge || dut.core_rst_n !== 1'b1)
       return;
@@ -471,6 +475,17 @@ module udf_tb;
     end
     for (int m = 0; m < 2; m++)
       ctx_prefetch += int'(dut.u_ctx.prefetch_grant[m]);
+
+    // Beats into each port's priority slot, and those that wait there for
+    // their verdict
+    slot_write = {dut.u_stitch3.write_pri, dut.u_stitch2.write_pri, dut.u_stitch1.write_pri,
+                  dut.u_stitch0.write_pri};
+    slot_wait = {dut.u_stitch3.write_waits, dut.u_stitch2.write_waits, dut.u_stitch1.write_waits,
+                 dut.u_stitch0.write_waits};
+    for (int p = 0; p < 4; p++) begin
+      slot_beats[p] += int'(slot_write[p]);
+      slot_waited[p] += int'(slot_write[p] && slot_wait[p]);
+    end
   endtask
 
   task automatic report_probes();
@@ -499,6 +514,8 @@ module udf_tb;
     $write("context write-backs: %0d into a slot with data or in flight, %0d into a waiting slot, ",
            ctx_wb_ready, ctx_wb_waiting);
     $display("%0d in the cycle of their source's hint", ctx_wb_hint);
+    $display("priority slot: beats %0d %0d %0d %0d, waited %0d %0d %0d %0d", slot_beats[0], slot_beats[1],
+             slot_beats[2], slot_beats[3], slot_waited[0], slot_waited[1], slot_waited[2], slot_waited[3]);
   endtask
 `endif
 
