@@ -222,7 +222,8 @@ Cases found at the pins
 
 Five more faults were found by cases worked at the pins of ``udf_top`` after
 the first release. The first four are fixed, each with a case that fails on
-the earlier RTL. The fifth is a limit of the plan and stays open.
+the earlier RTL. The fifth is mended under load by the priority slot and
+stays open for the header layouts, which are a limit of the plan.
 
 .. list-table::
    :header-rows: 1
@@ -283,7 +284,54 @@ the earlier RTL. The fifth is a limit of the plan and stays open.
        DBRu), or whose first codeword waits behind the head beats of its
        port's burst before under load, leaves later than 96 cycles.
      - high
-     - None. Readout gives one beat a cycle from a buffer with one read
-       port, and the head ring is one FIFO per port. The latency target
-       stays open.
-     - Run ``latency`` (``make latency-check``), outside the sign-off list.
+     - Under load, a one-entry priority slot per port takes a head beat
+       whose source has no beat in either ring, and the egress serves it
+       first (*Top units*, section Priority slot). For the header layouts
+       none: readout gives one beat a cycle from a buffer with one read
+       port, and a readout at the Chien search's pace would still miss the
+       bound for the codeword's last bytes. The latency target stays open.
+     - Runs ``frames`` (loaded first codewords, which fail without the
+       slot) and ``latency`` (``make latency-check``, outside the sign-off
+       list, failing on the header layouts).
+
+Priority slot
+-------------
+
+The priority slot of case 24 changes how the egress orders a port's beats,
+so it was reviewed in the same way. Per-source order held in every case
+worked through it. Three cases lose the slot's gain, and none of them
+touches data or order.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 30
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 25
+     - Under load, a loss close of source X takes the slot ahead of X's
+       first data beat of the next burst, which then goes into the head
+       ring behind the queued beats and leaves late.
+     - medium
+     - None. A second slot entry for a beat of the slot's own source would
+       cure it at the cost of another 96 flops a port in a full top region.
+       Listed in the specification's Latency section.
+     - No case.
+   * - 26
+     - A loss close in the tail ring, or a new frame of an allocation whose
+       earlier beats are queued, keeps that source's next first beat out of
+       the slot. The specification did not list these.
+     - low
+     - The specification's Latency section lists every case in which a
+       first beat waits for its port's queued beats.
+     - Run ``frames`` (an allocation continued while its beats are queued).
+   * - 27
+     - A held first-codeword beat goes into the tail ring with the beat that
+       releases it, so it also waits behind the port's tail beats.
+     - low
+     - The specification's Latency section says so.
+     - None beyond the held-EOP cases of the top's unit bench.
+
