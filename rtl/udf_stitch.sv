@@ -872,6 +872,7 @@ module udf_stitch (
   logic [1:0]       fill_ok;
   logic [8:0]       tail_write_count;
   logic             write_pri;
+  logic [7:0]       head_cw;
   logic             pri_waits;
   logic             pri_bad;
   logic             pri_clk;
@@ -950,7 +951,7 @@ module udf_stitch (
                       || (write_verdict && (write_current ? verdict_valid && verdict_uncorr
                                                           : verdict_bad(write_item[E_CW +: 5], verdict_table)));
     write_entry[E_HAS_CW] = write_waits;
-    write_pri    = write_valid && !write_ring && !pri_valid && head_busy
+    write_pri    = write_valid && !write_ring && !pri_valid && head_busy && write_item[E_CW +: 8] != head_cw
                 && !in_head[write_item[E_SOURCE +: 5]] && !in_tail[write_item[E_SOURCE +: 5]];
     write_bypass = write_valid && !write_pri && bypass_ok[write_ring];
     write_mem    = write_valid && !write_pri && !bypass_ok[write_ring] && !mem_full[write_ring];
@@ -1045,11 +1046,16 @@ module udf_stitch (
   // after the slot's, and while the slot waits for its verdict the egress
   // serves nothing else of the port. in_head marks sources in the head ring
   // as in_tail does for the tail ring.
+  //
+  // A beat of the codeword last written into the head ring stays out of the
+  // slot, since it would pass that codeword's first beat.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       in_head <= '0;
+      head_cw <= '0;
     end else if ((write_bypass || write_mem) && !write_ring) begin
       in_head[write_item[E_SOURCE +: 5]] <= 1'b1;
+      head_cw <= write_item[E_CW +: 8];
     end else if (!head_busy) begin
       in_head <= '0;
     end

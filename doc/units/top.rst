@@ -384,7 +384,11 @@ beat behind them. The slot takes such a beat past the queue, and the egress
 serves it ahead of both rings, so that it waits only for the other ports.
 
 A beat may take the slot only if no beat of its source is in either ring,
-because it would otherwise pass an older beat of its own source. Every later
+because it would otherwise pass an older beat of its own source, and only
+if it belongs to another codeword than the beat last written into the head
+ring. A burst's later beats would otherwise pass its own first beat when
+that one found the ring empty and went in, and the first beat would wait a
+round-robin turn for each of them. Every later
 beat of the source is written after it, into a ring, and the egress serves
 the slot first. While the slot waits for its codeword's verdict the egress
 offers nothing else of that port, since the beats behind it may belong to
