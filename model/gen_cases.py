@@ -1249,12 +1249,13 @@ HEC_NO_ROOT = ((14, 20, 25, 33), (14, 16, 17, 20))
 HEC_NEAR_ROOT = ((1, 2, 3, 10), (1, 2, 6, 33))
 
 
-def spare_headers(burst, rng):
-    """Errors in the first codeword beyond correction, none of them on a header byte as the
-    decoder reads it out, so that every fragment of the codeword still arrives."""
+def spare_headers(burst, rng, keep=()):
+    """Errors in the first codeword beyond correction, none of them on a header byte or on the
+    offsets in keep as the decoder reads them out, so that every fragment of the codeword still
+    arrives."""
     data, _ = xgs_burst_data(burst)
     length = xgs_codeword_lengths(len(data))[0]
-    headers = xgs_header_bytes(burst)
+    headers = xgs_header_bytes(burst) | set(keep)
     message = data[:length]
     codeword = message + rs.encode(message)
     while True:
@@ -1323,6 +1324,7 @@ def case_frames():
     begin = max(case.port_free) + 400
     priority_slot_bursts(case, 0, begin + 1000, 8)
     stream_long_frames(case, (1, 2, 3), begin, case.port_free[0])
+    uncorrectable_slot_bursts(case, 0, (1, 2, 3))
     case.frame_check = True
     return case
 
@@ -1523,6 +1525,56 @@ def priority_slot_bursts(case, port, begin, pairs, stall_ends=()):
     send([region(74, [frame(74, 8)])], 400)
 
 
+def uncorrectable_slot_bursts(case, port, streams):
+    """The verdict wait of priority_slot_bursts in uncorrectable codewords, once the streams
+    have closed their SDUs. The streams start again, and ONU 15 sends three bursts that open an
+    SDU of allocation 77 with 12 to 28 bytes and carry an 8-byte frame and a 40-byte frame of
+    allocation 78 and a 24-byte frame of allocation 79, then one that ends the SDU. Each of the
+    three is one codeword with 20 symbol errors, none on a header or on the 8-byte frame as
+    read out. That frame waits in the slot for its verdict and must leave with eg_err, which an
+    egress that does not wait misses. All of it comes after every other draw of the case, so
+    the earlier traffic stays as it was."""
+    payloads = random.Random(1701 + port)
+    errors = random.Random(1702 + port)
+    onu = 15
+    case.onu(port, onu, 4)
+
+    def frame(alloc, length, last=True):
+        return XgemFrame(bytes(payloads.randrange(256) for _ in range(length)), last,
+                         case.port_id_base[port] + alloc)
+
+    def region(alloc, frames):
+        return (alloc, sum(8 + pad4(len(item.payload)) for item in frames) // 4, False, frames)
+
+    begin = max(case.port_free[stream] for stream in streams)
+    stream_long_frames(case, streams, begin, begin + 2000)
+    stream_ends = [burst.cycle + word for burst in case.port_bursts(streams[0]) if burst.cycle >= begin
+                   for word in case.line_of(burst).codeword_end_words]
+
+    # Each codeword ends 8 cycles after one of the streams', so that its beats meet theirs at the
+    # egress and those of allocation 77 are still queued when the 8-byte frame arrives. Placed
+    # 400 cycles apart instead, the codewords ended about 100 cycles after the streams' and the
+    # 8-byte frames took the slot without waiting.
+    case.port_free[port] = max(case.port_free[port], begin)
+    for length in (12, 20, 28):
+        regions = [region(77, [frame(77, length, False)]), region(78, [frame(78, 8), frame(78, 40)]),
+                   region(79, [frame(79, 24)])]
+        burst = case.xgs_burst(port, onu, regions, preamble_bits=64)
+        data, placed = xgs_burst_data(burst)
+        if len(xgs_codeword_lengths(len(data))) != 1:
+            raise SystemExit(f"{case.name}: verdict wait burst is longer than one codeword")
+        start = placed[1][0] + 8
+        spare_headers(burst, errors, range(start, start + 8))
+        codeword_end = case.line_of(burst).codeword_end_word
+        earliest = case.port_free[port] + 400 + codeword_end
+        later = [cycle + 8 for cycle in stream_ends if cycle + 8 >= earliest]
+        if not later:
+            raise SystemExit(f"{case.name}: the streams end before the verdict wait burst")
+        case.add(burst, later[0] - codeword_end - case.port_free[port])
+    case.add(case.xgs_burst(port, onu, [region(77, [frame(77, 8)])], preamble_bits=64), 400)
+    case.uncorrectable_sources.update((port, alloc) for alloc in (77, 78, 79))
+
+
 def queued_across_frames(case):
     """XGS-PON bursts whose records were queued before a later frame's record arrived."""
     count = 0
@@ -1548,6 +1600,7 @@ def case_backpressure():
     begin = max(case.port_free) + 400
     priority_slot_bursts(case, 0, begin + 1000, 4, range(80, 90))
     stream_long_frames(case, (1,), begin, case.port_free[0])
+    uncorrectable_slot_bursts(case, 0, (1,))
     return case
 
 
