@@ -203,8 +203,13 @@ proc keep_places {block start} {
 proc finish_edits {name session_start} {
   global block start budget corner steps reports platform fill_cells min_routing_layer max_routing_layer
   set held {}
+  set wanted {}
   foreach inst [$block getInsts] {
-    if {![dict exists $session_start [$inst getName]] || [$inst getPlacementStatus] ne "PLACED"} continue
+    if {![dict exists $session_start [$inst getName]]} {
+      lappend wanted $inst [$inst getLocation]
+      continue
+    }
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
     $inst setPlacementStatus LOCKED
     lappend held $inst
   }
@@ -213,10 +218,26 @@ proc finish_edits {name session_start} {
     $inst setPlacementStatus PLACED
   }
 
-  # Where the rows around a new cell are full, the start cells near it may
-  # move too, and count as touched
-  if {[catch {check_placement} message]} {
-    puts "eco: $name: $message, legalized again with the start cells free"
+  # Where the rows around a new cell are full, the legalizer leaves it over
+  # a start cell or takes it far from its net (a hold buffer 42 um away cost
+  # the top 190 ps of setup). The new cells then go back to where the repair
+  # put them, and the start cells near them may move too and count as
+  # touched.
+  set limit [expr {5.0 * [[ord::get_db_tech] getDbUnitsPerMicron]}]
+  set far 0
+  foreach {inst location} $wanted {
+    lassign $location x y
+    lassign [$inst getLocation] new_x new_y
+    if {abs($new_x - $x) + abs($new_y - $y) > $limit} {
+      incr far
+    }
+  }
+  set overlaps [catch {check_placement}]
+  if {$overlaps || $far > 0} {
+    puts "eco: $name: placement check [expr {$overlaps ? {failed} : {passed}}], $far new cells over 5 um away, legalized again with the start cells free"
+    foreach {inst location} $wanted {
+      $inst setLocation {*}$location
+    }
     detailed_placement
   }
   check_placement -verbose
