@@ -220,14 +220,14 @@ class Case:
             allocations.append(Allocation(alloc, size, dbru, frames))
         return Burst(0, port, XGS, onu, allocations, ploam=ploam, **options)
 
-    def epon_burst(self, port, onu, regions, **options):
+    def epon_burst(self, port, onu, regions, sizes=(64, 1500), **options):
         """regions: (alloc, size) per allocation, or (alloc, size, lengths)."""
         allocations = []
         first_block = 0
         for region in regions:
             alloc, size = region[0], region[1]
             lengths = region[2] if len(region) > 2 else None
-            content = epon_fill(self.rng, size // 2, lengths=lengths, first_block=first_block)
+            content = epon_fill(self.rng, size // 2, sizes, lengths=lengths, first_block=first_block)
             allocations.append(Allocation(alloc, size, False, content))
             first_block += size // 2
         return Burst(0, port, EPON, onu, allocations, **options)
@@ -525,8 +525,10 @@ def onu_allocs(onu):
     return [base + index for index in range(4)]
 
 
-def steady_traffic(case, port, until, load_gap=0, codewords=(2, 5), closing=True, spaced=False):
-    """Bursts that alternate standards and ONUs, back to back unless load_gap is set."""
+def steady_traffic(case, port, until, load_gap=0, codewords=(2, 5), closing=True, spaced=False,
+                   epon_frames=(64, 1500)):
+    """Bursts that alternate standards and ONUs, back to back unless load_gap is set. epon_frames
+    bounds the 10G-EPON frames, and the XGS-PON SDUs come from the port's sources."""
     rng = case.rng
     turn = port
     while case.port_free[port] < until:
@@ -545,7 +547,8 @@ def steady_traffic(case, port, until, load_gap=0, codewords=(2, 5), closing=True
             onu = EPON_ONUS[index % len(EPON_ONUS)]
             allocs = onu_allocs(onu)[:rng.randint(2, 4)]
             sizes = epon_sizes(rng, len(allocs), rng.randint(*codewords))
-            burst = case.epon_burst(port, onu, list(zip(allocs, sizes)), preamble_bits=64 + rng.randint(0, 15))
+            burst = case.epon_burst(port, onu, list(zip(allocs, sizes)), sizes=epon_frames,
+                                    preamble_bits=64 + rng.randint(0, 15))
         case.add(burst, gap)
     if closing:
         close_sources(case, port, load_gap, spaced)
@@ -808,7 +811,7 @@ def settle_gap(case, port):
 def case_layouts():
     case = Case("layouts", 404, "burst layouts: PLOAMu and DBRu, one to four allocations, "
                 "one ONU with two continuing allocations, longest header layout, context write-backs "
-                "of every port pair")
+                "of every port pair, one-codeword bursts of small SDUs on every port")
     rng = case.rng
     case.clean = True
     setup_onus(case)
@@ -859,7 +862,35 @@ def case_layouts():
     # The same on one pair while the other stays idle, so that the pairs' prefetches differ
     back_to_back_reads(case, short_layouts, (-1, 0, 1), ports=(2, 3))
     back_to_back_reads(case, short_layouts, (-1, 0, 1), ports=(0, 1))
+
+    # One-codeword bursts of small SDUs on every port at full load. With this seed, a first
+    # beat would pass the 96 cycles if the later beats of its codeword could take the priority
+    # slot ahead of it.
+    small_sdu_traffic(case, 4137, 3800)
     return case
+
+
+def small_sdu_traffic(case, seed, cycles):
+    """Back-to-back bursts of one codeword on all four ports, both standards, two to four
+    allocations with SDUs and 10G-EPON frames of 64 to 400 bytes. A first codeword then often
+    holds beats of several sources, and its first beat often finds its head ring empty while
+    the other ports keep the egress busy.
+
+    Each port draws from a generator of its own, so that its traffic stays the same when the
+    sections ahead change or another port's traffic is made longer. Every port starts 100
+    cycles after the last word of every port, and its first records are offered with its
+    previous burst's, well ahead of its first delimiter."""
+    begin = max(case.port_free) + 100
+    for port in range(4):
+        case.rng = random.Random(seed + 1000 * port)
+        for onu in XGS_ONUS:
+            for alloc in onu_allocs(onu):
+                old = case.sources.get((port, alloc))
+                if old and old.open():
+                    raise SystemExit(f"{case.name}: allocation {alloc} of port {port} is still open")
+                case.sources[(port, alloc)] = SduSource(case.rng, alloc, case.port_id_base[port] + alloc, (64, 400))
+        case.port_free[port] = begin
+        steady_traffic(case, port, begin + cycles, codewords=(1, 1), epon_frames=(64, 400))
 
 
 def continuing_burst(case, port, closing=False):
