@@ -1526,14 +1526,16 @@ def priority_slot_bursts(case, port, begin, pairs, stall_ends=()):
 
 
 def uncorrectable_slot_bursts(case, port, streams):
-    """The verdict wait of priority_slot_bursts in uncorrectable codewords, once the streams
-    have closed their SDUs. The streams start again, and ONU 15 sends three bursts that open an
-    SDU of allocation 77 with 12 to 28 bytes and carry an 8-byte frame and a 40-byte frame of
-    allocation 78 and a 24-byte frame of allocation 79, then one that ends the SDU. Each of the
-    three is one codeword with 20 symbol errors, none on a header or on the 8-byte frame as
-    read out. That frame waits in the slot for its verdict and must leave with eg_err, which an
-    egress that does not wait misses. All of it comes after every other draw of the case, so
-    the earlier traffic stays as it was."""
+    """The verdict wait of the priority slot in uncorrectable codewords, once the streams have
+    closed their SDUs. The streams start again, and ONU 15 sends three pairs of bursts. The
+    first of a pair is one clean codeword with a 200-byte frame of allocation 77. The second,
+    right behind it, is one codeword with 20 symbol errors that carries an 8-byte frame and a
+    40-byte frame of allocation 78 and a 24-byte frame of allocation 79. The 8-byte frame is
+    its codeword's first beat and arrives while the beats of allocation 77 are still in the
+    head ring, so it takes the slot and waits there for the verdict. It must leave with
+    eg_err, which an egress that offers a waiting slot misses. No error falls on a header or
+    on that frame as the decoder reads them out. All of it comes after every other draw of
+    the case, so the earlier traffic stays as it was."""
     payloads = random.Random(1701 + port)
     errors = random.Random(1702 + port)
     onu = 15
@@ -1551,28 +1553,26 @@ def uncorrectable_slot_bursts(case, port, streams):
     stream_ends = [burst.cycle + word for burst in case.port_bursts(streams[0]) if burst.cycle >= begin
                    for word in case.line_of(burst).codeword_end_words]
 
-    # Each codeword ends 8 cycles after one of the streams', so that its beats meet theirs at the
-    # egress and those of allocation 77 are still queued when the 8-byte frame arrives. Placed
-    # 400 cycles apart instead, the codewords ended about 100 cycles after the streams' and the
-    # 8-byte frames took the slot without waiting.
+    # The clean codeword ends 8 cycles after one of the streams', so that its beats share the
+    # egress with theirs and are still queued when the 8-byte frame arrives right behind them.
     case.port_free[port] = max(case.port_free[port], begin)
-    for length in (12, 20, 28):
-        regions = [region(77, [frame(77, length, False)]), region(78, [frame(78, 8), frame(78, 40)]),
-                   region(79, [frame(79, 24)])]
+    for _ in range(3):
+        ahead = case.xgs_burst(port, onu, [region(77, [frame(77, 200)])], preamble_bits=64)
+        regions = [region(78, [frame(78, 8), frame(78, 40)]), region(79, [frame(79, 24)])]
         burst = case.xgs_burst(port, onu, regions, preamble_bits=64)
         data, placed = xgs_burst_data(burst)
         if len(xgs_codeword_lengths(len(data))) != 1:
             raise SystemExit(f"{case.name}: verdict wait burst is longer than one codeword")
-        start = placed[1][0] + 8
+        start = placed[0][0] + 8
         spare_headers(burst, errors, range(start, start + 8))
-        codeword_end = case.line_of(burst).codeword_end_word
+        codeword_end = case.line_of(ahead).codeword_end_word
         earliest = case.port_free[port] + 400 + codeword_end
         later = [cycle + 8 for cycle in stream_ends if cycle + 8 >= earliest]
         if not later:
-            raise SystemExit(f"{case.name}: the streams end before the verdict wait burst")
-        case.add(burst, later[0] - codeword_end - case.port_free[port])
-    case.add(case.xgs_burst(port, onu, [region(77, [frame(77, 8)])], preamble_bits=64), 400)
-    case.uncorrectable_sources.update((port, alloc) for alloc in (77, 78, 79))
+            raise SystemExit(f"{case.name}: the streams end before the verdict wait bursts")
+        case.add(ahead, later[0] - codeword_end - case.port_free[port])
+        case.add(burst)
+    case.uncorrectable_sources.update((port, alloc) for alloc in (78, 79))
 
 
 def queued_across_frames(case):
