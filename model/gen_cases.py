@@ -1501,8 +1501,9 @@ def priority_slot_bursts(case, port, begin, pairs, stall_ends=()):
       frame and a 40-byte frame of allocation 75 and a 24-byte frame of allocation 76, and one
       that ends the SDU of allocation 74.
     Groups and these bursts are 400 cycles apart. Allocation 75's 8-byte frame ends in its first
-    beat, early in its codeword, so it waits in the slot for its verdict while the 40-byte frame
-    queues behind the beats of allocation 74. For each entry of stall_ends one more such burst
+    beat, early in its codeword, behind the beats of allocation 74 of the same codeword, so it
+    stays out of the slot; an egress that let a codeword's later beats pass its first one would
+    show here. For each entry of stall_ends one more such burst
     has eg_ready held low for 12 cycles that end that many cycles after its first codeword, so
     that the beats of allocation 74 are still queued when the 8-byte frame arrives and drain
     while it waits."""
