@@ -778,14 +778,15 @@ below. All of these figures predate the write-back queues.
 The write-back queues replaced one pending write-back per port. They hold
 sixteen slots of 72 bits and add about 4,000 cells. The stitchers' spill
 queues, the context unit's prefetch slots, the lost-event queues, the
-write-back bypass and the ring verdicts' late queues followed, and the top
-now has 62,273 cells at synthesis, 62,076 in the size check (*Dacnis-UDF
-specification*, section Size).
+write-back bypass, the ring verdicts' late queues and the priority slots
+followed, and the top now has 63,549 cells at synthesis, 63,324 in the size
+check (*Dacnis-UDF specification*, section Size).
 
-The ring FIFO slots, the descriptor queue entries, the write-back queue
-slots and the prefetch slots each sit behind a ``udf_icg``, since they are wide banks written in
-few cycles, and this saves their hold muxes. Most of what remains is the
-per-source flag tables (1,024 frame flags and 1,152 stitcher flags with their
+The ring FIFO slots, the priority slots, the descriptor queue entries, the
+write-back queue slots and the prefetch slots each sit behind a
+``udf_icg``, since they are wide banks written in few cycles, and this
+saves their hold muxes. Most of what remains is the per-source flag tables
+(1,024 frame flags and 1,280 stitcher flags with their
 lookups), the 32:1 entry mux of the egress and the queue read muxes.
 
 The ring verdicts hold 256 late-queue bits per port. The late queues with
