@@ -84,17 +84,17 @@ Clocks and resets
    * - ``clk_core``
      - 1.0416 ns
      - 1.000 ns
-     - 382 to 492 ps, 281 to 348 ps, 220 to 270 ps
+     - 386 to 493 ps, 282 to 349 ps, 214 to 271 ps
    * - ``clk_cfg``
      - 5.0 ns
      - 5.0 ns
-     - 190 to 213 ps, 138 to 154 ps, 109 to 122 ps
+     - 181 to 207 ps, 136 to 154 ps, 109 to 123 ps
 
 The two clocks are asynchronous. Both run at 10 ns in shift mode. The
 insertion delays are the clock tree paths that the views of the routed top
 give at the sharpest input edge of their tables, the least and the most
 over rise and fall, from ``make handoff`` on the layouts of
-``tenth_route``, and both steppings agree to 0.1 ps. The chip's
+``eleventh_route``, and both steppings agree to 0.1 ps. The chip's
 tree must allow for them, since every arc of a view is timed from the clock
 pin.
 
@@ -192,14 +192,16 @@ The latency runs from the cycle in which the word that ends a burst's first
 codeword is at a west pin to that codeword's first egress beat and its
 descriptor at the east pins. By the count of *Dacnis-UDF specification*,
 section Latency, it is at most 95 cycles for a first payload within the
-codeword's first 64 bytes with the port's head ring empty, of which up to
-three are one cycle for each other port's beat or descriptor ahead in the
-round-robin. The twelve block-bench runs on the RTL of commit ``e3b0c54``
-(``make bench-rtl``) measured at most 94 cycles to the first beat and 80 to
-95 cycles to the descriptor. The specification lists the cases in which the
-first beat leaves later, and the latency run (``make latency-check``) plays
-them: up to 154 cycles to the first beat, and 92 to 94 to the descriptor.
-The descriptor meets the bound in every case.
+codeword's first 64 bytes, of which up to three are one cycle for each
+other port's beat or descriptor ahead in the round-robin. Under load the
+first beat passes its port's queued beats in the priority slot. The twelve
+block-bench runs on the RTL of commit ``07a6a79`` (``make bench-rtl``)
+measured at most 95 cycles to the first beat and 80 to 95 cycles to the
+descriptor, with the other three ports streaming in the frames and layouts
+runs. The specification lists the cases in which the first beat leaves
+later, and the latency run (``make latency-check``) plays the header
+layouts among them: up to 108 cycles to the first beat, and 92 to 94 to
+the descriptor. The descriptor meets the bound in every case.
 
 The constant that ranging subtracts is 96 cycles, the specification's bound.
 It holds for every descriptor, in both modes and in both steppings, but not
@@ -266,32 +268,32 @@ between VDD and VSS, each feeding its strap at four points.
      - 0.5%
      - 0.307% (VDD)
      - 25.00 mW (11.0 mW in the memories)
-     - ``tenth_signoff``
+     - ``eleventh_signoff``
    * - ``udf_top``, stepping A, the partitions' current included
      - 2.5%
      - 2.279% (VSS)
-     - 46.9 mW of the top, and 25.00 mW each partition
-     - ``tenth_signoff``
+     - 47.4 mW of the top, and 25.00 mW each partition
+     - ``eleventh_signoff``
    * - both levels, stepping A
      - 3%
      - 2.586%
      -
-     - ``tenth_signoff``
+     - ``eleventh_signoff``
    * - ``udf_port``, stepping B
      - 0.5%
      - 0.316% (VDD)
      - 25.88 mW at 1.000 ns
-     - ``tenth_signoff``
+     - ``eleventh_signoff``
    * - ``udf_top``, stepping B, the partitions' current included
      - 2.5%
      - 2.360% (VSS)
-     - 48.3 mW of the top at 1.000 ns, and 25.88 mW each partition
-     - ``tenth_signoff``
+     - 48.8 mW of the top at 1.000 ns, and 25.88 mW each partition
+     - ``eleventh_signoff``
    * - both levels, stepping B
      - 3%
      - 2.676%
      -
-     - ``tenth_signoff``
+     - ``eleventh_signoff``
 
 The drop builds up where the partitions' current enters their M6 pins from
 the top's M7 straps, and the top's grid lands a pair of M7 straps on the

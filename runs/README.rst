@@ -771,13 +771,94 @@ behind each record are in ``tools/logs``.
      - 0
      - not measured
      - 62,076 (logic)
+   * - ``eleventh_route``
+     - ``udf_port``
+     - as ``tenth_route``, the same RTL and the same layout
+     - +39.7
+     - 0
+     - +10.8
+     - 2
+     - 0
+     - 9,572
+     - 56,889
+   * - ``eleventh_route``
+     - ``udf_top``
+     - detailed route, fill, GDS and the hold repair stage, with the priority slot
+     - +51.2
+     - 0
+     - +10.0
+     - 1
+     - 0
+     - 88,894
+     - 80,870
+   * - ``stepping_b_ninth_round``
+     - ``udf_port``
+     - ECO round at 1.000 ns on the hold repair of ``eleventh_route``, one corner a session
+     - +19.8 (1.000 ns)
+     - 0
+     - +10.4
+     - 0
+     - 0
+     - not measured
+     - 57,336
+   * - ``stepping_b_ninth_round``
+     - ``udf_top``
+     - ECO round at 1.000 ns on the hold repair of ``eleventh_route``, one corner a session
+     - +9.9 (1.000 ns)
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - not measured
+     - 80,870
+   * - ``eleventh_signoff``
+     - ``udf_port``
+     - whole sign-off run in a clean clone with an empty build folder, SIGNOFF PASS
+     - +49.9
+     - 0
+     - +10.5
+     - 0
+     - 0 (deck), 0 (routing rules)
+     - 8,875
+     - 49,572 (logic)
+   * - ``eleventh_signoff``
+     - ``udf_top``
+     - whole sign-off run, SIGNOFF PASS
+     - +54.5
+     - 0
+     - +8.8
+     - 0
+     - 0 (deck), 0 (routing rules)
+     - 12,646 (top cells)
+     - 63,324 (logic)
+   * - ``eleventh_signoff``
+     - ``udf_port_b``
+     - whole sign-off run of the round, SIGNOFF PASS
+     - +29.6 (1.000 ns)
+     - 0
+     - +9.8
+     - 0
+     - 0
+     - not measured
+     - 49,572 (logic)
+   * - ``eleventh_signoff``
+     - ``udf_top_b``
+     - whole sign-off run of the round, SIGNOFF PASS
+     - +12.9 (1.000 ns)
+     - 0
+     - +8.8
+     - 0
+     - 0
+     - not measured
+     - 63,324 (logic)
 
 The top's area includes its memories and the four partitions. Flat timing
 of both routed levels together is in the records ``top_first_route``,
 ``top_second_route``, ``third_route``, ``fourth_route`` and
 ``fifth_signoff``, ``sixth_signoff``, ``seventh_signoff``,
-``eighth_signoff``, ``ninth_signoff`` and ``tenth_signoff``, and that of the stepping B rounds in
+``eighth_signoff``, ``ninth_signoff``, ``tenth_signoff`` and ``eleventh_signoff``, and that of the stepping B rounds in
 ``stepping_b_first_round``, ``stepping_b_second_round``,
 ``stepping_b_third_round``, ``stepping_b_fourth_round``,
 ``stepping_b_fifth_round``, ``stepping_b_sixth_round``,
-``stepping_b_seventh_round`` and ``stepping_b_eighth_round``.
+``stepping_b_seventh_round``, ``stepping_b_eighth_round`` and
+``stepping_b_ninth_round``.
