@@ -9,42 +9,44 @@ and merges the four ports onto one egress bus and one burst-descriptor bus.
 Stepping A runs the core clock at 960 MHz; stepping B is to reach 1.0 GHz by
 timing ECO on the routed databases.
 
-![Placed top: four partitions on the west, the PHY buffer column, the top's cells and memories on the east](runs/top_tenth_placement.png)
+![Placed top: four partitions on the west, the PHY buffer column, the top's cells and memories on the east](runs/top_eleventh_placement.png)
 
 **Status: both levels pass the sign-off command in both steppings, but the
 design is not signed off: the latency target is open.** `make signoff` in a
-clean clone of commit `e3b0c54`, with an empty build folder, gives SIGNOFF
+clean clone of commit `07a6a79`, with an empty build folder, gives SIGNOFF
 PASS for `udf_port` and `udf_top` (960 MHz) and for `udf_port_b` and
 `udf_top_b` (1.0 GHz), and 16 of the project's 17 own checks pass; the
-latency check fails (`tenth_signoff`). `signoff/pending` holds that one
-row. Every figure below comes from the runs of commit `e3b0c54`, recorded
-in `runs/`, unless the table names another run; the later commits change
-documents and run records only.
+latency check fails on header layouts that put a first payload past byte 64
+(`eleventh_signoff`). `signoff/pending` holds that one row. Every figure
+below comes from the runs of commit `07a6a79`, recorded in `runs/`, unless
+the table names another run; the later commits change documents and run
+records only.
 
-Release 1.0 (commit `8a03d8a`) has four faults at the pins of `udf_top`
-that are fixed here, and its hold figures were read with both corners in
-one session; both levels were laid out anew for the fixes (`tenth_route`,
-`stepping_b_eighth_round`), so no ECO script or patch is left over.
+Since release 1.0 (commit `8a03d8a`) four faults at the pins of `udf_top`
+were fixed, and a one-entry priority slot per port lets a burst's first
+beat pass the head beats that its port's earlier bursts left queued. Both
+levels were laid out anew (`eleventh_route`, `stepping_b_ninth_round`), so
+no ECO script or patch is left over.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, stepping A | 960 MHz at SS 0.63 V 100 C, 5% OCV, 30 ps setup uncertainty | partition +49.9 ps setup, +10.5 ps hold; top +64.8 ps, +10.6 ps; both levels flat +40.8 ps setup, +10.7 ps hold (FF), each corner timed alone | `tenth_signoff` |
-| core clock, stepping B | 1.0 GHz by timing ECO, at most 3% of a level's instances a round | partition +29.6 ps, hold +9.8 ps (2.35% touched); top +22.7 ps, +10.5 ps (0.01% touched); flat +21.5 ps, +10.4 ps | `stepping_b_eighth_round`, `tenth_signoff` |
-| burst-start decision | one cycle from the registered hits | one cycle (unit bench assertion, all 16 offsets, both modes); paths to the offset select and the counter reload +361.5 and +204.4 ps at 960 MHz, +319.9 and +162.8 ps at 1.0 GHz | `tenth_route`, delineator unit bench |
-| register-port clock | 200 MHz, asynchronous | met; crossings listed and checked | `tenth_signoff` |
-| latency, west to east | at most 96 cycles, same in both modes | **open**: the descriptor within 95 cycles in every run; the first beat within 94 cycles in the twelve sign-off runs, but up to 154 in the latency run (97 at a first payload at byte 104 with the port alone) | `make latency-check` and bench runs of `tenth_signoff` |
+| core clock, stepping A | 960 MHz at SS 0.63 V 100 C, 5% OCV, 30 ps setup uncertainty | partition +49.9 ps setup, +10.5 ps hold; top +54.5 ps, +8.8 ps; both levels flat +40.8 ps setup, +10.0 ps hold (FF), each corner timed alone | `eleventh_signoff` |
+| core clock, stepping B | 1.0 GHz by timing ECO, at most 3% of a level's instances a round | partition +29.6 ps, hold +9.8 ps (2.35% touched); top +12.9 ps, +8.8 ps (2 instances touched); flat +10.5 ps, +10.0 ps | `stepping_b_ninth_round`, `eleventh_signoff` |
+| burst-start decision | one cycle from the registered hits | one cycle (unit bench assertion, all 16 offsets, both modes); paths to the offset select and the counter reload +361.5 and +204.4 ps at 960 MHz, +319.9 and +162.8 ps at 1.0 GHz (partition layout unchanged since) | `tenth_route`, delineator unit bench |
+| register-port clock | 200 MHz, asynchronous | met; crossings listed and checked | `eleventh_signoff` |
+| latency, west to east | at most 96 cycles, same in both modes | **open**: the descriptor within 95 cycles in every run; the first beat within 95 cycles in the twelve sign-off runs, loaded ones included, but up to 108 in the latency run's header layouts (97 at a first payload at byte 104 with the port alone) | `make latency-check` and bench runs of `eleventh_signoff` |
 | sustained throughput | 1000 words per 1000 cycles, lowest port | 1000 | bench `workload` |
-| function | every frame delivered as sent | all 12 bench runs pass on the RTL and on both netlists of every level and stepping | `tenth_signoff` |
-| outline | 1.3 times as wide as tall | 357.05 x 274.59 um (1.300), 98,042 um2 (goal 99,000) | `tenth_signoff` |
-| partition utilization | 52% at the floorplan | 53.8% in the frozen outline (17,258 um2, goal 17,450) | `tenth_signoff` |
-| channels between partitions | at most 12 um | 5.09 to 5.15 um | `make check-floorplan` in `tenth_signoff` |
-| SLVT share | at most 35% per level | 0% at both levels in both steppings (RVT and LVT only) | `scripts/check_vt_share.py` in `tenth_signoff` |
-| static IR drop | 0.5% partition, 2.5% top, 3% together | stepping A: partition 0.307%, top 2.279% with the partitions' current, 2.586% together; stepping B: 0.316%, 2.360%, 2.676% | `tenth_signoff` |
-| RTL coverage | 90% of lines and branches | partition 98.47% and 97.88%, top 98.36% and 97.76% | `tenth_signoff` |
-| mutants caught | 85% of 30, 70% of 20 in control | partition 30/30 (1 set aside), 17/20; top 28/30 (2 proved equivalent), 16/20 | `tenth_signoff` |
-| cells | the limits' 48,000 per partition and 56,000 at the top (bar 1.5 times) | 49,659 per partition (49,572 in the size check), 62,273 at the top (62,076 in the size check); 260,909 in the whole design against a first estimate of about 110,000 | `tenth_signoff`, `doc/size.rst` |
+| function | every frame delivered as sent | all 12 bench runs pass on the RTL and on both netlists of every level and stepping | `eleventh_signoff` |
+| outline | 1.3 times as wide as tall | 357.05 x 274.59 um (1.300), 98,042 um2 (goal 99,000) | `eleventh_signoff` |
+| partition utilization | 52% at the floorplan | 53.8% in the frozen outline (17,258 um2, goal 17,450) | `eleventh_signoff` |
+| channels between partitions | at most 12 um | 5.09 to 5.15 um | `make check-floorplan` in `eleventh_signoff` |
+| SLVT share | at most 35% per level | 0% at both levels in both steppings (RVT and LVT only) | `scripts/check_vt_share.py` in `eleventh_signoff` |
+| static IR drop | 0.5% partition, 2.5% top, 3% together | stepping A: partition 0.307%, top 2.279% with the partitions' current, 2.586% together; stepping B: 0.316%, 2.360%, 2.676% | `eleventh_signoff` |
+| RTL coverage | 90% of lines and branches | partition 98.47% and 97.88%, top 98.39% and 97.80% | `eleventh_signoff` |
+| mutants caught | 85% of 30, 70% of 20 in control | partition 30/30 (1 set aside), 17/20; top 28/30 (2 proved equivalent), 16/20 | `eleventh_signoff` |
+| cells | the limits' 48,000 per partition and 56,000 at the top (bar 1.5 times) | 49,659 per partition (49,572 in the size check), 63,549 at the top (63,324 in the size check); 262,185 in the whole design against a first estimate of about 110,000 | `eleventh_signoff`, `doc/size.rst` |
 
 ## What is closed and what is open
 
@@ -54,7 +56,8 @@ fixed at its cause with a case that fails without the fix (the parser's
 late codeword, the context write-back, the stitcher's merge state and
 spill, the lost context read, the burst queue entry taken by a late burst,
 the loss close passed by the next burst, the lost-event queue's overflow,
-and the four faults at the pins above); both levels floorplanned on the
+the four faults at the pins above, and the first beat that waited behind
+its port's queued head beats under load); both levels floorplanned on the
 frozen outline, placed, clock-tree built, routed with no router violation,
 hold repaired on their extracted wires one corner a session and merged to
 GDS; both levels passing every check of the sign-off command in both
@@ -72,15 +75,20 @@ steppings (`make handoff`) and the integration notes.
 Open: the latency target. The first egress beat of a burst's first
 codeword leaves later than 96 cycles when the codeword's first payload
 starts past byte 64 (one cycle more for every 8 bytes, from idle XGEM
-frames, a first allocation of only a DBRu or a first region cut short),
-when the first codeword waits behind the head beats of its port's burst
-before under load, and in one layout in which the stitcher must hold the
-codeword's last full beat for its frame's end. Readout gives one beat a
-cycle from a codeword buffer with one read port, and the head ring is one
-FIFO per port, so no fix fits inside the plan (*Dacnis-UDF specification*,
-section Latency; design review case 24). The latency run fails on it, and
-`signoff/pending` lists it. Known weaknesses, listed in the verification
-plan's section Open weaknesses and in the run records:
+frames, a first allocation of only a DBRu or a first region cut short).
+Readout gives one beat a cycle from a codeword buffer with one read port,
+and even a readout at the Chien search's pace would give a payload at the
+codeword's last bytes to the top too late, since the solver's iteration
+takes two cycles with the requirements' 33 multipliers at most (its two
+halves take 861 and 882 ps of logic at the slow corner, `eleventh_route`).
+Under load a first beat also waits when its source is still marked in its
+port's ring tables or a loss close of its own source takes the priority
+slot ahead of it, and a first full beat that the stitcher holds for its
+frame's end waits in the tail ring (*Dacnis-UDF specification*, section
+Latency; design review cases 24 to 27). The latency run fails on the
+header layouts, and `signoff/pending` lists the target. Known weaknesses,
+listed in the verification plan's section Open weaknesses and in the run
+records:
 
 - the lost-event queue's 32 entries hold one run of lost-burst reports
   with no event taken, but no proof bounds two runs stacked while the next
@@ -96,14 +104,23 @@ plan's section Open weaknesses and in the run records:
   bench;
 - both levels' global routes leave overflow (two tracks in the partition,
   one at the top) that detailed routing resolves with no violation
-  (`tenth_route`);
+  (`eleventh_route`);
+- the top region is nearly full (91.9%): the slot's first form with write
+  position tables did not fit, and the hold stage's buffers needed a
+  second legalization with their neighbours free (`eleventh_route`);
 - stepping B's rounds ended short of their 25 ps flow margin (partition
-  +19.8 ps with 2.35% touched, top +20.6 ps), and the layout stages before
+  +19.8 ps with 2.35% touched, top +9.9 ps), and the layout stages before
   the hold repair still load both corners in one session
-  (`stepping_b_eighth_round`, `tenth_route`);
+  (`stepping_b_ninth_round`, `eleventh_route`);
+- the priority slot's tables mark sources by the low five bits and clear
+  only when their ring is empty, and the loaded pairs of the frames run
+  meet the bound with one cycle to spare;
+- in random heavy traffic outside the sign-off list, records that reach a
+  port at a case's start too close to its first delimiter lose that burst
+  on every RTL so far, and no document gives the lead that the grant path
+  needs;
 - block-bench mutant survivors 91, 93, 100 (partition) and 4, 20, 95, 96,
-  103, 106 (top) keep their written arguments; control mutant 97, which
-  the first run on the new RTL left alive, now fails the loss run.
+  103, 106 (top) keep their written arguments.
 
 The hand-off views of both steppings are written by `make handoff`
 (`build/handoff`, see *Dacnis-UDF integration notes*, section Views), the
@@ -135,7 +152,7 @@ OpenROAD flow scripts in `$FLOW_HOME`.
 | `make early` | `signoff run --early` on each level |
 | `make reset-check` | the four-state reset simulation of the top |
 | `make unit` | the unit benches of `tb/unit`, every case with seeds 1 to 3 and each bench once with `+wrong_expect`, which must end in `BENCH FAIL`; logs in `build/unit` |
-| `make bench-rtl` | the twelve runs of the top-level testbench on the RTL in the simulator, with its probes of the write-back, spill, burst and lost-event queues and the context paths; logs in `build/bench` |
+| `make bench-rtl` | the twelve runs of the top-level testbench on the RTL in the simulator, with its probes of the write-back, spill, burst and lost-event queues, the context paths and the priority slots; logs in `build/bench` |
 | `make latency-check` | the latency run of the top-level testbench on the RTL, outside the sign-off list; prints the worst first beat and fails above 96 cycles |
 | `python3 model/gen_cases.py` | regenerates the test cases in `tests/cases/` |
 
@@ -149,7 +166,7 @@ the partition, and 28 of 30 (2 proved equivalent) and 16 of 20 at the top.
 The commits after it change the README only.
 
 `make signoff` took 89 minutes with `SIGNOFF_CORES=12` in a clean clone
-with an empty build folder (`tenth_signoff`), most of it in the four
+with an empty build folder (`eleventh_signoff`), most of it in the four
 sign-off runs. `make release` was not run on it, since its bars admit no
 open item and the latency target is open.
 
