@@ -156,14 +156,12 @@ OpenROAD flow scripts in `$FLOW_HOME`.
 | `make latency-check` | the latency run of the top-level testbench on the RTL, outside the sign-off list; prints the worst first beat and fails above 96 cycles |
 | `python3 model/gen_cases.py` | regenerates the test cases in `tests/cases/` |
 
-The landing run passed on a clean clone of commit `bcdd018` in 1,061 s at
+The landing run passed on a clean clone of commit `366ffc0` in 1,085 s at
 `CI_CORES=12`, alone on the machine and with an empty home folder (unit
-benches 8 s, the block bench with its RTL probes 15 s, the partition's
-function checks with its mutant draw 230 s, the top's 807 s, flow lane
-285 s). The top's mutant draw takes most of it. It takes 14 cores by
-default. Its draws caught 30 of 30 (one set aside) and 17 of 20 mutants in
-the partition, and 28 of 30 (2 proved equivalent) and 16 of 20 at the top.
-The commits after it change the README only.
+benches 7 s, the block bench with its RTL probes 20 s, the partition's
+function checks with its mutant draw 229 s, the top's 828 s, flow lane
+273 s). The top's mutant draw takes most of it. It takes 14 cores by
+default. The commits after it change the README only.
 
 `make signoff` took 89 minutes with `SIGNOFF_CORES=12` in a clean clone
 with an empty build folder (`eleventh_signoff`), most of it in the four
