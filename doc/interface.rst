@@ -452,7 +452,8 @@ may interleave. Within one source every beat is in order.
 
 ``eg_err`` is set on the EOP beat of a frame when any of these is true:
 
-- any byte of the frame came from a codeword marked uncorrectable;
+- any byte of the frame, or the terminate that ends it, came from a codeword
+  marked uncorrectable;
 - a HEC failure, a length beyond the allocation or a 10G-EPON coding error ended
   the frame;
 - a lost burst, or a HEC failure, hid the frame's end: the frame is closed by

@@ -55,9 +55,8 @@ model and testbench; every fault found so far but the latency bound, each
 fixed at its cause with a case that fails without the fix (the parser's
 late codeword, the context write-back, the stitcher's merge state and
 spill, the lost context read, the burst queue entry taken by a late burst,
-the loss close passed by the next burst, the lost-event queue's overflow,
-the four faults at the pins above, and the first beat that waited behind
-its port's queued head beats under load); both levels floorplanned on the
+the loss close passed by the next burst, the lost-event queue's overflow
+and the four faults at the pins above); both levels floorplanned on the
 frozen outline, placed, clock-tree built, routed with no router violation,
 hold repaired on their extracted wires one corner a session and merged to
 GDS; both levels passing every check of the sign-off command in both
