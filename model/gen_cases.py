@@ -122,6 +122,31 @@ def epon_fill(rng, blocks, sizes=(64, 1500), lengths=None, first_block=0):
     return content
 
 
+class CaseReceiver(Receiver):
+    """The receiver, with a latency check for every burst in checked whose first codeword
+    carries payload, whatever the layout, the load and the allocation indices, since the
+    requirement holds for all of them. The other bursts keep the receiver's rules, which
+    hold the check off the open latency faults."""
+
+    def __init__(self, checked):
+        super().__init__()
+        self.checked = checked
+
+    def mark_first(self, port, source, position, sources, closes, result):
+        super().mark_first(port, source, position, sources, closes, result)
+        if result.number in self.checked:
+            result.first_ok = 0 in sources
+
+    def epon_bytes(self, port, source, data, last, bad, frame_sources, verdicts, cycle, first=False,
+                   result=None, block_index=0):
+        super().epon_bytes(port, source, data, last, bad, frame_sources, verdicts, cycle, first, result,
+                           block_index)
+        if first and data and result.number in self.checked:
+            result.first_source = source
+            result.first_ok = frame_sources[-1] == 0
+            self.epon_first = None
+
+
 class Case:
     def __init__(self, name, seed, title, egress_ready=100, bd_ready=100):
         self.name = name
@@ -152,6 +177,7 @@ class Case:
         self.unsent = set()
         self.late = set()
         self.port_id_base = [0x100] * 4
+        self.checked_firsts = set()
 
     # Traffic
 
@@ -248,7 +274,7 @@ class Case:
         self.lines = {}
         for burst in self.bursts:
             self.lines[burst.number] = self.line_of(burst, self.counts[burst.frame], burst.number in self.lost)
-        self.receiver = Receiver()
+        self.receiver = CaseReceiver(self.checked_firsts)
         if self.first_payload_limit is None:
             self.receiver.FIRST_PAYLOAD_LIMIT = 1 << 20
         self.stream_offset = {}
