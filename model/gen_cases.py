@@ -28,6 +28,7 @@ WATCHDOG_MARGIN = 3000
 HOLD_LEAD = 200
 HOLD_TRAIL = 600
 WRITE_MARGIN = 120
+START_HORIZON = 60000
 
 
 class SduSource:
@@ -310,6 +311,7 @@ class Case:
         self.check_spacing()
         self.check_windows()
         self.check_grants()
+        self.check_horizon()
         if self.frame_check:
             queued = queued_across_frames(self)
             if not queued:
@@ -359,6 +361,15 @@ class Case:
                 raise SystemExit(f"{self.name}: burst {burst.number} should break the spacing rule")
             if burst.number not in self.late and any(late):
                 raise SystemExit(f"{self.name}: burst {burst.number} breaks the spacing rule")
+
+    def check_horizon(self):
+        """Grant start fields of 0 open a window at once only while arrival-time bit 16 is
+        clear, the first 65,536 cycles after reset. The register writes ahead of traffic take
+        about 4,000 of them."""
+        end = max(self.port_free)
+        if end > START_HORIZON:
+            raise SystemExit(f"{self.name}: traffic runs to cycle {end}, past the {START_HORIZON} "
+                             f"that start fields of 0 allow")
 
     def check_windows(self):
         """A lost burst's window must close well clear of the next delimiter."""
