@@ -1393,6 +1393,12 @@ def case_frames():
     priority_slot_bursts(case, 0, begin + 1000, 8)
     stream_long_frames(case, (1, 2, 3), begin, case.port_free[0])
     uncorrectable_slot_bursts(case, 0, (1, 2, 3))
+    begin = max(case.port_free) + 400
+    stream_long_frames(case, (1, 2, 3), begin, begin + 3500)
+    stream_ends = codeword_ends(case, (1,), begin)
+    case.port_free[0] = begin + 600
+    shared_low_bits = [([(ahead, 200)], behind) for ahead, behind in ((33, 65), (72, 40), (120, 88))]
+    loaded_pairs(case, 0, 16, shared_low_bits, stream_ends)
     case.frame_check = True
     return case
 
@@ -1642,6 +1648,44 @@ def uncorrectable_slot_bursts(case, port, streams):
         case.add(ahead, later[0] - codeword_end - case.port_free[port])
         case.add(burst)
     case.uncorrectable_sources.update((port, alloc) for alloc in (78, 79))
+
+
+def codeword_ends(case, ports, begin):
+    """Cycles of the last word of every codeword that the ports send from begin on, in order."""
+    return sorted(burst.cycle + word for port in ports for burst in case.port_bursts(port) if burst.cycle >= begin
+                  for word in case.line_of(burst).codeword_end_words)
+
+
+def loaded_pairs(case, port, onu, pairs, stream_ends):
+    """Pairs of a full codeword and, right behind it, the shortest burst with an 8-byte frame,
+    at least 400 cycles apart. Each pair gives the frames of the full codeword, as allocation
+    and length, and the allocation of the short burst. The full codeword ends 8 cycles after
+    one of the streams' codewords, so that its beats share the egress with theirs, and the
+    short burst has no guard words, so that its codeword ends 36 cycles after the full one.
+    The short burst's first beat is checked whatever the full codeword left queued.
+
+    In frames, a 200-byte frame of allocation 33, 72 or 120 is ahead of the 8-byte frame of
+    65, 40 or 88, which shares its low five bits."""
+    payloads = random.Random(1801 + onu)
+    case.onu(port, onu, 4)
+
+    def region(alloc, length):
+        frame = XgemFrame(bytes(payloads.randrange(256) for _ in range(length)), True,
+                          case.port_id_base[port] + alloc)
+        return (alloc, (8 + length) // 4, False, [frame])
+
+    for frames, behind in pairs:
+        full = case.xgs_burst(port, onu, [region(alloc, length) for alloc, length in frames], preamble_bits=64)
+        if len(xgs_burst_data(full)[0]) != 216:
+            raise SystemExit(f"{case.name}: the burst ahead of allocation {behind} is not one full codeword")
+        codeword_end = case.line_of(full).codeword_end_word
+        earliest = case.port_free[port] + 400 + codeword_end
+        later = [cycle + 8 for cycle in stream_ends if cycle + 8 >= earliest]
+        if not later:
+            raise SystemExit(f"{case.name}: the streams end before the pair of allocation {behind}")
+        case.add(full, later[0] - codeword_end - case.port_free[port])
+        burst = case.add(case.xgs_burst(port, onu, [region(behind, 8)], guard_words=0, preamble_bits=64))
+        case.checked_firsts.add(burst.number)
 
 
 def queued_across_frames(case):
