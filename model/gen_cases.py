@@ -1399,6 +1399,8 @@ def case_frames():
     case.port_free[0] = begin + 600
     shared_low_bits = [([(ahead, 200)], behind) for ahead, behind in ((33, 65), (72, 40), (120, 88))]
     loaded_pairs(case, 0, 16, shared_low_bits, stream_ends)
+    same_allocation = [([(17, 152), (16, 40)], 16), ([(101, 152), (100, 40)], 100)]
+    loaded_pairs(case, 0, 17, same_allocation, stream_ends)
     case.frame_check = True
     return case
 
@@ -1664,8 +1666,14 @@ def loaded_pairs(case, port, onu, pairs, stream_ends):
     short burst has no guard words, so that its codeword ends 36 cycles after the full one.
     The short burst's first beat is checked whatever the full codeword left queued.
 
-    In frames, a 200-byte frame of allocation 33, 72 or 120 is ahead of the 8-byte frame of
-    65, 40 or 88, which shares its low five bits."""
+    In frames, the first set of pairs has a 200-byte frame of allocation 33, 72 or 120 ahead
+    of the 8-byte frame of 65, 40 or 88, which shares its low five bits. The second set stands
+    for two bursts of one allocation (16 or 100). With that allocation's 200-byte frame alone
+    in the full codeword, the bench would match the check to the frame's first beat, which
+    leaves in time, since a first record takes the next beat of its source. So a 152-byte
+    frame of another allocation comes first, and then a 40-byte frame of the shared one,
+    whose beats wait behind it and are what the check sees, a lower bound of the 8-byte
+    frame's latency."""
     payloads = random.Random(1801 + onu)
     case.onu(port, onu, 4)
 
