@@ -1401,6 +1401,8 @@ def case_frames():
     loaded_pairs(case, 0, 16, shared_low_bits, stream_ends)
     same_allocation = [([(17, 152), (16, 40)], 16), ([(101, 152), (100, 40)], 100)]
     loaded_pairs(case, 0, 17, same_allocation, stream_ends)
+    epon_behind_long_frame(case, 3, 18, ((99, 107, 935, 181), (99, 107, 1000, 172),
+                                         (111, 119, 935, 182), (111, 119, 1000, 171)))
     case.frame_check = True
     return case
 
@@ -1694,6 +1696,58 @@ def loaded_pairs(case, port, onu, pairs, stream_ends):
         case.add(full, later[0] - codeword_end - case.port_free[port])
         burst = case.add(case.xgs_burst(port, onu, [region(behind, 8)], guard_words=0, preamble_bits=64))
         case.checked_firsts.add(burst.number)
+
+
+def epon_behind_long_frame(case, port, onu, plays):
+    """10G-EPON bursts of twelve codewords whose long frame ends early in the last codeword,
+    each followed as closely as the spacing rule allows by a short burst of the same ONU,
+    while the other ports carry random traffic back to back.
+
+    Each play names two allocations, the long frame's length and the block at which it
+    starts. The first allocation carries random frames up to that block, then the long frame
+    and an idle block, and the second fills the rest of the burst with a 42-byte frame and a
+    random one. The short burst has no guard words and one codeword of three blocks, an
+    11-byte frame of the first allocation, and its last word comes 37 cycles after the long
+    burst's. The long burst's last codeword ends 8 cycles after codewords of two other ports,
+    so that its beats share the egress with theirs.
+
+    The short frame's first beat waits until the long burst's last codeword has left the tail
+    ring. Its first record is matched to the long frame's last beats all the same, which leave
+    in time, so the check passes whatever the short frame's beat does."""
+    payloads = random.Random(1901 + port)
+    case.onu(port, onu, 4)
+    others = [other for other in range(4) if other != port]
+    begin = max(case.port_free) + 400
+    for other in others:
+        case.port_free[other] = max(case.port_free[other], begin)
+        steady_traffic(case, other, begin + 1000 + 2400 * len(plays))
+    ends = {other: codeword_ends(case, (other,), begin) for other in others}
+    crowded = sorted(cycle for other in others for cycle in ends[other]
+                     if sum(any(cycle - 24 <= end <= cycle for end in ends[third]) for third in others) >= 2)
+    case.port_free[port] = begin + 600
+    total = 12 * BLOCKS_PER_CODEWORD
+
+    for first, second, length, lead in plays:
+        content = epon_fill(case.rng, lead)
+        content += epon_frame_blocks(bytes(payloads.randrange(256) for _ in range(length)))
+        content.append(idle_block())
+        if (len(content) - 2) // BLOCKS_PER_CODEWORD != 11:
+            raise SystemExit(f"{case.name}: long frame of allocation {first} ends in block {len(content) - 2}")
+        rest = total - len(content)
+        regions = [Allocation(first, 2 * len(content), False, content),
+                   Allocation(second, 2 * rest, False, epon_fill(case.rng, rest, lengths=[42]))]
+        long_burst = Burst(0, port, EPON, onu, regions, preamble_bits=64)
+        last_end = case.line_of(long_burst).codeword_end_words[-1]
+        earliest = case.port_free[port] + 400 + last_end
+        later = [cycle + 8 for cycle in crowded if cycle + 8 >= earliest]
+        if not later:
+            raise SystemExit(f"{case.name}: the other ports end before the long burst of allocation {first}")
+        case.add(long_burst, later[0] - last_end - case.port_free[port])
+
+        short = epon_frame_blocks(bytes(payloads.randrange(256) for _ in range(11)))
+        burst = Burst(0, port, EPON, onu, [Allocation(first, 2 * len(short), False, short)],
+                      guard_words=0, preamble_bits=64)
+        case.checked_firsts.add(case.add(burst).number)
 
 
 def queued_across_frames(case):
