@@ -2017,7 +2017,29 @@ def case_latency():
     while case.port_free[0] < begin + 7000:
         case.add(case.xgs_burst(0, onu, [(first, 52, False, [frame(first, 200)])], preamble_bits=64), 400)
         case.add(case.xgs_burst(0, onu, [(second, 4, False, [frame(second, 8)])], preamble_bits=64))
+    held_first_beats(case, 0)
     return case
+
+
+def held_first_beats(case, port):
+    """10G-EPON bursts on the port alone, each with one frame that starts in the last block but
+    one of the first codeword, so that its first data block is that codeword's last. The frame
+    goes on with 10, 25 or 40 more data blocks (the last of these runs into the third codeword)
+    and a terminate of 1, 4 or 7 bytes. The first codeword's only payload beat is full and its
+    frame goes on, so the top holds it until the frame's next beat comes from the second
+    codeword. Each burst's first beat is checked all the same."""
+    payloads = random.Random(9093)
+    onu = EPON_ONUS[0]
+    alloc = onu_allocs(onu)[0]
+    lead = BLOCKS_PER_CODEWORD - 2
+    case.port_free[port] = max(case.port_free) + 300
+    for blocks in (10, 25, 40):
+        for tail in (1, 4, 7):
+            payload = bytes(payloads.randrange(256) for _ in range(8 * (1 + blocks) + tail))
+            content = [idle_block() for _ in range(lead)] + epon_frame_blocks(payload)
+            burst = Burst(0, port, EPON, onu, [Allocation(alloc, 2 * len(content), False, content)],
+                          preamble_bits=64)
+            case.checked_firsts.add(case.add(burst, 300).number)
 
 
 MORE_CASES = {
