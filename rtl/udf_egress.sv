@@ -86,6 +86,7 @@ module udf_egress (
   logic [3:0] offer;
   logic [3:0] offer_ring;
   logic [3:0] offer_pri;
+  logic [3:0] urgent;
 
   always_comb begin
     for (int p = 0; p < 4; p++) begin
@@ -98,6 +99,7 @@ module udf_egress (
       head_ready[p]   = head_ready_at[p][ring_read_ptr[4*p +: 2]];
       tail_ready[p]   = tail_ready_at[p][ring_read_ptr[4*p+2 +: 2]];
       offer[p]        = 1'b0;
+      urgent[p]       = 1'b0;
       offer_ring[p]   = 1'b0;
       offer_pri[p]    = 1'b0;
       // A full priority slot that waits for its verdict holds the port
@@ -110,20 +112,26 @@ module udf_egress (
         offer[p]      = ring_ready[2*p+1] && tail_ready[p];
         offer_ring[p] = 1'b1;
       end
+      urgent[p] = offer[p] && (pri_valid[p] || head_busy[p]);
     end
   end
 
-  // E1: round-robin pick on credits
+  // E1: round-robin pick on credits. Ports with a slot beat or head-ring
+  // beats go first, so that a port's older beats ahead of a first beat,
+  // tail beats behind a barrier included, do not drain at a quarter of the
+  // egress while the other ports send tail beats.
   logic [1:0] last_port;
   logic       pick_valid;
   logic [1:0] pick_port;
   logic [1:0] credits;
+  logic [3:0] eligible;
 
   always_comb begin
+    eligible   = (urgent != 4'd0) ? urgent : offer;
     pick_valid = 1'b0;
     pick_port  = last_port;
     for (int step = 4; step >= 1; step--) begin
-      if (offer[2'(last_port + 2'(step))] && credits != 2'd0) begin
+      if (eligible[2'(last_port + 2'(step))] && credits != 2'd0) begin
         pick_valid = 1'b1;
         pick_port  = 2'(last_port + 2'(step));
       end

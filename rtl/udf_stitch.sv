@@ -247,12 +247,11 @@ module udf_stitch (
   // Per-source state kept here: frame_bad holds the uncorrectable mark of
   // an open frame, and discard marks an open frame that lost beats on a full
   // ring, whose later fragments are dropped up to the end of its SDU. in_tail
-  // marks sources with beats in the tail ring, by the low five bits of the
-  // source, so a false mark only costs a barrier.
+  // marks sources with beats in the tail ring.
   logic [127:0] frame_bad;
   logic [127:0] discard;
-  logic [31:0]  in_tail;
-  logic [31:0]  in_head;
+  logic [127:0] in_tail;
+  logic [127:0] in_head;
 
   logic [1:0]  data_room;
   logic        dropping;
@@ -827,6 +826,7 @@ module udf_stitch (
   logic [2:0]                 pending_count;
   logic                       write_valid;
   logic [ENTRY:0]             write_item;
+  logic [6:0]                 write_source;
 
   always_comb begin
     pending = '0;
@@ -840,6 +840,11 @@ module udf_stitch (
 
   assign write_valid = pending_count != 3'd0;
   assign write_item  = pending[0];
+
+  // Every beat merged in S4 carries s4_source, so the source of the beat
+  // written is known from registers, ahead of the merge. The table lookups
+  // take it from here to stay off the merge's path.
+  assign write_source = (spill_count != 2'd0) ? spill[0][E_SOURCE +: 7] : s4_source;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -872,6 +877,8 @@ module udf_stitch (
   logic [1:0]       fill_ok;
   logic [8:0]       tail_write_count;
   logic             write_pri;
+  logic             tail_has_source;
+  logic [8:0]       tail_source_end;
   logic [7:0]       head_cw;
   logic             pri_waits;
   logic             pri_bad;
@@ -933,16 +940,16 @@ module udf_stitch (
   end
 
   // The head beat of a source with older tail beats carries a barrier, the
-  // tail write count, and leaves only after the tail has been read past it.
-  // An EOP beat takes its codeword's verdict into E_ERR here if it has
+  // tail write count just after that source's last tail beat, and leaves only
+  // after the tail has been read past it. An EOP beat takes its codeword's verdict into E_ERR here if it has
   // arrived, in this cycle at the latest. Otherwise its codeword is the
   // port's next verdict, and the entry waits (E_HAS_CW).
   always_comb begin
     write_ring  = write_item[ENTRY];
     write_entry = write_item[ENTRY-1:0];
     if (!write_ring) begin
-      write_entry[E_BAR_VAL]  = in_tail[write_item[E_SOURCE +: 5]];
-      write_entry[E_BAR +: 9] = tail_write_count;
+      write_entry[E_BAR_VAL]  = tail_has_source;
+      write_entry[E_BAR +: 9] = tail_source_end;
     end
     write_verdict = write_item[E_EOP] && write_item[E_HAS_CW];
     write_current = write_item[E_CW +: 8] == verdict_count;
@@ -952,7 +959,7 @@ module udf_stitch (
                                                           : verdict_bad(write_item[E_CW +: 5], verdict_table)));
     write_entry[E_HAS_CW] = write_waits;
     write_pri    = write_valid && !write_ring && !pri_valid && head_busy && write_item[E_CW +: 8] != head_cw
-                && !in_head[write_item[E_SOURCE +: 5]] && !in_tail[write_item[E_SOURCE +: 5]];
+                && !in_head[write_source] && !tail_has_source;
     write_bypass = write_valid && !write_pri && bypass_ok[write_ring];
     write_mem    = write_valid && !write_pri && !bypass_ok[write_ring] && !mem_full[write_ring];
     read_mem     = !write_mem && (fill_ok[0] || fill_ok[1]);
@@ -1029,9 +1036,88 @@ module udf_stitch (
       // ring full is lost, and it must not count as written.
       if ((write_bypass || write_mem) && write_ring) begin
         tail_write_count <= tail_write_count + 9'd1;
-        in_tail[write_item[E_SOURCE +: 5]] <= 1'b1;
+        in_tail[write_source] <= 1'b1;
       end else if (tail_write_count == tail_pop_count) begin
         in_tail <= '0;
+      end
+    end
+  end
+
+  // Recent tail sources
+  //
+  // The last four sources written into the tail ring, newest first, each
+  // with the write count just after its last beat. An entry expires when the
+  // egress has read the tail up to it. A marked source that is not listed
+  // wrote its last tail beat no later than the entry last pushed out, so that
+  // entry's count bounds it.
+  localparam int RECENT = 4;
+
+  logic [RECENT-1:0] recent_valid;
+  logic [6:0]        recent_source [0:RECENT-1];
+  logic [8:0]        recent_end [0:RECENT-1];
+  logic [RECENT-1:0] recent_live;
+  logic [RECENT-1:0] recent_hit;
+  logic [RECENT-1:0] recent_shift;
+  logic              recent_ahead;
+  logic              evicted_valid;
+  logic              evicted_live;
+  logic [8:0]        evicted_end;
+  logic              tail_write;
+
+  assign tail_write   = (write_bypass || write_mem) && write_ring;
+  assign evicted_live = evicted_valid && evicted_end != tail_pop_count;
+
+  always_comb begin
+    for (int i = 0; i < RECENT; i++) begin
+      recent_live[i] = recent_valid[i] && recent_end[i] != tail_pop_count;
+      recent_hit[i]  = recent_valid[i] && recent_source[i] == write_source;
+    end
+
+    // Entry i takes entry i - 1 when no entry ahead of i is the source written
+    recent_ahead = 1'b1;
+    for (int i = 0; i < RECENT; i++) begin
+      recent_shift[i] = recent_ahead;
+      recent_ahead    = recent_ahead && !recent_hit[i];
+    end
+
+    tail_has_source = in_tail[write_source]
+                   && ((recent_hit != '0) ? (recent_hit & recent_live) != '0 : evicted_live);
+    tail_source_end = evicted_end;
+    for (int i = RECENT - 1; i >= 0; i--) begin
+      if (recent_hit[i]) begin
+        tail_source_end = recent_end[i];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      recent_valid  <= '0;
+      evicted_valid <= 1'b0;
+    end else if (tail_write) begin
+      recent_valid[0] <= 1'b1;
+      for (int i = 1; i < RECENT; i++) begin
+        recent_valid[i] <= recent_shift[i] ? recent_live[i - 1] : recent_live[i];
+      end
+      evicted_valid <= (recent_shift[RECENT - 1] && !recent_hit[RECENT - 1]) ? recent_live[RECENT - 1] : evicted_live;
+    end else begin
+      recent_valid  <= recent_live;
+      evicted_valid <= evicted_live;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (tail_write) begin
+      recent_source[0] <= write_source;
+      recent_end[0]    <= tail_write_count + 9'd1;
+      for (int i = 1; i < RECENT; i++) begin
+        if (recent_shift[i]) begin
+          recent_source[i] <= recent_source[i - 1];
+          recent_end[i]    <= recent_end[i - 1];
+        end
+      end
+      if (recent_shift[RECENT - 1] && !recent_hit[RECENT - 1]) begin
+        evicted_end <= recent_end[RECENT - 1];
       end
     end
   end
@@ -1054,7 +1140,7 @@ module udf_stitch (
       in_head <= '0;
       head_cw <= '0;
     end else if ((write_bypass || write_mem) && !write_ring) begin
-      in_head[write_item[E_SOURCE +: 5]] <= 1'b1;
+      in_head[write_source] <= 1'b1;
       head_cw <= write_item[E_CW +: 8];
     end else if (!head_busy) begin
       in_head <= '0;

@@ -131,7 +131,7 @@ slot below).
 
 The egress looks at each port's priority slot while it is full, else the
 head entry of its head ring, or of its tail ring when the head ring is
-empty. An EOP beat is offered only once its
+empty or its head entry waits at a barrier. An EOP beat is offered only once its
 codeword's descriptor has arrived, and its slot then holds the verdict (see
 Verdicts). In E1 a round-robin picks one port and pops its entry, and in E2
 the 32:1 mux takes the entry and writes the beat into a three-entry output
@@ -367,21 +367,42 @@ give its wait and its late verdict.
 
 Within one source the beats leave in order. The egress serves a port's tail
 ring only while its head ring is empty or its head entry waits at a barrier.
-A head beat of a source that may still have beats in the tail ring carries
-the tail ring's write count at the time it was written, and it leaves only
-after the tail ring has been read that far. The stitcher marks a source in a
-32-bit table by the low five bits of its number when it writes a tail beat,
-and clears the table whenever the tail ring is empty. A false mark only costs
-a barrier.
+A head beat of a source that still has beats in the tail ring carries a
+barrier, the tail ring's write count just after that source's last tail
+beat, and it leaves only after the tail ring has been read that far.
+
+The stitcher marks a source in a 128-bit table when it writes a tail beat,
+and clears the table whenever the tail ring is empty. It also lists the last
+four sources written into the tail ring, newest first, each with the write
+count after its last beat. An entry expires when the egress has read the
+tail ring up to it, and a write moves its source to the front. A marked
+source that is listed has tail beats exactly while its entry lives, and its
+entry gives the barrier. A marked source that is not listed wrote its last
+tail beat no later than the entry last pushed out of the list, so that
+entry's count serves as its barrier while it lives, and once it has expired
+the source has no tail beat left. Only a source pushed out of the list can
+wait for tail beats of other sources, at most up to that entry.
+
+The round-robin picks among the ports whose slot is full or whose head ring
+holds beats whenever there is one, and among all offering ports otherwise.
+The beats that a burst's first beat may have to wait for (the head ring, and
+the tail beats ahead of a barrier) therefore drain at the egress's full rate
+while the other ports send only tail beats, instead of at a quarter of it.
+A tail ring waits only while another port has first-codeword beats or beats
+ahead of a barrier. With ``eg_ready`` high the four ports deliver under one
+beat per cycle together, so such a stretch ends, and a tail ring falls
+behind by at most the other ports' first codewords (27 beats a burst) and
+the tail beats ahead of their barriers.
 
 Priority slot
 -------------
 
-Under load the round-robin gives a port a quarter of the egress, and the
-beats of one first codeword can stay queued in the head ring for about 100
-cycles. A burst that follows at the shortest spacing would find its first
-beat behind them. The slot takes such a beat past the queue, and the egress
-serves it ahead of both rings, so that it waits only for the other ports.
+When all four ports have first-codeword beats queued, the round-robin gives
+each a quarter of the egress, and one first codeword can stay queued in the
+head ring for about 100 cycles. A burst of another source that follows at
+the shortest spacing would find its first beat behind them. The slot takes
+such a beat past the queue, and the egress serves it ahead of both rings, so
+that it waits only for the other ports.
 
 A beat may take the slot only if no beat of its source is in either ring,
 because it would otherwise pass an older beat of its own source, and only
@@ -395,14 +416,15 @@ offers nothing else of that port, since the beats behind it may belong to
 the same source. The verdict of the port's next codeword comes within a few
 cycles, as for any waiting EOP beat in a FIFO slot.
 
-The stitcher marks the sources in the head ring in a 32-bit table by the low
-five bits of the source, as it does for the tail ring, and clears the table
-whenever the head ring is empty. A beat whose index is marked in either table
-goes to its ring, so a false mark costs a first beat its place in the slot
-but never breaks the order. A table of write positions for each index, which
-clears a mark when its source's last beat leaves, was tried first. It added
-about 3,000 flops to the top, and the top region could not hold them (see
-the run record ``eleventh_route``).
+The stitcher marks the sources in the head ring in a 128-bit table and
+clears it whenever the head ring is empty. For the tail ring it asks the
+list of recent tail sources (see Reassembly rings). A beat of a source that
+is marked in the head table, or has tail beats left, goes to its ring. A
+mark that outlives its source's beats costs a first beat its place in the
+slot but never breaks the order, and the head ring it then waits in drains
+ahead of the other ports' tail rings. The lookups take the beat's source
+from ``s4_source`` or the oldest spill entry, both registers, so that they
+stay off the merge logic's path to the ring write.
 
 A fragment whose beat finds its ring with fewer free entries than the margin
 (12, for the beats in S2 to S4, the spill queue and a close beat) is dropped from that beat to its
