@@ -46,6 +46,7 @@
       "rtl/udf_gnt.sv",
       "rtl/udf_time.sv",
       "rtl/udf_stitch.sv",
+      "rtl/udf_recent.sv",
       "rtl/udf_ctx.sv",
       "rtl/udf_egress.sv",
       "rtl/udf_bdesc.sv",

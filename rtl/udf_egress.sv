@@ -124,18 +124,23 @@ module udf_egress (
   logic       pick_valid;
   logic [1:0] pick_port;
   logic [1:0] credits;
-  logic [3:0] eligible;
+  logic [1:0] urgent_port;
+  logic [1:0] any_port;
 
+  // Both round-robins run side by side, and the urgent one's pick wins
   always_comb begin
-    eligible   = (urgent != 4'd0) ? urgent : offer;
-    pick_valid = 1'b0;
-    pick_port  = last_port;
+    urgent_port = last_port;
+    any_port    = last_port;
     for (int step = 4; step >= 1; step--) begin
-      if (eligible[2'(last_port + 2'(step))] && credits != 2'd0) begin
-        pick_valid = 1'b1;
-        pick_port  = 2'(last_port + 2'(step));
+      if (urgent[2'(last_port + 2'(step))]) begin
+        urgent_port = 2'(last_port + 2'(step));
+      end
+      if (offer[2'(last_port + 2'(step))]) begin
+        any_port = 2'(last_port + 2'(step));
       end
     end
+    pick_valid = offer != 4'd0 && credits != 2'd0;
+    pick_port  = (urgent != 4'd0) ? urgent_port : any_port;
     ring_pop = '0;
     pri_pop  = '0;
     if (pick_valid && offer_pri[pick_port]) begin

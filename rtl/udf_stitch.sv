@@ -246,12 +246,9 @@ module udf_stitch (
 
   // Per-source state kept here: frame_bad holds the uncorrectable mark of
   // an open frame, and discard marks an open frame that lost beats on a full
-  // ring, whose later fragments are dropped up to the end of its SDU. in_tail
-  // marks sources with beats in the tail ring.
+  // ring, whose later fragments are dropped up to the end of its SDU.
   logic [127:0] frame_bad;
   logic [127:0] discard;
-  logic [127:0] in_tail;
-  logic [127:0] in_head;
 
   logic [1:0]  data_room;
   logic        dropping;
@@ -879,6 +876,11 @@ module udf_stitch (
   logic             write_pri;
   logic             tail_has_source;
   logic [8:0]       tail_source_end;
+  logic             head_has_source;
+  logic [8:0]       head_source_end;
+  logic [8:0]       head_write_count;
+  logic [8:0]       head_pop_count;
+  logic             ring_write;
   logic [7:0]       head_cw;
   logic             pri_waits;
   logic             pri_bad;
@@ -959,7 +961,7 @@ module udf_stitch (
                                                           : verdict_bad(write_item[E_CW +: 5], verdict_table)));
     write_entry[E_HAS_CW] = write_waits;
     write_pri    = write_valid && !write_ring && !pri_valid && head_busy && write_item[E_CW +: 8] != head_cw
-                && !in_head[write_source] && !tail_has_source;
+                && !head_has_source && !tail_has_source;
     write_bypass = write_valid && !write_pri && bypass_ok[write_ring];
     write_mem    = write_valid && !write_pri && !bypass_ok[write_ring] && !mem_full[write_ring];
     read_mem     = !write_mem && (fill_ok[0] || fill_ok[1]);
@@ -997,7 +999,8 @@ module udf_stitch (
       inflight          <= '0;
       tail_write_count  <= '0;
       tail_pop_count    <= '0;
-      in_tail           <= '0;
+      head_write_count  <= '0;
+      head_pop_count    <= '0;
     end else begin
       inflight <= '0;
       for (int r = 0; r < 2; r++) begin
@@ -1028,99 +1031,52 @@ module udf_stitch (
         end
       end
 
+      // Counts for the recent-source lists. A close beat that finds its
+      // ring full is lost, and it must not count as written.
+      if (ring_pop[0]) begin
+        head_pop_count <= head_pop_count + 9'd1;
+      end
       if (ring_pop[1]) begin
         tail_pop_count <= tail_pop_count + 9'd1;
       end
-
-      // Tail ring bookkeeping for the barrier. A close beat that finds its
-      // ring full is lost, and it must not count as written.
-      if ((write_bypass || write_mem) && write_ring) begin
+      if (ring_write && !write_ring) begin
+        head_write_count <= head_write_count + 9'd1;
+      end
+      if (ring_write && write_ring) begin
         tail_write_count <= tail_write_count + 9'd1;
-        in_tail[write_source] <= 1'b1;
-      end else if (tail_write_count == tail_pop_count) begin
-        in_tail <= '0;
       end
     end
   end
 
-  // Recent tail sources
+  // Recent sources of each ring
   //
-  // The last four sources written into the tail ring, newest first, each
-  // with the write count just after its last beat. An entry expires when the
-  // egress has read the tail up to it. A marked source that is not listed
-  // wrote its last tail beat no later than the entry last pushed out, so that
-  // entry's count bounds it.
-  localparam int RECENT = 4;
+  // Whether the written beat's source still has beats in a ring, and for the
+  // tail ring the write count after its last one, which is the head beat's
+  // barrier. A source pushed out of a list counts as present until the ring
+  // has been read past the entry last pushed out.
+  assign ring_write = write_bypass || write_mem;
 
-  logic [RECENT-1:0] recent_valid;
-  logic [6:0]        recent_source [0:RECENT-1];
-  logic [8:0]        recent_end [0:RECENT-1];
-  logic [RECENT-1:0] recent_live;
-  logic [RECENT-1:0] recent_hit;
-  logic [RECENT-1:0] recent_shift;
-  logic              recent_ahead;
-  logic              evicted_valid;
-  logic              evicted_live;
-  logic [8:0]        evicted_end;
-  logic              tail_write;
+  udf_recent u_head_recent (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .write       (ring_write && !write_ring),
+    .source      (write_source),
+    .write_count (head_write_count),
+    .pop_count   (head_pop_count),
+    .present     (head_has_source),
+    .last_end    (head_source_end)
+  );
 
-  assign tail_write   = (write_bypass || write_mem) && write_ring;
-  assign evicted_live = evicted_valid && evicted_end != tail_pop_count;
-
-  always_comb begin
-    for (int i = 0; i < RECENT; i++) begin
-      recent_live[i] = recent_valid[i] && recent_end[i] != tail_pop_count;
-      recent_hit[i]  = recent_valid[i] && recent_source[i] == write_source;
-    end
-
-    // Entry i takes entry i - 1 when no entry ahead of i is the source written
-    recent_ahead = 1'b1;
-    for (int i = 0; i < RECENT; i++) begin
-      recent_shift[i] = recent_ahead;
-      recent_ahead    = recent_ahead && !recent_hit[i];
-    end
-
-    tail_has_source = in_tail[write_source]
-                   && ((recent_hit != '0) ? (recent_hit & recent_live) != '0 : evicted_live);
-    tail_source_end = evicted_end;
-    for (int i = RECENT - 1; i >= 0; i--) begin
-      if (recent_hit[i]) begin
-        tail_source_end = recent_end[i];
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      recent_valid  <= '0;
-      evicted_valid <= 1'b0;
-    end else if (tail_write) begin
-      recent_valid[0] <= 1'b1;
-      for (int i = 1; i < RECENT; i++) begin
-        recent_valid[i] <= recent_shift[i] ? recent_live[i - 1] : recent_live[i];
-      end
-      evicted_valid <= (recent_shift[RECENT - 1] && !recent_hit[RECENT - 1]) ? recent_live[RECENT - 1] : evicted_live;
-    end else begin
-      recent_valid  <= recent_live;
-      evicted_valid <= evicted_live;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (tail_write) begin
-      recent_source[0] <= write_source;
-      recent_end[0]    <= tail_write_count + 9'd1;
-      for (int i = 1; i < RECENT; i++) begin
-        if (recent_shift[i]) begin
-          recent_source[i] <= recent_source[i - 1];
-          recent_end[i]    <= recent_end[i - 1];
-        end
-      end
-      if (recent_shift[RECENT - 1] && !recent_hit[RECENT - 1]) begin
-        evicted_end <= recent_end[RECENT - 1];
-      end
-    end
-  end
+  udf_recent u_tail_recent (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .write       (ring_write && write_ring),
+    .source      (write_source),
+    .write_count (tail_write_count),
+    .pop_count   (tail_pop_count),
+    .present     (tail_has_source),
+    .last_end    (tail_source_end)
+  );
 
   // Priority slot
   //
@@ -1130,20 +1086,15 @@ module udf_stitch (
   // other ports, not behind the head beats of its port's earlier bursts.
   // Order within a source holds: every later beat of the source is written
   // after the slot's, and while the slot waits for its verdict the egress
-  // serves nothing else of the port. in_head marks sources in the head ring
-  // as in_tail does for the tail ring.
+  // serves nothing else of the port.
   //
   // A beat of the codeword last written into the head ring stays out of the
   // slot, since it would pass that codeword's first beat.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      in_head <= '0;
       head_cw <= '0;
-    end else if ((write_bypass || write_mem) && !write_ring) begin
-      in_head[write_source] <= 1'b1;
+    end else if (ring_write && !write_ring) begin
       head_cw <= write_item[E_CW +: 8];
-    end else if (!head_busy) begin
-      in_head <= '0;
     end
   end
 

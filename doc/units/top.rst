@@ -37,6 +37,10 @@ Units
      - 4
      - joins fragments, packs beats, writes the head and tail rings of one
        port and keeps the verdicts of their waiting EOP beats
+   * - ``udf_recent``
+     - 8
+     - last four sources of one ring, with the write count after each
+       one's last beat (two in each stitcher)
    * - ``udf_ctx``
      - 1
      - residues in two 256x64 macros with a write-back queue each,
@@ -371,17 +375,18 @@ A head beat of a source that still has beats in the tail ring carries a
 barrier, the tail ring's write count just after that source's last tail
 beat, and it leaves only after the tail ring has been read that far.
 
-The stitcher marks a source in a 128-bit table when it writes a tail beat,
-and clears the table whenever the tail ring is empty. It also lists the last
-four sources written into the tail ring, newest first, each with the write
-count after its last beat. An entry expires when the egress has read the
-tail ring up to it, and a write moves its source to the front. A marked
-source that is listed has tail beats exactly while its entry lives, and its
-entry gives the barrier. A marked source that is not listed wrote its last
-tail beat no later than the entry last pushed out of the list, so that
-entry's count serves as its barrier while it lives, and once it has expired
-the source has no tail beat left. Only a source pushed out of the list can
-wait for tail beats of other sources, at most up to that entry.
+Each stitcher keeps, for each ring, a list of the last four sources written
+into it, newest first, each with the ring's write count just after its last
+beat (``udf_recent``). A write moves its source to the front, and an entry
+expires when the egress has read the ring up to it, so the counts fall from
+front to back. A source that is listed with a live entry has beats in the
+ring, and for the tail ring its entry gives the barrier. A source that is not
+listed wrote its last beat no later than the entry last pushed out of the
+list. It therefore counts as present, with that entry's count as its
+barrier, until the ring has been read that far, and as absent after that.
+Only a source pushed out of the list, or one that never wrote, can wait for
+beats of other sources, at most up to that entry, and only while a fifth
+source has written since.
 
 The round-robin picks among the ports whose slot is full or whose head ring
 holds beats whenever there is one, and among all offering ports otherwise.
@@ -416,14 +421,13 @@ offers nothing else of that port, since the beats behind it may belong to
 the same source. The verdict of the port's next codeword comes within a few
 cycles, as for any waiting EOP beat in a FIFO slot.
 
-The stitcher marks the sources in the head ring in a 128-bit table and
-clears it whenever the head ring is empty. For the tail ring it asks the
-list of recent tail sources (see Reassembly rings). A beat of a source that
-is marked in the head table, or has tail beats left, goes to its ring. A
-mark that outlives its source's beats costs a first beat its place in the
-slot but never breaks the order, and the head ring it then waits in drains
-ahead of the other ports' tail rings. The lookups take the beat's source
-from ``s4_source`` or the oldest spill entry, both registers, so that they
+The stitcher asks both rings' lists of recent sources (see Reassembly
+rings). A beat of a source that counts as present in either ring goes to its
+ring. A source counted present without beats left costs a first beat its
+place in the slot but never breaks the order, and the head ring it then
+waits in drains ahead of the other ports' tail rings. The lookups take the
+beat's source from ``s4_source`` or the oldest spill entry, both registers,
+and an entry in the cycle of its expiry still counts, so that the lookups
 stay off the merge logic's path to the ring write.
 
 A fragment whose beat finds its ring with fewer free entries than the margin

@@ -7,6 +7,7 @@ rtl/udf_regs.sv
 rtl/udf_gnt.sv
 rtl/udf_time.sv
 rtl/udf_stitch.sv
+rtl/udf_recent.sv
 rtl/udf_ctx.sv
 rtl/udf_sram_ctx.sv
 rtl/udf_bdesc.sv

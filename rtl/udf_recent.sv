@@ -1,0 +1,96 @@
+// The last few sources written into one reassembly ring, newest first, each
+// with the ring's write count just after its last beat. An entry expires when
+// the ring's pop count reaches it, and a write moves its source to the front,
+// so the counts fall from front to back. A source that is not listed wrote its
+// last beat no later than the entry last pushed out, which bounds it.
+module udf_recent #(
+  parameter int ENTRIES = 4
+) (
+  input  logic       clk,
+  input  logic       rst_n,
+
+  input  logic       write,
+  input  logic [6:0] source,
+  input  logic [8:0] write_count,
+  input  logic [8:0] pop_count,
+
+  output logic       present,
+  output logic [8:0] last_end
+);
+
+  logic [ENTRIES-1:0] valid;
+  logic [6:0]         entry_source [0:ENTRIES-1];
+  logic [8:0]         entry_end [0:ENTRIES-1];
+  logic [ENTRIES-1:0] live;
+  logic [ENTRIES-1:0] hit;
+  logic [ENTRIES-1:0] shift;
+  logic               ahead;
+  logic               evicted_valid;
+  logic               evicted_live;
+  logic [8:0]         evicted_end;
+  logic               push_out;
+
+  // Lookup
+  //
+  // An entry in the cycle of its expiry still counts, which only costs a
+  // barrier that is already met. Keeping the count compare out of the lookup
+  // keeps it off the ring write's path.
+  always_comb begin
+    for (int i = 0; i < ENTRIES; i++) begin
+      live[i] = valid[i] && entry_end[i] != pop_count;
+      hit[i]  = valid[i] && entry_source[i] == source;
+    end
+
+    ahead = 1'b1;
+    for (int i = 0; i < ENTRIES; i++) begin
+      shift[i] = ahead;
+      ahead    = ahead && !hit[i];
+    end
+    push_out = ahead;
+
+    present  = (hit != '0) || evicted_valid;
+    last_end = evicted_end;
+    for (int i = ENTRIES - 1; i >= 0; i--) begin
+      if (hit[i]) begin
+        last_end = entry_end[i];
+      end
+    end
+  end
+
+  assign evicted_live = evicted_valid && evicted_end != pop_count;
+
+  // Move to front
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      valid         <= '0;
+      evicted_valid <= 1'b0;
+      evicted_end   <= '0;
+    end else if (write) begin
+      valid[0] <= 1'b1;
+      for (int i = 1; i < ENTRIES; i++) begin
+        valid[i] <= shift[i] ? live[i - 1] : live[i];
+      end
+      evicted_valid <= push_out ? live[ENTRIES - 1] : evicted_live;
+      if (push_out && valid[ENTRIES - 1]) begin
+        evicted_end <= entry_end[ENTRIES - 1];
+      end
+    end else begin
+      valid         <= live;
+      evicted_valid <= evicted_live;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (write) begin
+      entry_source[0] <= source;
+      entry_end[0]    <= write_count + 9'd1;
+      for (int i = 1; i < ENTRIES; i++) begin
+        if (shift[i]) begin
+          entry_source[i] <= entry_source[i - 1];
+          entry_end[i]    <= entry_end[i - 1];
+        end
+      end
+    end
+  end
+
+endmodule
