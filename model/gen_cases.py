@@ -479,14 +479,21 @@ class Case:
             lines.append(f"desc {item.port} {item.value:018x} {item.burst}")
         for burst in self.bursts:
             result = receiver.results[burst.number]
-            if result.found and result.first_ok and not self.egress_hold and not self.egress_stalls:
-                lines.append(f"first {burst.port} {burst.number} {result.first_source}")
+            if self.first_checked(result):
+                lines.append(f"first {burst.port} {burst.number} {result.first_source} {result.first_frame} "
+                             f"{result.first_offset}")
         for address, value, mask, name in counter_lines(receiver):
             if self.egress_hold and name.startswith("ring_drops"):
                 continue
             lines.append(f"count {address:04x} {value:08x} {mask:08x} {name}")
         lines.append("end")
         (directory / f"{self.name}.txt").write_text("\n".join(lines) + "\n")
+
+    def first_checked(self, result):
+        """A first line needs a case without stretches of eg_ready held low, and a frame that
+        delivers the burst's first payload byte."""
+        return (result.found and result.first_ok and result.first_frame >= 0 and not self.egress_hold
+                and not self.egress_stalls)
 
     def may_be_cut(self, frame):
         """A frame whose beats reach the rings while eg_ready is held low, or before they drain."""
@@ -497,8 +504,7 @@ class Case:
 
     def summary(self):
         receiver = self.receiver
-        firsts = 0 if self.egress_hold or self.egress_stalls else sum(1 for burst in self.bursts
-                                                 if receiver.results[burst.number].first_ok)
+        firsts = sum(1 for burst in self.bursts if self.first_checked(receiver.results[burst.number]))
         bad = sum(1 for frame in receiver.frames if frame.err)
         cut = sum(1 for frame in receiver.frames if self.may_be_cut(frame))
         marked = f", {cut} may be cut" if self.egress_hold else ""

@@ -480,6 +480,8 @@ class BurstResult:
     codeword_end_cycles: list = field(default_factory=list)
     first_source: int = -1
     first_ok: bool = False
+    first_frame: int = -1
+    first_offset: int = -1
     window_close: int = -1
     late: list = field(default_factory=list)
 
@@ -492,6 +494,7 @@ class Context:
     unknown: bool = False
     activity: int = -1
     start: int = -1
+    firsts: list = field(default_factory=list)
 
 
 def first_hit(stream, first_end, last_end, pattern, width, threshold):
@@ -531,6 +534,7 @@ class Receiver:
         self.ports = [PortSettings() for _ in range(4)]
         self.thresholds = {}
         self.frames = []
+        self.closed = {}
         self.descriptors = []
         self.results = {}
         self.contexts = {}
@@ -609,7 +613,14 @@ class Receiver:
 
     def close(self, port, source, context, loss=False):
         bad = context.err or context.unknown or loss
+        ordinal = self.closed.get((port, source), 0)
+        self.closed[(port, source)] = ordinal + 1
         self.frames.append(EgressFrame(port, source, bad, bytes(context.data), context.start, context.activity))
+        for result, offset in context.firsts:
+            if offset < len(context.data):
+                result.first_frame = ordinal
+                result.first_offset = offset
+        context.firsts = []
         context.open = False
         context.data = bytearray()
         context.err = False
@@ -620,6 +631,12 @@ class Receiver:
         latest = max((context.activity for (other_port, other), context in self.contexts.items()
                       if other_port == port and other % 32 == source % 32), default=-1)
         return latest < 0 or result.codeword_end_cycles[0] - latest >= self.FIRST_QUIET
+
+    def watch_first(self, context, result):
+        """Note where the burst's first payload byte lands in its source's frame. A frame
+        that a loss closes may lose that byte with the residue, and one that it drops
+        gives no frame, so the burst then has no first beat to check."""
+        context.firsts.append((result, len(context.data) if context.open else 0))
 
     def loss(self, port, source, cycle):
         context = self.context(port, source)
@@ -634,6 +651,7 @@ class Receiver:
                 context.open = False
                 context.data = bytearray()
                 context.err = False
+                context.firsts = []
         context.unknown = True
 
     # Bursts
@@ -847,6 +865,7 @@ class Receiver:
         result.first_source = source
         result.first_ok = (in_first > 0 and position <= self.FIRST_PAYLOAD_LIMIT and quiet
                            and (residue + in_first >= self.FIRST_BYTES or (closes and whole_in_first)))
+        self.watch_first(context, result)
 
     def epon_burst(self, port, head, allocations, stream, begin, cycles, result):
         total = sum(a["size"] // 2 for a in allocations)
@@ -942,6 +961,7 @@ class Receiver:
             result.first_source = source
             self.epon_first = {"result": result, "source": source, "bytes": len(context.data) % 8,
                                "usable": frame_sources[-1] == 0 and block_index < 8 and quiet}
+            self.watch_first(context, result)
         watch = self.epon_first
         if watch and watch["source"] == source and frame_sources[-1] == 0:
             watch["bytes"] += len(data)

@@ -550,24 +550,46 @@ module udf_tb;
     eg_held_beat = beat;
   endtask
 
+  // A first record is met by the first beat of its source that belongs to its
+  // frame and ends past its byte offset, or that belongs to a later frame. The
+  // beat is judged before it is taken, so the open frame's position is the
+  // beat's first byte.
   task automatic check_first_beat(int key);
     int watch;
     int burst;
+    int frame;
+    int beat_end;
     int latency;
+    string what;
     int kept[$];
+
+    frame = -1;
+    if (eg_sop && exp_frame_q[key].size() != 0)
+      frame = exp_frame_q[key][0];
+    else if (!eg_sop && open_frame[key])
+      frame = open_index[key];
+    beat_end = (eg_sop ? 0 : open_pos[key]) + (eg_bytes == 3'd0 ? 8 : int'(eg_bytes));
 
     for (int i = 0; i < first_watch[key].size(); i++) begin
       watch = first_watch[key][i];
+      if (frame < 0 || frame < tc.first_frame[watch] ||
+          (frame == tc.first_frame[watch] && beat_end <= tc.first_offset[watch])) begin
+        kept.push_back(watch);
+        continue;
+      end
       burst = tc.burst_index[tc.first_burst[watch]];
-      if (cwend_cycle[burst] >= 0 && cwend_cycle[burst] < eg_offer_cycle) begin
+      what = $sformatf("first beat of burst %0d (port %0d source %0d frame %0d byte %0d)",
+                       tc.first_burst[watch], key / 128, key % 128, tc.first_ordinal[watch],
+                       tc.first_offset[watch]);
+      if (cwend_cycle[burst] < 0 || cwend_cycle[burst] >= eg_offer_cycle)
+        fail($sformatf("%s left in traffic cycle %0d, before its codeword's last word", what,
+                       eg_offer_cycle), "latency");
+      else begin
         latency = eg_offer_cycle - cwend_cycle[burst];
         if (latency > beat_worst)
           beat_worst = latency;
-        note_latency(latency, $sformatf("first beat of burst %0d (port %0d source %0d)",
-                                        tc.first_burst[watch], key / 128, key % 128));
+        note_latency(latency, what);
       end
-      else
-        kept.push_back(watch);
     end
     first_watch[key] = kept;
   endtask
@@ -1228,6 +1250,13 @@ module udf_tb;
     end
     if (!traffic_done())
       fail("traffic was not all sent", "missing");
+    if (latency_on)
+      for (int k = 0; k < 512; k++)
+        foreach (first_watch[k][i])
+          fail($sformatf("first beat of burst %0d (port %0d source %0d frame %0d byte %0d) never left",
+                         tc.first_burst[first_watch[k][i]], k / 128, k % 128,
+                         tc.first_ordinal[first_watch[k][i]], tc.first_offset[first_watch[k][i]]),
+               "latency");
     mismatches += missing_frames + missing_descs;
     $display("case %s: %0d frames and %0d descriptors taken, %0d frames and %0d descriptors missing",
              tc.path, frames_seen, descs_seen, missing_frames, missing_descs);

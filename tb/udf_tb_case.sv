@@ -50,10 +50,13 @@ package udf_tb_case_pkg;
     bit [71:0] desc_data[$];
     int        desc_burst[$];
 
-    // First-codeword latency records
+    // First-codeword latency records, each with its frame's index among all frames
     int        first_port[$];
     int        first_burst[$];
     int        first_source[$];
+    int        first_ordinal[$];
+    int        first_offset[$];
+    int        first_frame[$];
 
     // Counters read at the end of the run
     bit [15:0] count_addr[$];
@@ -235,12 +238,14 @@ package udf_tb_case_pkg;
         end
 
         else if (keyword == "first") begin
-          fields = $sscanf(line, "%s %d %d %d", keyword, a, b, c);
-          if (fields != 4)
+          fields = $sscanf(line, "%s %d %d %d %d %d", keyword, a, b, c, d, e);
+          if (fields != 6 || d < 0 || e < 0)
             return $sformatf("%s:%0d: bad first line", file_path, line_number);
           first_port.push_back(a);
           first_burst.push_back(b);
           first_source.push_back(c);
+          first_ordinal.push_back(d);
+          first_offset.push_back(e);
         end
 
         else if (keyword == "count") begin
@@ -269,7 +274,27 @@ package udf_tb_case_pkg;
       foreach (first_burst[i])
         if (!burst_index.exists(first_burst[i]))
           return $sformatf("%s: first record of unknown burst %0d", file_path, first_burst[i]);
+      foreach (first_burst[i]) begin
+        first_frame.push_back(source_frame(first_port[i], first_source[i], first_ordinal[i]));
+        if (first_frame[i] < 0 || first_offset[i] >= frame_len[first_frame[i]])
+          return $sformatf("%s: first record of burst %0d names byte %0d of frame %0d of port %0d source %0d, which the case does not hold",
+                           file_path, first_burst[i], first_offset[i], first_ordinal[i], first_port[i],
+                           first_source[i]);
+      end
       return "";
+    endfunction
+
+    // Index of a source's frame, counted from 0 in file order, or -1
+    function int source_frame(int port, int source, int ordinal);
+      int seen;
+      seen = 0;
+      foreach (frame_port[i])
+        if (frame_port[i] == port && frame_source[i] == source) begin
+          if (seen == ordinal)
+            return i;
+          seen++;
+        end
+      return -1;
     endfunction
 
   endclass

@@ -335,3 +335,35 @@ def test_first_codeword_within_spacing_rule_is_on_time():
     assert not receiver.undefined
     assert receiver.results[2].late == [False]
     assert receiver.counters["late_cw"][0] == 0
+
+
+# Latency checks
+
+def test_first_record_names_frame_and_byte_of_continued_frame():
+    rng = random.Random(14)
+    sdu = random_bytes(rng, 300)
+    bursts = [
+        Burst(1, 0, XGS, 3, [Allocation(6, 2 + 100 // 4, False, [XgemFrame(sdu[:100], False, 0x106)])]),
+        Burst(2, 0, XGS, 3, [Allocation(6, 2 + 200 // 4, False, [XgemFrame(sdu[100:], True, 0x106)])]),
+        Burst(3, 0, XGS, 3, [Allocation(6, 2 + 40 // 4, False, [XgemFrame(random_bytes(rng, 40), True, 0x106)])]),
+    ]
+    receiver = receive(bursts, [0], {(0, 3): 2})
+    assert not receiver.undefined
+    places = [(result.first_frame, result.first_offset) for result in receiver.results.values()]
+    assert places == [(0, 0), (0, 100), (1, 0)]
+
+
+def test_first_byte_lost_with_residue_names_no_frame():
+    rng = random.Random(16)
+    sdu = random_bytes(rng, 400)
+    bursts = [
+        Burst(1, 0, XGS, 3, [Allocation(6, 2 + 100 // 4, False, [XgemFrame(sdu[:100], False)])]),
+        Burst(2, 0, XGS, 3, [Allocation(6, 3, False, [XgemFrame(sdu[100:102], False)])]),
+        Burst(3, 0, XGS, 3, [Allocation(6, 2 + 300 // 4, False, [XgemFrame(sdu[102:], True)])],
+              delimiter_flips=tuple(range(0, 64, 3))),
+        Burst(4, 0, XGS, 3, [Allocation(6, 2 + 40 // 4, False, [XgemFrame(random_bytes(rng, 40), True)])]),
+    ]
+    receiver = receive(bursts, [0], {(0, 3): 2}, window=300, gaps=[0, 0, 0, 200])
+    assert [len(frame.data) for frame in receiver.frames] == [96, 40]
+    assert receiver.results[2].first_frame == -1
+    assert (receiver.results[4].first_frame, receiver.results[4].first_offset) == (1, 0)
