@@ -125,9 +125,9 @@ def epon_fill(rng, blocks, sizes=(64, 1500), lengths=None, first_block=0):
 
 class CaseReceiver(Receiver):
     """The receiver, with a latency check for every burst in checked whose first codeword
-    carries payload, whatever the layout, the load and the allocation indices, since the
-    requirement holds for all of them. The other bursts keep the receiver's rules, which
-    hold the check off the open latency faults."""
+    carries payload, whatever its layout and however few bytes the first payload's source
+    has there. The latency case names the bursts whose first beat the top holds for the
+    frame's next beat, an open fault that the receiver's rules keep off the other cases."""
 
     def __init__(self, checked):
         super().__init__()
@@ -562,8 +562,8 @@ EPON_ONUS = (9, 10, 11, 12)
 
 
 def onu_allocs(onu):
-    """Four allocation indices per ONU, all different in their low five bits, since the top
-    orders a source's head beats behind tail beats of any source that shares them."""
+    """Four consecutive allocation indices per ONU. They need not differ in their low five
+    bits, since the top marks whole indices, but every case is built on these values."""
     base = 4 * (onu - XGS_ONUS[0]) if onu in XGS_ONUS else 16 + 4 * (onu - EPON_ONUS[0])
     return [base + index for index in range(4)]
 
@@ -1672,16 +1672,11 @@ def loaded_pairs(case, port, onu, pairs, stream_ends):
     and length, and the allocation of the short burst. The full codeword ends 8 cycles after
     one of the streams' codewords, so that its beats share the egress with theirs, and the
     short burst has no guard words, so that its codeword ends 36 cycles after the full one.
-    The short burst's first beat is checked whatever the full codeword left queued.
 
     In frames, the first set of pairs has a 200-byte frame of allocation 33, 72 or 120 ahead
-    of the 8-byte frame of 65, 40 or 88, which shares its low five bits. The second set stands
-    for two bursts of one allocation (16 or 100). With that allocation's 200-byte frame alone
-    in the full codeword, the bench would match the check to the frame's first beat, which
-    leaves in time, since a first record takes the next beat of its source. So a 152-byte
-    frame of another allocation comes first, and then a 40-byte frame of the shared one,
-    whose beats wait behind it and are what the check sees, a lower bound of the 8-byte
-    frame's latency."""
+    of the 8-byte frame of 65, 40 or 88, which shares its low five bits. The second set has a
+    152-byte frame of allocation 17 or 101 and then a 40-byte frame of 16 or 100 ahead of the
+    8-byte frame of 16 or 100."""
     payloads = random.Random(1801 + onu)
     case.onu(port, onu, 4)
 
@@ -1700,8 +1695,7 @@ def loaded_pairs(case, port, onu, pairs, stream_ends):
         if not later:
             raise SystemExit(f"{case.name}: the streams end before the pair of allocation {behind}")
         case.add(full, later[0] - codeword_end - case.port_free[port])
-        burst = case.add(case.xgs_burst(port, onu, [region(behind, 8)], guard_words=0, preamble_bits=64))
-        case.checked_firsts.add(burst.number)
+        case.add(case.xgs_burst(port, onu, [region(behind, 8)], guard_words=0, preamble_bits=64))
 
 
 def epon_behind_long_frame(case, port, onu, plays):
@@ -1715,11 +1709,8 @@ def epon_behind_long_frame(case, port, onu, plays):
     random one. The short burst has no guard words and one codeword of three blocks, an
     11-byte frame of the first allocation, and its last word comes 37 cycles after the long
     burst's. The long burst's last codeword ends 8 cycles after codewords of two other ports,
-    so that its beats share the egress with theirs.
-
-    The short frame's first beat waits until the long burst's last codeword has left the tail
-    ring. Its first record is matched to the long frame's last beats all the same, which leave
-    in time, so the check passes whatever the short frame's beat does."""
+    so that its beats share the egress with theirs, and the short frame's first beat must
+    follow the long frame's last beats."""
     payloads = random.Random(1901 + port)
     case.onu(port, onu, 4)
     others = [other for other in range(4) if other != port]
@@ -1753,7 +1744,7 @@ def epon_behind_long_frame(case, port, onu, plays):
         short = epon_frame_blocks(bytes(payloads.randrange(256) for _ in range(11)))
         burst = Burst(0, port, EPON, onu, [Allocation(first, 2 * len(short), False, short)],
                       guard_words=0, preamble_bits=64)
-        case.checked_firsts.add(case.add(burst).number)
+        case.add(burst)
 
 
 def queued_across_frames(case):

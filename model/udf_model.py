@@ -520,12 +520,12 @@ class Receiver:
 
     Bursts are taken per port in grant order. Cycle numbers are those of the
     case without inserted idle cycles, and are used only for the search window
-    and for choosing which bursts get a latency check.
+    and the solver's spacing rule.
     """
 
-    # A latency check needs a source with no older beats still queued, and
-    # at least 16 bytes from the first codeword or the frame's end there.
-    FIRST_QUIET = 320
+    # A latency check follows the first payload's source. It needs 16 bytes of
+    # that source in the first codeword, residue included, or its frame's end
+    # there, so that the codeword alone sends the source's first beat.
     FIRST_BYTES = 16
     FIRST_PAYLOAD_LIMIT = 64
     GRANT_DELAY = 4
@@ -625,12 +625,6 @@ class Receiver:
         context.data = bytearray()
         context.err = False
         context.unknown = False
-
-    def quiet(self, port, source, result):
-        """No source that shares the low five bits has had bytes or a loss lately."""
-        latest = max((context.activity for (other_port, other), context in self.contexts.items()
-                      if other_port == port and other % 32 == source % 32), default=-1)
-        return latest < 0 or result.codeword_end_cycles[0] - latest >= self.FIRST_QUIET
 
     def watch_first(self, context, result):
         """Note where the burst's first payload byte lands in its source's frame. A frame
@@ -861,9 +855,8 @@ class Receiver:
         in_first = sum(1 for index in sources if index == 0)
         residue = len(context.data) % 8 if context.open else 0
         whole_in_first = in_first == len(sources)
-        quiet = self.quiet(port, source, result)
         result.first_source = source
-        result.first_ok = (in_first > 0 and position <= self.FIRST_PAYLOAD_LIMIT and quiet
+        result.first_ok = (in_first > 0 and position <= self.FIRST_PAYLOAD_LIMIT
                            and (residue + in_first >= self.FIRST_BYTES or (closes and whole_in_first)))
         self.watch_first(context, result)
 
@@ -957,10 +950,9 @@ class Receiver:
         err = bad or any(verdicts[index] for index in set(frame_sources))
         context = self.context(port, source)
         if first and data:
-            quiet = self.quiet(port, source, result)
             result.first_source = source
             self.epon_first = {"result": result, "source": source, "bytes": len(context.data) % 8,
-                               "usable": frame_sources[-1] == 0 and block_index < 8 and quiet}
+                               "usable": frame_sources[-1] == 0 and block_index < 8}
             self.watch_first(context, result)
         watch = self.epon_first
         if watch and watch["source"] == source and frame_sources[-1] == 0:

@@ -353,6 +353,17 @@ def test_first_record_names_frame_and_byte_of_continued_frame():
     assert places == [(0, 0), (0, 100), (1, 0)]
 
 
+def test_burst_right_behind_its_own_allocation_is_checked():
+    rng = random.Random(15)
+    full = Burst(1, 0, XGS, 3, [Allocation(16, 52, False, [XgemFrame(random_bytes(rng, 200), True, 0x110)])])
+    short = Burst(2, 0, XGS, 3, [Allocation(16, 4, False, [XgemFrame(random_bytes(rng, 8), True, 0x110)])],
+                  guard_words=0)
+    receiver = receive([full, short], [0], {(0, 3): 2})
+    assert not receiver.undefined
+    result = receiver.results[2]
+    assert (result.first_ok, result.first_source, result.first_frame, result.first_offset) == (True, 16, 1, 0)
+
+
 def test_first_byte_lost_with_residue_names_no_frame():
     rng = random.Random(16)
     sdu = random_bytes(rng, 400)
