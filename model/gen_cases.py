@@ -1400,15 +1400,17 @@ def case_frames():
     stream_long_frames(case, (1, 2, 3), begin, case.port_free[0])
     uncorrectable_slot_bursts(case, 0, (1, 2, 3))
     begin = max(case.port_free) + 400
-    stream_long_frames(case, (1, 2, 3), begin, begin + 3500)
+    stream_long_frames(case, (1, 2, 3), begin, begin + 4100)
     stream_ends = codeword_ends(case, (1,), begin)
     case.port_free[0] = begin + 600
     shared_low_bits = [([(ahead, 200)], behind) for ahead, behind in ((33, 65), (72, 40), (120, 88))]
     loaded_pairs(case, 0, 16, shared_low_bits, stream_ends)
     same_allocation = [([(17, 152), (16, 40)], 16), ([(101, 152), (100, 40)], 100)]
     loaded_pairs(case, 0, 17, same_allocation, stream_ends)
-    epon_behind_long_frame(case, 3, 18, ((99, 107, 935, 181), (99, 107, 1000, 172),
-                                         (111, 119, 935, 182), (111, 119, 1000, 171)))
+    loaded_pairs(case, 0, 19, [([(16, 200)], 16), ([(100, 200)], 100)], stream_ends)
+    epon_behind_long_frame(case, 3, 18, ((99, 107, 935, 181, True), (99, 107, 1000, 172, True),
+                                         (111, 119, 935, 182, True), (111, 119, 1000, 171, True),
+                                         (99, 107, 935, 181, False)))
     case.frame_check = True
     return case
 
@@ -1676,7 +1678,8 @@ def loaded_pairs(case, port, onu, pairs, stream_ends):
     In frames, the first set of pairs has a 200-byte frame of allocation 33, 72 or 120 ahead
     of the 8-byte frame of 65, 40 or 88, which shares its low five bits. The second set has a
     152-byte frame of allocation 17 or 101 and then a 40-byte frame of 16 or 100 ahead of the
-    8-byte frame of 16 or 100."""
+    8-byte frame of 16 or 100, and the third a lone 200-byte frame of 16 or 100 ahead of the
+    8-byte frame of the same allocation."""
     payloads = random.Random(1801 + onu)
     case.onu(port, onu, 4)
 
@@ -1703,36 +1706,41 @@ def epon_behind_long_frame(case, port, onu, plays):
     each followed as closely as the spacing rule allows by a short burst of the same ONU,
     while the other ports carry random traffic back to back.
 
-    Each play names two allocations, the long frame's length and the block at which it
-    starts. The first allocation carries random frames up to that block, then the long frame
-    and an idle block, and the second fills the rest of the burst with a 42-byte frame and a
-    random one. The short burst has no guard words and one codeword of three blocks, an
-    11-byte frame of the first allocation, and its last word comes 37 cycles after the long
-    burst's. The long burst's last codeword ends 8 cycles after codewords of two other ports,
-    so that its beats share the egress with theirs, and the short frame's first beat must
-    follow the long frame's last beats."""
+    Each play names two allocations, the long frame's length, the block at which it starts,
+    and whether random frames go around it. If so, the first allocation carries random frames
+    up to that block, then the long frame and an idle block, and the second fills the rest of
+    the burst with a 42-byte frame and a random one. Otherwise idle blocks take the place of
+    the random frames. The short burst has no guard words and one codeword of three
+    blocks, an 11-byte frame of the first allocation, and its last word comes 37 cycles after
+    the long burst's. The long burst's last codeword ends 8 cycles after codewords of two
+    other ports, so that its beats share the egress with theirs, and the short frame's first
+    beat must follow the long frame's last beats."""
     payloads = random.Random(1901 + port)
     case.onu(port, onu, 4)
     others = [other for other in range(4) if other != port]
     begin = max(case.port_free) + 400
     for other in others:
         case.port_free[other] = max(case.port_free[other], begin)
-        steady_traffic(case, other, begin + 1000 + 2400 * len(plays))
+        steady_traffic(case, other, begin + 1000 + 2200 * len(plays))
     ends = {other: codeword_ends(case, (other,), begin) for other in others}
     crowded = sorted(cycle for other in others for cycle in ends[other]
                      if sum(any(cycle - 24 <= end <= cycle for end in ends[third]) for third in others) >= 2)
     case.port_free[port] = begin + 600
     total = 12 * BLOCKS_PER_CODEWORD
 
-    for first, second, length, lead in plays:
-        content = epon_fill(case.rng, lead)
+    for first, second, length, lead, filled in plays:
+        content = epon_fill(case.rng, lead) if filled else [idle_block() for _ in range(lead)]
         content += epon_frame_blocks(bytes(payloads.randrange(256) for _ in range(length)))
         content.append(idle_block())
         if (len(content) - 2) // BLOCKS_PER_CODEWORD != 11:
             raise SystemExit(f"{case.name}: long frame of allocation {first} ends in block {len(content) - 2}")
         rest = total - len(content)
-        regions = [Allocation(first, 2 * len(content), False, content),
-                   Allocation(second, 2 * rest, False, epon_fill(case.rng, rest, lengths=[42]))]
+        if filled:
+            tail = epon_fill(case.rng, rest, lengths=[42])
+        else:
+            tail = epon_frame_blocks(bytes(payloads.randrange(256) for _ in range(42)))
+            tail += [idle_block() for _ in range(rest - len(tail))]
+        regions = [Allocation(first, 2 * len(content), False, content), Allocation(second, 2 * rest, False, tail)]
         long_burst = Burst(0, port, EPON, onu, regions, preamble_bits=64)
         last_end = case.line_of(long_burst).codeword_end_words[-1]
         earliest = case.port_free[port] + 400 + last_end
