@@ -2023,6 +2023,7 @@ def case_latency():
         case.add(case.xgs_burst(0, onu, [(first, 52, False, [frame(first, 200)])], preamble_bits=64), 400)
         case.add(case.xgs_burst(0, onu, [(second, 4, False, [frame(second, 8)])], preamble_bits=64))
     held_first_beats(case, 0)
+    four_port_pairs(case)
     return case
 
 
@@ -2045,6 +2046,32 @@ def held_first_beats(case, port):
             burst = Burst(0, port, EPON, onu, [Allocation(alloc, 2 * len(content), False, content)],
                           preamble_bits=64)
             case.checked_firsts.add(case.add(burst, 300).number)
+
+
+def four_port_pairs(case):
+    """All four ports send a full codeword with a 200-byte frame of an allocation of their
+    own, starting in the same cycle, and right behind it the shortest burst with an 8-byte
+    frame, first of the same allocation and then, 600 cycles later, of another one. The four
+    full codewords give the egress about 100 beats at once, and the 8-byte frame of the same
+    allocation must leave after its own port's beats, so it cannot meet the 96 cycles with
+    one egress beat a cycle. The 8-byte frame of another allocation can pass them in its
+    port's priority slot."""
+    payloads = random.Random(9095)
+    onu = 16
+
+    def region(alloc, length):
+        frame = XgemFrame(bytes(payloads.randrange(256) for _ in range(length)), True, 0x100 + alloc)
+        return (alloc, (8 + length) // 4, False, [frame])
+
+    for port in range(4):
+        case.onu(port, onu, 4)
+    for ahead, behind in (((80, 81, 82, 83), (80, 81, 82, 83)), ((84, 85, 86, 87), (88, 89, 90, 91))):
+        begin = max(case.port_free) + 600
+        for port in range(4):
+            full = case.xgs_burst(port, onu, [region(ahead[port], 200)], preamble_bits=64)
+            case.add(full, begin - case.port_free[port])
+        for port in range(4):
+            case.add(case.xgs_burst(port, onu, [region(behind[port], 8)], guard_words=0, preamble_bits=64))
 
 
 MORE_CASES = {
