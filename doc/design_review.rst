@@ -335,3 +335,67 @@ touches data or order.
      - The specification's Latency section says so.
      - None beyond the held-EOP cases of the top's unit bench.
 
+
+First beats under load
+----------------------
+
+Three more first-beat cases were worked at the pins of ``udf_top`` with
+ports 1 to 3 streaming and ``eg_ready`` high. The repair of the first two
+changes the egress order, the slot's test and the barrier, and it was
+reviewed as the slot was. Per-source order held in every case worked
+through it, among them sources pushed out of a list while their beats wait,
+an entry that expires in the cycle of a write of its own source, and a
+source written again after its entry expired.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 30
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 28
+     - A full codeword of allocation 33 on port 0, then the shortest burst
+       of allocation 65. The second burst's first beat is kept out of the
+       slot, because the tables marked sources by the low five bits, and it
+       leaves after the first burst's last beat, 144 cycles after its
+       codeword.
+     - high
+     - The tables are replaced by a list of the last four sources of each
+       ring with the write count after each one's last beat, which tells
+       exactly whether a listed source has beats left, and bounds the
+       others by the entry last pushed out (*Top units*, section
+       Reassembly rings). 128-bit tables were tried first and doubled the
+       top's global-route congestion.
+     - Run ``frames`` (index pairs 33 and 65, 72 and 40, 120 and 88).
+   * - 29
+     - The same with both bursts on one allocation (102 and 120 cycles),
+       or a 10G-EPON burst right behind its own ONU's 12-codeword burst
+       under random load (106 cycles). The source's older beats drained at
+       a quarter of the egress, and the head beat's barrier waited for
+       every tail beat written before it, of any source.
+     - high
+     - The round-robin serves ports with a full slot or head-ring beats
+       first, and a barrier ends at the source's own last tail beat, taken
+       from the tail ring's list of recent sources. A
+       first beat still waits for its own source's older beats. When all
+       four ports deliver a full codeword of one source and then a burst
+       of the same source at the shortest spacing, their 100 or so older
+       beats need 100 cycles of the egress, and no order meets the bound
+       for every port.
+     - Run ``frames`` (same-index pairs, the 10G-EPON bursts under random
+       load); run ``latency`` for all four ports at once.
+   * - 30
+     - A 10G-EPON frame that starts in block 25 of the first codeword, with
+       its first data block in block 26, and goes on into the second
+       codeword. Its first beat is held until the frame's next beat, a
+       codeword later (143 to 213 cycles).
+     - medium
+     - None. Only an EOP beat may carry fewer than 8 bytes and ``eg_bytes``
+       has no code for none, so a full beat that may be the frame's last
+       must wait until the terminate is known. That block is in the second
+       codeword, which is known only once it has been corrected. Without
+       the hold the layout still leaves at 110 cycles (case 24).
+     - Run ``latency``.

@@ -208,15 +208,19 @@ The bound is not met in three kinds of case, so the latency target is open
   takes 7 more. Only a shorter solve would, and with at most 33 multipliers an
   iteration takes two cycles (each half alone fills most of a cycle at the
   slow corner).
-- Under load, a first beat still waits behind its port's queued beats when
-  its source is marked in the stitcher's tables of the head and tail rings
-  (*Top units*, section Priority slot). A mark stays until its ring is
-  empty, so this covers a burst of an allocation whose earlier beats or loss
-  close are queued, and any source that shares the low five bits of its
-  number with a source that had a beat in the ring since it was last empty.
-  A first beat also waits when a loss close of its own source takes the slot
-  just ahead of it. Every other first beat passes the queued beats in the
-  priority slot.
+- A first beat waits for every older beat of its own allocation, since
+  order within a source is kept, and one egress beat a cycle is shared by
+  four ports. The egress serves ports with first-codeword beats, or with
+  tail beats ahead of such a beat's barrier, ahead of the others (*Top
+  units*, section Reassembly rings), so these older beats leave at the
+  egress's full rate while the other ports send only later codewords. When
+  all four ports deliver a full codeword of one allocation and then, at the
+  shortest spacing, a burst of the same allocation, about 100 older beats
+  must leave before the second bursts' first beats, and no order meets the
+  bound for every port. A first beat also waits behind its port's head ring
+  when its source is still marked there (the mark stays until the head ring
+  is empty), or when a loss close of its own source takes the slot just
+  ahead of it.
 - When the first codeword's first full egress beat is its last payload beat,
   fills its frame's bytes to a multiple of 8, and belongs to a frame that goes
   on into the second codeword, the top holds that beat until the frame's next
