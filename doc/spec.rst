@@ -218,9 +218,9 @@ The bound is not met in three kinds of case, so the latency target is open
   shortest spacing, a burst of the same allocation, about 100 older beats
   must leave before the second bursts' first beats, and no order meets the
   bound for every port. A first beat also waits behind its port's head ring
-  when its source is still marked there (the mark stays until the head ring
-  is empty), or when a loss close of its own source takes the slot just
-  ahead of it.
+  when its source counts as present in a ring without beats left (after a
+  fifth source has pushed it out of the ring's list of recent sources), or
+  when a loss close of its own source takes the slot just ahead of it.
 - When the first codeword's first full egress beat is its last payload beat,
   fills its frame's bytes to a multiple of 8, and belongs to a frame that goes
   on into the second codeword, the top holds that beat until the frame's next
