@@ -221,8 +221,10 @@ proc finish_edits {name session_start} {
   # Where the rows around a new cell are full, the legalizer leaves it over
   # a start cell or takes it far from its net (a hold buffer 42 um away cost
   # the top 190 ps of setup). The new cells then go back to where the repair
-  # put them, and the start cells near them may move too and count as
-  # touched.
+  # put them, and the cells in the 3 um squares around a new or moved cell
+  # may move too and count as touched. Freeing every cell moved 1,300 of
+  # them in the top's hold stage and took its short scan paths from 10 ps of
+  # hold to 0.1 ps.
   set limit [expr {5.0 * [[ord::get_db_tech] getDbUnitsPerMicron]}]
   set far 0
   foreach {inst location} $wanted {
@@ -234,11 +236,47 @@ proc finish_edits {name session_start} {
   }
   set overlaps [catch {check_placement}]
   if {$overlaps || $far > 0} {
-    puts "eco: $name: placement check [expr {$overlaps ? {failed} : {passed}}], $far new cells over 5 um away, legalized again with the start cells free"
+    puts "eco: $name: placement check [expr {$overlaps ? {failed} : {passed}}], $far new cells over 5 um away, legalized again with the start cells near them free"
+    set window [expr {3.0 * [[ord::get_db_tech] getDbUnitsPerMicron]}]
+    set bins [dict create]
     foreach {inst location} $wanted {
       $inst setLocation {*}$location
+      lassign $location x y
+      dict set bins [expr {int($x / $window)}],[expr {int($y / $window)}] 1
+    }
+    foreach inst [$block getInsts] {
+      set instance_name [$inst getName]
+      if {![dict exists $session_start $instance_name]} continue
+      set location [$inst getLocation]
+      if {$location ne [lindex [dict get $session_start $instance_name] 1]} {
+        lassign $location x y
+        dict set bins [expr {int($x / $window)}],[expr {int($y / $window)}] 1
+      }
+    }
+    set held {}
+    foreach inst [$block getInsts] {
+      if {![dict exists $session_start [$inst getName]]} continue
+      if {[$inst getPlacementStatus] ne "PLACED"} continue
+      lassign [$inst getLocation] x y
+      set column [expr {int($x / $window)}]
+      set row [expr {int($y / $window)}]
+      set near 0
+      foreach dx {-1 0 1} {
+        foreach dy {-1 0 1} {
+          if {[dict exists $bins [expr {$column + $dx}],[expr {$row + $dy}]]} {
+            set near 1
+          }
+        }
+      }
+      if {!$near} {
+        $inst setPlacementStatus LOCKED
+        lappend held $inst
+      }
     }
     detailed_placement
+    foreach inst $held {
+      $inst setPlacementStatus PLACED
+    }
   }
   check_placement -verbose
 
