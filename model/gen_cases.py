@@ -1781,6 +1781,7 @@ def case_backpressure():
     priority_slot_bursts(case, 0, begin + 1000, 4, range(80, 90))
     stream_long_frames(case, (1,), begin, case.port_free[0])
     uncorrectable_slot_bursts(case, 0, (1,))
+    recent_source_order(case)
     return case
 
 
@@ -1808,6 +1809,122 @@ def stalled_verdicts(case, port):
             case.add(case.xgs_burst(port, XGS_ONUS[index % 4], [(alloc, 1, True)], preamble_bits=64))
         case.egress_stalls.append((start, case.port_free[port] + 200))
         case.port_free[port] += 200
+
+
+def recent_source_order(case):
+    """New frames whose first beat must wait for older beats of its own source, while eg_ready
+    is held low so that the rings keep those beats.
+
+    Each round plays three kinds of traffic of ONU 16, one kind per port, and the next round
+    moves them one port on and changes the layouts:
+    - tail list: allocation 80 ends a frame in the tail ring, tail beats of four or five other
+      allocations (81 to 85) push it out of that ring's list of recent sources, and the next
+      burst starts a new frame of 80, whose barrier must come from the entry pushed out;
+    - head list: a full codeword of allocation 86 in the head ring, first codewords of four or
+      five other allocations (87 to 91) that push it out of that list, and a new frame of 86,
+      which must stay out of the priority slot;
+    - slot and tail: allocation 92 with beats in the tail ring only, behind a first codeword of
+      93 (and in the last round a full codeword of 94), and a new frame of 92 as the first beat
+      of its burst, which must stay out of the slot as well.
+    In the last round five other allocations write after 80 and 86, so the entry pushed out
+    last is another allocation's, which ends later than their own. eg_ready is low from just before the first beat of a
+    round until the beats of every burst but the last are in the rings, then high for 12 to
+    20 cycles, so that the first beat that took the slot meanwhile leaves, and low again until
+    12 to 80 cycles after the last burst's first beat is written. That beat then finds the slot
+    free and the head ring busy."""
+    payloads = random.Random(2101)
+    onu = 16
+    rounds = ((12, 12), (16, 40), (20, 80))
+
+    # Bursts ahead of the new frame, as (allocation, idle XGEM frames, frame length) per
+    # region, and the new frame's length, for each round
+    layouts = {
+        80: (([[(80, 0, 300), (81, 0, 24), (82, 0, 24), (83, 0, 24)], [(84, 24, 40)]], 24),
+             ([[(80, 20, 200)], [(81, 0, 220), (82, 0, 24), (83, 0, 16), (84, 0, 24)]], 40),
+             ([[(80, 0, 260), (81, 0, 16), (82, 0, 16)], [(83, 22, 60), (84, 0, 24), (85, 0, 24)]], 16)),
+        86: (([[(86, 0, 200)], [(87, 0, 16), (88, 0, 16), (89, 0, 16), (90, 0, 16)]], 24),
+             ([[(86, 0, 200)], [(87, 0, 16)], [(88, 0, 24)], [(89, 0, 16)], [(90, 0, 16)]], 8),
+             ([[(86, 0, 200)], [(87, 0, 24), (88, 0, 24)], [(89, 0, 16), (90, 0, 16), (91, 0, 16)]], 40)),
+        92: (([[(93, 0, 204), (92, 0, 150)]], 24),
+             ([[(93, 0, 204), (92, 0, 300)]], 40),
+             ([[(93, 16, 76), (92, 0, 100)], [(94, 0, 200)]], 16)),
+    }
+
+    # Cycles from the last word of a codeword to the ring write of its first beat
+    written = 84
+
+    def region(port, alloc, idles, length):
+        frames = [XgemFrame(b"", False, case.port_id_base[port] + alloc) for _ in range(idles)]
+        frames.append(XgemFrame(bytes(payloads.randrange(256) for _ in range(length)), True,
+                                case.port_id_base[port] + alloc))
+        return (alloc, sum(8 + pad4(len(item.payload)) for item in frames) // 4, False, frames)
+
+    def rings(burst):
+        """Allocations with payload in the burst's first codeword, and in later ones."""
+        data, placed = xgs_burst_data(burst)
+        first = xgs_codeword_lengths(len(data))[0]
+        head, tail = set(), set()
+        for offset, allocation in placed:
+            for frame in allocation.content:
+                offset += 8
+                if frame.payload and offset < first:
+                    head.add(allocation.alloc)
+                if frame.payload and offset + len(frame.payload) > first:
+                    tail.add(allocation.alloc)
+                offset += pad4(len(frame.payload))
+        return head, tail
+
+    # The rings drain within about 350 cycles of a round's last stall, and the next round
+    # writes its first beat some 230 cycles after it starts.
+    drained = max(case.port_free) + 100
+    for index, (release, linger) in enumerate(rounds):
+        start = max(max(case.port_free), drained)
+        ports = {source: (place + index) % 4 for place, source in enumerate(layouts)}
+
+        # Bursts ahead, with eg_ready low
+        first_end = None
+        pushed = 0
+        for source, port in ports.items():
+            case.onu(port, onu, 4)
+            case.port_free[port] = start
+            head, tail = [], []
+            for regions in layouts[source][index][0]:
+                burst = case.xgs_burst(port, onu, [region(port, *item) for item in regions], preamble_bits=64)
+                case.add(burst, 12)
+                ends = [burst.cycle + word for word in case.line_of(burst).codeword_end_words]
+                first_end = min(first_end or ends[0], ends[0])
+                pushed = max(pushed, ends[-1])
+                burst_head, burst_tail = rings(burst)
+                head.append(burst_head)
+                tail.append(burst_tail)
+
+            # The beats must land where the round needs them
+            head_sources, tail_sources = set().union(*head), set().union(*tail)
+            if source == 80:
+                planned = source in tail[0] and len(tail_sources - {source}) >= 4
+            elif source == 86:
+                planned = source in head[0] and source not in tail_sources and len(head_sources - {source}) >= 4
+            else:
+                planned = source in tail_sources and source not in head_sources
+            if not planned:
+                raise SystemExit(f"{case.name}: round {index} of allocation {source} does not place its beats "
+                                 f"as planned")
+        release_start = pushed + written + 36
+        release_end = release_start + release
+
+        # The new frame, written after the release
+        behind = {}
+        arrival = release_end + 10 - written
+        for source, port in ports.items():
+            length = layouts[source][index][1]
+            behind[source] = case.xgs_burst(port, onu, [region(port, source, 0, length)], preamble_bits=64)
+            arrival = max(arrival, case.port_free[port] + case.line_of(behind[source]).codeword_end_word)
+        for source, port in ports.items():
+            burst = behind[source]
+            case.add(burst, arrival - case.line_of(burst).codeword_end_word - case.port_free[port])
+        case.egress_stalls.append((first_end + written - 20, release_start))
+        case.egress_stalls.append((release_end, arrival + written + linger))
+        drained = arrival + written + linger + 250
 
 
 def case_ringfull():
