@@ -12,15 +12,18 @@ if {$step eq "setup"} {
   set before [dict create setup_wns [worst_slack max] setup_tns [total_negative_slack max]]
   report_checks -path_delay max -corner slow -group_path_count 20 -format end > $reports/setup_before.rpt
 
+  set routed_repair [expr {[info exists routed_repair_$output] && [set routed_repair_$output]}]
   remove_fillers
-  global_route -start_incremental
+  if {!$routed_repair} {
+    global_route -start_incremental
+  }
 
   # Slew of the test pins' nets. Case analysis keeps the repair off them,
   # though their slew is still judged, so the constants are lifted for it.
   unset_case_analysis [get_ports $constant_ports]
   repair_design -slew_margin 10
   set_case_analysis 0 [get_ports $constant_ports]
-  keep_places $block $start
+  keep_places $block $session_start
 
   # Setup repair in steps of margin. The last fifth of the budget is kept
   # for hold repair. A cell that found no room for its new size is left
@@ -29,12 +32,35 @@ if {$step eq "setup"} {
   set setup_budget [expr {int(0.8 * $budget)}]
   set untouchable {}
   set margin 0
-  while {$margin < $setup_target} {
+
+  # Where the level asks for it, the repair works on the routed layout
+  # itself: it may move cells, routes and extracts each round and takes
+  # back what does not pay. A step that would spend more than the setup
+  # budget is taken back whole.
+  while {$routed_repair && $margin < $setup_target} {
+    set next [expr {min($margin + 5, $setup_target)}]
+    begin_trial
+    repair_routed_timing -rounds 2 -setup_margin $next -skip_hold -all_gains \
+      -extract_args [list -ext_model_file $platform/rcx_patterns.rules] \
+      -route_args [list -output_drc $reports/drc_setup.rpt -bottom_routing_layer $min_routing_layer \
+        -top_routing_layer $max_routing_layer] \
+      -repair_args {-sequence size,vt_swap,buffer -skip_pin_swap -skip_gate_cloning -skip_buffer_removal}
+    set touched [dict get [compare_state $block $start] touched]
+    if {$touched > $setup_budget} {
+      end_trial -undo
+      puts "eco: setup repair stops at $margin ps, $next ps would touch $touched"
+      break
+    }
+    end_trial -keep
+    set margin $next
+    puts "eco: setup margin $margin ps, $touched touched"
+  }
+  while {!$routed_repair && $margin < $setup_target} {
     set margin [expr {min($margin + 5, $setup_target)}]
     for {set try 0} {$try < 3} {incr try} {
       repair_timing -setup -setup_margin $margin -sequence size,vt_swap,buffer -skip_pin_swap -skip_gate_cloning \
         -skip_buffer_removal -skip_cell_moves
-      set reverted [keep_places $block $start]
+      set reverted [keep_places $block $session_start]
       if {![llength $reverted]} break
       foreach inst $reverted {
         $inst setDoNotTouch 1
@@ -53,7 +79,36 @@ if {$step eq "setup"} {
   }
 
   # The guard after the hold repair holds setup to what this step reached
-  set routed [finish_edits setup $session_start]
+  if {$routed_repair} {
+    set changes [compare_state $block $session_start]
+    set rerouted [dict create]
+    foreach inst [concat [dict get $changes added] [dict get $changes resized] [dict get $changes moved]] {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+          dict set rerouted [$net getName] 1
+        }
+      }
+    }
+    filler_placement $fill_cells
+    add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+    add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+    global_connect
+    check_placement -verbose
+    set violations 0
+    if {[file exists $reports/drc_setup.rpt]} {
+      set file [open $reports/drc_setup.rpt]
+      set violations [regexp -all -line {^violation type:} [read $file]]
+      close $file
+    }
+    puts "eco: setup: [check_wiring] wiring faults"
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $steps/setup.spef
+    read_spef -corner $corner $steps/setup.spef
+    set routed [dict create nets_rerouted [dict size $rerouted] route_violations $violations]
+  } else {
+    set routed [finish_edits setup $session_start]
+  }
   set reached [worst_slack max]
   save_figures setup [dict merge $routed [dict create setup_wns_before [dict get $before setup_wns] \
     setup_tns_before [dict get $before setup_tns] setup_margin $margin setup_wns $reached \
@@ -77,7 +132,7 @@ if {$step eq "hold"} {
   if {[info exists input_hold_margin]} {
     set_input_delay {*}$outside -min 0 [get_ports $input_hold_ports]
   }
-  keep_places $block $start
+  keep_places $block $session_start
 
   set routed [finish_edits hold $session_start]
   save_figures hold [dict merge $routed [dict create hold_wns [worst_slack min]]]
@@ -103,7 +158,7 @@ if {$step eq "guard"} {
     global_route -start_incremental
     repair_timing -setup -setup_margin $floor -sequence size,vt_swap -skip_pin_swap -skip_gate_cloning \
       -skip_buffer_removal -skip_cell_moves
-    keep_places $block $start
+    keep_places $block $session_start
     foreach inst $added {
       $inst setDoNotTouch 0
     }

@@ -66,3 +66,8 @@ set route_setup_margin 15
 # eighth sign-off had +52.3 ps. Stepping B's rounds aim at the second.
 set setup_margin_hold 55
 set setup_margin_eco 25
+
+# Stepping B's round repairs the top on its routed layout, moving cells
+# where that pays. The top's rows are 92% full, and the repair that keeps
+# every cell in place found no step worth its cost at -22.8 ps.
+set routed_repair_eco 1
