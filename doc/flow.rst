@@ -648,13 +648,23 @@ still judges, so their constants are lifted for a slew repair with a 10%
 margin. The setup margin is 35 ps in the partition and 55 ps at the top.
 The hold session cannot see setup, and a hold buffer on a long path costs
 its setup, so the guard session holds the cells that the round added and
-sizes the others. Every start cell keeps its place, new cells are legalized
-around the cells that the session started with, and the nets that the
-session changed are routed again and extracted. The stage records what it
+sizes the others. Every cell keeps the place that it had when the session
+began, new cells are legalized around them, and the nets that the session
+changed are routed again and extracted. Where a new cell lands over 5 um
+from where the repair put it, because the rows around it are full, the new
+cells go back there and the cells in the 3 um squares around a new or moved
+cell may move to make room. The stage records what it
 touched against the start, by kind and as a share of the level
 (``record.txt``), and fails on negative setup at the slow corner or
 negative hold at the fast corner. Stepping B's rounds start from this
-database. Fill takes the decap cells first and then the fillers, in both
+database and run the same sessions at 1.000 ns with a setup margin of 25 ps.
+The top's round repairs setup on its routed layout instead
+(``routed_repair_eco`` in ``flow/settings/udf_top.tcl``): that repair may
+move cells, and it routes and extracts each round and takes back what does
+not pay. It works in steps of 5 ps, and a step that would touch more than
+the setup session's share of the round (80% of 3%) is taken back whole. On
+the top's rows, 92% full, the repair that keeps every cell in place found
+no step worth its cost. Fill takes the decap cells first and then the fillers, in both
 thresholds. The layout (``udf_port.gds``) is the routed DEF streamed
 out by KLayout with the kit's cell layouts merged in. The kit's memories
 have no drawn layout, so they stay as their LEF abstracts, and the merge

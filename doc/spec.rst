@@ -301,7 +301,7 @@ change needs a reason from a sign-off report, a review or a failing test,
 and its record in ``runs/`` names that reason. Coverage joins the landing
 checks from the freeze on.
 
-Fourteen RTL changes have followed the freeze. The parser carries the burst's
+Fifteen RTL changes have followed the freeze. The parser carries the burst's
 layout with each stage (``cbacbce``), because the loss run failed without it.
 The context unit queues its write-backs (``0792441``), because the layouts
 run failed on the write-back pattern of two ports that share a context
@@ -330,7 +330,12 @@ stage (``aeb26f4``), the stitcher's fresh residue for a fragment right
 behind its own allocation (``adf888a``), the held full beat (``e2830c3``),
 verdicts kept for waiting EOP beats (``dc4b98d``), and the priority slot
 that lets a burst's first beat pass its port's queued beats, because the
-latency run's loaded part left first beats up to 154 cycles late.
+latency run's loaded part left first beats up to 154 cycles late. The last,
+from review cases 28 and 29, gave each ring a list of its recent sources
+and the egress its order for ports with first-codeword beats (``40299db``),
+because the frames run's loaded first beats behind allocations that shared
+the low five bits, or behind their own allocation, left up to 156 cycles
+late.
 
 Floorplan
 ---------
