@@ -1782,6 +1782,7 @@ def case_backpressure():
     stream_long_frames(case, (1,), begin, case.port_free[0])
     uncorrectable_slot_bursts(case, 0, (1,))
     recent_source_order(case)
+    uncorrectable_slot_stalls(case, 1, (1, 2, 3, 4))
     return case
 
 
@@ -1925,6 +1926,53 @@ def recent_source_order(case):
         case.egress_stalls.append((first_end + written - 20, release_start))
         case.egress_stalls.append((release_end, arrival + written + linger))
         drained = arrival + written + linger + 250
+
+
+def uncorrectable_slot_stalls(case, port, ends):
+    """An uncorrectable codeword's only frame waits in the priority slot for its verdict while
+    eg_ready comes back.
+
+    In each play ONU 16 sends a full codeword with a 200-byte frame and, right behind it, a
+    burst whose one codeword has 20 symbol errors and carries an 8-byte frame of another
+    allocation (96 and 97 in the first play, two more in each next). eg_ready is low from 20
+    cycles after the 200-byte frame's first beat is written until the play's entry of ends,
+    counted in cycles after the 8-byte frame's beat is written. The first beat may take the slot
+    while the play before is still queued, and it leaves before the stall. The 8-byte frame's
+    beat then finds the rest of the 200-byte frame in the head ring, takes the slot and gets its
+    verdict 7 cycles after the write, so eg_ready comes back while it waits. It must leave with
+    eg_err. The first stall starts 20 cycles after the last one of the case."""
+    payloads = random.Random(2201)
+    errors = random.Random(2202)
+    onu = 16
+    case.onu(port, onu, 4)
+
+    # Cycles from the last word of a codeword to the ring write of its first beat
+    written = 83
+
+    def region(alloc, length):
+        frame = XgemFrame(bytes(payloads.randrange(256) for _ in range(length)), True,
+                          case.port_id_base[port] + alloc)
+        return (alloc, (8 + length) // 4, False, [frame])
+
+    stall_free = max(end for _, end in case.egress_stalls) + 20
+    for index, end in enumerate(ends):
+        alloc = 96 + 2 * index
+        full = case.xgs_burst(port, onu, [region(alloc, 200)], preamble_bits=64)
+        if len(xgs_burst_data(full)[0]) != 216:
+            raise SystemExit(f"{case.name}: the burst ahead of allocation {alloc + 1} is not one full codeword")
+        short = case.xgs_burst(port, onu, [region(alloc + 1, 8)], guard_words=0, preamble_bits=64)
+        start = xgs_burst_data(short)[1][0][0] + 8
+        spare_headers(short, errors, range(start, start + 8))
+
+        # Full codeword, then the uncorrectable one as close as the spacing rule allows
+        codeword_end = case.line_of(full).codeword_end_word
+        first_end = max(case.port_free[port] + codeword_end, stall_free - written - 20)
+        case.add(full, first_end - codeword_end - case.port_free[port])
+        case.add(short)
+        slot_write = short.cycle + case.line_of(short).codeword_end_word + written
+        case.egress_stalls.append((first_end + written + 20, slot_write + end))
+        stall_free = slot_write + end + 20
+        case.uncorrectable_sources.add((port, alloc + 1))
 
 
 def case_ringfull():
