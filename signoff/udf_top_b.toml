@@ -24,12 +24,19 @@ sdc = ["flow/constraints/udf_top_b.func.sdc"]
 name = "shift"
 sdc = ["flow/constraints/udf_top.shift.sdc"]
 
-# Logic, pins, outline and the place of every start cell, the memories and
-# the partitions among them, stay as in stepping A. A round resizes cells
-# where they stand and adds buffers.
+# Logic, pins, outline and the places of the memories, the partitions and
+# the taps stay as in stepping A. The top's round repairs setup on its
+# routed layout and may move standard cells, which the requirements allow
+# in stepping B's rounds, so the standard cells' names are excepted from
+# the placement: the synthesized and repair cells (_*, hold*, rebuffer*,
+# remap*, load_slew*), registers and clock gates (*$*, clockgate*), clock
+# buffers (clkbuf_*) and the ties beside the stores (*.u_macro_*). No
+# pattern matches a memory (*.u_macro), a partition (u_port*) or a tap.
 [frozen]
 start = "$start/hold.def"
 keep = ["logic", "placement", "pins", "pin_order", "outline"]
+except = ["_*", "hold*", "rebuffer*", "remap*", "load_slew*", "*$*", "clockgate*", "clkbuf_*", "*.u_macro_*"]
+reason = "stepping B's rounds may move standard cells; memories, partitions and taps stay"
 
 # The workload at stepping B's period, and the supply bumps for the drop
 # analysis: 16 um pads in eight columns over
