@@ -29,7 +29,7 @@ memories and partition boxes, unless a table says otherwise.
      - 28,000
      - 39,600
      - 40,688
-     - 63,549
+     - 64,834
      - 56,000
      - 84,000
    * - design (four partitions and the top)
@@ -37,13 +37,13 @@ memories and partition boxes, unless a table says otherwise.
      - 220,000
      - 259,676
      - 234,096
-     - 262,185
+     - 263,470
      - 248,000
      -
 
 The plan of record comes from the netlists ``build/udf_port/synth/synth.v``
-and ``build/udf_top/synth/synth.v`` of commit ``07a6a79``, built by
-``make``. Their reports count 49,661 and 63,559 cells with
+and ``build/udf_top/synth/synth.v`` of commit ``8310b3d``, built by
+``make``. Their reports count 49,661 and 64,844 cells with
 the partition's two memories and the top's six memories and four
 partitions. The RTL freeze column gives the netlists that the runs
 ``port_second_signoff`` and ``top_second_signoff`` checked. The first
@@ -68,41 +68,42 @@ boxes too (runs ``port_first_placement`` and ``top_first_placement``).
      - 9,007
      - 847
    * - ``udf_top``
-     - 63,549
-     - 224
+     - 64,834
+     - 162
      - 1
-     - 63,324
-     - 18,707
-     - 807
+     - 64,671
+     - 19,147
+     - 903
 
-Synthesis adds all of the partition's clock gates. Of the top's 807, 100
+Synthesis adds all of the partition's clock gates. Of the top's 903, 100
 are placed by its RTL through ``udf_icg`` (one for each ring slot, priority
 slot, descriptor queue entry, write-back queue entry and prefetch slot), and
-synthesis adds the other 707.
+synthesis adds the other 803.
 
 The size check allows 1.5 times the planned size of the limits. It leaves
-buffers and ties out, so it counts 49,572 cells in the partition and 63,324
+buffers and ties out, so it counts 49,572 cells in the partition and 64,671
 in the top. Leaving out every ``BUF`` and ``TIE`` cell gives exactly the
 partition's count in its sign-off runs. The check reads the synthesized
 netlist, so buffers that the layout or an ECO round adds never count.
 
 The partition has 22,428 cells left under its bar of 72,000 and the top
-20,676 under its bar of 84,000. The top is 7,324 cells over its planned
+19,329 under its bar of 84,000. The top is 8,671 cells over its planned
 size, from the storage that the stitchers gained after the plan was
 corrected (the lost-event queues of 32 entries, the write-back bypass, the
-held beat, the ring verdicts at the write and the priority slot).
+held beat, the ring verdicts at the write, the priority slot and the lists
+of recent sources).
 
-The whole design counts 262,185 cells, 2.4 times the trial estimate of
+The whole design counts 263,470 cells, 2.4 times the trial estimate of
 about 110,000. Most of it is in the partitions. Each decoder's solver
 works on 33 general GF(2^8) multipliers, so that every first codeword's
 latency is fixed (*Dacnis-UDF specification*, section Data path), and the partition's first synthesis already came to 55,019 cells.
-The top grew by 22,861 cells after the RTL freeze with the storage of the
+The top grew by 24,146 cells after the RTL freeze with the storage of the
 late fixes, as the section Size after the late fixes shows.
 
 Flops of the top
 ~~~~~~~~~~~~~~~~
 
-Of the top's 63,549 cells, 18,707 are flops. Synthesis names each flop
+Of the top's 64,834 cells, 19,147 are flops. Synthesis names each flop
 after its RTL register (``u_stitch0.spill[86]``, for example), so we
 counted the flat netlist ``build/udf_top/synth/synth.v`` by unit and
 register. Each of its flops is in exactly one row of the second table.
@@ -115,7 +116,7 @@ register. Each of its flops is in exactly one row of the second table.
      - flops
    * - ``udf_stitch``
      - ``u_stitch0`` to ``u_stitch3``
-     - 11,356 (2,839 each)
+     - 11,796 (2,949 each)
    * - ``udf_bdesc``
      - ``u_bdesc``
      - 2,812
@@ -142,7 +143,7 @@ register. Each of its flops is in exactly one row of the second table.
      - 6
    * - all
      -
-     - 18,707
+     - 19,147
 
 The second table gives each group of registers and the reason it is held in
 flops rather than in a memory. The stitcher rows add up all four ports.
@@ -186,12 +187,19 @@ flops rather than in a memory. The stitcher rows add up all four ports.
      - Two beats can enter and one leave in the same cycle, and every entry
        moves up one place when the oldest leaves.
    * - ``udf_stitch``
-     - per-source tables (``discard``, ``frame_bad``, ``in_tail``,
-       ``in_head``)
-     - 1,280
+     - per-source tables (``discard``, ``frame_bad``)
+     - 1,024
      - Reset clears them. In one cycle ``frame_bad`` is read for one source
-       and written for up to five (the beat's and four pending verdicts),
-       and ``in_tail`` and ``in_head`` are cleared whole.
+       and written for up to five (the beat's and four pending verdicts).
+   * - ``udf_stitch``
+     - recent-source lists of both rings (``u_head_recent``,
+       ``u_tail_recent``: four 7-bit sources, 9-bit counts and valid bits,
+       and the count and valid bit of the entry last pushed out), and the
+       head ring's write and pop counts
+     - 696
+     - Every entry is compared with the written beat's source, and its
+       count with the ring's pop count, in every cycle, and a write moves
+       entries down by one.
    * - ``udf_stitch``
      - priority slot (``pri_store``, 77 bits per port, and ``pri_valid``,
        ``pri_waits``, ``pri_bad``) and the codeword of the last head-ring
@@ -387,7 +395,8 @@ the stitchers' lost-event queues of 32 entries with ``5b2bbd7`` and
 ``6de6f27``, and the stitchers' write-back bypass, held beat and ring
 verdicts at the write and the reset synchronizers' third stage with
 ``adf888a``, ``e2830c3``, ``dc4b98d`` and ``aeb26f4``, and the priority
-slot with ``4420334``, ``f225934`` and ``fcd69d0``. In the size check's
+slot with ``4420334``, ``f225934`` and ``fcd69d0``, and the lists of recent
+sources with ``40299db``. In the size check's
 terms the netlists count:
 
 .. list-table::
@@ -401,6 +410,7 @@ terms the netlists count:
      - four set-aside entries
      - lost-event queues
      - faults at the pins
+     - priority slot
      - plan of record
      - size bar
    * - ``udf_port``
@@ -408,6 +418,7 @@ terms the netlists count:
      - 48,914
      - 48,914
      - 48,536
+     - 49,572
      - 49,572
      - 49,572
      - 49,572
@@ -422,14 +433,15 @@ terms the netlists count:
      - 58,055
      - 62,076
      - 63,324
+     - 64,671
      - 84,000
 
 The partition gained the hint register (31 flops), with which its
 synthesis came out 378 cells smaller, and then the parser's two set-aside
 entries (142 flops), which added 608 cells, and two more set-aside entries
 with the lost-burst count (144 flops), which added 428. The top grew by
-22,641 cells in seven steps. Each of the first six fixed lost or
-misdelivered data, and the seventh the latency of first beats under load.
+23,988 cells in eight steps. Each of the first six fixed lost or
+misdelivered data, and the last two the latency of first beats under load.
 The stitchers' takeover of waiting lost events adds 44 flops and
 the source compares against each lost-event queue, and the top's count
 moved by 137 cells with it. The partition's last change left the top's RTL
@@ -441,7 +453,9 @@ stage added 4,021 cells and 1,238 flops. The late-verdict queues, the slot
 flags and the run state take 1,264 flops, the bypass 252, the held beat and
 the merge stage's flags 8 and the reset stages 2, and the FIFO slots lost
 288 with their codeword fields. The priority slot then added 1,248 cells
-and 481 flops (*Top units*, section Priority slot).
+and 481 flops (*Top units*, section Priority slot), and the lists of
+recent sources, which replaced the slot's 32-bit source tables, 1,347
+cells and 440 flops (*Top units*, section Reassembly rings).
 
 The context unit's write-back queues (two queues of eight 72-bit entries
 with forwarding) fixed lost residue write-backs. They added 4,647 cells by

@@ -851,6 +851,46 @@ behind each record are in ``tools/logs``.
      - 0
      - not measured
      - 63,324 (logic)
+   * - ``twelfth_route``
+     - ``udf_port``
+     - as ``tenth_route``, the same RTL and the same layout
+     - +39.7
+     - 0
+     - +10.8
+     - 2
+     - 0
+     - 9,572
+     - 56,889
+   * - ``twelfth_route``
+     - ``udf_top``
+     - detailed route, fill, GDS and the hold repair stage, with the lists of recent sources
+     - +18.7
+     - 0
+     - +6.8
+     - 2
+     - 0
+     - 89,153
+     - 82,315
+   * - ``stepping_b_tenth_round``
+     - ``udf_port``
+     - ECO round at 1.000 ns on the hold repair of ``twelfth_route``, one corner a session
+     - +19.8 (1.000 ns)
+     - 0
+     - +10.4
+     - 0
+     - 0
+     - not measured
+     - 57,336
+   * - ``stepping_b_tenth_round``
+     - ``udf_top``
+     - ECO round at 1.000 ns on the hold repair of ``twelfth_route``, setup repaired on the routed layout
+     - +18.4 (1.000 ns)
+     - 0
+     - +8.8
+     - 0
+     - 0
+     - 89,158
+     - 82,346
 
 The top's area includes its memories and the four partitions. Flat timing
 of both routed levels together is in the records ``top_first_route``,
@@ -860,5 +900,5 @@ of both routed levels together is in the records ``top_first_route``,
 ``stepping_b_first_round``, ``stepping_b_second_round``,
 ``stepping_b_third_round``, ``stepping_b_fourth_round``,
 ``stepping_b_fifth_round``, ``stepping_b_sixth_round``,
-``stepping_b_seventh_round``, ``stepping_b_eighth_round`` and
-``stepping_b_ninth_round``.
+``stepping_b_seventh_round``, ``stepping_b_eighth_round``,
+``stepping_b_ninth_round`` and ``stepping_b_tenth_round``.
