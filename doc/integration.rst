@@ -84,17 +84,17 @@ Clocks and resets
    * - ``clk_core``
      - 1.0416 ns
      - 1.000 ns
-     - 386 to 493 ps, 282 to 349 ps, 214 to 271 ps
+     - 381 to 499 ps, 279 to 353 ps, 217 to 272 ps
    * - ``clk_cfg``
      - 5.0 ns
      - 5.0 ns
-     - 181 to 207 ps, 136 to 154 ps, 109 to 123 ps
+     - 189 to 206 ps, 145 to 164 ps, 118 to 137 ps
 
 The two clocks are asynchronous. Both run at 10 ns in shift mode. The
 insertion delays are the clock tree paths that the views of the routed top
 give at the sharpest input edge of their tables, the least and the most
 over rise and fall, from ``make handoff`` on the layouts of
-``eleventh_route``, and both steppings agree to 0.1 ps. The chip's
+``twelfth_route``, and both steppings agree to 0.7 ps. The chip's
 tree must allow for them, since every arc of a view is timed from the clock
 pin.
 
@@ -194,14 +194,17 @@ descriptor at the east pins. By the count of *Dacnis-UDF specification*,
 section Latency, it is at most 95 cycles for a first payload within the
 codeword's first 64 bytes, of which up to three are one cycle for each
 other port's beat or descriptor ahead in the round-robin. Under load the
+egress serves ports with first-codeword beats ahead of the others, and a
 first beat passes its port's queued beats in the priority slot. The twelve
-block-bench runs on the RTL of commit ``07a6a79`` (``make bench-rtl``)
+block-bench runs on the RTL of commit ``40299db`` (``make bench-rtl``)
 measured at most 95 cycles to the first beat and 80 to 95 cycles to the
 descriptor, with the other three ports streaming in the frames and layouts
 runs. The specification lists the cases in which the first beat leaves
-later, and the latency run (``make latency-check``) plays the header
-layouts among them: up to 108 cycles to the first beat, and 92 to 94 to
-the descriptor. The descriptor meets the bound in every case.
+later, and the latency run (``make latency-check``) plays them: up to 108
+cycles for the header layouts, 147 to 213 for a first beat held for its
+frame's end, and 158 to 161 when all four ports send a burst right behind
+a full codeword of the same allocation, with 92 to 95 cycles to the
+descriptor. The descriptor meets the bound in every case.
 
 The constant that ranging subtracts is 96 cycles, the specification's bound.
 It holds for every descriptor, in both modes and in both steppings, but not

@@ -80,12 +80,18 @@ and even a readout at the Chien search's pace would give a payload at the
 codeword's last bytes to the top too late, since the solver's iteration
 takes two cycles with the requirements' 33 multipliers at most (its two
 halves take 861 and 882 ps of logic at the slow corner, `eleventh_route`).
-Under load a first beat also waits when its source is still marked in its
-port's ring tables or a loss close of its own source takes the priority
-slot ahead of it, and a first full beat that the stitcher holds for its
-frame's end waits in the tail ring (*Dacnis-UDF specification*, section
-Latency; design review cases 24 to 27). The latency run fails on the
-header layouts, and `signoff/pending` lists the target. Known weaknesses,
+A first full beat that the stitcher holds for its frame's end waits for
+the frame's next beat in the next codeword (147 to 213 cycles), since only
+an EOP beat may carry fewer than 8 bytes and `eg_bytes` has no code for
+none. A first beat waits for its own allocation's older beats: when all
+four ports send a full codeword and then, at the shortest spacing, a burst
+of the same allocation, one egress beat a cycle cannot send their older
+beats in time (158 to 161 cycles). A first beat kept out of the priority
+slot by a source pushed out of a ring's list of recent sources, or behind
+a loss close of its own source in the slot, also leaves late
+(*Dacnis-UDF specification*, section Latency; design review cases 24 to
+30). The latency run fails on these cases, and `signoff/pending` lists
+the target. Known weaknesses,
 listed in the verification plan's section Open weaknesses and in the run
 records:
 
@@ -101,18 +107,19 @@ records:
 - a beat the stitcher holds for its frame's end is outside the ring's
   refusal margin, argued safe but played once per seed of the top's unit
   bench;
-- both levels' global routes leave overflow (two tracks in the partition,
-  one at the top) that detailed routing resolves with no violation
-  (`eleventh_route`);
-- the top region is nearly full (91.9%): the slot's first form with write
-  position tables did not fit, and the hold stage's buffers needed a
-  second legalization with their neighbours free (`eleventh_route`);
-- stepping B's rounds ended short of their 25 ps flow margin (partition
-  +19.8 ps with 2.35% touched, top +9.9 ps), and the layout stages before
-  the hold repair still load both corners in one session
-  (`stepping_b_ninth_round`, `eleventh_route`);
-- the priority slot's tables mark sources by the low five bits and clear
-  only when their ring is empty, and the loaded pairs of the frames run
+- both levels' global routes leave two tracks of overflow that detailed
+  routing resolves with no violation (`twelfth_route`);
+- the top region is full (92.2%): 128-bit source tables doubled its
+  global-route congestion, the hold stage's buffers need a second
+  legalization with the cells around them free, and the top's setup after
+  routing is 22 ps under the eleventh route's (`twelfth_route`);
+- stepping B's rounds end short of their 25 ps flow margin (partition
+  +19.8 ps with 2.35% touched, top +18.4 ps with 2.59% touched, 1,870
+  standard cells moved), and the layout stages before the hold repair
+  still load both corners in one session (`stepping_b_tenth_round`);
+- the lists of recent sources hold four sources per ring, so a source
+  pushed out of one counts as present until the ring has been read past
+  the entry last pushed out; the loaded first beats of the frames run
   meet the bound with one cycle to spare;
 - in random heavy traffic outside the sign-off list, records that reach a
   port at a case's start too close to its first delimiter lose that burst
