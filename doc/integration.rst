@@ -271,32 +271,32 @@ between VDD and VSS, each feeding its strap at four points.
      - 0.5%
      - 0.307% (VDD)
      - 25.00 mW (11.0 mW in the memories)
-     - ``eleventh_signoff``
+     - ``twelfth_signoff``
    * - ``udf_top``, stepping A, the partitions' current included
      - 2.5%
      - 2.279% (VSS)
-     - 47.4 mW of the top, and 25.00 mW each partition
-     - ``eleventh_signoff``
+     - 47.5 mW of the top, and 25.00 mW each partition
+     - ``twelfth_signoff``
    * - both levels, stepping A
      - 3%
      - 2.586%
      -
-     - ``eleventh_signoff``
+     - ``twelfth_signoff``
    * - ``udf_port``, stepping B
      - 0.5%
      - 0.316% (VDD)
      - 25.88 mW at 1.000 ns
-     - ``eleventh_signoff``
+     - ``twelfth_signoff``
    * - ``udf_top``, stepping B, the partitions' current included
      - 2.5%
      - 2.360% (VSS)
-     - 48.8 mW of the top at 1.000 ns, and 25.88 mW each partition
-     - ``eleventh_signoff``
+     - 48.9 mW of the top at 1.000 ns, and 25.88 mW each partition
+     - ``twelfth_signoff``
    * - both levels, stepping B
      - 3%
      - 2.676%
      -
-     - ``eleventh_signoff``
+     - ``twelfth_signoff``
 
 The drop builds up where the partitions' current enters their M6 pins from
 the top's M7 straps, and the top's grid lands a pair of M7 straps on the

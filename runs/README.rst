@@ -891,12 +891,52 @@ behind each record are in ``tools/logs``.
      - 0
      - 89,158
      - 82,346
+   * - ``twelfth_signoff``
+     - ``udf_port``
+     - whole sign-off run in a clean clone with an empty build folder, SIGNOFF PASS
+     - +49.9
+     - 0
+     - +10.5
+     - 0
+     - 0 (deck), 0 (routing rules)
+     - 8,875
+     - 49,572 (logic)
+   * - ``twelfth_signoff``
+     - ``udf_top``
+     - whole sign-off run, SIGNOFF PASS
+     - +31.2
+     - 0
+     - +7.2
+     - 0
+     - 0 (deck), 0 (routing rules)
+     - 12,904 (top cells)
+     - 64,671 (logic)
+   * - ``twelfth_signoff``
+     - ``udf_port_b``
+     - whole sign-off run of the round, SIGNOFF PASS
+     - +29.6 (1.000 ns)
+     - 0
+     - +9.8
+     - 0
+     - 0
+     - not measured
+     - 49,572 (logic)
+   * - ``twelfth_signoff``
+     - ``udf_top_b``
+     - whole sign-off run of the round, SIGNOFF PASS
+     - +20.7 (1.000 ns)
+     - 0
+     - +8.4
+     - 0
+     - 0
+     - not measured
+     - 64,671 (logic)
 
 The top's area includes its memories and the four partitions. Flat timing
 of both routed levels together is in the records ``top_first_route``,
 ``top_second_route``, ``third_route``, ``fourth_route`` and
 ``fifth_signoff``, ``sixth_signoff``, ``seventh_signoff``,
-``eighth_signoff``, ``ninth_signoff``, ``tenth_signoff`` and ``eleventh_signoff``, and that of the stepping B rounds in
+``eighth_signoff``, ``ninth_signoff``, ``tenth_signoff``, ``eleventh_signoff`` and ``twelfth_signoff``, and that of the stepping B rounds in
 ``stepping_b_first_round``, ``stepping_b_second_round``,
 ``stepping_b_third_round``, ``stepping_b_fourth_round``,
 ``stepping_b_fifth_round``, ``stepping_b_sixth_round``,

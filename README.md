@@ -9,44 +9,45 @@ and merges the four ports onto one egress bus and one burst-descriptor bus.
 Stepping A runs the core clock at 960 MHz; stepping B is to reach 1.0 GHz by
 timing ECO on the routed databases.
 
-![Placed top: four partitions on the west, the PHY buffer column, the top's cells and memories on the east](runs/top_eleventh_placement.png)
+![Placed top: four partitions on the west, the PHY buffer column, the top's cells and memories on the east](runs/top_twelfth_placement.png)
 
 **Status: both levels pass the sign-off command in both steppings, but the
 design is not signed off: the latency target is open.** `make signoff` in a
-clean clone of commit `07a6a79`, with an empty build folder, gives SIGNOFF
+clean clone of commit `46f891d`, with an empty build folder, gives SIGNOFF
 PASS for `udf_port` and `udf_top` (960 MHz) and for `udf_port_b` and
 `udf_top_b` (1.0 GHz), and 16 of the project's 17 own checks pass; the
-latency check fails on header layouts that put a first payload past byte 64
-(`eleventh_signoff`). `signoff/pending` holds that one row. Every figure
-below comes from the runs of commit `07a6a79`, recorded in `runs/`, unless
-the table names another run; the later commits change documents and run
-records only.
+latency check fails on the cases listed under Open (`twelfth_signoff`).
+`signoff/pending` holds that one row. Every figure below comes from the
+runs of commit `46f891d`, recorded in `runs/`, unless the table names
+another run; the later commits change documents and run records only.
 
 Since release 1.0 (commit `8a03d8a`) four faults at the pins of `udf_top`
-were fixed, and a one-entry priority slot per port lets a burst's first
-beat pass the head beats that its port's earlier bursts left queued. Both
-levels were laid out anew (`eleventh_route`, `stepping_b_ninth_round`), so
-no ECO script or patch is left over.
+were fixed, and first beats under load no longer wait behind queued beats
+of other sources: each stitcher keeps a list of each ring's last four
+sources for the priority slot's test and the barrier of its head beats,
+and the egress serves ports with first-codeword beats ahead of the
+others. Both levels were laid out anew (`twelfth_route`,
+`stepping_b_tenth_round`), so no ECO script or patch is left over.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, stepping A | 960 MHz at SS 0.63 V 100 C, 5% OCV, 30 ps setup uncertainty | partition +49.9 ps setup, +10.5 ps hold; top +54.5 ps, +8.8 ps; both levels flat +40.8 ps setup, +10.0 ps hold (FF), each corner timed alone | `eleventh_signoff` |
-| core clock, stepping B | 1.0 GHz by timing ECO, at most 3% of a level's instances a round | partition +29.6 ps, hold +9.8 ps (2.35% touched); top +12.9 ps, +8.8 ps (2 instances touched); flat +10.5 ps, +10.0 ps | `stepping_b_ninth_round`, `eleventh_signoff` |
+| core clock, stepping A | 960 MHz at SS 0.63 V 100 C, 5% OCV, 30 ps setup uncertainty | partition +49.9 ps setup, +10.5 ps hold; top +31.2 ps, +7.2 ps; both levels flat +18.8 ps setup, +6.7 ps hold (FF), each corner timed alone | `twelfth_signoff` |
+| core clock, stepping B | 1.0 GHz by timing ECO, at most 3% of a level's instances a round | partition +29.6 ps, hold +9.8 ps (2.35% touched); top +20.7 ps, +8.4 ps (2.59% touched, 1,870 standard cells moved); flat +22.1 ps, +8.7 ps | `stepping_b_tenth_round`, `twelfth_signoff` |
 | burst-start decision | one cycle from the registered hits | one cycle (unit bench assertion, all 16 offsets, both modes); paths to the offset select and the counter reload +361.5 and +204.4 ps at 960 MHz, +319.9 and +162.8 ps at 1.0 GHz (partition layout unchanged since) | `tenth_route`, delineator unit bench |
-| register-port clock | 200 MHz, asynchronous | met; crossings listed and checked | `eleventh_signoff` |
-| latency, west to east | at most 96 cycles, same in both modes | **open**: the descriptor within 95 cycles in every run; the first beat within 95 cycles in the twelve sign-off runs, loaded ones included, but up to 108 in the latency run's header layouts (97 at a first payload at byte 104 with the port alone) | `make latency-check` and bench runs of `eleventh_signoff` |
+| register-port clock | 200 MHz, asynchronous | met; crossings listed and checked | `twelfth_signoff` |
+| latency, west to east | at most 96 cycles, same in both modes | **open**: the descriptor within 95 cycles in every run; the first beat within 95 cycles in the twelve sign-off runs, loaded ones included, but in the latency run up to 108 for header layouts (97 at a first payload at byte 104 with the port alone), 147 to 213 for a first beat held for its frame's end, and 158 to 161 for four ports' bursts behind a full codeword of the same allocation | `make latency-check` and bench runs of `twelfth_signoff` |
 | sustained throughput | 1000 words per 1000 cycles, lowest port | 1000 | bench `workload` |
-| function | every frame delivered as sent | all 12 bench runs pass on the RTL and on both netlists of every level and stepping | `eleventh_signoff` |
-| outline | 1.3 times as wide as tall | 357.05 x 274.59 um (1.300), 98,042 um2 (goal 99,000) | `eleventh_signoff` |
-| partition utilization | 52% at the floorplan | 53.8% in the frozen outline (17,258 um2, goal 17,450) | `eleventh_signoff` |
-| channels between partitions | at most 12 um | 5.09 to 5.15 um | `make check-floorplan` in `eleventh_signoff` |
-| SLVT share | at most 35% per level | 0% at both levels in both steppings (RVT and LVT only) | `scripts/check_vt_share.py` in `eleventh_signoff` |
-| static IR drop | 0.5% partition, 2.5% top, 3% together | stepping A: partition 0.307%, top 2.279% with the partitions' current, 2.586% together; stepping B: 0.316%, 2.360%, 2.676% | `eleventh_signoff` |
-| RTL coverage | 90% of lines and branches | partition 98.47% and 97.88%, top 98.39% and 97.80% | `eleventh_signoff` |
-| mutants caught | 85% of 30, 70% of 20 in control | partition 30/30 (1 set aside), 17/20; top 28/30 (2 proved equivalent), 16/20 | `eleventh_signoff` |
-| cells | the limits' 48,000 per partition and 56,000 at the top (bar 1.5 times) | 49,659 per partition (49,572 in the size check), 63,549 at the top (63,324 in the size check); 262,185 in the whole design against a first estimate of about 110,000 | `eleventh_signoff`, `doc/size.rst` |
+| function | every frame delivered as sent | all 12 bench runs pass on the RTL and on both netlists of every level and stepping | `twelfth_signoff` |
+| outline | 1.3 times as wide as tall | 357.05 x 274.59 um (1.300), 98,042 um2 (goal 99,000) | `twelfth_signoff` |
+| partition utilization | 52% at the floorplan | 53.8% in the frozen outline (17,258 um2, goal 17,450) | `twelfth_signoff` |
+| channels between partitions | at most 12 um | 5.09 to 5.15 um | `make check-floorplan` in `twelfth_signoff` |
+| SLVT share | at most 35% per level | 0% at both levels in both steppings (RVT and LVT only) | `scripts/check_vt_share.py` in `twelfth_signoff` |
+| static IR drop | 0.5% partition, 2.5% top, 3% together | stepping A: partition 0.307%, top 2.279% with the partitions' current, 2.586% together; stepping B: 0.316%, 2.360%, 2.676% | `twelfth_signoff` |
+| RTL coverage | 90% of lines and branches | partition 98.47% and 97.88%, top 98.42% and 97.84% | `twelfth_signoff` |
+| mutants caught | 85% of 30, 70% of 20 in control | partition 30/30 (1 set aside), 17/20; top 28/30 (2 proved equivalent), 16/20 | `twelfth_signoff` |
+| cells | the limits' 48,000 per partition and 56,000 at the top (bar 1.5 times) | 49,659 per partition (49,572 in the size check), 64,834 at the top (64,671 in the size check); 263,470 in the whole design against a first estimate of about 110,000 | `twelfth_signoff`, `doc/size.rst` |
 
 ## What is closed and what is open
 
@@ -125,8 +126,13 @@ records:
   port at a case's start too close to its first delimiter lose that burst
   on every RTL so far, and no document gives the lead that the grant path
   needs;
-- block-bench mutant survivors 91, 93, 100 (partition) and 4, 20, 95, 96,
-  103, 106 (top) keep their written arguments.
+- the uncorrectable slot beats that wait while `eg_ready` comes back are
+  played on port 1 only, and in Verilator's draw of `eg_ready` two of the
+  four plays reach the slot; the frames and backpressure cases run close
+  to the generator's limit of 60,000 traffic cycles, past which the cases'
+  grant records, whose start field is 0, no longer open a window;
+- block-bench mutant survivors 91, 93, 100 (partition) and 4, 21, 94, 95,
+  102, 105 (top) fall in places that the verification plan argues.
 
 The hand-off views of both steppings are written by `make handoff`
 (`build/handoff`, see *Dacnis-UDF integration notes*, section Views), the
@@ -169,8 +175,8 @@ function checks with its mutant draw 229 s, the top's 828 s, flow lane
 273 s). The top's mutant draw takes most of it. It takes 14 cores by
 default. The commits after it change the README only.
 
-`make signoff` took 89 minutes with `SIGNOFF_CORES=12` in a clean clone
-with an empty build folder (`eleventh_signoff`), most of it in the four
+`make signoff` took 97 minutes with `SIGNOFF_CORES=12` in a clean clone
+with an empty build folder (`twelfth_signoff`), most of it in the four
 sign-off runs. `make release` was not run on it, since its bars admit no
 open item and the latency target is open.
 
