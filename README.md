@@ -22,11 +22,12 @@ runs of commit `46f891d`, recorded in `runs/`, unless the table names
 another run; the later commits change documents and run records only.
 
 Since release 1.0 (commit `8a03d8a`) four faults at the pins of `udf_top`
-were fixed, and first beats under load no longer wait behind queued beats
-of other sources: each stitcher keeps a list of each ring's last four
-sources for the priority slot's test and the barrier of its head beats,
-and the egress serves ports with first-codeword beats ahead of the
-others. Both levels were laid out anew (`twelfth_route`,
+were fixed, and under load a burst's first beat waits for its own
+allocation's older beats but, outside the cases listed under Open, not
+for those of other sources: each stitcher keeps a list of each ring's
+last four sources for the priority slot's test and the barrier of its
+head beats, and the egress serves ports with first-codeword beats ahead
+of the others. Both levels were laid out anew (`twelfth_route`,
 `stepping_b_tenth_round`), so no ECO script or patch is left over.
 
 ## Targets and results
