@@ -169,11 +169,11 @@ OpenROAD flow scripts in `$FLOW_HOME`.
 | `make latency-check` | the latency run of the top-level testbench on the RTL, outside the sign-off list; prints the worst first beat and fails above 96 cycles |
 | `python3 model/gen_cases.py` | regenerates the test cases in `tests/cases/` |
 
-The landing run passed on a clean clone of commit `366ffc0` in 1,085 s at
+The landing run passed on a clean clone of commit `4868ee3` in 1,145 s at
 `CI_CORES=12`, alone on the machine and with an empty home folder (unit
-benches 7 s, the block bench with its RTL probes 20 s, the partition's
-function checks with its mutant draw 229 s, the top's 828 s, flow lane
-273 s). The top's mutant draw takes most of it. It takes 14 cores by
+benches 9 s, the block bench with its RTL probes 19 s, the partition's
+function checks with its mutant draw 257 s, the top's 859 s, flow lane
+300 s). The top's mutant draw takes most of it. It takes 14 cores by
 default. The commits after it change the README only.
 
 `make signoff` took 97 minutes with `SIGNOFF_CORES=12` in a clean clone
