@@ -664,7 +664,7 @@ def pad_ports(case):
 
 def case_errors():
     case = Case("errors", 202, "corrected and uncorrectable codewords, HEC errors, coding errors, "
-                "delimiter errors up to the threshold")
+                "delimiter errors up to the threshold, first beats under load")
     rng = case.rng
     thresholds = {1: 0, 2: 3, 3: 6, 4: 8, 9: 1, 10: 4, 11: 7, 12: 8}
     setup_onus(case, thresholds)
@@ -691,6 +691,8 @@ def case_errors():
                 case.add(burst, 40)
         close_sources(case, port, 40)
     lost_inside_fragment(case, 1)
+    fresh_allocation_behind_sources(case, 2031)
+    own_allocation_behind_full_codewords(case, 2032)
     return case
 
 
@@ -714,6 +716,83 @@ def lost_inside_fragment(case, port):
                    (failing, 3, False, [closing]),
                    (crossing, 102, False, [frames[crossing]])]
         case.add(case.xgs_burst(port, onu, regions), 40)
+
+
+LOADED_ONUS = range(16, 24)
+LOADED_ALLOCS = range(32, 64)
+FRESH_ALLOCS = range(64, 128)
+
+
+def closest_burst(case, port, onu, regions):
+    """A burst without guard words and with a 48-bit preamble, so that its first codeword ends
+    as soon after the port's previous burst as its length allows."""
+    return case.xgs_burst(port, onu, regions, guard_words=0, preamble_bits=48)
+
+
+def fresh_allocation_behind_sources(case, seed):
+    """Rounds in which every port sends a burst A of one codeword, a burst A2 of another ONU
+    right behind it, and a burst B of a third ONU right behind that, with one 8-byte frame of
+    an allocation that no earlier burst of the case has used. A's codewords end in the same
+    cycle on all four ports. In the first four rounds A carries a 152- to 184-byte frame and an
+    8-byte frame, and A2 frames of 16, 8 and 8 bytes. In the last four A and A2 have four
+    allocations each, so that eight other sources have written the head ring before B. B has
+    never written, and its first beat must leave within the bound while the other ports' beats
+    share the egress."""
+    rng = random.Random(seed)
+    for port in range(4):
+        for onu in LOADED_ONUS:
+            case.onu(port, onu, 4)
+
+    def region(port, alloc, length):
+        frame = XgemFrame(bytes(rng.randrange(256) for _ in range(length)), True, case.port_id_base[port] + alloc)
+        return (alloc, (8 + pad4(length)) // 4, False, [frame])
+
+    for form in (2, 2, 2, 2, 4, 4, 4, 4):
+        used = {allocation.alloc for burst in case.bursts for allocation in burst.allocations}
+        fresh = rng.sample([alloc for alloc in FRESH_ALLOCS if alloc not in used], 4)
+        end = max(case.port_free) + 540
+        for port in range(4):
+            onus = rng.sample(LOADED_ONUS, 3)
+            if form == 2:
+                lengths = [rng.randint(152, 184), 8]
+                lengths_behind = [16, 8, 8]
+            else:
+                lengths = [rng.randint(120, 152), 8, 8, 8]
+                lengths_behind = [16, 8, 8, 8]
+            allocs = rng.sample(LOADED_ALLOCS, len(lengths) + len(lengths_behind))
+            ahead = [region(port, alloc, length) for alloc, length in zip(allocs, lengths)]
+            burst = case.xgs_burst(port, onus[0], ahead, preamble_bits=64)
+            if len(xgs_burst_data(burst)[0]) > 216:
+                raise SystemExit(f"{case.name}: burst A of port {port} is longer than one codeword")
+            case.add(burst, end - case.line_of(burst).codeword_end_word - case.port_free[port])
+            behind = [region(port, alloc, length) for alloc, length in zip(allocs[len(lengths):], lengths_behind)]
+            case.add(closest_burst(case, port, onus[1], behind))
+            case.add(closest_burst(case, port, onus[2], [region(port, fresh[port], 8)]))
+
+
+def own_allocation_behind_full_codewords(case, seed):
+    """Four rounds in which all four ports send a full codeword with one 200-byte frame, ending
+    in the same cycle, and port 0, 1, 2 or 3 then sends right behind it an 8-byte frame of the
+    same ONU and allocation. The other ports send nothing more in the round. The 8-byte frame's
+    first beat must follow its own allocation's 25 beats while the other ports' beats also
+    wait."""
+    rng = random.Random(seed)
+    for port in range(4):
+        for onu in LOADED_ONUS:
+            case.onu(port, onu, 4)
+
+    def region(port, alloc, length):
+        frame = XgemFrame(bytes(rng.randrange(256) for _ in range(length)), True, case.port_id_base[port] + alloc)
+        return (alloc, (8 + length) // 4, False, [frame])
+
+    for behind in range(4):
+        begin = max(case.port_free) + 400
+        onus = [rng.choice(LOADED_ONUS) for _ in range(4)]
+        allocs = [rng.choice(LOADED_ALLOCS) for _ in range(4)]
+        for port in range(4):
+            full = case.xgs_burst(port, onus[port], [region(port, allocs[port], 200)], preamble_bits=64)
+            case.add(full, begin - case.port_free[port])
+        case.add(closest_burst(case, behind, onus[behind], [region(behind, allocs[behind], 8)]))
 
 
 def inject_xgs_errors(case, burst, variant):
