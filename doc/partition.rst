@@ -105,12 +105,27 @@ Boundary
      - out
      - context hint: an allocation of a burst whose first beat has reached
        the parser, one a cycle in burst order
+   * - ``burst_due``, ``due_alloc[6:0]``
+     - out
+     - a burst is due: its first codeword's last symbols have reached the
+       decoder and its parse has not started, or started less than 40
+       cycles ago. ``due_alloc`` is the burst's first allocation (see below)
    * - ``desc_valid``, ``desc_data[69:0]``
      - out
      - a descriptor, bits 69:0 of the top's descriptor layout
 
 A fragment beat never holds bytes of two codewords, so it may hold fewer
 than 8 bytes without being a last beat.
+
+The top uses ``burst_due`` to send the beats that a burst's first beat will
+follow ahead of other ports' beats (*Top units*, section Reassembly rings).
+Bursts are parsed in the order in which their first codewords end, so while
+a first codeword has ended and not yet been parsed, the oldest burst in the
+burst queue is the one named. For 40 cycles after a parse starts, the burst
+just parsed is named instead, since its first fragment leaves within that
+time for every header layout and the top then sees the beat itself. A lost
+burst at the head of the queue hides the burst behind it until it has been
+reported.
 
 Inner interfaces
 ----------------

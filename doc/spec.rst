@@ -210,16 +210,23 @@ The bound is not met in three kinds of case, so the latency target is open
   slow corner).
 - A first beat waits for every older beat of its own allocation, since
   order within a source is kept, and one egress beat a cycle is shared by
-  four ports. The egress serves ports with first-codeword beats, or with
-  tail beats ahead of such a beat's barrier, ahead of the others (*Top
-  units*, section Reassembly rings), so these older beats leave at the
-  egress's full rate while the other ports send only later codewords. When
-  all four ports deliver a full codeword of one allocation and then, at the
-  shortest spacing, a burst of the same allocation, about 100 older beats
-  must leave before the second bursts' first beats, and no order meets the
-  bound for every port. A first beat also waits behind its port's head ring
-  when its source counts as present in a ring without beats left (after a
-  fifth source has pushed it out of the ring's list of recent sources), or
+  four ports. The egress serves first the ports whose beats hold back a
+  first beat, one already at the top or one of a burst whose first codeword
+  has ended and whose allocation has beats queued (*Top units*, section
+  Reassembly rings), so these older beats leave at the egress's full rate
+  while only one port needs them, even before the first beat arrives. This
+  holds while those beats pass through the head ring's four flop entries.
+  A port whose codeword streams in while the egress serves other ports'
+  first beats spills into the single-port store, and the beats there can
+  leave only once the readout's writes stop, so when all four ports end a
+  full codeword in the same cycle and one of them follows at the shortest
+  spacing with a burst of the same allocation, that burst's first beat
+  leaves at cycle 98. When all four ports send such a pair, about 100
+  older beats must leave before the second bursts' first beats, and no
+  order meets the bound for every port. A first beat also waits behind its port's head ring
+  when its source still counts as present in a ring without beats left
+  (a source pushed out of the ring's list of recent sources while it had
+  beats, until the ring has been read past the source pushed out last), or
   when a loss close of its own source takes the slot just ahead of it.
 - When the first codeword's first full egress beat is its last payload beat,
   fills its frame's bytes to a multiple of 8, and belongs to a frame that goes
@@ -335,7 +342,12 @@ from review cases 28 and 29, gave each ring a list of its recent sources
 and the egress its order for ports with first-codeword beats (``40299db``),
 because the frames run's loaded first beats behind allocations that shared
 the low five bits, or behind their own allocation, left up to 156 cycles
-late.
+late. The sixteenth gave each list a table of the sources pushed out with
+beats left, the partition its ``burst_due`` and ``due_alloc`` outputs, and
+the egress its order for ports whose beats hold back a first beat, because
+the errors run's first beats of a fresh allocation after five other
+sources, and behind their own allocation's full codeword while the other
+ports held first-codeword beats, left up to 110 and 159 cycles late.
 
 Floorplan
 ---------

@@ -18,6 +18,7 @@ module udf_egress (
   input  logic [15:0]   ring_read_ptr,
   input  logic [7:0]    ring_ready,
   input  logic [3:0]    head_busy,
+  input  logic [3:0]    first_waits,
   input  logic [35:0]   tail_pop_count,
   output logic [7:0]    ring_pop,
   input  logic [383:0]  pri_entries,
@@ -112,14 +113,16 @@ module udf_egress (
         offer[p]      = ring_ready[2*p+1] && tail_ready[p];
         offer_ring[p] = 1'b1;
       end
-      urgent[p] = offer[p] && (pri_valid[p] || head_busy[p]);
+      urgent[p] = offer[p] && (pri_valid[p] || first_waits[p]);
     end
   end
 
-  // E1: round-robin pick on credits. Ports with a slot beat or head-ring
-  // beats go first, so that a port's older beats ahead of a first beat,
-  // tail beats behind a barrier included, do not drain at a quarter of the
-  // egress while the other ports send tail beats.
+  // E1: round-robin pick on credits. Ports whose beats hold back a first
+  // beat go first: one in the slot or the head ring, or one of a burst still
+  // in the partition whose source has beats queued. So the beats that a
+  // first beat must follow, tail beats ahead of its barrier included, leave
+  // at the egress's full rate while only that port waits for one, and can
+  // drain before the beat arrives.
   logic [1:0] last_port;
   logic       pick_valid;
   logic [1:0] pick_port;

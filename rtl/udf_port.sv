@@ -44,6 +44,8 @@ module udf_port (
   output logic [6:0]  lost_alloc,
   output logic        hint_valid,
   output logic [6:0]  hint_alloc,
+  output logic        burst_due,
+  output logic [6:0]  due_alloc,
 
   output logic        desc_valid,
   output logic [69:0] desc_data
@@ -257,6 +259,71 @@ module udf_port (
     .vd_uncorr    (vd_uncorr),
     .cnt_late     (cnt_late)
   );
+
+  // Bursts due at the top
+  //
+  // Once the last symbols of a burst's first codeword reach the decoder, its
+  // latency bound runs, and the top is told of the burst with its first
+  // allocation until the parse starts. Bursts are parsed in the order their
+  // first codewords end, so the oldest burst in the queue is the one named.
+  // After its parse starts the burst stays named until a few cycles after
+  // its first fragment (the first of a new codeword on the head path), when
+  // the top holds the beat itself, or for 40 cycles if it has no fragment.
+  localparam int DUE_HOLD = 40;
+  localparam int DUE_TAIL = 4;
+
+  logic       parse_start;
+  logic       codeword_ended;
+  logic       first_fragment;
+  logic       awaiting_fragment;
+  logic [2:0] due_count;
+  logic [5:0] due_hold;
+  logic [6:0] held_alloc;
+  logic [2:0] head_cw;
+
+  assign parse_start    = rd_valid && rd_first && rd_info[15];
+  assign codeword_ended = sym_valid && sym_last && sym_info[15];
+  assign first_fragment = awaiting_fragment && frag_valid && frag_head && frag_cw != head_cw;
+
+  always_ff @(posedge clk_core) begin
+    if (frag_valid && frag_head) begin
+      head_cw <= frag_cw;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_core_n) begin
+      due_count         <= '0;
+      due_hold          <= '0;
+      awaiting_fragment <= 1'b0;
+      burst_due         <= 1'b0;
+    end else begin
+      due_count <= due_count + 3'(codeword_ended) - 3'(parse_start);
+      if (parse_start) begin
+        due_hold          <= 6'(DUE_HOLD);
+        awaiting_fragment <= 1'b1;
+      end else if (first_fragment) begin
+        due_hold          <= (due_hold > 6'(DUE_TAIL)) ? 6'(DUE_TAIL) : due_hold;
+        awaiting_fragment <= 1'b0;
+      end else if (due_hold != 6'd0) begin
+        due_hold <= due_hold - 6'd1;
+      end
+      burst_due <= parse_start || due_hold > 6'd1 || (due_count != 3'd0 && burst_valid && !burst_lost);
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (parse_start) begin
+      held_alloc <= burst_alloc0;
+    end
+    if (parse_start) begin
+      due_alloc <= burst_alloc0;
+    end else if (due_hold > 6'd1) begin
+      due_alloc <= held_alloc;
+    end else begin
+      due_alloc <= burst_alloc0;
+    end
+  end
 
   udf_parse u_parse (
     .clk           (clk_core),

@@ -1,8 +1,11 @@
 // The last few sources written into one reassembly ring, newest first, each
 // with the ring's write count just after its last beat. An entry expires when
 // the ring's pop count reaches it, and a write moves its source to the front,
-// so the counts fall from front to back. A source that is not listed wrote its
-// last beat no later than the entry last pushed out, which bounds it.
+// so the counts fall from front to back. A source pushed out of the list
+// while it still has beats is marked in a table, and every marked source
+// counts as present, bounded by the entry last pushed out, until the ring has
+// been read past that entry. A source that is neither listed nor marked has
+// no beat in the ring.
 module udf_recent #(
   parameter int ENTRIES = 4
 ) (
@@ -14,8 +17,18 @@ module udf_recent #(
   input  logic [8:0] write_count,
   input  logic [8:0] pop_count,
 
+  input  logic       marked,
   output logic       present,
-  output logic [8:0] last_end
+  output logic [8:0] last_end,
+
+  input  logic [6:0] mark_source,
+  output logic       mark_found,
+  output logic       mark_keep,
+  output logic       mark_set,
+  output logic [6:0] mark_set_source,
+
+  input  logic [6:0] probe_source,
+  output logic       probe_present
 );
 
   logic [ENTRIES-1:0] valid;
@@ -29,6 +42,9 @@ module udf_recent #(
   logic               evicted_live;
   logic [8:0]         evicted_end;
   logic               push_out;
+  logic               push_live;
+  logic [127:0]       pushed;
+  logic [ENTRIES-1:0] probe_hit;
 
   // Lookup
   //
@@ -48,7 +64,7 @@ module udf_recent #(
     end
     push_out = ahead;
 
-    present  = (hit != '0) || evicted_valid;
+    present  = (hit != '0) || (evicted_valid && marked);
     last_end = evicted_end;
     for (int i = ENTRIES - 1; i >= 0; i--) begin
       if (hit[i]) begin
@@ -57,7 +73,17 @@ module udf_recent #(
     end
   end
 
+  // A second lookup for the next burst's source, which counts every source
+  // that is not listed as present while an entry pushed out is live
+  always_comb begin
+    for (int i = 0; i < ENTRIES; i++) begin
+      probe_hit[i] = valid[i] && entry_source[i] == probe_source;
+    end
+    probe_present = (probe_hit != '0) || evicted_valid;
+  end
+
   assign evicted_live = evicted_valid && evicted_end != pop_count;
+  assign push_live    = write && push_out && live[ENTRIES - 1];
 
   // Move to front
   always_ff @(posedge clk) begin
@@ -89,6 +115,32 @@ module udf_recent #(
           entry_source[i] <= entry_source[i - 1];
           entry_end[i]    <= entry_end[i - 1];
         end
+      end
+    end
+  end
+
+  // Pushed-out sources
+  //
+  // The table empties once the ring has been read past the entry last pushed
+  // out, since every marked source wrote its last beat no later than that.
+  // The written beat's mark is looked up a stage ahead (mark_source), and
+  // the stitcher carries it along with the beat, updated by mark_keep,
+  // mark_set and mark_set_source, so that no table lookup lies on the ring
+  // write's path.
+  assign mark_found      = pushed[mark_source];
+  assign mark_keep       = evicted_live;
+  assign mark_set        = push_live;
+  assign mark_set_source = entry_source[ENTRIES - 1];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pushed <= '0;
+    end else begin
+      if (!evicted_live) begin
+        pushed <= '0;
+      end
+      if (push_live) begin
+        pushed[entry_source[ENTRIES - 1]] <= 1'b1;
       end
     end
   end

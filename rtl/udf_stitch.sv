@@ -52,6 +52,9 @@ module udf_stitch (
   output logic [3:0]     ring_read_ptr,
   output logic [1:0]     ring_ready,
   output logic           head_busy,
+  input  logic           due_valid,
+  input  logic [6:0]     due_source,
+  output logic           first_waits,
   output logic [8:0]     tail_pop_count,
   input  logic [1:0]     ring_pop,
   output logic [95:0]    pri_entry,
@@ -857,6 +860,52 @@ module udf_stitch (
     end
   end
 
+  // Marks of pushed-out sources
+  //
+  // Each beat in S4 and the spill queue carries whether its source is marked
+  // in each ring's table of sources pushed out of the recent list (head ring
+  // in bit 0). S4 takes it from the tables by s3_source, and every cycle it
+  // follows the tables' own update, so the ring write reads a register.
+  logic [1:0]                 mark_found;
+  logic [1:0]                 mark_keep;
+  logic [1:0]                 mark_set;
+  logic [1:0][6:0]            mark_set_source;
+  logic [1:0]                 s4_mark;
+  logic [SPILL-1:0][1:0]      spill_mark;
+  logic [SPILL+1:0][1:0]      pending_mark;
+  logic [1:0]                 s4_mark_next;
+  logic [SPILL-1:0][1:0]      spill_mark_next;
+  logic [1:0]                 write_mark;
+
+  always_comb begin
+    pending_mark = '0;
+    for (int i = 0; i < SPILL; i++) begin
+      pending_mark[i] = spill_mark[i];
+    end
+    pending_mark[3'(spill_count)]        = s4_mark;
+    pending_mark[3'(spill_count) + 3'd1] = s4_mark;
+
+    for (int r = 0; r < 2; r++) begin
+      s4_mark_next[r] = (mark_keep[r] && mark_found[r]) || (mark_set[r] && mark_set_source[r] == s3_source);
+      for (int i = 0; i < SPILL; i++) begin
+        spill_mark_next[i][r] = (mark_keep[r] && pending_mark[i + 1][r])
+                             || (mark_set[r] && mark_set_source[r] == pending[i + 1][E_SOURCE +: 7]);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      s4_mark    <= '0;
+      spill_mark <= '0;
+    end else begin
+      s4_mark    <= s4_mark_next;
+      spill_mark <= spill_mark_next;
+    end
+  end
+
+  assign write_mark = (spill_count != 2'd0) ? spill_mark[0] : s4_mark;
+
   // Head and tail rings
 
   logic [1:0][3:0][ENTRY-1:0] fifo;
@@ -877,6 +926,8 @@ module udf_stitch (
   logic             tail_has_source;
   logic [8:0]       tail_source_end;
   logic             head_has_source;
+  logic             head_has_due;
+  logic             tail_has_due;
   logic [8:0]       head_source_end;
   logic [8:0]       head_write_count;
   logic [8:0]       head_pop_count;
@@ -1057,25 +1108,41 @@ module udf_stitch (
   assign ring_write = write_bypass || write_mem;
 
   udf_recent u_head_recent (
-    .clk         (clk),
-    .rst_n       (rst_n),
-    .write       (ring_write && !write_ring),
-    .source      (write_source),
-    .write_count (head_write_count),
-    .pop_count   (head_pop_count),
-    .present     (head_has_source),
-    .last_end    (head_source_end)
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .write           (ring_write && !write_ring),
+    .source          (write_source),
+    .write_count     (head_write_count),
+    .pop_count       (head_pop_count),
+    .marked          (write_mark[0]),
+    .present         (head_has_source),
+    .last_end        (head_source_end),
+    .mark_source     (s3_source),
+    .mark_found      (mark_found[0]),
+    .mark_keep       (mark_keep[0]),
+    .mark_set        (mark_set[0]),
+    .mark_set_source (mark_set_source[0]),
+    .probe_source    (due_source),
+    .probe_present   (head_has_due)
   );
 
   udf_recent u_tail_recent (
-    .clk         (clk),
-    .rst_n       (rst_n),
-    .write       (ring_write && write_ring),
-    .source      (write_source),
-    .write_count (tail_write_count),
-    .pop_count   (tail_pop_count),
-    .present     (tail_has_source),
-    .last_end    (tail_source_end)
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .write           (ring_write && write_ring),
+    .source          (write_source),
+    .write_count     (tail_write_count),
+    .pop_count       (tail_pop_count),
+    .marked          (write_mark[1]),
+    .present         (tail_has_source),
+    .last_end        (tail_source_end),
+    .mark_source     (s3_source),
+    .mark_found      (mark_found[1]),
+    .mark_keep       (mark_keep[1]),
+    .mark_set        (mark_set[1]),
+    .mark_set_source (mark_set_source[1]),
+    .probe_source    (due_source),
+    .probe_present   (tail_has_due)
   );
 
   // Priority slot
@@ -1095,6 +1162,66 @@ module udf_stitch (
       head_cw <= '0;
     end else if (ring_write && !write_ring) begin
       head_cw <= write_item[E_CW +: 8];
+    end
+  end
+
+  // First beats in the head ring
+  //
+  // A codeword's first beat written into the head ring, unless an earlier
+  // beat of it took the slot, carries the latency bound. The egress serves
+  // the port ahead of others while the newest such beat is still queued, or
+  // while the burst due next will follow beats of its source, so that the
+  // beats ahead of it leave at the egress's full rate.
+  logic       head_cw_valid;
+  logic       pri_cw_valid;
+  logic [7:0] pri_cw;
+  logic       first_write;
+  logic [8:0] first_end;
+  logic       first_queued;
+
+  assign first_write = ring_write && !write_ring
+                    && !(head_cw_valid && write_item[E_CW +: 8] == head_cw)
+                    && !(pri_cw_valid && write_item[E_CW +: 8] == pri_cw);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_cw_valid <= 1'b0;
+      pri_cw_valid  <= 1'b0;
+      first_queued  <= 1'b0;
+    end else begin
+      if (ring_write && !write_ring) begin
+        head_cw_valid <= 1'b1;
+      end
+      if (write_pri) begin
+        pri_cw_valid <= 1'b1;
+      end else if (ring_write && !write_ring && write_item[E_CW +: 8] != pri_cw) begin
+        pri_cw_valid <= 1'b0;
+      end
+      if (first_write) begin
+        first_queued <= 1'b1;
+      end else if (ring_pop[0] && head_pop_count + 9'd1 == first_end) begin
+        first_queued <= 1'b0;
+      end
+    end
+  end
+
+  // The port's beats hold back a first beat when one is queued in the head
+  // ring, or when the burst due next has beats of its source in a ring
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      first_waits <= 1'b0;
+    end else begin
+      first_waits <= first_write || (first_queued && !(ring_pop[0] && head_pop_count + 9'd1 == first_end))
+                  || (due_valid && (head_has_due || tail_has_due));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (write_pri) begin
+      pri_cw <= write_item[E_CW +: 8];
+    end
+    if (first_write) begin
+      first_end <= head_write_count + 9'd1;
     end
   end
 

@@ -111,6 +111,11 @@ module udf_top (
   logic [15:0]   ring_read_ptr;
   logic [7:0]    ring_ready;
   logic [3:0]    head_busy;
+  logic [3:0]    first_waits;
+  logic [3:0]    burst_due;
+  logic [27:0]   due_alloc;
+  logic [3:0]    burst_due_q;
+  logic [27:0]   due_alloc_q;
   logic [35:0]   tail_pop_count;
   logic [7:0]    ring_pop;
   logic [383:0]  pri_entries;
@@ -186,6 +191,8 @@ module udf_top (
     .lost_alloc  (lost_alloc[0]),
     .hint_valid  (hint_valid[0]),
     .hint_alloc  (hint_alloc[6:0]),
+    .burst_due   (burst_due[0]),
+    .due_alloc   (due_alloc[6:0]),
     .desc_valid  (desc_valid[0]),
     .desc_data   (desc_data[69:0])
   );
@@ -226,6 +233,8 @@ module udf_top (
     .lost_alloc  (lost_alloc[1]),
     .hint_valid  (hint_valid[1]),
     .hint_alloc  (hint_alloc[13:7]),
+    .burst_due   (burst_due[1]),
+    .due_alloc   (due_alloc[13:7]),
     .desc_valid  (desc_valid[1]),
     .desc_data   (desc_data[139:70])
   );
@@ -266,6 +275,8 @@ module udf_top (
     .lost_alloc  (lost_alloc[2]),
     .hint_valid  (hint_valid[2]),
     .hint_alloc  (hint_alloc[20:14]),
+    .burst_due   (burst_due[2]),
+    .due_alloc   (due_alloc[20:14]),
     .desc_valid  (desc_valid[2]),
     .desc_data   (desc_data[209:140])
   );
@@ -306,6 +317,8 @@ module udf_top (
     .lost_alloc  (lost_alloc[3]),
     .hint_valid  (hint_valid[3]),
     .hint_alloc  (hint_alloc[27:21]),
+    .burst_due   (burst_due[3]),
+    .due_alloc   (due_alloc[27:21]),
     .desc_valid  (desc_valid[3]),
     .desc_data   (desc_data[279:210])
   );
@@ -431,6 +444,9 @@ module udf_top (
     .ring_read_ptr  (ring_read_ptr[3:0]),
     .ring_ready     (ring_ready[1:0]),
     .head_busy      (head_busy[0]),
+    .due_valid      (burst_due_q[0]),
+    .due_source     (due_alloc_q[6:0]),
+    .first_waits    (first_waits[0]),
     .tail_pop_count (tail_pop_count[8:0]),
     .ring_pop       (ring_pop[1:0]),
     .pri_entry      (pri_entries[95:0]),
@@ -483,6 +499,9 @@ module udf_top (
     .ring_read_ptr  (ring_read_ptr[7:4]),
     .ring_ready     (ring_ready[3:2]),
     .head_busy      (head_busy[1]),
+    .due_valid      (burst_due_q[1]),
+    .due_source     (due_alloc_q[13:7]),
+    .first_waits    (first_waits[1]),
     .tail_pop_count (tail_pop_count[17:9]),
     .ring_pop       (ring_pop[3:2]),
     .pri_entry      (pri_entries[191:96]),
@@ -535,6 +554,9 @@ module udf_top (
     .ring_read_ptr  (ring_read_ptr[11:8]),
     .ring_ready     (ring_ready[5:4]),
     .head_busy      (head_busy[2]),
+    .due_valid      (burst_due_q[2]),
+    .due_source     (due_alloc_q[20:14]),
+    .first_waits    (first_waits[2]),
     .tail_pop_count (tail_pop_count[26:18]),
     .ring_pop       (ring_pop[5:4]),
     .pri_entry      (pri_entries[287:192]),
@@ -587,6 +609,9 @@ module udf_top (
     .ring_read_ptr  (ring_read_ptr[15:12]),
     .ring_ready     (ring_ready[7:6]),
     .head_busy      (head_busy[3]),
+    .due_valid      (burst_due_q[3]),
+    .due_source     (due_alloc_q[27:21]),
+    .first_waits    (first_waits[3]),
     .tail_pop_count (tail_pop_count[35:27]),
     .ring_pop       (ring_pop[7:6]),
     .pri_entry      (pri_entries[383:288]),
@@ -622,6 +647,19 @@ module udf_top (
     .wb_data      (wb_data)
   );
 
+  // Bursts on their way through the partitions
+  always_ff @(posedge clk_core) begin
+    if (!core_rst_n) begin
+      burst_due_q <= '0;
+    end else begin
+      burst_due_q <= burst_due;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    due_alloc_q <= due_alloc;
+  end
+
   udf_egress u_egress (
     .clk            (clk_core),
     .rst_n          (core_rst_n),
@@ -633,6 +671,7 @@ module udf_top (
     .ring_read_ptr  (ring_read_ptr),
     .ring_ready     (ring_ready),
     .head_busy      (head_busy),
+    .first_waits    (first_waits),
     .tail_pop_count (tail_pop_count),
     .ring_pop       (ring_pop),
     .pri_entries    (pri_entries),

@@ -40,7 +40,8 @@ Units
    * - ``udf_recent``
      - 8
      - last four sources of one ring, with the write count after each
-       one's last beat (two in each stitcher)
+       one's last beat, and the table of sources pushed out with beats
+       left (two in each stitcher)
    * - ``udf_ctx``
      - 1
      - residues in two 256x64 macros with a write-back queue each,
@@ -380,24 +381,30 @@ into it, newest first, each with the ring's write count just after its last
 beat (``udf_recent``). A write moves its source to the front, and an entry
 expires when the egress has read the ring up to it, so the counts fall from
 front to back. A source that is listed with a live entry has beats in the
-ring, and for the tail ring its entry gives the barrier. A source that is not
-listed wrote its last beat no later than the entry last pushed out of the
-list. It therefore counts as present, with that entry's count as its
-barrier, until the ring has been read that far, and as absent after that.
-Only a source pushed out of the list, or one that never wrote, can wait for
-beats of other sources, at most up to that entry, and only while a fifth
-source has written since.
+ring, and for the tail ring its entry gives the barrier. A source pushed out
+of the list while its entry is still live is marked in a 128-bit table of
+the ring. It wrote its last beat no later than the entry last pushed out, so
+it counts as present, with that entry's count as its barrier, until the ring
+has been read that far. Then the table is cleared. A source that is neither
+listed nor marked has no beat in the ring, however many sources have been
+written. Only a marked source can count as present without beats, when its
+beats have left before those of a source pushed out after it.
 
-The round-robin picks among the ports whose slot is full or whose head ring
-holds beats whenever there is one, and among all offering ports otherwise.
-The beats that a burst's first beat may have to wait for (the head ring, and
-the tail beats ahead of a barrier) therefore drain at the egress's full rate
-while the other ports send only tail beats, instead of at a quarter of it.
-A tail ring waits only while another port has first-codeword beats or beats
-ahead of a barrier. With ``eg_ready`` high the four ports deliver under one
-beat per cycle together, so such a stretch ends, and a tail ring falls
-behind by at most the other ports' first codewords (27 beats a burst) and
-the tail beats ahead of their barriers.
+The round-robin picks among the ports whose beats hold back a first beat
+whenever there is one, and among all offering ports otherwise. A port holds
+one back while its slot is full, while its head ring holds the first beat of
+a codeword (one that did not go to the slot), and while the burst that its
+partition names as due has beats of its first allocation in either ring. The
+partition names a burst from the cycle in which its first codeword's last
+symbols reach the decoder, when the latency bound is already running, until
+40 cycles after its parse starts (``burst_due``, ``due_alloc``), and the
+stitcher looks the allocation up in both lists. The beats that such a first
+beat must follow (the head ring, and the tail beats ahead of its barrier)
+therefore drain at the egress's full rate while the other ports send
+anything else, and they can drain before the first beat reaches the top.
+Ports that only stream, or whose next burst has nothing queued, stay at
+the round-robin's lower level. With ``eg_ready`` high the four ports
+deliver under one beat per cycle together, so such a stretch ends.
 
 Priority slot
 -------------
@@ -423,9 +430,8 @@ cycles, as for any waiting EOP beat in a FIFO slot.
 
 The stitcher asks both rings' lists of recent sources (see Reassembly
 rings). A beat of a source that counts as present in either ring goes to its
-ring. A source counted present without beats left costs a first beat its
-place in the slot but never breaks the order, and the head ring it then
-waits in drains ahead of the other ports' tail rings. The lookups take the
+ring. A marked source counted present without beats left costs a first beat
+its place in the slot but never breaks the order. The lookups take the
 beat's source from ``s4_source`` or the oldest spill entry, both registers,
 and an entry in the cycle of its expiry still counts, so that the lookups
 stay off the merge logic's path to the ring write.

@@ -37,6 +37,8 @@ module udf_port (
   output logic [6:0]  lost_alloc,
   output logic        hint_valid,
   output logic [6:0]  hint_alloc,
+  output logic        burst_due,
+  output logic [6:0]  due_alloc,
   output logic        desc_valid,
   output logic [69:0] desc_data
 );
@@ -61,6 +63,8 @@ module udf_port (
   assign lost_alloc  = udf_top_units_tb.m_lost_alloc[id];
   assign hint_valid  = udf_top_units_tb.m_hint_valid[id];
   assign hint_alloc  = udf_top_units_tb.m_hint_alloc[id];
+  assign burst_due   = 1'b0;
+  assign due_alloc   = '0;
   assign desc_valid  = udf_top_units_tb.m_desc_valid[id];
   assign desc_data   = udf_top_units_tb.m_desc_data[id];
 
