@@ -30,11 +30,13 @@ foreach inst [$block getInsts] {
 }
 
 # Every clock gate opens in shift, so its test enable comes from scan_en
-# through buffers alone
+# through buffers alone. The repair may build the scan_en tree from pairs of
+# inverters, so an even number of inverters counts as a buffer.
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]]} continue
   set net [[$inst findITerm SE] getNet]
   set source ""
+  set inversions 0
   while {$net ne "NULL" && $source eq ""} {
     foreach bterm [$net getBTerms] {
       set source [$bterm getName]
@@ -45,10 +47,16 @@ foreach inst [$block getInsts] {
         set driver [$iterm getInst]
       }
     }
-    if {$source ne "" || $driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} break
+    if {$source ne "" || $driver eq "NULL"} break
+    set master [[$driver getMaster] getName]
+    if {[string match INV* $master]} {
+      incr inversions
+    } elseif {![string match BUF* $master]} {
+      break
+    }
     set net [[$driver findITerm A] getNet]
   }
-  if {$source ne "scan_en"} {
+  if {$source ne "scan_en" || $inversions % 2} {
     lappend faults "clock gate [$inst getName] has its SE off scan_en"
   }
 }
