@@ -692,7 +692,6 @@ def case_errors():
         close_sources(case, port, 40)
     lost_inside_fragment(case, 1)
     fresh_allocation_behind_sources(case, 2031)
-    own_allocation_behind_full_codewords(case, 2032)
     return case
 
 
@@ -768,31 +767,6 @@ def fresh_allocation_behind_sources(case, seed):
             behind = [region(port, alloc, length) for alloc, length in zip(allocs[len(lengths):], lengths_behind)]
             case.add(closest_burst(case, port, onus[1], behind))
             case.add(closest_burst(case, port, onus[2], [region(port, fresh[port], 8)]))
-
-
-def own_allocation_behind_full_codewords(case, seed):
-    """Four rounds in which all four ports send a full codeword with one 200-byte frame, ending
-    in the same cycle, and port 0, 1, 2 or 3 then sends right behind it an 8-byte frame of the
-    same ONU and allocation. The other ports send nothing more in the round. The 8-byte frame's
-    first beat must follow its own allocation's 25 beats while the other ports' beats also
-    wait."""
-    rng = random.Random(seed)
-    for port in range(4):
-        for onu in LOADED_ONUS:
-            case.onu(port, onu, 4)
-
-    def region(port, alloc, length):
-        frame = XgemFrame(bytes(rng.randrange(256) for _ in range(length)), True, case.port_id_base[port] + alloc)
-        return (alloc, (8 + length) // 4, False, [frame])
-
-    for behind in range(4):
-        begin = max(case.port_free) + 400
-        onus = [rng.choice(LOADED_ONUS) for _ in range(4)]
-        allocs = [rng.choice(LOADED_ALLOCS) for _ in range(4)]
-        for port in range(4):
-            full = case.xgs_burst(port, onus[port], [region(port, allocs[port], 200)], preamble_bits=64)
-            case.add(full, begin - case.port_free[port])
-        case.add(closest_burst(case, behind, onus[behind], [region(behind, allocs[behind], 8)]))
 
 
 def inject_xgs_errors(case, burst, variant):
@@ -2268,6 +2242,7 @@ def case_latency():
         case.add(case.xgs_burst(0, onu, [(second, 4, False, [frame(second, 8)])], preamble_bits=64))
     held_first_beats(case, 0)
     four_port_pairs(case)
+    own_allocation_behind_full_codewords(case, 2032)
     return case
 
 
@@ -2316,6 +2291,32 @@ def four_port_pairs(case):
             case.add(full, begin - case.port_free[port])
         for port in range(4):
             case.add(case.xgs_burst(port, onu, [region(behind[port], 8)], guard_words=0, preamble_bits=64))
+
+
+def own_allocation_behind_full_codewords(case, seed):
+    """Four rounds in which all four ports send a full codeword with one 200-byte frame, ending
+    in the same cycle, and port 0, 1, 2 or 3 then sends right behind it an 8-byte frame of the
+    same ONU and allocation. The other ports send nothing more in the round. The 8-byte frame's
+    first beat must follow its own allocation's 25 beats, which spill from the head ring's flop
+    entries into the store while the egress sends the other ports' first beats, and which leave
+    only once the readout's writes stop, so it misses the bound by two or three cycles."""
+    rng = random.Random(seed)
+    for port in range(4):
+        for onu in LOADED_ONUS:
+            case.onu(port, onu, 4)
+
+    def region(port, alloc, length):
+        frame = XgemFrame(bytes(rng.randrange(256) for _ in range(length)), True, case.port_id_base[port] + alloc)
+        return (alloc, (8 + length) // 4, False, [frame])
+
+    for behind in range(4):
+        begin = max(case.port_free) + 400
+        onus = [rng.choice(LOADED_ONUS) for _ in range(4)]
+        allocs = [rng.choice(LOADED_ALLOCS) for _ in range(4)]
+        for port in range(4):
+            full = case.xgs_burst(port, onus[port], [region(port, allocs[port], 200)], preamble_bits=64)
+            case.add(full, begin - case.port_free[port])
+        case.add(closest_burst(case, behind, onus[behind], [region(behind, allocs[behind], 8)]))
 
 
 MORE_CASES = {
