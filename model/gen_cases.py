@@ -692,6 +692,7 @@ def case_errors():
         close_sources(case, port, 40)
     lost_inside_fragment(case, 1)
     fresh_allocation_behind_sources(case, 2031)
+    own_allocation_behind_earlier_codewords(case, 2033)
     return case
 
 
@@ -767,6 +768,33 @@ def fresh_allocation_behind_sources(case, seed):
             behind = [region(port, alloc, length) for alloc, length in zip(allocs[len(lengths):], lengths_behind)]
             case.add(closest_burst(case, port, onus[1], behind))
             case.add(closest_burst(case, port, onus[2], [region(port, fresh[port], 8)]))
+
+
+def own_allocation_behind_earlier_codewords(case, seed, offset=7):
+    """Four rounds in which all four ports send a full codeword with one 200-byte frame, and
+    port 0, 1, 2 or 3 then sends right behind its own an 8-byte frame of the same ONU and
+    allocation. The three other ports' full codewords end offset cycles (7) before the port's own,
+    so their first beats have left the top when its codeword starts to arrive, and its 25 beats
+    pass through the head ring's flop entries at the egress's full rate. The 8-byte frame's first
+    beat must then leave within the bound behind them."""
+    rng = random.Random(seed)
+    for port in range(4):
+        for onu in LOADED_ONUS:
+            case.onu(port, onu, 4)
+
+    def region(port, alloc, length):
+        frame = XgemFrame(bytes(rng.randrange(256) for _ in range(length)), True, case.port_id_base[port] + alloc)
+        return (alloc, (8 + length) // 4, False, [frame])
+
+    for behind in range(4):
+        end = max(case.port_free) + 540
+        onus = [rng.choice(LOADED_ONUS) for _ in range(4)]
+        allocs = [rng.choice(LOADED_ALLOCS) for _ in range(4)]
+        for port in range(4):
+            full = case.xgs_burst(port, onus[port], [region(port, allocs[port], 200)], preamble_bits=64)
+            codeword_end = end if port == behind else end - offset
+            case.add(full, codeword_end - case.line_of(full).codeword_end_word - case.port_free[port])
+        case.add(closest_burst(case, behind, onus[behind], [region(behind, allocs[behind], 8)]))
 
 
 def inject_xgs_errors(case, burst, variant):
