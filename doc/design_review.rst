@@ -366,9 +366,10 @@ source written again after its entry expired.
      - The tables are replaced by a list of the last four sources of each
        ring with the write count after each one's last beat, which tells
        exactly whether a listed source has beats left, and bounds the
-       others by the entry last pushed out (*Top units*, section
-       Reassembly rings). 128-bit tables were tried first and doubled the
-       top's global-route congestion.
+       sources it pushed out with beats left by the entry last pushed out
+       (*Top units*, section Reassembly rings). 128-bit tables of every
+       written source were tried first and doubled the top's global-route
+       congestion.
      - Run ``frames`` (index pairs 33 and 65, 72 and 40, 120 and 88).
    * - 29
      - The same with both bursts on one allocation (102 and 120 cycles),
@@ -377,9 +378,9 @@ source written again after its entry expired.
        a quarter of the egress, and the head beat's barrier waited for
        every tail beat written before it, of any source.
      - high
-     - The round-robin serves ports with a full slot or head-ring beats
-       first, and a barrier ends at the source's own last tail beat, taken
-       from the tail ring's list of recent sources. A
+     - The round-robin serves first the ports whose beats hold back a
+       first beat (case 32), and a barrier ends at the source's own last
+       tail beat, taken from the tail ring's list of recent sources. A
        first beat still waits for its own source's older beats. When all
        four ports deliver a full codeword of one source and then a burst
        of the same source at the shortest spacing, their 100 or so older

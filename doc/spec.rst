@@ -221,13 +221,15 @@ The bound is not met in three kinds of case, so the latency target is open
   leave only once the readout's writes stop, so when all four ports end a
   full codeword in the same cycle and one of them follows at the shortest
   spacing with a burst of the same allocation, that burst's first beat
-  leaves at cycle 98. When all four ports send such a pair, about 100
+  leaves at cycle 98 or 99. When all four ports send such a pair, about 100
   older beats must leave before the second bursts' first beats, and no
-  order meets the bound for every port. A first beat also waits behind its port's head ring
-  when its source still counts as present in a ring without beats left
-  (a source pushed out of the ring's list of recent sources while it had
-  beats, until the ring has been read past the source pushed out last), or
-  when a loss close of its own source takes the slot just ahead of it.
+  order meets the bound for every port. A first beat also waits behind its
+  port's head ring when its source still counts as present in a ring
+  without beats left (*Top units*, section Reassembly rings: a source
+  pushed out of the ring's list of recent sources with beats left, or any
+  source once more than four have been pushed out so, until the ring has
+  been read past the last of them), or when a loss close of its own source
+  takes the slot just ahead of it.
 - When the first codeword's first full egress beat is its last payload beat,
   fills its frame's bytes to a multiple of 8, and belongs to a frame that goes
   on into the second codeword, the top holds that beat until the frame's next
@@ -342,7 +344,7 @@ from review cases 28 and 29, gave each ring a list of its recent sources
 and the egress its order for ports with first-codeword beats (``40299db``),
 because the frames run's loaded first beats behind allocations that shared
 the low five bits, or behind their own allocation, left up to 156 cycles
-late. The sixteenth gave each list a table of the sources pushed out with
+late. The sixteenth gave each list a set of the sources pushed out with
 beats left, the partition its ``burst_due`` and ``due_alloc`` outputs, and
 the egress its order for ports whose beats hold back a first beat, because
 the errors run's first beats of a fresh allocation after five other

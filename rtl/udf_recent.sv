@@ -2,12 +2,15 @@
 // with the ring's write count just after its last beat. An entry expires when
 // the ring's pop count reaches it, and a write moves its source to the front,
 // so the counts fall from front to back. A source pushed out of the list
-// while it still has beats is marked in a table, and every marked source
-// counts as present, bounded by the entry last pushed out, until the ring has
-// been read past that entry. A source that is neither listed nor marked has
-// no beat in the ring.
+// while it still has beats is kept in a short set, and every source in the
+// set counts as present, bounded by the entry last pushed out, until the
+// ring has been read past that entry. A source that is neither listed nor in
+// the set has no beat in the ring. Only when more sources are pushed out
+// with beats left than the set holds does every unlisted source count as
+// present until then.
 module udf_recent #(
-  parameter int ENTRIES = 4
+  parameter int ENTRIES = 4,
+  parameter int PUSHED  = 4
 ) (
   input  logic       clk,
   input  logic       rst_n,
@@ -17,15 +20,8 @@ module udf_recent #(
   input  logic [8:0] write_count,
   input  logic [8:0] pop_count,
 
-  input  logic       marked,
   output logic       present,
   output logic [8:0] last_end,
-
-  input  logic [6:0] mark_source,
-  output logic       mark_found,
-  output logic       mark_keep,
-  output logic       mark_set,
-  output logic [6:0] mark_set_source,
 
   input  logic [6:0] probe_source,
   output logic       probe_present
@@ -43,7 +39,10 @@ module udf_recent #(
   logic [8:0]         evicted_end;
   logic               push_out;
   logic               push_live;
-  logic [127:0]       pushed;
+  logic [PUSHED-1:0]  pushed_valid;
+  logic [6:0]         pushed_source [0:PUSHED-1];
+  logic [PUSHED-1:0]  pushed_hit;
+  logic               pushed_over;
   logic [ENTRIES-1:0] probe_hit;
 
   // Lookup
@@ -56,6 +55,9 @@ module udf_recent #(
       live[i] = valid[i] && entry_end[i] != pop_count;
       hit[i]  = valid[i] && entry_source[i] == source;
     end
+    for (int j = 0; j < PUSHED; j++) begin
+      pushed_hit[j] = pushed_valid[j] && pushed_source[j] == source;
+    end
 
     ahead = 1'b1;
     for (int i = 0; i < ENTRIES; i++) begin
@@ -64,7 +66,7 @@ module udf_recent #(
     end
     push_out = ahead;
 
-    present  = (hit != '0) || (evicted_valid && marked);
+    present  = (hit != '0) || (evicted_valid && (pushed_over || pushed_hit != '0));
     last_end = evicted_end;
     for (int i = ENTRIES - 1; i >= 0; i--) begin
       if (hit[i]) begin
@@ -121,26 +123,33 @@ module udf_recent #(
 
   // Pushed-out sources
   //
-  // The table empties once the ring has been read past the entry last pushed
-  // out, since every marked source wrote its last beat no later than that.
-  // The written beat's mark is looked up a stage ahead (mark_source), and
-  // the stitcher carries it along with the beat, updated by mark_keep,
-  // mark_set and mark_set_source, so that no table lookup lies on the ring
-  // write's path.
-  assign mark_found      = pushed[mark_source];
-  assign mark_keep       = evicted_live;
-  assign mark_set        = push_live;
-  assign mark_set_source = entry_source[ENTRIES - 1];
-
+  // The set empties once the ring has been read past the entry last pushed
+  // out, since every source in it wrote its last beat no later than that.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      pushed <= '0;
-    end else begin
-      if (!evicted_live) begin
-        pushed <= '0;
-      end
-      if (push_live) begin
-        pushed[entry_source[ENTRIES - 1]] <= 1'b1;
+      pushed_valid <= '0;
+      pushed_over  <= 1'b0;
+    end else if (!evicted_live) begin
+      pushed_valid    <= '0;
+      pushed_over     <= 1'b0;
+      pushed_valid[0] <= push_live;
+    end else if (push_live) begin
+      pushed_valid <= {pushed_valid[PUSHED-2:0], 1'b1};
+      pushed_over  <= pushed_over || pushed_valid[PUSHED-1];
+    end
+  end
+
+  // The set fills from entry 0, so the first free entry follows the last
+  // valid one
+  logic [PUSHED-1:0] pushed_next;
+
+  assign pushed_next = evicted_live ? (~pushed_valid & {pushed_valid[PUSHED-2:0], 1'b1})
+                                    : {{(PUSHED-1){1'b0}}, 1'b1};
+
+  always_ff @(posedge clk) begin
+    for (int j = 0; j < PUSHED; j++) begin
+      if (push_live && pushed_next[j]) begin
+        pushed_source[j] <= entry_source[ENTRIES - 1];
       end
     end
   end

@@ -860,52 +860,6 @@ module udf_stitch (
     end
   end
 
-  // Marks of pushed-out sources
-  //
-  // Each beat in S4 and the spill queue carries whether its source is marked
-  // in each ring's table of sources pushed out of the recent list (head ring
-  // in bit 0). S4 takes it from the tables by s3_source, and every cycle it
-  // follows the tables' own update, so the ring write reads a register.
-  logic [1:0]                 mark_found;
-  logic [1:0]                 mark_keep;
-  logic [1:0]                 mark_set;
-  logic [1:0][6:0]            mark_set_source;
-  logic [1:0]                 s4_mark;
-  logic [SPILL-1:0][1:0]      spill_mark;
-  logic [SPILL+1:0][1:0]      pending_mark;
-  logic [1:0]                 s4_mark_next;
-  logic [SPILL-1:0][1:0]      spill_mark_next;
-  logic [1:0]                 write_mark;
-
-  always_comb begin
-    pending_mark = '0;
-    for (int i = 0; i < SPILL; i++) begin
-      pending_mark[i] = spill_mark[i];
-    end
-    pending_mark[3'(spill_count)]        = s4_mark;
-    pending_mark[3'(spill_count) + 3'd1] = s4_mark;
-
-    for (int r = 0; r < 2; r++) begin
-      s4_mark_next[r] = (mark_keep[r] && mark_found[r]) || (mark_set[r] && mark_set_source[r] == s3_source);
-      for (int i = 0; i < SPILL; i++) begin
-        spill_mark_next[i][r] = (mark_keep[r] && pending_mark[i + 1][r])
-                             || (mark_set[r] && mark_set_source[r] == pending[i + 1][E_SOURCE +: 7]);
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      s4_mark    <= '0;
-      spill_mark <= '0;
-    end else begin
-      s4_mark    <= s4_mark_next;
-      spill_mark <= spill_mark_next;
-    end
-  end
-
-  assign write_mark = (spill_count != 2'd0) ? spill_mark[0] : s4_mark;
-
   // Head and tail rings
 
   logic [1:0][3:0][ENTRY-1:0] fifo;
@@ -1114,14 +1068,8 @@ module udf_stitch (
     .source          (write_source),
     .write_count     (head_write_count),
     .pop_count       (head_pop_count),
-    .marked          (write_mark[0]),
     .present         (head_has_source),
     .last_end        (head_source_end),
-    .mark_source     (s3_source),
-    .mark_found      (mark_found[0]),
-    .mark_keep       (mark_keep[0]),
-    .mark_set        (mark_set[0]),
-    .mark_set_source (mark_set_source[0]),
     .probe_source    (due_source),
     .probe_present   (head_has_due)
   );
@@ -1133,14 +1081,8 @@ module udf_stitch (
     .source          (write_source),
     .write_count     (tail_write_count),
     .pop_count       (tail_pop_count),
-    .marked          (write_mark[1]),
     .present         (tail_has_source),
     .last_end        (tail_source_end),
-    .mark_source     (s3_source),
-    .mark_found      (mark_found[1]),
-    .mark_keep       (mark_keep[1]),
-    .mark_set        (mark_set[1]),
-    .mark_set_source (mark_set_source[1]),
     .probe_source    (due_source),
     .probe_present   (tail_has_due)
   );

@@ -40,7 +40,7 @@ Units
    * - ``udf_recent``
      - 8
      - last four sources of one ring, with the write count after each
-       one's last beat, and the table of sources pushed out with beats
+       one's last beat, and the set of four sources pushed out with beats
        left (two in each stitcher)
    * - ``udf_ctx``
      - 1
@@ -382,13 +382,17 @@ beat (``udf_recent``). A write moves its source to the front, and an entry
 expires when the egress has read the ring up to it, so the counts fall from
 front to back. A source that is listed with a live entry has beats in the
 ring, and for the tail ring its entry gives the barrier. A source pushed out
-of the list while its entry is still live is marked in a 128-bit table of
-the ring. It wrote its last beat no later than the entry last pushed out, so
-it counts as present, with that entry's count as its barrier, until the ring
-has been read that far. Then the table is cleared. A source that is neither
-listed nor marked has no beat in the ring, however many sources have been
-written. Only a marked source can count as present without beats, when its
-beats have left before those of a source pushed out after it.
+of the list while its entry is still live goes into a set of four for the
+ring. It wrote its last beat no later than the entry last pushed out, so it
+counts as present, with that entry's count as its barrier, until the ring
+has been read that far, and then the set empties. A source that is neither
+listed nor in the set has no beat in the ring. Two cases still count a
+source as present without beats: one in the set whose beats have left
+before those of a source pushed out after it, and, once a fifth source has
+been pushed out with beats left before the set emptied, every source that
+is not listed, as the set then overflows. The set holds four because a
+128-bit table of pushed-out sources for each ring (about 600 um2 in all)
+filled the top region so far that its clock tree could not be built.
 
 The round-robin picks among the ports whose beats hold back a first beat
 whenever there is one, and among all offering ports otherwise. A port holds
@@ -430,8 +434,8 @@ cycles, as for any waiting EOP beat in a FIFO slot.
 
 The stitcher asks both rings' lists of recent sources (see Reassembly
 rings). A beat of a source that counts as present in either ring goes to its
-ring. A marked source counted present without beats left costs a first beat
-its place in the slot but never breaks the order. The lookups take the
+ring. A source counted present without beats left costs a first beat its
+place in the slot but never breaks the order. The lookups take the
 beat's source from ``s4_source`` or the oldest spill entry, both registers,
 and an entry in the cycle of its expiry still counts, so that the lookups
 stay off the merge logic's path to the ring write.
