@@ -1113,37 +1113,74 @@ module udf_stitch (
   // beat of it took the slot, carries the latency bound. The egress serves
   // the port ahead of others while the newest such beat is still queued, or
   // while the burst due next will follow beats of its source, so that the
-  // beats ahead of it leave at the egress's full rate.
-  logic       head_cw_valid;
+  // beats ahead of it leave at the egress's full rate. The test runs a cycle
+  // after the write, on registered copies, to keep it off the ring write's
+  // path. A beat popped in that cycle is not counted.
+  logic       head_written;
+  logic       pri_written;
+  logic [7:0] written_cw;
+  logic [8:0] written_end;
+  logic       seen_valid;
+  logic [7:0] seen_cw;
   logic       pri_cw_valid;
   logic [7:0] pri_cw;
-  logic       first_write;
+  logic       first_new;
+  logic       first_valid;
   logic [8:0] first_end;
-  logic       first_queued;
-
-  assign first_write = ring_write && !write_ring
-                    && !(head_cw_valid && write_item[E_CW +: 8] == head_cw)
-                    && !(pri_cw_valid && write_item[E_CW +: 8] == pri_cw);
+  logic       new_popped;
+  logic       first_popped;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      head_cw_valid <= 1'b0;
-      pri_cw_valid  <= 1'b0;
-      first_queued  <= 1'b0;
+      head_written <= 1'b0;
+      pri_written  <= 1'b0;
     end else begin
-      if (ring_write && !write_ring) begin
-        head_cw_valid <= 1'b1;
+      head_written <= ring_write && !write_ring;
+      pri_written  <= write_pri;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    written_cw  <= write_item[E_CW +: 8];
+    written_end <= head_write_count + 9'd1;
+  end
+
+  assign first_new    = head_written && !(seen_valid && written_cw == seen_cw)
+                     && !(pri_cw_valid && written_cw == pri_cw);
+  assign new_popped   = ring_pop[0] && head_pop_count + 9'd1 == written_end;
+  assign first_popped = ring_pop[0] && head_pop_count + 9'd1 == first_end;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      seen_valid   <= 1'b0;
+      pri_cw_valid <= 1'b0;
+      first_valid  <= 1'b0;
+    end else begin
+      if (head_written) begin
+        seen_valid <= 1'b1;
       end
-      if (write_pri) begin
+      if (pri_written) begin
         pri_cw_valid <= 1'b1;
-      end else if (ring_write && !write_ring && write_item[E_CW +: 8] != pri_cw) begin
+      end else if (head_written && written_cw != pri_cw) begin
         pri_cw_valid <= 1'b0;
       end
-      if (first_write) begin
-        first_queued <= 1'b1;
-      end else if (ring_pop[0] && head_pop_count + 9'd1 == first_end) begin
-        first_queued <= 1'b0;
+      if (first_new) begin
+        first_valid <= !new_popped;
+      end else if (first_popped) begin
+        first_valid <= 1'b0;
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (head_written) begin
+      seen_cw <= written_cw;
+    end
+    if (pri_written) begin
+      pri_cw <= written_cw;
+    end
+    if (first_new) begin
+      first_end <= written_end;
     end
   end
 
@@ -1153,17 +1190,8 @@ module udf_stitch (
     if (!rst_n) begin
       first_waits <= 1'b0;
     end else begin
-      first_waits <= first_write || (first_queued && !(ring_pop[0] && head_pop_count + 9'd1 == first_end))
+      first_waits <= (first_new ? !new_popped : first_valid && !first_popped)
                   || (due_valid && (head_has_due || tail_has_due));
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (write_pri) begin
-      pri_cw <= write_item[E_CW +: 8];
-    end
-    if (first_write) begin
-      first_end <= head_write_count + 9'd1;
     end
   end
 

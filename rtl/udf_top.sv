@@ -114,8 +114,6 @@ module udf_top (
   logic [3:0]    first_waits;
   logic [3:0]    burst_due;
   logic [27:0]   due_alloc;
-  logic [3:0]    burst_due_q;
-  logic [27:0]   due_alloc_q;
   logic [35:0]   tail_pop_count;
   logic [7:0]    ring_pop;
   logic [383:0]  pri_entries;
@@ -444,8 +442,8 @@ module udf_top (
     .ring_read_ptr  (ring_read_ptr[3:0]),
     .ring_ready     (ring_ready[1:0]),
     .head_busy      (head_busy[0]),
-    .due_valid      (burst_due_q[0]),
-    .due_source     (due_alloc_q[6:0]),
+    .due_valid      (burst_due[0]),
+    .due_source     (due_alloc[6:0]),
     .first_waits    (first_waits[0]),
     .tail_pop_count (tail_pop_count[8:0]),
     .ring_pop       (ring_pop[1:0]),
@@ -499,8 +497,8 @@ module udf_top (
     .ring_read_ptr  (ring_read_ptr[7:4]),
     .ring_ready     (ring_ready[3:2]),
     .head_busy      (head_busy[1]),
-    .due_valid      (burst_due_q[1]),
-    .due_source     (due_alloc_q[13:7]),
+    .due_valid      (burst_due[1]),
+    .due_source     (due_alloc[13:7]),
     .first_waits    (first_waits[1]),
     .tail_pop_count (tail_pop_count[17:9]),
     .ring_pop       (ring_pop[3:2]),
@@ -554,8 +552,8 @@ module udf_top (
     .ring_read_ptr  (ring_read_ptr[11:8]),
     .ring_ready     (ring_ready[5:4]),
     .head_busy      (head_busy[2]),
-    .due_valid      (burst_due_q[2]),
-    .due_source     (due_alloc_q[20:14]),
+    .due_valid      (burst_due[2]),
+    .due_source     (due_alloc[20:14]),
     .first_waits    (first_waits[2]),
     .tail_pop_count (tail_pop_count[26:18]),
     .ring_pop       (ring_pop[5:4]),
@@ -609,8 +607,8 @@ module udf_top (
     .ring_read_ptr  (ring_read_ptr[15:12]),
     .ring_ready     (ring_ready[7:6]),
     .head_busy      (head_busy[3]),
-    .due_valid      (burst_due_q[3]),
-    .due_source     (due_alloc_q[27:21]),
+    .due_valid      (burst_due[3]),
+    .due_source     (due_alloc[27:21]),
     .first_waits    (first_waits[3]),
     .tail_pop_count (tail_pop_count[35:27]),
     .ring_pop       (ring_pop[7:6]),
@@ -646,19 +644,6 @@ module udf_top (
     .wb_source    (wb_source),
     .wb_data      (wb_data)
   );
-
-  // Bursts on their way through the partitions
-  always_ff @(posedge clk_core) begin
-    if (!core_rst_n) begin
-      burst_due_q <= '0;
-    end else begin
-      burst_due_q <= burst_due;
-    end
-  end
-
-  always_ff @(posedge clk_core) begin
-    due_alloc_q <= due_alloc;
-  end
 
   udf_egress u_egress (
     .clk            (clk_core),
