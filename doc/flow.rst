@@ -234,7 +234,8 @@ width and the top region together set its width.
 
 ``flow/scripts/outline.py`` solved this from the synthesized netlists at RTL
 freeze (``make outline``), and the partition's settings hold the result (236
-rows, 266.328 um), so the outline stays the same when the netlist changes
+rows, 266.328 um, and one row more since, see below), so the outline stays
+the same when the netlist changes
 later. The partition's floorplan reports the utilization that its netlist
 gives in that outline, and stops when it is more than two points from 52%.
 The top's own synthesis needs the views of the placed partition, so for the
@@ -292,6 +293,16 @@ abstract. With the current netlists:
      - 79.2 um wide
 
 Rows come in whole numbers, so the region gets 0.8 um more than it needs.
+
+The top's logic for first beats under load (the sixteenth RTL change) grew
+its cells with scan from 11,787 to about 12,100 um2, and its global
+placement then reached 89.6% and 92.8% of the region, against 87.4% and
+90.5% before. At 89.3% and 92.4% in one trial the clock tree could not be
+built, and in another the layout lost 38 ps of setup between placement and
+routing. The partitions therefore have 237 rows (266.33 x 65.07 um, 53.5%),
+which makes the die 358.56 x 275.67 um (98,845 um2, aspect 1.301) and the
+top region 80.8 um wide. A second row would take the die past the limit of
+99,000 um2.
 
 Partition
 ~~~~~~~~~

@@ -10,9 +10,11 @@ foreach name {slow fast typical} {
 }
 
 # Floorplan. The outline is the one that flow/scripts/outline.py solved at
-# RTL freeze (make outline), and stays fixed when the netlist changes.
+# RTL freeze (make outline), and stays fixed when the netlist changes. One
+# row was added later, when the top's first-beat logic filled its region,
+# since that is what the die's area limit leaves room for.
 set target_utilization 0.52
-set core_rows 236
+set core_rows 237
 set die_width 266.328
 set core_margin 0.540
 set macro_halo 2.16
