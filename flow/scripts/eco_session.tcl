@@ -196,6 +196,41 @@ proc keep_places {block start} {
 }
 
 
+# Where a new cell belongs: where the repair put it, unless that is over
+# 15 um from the middle of the pins on its nets. The hold repair once put a
+# buffer 33 um from both its driver and its register, which cost 72 ps of
+# setup on that path. Nearer places are left alone, since moving every
+# buffer over 5 um from that middle moved a thousand cells around them.
+proc net_anchor {inst} {
+  set limit [expr {15.0 * [[ord::get_db_tech] getDbUnitsPerMicron]}]
+  set location [$inst getLocation]
+  set count 0
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    foreach other [$net getITerms] {
+      if {[$other getInst] eq $inst} continue
+      set box [$other getBBox]
+      set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
+      set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
+      incr count
+    }
+  }
+  if {$count == 0} {
+    return $location
+  }
+  set middle_x [expr {round($sum_x / $count)}]
+  set middle_y [expr {round($sum_y / $count)}]
+  lassign $location x y
+  if {abs($middle_x - $x) + abs($middle_y - $y) <= $limit} {
+    return $location
+  }
+  return [list $middle_x $middle_y]
+}
+
+
 # Legalize, count against the round's budget, route the changed nets again,
 # fill and extract. The cells that the session started with are held in
 # place while the new ones are legalized, and given back their status
@@ -206,7 +241,7 @@ proc finish_edits {name session_start} {
   set wanted {}
   foreach inst [$block getInsts] {
     if {![dict exists $session_start [$inst getName]]} {
-      lappend wanted $inst [$inst getLocation]
+      lappend wanted $inst [net_anchor $inst]
       continue
     }
     if {[$inst getPlacementStatus] ne "PLACED"} continue
@@ -237,45 +272,78 @@ proc finish_edits {name session_start} {
   set overlaps [catch {check_placement}]
   if {$overlaps || $far > 0} {
     puts "eco: $name: placement check [expr {$overlaps ? {failed} : {passed}}], $far new cells over 5 um away, legalized again with the start cells near them free"
-    set window [expr {3.0 * [[ord::get_db_tech] getDbUnitsPerMicron]}]
+
+    # The squares start at 3 um around every new or moved cell. Where a new
+    # cell still lands over 5 um away (a hold buffer 33 um from its register
+    # cost the top 72 ps of setup), its squares alone grow to 6 and then
+    # 12 um.
+    set micron [[ord::get_db_tech] getDbUnitsPerMicron]
+    set window_um 3.0
+    set targets $wanted
     set bins [dict create]
-    foreach {inst location} $wanted {
-      $inst setLocation {*}$location
-      lassign $location x y
-      dict set bins [expr {int($x / $window)}],[expr {int($y / $window)}] 1
-    }
-    foreach inst [$block getInsts] {
-      set instance_name [$inst getName]
-      if {![dict exists $session_start $instance_name]} continue
-      set location [$inst getLocation]
-      if {$location ne [lindex [dict get $session_start $instance_name] 1]} {
+    while {1} {
+      set window [expr {$window_um * $micron}]
+      dict set bins $window [dict create]
+      foreach {inst location} $targets {
+        $inst setLocation {*}$location
         lassign $location x y
-        dict set bins [expr {int($x / $window)}],[expr {int($y / $window)}] 1
+        dict set bins $window [expr {int($x / $window)}],[expr {int($y / $window)}] 1
       }
-    }
-    set held {}
-    foreach inst [$block getInsts] {
-      if {![dict exists $session_start [$inst getName]]} continue
-      if {[$inst getPlacementStatus] ne "PLACED"} continue
-      lassign [$inst getLocation] x y
-      set column [expr {int($x / $window)}]
-      set row [expr {int($y / $window)}]
-      set near 0
-      foreach dx {-1 0 1} {
-        foreach dy {-1 0 1} {
-          if {[dict exists $bins [expr {$column + $dx}],[expr {$row + $dy}]]} {
-            set near 1
+      if {$window_um == 3.0} {
+        foreach inst [$block getInsts] {
+          set instance_name [$inst getName]
+          if {![dict exists $session_start $instance_name]} continue
+          set location [$inst getLocation]
+          if {$location ne [lindex [dict get $session_start $instance_name] 1]} {
+            lassign $location x y
+            dict set bins $window [expr {int($x / $window)}],[expr {int($y / $window)}] 1
           }
         }
       }
-      if {!$near} {
-        $inst setPlacementStatus LOCKED
-        lappend held $inst
+      set held {}
+      foreach inst [$block getInsts] {
+        if {![dict exists $session_start [$inst getName]]} continue
+        if {[$inst getPlacementStatus] ne "PLACED"} continue
+        lassign [$inst getLocation] x y
+        set near 0
+        dict for {size marked} $bins {
+          set column [expr {int($x / $size)}]
+          set row [expr {int($y / $size)}]
+          foreach dx {-1 0 1} {
+            foreach dy {-1 0 1} {
+              if {[dict exists $marked [expr {$column + $dx}],[expr {$row + $dy}]]} {
+                set near 1
+              }
+            }
+          }
+        }
+        if {!$near} {
+          $inst setPlacementStatus LOCKED
+          lappend held $inst
+        }
       }
-    }
-    detailed_placement
-    foreach inst $held {
-      $inst setPlacementStatus PLACED
+      detailed_placement
+      foreach inst $held {
+        $inst setPlacementStatus PLACED
+      }
+
+      set still {}
+      foreach {inst location} $targets {
+        lassign $location x y
+        lassign [$inst getLocation] new_x new_y
+        if {abs($new_x - $x) + abs($new_y - $y) > $limit} {
+          lappend still $inst $location
+        }
+      }
+      if {![llength $still] || $window_um >= 12.0} {
+        if {[llength $still]} {
+          puts "eco: $name: [expr {[llength $still] / 2}] new cells still over 5 um away"
+        }
+        break
+      }
+      set window_um [expr {2 * $window_um}]
+      set targets $still
+      puts "eco: $name: [expr {[llength $still] / 2}] new cells still over 5 um away, legalized again with $window_um um squares around them"
     }
   }
   check_placement -verbose
