@@ -2271,6 +2271,7 @@ def case_latency():
     held_first_beats(case, 0)
     four_port_pairs(case)
     own_allocation_behind_full_codewords(case, 2032)
+    sources_pushed_out_of_head_list(case, 2034)
     return case
 
 
@@ -2345,6 +2346,61 @@ def own_allocation_behind_full_codewords(case, seed):
             full = case.xgs_burst(port, onus[port], [region(port, allocs[port], 200)], preamble_bits=64)
             case.add(full, begin - case.port_free[port])
         case.add(closest_burst(case, behind, onus[behind], [region(behind, allocs[behind], 8)]))
+
+
+def sources_pushed_out_of_head_list(case, seed):
+    """Rounds on all four ports in the same cycles, in which sources with beats still queued
+    are pushed out of the head ring's list of four recent sources. Each round starts with a
+    burst A of one codeword whose first allocation holds a long frame, ending in the same cycle
+    on every port, and every later burst follows as closely as the spacing rule allows, each
+    with an ONU of its own except where noted. Allocations are drawn from those that no earlier
+    burst of the case has used.
+
+    First, A (a frame of 164 bytes and three of 1 byte) is followed by a burst of four
+    allocations (9, 1, 1 and 1 bytes, the first taking the priority slot with its first beat
+    only), a burst with a 9-byte frame, and B with one 8-byte frame of a fresh allocation. The
+    fifth source is pushed out with beats left, but the ring has been read past it before B
+    arrives, so B takes the slot.
+
+    Then A holds 112-, 8-, 52- and 4-byte frames, the 8-byte one of allocation S, and is
+    followed by a burst of three allocations (9, 1 and 1 bytes), which pushes out the first
+    three of A's sources while they still have beats, and by a burst of A's ONU with an 8-byte
+    frame of S. S's beats have left by then, but the source pushed out after it still has
+    beats, so S counts as present and its first beat waits behind the head ring. The last
+    round sends the middle burst with two allocations only, so that S is the last source
+    pushed out, the set empties when its beats leave, and the 8-byte frame takes the slot."""
+    rng = random.Random(seed)
+    for port in range(4):
+        for onu in LOADED_ONUS:
+            case.onu(port, onu, 4)
+
+    def region(port, alloc, length):
+        frame = XgemFrame(bytes(rng.randrange(256) for _ in range(length)), True, case.port_id_base[port] + alloc)
+        return (alloc, (8 + pad4(length)) // 4, False, [frame])
+
+    # Bursts as (ONU, [(allocation, frame length), ...]), numbered from 0 in each round
+    rounds = (
+        [(0, [(0, 164), (1, 1), (2, 1), (3, 1)]), (1, [(4, 9), (5, 1), (6, 1), (7, 1)]), (2, [(8, 9)]),
+         (3, [(9, 8)])],
+        [(0, [(0, 112), (1, 8), (2, 52), (3, 4)]), (1, [(4, 9), (5, 1), (6, 1)]), (0, [(1, 8)])],
+        [(0, [(0, 112), (1, 8), (2, 52), (3, 4)]), (1, [(4, 9), (5, 1)]), (0, [(1, 8)])],
+    )
+    for bursts in rounds:
+        used = {allocation.alloc for burst in case.bursts for allocation in burst.allocations}
+        count = 1 + max(index for _, items in bursts for index, _ in items)
+        allocs = rng.sample([alloc for alloc in (*LOADED_ALLOCS, *FRESH_ALLOCS) if alloc not in used], count)
+        end = max(case.port_free) + 540
+        for port in range(4):
+            onus = rng.sample(LOADED_ONUS, len(bursts))
+            for number, (onu, items) in enumerate(bursts):
+                regions = [region(port, allocs[index], length) for index, length in items]
+                if number == 0:
+                    burst = case.xgs_burst(port, onus[onu], regions, preamble_bits=64)
+                    if len(xgs_burst_data(burst)[0]) > 216:
+                        raise SystemExit(f"{case.name}: burst A of port {port} is longer than one codeword")
+                    case.add(burst, end - case.line_of(burst).codeword_end_word - case.port_free[port])
+                else:
+                    case.add(closest_burst(case, port, onus[onu], regions))
 
 
 MORE_CASES = {
