@@ -56,9 +56,10 @@ if {$step eq "setup"} {
     puts "eco: setup margin $margin ps, $touched touched"
   }
   while {!$routed_repair && $margin < $setup_target} {
-    set margin [expr {min($margin + 5, $setup_target)}]
+    set next [expr {min($margin + 5, $setup_target)}]
+    begin_trial
     for {set try 0} {$try < 3} {incr try} {
-      repair_timing -setup -setup_margin $margin -sequence size,vt_swap,buffer -skip_pin_swap -skip_gate_cloning \
+      repair_timing -setup -setup_margin $next -sequence size,vt_swap,buffer -skip_pin_swap -skip_gate_cloning \
         -skip_buffer_removal -skip_cell_moves
       set reverted [keep_places $block $session_start]
       if {![llength $reverted]} break
@@ -68,6 +69,13 @@ if {$step eq "setup"} {
       lappend untouchable {*}$reverted
     }
     set touched [dict get [compare_state $block $start] touched]
+    if {$touched > $setup_budget} {
+      end_trial -undo
+      puts "eco: setup repair stops at $margin ps, $next ps would touch $touched"
+      break
+    }
+    end_trial -keep
+    set margin $next
     puts "eco: setup margin $margin ps, $touched touched"
     if {$touched >= $setup_budget} {
       puts "eco: setup repair stops at $margin ps, the round's budget is spent"
