@@ -263,14 +263,16 @@ module udf_port (
   // Bursts due at the top
   //
   // Once the last symbols of a burst's first codeword reach the decoder, its
-  // latency bound runs, and the top is told of the burst with its first
-  // allocation until the parse starts. Bursts are parsed in the order their
-  // first codewords end, so the oldest burst in the queue is the one named.
-  // After its parse starts the burst stays named until a few cycles after
-  // its first fragment (the first of a new codeword on the head path), when
-  // the top holds the beat itself, or for 40 cycles if it has no fragment.
-  localparam int DUE_HOLD = 40;
-  localparam int DUE_TAIL = 4;
+  // latency bound runs, and the top is told of the burst with the first of
+  // its allocations that can carry a frame, until a few cycles after its
+  // first fragment (the first of a new codeword on the head path), when the
+  // top holds the beat itself, or for 40 cycles after its parse starts if
+  // no fragment comes. Bursts are parsed in the order their first codewords
+  // end, so the oldest burst in the queue is the one named until its parse
+  // starts.
+  localparam int  DUE_HOLD = 40;
+  localparam int  DUE_TAIL = 4;
+  localparam logic MODE_XGS = 1'b0;
 
   logic       parse_start;
   logic       codeword_ended;
@@ -279,15 +281,37 @@ module udf_port (
   logic [2:0] due_count;
   logic [5:0] due_hold;
   logic [6:0] held_alloc;
-  logic [2:0] head_cw;
+  logic [6:0] payload_alloc;
+  logic       last_cw_valid;
+  logic [2:0] last_cw;
 
   assign parse_start    = rd_valid && rd_first && rd_info[15];
   assign codeword_ended = sym_valid && sym_last && sym_info[15];
-  assign first_fragment = awaiting_fragment && frag_valid && frag_head && frag_cw != head_cw;
+  assign first_fragment = awaiting_fragment && frag_valid && frag_head && !(last_cw_valid && frag_cw == last_cw);
 
+  // An XGS-PON allocation whose region leaves no room for an XGEM header
+  // after its DBRu carries no frame, so the next one is named
+  always_comb begin
+    payload_alloc = burst_alloc0;
+    if (burst_mode == MODE_XGS && burst_allocs >= 2'd1 && burst_size0 < (burst_dbru0 ? 13'd3 : 13'd2)) begin
+      payload_alloc = burst_alloc1;
+      if (burst_allocs >= 2'd2 && burst_size1 < (burst_dbru1 ? 13'd3 : 13'd2)) begin
+        payload_alloc = burst_alloc2;
+        if (burst_allocs >= 2'd3 && burst_size2 < (burst_dbru2 ? 13'd3 : 13'd2)) begin
+          payload_alloc = burst_alloc3;
+        end
+      end
+    end
+  end
+
+  // Codeword of the last fragment, to tell a new codeword's first one
   always_ff @(posedge clk_core) begin
-    if (frag_valid && frag_head) begin
-      head_cw <= frag_cw;
+    if (!rst_core_n) begin
+      last_cw_valid <= 1'b0;
+      last_cw       <= '0;
+    end else if (frag_valid) begin
+      last_cw_valid <= 1'b1;
+      last_cw       <= frag_cw;
     end
   end
 
@@ -314,14 +338,14 @@ module udf_port (
 
   always_ff @(posedge clk_core) begin
     if (parse_start) begin
-      held_alloc <= burst_alloc0;
+      held_alloc <= payload_alloc;
     end
     if (parse_start) begin
-      due_alloc <= burst_alloc0;
+      due_alloc <= payload_alloc;
     end else if (due_hold > 6'd1) begin
       due_alloc <= held_alloc;
     end else begin
-      due_alloc <= burst_alloc0;
+      due_alloc <= payload_alloc;
     end
   end
 

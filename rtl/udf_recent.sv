@@ -44,6 +44,7 @@ module udf_recent #(
   logic [PUSHED-1:0]  pushed_hit;
   logic               pushed_over;
   logic [ENTRIES-1:0] probe_hit;
+  logic [PUSHED-1:0]  probe_pushed;
 
   // Lookup
   //
@@ -75,13 +76,15 @@ module udf_recent #(
     end
   end
 
-  // A second lookup for the next burst's source, which counts every source
-  // that is not listed as present while an entry pushed out is live
+  // A second lookup, by the same rule, for the next burst's source
   always_comb begin
     for (int i = 0; i < ENTRIES; i++) begin
       probe_hit[i] = valid[i] && entry_source[i] == probe_source;
     end
-    probe_present = (probe_hit != '0) || evicted_valid;
+    for (int j = 0; j < PUSHED; j++) begin
+      probe_pushed[j] = pushed_valid[j] && pushed_source[j] == probe_source;
+    end
+    probe_present = (probe_hit != '0) || (evicted_valid && (pushed_over || probe_pushed != '0));
   end
 
   assign evicted_live = evicted_valid && evicted_end != pop_count;

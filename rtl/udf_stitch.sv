@@ -1115,7 +1115,8 @@ module udf_stitch (
   // while the burst due next will follow beats of its source, so that the
   // beats ahead of it leave at the egress's full rate. The test runs a cycle
   // after the write, on registered copies, to keep it off the ring write's
-  // path. A beat popped in that cycle is not counted.
+  // path, and ends on the registered pop count, to keep it off the egress
+  // pick's, so the port stays first for a cycle after the beat has left.
   logic       head_written;
   logic       pri_written;
   logic [7:0] written_cw;
@@ -1127,7 +1128,6 @@ module udf_stitch (
   logic       first_new;
   logic       first_valid;
   logic [8:0] first_end;
-  logic       new_popped;
   logic       first_popped;
 
   always_ff @(posedge clk) begin
@@ -1147,8 +1147,7 @@ module udf_stitch (
 
   assign first_new    = head_written && !(seen_valid && written_cw == seen_cw)
                      && !(pri_cw_valid && written_cw == pri_cw);
-  assign new_popped   = ring_pop[0] && head_pop_count + 9'd1 == written_end;
-  assign first_popped = ring_pop[0] && head_pop_count + 9'd1 == first_end;
+  assign first_popped = first_valid && head_pop_count == first_end;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -1165,7 +1164,7 @@ module udf_stitch (
         pri_cw_valid <= 1'b0;
       end
       if (first_new) begin
-        first_valid <= !new_popped;
+        first_valid <= 1'b1;
       end else if (first_popped) begin
         first_valid <= 1'b0;
       end
@@ -1190,7 +1189,7 @@ module udf_stitch (
     if (!rst_n) begin
       first_waits <= 1'b0;
     end else begin
-      first_waits <= (first_new ? !new_popped : first_valid && !first_popped)
+      first_waits <= first_new || (first_valid && !first_popped)
                   || (due_valid && (head_has_due || tail_has_due));
     end
   end

@@ -275,15 +275,15 @@ proc finish_edits {name session_start} {
 
     # The squares start at 3 um around every new or moved cell. Where a new
     # cell still lands over 5 um away (a hold buffer 33 um from its register
-    # cost the top 72 ps of setup), its squares alone grow to 6 and then
-    # 12 um.
+    # cost the top 72 ps of setup), it is legalized again with only its own
+    # squares free, 6 and then 12 um wide, and the other cells held.
     set micron [[ord::get_db_tech] getDbUnitsPerMicron]
     set window_um 3.0
     set targets $wanted
     set bins [dict create]
     while {1} {
       set window [expr {$window_um * $micron}]
-      dict set bins $window [dict create]
+      set bins [dict create $window [dict create]]
       foreach {inst location} $targets {
         $inst setLocation {*}$location
         lassign $location x y
