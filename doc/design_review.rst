@@ -339,8 +339,8 @@ touches data or order.
 First beats under load
 ----------------------
 
-Three more first-beat cases were worked at the pins of ``udf_top`` with
-ports 1 to 3 streaming and ``eg_ready`` high. The repair of the first two
+Five more first-beat cases were worked at the pins of ``udf_top`` with
+the other ports loaded and ``eg_ready`` high. The repair of the first two
 changes the egress order, the slot's test and the barrier, and it was
 reviewed as the slot was. Per-source order held in every case worked
 through it, among them sources pushed out of a list while their beats wait,
@@ -400,3 +400,41 @@ source written again after its entry expired.
        codeword, which is known only once it has been corrected. Without
        the hold the layout still leaves at 110 cycles (case 24).
      - Run ``latency``.
+   * - 31
+     - On all four ports at once, a burst with a 152- to 184-byte frame
+       and an 8-byte frame, one with frames of 16, 8 and 8 bytes, and a
+       burst of an allocation that has no beat anywhere in the top. That
+       allocation's first beat is kept out of the slot, since a fifth
+       source had pushed the first one out of the head ring's list while
+       it had beats left, and every unlisted source then counted as
+       present. It leaves behind the head ring at a quarter of the egress
+       (102 to 110 cycles).
+     - high
+     - Each list keeps the first four sources that it pushes out with
+       beats left, and only those count as present beyond the list, until
+       the ring has been read past the last one. A 128-bit table of them
+       for each ring was tried first, and it filled the top region so far
+       that the clock tree could not be built. A source in the set whose
+       beats have left, and every source once the set overflows, still
+       count as present (*Top units*, section Reassembly rings).
+     - Run ``errors`` (after five and after eight other sources); run
+       ``latency`` for a set member whose beats have left.
+   * - 32
+     - All four ports end a full codeword of one allocation in the same
+       cycle, and one port follows at the shortest spacing with an 8-byte
+       frame of the same allocation. The older beats ahead of its first
+       beat leave one in four cycles, in turn with the other ports' beats
+       of their first codewords, since every port with head-ring beats was
+       served first (159 cycles).
+     - high
+     - The egress serves first the ports whose beats hold back a first
+       beat: one in the slot, one queued in the head ring, or one of a
+       burst that the partition names as due (from its first codeword's
+       end on) whose first allocation has beats queued. When the other
+       ports' codewords end a few cycles earlier, the beat leaves at 93
+       cycles. When they end in the same cycle, the port's codeword spills
+       from the head ring's four flop entries into the single-port store
+       while the other ports' first beats leave, and it drains only after
+       the readout, so the beat leaves at 98 or 99 cycles.
+     - Run ``errors`` (other codewords 7 cycles ahead); run ``latency``
+       (same cycle).

@@ -108,8 +108,9 @@ Boundary
    * - ``burst_due``, ``due_alloc[6:0]``
      - out
      - a burst is due: its first codeword's last symbols have reached the
-       decoder and its parse has not started, or started less than 40
-       cycles ago. ``due_alloc`` is the burst's first allocation (see below)
+       decoder, and its first fragment has not left or left less than four
+       cycles ago. ``due_alloc`` is the first allocation of the burst that
+       can carry a frame (see below)
    * - ``desc_valid``, ``desc_data[69:0]``
      - out
      - a descriptor, bits 69:0 of the top's descriptor layout
@@ -121,11 +122,14 @@ The top uses ``burst_due`` to send the beats that a burst's first beat will
 follow ahead of other ports' beats (*Top units*, section Reassembly rings).
 Bursts are parsed in the order in which their first codewords end, so while
 a first codeword has ended and not yet been parsed, the oldest burst in the
-burst queue is the one named. For 40 cycles after a parse starts, the burst
-just parsed is named instead, since its first fragment leaves within that
-time for every header layout and the top then sees the beat itself. A lost
-burst at the head of the queue hides the burst behind it until it has been
-reported.
+burst queue is the one named. Once its parse has started, the burst just
+parsed stays named until four cycles after its first fragment, the first of
+a new codeword on the head path, when the top holds the beat itself. A
+burst that sends no fragment stays named for 40 cycles after its parse
+starts. An XGS-PON allocation whose region leaves no room for an XGEM
+header after its DBRu cannot carry a frame, so the next one is named. A
+lost burst at the head of the queue hides the burst behind it until it has
+been reported.
 
 Inner interfaces
 ----------------

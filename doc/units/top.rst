@@ -397,18 +397,21 @@ filled the top region so far that its clock tree could not be built.
 The round-robin picks among the ports whose beats hold back a first beat
 whenever there is one, and among all offering ports otherwise. A port holds
 one back while its slot is full, while its head ring holds the first beat of
-a codeword (one that did not go to the slot), and while the burst that its
-partition names as due has beats of its first allocation in either ring. The
-partition names a burst from the cycle in which its first codeword's last
-symbols reach the decoder, when the latency bound is already running, until
-40 cycles after its parse starts (``burst_due``, ``due_alloc``), and the
-stitcher looks the allocation up in both lists. The beats that such a first
-beat must follow (the head ring, and the tail beats ahead of its barrier)
-therefore drain at the egress's full rate while the other ports send
-anything else, and they can drain before the first beat reaches the top.
-Ports that only stream, or whose next burst has nothing queued, stay at
-the round-robin's lower level. With ``eg_ready`` high the four ports
-deliver under one beat per cycle together, so such a stretch ends.
+a codeword (one that did not go to the slot, until a cycle after it has
+left), and while the burst that its partition names as due has beats of its
+allocation in either ring, by the lists' rule. The partition names a burst,
+with the first of its allocations that can carry a frame, from the cycle in
+which its first codeword's last symbols reach the decoder, when the latency
+bound is already running, until a few cycles after its first fragment
+(``burst_due``, ``due_alloc``, *Port partition*, section Boundary). The beats that such
+a first beat must follow (the head ring, and the tail beats ahead of its
+barrier) therefore drain at the egress's full rate while the other ports
+send anything else, and they can drain before the first beat reaches the
+top. A port whose next burst has nothing of its allocation queued stays at
+the lower level. A port that streams one allocation is at the upper level
+while its next burst is due, since that burst's first beat follows the
+queued beats. With ``eg_ready`` high the four ports deliver under one beat
+per cycle together, so such a stretch ends.
 
 Priority slot
 -------------
