@@ -339,13 +339,19 @@ touches data or order.
 First beats under load
 ----------------------
 
-Five more first-beat cases were worked at the pins of ``udf_top`` with
-the other ports loaded and ``eg_ready`` high. The repair of the first two
+More first-beat cases were worked at the pins of ``udf_top`` with the
+other ports loaded and ``eg_ready`` high. The repair of the first two
 changes the egress order, the slot's test and the barrier, and it was
 reviewed as the slot was. Per-source order held in every case worked
 through it, among them sources pushed out of a list while their beats wait,
 an entry that expires in the cycle of a write of its own source, and a
-source written again after its entry expired.
+source written again after its entry expired. The repair of cases 31 and 32
+was reviewed with the requirements and the documents alone, and its RTL was
+read against them. The review ran a random test of the recent-source list
+against an exact model (12 million cycles, 5 to 128 sources, set overflows
+and clears in the cycle of a push-out) and an exact shadow of both rings on
+every bench run, with no source that had beats counted as absent and no
+head beat without its barrier. It found cases 33 to 35.
 
 .. list-table::
    :header-rows: 1
@@ -438,3 +444,32 @@ source written again after its entry expired.
        the readout, so the beat leaves at 98 or 99 cycles.
      - Run ``errors`` (other codewords 7 cycles ahead); run ``latency``
        (same cycle).
+   * - 33
+     - The repair of case 32 looked the due burst's allocation up with
+       every unlisted source counted as present while a pushed-out entry
+       lived. Other ports with tail backlogs and due bursts of fresh
+       allocations then took the egress from a port holding back a first
+       beat (117 cycles, 93 before the repair).
+     - medium
+     - The lookup uses the set of pushed-out sources, as the ring write's
+       does.
+     - A probe outside the bench (the backlogs need ``eg_ready`` low, and
+       the bench checks no first beat in a case with egress holds).
+   * - 34
+     - The repair of case 32 named a burst by its first allocation, which
+       may hold only a DBRu, so the allocation that carries the first
+       frame got no urgency (104 to 139 cycles, 93 to 96 before).
+     - medium
+     - The partition names the first XGS-PON allocation whose region
+       leaves room for an XGEM header after its DBRu.
+     - Run ``errors`` (a DBRu-only first allocation behind a full
+       codeword).
+   * - 35
+     - The partition told a burst's first fragment by a 3-bit codeword
+       number, which matches again after an 8-codeword burst, so the burst
+       stayed named for 40 cycles (one cycle on two first beats in the
+       bench), and that register had no reset.
+     - low
+     - It compares with the last fragment of any codeword, behind a valid
+       bit that reset clears.
+     - None beyond the bench runs' streaming ports.
