@@ -693,6 +693,7 @@ def case_errors():
     lost_inside_fragment(case, 1)
     fresh_allocation_behind_sources(case, 2031)
     own_allocation_behind_earlier_codewords(case, 2033)
+    dbru_region_ahead_of_own_allocation(case, 2035)
     return case
 
 
@@ -795,6 +796,43 @@ def own_allocation_behind_earlier_codewords(case, seed, offset=7):
             codeword_end = end if port == behind else end - offset
             case.add(full, codeword_end - case.line_of(full).codeword_end_word - case.port_free[port])
         case.add(closest_burst(case, behind, onus[behind], [region(behind, allocs[behind], 8)]))
+
+
+def dbru_region_ahead_of_own_allocation(case, seed, rounds=8):
+    """Ports 1 to 3 stream 1400-byte frames while port 0 sends rounds of a full codeword with a
+    200-byte frame of allocation X and, as closely as the spacing rule allows, a burst of the
+    same ONU whose first region holds only a DBRu (allocation Y, one word) and whose second
+    carries an 8-byte frame of X. The full codeword ends 8 cycles after the streams' codewords,
+    at least 400 cycles after the round before. The partition must name X for the second
+    burst, since Y never has beats to hold back. Otherwise X's 25 older beats share the egress
+    with the streams' beats and the 8-byte frame leaves late."""
+    rng = random.Random(seed)
+    port = 0
+    for onu in LOADED_ONUS:
+        case.onu(port, onu, 4)
+
+    def region(alloc, length):
+        frame = XgemFrame(bytes(rng.randrange(256) for _ in range(length)), True, case.port_id_base[port] + alloc)
+        return (alloc, (8 + length) // 4, False, [frame])
+
+    begin = max(case.port_free) + 400
+    stream_long_frames(case, (1, 2, 3), begin, begin + 600 + 720 * rounds)
+    stream_ends = codeword_ends(case, (1,), begin)
+    case.port_free[port] = begin + 600
+
+    for _ in range(rounds):
+        onu = rng.choice(LOADED_ONUS)
+        own, dbru_only = rng.sample(LOADED_ALLOCS, 2)
+        full = case.xgs_burst(port, onu, [region(own, 200)], preamble_bits=64)
+        if len(xgs_burst_data(full)[0]) != 216:
+            raise SystemExit(f"{case.name}: the burst ahead of allocation {own} is not one full codeword")
+        codeword_end = case.line_of(full).codeword_end_word
+        earliest = case.port_free[port] + 400 + codeword_end
+        later = [cycle + 8 for cycle in stream_ends if cycle + 8 >= earliest]
+        if not later:
+            raise SystemExit(f"{case.name}: the streams end before the round of allocation {own}")
+        case.add(full, later[0] - codeword_end - case.port_free[port])
+        case.add(closest_burst(case, port, onu, [(dbru_only, 1, True, []), region(own, 8)]))
 
 
 def inject_xgs_errors(case, burst, variant):
