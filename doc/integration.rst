@@ -2,7 +2,7 @@ Integration notes
 =================
 
 A line card places four ``udf_top`` blocks, one for each group of four PON
-ports. The block is a hard macro of 357.048 x 274.59 um that holds four
+ports. The block is a hard macro of 358.56 x 275.67 um that holds four
 ``udf_port`` partitions, six memories and the shared top logic. It comes in
 two steppings with the same pins, outline and logic. Stepping A runs
 ``clk_core`` at 1.0416 ns (960 MHz), and stepping B at 1.000 ns after its
@@ -84,17 +84,17 @@ Clocks and resets
    * - ``clk_core``
      - 1.0416 ns
      - 1.000 ns
-     - 381 to 499 ps, 279 to 353 ps, 217 to 272 ps
+     - 362 to 486 ps, 266 to 349 ps, 209 to 272 ps
    * - ``clk_cfg``
      - 5.0 ns
      - 5.0 ns
-     - 189 to 206 ps, 145 to 164 ps, 118 to 137 ps
+     - 193 to 213 ps, 143 to 159 ps, 113 to 128 ps
 
 The two clocks are asynchronous. Both run at 10 ns in shift mode. The
 insertion delays are the clock tree paths that the views of the routed top
 give at the sharpest input edge of their tables, the least and the most
 over rise and fall, from ``make handoff`` on the layouts of
-``twelfth_route``, and both steppings agree to 0.7 ps. The chip's
+``thirteenth_route``, and both steppings agree to 2 ps. The chip's
 tree must allow for them, since every arc of a view is timed from the clock
 pin.
 
@@ -194,17 +194,20 @@ descriptor at the east pins. By the count of *Dacnis-UDF specification*,
 section Latency, it is at most 95 cycles for a first payload within the
 codeword's first 64 bytes, of which up to three are one cycle for each
 other port's beat or descriptor ahead in the round-robin. Under load the
-egress serves ports with first-codeword beats ahead of the others, and a
-first beat passes its port's queued beats in the priority slot. The twelve
-block-bench runs on the RTL of commit ``40299db`` (``make bench-rtl``)
-measured at most 95 cycles to the first beat and 80 to 95 cycles to the
-descriptor, with the other three ports streaming in the frames and layouts
-runs. The specification lists the cases in which the first beat leaves
-later, and the latency run (``make latency-check``) plays them: up to 108
-cycles for the header layouts, 147 to 213 for a first beat held for its
-frame's end, and 158 to 161 when all four ports send a burst right behind
-a full codeword of the same allocation, with 92 to 95 cycles to the
-descriptor. The descriptor meets the bound in every case.
+egress serves first the ports whose beats hold back a first beat, and a
+first beat passes its port's queued beats in the priority slot when no beat
+of its allocation is queued. The twelve block-bench runs on the RTL of
+commit ``c16cf7f`` (``make bench-rtl``) measured at most 96 cycles to the
+first beat and 80 to 95 cycles to the descriptor, with the other ports
+loaded in the errors, frames and layouts runs. The specification lists the
+cases in which the first beat leaves later, and the latency run (``make
+latency-check``) plays them: up to 108 cycles for the header layouts, 147
+to 213 for a first beat held for its frame's end, 158 to 161 when all four
+ports send a burst right behind a full codeword of the same allocation, 98
+or 99 when one port does so while all four codewords end in the same
+cycle, and 110 to 113 for a source still counted as present after its
+beats have left, with 92 to 95 cycles to the descriptor. The descriptor
+meets the bound in every case.
 
 The constant that ranging subtracts is 96 cycles, the specification's bound.
 It holds for every descriptor, in both modes and in both steppings, but not

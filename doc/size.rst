@@ -21,7 +21,7 @@ memories and partition boxes, unless a table says otherwise.
      - 48,000
      - 55,019
      - 48,352
-     - 49,659
+     - 49,844
      - 48,000
      - 72,000
    * - ``udf_top``
@@ -29,7 +29,7 @@ memories and partition boxes, unless a table says otherwise.
      - 28,000
      - 39,600
      - 40,688
-     - 64,834
+     - 67,247
      - 56,000
      - 84,000
    * - design (four partitions and the top)
@@ -37,13 +37,13 @@ memories and partition boxes, unless a table says otherwise.
      - 220,000
      - 259,676
      - 234,096
-     - 263,470
+     - 266,623
      - 248,000
      -
 
 The plan of record comes from the netlists ``build/udf_port/synth/synth.v``
-and ``build/udf_top/synth/synth.v`` of commit ``8310b3d``, built by
-``make``. Their reports count 49,661 and 64,844 cells with
+and ``build/udf_top/synth/synth.v`` of commit ``c16cf7f``, built by
+``make``. Their reports count 49,844 and 67,247 cells with
 the partition's two memories and the top's six memories and four
 partitions. The RTL freeze column gives the netlists that the runs
 ``port_second_signoff`` and ``top_second_signoff`` checked. The first
@@ -61,39 +61,39 @@ boxes too (runs ``port_first_placement`` and ``top_first_placement``).
      - registers
      - clock gates
    * - ``udf_port``
-     - 49,659
-     - 85
+     - 49,844
+     - 76
      - 2
-     - 49,572
-     - 9,007
-     - 847
+     - 49,766
+     - 9,036
+     - 844
    * - ``udf_top``
-     - 64,834
-     - 162
+     - 67,247
+     - 290
      - 1
-     - 64,671
-     - 19,147
-     - 903
+     - 66,956
+     - 19,603
+     - 991
 
-Synthesis adds all of the partition's clock gates. Of the top's 903, 100
+Synthesis adds all of the partition's clock gates. Of the top's 991, 100
 are placed by its RTL through ``udf_icg`` (one for each ring slot, priority
 slot, descriptor queue entry, write-back queue entry and prefetch slot), and
-synthesis adds the other 803.
+synthesis adds the other 891.
 
 The size check allows 1.5 times the planned size of the limits. It leaves
-buffers and ties out, so it counts 49,572 cells in the partition and 64,671
+buffers and ties out, so it counts 49,766 cells in the partition and 66,956
 in the top. Leaving out every ``BUF`` and ``TIE`` cell gives exactly the
 partition's count in its sign-off runs. The check reads the synthesized
 netlist, so buffers that the layout or an ECO round adds never count.
 
-The partition has 22,428 cells left under its bar of 72,000 and the top
-19,329 under its bar of 84,000. The top is 8,671 cells over its planned
+The partition has 22,234 cells left under its bar of 72,000 and the top
+17,044 under its bar of 84,000. The top is 10,956 cells over its planned
 size, from the storage that the stitchers gained after the plan was
 corrected (the lost-event queues of 32 entries, the write-back bypass, the
-held beat, the ring verdicts at the write, the priority slot and the lists
-of recent sources).
+held beat, the ring verdicts at the write, the priority slot, the lists of
+recent sources with their pushed-out sets, and the first-beat flags).
 
-The whole design counts 263,470 cells, 2.4 times the trial estimate of
+The whole design counts 266,623 cells, 2.4 times the trial estimate of
 about 110,000. Most of it is in the partitions. Each decoder's solver
 works on 33 general GF(2^8) multipliers, so that every first codeword's
 latency is fixed (*Dacnis-UDF specification*, section Data path), and the partition's first synthesis already came to 55,019 cells.
@@ -103,7 +103,7 @@ late fixes, as the section Size after the late fixes shows.
 Flops of the top
 ~~~~~~~~~~~~~~~~
 
-Of the top's 64,834 cells, 19,147 are flops. Synthesis names each flop
+Of the top's 67,247 cells, 19,603 are flops. Synthesis names each flop
 after its RTL register (``u_stitch0.spill[86]``, for example), so we
 counted the flat netlist ``build/udf_top/synth/synth.v`` by unit and
 register. Each of its flops is in exactly one row of the second table.
@@ -116,7 +116,7 @@ register. Each of its flops is in exactly one row of the second table.
      - flops
    * - ``udf_stitch``
      - ``u_stitch0`` to ``u_stitch3``
-     - 11,796 (2,949 each)
+     - 12,252 (3,063 each)
    * - ``udf_bdesc``
      - ``u_bdesc``
      - 2,812
@@ -143,7 +143,7 @@ register. Each of its flops is in exactly one row of the second table.
      - 6
    * - all
      -
-     - 19,147
+     - 19,603
 
 The second table gives each group of registers and the reason it is held in
 flops rather than in a memory. The stitcher rows add up all four ports.
@@ -194,12 +194,19 @@ flops rather than in a memory. The stitcher rows add up all four ports.
    * - ``udf_stitch``
      - recent-source lists of both rings (``u_head_recent``,
        ``u_tail_recent``: four 7-bit sources, 9-bit counts and valid bits,
-       and the count and valid bit of the entry last pushed out), and the
+       the count and valid bit of the entry last pushed out, and the set of
+       four pushed-out sources with its valid and overflow bits), and the
        head ring's write and pop counts
-     - 696
-     - Every entry is compared with the written beat's source, and its
-       count with the ring's pop count, in every cycle, and a write moves
-       entries down by one.
+     - 960
+     - Every entry is compared with the written beat's source and the due
+       burst's allocation, and its count with the ring's pop count, in
+       every cycle, and a write moves entries down by one.
+   * - ``udf_stitch``
+     - first-beat flags (the registered head-ring write with its codeword
+       and count, the codewords of the last head write and slot write, the
+       newest first beat's count, ``first_waits``)
+     - 192
+     - Compared and updated in every cycle, the cycle after each write.
    * - ``udf_stitch``
      - priority slot (``pri_store``, 77 bits per port, and ``pri_valid``,
        ``pri_waits``, ``pri_bad``) and the codeword of the last head-ring
@@ -395,9 +402,10 @@ the stitchers' lost-event queues of 32 entries with ``5b2bbd7`` and
 ``6de6f27``, and the stitchers' write-back bypass, held beat and ring
 verdicts at the write and the reset synchronizers' third stage with
 ``adf888a``, ``e2830c3``, ``dc4b98d`` and ``aeb26f4``, and the priority
-slot with ``4420334``, ``f225934`` and ``fcd69d0``, and the lists of recent
-sources with ``40299db``. In the size check's
-terms the netlists count:
+slot with ``4420334``, ``f225934`` and ``fcd69d0``, the lists of recent
+sources with ``40299db``, and their pushed-out sets, the partition's
+burst-due outputs and the first-beat flags with ``928c293`` to ``166904d``.
+In the size check's terms the netlists count:
 
 .. list-table::
    :header-rows: 1
@@ -411,6 +419,7 @@ terms the netlists count:
      - lost-event queues
      - faults at the pins
      - priority slot
+     - recent-source lists
      - plan of record
      - size bar
    * - ``udf_port``
@@ -423,6 +432,7 @@ terms the netlists count:
      - 49,572
      - 49,572
      - 49,572
+     - 49,766
      - 72,000
    * - ``udf_top``
      - 40,683
@@ -434,6 +444,7 @@ terms the netlists count:
      - 62,076
      - 63,324
      - 64,671
+     - 66,956
      - 84,000
 
 The partition gained the hint register (31 flops), with which its
@@ -455,7 +466,12 @@ the merge stage's flags 8 and the reset stages 2, and the FIFO slots lost
 288 with their codeword fields. The priority slot then added 1,248 cells
 and 481 flops (*Top units*, section Priority slot), and the lists of
 recent sources, which replaced the slot's 32-bit source tables, 1,347
-cells and 440 flops (*Top units*, section Reassembly rings).
+cells and 440 flops (*Top units*, section Reassembly rings). The lists'
+pushed-out sets, the first-beat flags and the lookup of the due burst's
+allocation then added 2,285 cells and 456 flops, and the partition's
+burst-due outputs 194 cells and 29 flops. For them the partitions gained a
+row, so the die is 358.56 x 275.67 um (*Dacnis-UDF physical design*,
+section Outline).
 
 The context unit's write-back queues (two queues of eight 72-bit entries
 with forwarding) fixed lost residue write-backs. They added 4,647 cells by

@@ -818,8 +818,9 @@ The write-back queues replaced one pending write-back per port. They hold
 sixteen slots of 72 bits and add about 4,000 cells. The stitchers' spill
 queues, the context unit's prefetch slots, the lost-event queues, the
 write-back bypass, the ring verdicts' late queues, the priority slots and
-the lists of recent sources followed, and the top now has 64,834 cells at
-synthesis, 64,671 in the size check (*Dacnis-UDF specification*, section Size).
+the lists of recent sources with their pushed-out sets and the first-beat
+flags followed, and the top now has 67,247 cells at synthesis, 66,956 in
+the size check (*Dacnis-UDF specification*, section Size).
 
 The ring FIFO slots, the priority slots, the descriptor queue entries, the
 write-back queue slots and the prefetch slots each sit behind a
