@@ -1895,7 +1895,7 @@ def case_backpressure():
         case.port_free[port] = 90 * port
         steady_traffic(case, port, 11000, load_gap=320, spaced=True)
     case.clean = True
-    stalled_verdicts(case, 0)
+    pushed_set_overflow(case, stalled_verdicts(case, 0))
     begin = max(case.port_free) + 400
     priority_slot_bursts(case, 0, begin + 1000, 4, range(80, 90))
     stream_long_frames(case, (1,), begin, case.port_free[0])
@@ -1910,11 +1910,12 @@ def stalled_verdicts(case, port):
     codeword, wait for the egress and 40, then 300, descriptors of their port leave behind
     them. The port then sends shortest bursts, which carry no frame, so no ring fills. Each
     stall starts 100 cycles ahead of the frames' burst, once the other ports are idle, and ends
-    200 cycles after the last shortest burst."""
+    200 cycles after the last shortest burst. Returns the two stalls."""
     payloads = random.Random(7071)
     onu = 13
     case.onu(port, onu, 4)
     case.uncorrectable_sources.add((port, 45))
+    stalls = []
     for passing in (40, 300):
         start = max(case.port_free) + 1000
         case.port_free[port] = start + 100
@@ -1928,7 +1929,123 @@ def stalled_verdicts(case, port):
             alloc = onu_allocs(XGS_ONUS[index % 4])[3]
             case.add(case.xgs_burst(port, XGS_ONUS[index % 4], [(alloc, 1, True)], preamble_bits=64))
         case.egress_stalls.append((start, case.port_free[port] + 200))
+        stalls.append(case.egress_stalls[-1])
         case.port_free[port] += 200
+    return stalls
+
+
+def pushed_set_overflow(case, stalls):
+    """A fifth source pushed out of a ring's list of recent sources with beats left, while the
+    set of four pushed-out sources is full, and then a new burst of that source, all within a
+    stall of eg_ready.
+
+    In each of the two stalls of stalled_verdicts, ports 1 to 3 play one kind each from 400
+    cycles after the stall starts. Port 0's waiting frames fill the egress output buffer by
+    then, so nothing more leaves the rings until the stall ends. Three bursts of ONU 17 write
+    ten or six allocations into one ring, and the allocation pushed out fifth then gets a burst
+    that starts a new frame or ends a fragment that it left open. Its first beat must leave
+    after its older beats once eg_ready comes back.
+    - head: one codeword of small frames per burst, and every burst after the first led by an
+      allocation that is still listed, so that no first beat takes the priority slot. The new
+      burst's first beat then finds the slot free and the head ring busy.
+    - tail: a first codeword that holds only a DBRu and idle XGEM frames, so that the frames of
+      the four allocations go to the tail ring. The new burst's first beat goes to the empty
+      head ring and needs a barrier.
+    The first stall starts new frames in the ten-allocation plays and continues one in the
+    six-allocation play, and the second stall the other way round."""
+    payloads = random.Random(2301)
+    onu = 17
+    lead = 400
+
+    # Cycles from the last word of a codeword to the ring write of its first beat
+    written = 84
+
+    # Allocations of the three bursts ahead, as indices. Index 4 is pushed out fifth in both.
+    ten = ([0, 1, 2, 3], [3, 4, 5, 6], [6, 7, 8, 9])
+    six = ([0, 1, 2, 3], [3, 4, 5, 0], [0, 1, 2])
+    target = 4
+
+    # Port, ring, bursts ahead and whether the new burst continues a fragment, for each stall
+    plays = (((1, "tail", ten, False), (2, "head", ten, False), (3, "head", six, True)),
+             ((2, "tail", ten, True), (3, "head", ten, True), (1, "head", six, False)))
+
+    def frame(port, alloc, length, last=True):
+        return XgemFrame(bytes(payloads.randrange(256) for _ in range(length)), last,
+                         case.port_id_base[port] + alloc)
+
+    def region(alloc, frames, dbru=False):
+        size = sum(8 + pad4(len(item.payload)) for item in frames) + (4 if dbru else 0)
+        return (alloc, size // 4, dbru, frames)
+
+    def ring_order(burst):
+        """Allocations in the order of their beats, in the first codeword and in later ones."""
+        data, placed = xgs_burst_data(burst)
+        first = xgs_codeword_lengths(len(data))[0]
+        head, tail = [], []
+        for offset, allocation in placed:
+            offset += 4 if allocation.dbru else 0
+            for item in allocation.content:
+                offset += 8
+                if item.payload:
+                    if offset < first < offset + len(item.payload):
+                        raise SystemExit(f"{case.name}: a frame of allocation {allocation.alloc} crosses "
+                                         f"the first codeword's end")
+                    (head if offset < first else tail).append(allocation.alloc)
+                offset += pad4(len(item.payload))
+        return head, tail
+
+    for stretch, (start, end) in enumerate(stalls):
+        allocs = list(range(104 + 10 * stretch, 114 + 10 * stretch))
+        for port, ring, pattern, continuing in plays[stretch]:
+            case.onu(port, onu, 4)
+            case.port_free[port] = max(case.port_free[port], start + lead)
+            # Bursts ahead
+            order = {"head": [], "tail": []}
+            leaders = []
+            for indices in pattern:
+                regions = []
+                for index in indices:
+                    alloc = allocs[index]
+                    if index == target and continuing:
+                        frames = [frame(port, alloc, 20, last=False)]
+                    else:
+                        frames = [frame(port, alloc, payloads.choice((8, 12, 16, 20, 24)))]
+                    if ring == "tail" and not regions:
+                        idle = [XgemFrame(b"", False, case.port_id_base[port] + alloc) for _ in range(26)]
+                        regions.append(region(alloc, idle + frames, dbru=True))
+                    else:
+                        regions.append(region(alloc, frames))
+                burst = case.xgs_burst(port, onu, regions, preamble_bits=64)
+                case.add(burst, 12)
+                head, tail = ring_order(burst)
+                if head and order["head"]:
+                    leaders.append(len(order["head"]))
+                order["head"].extend(head)
+                order["tail"].extend(tail)
+
+            # The new burst
+            alloc = allocs[target]
+            last = frame(port, alloc, 12 if continuing else payloads.choice((8, 16, 24)))
+            burst = case.add(case.xgs_burst(port, onu, [region(alloc, [last])], preamble_bits=64), 12)
+            if burst.cycle + case.line_of(burst).codeword_end_word + written + 100 > end:
+                raise SystemExit(f"{case.name}: the overflow play of port {port} ends after its stall")
+
+            # The list and set as the top keeps them, with no beat read while eg_ready is low
+            listed, pushed = [], []
+            led = []
+            for position, source in enumerate(order[ring]):
+                if position in leaders:
+                    led.append(source in listed)
+                if source in listed:
+                    listed.remove(source)
+                elif len(listed) == 4:
+                    pushed.append(listed.pop())
+                listed.insert(0, source)
+            other = "tail" if ring == "head" else "head"
+            if (len(pushed) < 5 or pushed[4] != alloc or alloc in pushed[:4] or alloc in listed
+                    or alloc in order[other] or not all(led)):
+                raise SystemExit(f"{case.name}: the overflow play of port {port} does not push allocation "
+                                 f"{alloc} out fifth")
 
 
 def recent_source_order(case):
