@@ -694,6 +694,7 @@ def case_errors():
     fresh_allocation_behind_sources(case, 2031)
     own_allocation_behind_earlier_codewords(case, 2033)
     dbru_region_ahead_of_own_allocation(case, 2035)
+    due_lookup_behind_pushed_sources(case, 2037)
     return case
 
 
@@ -833,6 +834,71 @@ def dbru_region_ahead_of_own_allocation(case, seed, rounds=8):
             raise SystemExit(f"{case.name}: the streams end before the round of allocation {own}")
         case.add(full, later[0] - codeword_end - case.port_free[port])
         case.add(closest_burst(case, port, onu, [(dbru_only, 1, True, []), region(own, 8)]))
+
+
+def due_lookup_behind_pushed_sources(case, seed):
+    """Rounds in which one port needs the egress for its own allocation's beats while the three
+    other ports hold a source pushed out of their head ring's list of recent sources and have a
+    burst of a fresh allocation due.
+
+    Each of the other ports sends a burst A of one full codeword with a 144- to 152-byte frame
+    and three 8-byte frames, the codewords of all three ending in the same cycle, and right
+    behind it a burst A2 with two 8-byte frames of other allocations. A2's first beat takes the
+    priority slot, and its second pushes A's long frame, whose beats are still queued, out of
+    the list. The port's own full codeword (a 200-byte frame) ends 12 to 28 cycles after A2's,
+    so that A2's slot beats have left when it reaches the top, and an 8-byte frame of the same
+    allocation follows right behind it. Each other port then sends a burst B with an 8-byte
+    frame of an allocation that none of its earlier bursts used, ending 40 to 65 cycles after
+    the full codeword, so that B is due while the full codeword drains and its first beat comes
+    after the 8-byte frame's. Nothing of B's allocation is queued, so those ports must stay at
+    the lower level, and the 8-byte frame's first beat must leave within the bound. A port that
+    counted B's allocation as present would share the egress with the full codeword's beats."""
+    rng = random.Random(seed)
+
+    # Own port, cycles from A2's codeword end to the full codeword's, and from there to B's
+    plays = ((0, 12, 40), (1, 16, 45), (2, 20, 55), (3, 24, 65), (0, 28, 50), (1, 14, 60), (2, 18, 40), (3, 22, 50))
+
+    def region(port, alloc, length):
+        frame = XgemFrame(bytes(rng.randrange(256) for _ in range(length)), True, case.port_id_base[port] + alloc)
+        return (alloc, (8 + pad4(length)) // 4, False, [frame])
+
+    for own, ahead, due in plays:
+        others = [port for port in range(4) if port != own]
+        end = max(case.port_free) + 540
+        behind_end = None
+        for port in others:
+            onus = rng.sample(LOADED_ONUS, 3)
+            allocs = rng.sample(LOADED_ALLOCS, 6)
+            wide = region(port, allocs[0], rng.randint(144, 152))
+            burst = case.xgs_burst(port, onus[0], [wide] + [region(port, alloc, 8) for alloc in allocs[1:4]],
+                                   preamble_bits=64)
+            if len(xgs_burst_data(burst)[0]) > 216:
+                raise SystemExit(f"{case.name}: burst A of port {port} is longer than one codeword")
+            case.add(burst, end - case.line_of(burst).codeword_end_word - case.port_free[port])
+            behind = case.add(closest_burst(case, port, onus[1], [region(port, alloc, 8) for alloc in allocs[4:]]))
+            ends = behind.cycle + case.line_of(behind).codeword_end_word
+            if behind_end not in (None, ends):
+                raise SystemExit(f"{case.name}: bursts A2 of the other ports end in different cycles")
+            behind_end = ends
+
+        onu = rng.choice(LOADED_ONUS)
+        alloc = rng.choice(LOADED_ALLOCS)
+        full = case.xgs_burst(own, onu, [region(own, alloc, 200)], preamble_bits=64)
+        if len(xgs_burst_data(full)[0]) != 216:
+            raise SystemExit(f"{case.name}: the burst ahead of allocation {alloc} is not one full codeword")
+        full_end = behind_end + ahead
+        case.add(full, full_end - case.line_of(full).codeword_end_word - case.port_free[own])
+        case.add(closest_burst(case, own, onu, [region(own, alloc, 8)]))
+
+        for port in others:
+            used = {allocation.alloc for burst in case.port_bursts(port) for allocation in burst.allocations}
+            fresh = rng.choice([alloc for alloc in FRESH_ALLOCS if alloc not in used])
+            burst = closest_burst(case, port, rng.choice(LOADED_ONUS), [region(port, fresh, 8)])
+            gap = full_end + due - case.line_of(burst).codeword_end_word - case.port_free[port]
+            if gap < 0:
+                raise SystemExit(f"{case.name}: burst B of port {port} cannot end {due} cycles after the "
+                                 f"full codeword")
+            case.add(burst, gap)
 
 
 def inject_xgs_errors(case, burst, variant):
