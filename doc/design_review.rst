@@ -267,7 +267,7 @@ stays open for the header layouts, which are a limit of the plan.
        is written before its verdict waits, and the next verdict of its port
        settles it, in a flop of its FIFO slot or in a late-verdict queue
        with a bit for each macro entry of its ring.
-     - Run ``backpressure`` (``eg_ready`` low while 42 and 302 descriptors
+     - Run ``backpressure`` (``eg_ready`` low while 42 and 288 descriptors
        pass, corrected and uncorrectable); the top's unit bench.
    * - 23
      - ``gnt_ready`` was cleared by the same synchronized reset as the skid

@@ -1961,7 +1961,7 @@ def case_backpressure():
         case.port_free[port] = 90 * port
         steady_traffic(case, port, 11000, load_gap=320, spaced=True)
     case.clean = True
-    pushed_set_overflow(case, stalled_verdicts(case, 0))
+    pushed_set_overflow(case, stalled_verdicts(case, 0, tail_overflow_inside))
     begin = max(case.port_free) + 400
     priority_slot_bursts(case, 0, begin + 1000, 4, range(80, 90))
     stream_long_frames(case, (1,), begin, case.port_free[0])
@@ -1971,18 +1971,26 @@ def case_backpressure():
     return case
 
 
-def stalled_verdicts(case, port):
+def stalled_verdicts(case, port, inside=None):
     """eg_ready held low while a frame of a corrected codeword, and one of an uncorrectable
-    codeword, wait for the egress and 40, then 300, descriptors of their port leave behind
+    codeword, wait for the egress and 40, then about 300, descriptors of their port leave behind
     them. The port then sends shortest bursts, which carry no frame, so no ring fills. Each
     stall starts 100 cycles ahead of the frames' burst, once the other ports are idle, and ends
-    200 cycles after the last shortest burst. Returns the two stalls."""
+    200 cycles after the last shortest burst. In the second stall, inside(case, port, start,
+    end) adds bursts of the port after its first 40 shortest bursts, and they take the place of
+    as many shortest bursts as keeps the stall's end where it would be without them. Returns
+    the two stalls."""
     payloads = random.Random(7071)
     onu = 13
     case.onu(port, onu, 4)
     case.uncorrectable_sources.add((port, 45))
     stalls = []
-    for passing in (40, 300):
+
+    def shortest(index):
+        alloc = onu_allocs(XGS_ONUS[index % 4])[3]
+        return case.xgs_burst(port, XGS_ONUS[index % 4], [(alloc, 1, True)], preamble_bits=64)
+
+    for stretch, passing in enumerate((40, 300)):
         start = max(case.port_free) + 1000
         case.port_free[port] = start + 100
         for alloc, errors in ((44, 8), (45, 20)):
@@ -1991,10 +1999,24 @@ def stalled_verdicts(case, port):
             headers = xgs_header_bytes(burst)
             burst.symbol_errors[0] = symbol_errors(payloads, 56 + 32, errors, headers)
             case.add(burst, 20)
-        for index in range(passing):
-            alloc = onu_allocs(XGS_ONUS[index % 4])[3]
-            case.add(case.xgs_burst(port, XGS_ONUS[index % 4], [(alloc, 1, True)], preamble_bits=64))
-        case.egress_stalls.append((start, case.port_free[port] + 200))
+        length = len(case.line_of(shortest(0)).words)
+        finish = case.port_free[port] + passing * length
+        end = finish + 200
+        if inside and stretch == 1:
+            for index in range(40):
+                case.add(shortest(index))
+            inside(case, port, start, end)
+            index = 40
+            while case.port_free[port] + length <= finish:
+                case.add(shortest(index))
+                index += 1
+            case.port_free[port] = finish
+        else:
+            for index in range(passing):
+                case.add(shortest(index))
+        if case.port_free[port] != finish:
+            raise SystemExit(f"{case.name}: the shortest bursts of port {port} do not end at cycle {finish}")
+        case.egress_stalls.append((start, end))
         stalls.append(case.egress_stalls[-1])
         case.port_free[port] += 200
     return stalls
@@ -2018,24 +2040,42 @@ def pushed_set_overflow(case, stalls):
       the four allocations go to the tail ring. The new burst's first beat goes to the empty
       head ring and needs a barrier.
     The first stall starts new frames in the ten-allocation plays and continues one in the
-    six-allocation play, and the second stall the other way round."""
+    six-allocation play, and the second stall the other way round. Port 0 plays the tail kind
+    inside its own shortest bursts of the second stall (tail_overflow_inside)."""
     payloads = random.Random(2301)
+
+    # Port, ring, bursts ahead and whether the new burst continues a fragment, for each stall
+    plays = (((1, "tail", OVERFLOW_TEN, False), (2, "head", OVERFLOW_TEN, False), (3, "head", OVERFLOW_SIX, True)),
+             ((2, "tail", OVERFLOW_TEN, True), (3, "head", OVERFLOW_TEN, True), (1, "head", OVERFLOW_SIX, False)))
+
+    for stretch, (start, end) in enumerate(stalls):
+        allocs = list(range(104 + 10 * stretch, 114 + 10 * stretch))
+        for port, ring, pattern, continuing in plays[stretch]:
+            case.port_free[port] = max(case.port_free[port], start + 400)
+            overflow_play(case, payloads, port, ring, pattern, continuing, allocs, end)
+
+
+def tail_overflow_inside(case, port, start, end):
+    """Port 0's tail-ring play of pushed_set_overflow, with new frames of allocations 114 to 123.
+    Its head ring holds the waiting frames of stalled_verdicts, so the new burst's first beat
+    goes in behind them and must wait at a barrier for its tail beats."""
+    overflow_play(case, random.Random(2303), port, "tail", OVERFLOW_TEN, False, list(range(114, 124)), end)
+
+
+# Allocations of the three bursts ahead, as indices. Index 4 is pushed out fifth in both.
+OVERFLOW_TEN = ([0, 1, 2, 3], [3, 4, 5, 6], [6, 7, 8, 9])
+OVERFLOW_SIX = ([0, 1, 2, 3], [3, 4, 5, 0], [0, 1, 2])
+OVERFLOW_TARGET = 4
+
+
+def overflow_play(case, payloads, port, ring, pattern, continuing, allocs, end):
+    """One play of pushed_set_overflow on a port, from the port's next free cycle."""
     onu = 17
-    lead = 400
 
     # Cycles from the last word of a codeword to the ring write of its first beat
     written = 84
 
-    # Allocations of the three bursts ahead, as indices. Index 4 is pushed out fifth in both.
-    ten = ([0, 1, 2, 3], [3, 4, 5, 6], [6, 7, 8, 9])
-    six = ([0, 1, 2, 3], [3, 4, 5, 0], [0, 1, 2])
-    target = 4
-
-    # Port, ring, bursts ahead and whether the new burst continues a fragment, for each stall
-    plays = (((1, "tail", ten, False), (2, "head", ten, False), (3, "head", six, True)),
-             ((2, "tail", ten, True), (3, "head", ten, True), (1, "head", six, False)))
-
-    def frame(port, alloc, length, last=True):
+    def frame(alloc, length, last=True):
         return XgemFrame(bytes(payloads.randrange(256) for _ in range(length)), last,
                          case.port_id_base[port] + alloc)
 
@@ -2060,58 +2100,55 @@ def pushed_set_overflow(case, stalls):
                 offset += pad4(len(item.payload))
         return head, tail
 
-    for stretch, (start, end) in enumerate(stalls):
-        allocs = list(range(104 + 10 * stretch, 114 + 10 * stretch))
-        for port, ring, pattern, continuing in plays[stretch]:
-            case.onu(port, onu, 4)
-            case.port_free[port] = max(case.port_free[port], start + lead)
-            # Bursts ahead
-            order = {"head": [], "tail": []}
-            leaders = []
-            for indices in pattern:
-                regions = []
-                for index in indices:
-                    alloc = allocs[index]
-                    if index == target and continuing:
-                        frames = [frame(port, alloc, 20, last=False)]
-                    else:
-                        frames = [frame(port, alloc, payloads.choice((8, 12, 16, 20, 24)))]
-                    if ring == "tail" and not regions:
-                        idle = [XgemFrame(b"", False, case.port_id_base[port] + alloc) for _ in range(26)]
-                        regions.append(region(alloc, idle + frames, dbru=True))
-                    else:
-                        regions.append(region(alloc, frames))
-                burst = case.xgs_burst(port, onu, regions, preamble_bits=64)
-                case.add(burst, 12)
-                head, tail = ring_order(burst)
-                if head and order["head"]:
-                    leaders.append(len(order["head"]))
-                order["head"].extend(head)
-                order["tail"].extend(tail)
+    case.onu(port, onu, 4)
 
-            # The new burst
-            alloc = allocs[target]
-            last = frame(port, alloc, 12 if continuing else payloads.choice((8, 16, 24)))
-            burst = case.add(case.xgs_burst(port, onu, [region(alloc, [last])], preamble_bits=64), 12)
-            if burst.cycle + case.line_of(burst).codeword_end_word + written + 100 > end:
-                raise SystemExit(f"{case.name}: the overflow play of port {port} ends after its stall")
+    # Bursts ahead
+    order = {"head": [], "tail": []}
+    leaders = []
+    for indices in pattern:
+        regions = []
+        for index in indices:
+            alloc = allocs[index]
+            if index == OVERFLOW_TARGET and continuing:
+                frames = [frame(alloc, 20, last=False)]
+            else:
+                frames = [frame(alloc, payloads.choice((8, 12, 16, 20, 24)))]
+            if ring == "tail" and not regions:
+                idle = [XgemFrame(b"", False, case.port_id_base[port] + alloc) for _ in range(26)]
+                regions.append(region(alloc, idle + frames, dbru=True))
+            else:
+                regions.append(region(alloc, frames))
+        burst = case.xgs_burst(port, onu, regions, preamble_bits=64)
+        case.add(burst, 12)
+        head, tail = ring_order(burst)
+        if head and order["head"]:
+            leaders.append(len(order["head"]))
+        order["head"].extend(head)
+        order["tail"].extend(tail)
 
-            # The list and set as the top keeps them, with no beat read while eg_ready is low
-            listed, pushed = [], []
-            led = []
-            for position, source in enumerate(order[ring]):
-                if position in leaders:
-                    led.append(source in listed)
-                if source in listed:
-                    listed.remove(source)
-                elif len(listed) == 4:
-                    pushed.append(listed.pop())
-                listed.insert(0, source)
-            other = "tail" if ring == "head" else "head"
-            if (len(pushed) < 5 or pushed[4] != alloc or alloc in pushed[:4] or alloc in listed
-                    or alloc in order[other] or not all(led)):
-                raise SystemExit(f"{case.name}: the overflow play of port {port} does not push allocation "
-                                 f"{alloc} out fifth")
+    # The new burst
+    alloc = allocs[OVERFLOW_TARGET]
+    last = frame(alloc, 12 if continuing else payloads.choice((8, 16, 24)))
+    burst = case.add(case.xgs_burst(port, onu, [region(alloc, [last])], preamble_bits=64), 12)
+    if burst.cycle + case.line_of(burst).codeword_end_word + written + 100 > end:
+        raise SystemExit(f"{case.name}: the overflow play of port {port} ends after its stall")
+
+    # The list and set as the top keeps them, with no beat read while eg_ready is low
+    listed, pushed = [], []
+    led = []
+    for position, source in enumerate(order[ring]):
+        if position in leaders:
+            led.append(source in listed)
+        if source in listed:
+            listed.remove(source)
+        elif len(listed) == 4:
+            pushed.append(listed.pop())
+        listed.insert(0, source)
+    other = "tail" if ring == "head" else "head"
+    if (len(pushed) < 5 or pushed[4] != alloc or alloc in pushed[:4] or alloc in listed
+            or alloc in order[other] or not all(led)):
+        raise SystemExit(f"{case.name}: the overflow play of port {port} does not push allocation "
+                         f"{alloc} out fifth")
 
 
 def recent_source_order(case):
