@@ -35,8 +35,8 @@ sdc = ["flow/constraints/udf_top.shift.sdc"]
 [frozen]
 start = "$start/hold.def"
 keep = ["logic", "placement", "pins", "pin_order", "outline"]
-except = ["_*", "hold*", "rebuffer*", "remap*", "load_slew*", "*$*", "clockgate*", "clkbuf_*", "*.u_macro_*"]
-reason = "stepping B's rounds may move standard cells; memories, partitions and taps stay"
+except = ["_*", "hold*", "rebuffer*", "remap*", "*$*", "clkbuf_*", "*.u_macro_*", "input*", "output*"]
+reason = "stepping B's rounds may move standard cells, the ports' buffers among them; memories, partitions and taps stay"
 
 # The workload at stepping B's period, and the supply bumps for the drop
 # analysis: 16 um pads in eight columns over
