@@ -64,14 +64,14 @@ boxes too (runs ``port_first_placement`` and ``top_first_placement``).
      - 49,844
      - 76
      - 2
-     - 49,766
+     - 49,764
      - 9,036
      - 844
    * - ``udf_top``
      - 67,247
      - 290
      - 1
-     - 66,956
+     - 66,946
      - 19,603
      - 991
 
@@ -81,13 +81,13 @@ slot, descriptor queue entry, write-back queue entry and prefetch slot), and
 synthesis adds the other 891.
 
 The size check allows 1.5 times the planned size of the limits. It leaves
-buffers and ties out, so it counts 49,766 cells in the partition and 66,956
-in the top. Leaving out every ``BUF`` and ``TIE`` cell gives exactly the
-partition's count in its sign-off runs. The check reads the synthesized
+buffers and ties out, so it counts 49,764 cells in the partition and 66,946
+in the top. Leaving out every ``BUF`` and ``TIE`` cell of the synthesis
+report comes within ten cells of those counts. The check reads the synthesized
 netlist, so buffers that the layout or an ECO round adds never count.
 
-The partition has 22,234 cells left under its bar of 72,000 and the top
-17,044 under its bar of 84,000. The top is 10,956 cells over its planned
+The partition has 22,236 cells left under its bar of 72,000 and the top
+17,054 under its bar of 84,000. The top is 10,946 cells over its planned
 size, from the storage that the stitchers gained after the plan was
 corrected (the lost-event queues of 32 entries, the write-back bypass, the
 held beat, the ring verdicts at the write, the priority slot, the lists of
@@ -432,7 +432,7 @@ In the size check's terms the netlists count:
      - 49,572
      - 49,572
      - 49,572
-     - 49,766
+     - 49,764
      - 72,000
    * - ``udf_top``
      - 40,683
@@ -444,7 +444,7 @@ In the size check's terms the netlists count:
      - 62,076
      - 63,324
      - 64,671
-     - 66,956
+     - 66,946
      - 84,000
 
 The partition gained the hint register (31 flops), with which its
@@ -468,8 +468,8 @@ and 481 flops (*Top units*, section Priority slot), and the lists of
 recent sources, which replaced the slot's 32-bit source tables, 1,347
 cells and 440 flops (*Top units*, section Reassembly rings). The lists'
 pushed-out sets, the first-beat flags and the lookup of the due burst's
-allocation then added 2,285 cells and 456 flops, and the partition's
-burst-due outputs 194 cells and 29 flops. For them the partitions gained a
+allocation then added 2,275 cells and 456 flops, and the partition's
+burst-due outputs 192 cells and 29 flops. For them the partitions gained a
 row, so the die is 358.56 x 275.67 um (*Dacnis-UDF physical design*,
 section Outline).
 

@@ -819,7 +819,7 @@ sixteen slots of 72 bits and add about 4,000 cells. The stitchers' spill
 queues, the context unit's prefetch slots, the lost-event queues, the
 write-back bypass, the ring verdicts' late queues, the priority slots and
 the lists of recent sources with their pushed-out sets and the first-beat
-flags followed, and the top now has 67,247 cells at synthesis, 66,956 in
+flags followed, and the top now has 67,247 cells at synthesis, 66,946 in
 the size check (*Dacnis-UDF specification*, section Size).
 
 The ring FIFO slots, the priority slots, the descriptor queue entries, the
