@@ -296,13 +296,14 @@ Rows come in whole numbers, so the region gets 0.8 um more than it needs.
 
 The top's logic for first beats under load (the sixteenth RTL change) grew
 its cells with scan from 11,787 to about 12,100 um2, and its global
-placement then reached 89.6% and 92.8% of the region, against 87.4% and
-90.5% before. At 89.3% and 92.4% in one trial the clock tree could not be
-built, and in another the layout lost 38 ps of setup between placement and
-routing. The partitions therefore have 237 rows (266.33 x 65.07 um, 53.5%),
-which makes the die 358.56 x 275.67 um (98,845 um2, aspect 1.301) and the
-top region 80.8 um wide. A second row would take the die past the limit of
-99,000 um2.
+placement reached 89.3% and 92.4% of the region, against 87.4% and 90.5%
+before. The top then lost 49 ps between placement and routing and routed
+38 ps under the twelfth route. With 128-bit tables of pushed-out sources
+(93.2% and 96.3%) its clock tree could not be built at all. The partitions
+therefore have 237 rows (266.33 x 65.07 um, 53.5% at the floorplan), which
+makes the die 358.56 x 275.67 um (98,845 um2, aspect 1.301) and the top
+region 80.8 um wide, where global placement reaches 86.7% and 89.9%. A
+second row would take the die past the limit of 99,000 um2.
 
 Partition
 ~~~~~~~~~

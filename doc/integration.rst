@@ -273,33 +273,33 @@ between VDD and VSS, each feeding its strap at four points.
    * - ``udf_port``, stepping A
      - 0.5%
      - 0.307% (VDD)
-     - 25.00 mW (11.0 mW in the memories)
-     - ``twelfth_signoff``
+     - 24.88 mW (8.0 mW in the two memories' instances)
+     - ``thirteenth_signoff``
    * - ``udf_top``, stepping A, the partitions' current included
      - 2.5%
-     - 2.279% (VSS)
-     - 47.5 mW of the top, and 25.00 mW each partition
-     - ``twelfth_signoff``
+     - 2.264% (VSS)
+     - 48.5 mW of the top, and 24.88 mW each partition
+     - ``thirteenth_signoff``
    * - both levels, stepping A
      - 3%
-     - 2.586%
+     - 2.571%
      -
-     - ``twelfth_signoff``
+     - ``thirteenth_signoff``
    * - ``udf_port``, stepping B
      - 0.5%
      - 0.316% (VDD)
-     - 25.88 mW at 1.000 ns
-     - ``twelfth_signoff``
+     - 25.77 mW at 1.000 ns
+     - ``thirteenth_signoff``
    * - ``udf_top``, stepping B, the partitions' current included
      - 2.5%
-     - 2.360% (VSS)
-     - 48.9 mW of the top at 1.000 ns, and 25.88 mW each partition
-     - ``twelfth_signoff``
+     - 2.345% (VSS)
+     - 53.2 mW of the top at 1.000 ns, and 25.77 mW each partition
+     - ``thirteenth_signoff``
    * - both levels, stepping B
      - 3%
-     - 2.676%
+     - 2.661%
      -
-     - ``twelfth_signoff``
+     - ``thirteenth_signoff``
 
 The drop builds up where the partitions' current enters their M6 pins from
 the top's M7 straps, and the top's grid lands a pair of M7 straps on the

@@ -931,14 +931,94 @@ behind each record are in ``tools/logs``.
      - 0
      - not measured
      - 64,671 (logic)
+   * - ``thirteenth_route``
+     - ``udf_port``
+     - detailed route, fill, GDS and the hold repair stage, 237 rows, with the burst-due outputs
+     - +36.5
+     - 0
+     - +10.1
+     - 1
+     - 0
+     - 9,568
+     - 56,855
+   * - ``thirteenth_route``
+     - ``udf_top``
+     - detailed route, fill, GDS and the hold repair stage, with the pushed-out sets and the egress order by held-back first beats
+     - +1.8
+     - 0
+     - +9.7
+     - 0
+     - 0
+     - 89,776
+     - 84,274
+   * - ``stepping_b_eleventh_round``
+     - ``udf_port``
+     - ECO round at 1.000 ns on the hold repair of ``thirteenth_route``, in-place steps taken back over the budget
+     - +18.9 (1.000 ns)
+     - 0
+     - +10.1
+     - 0
+     - 0
+     - 9,571
+     - 56,859
+   * - ``stepping_b_eleventh_round``
+     - ``udf_top``
+     - ECO round at 1.000 ns on the hold repair of ``thirteenth_route``, setup repaired on the routed layout
+     - +27.5 (1.000 ns)
+     - 0
+     - +9.1
+     - 0
+     - 0
+     - 89,777
+     - 84,277
+   * - ``thirteenth_signoff``
+     - ``udf_port``
+     - whole sign-off run in a clean clone with an empty build folder, SIGNOFF PASS
+     - +45.9
+     - 0
+     - +10.3
+     - 0
+     - 0 (deck), 0 (routing rules)
+     - 8,871
+     - 49,764 (logic)
+   * - ``thirteenth_signoff``
+     - ``udf_top``
+     - whole sign-off run, SIGNOFF PASS
+     - +18.0
+     - 0
+     - +8.2
+     - 0
+     - 0 (deck), 0 (routing rules)
+     - 13,238 (top cells)
+     - 66,946 (logic)
+   * - ``thirteenth_signoff``
+     - ``udf_port_b``
+     - whole sign-off run of the round, SIGNOFF PASS
+     - +27.3 (1.000 ns)
+     - 0
+     - +10.3
+     - 0
+     - 0
+     - not measured
+     - 49,764 (logic)
+   * - ``thirteenth_signoff``
+     - ``udf_top_b``
+     - whole sign-off run of the round, frozen check failed on two port buffers; again with the except list of ``963cbbd``, SIGNOFF PASS
+     - +32.4 ps (1.000 ns)
+     - 0
+     - +8.2 ps
+     - 0
+     - 0
+     - not measured
+     - 66,946 (logic)
 
 The top's area includes its memories and the four partitions. Flat timing
 of both routed levels together is in the records ``top_first_route``,
 ``top_second_route``, ``third_route``, ``fourth_route`` and
 ``fifth_signoff``, ``sixth_signoff``, ``seventh_signoff``,
-``eighth_signoff``, ``ninth_signoff``, ``tenth_signoff``, ``eleventh_signoff`` and ``twelfth_signoff``, and that of the stepping B rounds in
+``eighth_signoff``, ``ninth_signoff``, ``tenth_signoff``, ``eleventh_signoff``, ``twelfth_signoff`` and ``thirteenth_signoff``, and that of the stepping B rounds in
 ``stepping_b_first_round``, ``stepping_b_second_round``,
 ``stepping_b_third_round``, ``stepping_b_fourth_round``,
 ``stepping_b_fifth_round``, ``stepping_b_sixth_round``,
 ``stepping_b_seventh_round``, ``stepping_b_eighth_round``,
-``stepping_b_ninth_round`` and ``stepping_b_tenth_round``.
+``stepping_b_ninth_round``, ``stepping_b_tenth_round`` and ``stepping_b_eleventh_round``.
